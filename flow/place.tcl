@@ -24,6 +24,9 @@ foreach clock_port {clk_core clk_adc hclk clk_scan} {
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 
+# scan chains
+source flow/stitch.tcl
+
 # repair at the slow corner
 estimate_parasitics -placement
 repair_design
@@ -45,3 +48,4 @@ estimate_parasitics -placement
 source flow/report_place.tcl
 
 write_db $build/5_place.odb
+write_verilog $build/5_place.v

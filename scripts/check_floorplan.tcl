@@ -177,6 +177,85 @@ foreach inst [$block getInsts] {
 verdict scan [expr {$plain == 0 && $loose == 0 && $scan_flops > 0}] \
   "$scan_flops scan flops, $plain plain flops outside the controllers, $loose with SE off scan_en"
 
+# scan chains
+# Each chain is traced back from scan_out through buffers and flops to its scan_in. Chains 0 to 13 must hold
+# only clk_core flops, 14 clk_adc and 15 hclk, and none may end on a synchronizer's first stage.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc clock_domain {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return none
+    }
+    set inst [$driver getInst]
+    if {[regexp {^(u_occ_core|u_occ_adc|u_bus_clock_mux)\.} [$inst getName] -> source]} {
+      return [dict get {u_occ_core clk_core u_occ_adc clk_adc u_bus_clock_mux hclk} $source]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      return none
+    }
+    set net [$input getNet]
+  }
+  return none
+}
+set chained {}
+set chain_faults {}
+set lengths {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set domain [expr {$chain < 14 ? "clk_core" : ($chain == 14 ? "clk_adc" : "hclk")}]
+  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set start [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set last ""
+  while {$net ne $start} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      lappend chain_faults "chain $chain broken after $length flops"
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      if {$last eq ""} {
+        set last [$inst getName]
+      }
+      if {[dict exists $chained [$inst getName]]} {
+        lappend chain_faults "chain $chain loops at [$inst getName]"
+        break
+      }
+      dict set chained [$inst getName] $chain
+      if {[clock_domain $inst] ne $domain} {
+        lappend chain_faults "chain $chain holds [$inst getName] of [clock_domain $inst]"
+      }
+      incr length
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[string match BUF* $master] || [string match HB* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      lappend chain_faults "chain $chain passes $master [$inst getName]"
+      break
+    }
+  }
+  if {[regexp {sync_stage\\?\[0\\?\]} $last]} {
+    lappend chain_faults "chain $chain ends on the first stage $last"
+  }
+  lappend lengths $length
+}
+verdict chains [expr {[llength $chain_faults] == 0 && [dict size $chained] == $scan_flops}] \
+  "[dict size $chained] of $scan_flops scan flops on 16 chains, lengths $lengths [lrange $chain_faults 0 3]"
+
 if {$failures} {
   puts "floorplan check: $failures failed"
   exit 1
