@@ -90,7 +90,7 @@
       "+test=gaps",
       "+test=config_change",
       "+test=phases_dominant",
-      "+test=wrap_levels"
+      "+test=wrap_levels_boundary"
     ]
   },
   "spec": "doc/plan.rst",

@@ -79,7 +79,7 @@ A later review of the plan added D1 and D2.
      - First-path search and CFAR were not defined across the wrap from lag 1015 to lag 0. With the peak at lag 3, a weaker path at lag 1011 and a 32-lag window, a linear search reports lag 3, 8 ns late, and lag 3 lacks its leading CFAR cells.
      - medium
      - All lag arithmetic of the detector is modulo 1,016. A second pass re-reads the lags from the window's first CFAR cell to the peak's last one.
-     - Model check of the wrap case; bench run ``wrap_levels`` (peak at 3 with the path at 1011, and a peak at 1014).
+     - Model check of the wrap case; bench run ``wrap_levels_boundary`` (peak at 3 with the path at 1011, and a peak at 1014).
    * - D2
      - A configuration taken at the fold boundary was applied to the fold already collected, since that boundary is also the bank swap, so a fold collected under code A was correlated with code B or with the defaults.
      - medium

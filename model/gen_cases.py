@@ -419,6 +419,78 @@ def config_change_case(code_a, note_a, code_b, note_b):
     return case
 
 
+def combined_sums(h, weights):
+    """Exact yI and yQ sums of every lag, before the shift by COMBINE_SHIFT."""
+    weight_i = np.array([w[0] for w in weights], dtype=np.int64)[:, None]
+    weight_q = np.array([w[1] for w in weights], dtype=np.int64)[:, None]
+    sum_i = (weight_i * h[..., 0] - weight_q * h[..., 1]).sum(axis=0)
+    sum_q = (weight_i * h[..., 1] + weight_q * h[..., 0]).sum(axis=0)
+    return sum_i, sum_q
+
+
+def booth_row_bit(weight, response, bit):
+    """Bit of the digit-0 Booth row of -weight * response as the detector forms it for yI."""
+    low = weight & 3
+    if low == 0:
+        return 1
+    if low == 1:
+        return (response >> bit & 1) ^ 1
+    if low == 2:
+        return response >> (bit - 1) & 1
+    return response >> bit & 1
+
+
+def below_boundary(value, margin):
+    limit = 1 << model.COMBINE_SHIFT
+    return value % limit >= limit - margin
+
+
+def boundary_case(code, code_note):
+    rng = np.random.default_rng(808)
+    dc_offsets = random_dc(rng)
+    config = base_config(code, dc_offsets)
+    margin = 256
+    antenna = 2
+    geometry = multipath(rng, 433, 10.0, first_strongest=True)
+    channels = antenna_channels(rng, geometry, 0.6 + 0.8 * rng.random(4), rng.uniform(0, 2 * np.pi, 4))
+
+    # fresh noise until the peak's yI sum sits just below a shift boundary, and 256 more in the yI sum
+    # of every lag where that row bit is clear changes the result
+    for trial in range(20000):
+        samples = fold_signal(rng, code, channels, 5.0, dc_offsets)
+        result = model.process_fold(samples, config)
+        peak = result.detection.peak
+        sum_i, sum_q = combined_sums(result.h, result.weights)
+        weight_q = result.weights[antenna][1]
+        response_q = int(result.h[antenna, peak, 1])
+        if not (result.detection.detected and below_boundary(sum_i[peak], margin)
+                and booth_row_bit(weight_q, response_q, 8) == 0):
+            continue
+        raised = np.array([booth_row_bit(weight_q, int(value), 8) == 0 for value in result.h[antenna, :, 1]])
+        y_i = (sum_i + margin * raised) >> model.COMBINE_SHIFT
+        y_q = sum_q >> model.COMBINE_SHIFT
+        big = np.maximum(np.abs(y_i), np.abs(y_q))
+        small = np.minimum(np.abs(y_i), np.abs(y_q))
+        changed = model.detect(big + (small >> 2) + (small >> 3), config)
+        if changed != result.detection:
+            break
+    else:
+        raise AssertionError("no fold with its peak below a shift boundary")
+
+    notes = [f"code A: {code_note}",
+             f"One multipath channel with the first tap at lag 433 and noise of sigma 5, redrawn {trial + 1} "
+             f"times until the exact yI sum at the peak lay within {margin} below a multiple of "
+             f"2^{model.COMBINE_SHIFT} and bit 8 of the digit-0 Booth row of antenna {antenna}'s -wQ x hQ term "
+             f"was clear there. A stuck-at-1 on that bit in the detector's adder tree adds {margin} to the yI "
+             "sum of every lag where the bit is clear, which moves yI at the peak by one.",
+             f"At the peak (lag {peak}): yI sum {sum_i[peak]}, yQ sum {sum_q[peak]}, antenna {antenna} "
+             f"wQ {weight_q} and hQ {response_q}.",
+             f"With that fault the result would be peak {changed.peak}, first path {changed.first_path}, "
+             f"peak magnitude {changed.peak_magnitude}, detected {int(changed.detected)}."]
+    return write_case("boundary", "Peak just below a boundary of the combiner's shift by 13, one fold.",
+                      [config], samples, notes)
+
+
 def main():
     code_a, note_a = make_code((7, 6), 16)
     code_b, note_b = make_code((7, 3), 24)
@@ -430,6 +502,7 @@ def main():
         wrap_case(code_a, note_a),
         levels_case(code_a, note_a),
         config_change_case(code_a, note_a, code_b, note_b),
+        boundary_case(code_a, note_a),
     ]
     for _, summary in cases:
         print(summary)

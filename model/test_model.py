@@ -288,9 +288,15 @@ def test_periodic_fold_alignment():
 
 # Committed cases
 
+def bench_cases():
+    """Case folders of the top-level testbench; other checks keep their own inputs beside them."""
+    return sorted(name for name in os.listdir(CASES) if os.path.exists(os.path.join(CASES, name, "adc.hex")))
+
+
 def test_cases_match_model():
-    names = sorted(os.listdir(CASES))
-    assert {"workload", "periodic", "phases", "dominant", "wrap", "levels", "config_change"} <= set(names)
+    names = bench_cases()
+    assert {"workload", "periodic", "phases", "dominant", "wrap", "levels", "config_change",
+            "boundary"} <= set(names)
     total_bytes = 0
     for name in names:
         directory = os.path.join(CASES, name)
@@ -322,6 +328,21 @@ def test_cases_match_model():
         assert [f"{result.word(index):012x}" for index, result in enumerate(results)] == expected, name
         total_bytes += sum(os.path.getsize(os.path.join(directory, file)) for file in os.listdir(directory))
     assert total_bytes < 15 * 2 ** 20
+
+
+def test_boundary_case_sits_below_a_shift_boundary():
+    directory = os.path.join(CASES, "boundary")
+    with open(os.path.join(directory, "config.hex")) as handle:
+        config = model.Config.from_register_writes(model.parse_register_writes(handle.read()))
+    with open(os.path.join(directory, "adc.hex")) as handle:
+        _, samples = model.parse_adc_lines(handle.read().splitlines())
+    result = model.process_fold(samples, config)
+    peak = result.detection.peak
+    sum_i, _ = gen_cases.combined_sums(result.h, result.weights)
+    assert result.detection.detected
+    assert gen_cases.below_boundary(sum_i[peak], 256), sum_i[peak]
+    assert gen_cases.booth_row_bit(result.weights[2][1], int(result.h[2, peak, 1]), 8) == 0
+    assert (sum_i[peak] + 256) >> model.COMBINE_SHIFT == result.y_i[peak] + 1
 
 
 if __name__ == "__main__":

@@ -14,6 +14,8 @@ module lishui_acq_tb;
   localparam int MAX_RESULTS = 64;
   localparam int MAX_WRITES = 64;
   localparam int HISTORY = 8192;
+  localparam int CASE_SLOTS = 3;
+  localparam int CHANGE_SLOT = 3;
 
   // register map
   localparam logic [11:0] REG_ID = 12'h000;
@@ -220,6 +222,10 @@ module lishui_acq_tb;
     end
   end
 
+  // hclk edges since rst_core_n last changed, for the STATUS.CORE_RESET check
+  int          core_low_edges = 0;
+  int          core_high_edges = 0;
+
   initial begin : bus_clock
     realtime next_edge;
     wait (clocks_armed);
@@ -228,6 +234,8 @@ module lishui_acq_tb;
     forever begin
       bus_ready_at_edge = hreadyout;
       bus_data_at_edge = hrdata;
+      core_low_edges = rst_core_n ? 0 : core_low_edges + 1;
+      core_high_edges = rst_core_n ? core_high_edges + 1 : 0;
       if (monitor_on && hresetn && hresp !== 1'b0)
         fail("hresp is not OKAY");
       hclk = 1;
@@ -287,15 +295,15 @@ module lishui_acq_tb;
 
   // case data
   logic [103:0] adc_lines [MAX_LINES];
-  logic [47:0]  expect_words [2][MAX_RESULTS];
-  int           expect_count [2];
-  logic [31:0]  config_words [3][2 * MAX_WRITES];
-  int           config_count [3];
-  int           case_start [2];
-  int           case_length [2];
-  int           weight_i [2][MAX_RESULTS][4];
-  int           weight_q [2][MAX_RESULTS][4];
-  bit           weight_known [2][MAX_RESULTS];
+  logic [47:0]  expect_words [CASE_SLOTS][MAX_RESULTS];
+  int           expect_count [CASE_SLOTS];
+  logic [31:0]  config_words [CASE_SLOTS + 1][2 * MAX_WRITES];
+  int           config_count [CASE_SLOTS + 1];
+  int           case_start [CASE_SLOTS];
+  int           case_length [CASE_SLOTS];
+  int           weight_i [CASE_SLOTS][MAX_RESULTS][4];
+  int           weight_q [CASE_SLOTS][MAX_RESULTS][4];
+  bit           weight_known [CASE_SLOTS][MAX_RESULTS];
 
   task automatic load_writes(input int slot, input string path);
     logic [31:0] buffer [2 * MAX_WRITES];
@@ -350,14 +358,14 @@ module lishui_acq_tb;
     return count;
   endfunction
 
-  // slot 1 follows slot 0 in the stream, so two cases run back to back
+  // each slot follows the one before it in the stream, so cases run back to back
   task automatic load_case(input int slot, input string name);
     string       folder;
     logic [47:0] buffer [MAX_RESULTS];
     int          start;
     int          length;
     folder = {"tests/cases/", name, "/"};
-    start = slot == 0 ? 0 : case_start[0] + case_length[0];
+    start = slot == 0 ? 0 : case_start[slot - 1] + case_length[slot - 1];
     for (int line = start; line < MAX_LINES; line++)
       adc_lines[line] = 104'd1 << 103;
     $readmemh({folder, "adc.hex"}, adc_lines, start);
@@ -582,12 +590,27 @@ module lishui_acq_tb;
     read_data = bus_data_at_edge;
     if (!write && waits > 0)
       fail($sformatf("read of 0x%03h took %0d wait states", address, waits));
+    if (!write && address[11:2] == REG_STATUS[11:2])
+      check_core_reset_bit(read_data);
     if (write && waits > 8)
       fail($sformatf("write to 0x%03h was held for %0d cycles", address, waits));
     if (write && size == 3'd2 && is_config_register(address))
       shadow[address >> 2] = write_data & register_mask(address);
     #(BUS_DRIVE);
     bus_ready_time = $realtime;
+  endtask
+
+  // CORE_RESET follows rst_core_n through a two-stage synchronizer. A read whose address and data
+  // phases and the two hclk edges before them all saw the same pin level must show that level.
+  int core_reset_reads = 0;
+
+  task automatic check_core_reset_bit(input logic [31:0] status);
+    if (status[3])
+      core_reset_reads++;
+    if (core_low_edges >= 4 && status[3] !== 1'b1)
+      fail($sformatf("STATUS reads 0x%08h after rst_core_n was low for %0d hclk edges", status, core_low_edges));
+    if (core_high_edges >= 4 && status[3] !== 1'b0)
+      fail($sformatf("STATUS reads 0x%08h after rst_core_n was high for %0d hclk edges", status, core_high_edges));
   endtask
 
   task automatic write_register(input logic [11:0] address, input logic [31:0] data);
@@ -1031,6 +1054,59 @@ module lishui_acq_tb;
       fail("second fold after rst_core_n is not aligned with the first");
     check_counts(2, 0, 0, "after rst_core_n");
     check_status(STATUS_ENABLED, "after rst_core_n");
+    check_core_reset_status();
+  endtask
+
+  // STATUS.CORE_RESET over AHB, during a long rst_core_n and across one of minimum length
+  task automatic check_core_reset_status();
+    logic [31:0] status;
+    int          reads_before;
+
+    // long reset
+    if ($realtime != bus_ready_time) begin
+      @(posedge hclk);
+      #(BUS_DRIVE);
+    end
+    rst_core_n = 0;
+    core_reset_assert = $realtime;
+    reset_valid_reported = 0;
+    repeat (40)
+      @(posedge hclk);
+    #(BUS_DRIVE);
+    bus_ready_time = $realtime;
+    for (int k = 0; k < 4; k++)
+      check_register(REG_STATUS, STATUS_CORE_RESET | STATUS_CONFIG_BUSY, "during a long rst_core_n");
+    check_register(REG_RESULT_COUNT, 0, "RESULT_COUNT during a long rst_core_n");
+    rst_core_n = 1;
+    core_reset_release = $realtime;
+    core_release_edge = adc_edges;
+    for (int k = 0; k < 4; k++)
+      read_register(REG_STATUS, status);
+    if (status[3] !== 1'b0)
+      fail($sformatf("STATUS reads 0x%08h eight hclk cycles after a long rst_core_n", status));
+    wait_status(STATUS_ENABLED | STATUS_CONFIG_BUSY | STATUS_CORE_RESET, STATUS_ENABLED, 5000.0,
+                "enable after a long rst_core_n");
+
+    // The synchronized reset lasts at least three hclk cycles and the reads come every two,
+    // so one of them must catch it.
+    reads_before = core_reset_reads;
+    fork
+      begin
+        repeat (3)
+          @(posedge hclk);
+        #(random_time(BUS_PERIOD));
+        pulse_core_reset();
+      end
+      for (int k = 0; k < 10; k++)
+        read_register(REG_STATUS, status);
+    join
+    if (core_reset_reads == reads_before)
+      fail("no STATUS read saw CORE_RESET across a minimum-length rst_core_n");
+    $display("%0.0f ns: %0d of 10 STATUS reads saw CORE_RESET across a minimum-length rst_core_n", $realtime,
+             core_reset_reads - reads_before);
+    wait_status(STATUS_ENABLED | STATUS_CONFIG_BUSY | STATUS_CORE_RESET, STATUS_ENABLED, 5000.0,
+                "enable after a minimum-length rst_core_n");
+    check_counts(0, 0, 0, "after the STATUS checks");
   endtask
 
   // rst_adc_n alone while fold 0 is processed
@@ -1289,8 +1365,8 @@ module lishui_acq_tb;
 
   // configuration B, with a reset to follow during its transfer
   task automatic write_config_b_then(input string reset_name);
-    for (int k = 0; k < config_count[2]; k++)
-      write_register(config_words[2][2 * k][11:0], config_words[2][2 * k + 1]);
+    for (int k = 0; k < config_count[CHANGE_SLOT]; k++)
+      write_register(config_words[CHANGE_SLOT][2 * k][11:0], config_words[CHANGE_SLOT][2 * k + 1]);
     #(random_time(4.0));
     $display("%0.0f ns: %s during the transfer of configuration B", $realtime, reset_name);
   endtask
@@ -1301,7 +1377,7 @@ module lishui_acq_tb;
     longint      cycle;
     deadline = 350000.0;
     load_case(0, "config_change");
-    load_writes(2, "tests/cases/config_change/config_b.hex");
+    load_writes(CHANGE_SLOT, "tests/cases/config_change/config_b.hex");
 
     // hresetn at each hclk cycle of a transfer: the fold under way reports, and the
     // defaults stop acquisition at its boundary
@@ -1528,14 +1604,14 @@ module lishui_acq_tb;
     longint      cycle;
     deadline = 100000.0;
     load_case(0, "config_change");
-    load_writes(2, "tests/cases/config_change/config_b.hex");
+    load_writes(CHANGE_SLOT, "tests/cases/config_change/config_b.hex");
     configure(0);
     ready_mode = 1;
     start_stream(0, case_length[0], 1);
 
     wait_pairs(FOLD_PAIRS + 2000);
-    for (int k = 0; k < config_count[2]; k++)
-      write_register(config_words[2][2 * k][11:0], config_words[2][2 * k + 1]);
+    for (int k = 0; k < config_count[CHANGE_SLOT]; k++)
+      write_register(config_words[CHANGE_SLOT][2 * k][11:0], config_words[CHANGE_SLOT][2 * k + 1]);
     for (int k = 0; k < 2; k++) begin
       get_result(word, cycle, $sformatf("fold %0d", k), 40000.0);
       check_exact(word, expect_words[0][k], k, $sformatf("fold %0d under A", k));
@@ -1556,41 +1632,49 @@ module lishui_acq_tb;
     check_counts(3, 0, 0, "after the configuration change");
   endtask
 
-  // two cases back to back, the second configured during the last fold of the first
-  task automatic run_case_pair(input string first, input string second);
+  // cases back to back, each configured during the last fold of the one before
+  task automatic run_cases(input string first, input string second, input string third = "");
+    string       names [CASE_SLOTS];
     logic [47:0] word;
     longint      cycle;
+    longint      fold_start;
+    int          slots;
     int          sequence_number;
-    deadline = 150000.0;
-    load_case(0, first);
-    load_case(1, second);
+    string       what;
+    deadline = 170000.0;
+    names = '{first, second, third};
+    slots = third == "" ? 2 : 3;
+    for (int slot = 0; slot < slots; slot++)
+      load_case(slot, names[slot]);
     configure(0);
     ready_mode = 1;
-    start_stream(0, case_start[1] + case_length[1], 0);
+    start_stream(0, case_start[slots - 1] + case_length[slots - 1], 0);
 
     sequence_number = 0;
-    for (int slot = 0; slot < 2; slot++)
+    for (int slot = 0; slot < slots; slot++)
       for (int k = 0; k < expect_count[slot]; k++) begin
-        if (slot == 0 && k == expect_count[0] - 1) begin
-          wait_pairs(longint'(k) * FOLD_PAIRS + 200);
-          apply_config(1);
-          wait_status(STATUS_CONFIG_BUSY, 0, 2000.0, "second configuration");
-          if (stream_pairs > longint'(k + 1) * FOLD_PAIRS - 500)
-            fail("bench: the second configuration was not in place before the boundary");
+        what = $sformatf("%s fold %0d", names[slot], k);
+        if (slot + 1 < slots && k == expect_count[slot] - 1) begin
+          fold_start = longint'(sequence_number) * FOLD_PAIRS;
+          wait_pairs(fold_start + 200);
+          apply_config(slot + 1);
+          wait_status(STATUS_CONFIG_BUSY, 0, 2000.0, $sformatf("configuration of %s", names[slot + 1]));
+          if (stream_pairs > fold_start + FOLD_PAIRS - 500)
+            fail($sformatf("bench: the configuration of %s was not in place before the boundary", names[slot + 1]));
         end
-        get_result(word, cycle, $sformatf("%s fold %0d", slot == 0 ? first : second, k), 40000.0);
-        check_exact(word, expect_words[slot][k], sequence_number, $sformatf("%s fold %0d", slot == 0 ? first : second, k));
+        get_result(word, cycle, what, 40000.0);
+        check_exact(word, expect_words[slot][k], sequence_number, what);
         sequence_number++;
-        check_snapshot(slot, k, word, sequence_number, $sformatf("after %s fold %0d", slot == 0 ? first : second, k));
+        check_snapshot(slot, k, word, sequence_number, {"after ", what});
       end
 
     while (stream_position < stream_end)
       @(posedge clk_adc);
     repeat (2000)
       @(posedge clk_core);
-    expect_no_result("after both cases");
-    check_counts(sequence_number, 0, 0, "after both cases");
-    check_status(STATUS_ENABLED, "after both cases");
+    expect_no_result("after the cases");
+    check_counts(sequence_number, 0, 0, "after the cases");
+    check_status(STATUS_ENABLED, "after the cases");
   endtask
 
   // main
@@ -1623,8 +1707,8 @@ module lishui_acq_tb;
       "backpressure": run_backpressure();
       "gaps": run_gaps();
       "config_change": run_config_change();
-      "phases_dominant": run_case_pair("phases", "dominant");
-      "wrap_levels": run_case_pair("wrap", "levels");
+      "phases_dominant": run_cases("phases", "dominant");
+      "wrap_levels_boundary": run_cases("wrap", "levels", "boundary");
       default: stop($sformatf("unknown run '%s'", test_name));
     endcase
     finish_run();
