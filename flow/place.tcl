@@ -6,9 +6,14 @@ source flow/parasitics.tcl
 source flow/timing.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
+# The scan enable is left free in the flow, so that its net gets a buffer tree and shift paths get repair.
+unset_case_analysis [get_ports scan_en]
+
 # port buffers
 # The clock ports get SLVT buffers, since the clock path up to the controllers counts against the insertion budget.
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+# buffer_ports skips inputs held by case analysis
+insert_buffer -net test_mode -buffer_cell BUFx4_ASAP7_75t_L -buffer_name test_mode_buffer
 foreach clock_port {clk_core clk_adc hclk clk_scan} {
   set net [[[ord::get_db_block] findBTerm $clock_port] getNet]
   set loads [$net getITerms]

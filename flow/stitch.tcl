@@ -15,20 +15,31 @@ proc scan_flops_of {clock} {
     set inst [sta::sta_to_db_inst $cell]
     if {[string match SDFH* [[$inst getMaster] getName]]} {
       set location [$inst getLocation]
-      lappend flops [list $inst [lindex $location 0] [lindex $location 1]]
+      set clock_net [[[$inst findITerm CLK] getNet] getName]
+      lappend flops [list $inst [lindex $location 0] [lindex $location 1] $clock_net]
     }
   }
   return $flops
 }
 
 # Each chain runs south through the west half of its strip and back north through the east half, so that both
-# ends lie near the scan pins on the north edge.
+# ends lie near the scan pins on the north edge. Within each half the flops of one clock gate follow each other,
+# in alternate directions, so that few shift paths cross between branches of the tree and need hold buffers.
 proc chain_order {flops} {
   set flops [lsort -real -index 1 $flops]
   set half [expr {[llength $flops] / 2}]
-  set south [lsort -real -decreasing -index 2 [lrange $flops 0 [expr {$half - 1}]]]
-  set north [lsort -real -increasing -index 2 [lrange $flops $half end]]
-  return [concat $south $north]
+  set order {}
+  foreach part [list [lrange $flops 0 [expr {$half - 1}]] [lrange $flops $half end]] direction {-decreasing -increasing} {
+    set groups [dict create]
+    foreach flop $part {
+      dict lappend groups [lindex $flop 3] $flop
+    }
+    foreach clock_net [lsort [dict keys $groups]] {
+      lappend order {*}[lsort -real $direction -index 2 [dict get $groups $clock_net]]
+      set direction [expr {$direction eq "-decreasing" ? "-increasing" : "-decreasing"}]
+    }
+  }
+  return $order
 }
 
 # A synchronizer's first stage may be metastable, so it never ends a chain, where it would reach scan_out.

@@ -157,8 +157,27 @@ verdict layers [expr {[llength $outside] == 0 && $lowest eq "M2" && $highest eq 
   "pins on [lsort [dict keys $layers]], signals $lowest to $highest"
 
 # scan flops
-# Every flop is an SDFH with SE on scan_en, except those of the clock controllers and the clock mux.
+# Every flop is an SDFH with SE on scan_en, through buffers only, except those of the clock controllers and the
+# clock mux.
 set scan_enable [[$block findBTerm scan_en] getNet]
+set enable_nets [dict create $scan_enable 1]
+set frontier [list $scan_enable]
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && ![dict exists $enable_nets $output]} {
+          dict set enable_nets $output 1
+          lappend next $output
+        }
+      }
+    }
+  }
+  set frontier $next
+}
 set plain 0
 set loose 0
 set scan_flops 0
@@ -169,7 +188,7 @@ foreach inst [$block getInsts] {
     incr plain
   } elseif {[string match SDFH* $master]} {
     incr scan_flops
-    if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+    if {![dict exists $enable_nets [[$inst findITerm SE] getNet]]} {
       incr loose
     }
   }
