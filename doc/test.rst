@@ -136,3 +136,20 @@ The chains use ``scan_in[15:0]`` and ``scan_out[15:0]``, chain n on bit n, with 
 The flops of both clock controllers stay off the chains, because a scanned controller flop would stop the controller from passing ``clk_scan`` in shift.
 The test mux has no flops.
 No chain ends on the first stage of a synchronizer.
+
+=========  =======  ===========================================
+chain      flops    length parity (scan_out against scan_in)
+=========  =======  ===========================================
+0 to 13    880-881  equal at 880 flops, inverted at 881
+14         891      inverted
+15         587      inverted
+=========  =======  ===========================================
+
+``SDFH`` has only an inverting output, so every flop on a chain inverts, and a chain of odd length gives the complement of the pattern shifted in.
+The port buffers do not invert.
+The exact length of each of the 14 core chains (880 or 881) is written with the chain's first and last flop to ``scan_chains.tsv`` by placement and to ``scan_chains_cts.tsv`` after the tree, in the build folder.
+
+Placement stitches each chain in a vertical strip of the core, south through the strip's west half and back north through its east half, so that both ends lie near the scan pins at the middle of the north edge.
+Once the clock trees are built, each chain keeps its flops but is reordered so that flops under one leaf buffer of the tree follow each other, with the leaves taken nearest first.
+Shift paths then mostly start and end under one leaf, where skew is small, and hold repair needs fewer buffers on them.
+The floorplan check traces every chain back from its ``scan_out`` and fails on a break, a loop, a flop of another domain, a synchronizer's first stage at the end, or a scan flop on no chain.

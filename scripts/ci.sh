@@ -42,14 +42,18 @@ function_checks() {
   step reset_x bash tests/reset_x/run.sh
 }
 
-# flow through global placement, its early sign-off and the floorplan check
+# flow through global placement with its scan chains, its early sign-off, the floorplan check and the shift
+# simulation; the early sign-off runs beside the rest
 layout_checks() {
   step flow_place make ci-place THREADS=6
   step signoff_early signoff run signoff/lishui_acq.toml --early build/lishui_acq/ci_place.odb -j 2 \
-    --out build/ci/signoff_early
+    --out build/ci/signoff_early &
   step floorplan_check make check-floorplan
   step floorplan_check_rejects_unswapped rejects env DATABASE=build/lishui_acq/2_floorplan.odb \
     openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+  step scan_shift sh tests/scan/run.sh build/lishui_acq/5_place.v
+  step scan_shift_rejects_broken_chain sh tests/scan/fault.sh build/lishui_acq/5_place.v
+  wait
 }
 
 function_checks &
