@@ -24,15 +24,20 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 	WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) CORR_COLUMNS=$(CORR_COLUMNS) \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
-.PHONY: all synth floorplan scan pdn place power-sources ci-place check-floorplan check-sdc unit-cells image clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route finish gds signoff power-sources ci-place check-floorplan \
+	check-sdc unit-cells image image-routed clean FORCE
 
-all: place
+all: gds
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 scan: $(BUILD)/3_scan.odb
 pdn: $(BUILD)/4_pdn.odb
 place: $(BUILD)/5_place.odb
+cts: $(BUILD)/7_cts.odb
+route: $(BUILD)/8_route.odb
+finish: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
 
 # stage inputs
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they change, so a stage
@@ -49,7 +54,13 @@ $(BUILD)/floorplan.inputs: $(BUILD)/synth.v $(SETUP) flow/floorplan.tcl
 $(BUILD)/scan.inputs: $(BUILD)/2_floorplan.odb flow/scan.tcl
 $(BUILD)/pdn.inputs: $(BUILD)/3_scan.odb flow/pdn.tcl
 $(BUILD)/place.inputs: $(BUILD)/4_pdn.odb $(SETUP) flow/parasitics.tcl flow/timing.tcl flow/place.tcl \
-	flow/report_place.tcl constraints/func.sdc
+	flow/stitch.tcl flow/unloaded_buffers.tcl flow/report_place.tcl constraints/func.sdc
+$(BUILD)/cts.inputs: $(BUILD)/5_place.odb $(SETUP) flow/parasitics.tcl flow/timing.tcl flow/cts.tcl flow/restitch.tcl \
+	flow/unloaded_buffers.tcl constraints/func.sdc
+$(BUILD)/route.inputs: $(BUILD)/7_cts.odb $(SETUP) flow/parasitics.tcl flow/timing.tcl flow/route.tcl \
+	constraints/func.sdc
+$(BUILD)/finish.inputs: $(BUILD)/8_route.odb $(SETUP) flow/finish.tcl
+$(BUILD)/gds.inputs: $(BUILD)/final.odb
 
 # sequential libraries
 # The clock gates' falling-edge arc loses its enable condition, as in sign-off's timer, so that a gate held open
@@ -86,6 +97,29 @@ $(BUILD)/4_pdn.odb: $(BUILD)/pdn.inputs
 $(BUILD)/5_place.odb: $(BUILD)/place.inputs
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/5_place.log
 
+$(BUILD)/7_cts.odb: $(BUILD)/cts.inputs
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/7_cts.log
+
+$(BUILD)/8_route.odb: $(BUILD)/route.inputs
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/8_route.log
+
+$(BUILD)/final.odb: $(BUILD)/finish.inputs
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/9_finish.log
+
+# GDS
+# KLayout reads the DEF with a technology file whose LEF paths count from the DEF's folder, then puts the cells'
+# layouts in. The SRAM models have no layout and stay empty cells, which sign-off treats as black boxes.
+CELL_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef
+CELL_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(BUILD)/final.gds: $(BUILD)/gds.inputs
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(BUILD)/klayout.lyt --lef-files $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) \
+	  --reference-dir $(abspath $(BUILD))
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=lishui_acq -rd in_def=$(BUILD)/final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/10_gds.log
+
 # checks
 # each mode's constraints on the synthesized netlist; a name that matches nothing fails
 check-sdc: $(BUILD)/synth.v $(SETUP)
@@ -109,9 +143,19 @@ $(BUILD)/5_place.png: $(BUILD)/5_place.odb flow/image.tcl flow/image.py
 	$(OPENROAD) flow/image.tcl
 	klayout -zz -rd layout=$(BUILD)/5_place.def -rd png=$@ -r flow/image.py
 
+# picture of the routed block
+image-routed: $(BUILD)/final.png
+
+$(BUILD)/final.png: $(BUILD)/final.odb flow/image.py
+	klayout -zz -rd layout=$(BUILD)/final.def -rd png=$@ -rd routed=1 -r flow/image.py
+
 clean:
 	rm -rf $(BUILD)
 
 # bump feed points for sign-off's drop analysis, written by the power-grid stage
 power-sources: $(BUILD)/4_pdn.odb
 	cp $(BUILD)/power_sources.toml signoff/lishui_acq.power.toml
+
+# whole sign-off of the routed block and the project's own checks
+signoff: $(BUILD)/final.gds
+	THREADS=$(THREADS) bash scripts/signoff.sh

@@ -80,6 +80,18 @@ set_false_path -hold -from [get_ports {rst_core_n rst_adc_n}]
 # block settles every SE and clock-gate pin before that pulse.
 set_max_delay 7000 -ignore_clock_latency -from [get_ports scan_en]
 
+# scan ports in a fast capture
+# scan_en is low through the two fast pulses, so no fast-domain flop loads SI, and the tester reads scan_out
+# only in the next shift, on clk_scan. These paths between the tester and the fast clocks are bounded by one
+# clk_scan period, like the other asynchronous inputs, and have no hold relation.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks {clk_core_occ clk_adc_occ}]
+set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks {clk_core_occ clk_adc_occ}]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks {clk_core_occ clk_adc_occ}] -to [get_ports {scan_out[*]}]
+set_false_path -hold -from [get_clocks {clk_core_occ clk_adc_occ}] -to [get_ports {scan_out[*]}]
+# The controllers take scan_en through synchronizers on their own input clocks, so it has no hold relation
+# to the fast clocks.
+set_false_path -hold -from [get_ports scan_en] -to [get_clocks {clk_core clk_adc clk_core_occ clk_adc_occ}]
+
 # capture select
 # The tester sets test_occ_sel before a pattern's shift and keeps it through the pattern, so it is bounded
 # like an asynchronous input by one clk_scan period.

@@ -51,6 +51,28 @@ set_input_delay {*}$bus_outside -max 2250 $bus_inputs
 set_output_delay {*}$bus_outside -min 0 $bus_outputs
 set_output_delay {*}$bus_outside -max 2250 $bus_outputs
 
+# scan ports
+# The chains shift only in test mode, but every port is timed in each mode, so each chain's ports take the
+# budget of the interface of their domain: the result port's for clk_core, the ADC window for clk_adc and
+# the AHB budget for hclk.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+  scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+  scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_input_delay {*}$core_outside -max 450 $core_scan_inputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_output_delay {*}$core_outside -max 500 $core_scan_outputs
+set adc_outside [at_mean_arrival clk_adc]
+set_input_delay {*}$adc_outside -min 100 [get_ports {scan_in[14]}]
+set_input_delay {*}$adc_outside -max 800 [get_ports {scan_in[14]}]
+set_output_delay {*}$adc_outside -min 0 [get_ports {scan_out[14]}]
+set_output_delay {*}$adc_outside -max 800 [get_ports {scan_out[14]}]
+set_input_delay {*}$bus_outside -min 0 [get_ports {scan_in[15]}]
+set_input_delay {*}$bus_outside -max 2250 [get_ports {scan_in[15]}]
+set_output_delay {*}$bus_outside -min 0 [get_ports {scan_out[15]}]
+set_output_delay {*}$bus_outside -max 2250 [get_ports {scan_out[15]}]
+
 # asynchronous resets
 # rst_core_n and rst_adc_n are asynchronous at their pins and feed only reset synchronizers.
 # They are bounded by one clk_core period and have no hold relation to any clock.

@@ -80,3 +80,11 @@ set_false_path -hold -from [get_ports {rst_core_n rst_adc_n}]
 # like an asynchronous input by one clk_scan period.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {test_occ_sel[*]}]
 set_false_path -hold -from [get_ports {test_occ_sel[*]}]
+
+# domains in shift
+# Every chain stays inside one domain (the floorplan check traces each chain), and with scan_en held high
+# every flop loads SI, so the paths between the three scan clocks end only on D pins that shift never loads.
+# Their setup stays timed, but they have no hold relation.
+set_false_path -hold -from [get_clocks clk_scan_core] -to [get_clocks {clk_scan_adc clk_scan_bus}]
+set_false_path -hold -from [get_clocks clk_scan_adc] -to [get_clocks {clk_scan_core clk_scan_bus}]
+set_false_path -hold -from [get_clocks clk_scan_bus] -to [get_clocks {clk_scan_core clk_scan_adc}]

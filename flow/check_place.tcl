@@ -7,8 +7,8 @@ set failures {}
 
 # constraints
 # check_sdc holds each mode to its names and clocks; here the placed netlist under the flow's constraints
-# must leave no endpoint unbounded. Scan pins are timed in the test modes only, and constant outputs (chain
-# outputs before stitching, hresp) carry no path.
+# must leave no endpoint unbounded. SE and SI pins are timed in the test modes only, and constant outputs
+# (hresp) carry no path.
 source flow/timing.tcl
 set unbounded {}
 foreach pin [sta::endpoints] {

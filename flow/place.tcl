@@ -52,5 +52,10 @@ check_placement -verbose
 estimate_parasitics -placement
 source flow/report_place.tcl
 
+# Buffers that repair had put in front of SI pins drive nothing once the chains are stitched. They go last,
+# since the resizer fails on a buffer of its own that was destroyed behind its back in the same session.
+source flow/unloaded_buffers.tcl
+puts "[remove_unloaded_buffers [ord::get_db_block]] unloaded buffers removed"
+
 write_db $build/5_place.odb
 write_verilog $build/5_place.v

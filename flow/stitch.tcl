@@ -48,6 +48,7 @@ proc first_stage {inst} {
 }
 
 # port buffers as buffer_ports gives the other ports, placed at the pin for legalization to move
+# Their names carry no brackets, which extracted parasitics would escape and no longer match.
 set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 proc place_beside {inst port} {
   set box [[lindex [$port getBPins] 0] getBBox]
@@ -77,8 +78,8 @@ foreach {clock chains} $chain_plan {
 
     # scan_in to the first SI, each QN to the next SI, the last QN to scan_out, through port buffers
     set input_port [$block findBTerm "scan_in\[$chain\]"]
-    set previous [odb::dbNet_create $block "scan_in_buffered\[$chain\]"]
-    set buffer [odb::dbInst_create $block $port_buffer_master "scan_in_buffer\[$chain\]"]
+    set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    set buffer [odb::dbInst_create $block $port_buffer_master "scan_in_buffer_$chain"]
     [$buffer findITerm A] connect [$input_port getNet]
     [$buffer findITerm Y] connect $previous
     place_beside $buffer $input_port
@@ -99,7 +100,7 @@ foreach {clock chains} $chain_plan {
     if {[llength [$output_net getITerms]] != 0} {
       error "scan_out\[$chain\] keeps a driver after its tie is removed"
     }
-    set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer\[$chain\]"]
+    set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $output_net
     place_beside $buffer $output_port

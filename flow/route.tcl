@@ -1,0 +1,42 @@
+# Global routing with repair, then detailed routing on M2 to M7
+
+source flow/setup.tcl
+read_db $build/7_cts.odb
+source flow/parasitics.tcl
+# Port budgets count from the mean arrival of the built tree.
+set ::clock_tree_built 1
+source flow/timing.tcl
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# global routing
+# Signals never go above M7. Clocks start at M4, above the pin layers.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $build/8_congestion.rpt -verbose
+
+# repair on global-route parasitics
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 74
+repair_timing -hold -hold_margin 10 -max_utilization 74 -max_buffer_percent 30
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/8_congestion_repair.rpt
+global_connect
+
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+write_db $build/8_grt.odb
+
+# detailed routing
+# ASAP7 has no antenna rules in its technology LEF, so the check below only confirms that nothing is found.
+detailed_route -output_drc $build/8_route_drc.rpt -droute_end_iter 64 -verbose 1 \
+  -drc_report_iter_step 8
+check_antennas -report_file $build/8_antennas.rpt
+write_db $build/8_route.odb

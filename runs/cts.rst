@@ -1,0 +1,76 @@
+Scan stitching and clock trees
+==============================
+
+These runs took the placed block through scan stitching and the first clock trees.
+Figures are from the flow's own timing at the slow and fast corners with placement-estimated parasitics and propagated clocks, not from sign-off.
+
+Chains at placement (run 5)
+---------------------------
+
+Placement now stitches the 16 chains right after global placement.
+All 13,808 scan flops are on a chain, in lengths of 880 or 881 on the 14 core chains, 891 on chain 14 and 587 on chain 15, and the floorplan check traces every chain back from its ``scan_out``.
+The scan ports got buffers and repair, and clk_core WNS after placement came out at -0.52 ps.
+
+First tree: scan_en without buffers (run 6)
+-------------------------------------------
+
+The tree stage leaves ``scan_en`` free so that shift paths are repaired too, and the first run showed at once that it had no buffer tree::
+
+    max capacitance
+    scan_en                               184.32 19172.11 -18987.79 (VIOLATED)
+
+Placement had ``scan_en`` under case analysis, so ``buffer_ports`` skipped it and repair never saw its 13,800 loads.
+Placement now leaves ``scan_en`` free as well and buffers ``test_mode`` by hand (run 7, clk_core WNS -3.39 ps, 90,855 cells).
+That run also repaired 10,415 hold endpoints with 10,532 buffers.
+
+Hold buffers on shift paths (runs 8 and 9)
+------------------------------------------
+
+With ``scan_en`` buffered, hold repair still inserted 14,994 buffers for 8,136 endpoints, which would have taken the block over its cell ceiling of 104,000.
+A count of the hold endpoints within 15 ps on a tree built before stitching gave the causes:
+
+===================================  =========  =======================================================
+endpoints                            count      cause
+===================================  =========  =======================================================
+SI, each flop's own QN looped back   3,556      slack +13 ps, below the flow's 15 ps margin
+D, slack below -50 ps                125        ADC port registers: data 100 ps after the pin edge
+D, slack -50 to 0 ps                 602        skew between branches of the tree
+D, slack 0 to 15 ps                  1,343      only the flow's margin
+===================================  =========  =======================================================
+
+A shift path from QN to the next SI has no logic, so once the chains were stitched across branches of the tree its hold slack was the skew between them, up to 200 ps.
+Two changes followed in run 9.
+After the tree is built, each chain keeps its flops but is reordered so that the flops under one leaf buffer follow each other, leaves taken nearest first (``flow/restitch.tcl``), which removed 137 buffers that only served the old order.
+The hold margin went from 15 ps to 5 ps, since the constraints already carry sign-off's 10 ps hold uncertainty.
+Hold endpoints fell from 8,136 to 2,455 and hold buffers from 14,994 to 8,312.
+
+Of those 8,312 buffers, about 1,260 sit on the 97 ADC inputs (13 each) and 675 more in front of the ADC port registers, about 910 on shift paths and about 540 in the correlator.
+The ADC inputs change 100 ps after the clk_adc edge at the pin, and the ADC port registers are clocked about 470 ps after it, so each input needs about 350 ps of delay.
+
+Long leaf wires in the clk_core tree (run 10)
+---------------------------------------------
+
+The reordered chains first left long scan wires without repair (835 ps slew at ``scan_out_buffer[14]/A``), so the tree stage now runs ``repair_design`` after reordering.
+Setup was still -41.9 ps (TNS -777 ps) after repair, and the worst paths all start at flops whose leaf buffer sits at the end of a long wire from the last level of the H-tree::
+
+    19   77.7   13.6   30.9  404.4 ^ clkbuf_4_1_0_core_clock_regs/Y (BUFx12f_ASAP7_75t_SL)
+    20   18.6   46.1  232.8  637.2 ^ clkbuf_leaf_23_core_clock_regs/Y (BUFx12f_ASAP7_75t_SL)
+
+The last H-tree level drives 11 to 20 leaf buffers over up to 80 fF of wire, and the farthest leaf arrives up to 230 ps after the nearest.
+The ungated branch also carries five delay buffers (about 100 ps) that balance it against the branches behind the correlator's clock gates.
+So clk_core insertion is 410 to 640 ps and skew about 230 ps, against 350 ps and 80 ps.
+Two tree-builder settings were tried on the same placement. A second clustering level gave exactly the same tree and repair result.
+Buffers every 40 um with branching-point buffers every 20 um made the latest clk_core arrival later (575 ps against 540 ps in one tree-only measurement over both corners).
+The tree is the main open item of the block: the last level needs to drive nearby leaves only, the gated branches need to start earlier rather than the free branch later, and clk_adc needs its planned one or two levels so that the ADC inputs need no delay chains.
+
+=====  ===========  =========  =========  ==============  ==============
+run    clk_core     hold       hold       setup WNS       setup TNS
+       skew (ps)    endpoints  buffers    after (ps)      after (ps)
+=====  ===========  =========  =========  ==============  ==============
+6      232          10,415     10,532     -15.9           -27
+8      264          8,136      14,994
+9      265          2,455      8,312      -41.9           -778
+10     265          2,455      8,312      -41.9           -777
+=====  ===========  =========  =========  ==============  ==============
+
+The skew column is the tree builder's report of setup skew at the slow corner, which includes 30 ps of uncertainty.

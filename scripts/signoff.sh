@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# Whole sign-off of the routed block and the project's own checks, one verdict line each
+set -u
+cd "$(dirname "$0")/.."
+threads=${THREADS:-8}
+out=build/signoff_checks
+mkdir -p $out
+rm -f $out/*.result
+
+check() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > $out/$name.log 2>&1; then
+    echo "PASS $name ($((SECONDS - start)) s)" | tee $out/$name.result
+  else
+    echo "FAIL $name ($((SECONDS - start)) s): $(grep -v '^\s*$' $out/$name.log | tail -n 1)" | tee $out/$name.result
+  fi
+}
+
+# signoff exits 0 on OPEN as well, so only the verdict SIGNOFF PASS counts here
+whole_signoff() {
+  signoff run signoff/lishui_acq.toml -j "$threads"
+  [ "$(grep -v '^\s*$' $out/signoff.log | tail -n 1)" = "SIGNOFF PASS" ]
+}
+
+routed_floorplan() {
+  DATABASE=build/lishui_acq/final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+}
+
+check signoff whole_signoff
+check scan_shift sh tests/scan/run.sh build/lishui_acq/final.v build/lishui_acq/scan_chains_cts.tsv
+check reset_x bash tests/reset_x/run.sh
+check clock_tree bash scripts/clock_report.sh
+check floorplan routed_floorplan
+
+passed=$(grep -c '^PASS' $out/*.result | awk -F: '{sum += $2} END {print sum}')
+failed=$(grep -c '^FAIL' $out/*.result | awk -F: '{sum += $2} END {print sum}')
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
