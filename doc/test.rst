@@ -153,3 +153,14 @@ Placement stitches each chain in a vertical strip of the core, south through the
 Once the clock trees are built, each chain keeps its flops but is reordered so that flops under one leaf buffer of the tree follow each other, with the leaves taken nearest first.
 Shift paths then mostly start and end under one leaf, where skew is small, and hold repair needs fewer buffers on them.
 The floorplan check traces every chain back from its ``scan_out`` and fails on a break, a loop, a flop of another domain, a synchronizer's first stage at the end, or a scan flop on no chain.
+
+Shift simulation
+~~~~~~~~~~~~~~~~
+
+``tests/scan/run.sh`` shifts a pseudo-random pattern through all 16 chains of a netlist at once, in four-state Icarus with cell models that Yosys makes from the kit's Liberty and our own model of the clock gate.
+It holds ``test_mode`` and ``scan_en`` high and runs all three functional clocks, so that both controllers' synchronizers settle, and shifts at 100 MHz for the longest chain plus 256 cycles.
+For each chain it finds the delay at which ``scan_out`` repeats ``scan_in`` and checks it against the chain's listed length and parity, with no known value before that delay and no X after it.
+It ends with ``SCAN SHIFT PASS`` or ``SCAN SHIFT FAIL``.
+CI runs it on the placed netlist, and ``make signoff`` on the routed one with the chain list written after the tree.
+To see that it can fail, ``tests/scan/fault.sh`` bypasses most of chain 5 in a copy of the netlist (``tests/faults/scan_chain_bypass.tsv``), and the run must then fail on chain 5 alone.
+The simulation has no delays, so hold and skew in shift are left to static timing.

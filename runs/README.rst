@@ -3,19 +3,33 @@ Runs
 
 Each row is a run of the flow that decided something.
 WNS and TNS are clk_core setup at SS with 5% OCV and 30 ps uncertainty, with ideal clocks before the clock tree.
-Hold is the worst hold slack at FF, also with ideal clocks and before any hold repair.
-Overflow and DRC are blank until routing runs.
+Hold is the worst hold slack at FF, also with ideal clocks and before any hold repair, until run 5.
+From the clock tree on (stage cts and later), WNS, TNS and hold are the worst over every clock at both corners with propagated clocks, after repair, from the flow's own timing.
+Overflow and DRC are blank until routing runs. DRC is the router's violation count in run 11 and the judged markers of sign-off's deck from run 12 on.
+The sign-off rows (12 on) give setup and hold from sign-off's own extraction and timing, worst over modes and corners, and TNS is the total of the functional misses at SS.
 
-=====  ==========  =======  ====  ========  ========  ========  ========  ===  ==========  ======  ===================================
-run    commit      columns  stage  WNS (ps)  TNS (ps)  hold (ps) overflow  DRC  area (um2)  cells   record
-=====  ==========  =======  ====  ========  ========  ========  ========  ===  ==========  ======  ===================================
-1      (tree)      13       synth                                               28,686      91,259  synthesis.rst
-2      (tree)      13       place  -51.8     -493      -17.2                    13,528      93,782  placement.rst
-3      ca099d8     13       place  -63.7     -686      -17.3                    13,522      93,850  placement.rst
-4      65bbeaa     12       place  -2.6      -5.5      -17.2                    13,125      90,330  placement.rst
-=====  ==========  =======  ====  ========  ========  ========  ========  ===  ==========  ======  ===================================
+===  =========  =======  =======  ========  ========  =========  ========  ===  ==========  =======  =============
+run  commit     columns  stage    WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  area (um2)  cells    record
+===  =========  =======  =======  ========  ========  =========  ========  ===  ==========  =======  =============
+1    (tree)     13       synth                                                  28,686      91,259   synthesis.rst
+2    (tree)     13       place    -51.8     -493      -17.2                     13,528      93,782   placement.rst
+3    ca099d8    13       place    -63.7     -686      -17.3                     13,522      93,850   placement.rst
+4    65bbeaa    12       place    -2.6      -5.5      -17.2                     13,125      90,330   placement.rst
+5    0e788b4    12       place    -0.52                                         13,135      90,418   cts.rst
+6    (tree)     12       cts      -15.9     -27       +10.1                                          cts.rst
+7    8a2635e    12       place    -3.39     -14.4     -17.2                     13,183      90,855   cts.rst
+8    (tree)     12       cts                                                                         cts.rst
+9    (tree)     12       cts      -41.9     -778      +5.0                                           cts.rst
+10   (tree)     12       cts      -41.9     -777      +5.0                                           cts.rst
+11   (tree)     12       route    -71.5     -2,264    +8.7       0         0    14,209      101,893  route.rst
+12   (tree)     12       signoff  -54.6     -1,280    -211                 0    14,209      101,893  signoff.rst
+13   (tree)     12       signoff  -54.6     -1,280    -211                 0    14,209      101,893  signoff.rst
+14   8ae41a6    12       signoff  -54.6     -1,280    -46.8                0    14,209      101,893  signoff.rst
+15   (tree)     12       signoff  -54.6     -1,280    -46.8                0    14,209      101,893  signoff.rst
+===  =========  =======  =======  ========  ========  =========  ========  ===  ==========  =======  =============
 
 Area is that of the standard cells without taps, except in run 1, where it is the synthesis report's area with the macros.
+A commit of "(tree)" means the working tree of the commit above it with the stage's scripts still changing; each record says what changed.
 Run 4 ran on the RTL, flow and functional constraints that commit 65bbeaa holds, two of whose RTL edits were committed after the run unchanged.
 Runs 1 and 2 were made on the working tree of commit 76b99b3 while its units were still changing, with the clock controllers' enables held by a flow setting in place of the later RTL fix.
 

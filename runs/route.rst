@@ -56,6 +56,9 @@ The scan shift simulation passes on the routed netlist in all 16 chains, with th
 What was run and what was not
 -----------------------------
 
-Runs 10 and 11 used the scripts of the commit that records them, except that the placement they start from (run 7) still had 14 unloaded buffers in front of SI pins and no functional budget on the scan ports.
-Placement now removes those buffers, and the functional constraints now time the scan ports.
-The stages were run one by one from the same databases, not as one ``make signoff`` from a clean checkout.
+The tree, route and finishing stages of run 10 and run 11 are those of commit 8ae41a6.
+The database they start from differs from what that commit builds in three ways.
+Its placement (run 7) still had 14 unloaded buffers in front of SI pins, which placement now removes.
+Its scan port buffers had brackets in their names, which a one-off odb script renamed in the final database before sign-off (signoff.rst); the stitching stage now gives the new names itself.
+And the functional constraints gave the scan ports no budget yet, so the flow never repaired their hold.
+The stages were run one by one, the finishing stage and the GDS by hand with the Makefile's commands, not as one ``make signoff`` from a clean checkout, and no rebuild of the changed placement has been routed.

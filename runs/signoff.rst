@@ -1,0 +1,109 @@
+Whole sign-off of the first routed block
+========================================
+
+Runs 12 to 15 are whole ``signoff run signoff/lishui_acq.toml`` runs on the routed database of run 11 (route.rst), each with ``-j 12``.
+Each run took 20 to 28 minutes.
+Between them only names in the database, the sign-off configuration and the test-mode constraints changed, never the layout.
+
+Run 12
+------
+
+The first run failed on four checks that had nothing to do with the layout's quality::
+
+    FAIL  structure    fail constant_output: ... hresp
+                       fail unread_input: ... haddr[0], haddr[1], htrans[0]
+    FAIL  crossings    fail unlisted/func: 5162 crossings with no [[crossing]] entry
+    ERROR power        the parasitics do not fit the layout (instance scan_out_buffer\[11\]:A not found)
+    FAIL  parasitics   fail SS: 64 of 103489 loaded nets have no or partial parasitics
+
+The scan port buffers and their nets had brackets in their names (``scan_out_buffer[11]``), which the extracted parasitics escape and then no longer match.
+The 64 nets are exactly the four nets at the ends of each of the 16 chains.
+The stitching stage now names them ``scan_out_buffer_11`` and so on, and for this database a one-off odb script renamed the 16 instances of each kind and the 16 buffered input nets before the DEF, netlist and GDS were written again.
+The AHB pins that the register file never reads (``haddr[1:0]``, ``htrans[0]``) and the tied ``hresp`` are now listed under ``[[allow]]``, and the crossings (FIFO pointers and gap handshake, configuration and status handshakes, resets, test select and the scan outputs in capture) under ``[[crossing]]`` in the sign-off configuration.
+
+The run also showed the timing of the test modes::
+
+    fail hold/shift/SS: -0.18598 ns, u_ingest.u_fifo.write_pointer[3]$_SDFFE_PP0P_/QN to
+         u_ingest.u_fifo.u_write_pointer_sync.sync_stage[3]$_DFF_P_/D; 421 of 29271 endpoints miss
+    fail output_setup/capture/SS: -4.3468 ns, u_ingest.port_data[36]$_DFF_P_/QN to scan_out[14]
+    fail setup/capture/SS: -4.0119 ns, scan_in[14] to u_adc_core_reset.u_sync.sync_stage[0]$_DFF_P_/SI
+    fail hold/capture/SS: -0.21115 ns, scan_en to u_occ_core.u_scan_enable_sync.sync_stage[0]$_DFF_P_/D
+
+In shift the three domains run on one scan clock, so the functional crossings became hold checks between the domains' trees.
+No chain crosses a domain and every flop loads SI in shift, so those paths end on D pins that shift never loads, and the shift constraints now drop their hold relation.
+In a fast capture the scan ports face a fast clock, although no fast flop loads SI then and scan_out is read only in the next shift.
+The capture constraints now drop those paths and the hold relation of scan_en into the controllers' synchronizers.
+
+Run 13
+------
+
+With those changes, structure, crossings, power, parasitics and IR drop passed, and so did hold in shift apart from the scan inputs.
+Two of the new test-mode constraints were wrong::
+
+    FAIL  constrained  fail crossings/capture: clk_scan_bus to clk_core_occ: no bound on the paths to
+                       u_detect.result_count[1]$_SDFFE_PN0P_/SI, ...
+    fail hold/capture/SS: -0.21115 ns, scan_en to u_occ_core.u_scan_enable_sync.sync_stage[0]$_DFF_P_/D
+
+False paths took the bound off the crossings between the scan ports and the fast clocks, so they became maximum delays of one clk_scan period with no hold relation.
+The controllers' synchronizers run on the raw fast clocks (``clk_core``, ``clk_adc``), not on the controllers' outputs, so the hold exception on scan_en now names those clocks too.
+
+Runs 14 and 15
+--------------
+
+Run 14, on the constraints and configuration of commit 8ae41a6, passed 24 checks and failed three, all of them on the layout or the netlist rather than on the constraints::
+
+    FAIL  slack   setup/func/SS: -0.054592 ns, u_cophase.u_cordic.step[1]$_SDFF_PN0_/QN to
+                  u_cophase.u_cordic.x[21]$_DFFE_PP_/D; 42 of 29274 endpoints miss, by 1.28 ns in all
+                  hold/func/SS: -0.046814 ns, scan_in[7] to u_regs.status_snapshot[156]$_DFFE_PP_/SI
+                  hold/shift/SS: -0.031627 ns, scan_in[7] to u_regs.status_snapshot[156]$_DFFE_PP_/SI
+                  hold/capture/FF: -0.005105 ns, u_detect.u_far_delay.stage[236]$_DFF_P_/QN to
+                  u_fold_ctrl.config_process[2]$_DFFE_PP_/SI; 15 of 29831 endpoints miss
+    FAIL  clocks  slew/func/TT: 155.37 ps (at most 60), u_fold_ctrl.finish_count[0]$_SDFFE_PP0P_/CLK; 15 of 13820 pins over
+    FAIL  rtl     registers: 19 of 14054 registers' next states differ from the RTL: u_detect.cell_lag[8], ...
+    OPEN  sdc     input_delay/func, output_delay/func (scan ports, see below)
+
+The setup misses start at the latest leaves of the clk_core tree (cts.rst).
+The scan inputs got functional budgets after the layout was built, so the flow never repaired their hold, and the capture misses are shift paths that capture times because scan_en stays free there, while the flow repairs hold in functional mode only.
+The 15 flops with slow clock edges hang straight on a branch net of the H-tree (``clknet_4_6_0_core_clock_regs``, 17 loads over 64 x 58 um), next to the leaf buffers it drives.
+The rtl check proves 19 registers of the detector different from the RTL and finds no partner for 7 RTL registers (``u_detect.reduced[0]`` and others) or for 8 recoded state registers of the estimator.
+Equivalence with the synthesized netlist and gate-level simulation of every bench run on both netlists pass, so synthesis, not layout, made the difference.
+The 7 RTL registers without a partner are low bits of the detector's carry-save sums (``reduced``), and the 19 that differ are fed by them.
+Most likely synthesis found those bits constant and removed them, so that the proof leaves the RTL's copies free, but this has not been shown.
+If so, registering only the live bits in the RTL removes the difference, and the recoded state registers need their names kept; neither has been done.
+
+The limits give the scan ports their 4 ns budget in shift and capture only, so in functional mode, where sign-off still wants every port timed, no budget exists, and each chain's ports take the budget of its domain's interface.
+That item stands open in signoff/pending with the reason that the limits leave out a mode that the specification's "Scan ports: 4 ns" does not.
+
+Run 15 repeated run 14 with the misses above listed in signoff/pending, and ended ``SIGNOFF OPEN lishui_acq (not signed off): 24 passed; open: rtl, slack, clocks, sdc``.
+
+=============================  ==============================
+figure (run 15)                value
+=============================  ==============================
+setup, worst                   -54.6 ps (func and capture, SS)
+hold, worst                    -46.8 ps (func, SS)
+clock latency, clk_core        465 ps mean at SS in shift and capture (sign-off's figure)
+clock skew                     110.6 ps
+port skew                      25.6 ps
+power                          118.2 mW (macros 87.2 mW as stated)
+IR drop                        1.11% (7.8 mV)
+DRC                            0 judged markers (74,594 in stock rules)
+LVS                            pass
+wire length                    663,076 um
+=============================  ==============================
+
+Areas and outline
+-----------------
+
+=========================================  ==================
+figure                                     value
+=========================================  ==================
+standard cells, routed (taps, fill aside)  14,209 um2
+macros (8 of 16.72 x 84.0, 2 of 33.25)     16,822 um2
+taps                                       about 235 um2
+core                                       290.74 x 181.44 um
+die                                        295.06 x 185.76 um
+utilization, routed                        59.27%
+=========================================  ==================
+
+At 56% the routed content (31,266 um2) would need a core of 55,830 um2, about 299 x 187 um at 1.6:1.
+The core was sized from the synthesized cells, before 1,200 um2 of repair, tree and hold buffers.
