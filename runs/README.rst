@@ -26,6 +26,7 @@ run  commit     columns  stage    WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  
 13   (tree)     12       signoff  -54.6     -1,280    -211                 0    14,209      101,893  signoff.rst
 14   8ae41a6    12       signoff  -54.6     -1,280    -46.8                0    14,209      101,893  signoff.rst
 15   (tree)     12       signoff  -54.6     -1,280    -46.8                0    14,209      101,893  signoff.rst
+16   8ae41a6    12       signoff  -52.4     -1,188    -4.2       0         0    14,218      101,992  signoff.rst
 ===  =========  =======  =======  ========  ========  =========  ========  ===  ==========  =======  =============
 
 Area is that of the standard cells without taps, except in run 1, where it is the synthesis report's area with the macros.

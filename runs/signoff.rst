@@ -91,6 +91,31 @@ LVS                            pass
 wire length                    663,076 um
 =============================  ==============================
 
+Run 16: make signoff from a clean checkout
+------------------------------------------
+
+Run 16 rebuilt the block from a fresh clone of commit 8ae41a6: ``bash .ci/run`` (11 passed, 0 failed), then ``make gds THREADS=8`` and ``make signoff THREADS=12``.
+This placement has the later fixes, so the flow repaired hold on the scan inputs, and the port buffers had their new names.
+Detailed routing ended with no violations (101,992 cells, 9,637 hold buffers, 663,185 um of wire).
+The whole sign-off run ended::
+
+    SIGNOFF FAIL lishui_acq (not signed off): 23 passed; failed: slack, record; open: rtl, clocks, sdc
+
+=====================  ==========================================================
+item                   run 16
+=====================  ==========================================================
+setup/func/SS          -52.4 ps, 38 endpoints (TNS -1.19 ns), the CORDIC paths again
+hold/func, shift/FF    -4.2 ps, 11 and 12 endpoints, correlator result to drain register
+hold/capture/FF        -4.2 ps, 11 endpoints, the same paths
+clocks slew/TT         148.9 ps at 15 flops, as in run 15
+record                 the commit had no runs/signoff.csv yet
+lock                   N/A: the clone had no locked copy beside it
+=====================  ==========================================================
+
+The scan-input hold misses of run 15 are gone, and the hold misses left are 4 ps.
+The capture row of signoff/pending came after that commit, which is why slack failed rather than stood open there.
+Of the project's own checks, the scan shift simulation passed on the routed netlist; the reset simulation, the clock-tree report and the routed floorplan check were still running when these results were recorded.
+
 Areas and outline
 -----------------
 

@@ -15,7 +15,7 @@ It has been built once at full size to GDS: scan chains stitched by placement, c
 That run ends SIGNOFF OPEN: every check that fails is listed in signoff/pending with its figure, and the block stays unsigned until they pass.
 
 Figures below come from the routed database of run 11 and the whole sign-off run 15 of runs/README.rst, on the constraints and sign-off configuration of commit `8ae41a6` with the pending list of the commit after it (runs/route.rst says which scripts built that database, and runs/signoff.rst what changed between the sign-off runs).
-The stages were run one by one, not as one `make signoff` from a clean checkout.
+The stages were run one by one for runs 11 to 15. Run 16 then rebuilt the block from a fresh clone of `8ae41a6` with `make gds` and `make signoff`. The routing had no violations. Setup was -52.4 ps and hold -4.2 ps. The verdict was SIGNOFF FAIL on slack, because the capture row of the pending list came after that commit, and on record. The scan shift simulation passed. runs/signoff.rst has the rest.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -59,7 +59,7 @@ The measured areas and the outline that 56% would give are in runs/signoff.rst.
 - Hold in capture on shift paths (-5.1 ps at FF), since the flow repairs hold in functional mode only.
 - The limits give the scan ports no functional-mode budget, so `sdc` stays open on them (signoff/pending).
 - Routed utilization 59.27% against the 56% target, from the hold buffers; the ADC inputs alone take about 1,900 of them, because clk_adc reaches its port registers about 350 ps after the pin.
-- `make signoff` from a clean checkout in one piece.
+- `make signoff` from a clean checkout (run 16) ran the whole sign-off and the scan shift simulation, but its reset, clock-tree and floorplan checks were not recorded before this landing.
 - The hand-off views (LEF, Liberty, SPEF) are not built yet.
 
 ## Tools
