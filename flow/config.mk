@@ -27,5 +27,6 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 
 # mapping
 export SYNTH_HIERARCHICAL = 0
-export SYNTH_ARGS = -noabc
+# State machines keep their encoding. Recoding left binary copies of the state that the RTL comparison could not pair.
+export SYNTH_ARGS = -noabc -nofsm
 export ADDER_MAP_FILE =

@@ -30,7 +30,10 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list {BUFx12f_ASAP7_75t
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -balance_levels \
   -repair_clock_nets
 
-# each macro onto the nearest leaf of the tree under its own root
+# leaves of the register trees
+# A leaf is a clock buffer whose output drives flops and no further buffer. Macros go on the nearest leaf under
+# their own root. The tree builder also hangs a lone flop straight on an H-tree branch net, where its clock slew
+# came out at 149 ps against 60 ps, so such flops move onto the nearest leaf too.
 proc tree_root {net} {
   while {1} {
     set driver [$net getFirstOutput]
@@ -40,30 +43,47 @@ proc tree_root {net} {
     set net [[[$driver getInst] findITerm A] getNet]
   }
 }
-foreach {macro root} $macro_clocks {
-  set pin [$macro findITerm clk]
+
+proc drives_buffer {net} {
+  foreach load [$net getITerms] {
+    if {[[$load getMTerm] getName] eq "A" && [string match BUF*_SL [[[$load getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc is_flop {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match SDFH* $master] || [string match DFFHQN* $master]}]
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match BUF*_SL [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [drives_buffer $net]} {
+    continue
+  }
+  foreach load [$net getITerms] {
+    if {[[$load getMTerm] getName] eq "CLK" && [is_flop [$load getInst]]} {
+      lappend leaves [list $net [tree_root $net] {*}[$inst getLocation]]
+      break
+    }
+  }
+}
+
+proc move_to_leaf {pin root} {
   set pin_box [$pin getBBox]
   set best_net NULL
   set best_distance 1e12
-  foreach inst [$block getInsts] {
-    if {![string match BUF*_SL [[$inst getMaster] getName]]} {
+  foreach leaf $::leaves {
+    lassign $leaf net leaf_root x y
+    if {$leaf_root ne $root} {
       continue
     }
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set is_leaf 0
-    foreach load [$net getITerms] {
-      if {[[$load getMTerm] getName] eq "CLK" && [string match SDFH* [[[$load getInst] getMaster] getName]]} {
-        set is_leaf 1
-        break
-      }
-    }
-    if {!$is_leaf || [tree_root $net] ne $root} {
-      continue
-    }
-    lassign [$inst getLocation] x y
     set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
     if {$distance < $best_distance} {
       set best_distance $distance
@@ -71,11 +91,33 @@ foreach {macro root} $macro_clocks {
     }
   }
   if {$best_net eq "NULL"} {
-    error "no leaf of [$root getName] for [$macro getName]"
+    puts "no leaf of [$root getName] for [[$pin getInst] getName]"
+    return 0
   }
+  $pin disconnect
   $pin connect $best_net
-  puts "[$macro getName] clock on [$best_net getName], [format %.1f [ord::dbu_to_microns $best_distance]] um away"
+  puts "[[$pin getInst] getName] clock on [$best_net getName], [format %.1f [ord::dbu_to_microns $best_distance]] um away"
+  return 1
 }
+
+foreach {macro root} $macro_clocks {
+  if {![move_to_leaf [$macro findITerm clk] $root]} {
+    error "macro [$macro getName] has no clock"
+  }
+}
+
+set stray 0
+foreach inst [$block getInsts] {
+  if {![is_flop $inst]} {
+    continue
+  }
+  set pin [$inst findITerm CLK]
+  set net [$pin getNet]
+  if {$net ne "NULL" && [drives_buffer $net]} {
+    incr stray [move_to_leaf $pin [tree_root $net]]
+  }
+}
+puts "flops moved off branch nets: $stray"
 
 # scan chains by leaf
 source flow/restitch.tcl

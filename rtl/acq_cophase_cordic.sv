@@ -143,8 +143,40 @@ module acq_cophase_cordic
   assign shifted_y = $signed(y[20:0]) >>> step;
   assign shifted_ux = $signed(ux) >>> step;
   assign shifted_uy = $signed(uy) >>> step;
-  assign turned_x = upward ? x[20:0] + shifted_y : x[20:0] - shifted_y;
-  assign turned_y = upward ? y[20:0] - shifted_x : y[20:0] + shifted_x;
+
+  // The turns go through prefix adders because as ripple chains behind the shifters they missed the
+  // slow corner by 52 ps. A difference adds the inverted operand, and its carry in rides on an extra
+  // low bit that is set in both operands.
+  logic        carry_x;
+  logic        carry_y;
+  logic [20:0] addend_x;
+  logic [20:0] addend_y;
+  logic [31:0] sum_x;
+  logic [31:0] sum_y;
+
+  assign carry_x = !upward;
+  assign carry_y = upward;
+  assign addend_x = upward ? shifted_y : ~shifted_y;
+  assign addend_y = upward ? ~shifted_x : shifted_x;
+
+  acq_prefix_adder #(
+    .LEVELS (5)
+  ) u_turn_x (
+    .a   ({10'd0, x[20:0], carry_x}),
+    .b   ({10'd0, addend_x, carry_x}),
+    .sum (sum_x)
+  );
+
+  acq_prefix_adder #(
+    .LEVELS (5)
+  ) u_turn_y (
+    .a   ({10'd0, y[20:0], carry_y}),
+    .b   ({10'd0, addend_y, carry_y}),
+    .sum (sum_y)
+  );
+
+  assign turned_x = sum_x[21:1];
+  assign turned_y = sum_y[21:1];
 
   // vector being turned
   always_ff @(posedge data_clock) begin

@@ -29,14 +29,15 @@ module acq_detect
   localparam int DIGITS = 6;
   localparam int TERMS = 8;
   localparam int PRODUCT_ROWS = TERMS * DIGITS;
-  localparam int SUM_ROWS = PRODUCT_ROWS + TERMS + 1;
+  localparam int SUM_ROWS = PRODUCT_ROWS + TERMS;
   localparam int SUM_WIDTH = 31;
   localparam int PARTIAL_ROWS = 8;
   localparam int MAGNITUDE_WIDTH = 18;
   localparam int TEST_WIDTH = 27;
 
   // Each Booth row carries its sign as an inverted top bit, and the -2^17
-  // that this leaves out of every row is added back once as a constant row.
+  // that this leaves out of every row is added back once, in the first sign
+  // row. As a row of its own it left a constant one in the partial registers.
   localparam longint ROW_BIAS_VALUE = (longint'(1) << SUM_WIDTH)
                                       - longint'(TERMS * 1365) * (longint'(1) << 17);
   localparam logic [SUM_WIDTH-1:0] ROW_BIAS = ROW_BIAS_VALUE[SUM_WIDTH-1:0];
@@ -92,8 +93,8 @@ module acq_detect
   // Values derived from the settings
   logic [4:0] training;
   logic [7:0] reach;
-  logic [9:0] reach_wrap;
-  logic [9:0] window_wrap;
+  logic [7:0] reach_wrap;
+  logic [7:0] window_wrap;
   logic [5:0] guard_span;
   logic [7:0] pairs_even;
   logic [7:0] pairs_odd;
@@ -102,10 +103,12 @@ module acq_detect
 
   assign training = 5'd2 << settings.train;
 
+  // Both wraps lie between 866 and 1016, so bits 9:8 are always set and are
+  // not registered.
   always_ff @(posedge datapath_clock) begin
     reach <= 8'(settings.window) + 8'(settings.guard) + 8'(training);
-    reach_wrap <= 10'(LAGS) - 10'(settings.window) - 10'(settings.guard) - 10'(training);
-    window_wrap <= 10'(LAGS) - 10'(settings.window);
+    reach_wrap <= 8'(10'(LAGS) - 10'(settings.window) - 10'(settings.guard) - 10'(training));
+    window_wrap <= 8'(10'(LAGS) - 10'(settings.window));
     guard_span <= 6'({settings.guard, 1'b0}) + 6'({training, 1'b0});
     pairs_even <= 8'((9'(settings.window) + 9'({settings.guard, 1'b0}) + 9'({training, 1'b0}) + 9'd2) >> 1);
     pairs_odd <= 8'((9'(settings.window) + 9'({settings.guard, 1'b0}) + 9'({training, 1'b0}) + 9'd3) >> 1);
@@ -126,9 +129,9 @@ module acq_detect
   logic [9:0] second_start;
   logic [9:0] window_start;
 
-  assign second_start = (peak_lag >= 10'(reach)) ? peak_lag - 10'(reach) : peak_lag + reach_wrap;
+  assign second_start = (peak_lag >= 10'(reach)) ? peak_lag - 10'(reach) : peak_lag + {2'b11, reach_wrap};
   assign window_start = (peak_lag >= 10'(settings.window)) ? peak_lag - 10'(settings.window)
-                                                            : peak_lag + window_wrap;
+                                                            : peak_lag + {2'b11, window_wrap};
 
   // Read sequence
   // Pair m of lags 2m and 2m+1 takes an A read (antennas 0 and 2, word q)
@@ -279,12 +282,10 @@ module acq_detect
         end
 
         if (k == DIGITS - 1) begin : g_last
-          assign sum_rows[o][PRODUCT_ROWS + t] = SUM_WIDTH'(negative[k]) << (2 * k);
+          assign sum_rows[o][PRODUCT_ROWS + t] = (SUM_WIDTH'(negative[k]) << (2 * k)) | ((t == 0) ? ROW_BIAS : '0);
         end
       end
     end
-
-    assign sum_rows[o][SUM_ROWS - 1] = ROW_BIAS;
 
     acq_detect_compress #(
       .WIDTH   (SUM_WIDTH),
