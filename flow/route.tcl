@@ -21,9 +21,9 @@ global_route -congestion_iterations 50 -congestion_report_file $build/8_congesti
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 74
-# Detailed routing took up to 14 ps of hold slack at the fast corner from what global routing promised, so hold
-# gets 15 ps of margin here.
-repair_timing -hold -hold_margin 15 -max_utilization 74 -max_buffer_percent 30
+# Hold gets 10 ps of margin here. Detailed routing then took up to 14 ps at FF from what global routing promised,
+# but a 15 ps margin brought 5,583 endpoints into repair, whose buffers would have passed the cell ceiling.
+repair_timing -hold -hold_margin 10 -max_utilization 74 -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/8_congestion_repair.rpt
