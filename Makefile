@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 	WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) CORR_COLUMNS=$(CORR_COLUMNS) \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
-.PHONY: all synth floorplan scan pdn place cts route eco finish gds signoff power-sources ci-place check-floorplan \
+.PHONY: all synth floorplan scan pdn place cts route finish gds signoff power-sources ci-place check-floorplan \
 	check-sdc unit-cells image image-routed clean FORCE
 
 all: gds
@@ -36,7 +36,6 @@ pdn: $(BUILD)/4_pdn.odb
 place: $(BUILD)/5_place.odb
 cts: $(BUILD)/7_cts.odb
 route: $(BUILD)/8_route.odb
-eco: $(BUILD)/8_eco.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -60,8 +59,7 @@ $(BUILD)/cts.inputs: $(BUILD)/5_place.odb $(SETUP) flow/parasitics.tcl flow/timi
 	flow/unloaded_buffers.tcl constraints/func.sdc
 $(BUILD)/route.inputs: $(BUILD)/7_cts.odb $(SETUP) flow/parasitics.tcl flow/timing.tcl flow/route.tcl \
 	constraints/func.sdc
-$(BUILD)/eco.inputs: $(BUILD)/8_route.odb $(SETUP) flow/parasitics.tcl flow/timing.tcl flow/eco.tcl constraints/func.sdc
-$(BUILD)/finish.inputs: $(BUILD)/8_eco.odb $(SETUP) flow/finish.tcl
+$(BUILD)/finish.inputs: $(BUILD)/8_route.odb $(SETUP) flow/finish.tcl
 $(BUILD)/gds.inputs: $(BUILD)/final.odb
 
 # sequential libraries
@@ -104,9 +102,6 @@ $(BUILD)/7_cts.odb: $(BUILD)/cts.inputs
 
 $(BUILD)/8_route.odb: $(BUILD)/route.inputs
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/8_route.log
-
-$(BUILD)/8_eco.odb: $(BUILD)/eco.inputs
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/8_eco.log
 
 $(BUILD)/final.odb: $(BUILD)/finish.inputs
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/9_finish.log
