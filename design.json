@@ -18,6 +18,7 @@
     "rtl/acq_corr_column.sv",
     "rtl/acq_corr.sv",
     "rtl/acq_corr_seq.sv",
+    "rtl/acq_cophase_product.sv",
     "rtl/acq_cophase_multiplier.sv",
     "rtl/acq_cophase_cordic.sv",
     "rtl/acq_cophase.sv",

@@ -39,6 +39,8 @@ proc nearest_first {items start} {
   return $order
 }
 
+source flow/chain_end.tcl
+
 set block [ord::get_db_block]
 set chain_report [open $build/scan_chains_cts.tsv w]
 puts $chain_report "chain\tdomain\tlength\tfirst\tlast"
@@ -91,10 +93,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set here [[lindex $members end] getLocation]
   }
 
-  # A synchronizer's first stage never ends a chain.
-  if {[regexp {sync_stage\\?\[0\\?\]} [[lindex $order end] getName]]} {
-    set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
-  }
+  set order [end_on_plain_flop $order]
 
   # new connections
   set previous $start_net

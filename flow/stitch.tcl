@@ -42,10 +42,7 @@ proc chain_order {flops} {
   return $order
 }
 
-# A synchronizer's first stage may be metastable, so it never ends a chain, where it would reach scan_out.
-proc first_stage {inst} {
-  return [regexp {sync_stage\\?\[0\\?\]} [$inst getName]]
-}
+source flow/chain_end.tcl
 
 # port buffers as buffer_ports gives the other ports, placed at the pin for legalization to move
 # Their names carry no brackets, which extracted parasitics would escape and no longer match.
@@ -69,12 +66,7 @@ foreach {clock chains} $chain_plan {
     set first [expr {$index * $count / $chain_count}]
     set last [expr {($index + 1) * $count / $chain_count - 1}]
     set order [lmap flop [chain_order [lrange $flops $first $last]] {lindex $flop 0}]
-    if {[first_stage [lindex $order end]]} {
-      set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
-    }
-    if {[first_stage [lindex $order end]]} {
-      error "chain $chain ends on a synchronizer's first stage"
-    }
+    set order [end_on_plain_flop $order]
 
     # scan_in to the first SI, each QN to the next SI, the last QN to scan_out, through port buffers
     set input_port [$block findBTerm "scan_in\[$chain\]"]

@@ -74,3 +74,26 @@ run    clk_core     hold       hold       setup WNS       setup TNS
 =====  ===========  =========  =========  ==============  ==============
 
 The skew column is the tree builder's report of setup skew at the slow corner, which includes 30 ps of uncertainty.
+
+Lone flops and leaf clustering (run 17)
+---------------------------------------
+
+Sign-off run 16 found 15 flops whose clock edge took up to 149 ps at TT against 60 ps.
+The worst of them, ``u_fold_ctrl.finish_count[0]``, hung straight on the last H-tree net ``clknet_4_6_0_core_clock_regs`` beside the 15 leaf buffers that this net drives, because the tree builder leaves a cluster of one flop without a buffer.
+After the tree is built, the stage now moves every flop whose clock net also drives a tree buffer onto the nearest leaf of its own tree, as it already did with the SRAM clocks.
+On the placement of run 16 this moved 2 flops, whose slews at SS had been 153 ps and 135 ps.
+On the placement of run 17 the tree builder left no such flop.
+
+Three leaf clusterings were compared on one placement, each with the tree alone and wires estimated from placement at SS:
+
+==========================  ============  =====================  ==================  ==========
+clustering (flops, um)      clk_core      leaf buffer inputs     flop clock pins     setup WNS
+                            setup skew    over 320 ps            over 60 ps          (ps)
+==========================  ============  =====================  ==================  ==========
+10, 25                      260 ps        49                     6                   -75.3
+20, 40 (kept)               263 ps        33                     22                  -68.8
+30, 60                      244 ps        0                      77                  -66.1
+==========================  ============  =====================  ==================  ==========
+
+Fewer, larger clusters shorten the last H-tree level's star wires but slow the edges at the flops, which sign-off judges (60 ps at TT), while the leaf buffers' inputs are judged only against the library's 320 ps.
+No setting fixed both, so the tree keeps clusters of 20 flops within 40 um, and the long last level stays an open item.
