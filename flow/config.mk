@@ -12,7 +12,7 @@ export VERILOG_FILES = $(REPOSITORY)/rtl/acq_pkg.sv \
 	$(filter-out %/acq_pkg.sv, $(sort $(wildcard $(REPOSITORY)/rtl/*.sv)))
 export VERILOG_TOP_PARAMS = CORR_COLUMNS $(CORR_COLUMNS)
 export SDC_FILE = $(REPOSITORY)/constraints/func.sdc
-# ABC maps against 900 ps, since the placed estimator sums came out as ripple chains 64 ps short of 1000
+# The platform's ABC script does not map against this period: 800 ps gave exactly the netlist of 900 ps.
 export ABC_CLOCK_PERIOD_IN_PS = 900
 
 # libraries: the first Vt gives the flops, ties and taps
