@@ -27,11 +27,19 @@ run  commit     columns  stage    WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  
 14   8ae41a6    12       signoff  -54.6     -1,280    -46.8                0    14,209      101,893  signoff.rst
 15   (tree)     12       signoff  -54.6     -1,280    -46.8                0    14,209      101,893  signoff.rst
 16   8ae41a6    12       signoff  -52.4     -1,188    -4.2       0         0    14,218      101,992  signoff.rst
+17   8438916    12       place    -77.3     -970      -17.3                     13,252      91,602   signoff.rst
+17   8438916    12       cts      -92.8     -2,529    +5.0                                           signoff.rst
+17   3e0aab0    12       route    -116.7    -6,723    +9.7       0         0    14,189      101,577  signoff.rst
+17   fa8f98c    12       signoff  -91.8     -3,611    -8.2       0         0    14,189      101,577  signoff.rst
+18   1abc770    12       place    -67.7     -431      -16.9                     13,123      90,072   signoff.rst
 ===  =========  =======  =======  ========  ========  =========  ========  ===  ==========  =======  =============
 
 Area is that of the standard cells without taps, except in run 1, where it is the synthesis report's area with the macros.
 A commit of "(tree)" means the working tree of the commit above it with the stage's scripts still changing; each record says what changed.
 Run 4 ran on the RTL, flow and functional constraints that commit 65bbeaa holds, two of whose RTL edits were committed after the run unchanged.
 Runs 1 and 2 were made on the working tree of commit 76b99b3 while its units were still changing, with the clock controllers' enables held by a flow setting in place of the later RTL fix.
+
+Run 17 is one ``make signoff`` whose checkout moved from commit 8438916 to fa8f98c while it ran; each row names the commit whose scripts that stage ran (signoff.rst).
+Run 18 placed commit 1abc770's RTL on four threads; the same RTL as run 17 placed on four threads gave run 17's worst slack (-77.3 ps) exactly.
 
 The function checks are recorded in mutation.rst.

@@ -116,19 +116,72 @@ The scan-input hold misses of run 15 are gone, and the hold misses left are 4 ps
 The capture row of signoff/pending came after that commit, which is why slack failed rather than stood open there.
 Of the project's own checks, the scan shift simulation passed on the routed netlist; the reset simulation, the clock-tree report and the routed floorplan check were still running when these results were recorded.
 
+Run 17: make signoff after the fixes of run 16
+----------------------------------------------
+
+Each miss of run 16 asked for a change, and all of them went in before the clone (commit 8438916):
+
+==============================================================  ======================================================
+report line (run 16)                                            change
+==============================================================  ======================================================
+setup/func/SS -52.4 ps, ``u_cordic.step[1]`` to ``y[28]``,      the 21-bit turns go through Sklansky prefix adders
+a chain of 14 MAJx2 cells
+rtl registers: 19 differ, 7 and 8 without a partner             the wraps keep their 8 live bits, the bias joins the
+                                                                first sign row, and synthesis runs with ``-nofsm``
+clocks slew/TT 148.9 ps at ``u_fold_ctrl.finish_count[0]``,     after the tree, flops on a branch net move to the
+on ``clknet_4_6_0_core_clock_regs``                             nearest leaf (runs/cts.rst)
+hold/FF -4.2 ps after a 10 ps margin at global route            15 ps of margin there
+==============================================================  ======================================================
+
+The causes of the rtl misses came from a rerun of the synthesis steps with full logging, where ``opt_dff`` reported ``Setting constant 1-bit at position 29 on $flatten\u_detect.$driver$partial[0][6]`` and the same for ``window_wrap`` bits 8 and 9, and ``fsm_recode`` had kept binary copies of three state machines under generated names.
+
+Run 17 began as ``make route THREADS=8`` in a fresh clone of commit 8438916.
+Placement came out at -77.3 ps against run 16's -3.4 ps, now on the estimator's half products (``u_multiplier.ii_low[23]`` from ``a[4]``, 30 cells deep), and the tree stage left -92.8 ps.
+Hold repair after global routing then found 5,583 endpoints under the 15 ps margin, against 1,380 under 10 ps, and the stage was stopped, since their buffers would have taken the block past its ceiling of 104,000 cells.
+The checkout moved to commit 3e0aab0 (10 ps again) and make re-ran only the routing stage, whose inputs alone had changed.
+Global routing had no overflow and left -116.7 ps, and detailed routing ended with no violations after 33 minutes.
+The ECO stage of commit e03f860 ran next and broke the wiring of 640 nets (runs/eco.rst), so the checkout moved to commit fa8f98c, which takes it out, and make re-ran the fillers, the GDS and ``scripts/signoff.sh``::
+
+    SIGNOFF FAIL lishui_acq (not signed off): 22 passed; failed: rtl, clocks, electrical, record; open: slack, sdc
+    PASS clock_tree ... FAIL: CLOCK FAIL 8 (clk_core in every mode, clk_adc at SS)
+    FAIL floorplan: utilization 59.48% of 52516 um2
+    PASS reset_x
+    PASS scan_shift
+
+==========================  ==========================================================================
+item                        run 17
+==========================  ==========================================================================
+setup/func/SS               -91.8 ps, 127 endpoints (TNS -3.61 ns), ``g_multiplier[1].u_multiplier.a[4]`` to ``ii_high[23]``
+hold at FF, every mode      -8.2 ps, 18 endpoints, ``u_detect.u_far_delay.stage[68]`` to ``u_corr_seq.chresp_write_data[204]`` SI
+rtl registers               pass; only the pending row, which must now go, failed
+clocks slew/TT              66.6 ps at 3 flops (15 at up to 148.9 ps in run 16)
+clocks port_skew/FF         51.3 ps against 50 ps at 2 of 142 clk_core port registers
+electrical slew/FF          328 ps against 320 ps at 18 pins of the fold read-data select net ``net17122`` (48 loads)
+record                      against run 15's figures; runs/signoff.csv now holds run 17's
+drc, lvs, ir, parasitics    pass (0 judged markers, 73,151 in stock rules; IR 1.04%)
+==========================  ==========================================================================
+
+A second whole run on the same build with ``--record`` (``-j 6``) gave the same figures and failures, with record not applicable while recording, and wrote runs/signoff.csv.
+
+The CORDIC paths no longer appear among the misses, and the rtl check proves every register.
+Setup is nevertheless 39 ps worse than in run 16, because placement of the changed netlist left other 1 GHz paths short.
+The paths that miss are long adder and product chains that synthesis maps as chains of MAJ and AO cells, and their slack moves by tens of picoseconds with the placement.
+Setting ``ABC_CLOCK_PERIOD_IN_PS`` to 800 instead of 900 gave a netlist of exactly the same cells and area, since the platform's ABC script does not map against that period.
+Run 18 placed commit 1abc770, whose estimator products are rows reduced by 3:2 layers and a Sklansky adder: its worst path moved to the detector's carry-save total at -67.7 ps.
+
 Areas and outline
 -----------------
 
-=========================================  ==================
-figure                                     value
-=========================================  ==================
-standard cells, routed (taps, fill aside)  14,209 um2
+=========================================  ============================
+figure                                     value (run 17)
+=========================================  ============================
+standard cells, routed (taps, fill aside)  14,189 um2
 macros (8 of 16.72 x 84.0, 2 of 33.25)     16,822 um2
 taps                                       about 235 um2
-core                                       290.74 x 181.44 um
-die                                        295.06 x 185.76 um
-utilization, routed                        59.27%
-=========================================  ==================
+core                                       289.44 x 181.44 um
+die                                        293.76 x 185.76 um
+utilization, routed                        59.48%
+=========================================  ============================
 
-At 56% the routed content (31,266 um2) would need a core of 55,830 um2, about 299 x 187 um at 1.6:1.
-The core was sized from the synthesized cells, before 1,200 um2 of repair, tree and hold buffers.
+At 56% the routed content (31,237 um2) would need a core of 55,780 um2, about 299 x 187 um at 1.6:1.
+The core was sized from the synthesized cells, before about 1,200 um2 of repair, tree and hold buffers.

@@ -11,55 +11,63 @@ The routed block (runs/route.png, supply straps left out): from west to east the
 ## Status
 
 The block is **not signed off**.
-It has been built once at full size to GDS: scan chains stitched by placement, clock trees, routing with no violations, fillers and GDS, and a whole `signoff run signoff/lishui_acq.toml` has judged it in func, shift and capture.
-That run ends SIGNOFF OPEN: every check that fails is listed in signoff/pending with its figure, and the block stays unsigned until they pass.
+It is built at full size from a clean checkout to GDS by `make signoff`: scan chains stitched by placement, clock trees, routing with no violations, fillers and GDS, then `signoff run signoff/lishui_acq.toml` in func, shift and capture and the project's own checks.
+Every miss of the last such run is listed in signoff/pending with its figure.
 
-Figures below come from the routed database of run 11 and the whole sign-off run 15 of runs/README.rst, on the constraints and sign-off configuration of commit `8ae41a6` with the pending list of the commit after it (runs/route.rst says which scripts built that database, and runs/signoff.rst what changed between the sign-off runs).
-The stages were run one by one for runs 11 to 15. Run 16 then rebuilt the block from a fresh clone of `8ae41a6` with `make gds` and `make signoff`. The routing had no violations. Setup was -52.4 ps and hold -4.2 ps. The verdict was SIGNOFF FAIL on slack, because the capture row of the pending list came after that commit, and on record. The scan shift simulation passed. runs/signoff.rst has the rest.
+Figures below come from run 17 of runs/README.rst, a `make signoff THREADS=8` of commit `fa8f98c`.
+Its clone began at commit `8438916`, and make then re-ran routing and the finishing stages as the checkout moved to `fa8f98c`, whose changes touch only those stages (runs/signoff.rst).
+That whole sign-off run ended SIGNOFF FAIL, on rtl (a pending row left after its registers passed), clocks, electrical and record (figures of the older run 15), with slack and sdc open.
+runs/signoff.csv now holds run 17's figures.
+Commit `1abc770`, after the run, rebuilds the estimator's products and was judged at placement only (run 18).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| detection rate: fold processing span | at most 16,282 cycles | 13,898 cycles | `bench_fold_cycles`, sign-off run 15 |
-| setup at SS, 5% OCV, 30 ps uncertainty | no negative slack | -54.6 ps at SS in func and capture, 42 endpoints (TNS -1.28 ns); shift, TT and FF meet | sign-off run 15 |
-| hold at SS, TT and FF | no negative slack | -47 ps in func and -33 ps in shift from scan_in to the first flop of a chain (up to 30 endpoints); -5.1 ps in capture at FF | sign-off run 15 |
-| skew within a domain | 80 ps | clk_core 116 ps, clk_adc 48 ps, hclk 49 ps (worst over modes and corners) | `scripts/clock_report.sh` on run 11 |
-| insertion delay from the pin | 350 ps | clk_core 382 to 498 ps, clk_adc 333 to 381 ps, hclk 195 to 241 ps at SS | `scripts/clock_report.sh` on run 11 |
-| SLVT share | at most 32% of cells | 9.2% | `scripts/clock_report.sh` on run 11 |
-| static IR drop per rail | 3% | 1.11% (7.8 mV) | sign-off run 15 |
-| power on the workload | no limit (the plan expects about 110 mW) | 118 mW, 87 mW of it the macros' stated power | sign-off run 15 |
-| utilization | 56% | 56.06% at the floorplan, 57.3% placed, 59.27% routed | floorplan check, run 11 |
-| outline | about 1.6:1, at least 172 um high | die 295.06 x 185.76 um (core 290.74 x 181.44 um), 1.60:1 | sign-off run 15 |
-| cell instances | about 52,000 planned, at most 104,000 | 88,921 after synthesis, 101,893 routed (taps and fill aside) | sign-off run 15, run 11 |
-| function against the reference model | every bench run passes | 12 of 12 runs on RTL, and on the synthesized and final netlists from four starts each; line coverage 100%, branch 99.8%; 29 of 30 and 19 of 20 mutants caught | sign-off run 15 |
-| scan shift through every chain | every chain shifts | 16 of 16 chains, lengths 880 to 891 and 587, on the routed netlist | `tests/scan/run.sh` on run 11 |
-| four-state reset | no control output unknown after reset | passes | `tests/reset_x/run.sh` in CI |
-| whole sign-off in func, shift, capture | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass, slack, clocks, rtl and sdc open | sign-off run 15 |
+| detection rate: fold processing span | at most 16,282 cycles | 13,898 cycles | `bench_fold_cycles`, run 17 |
+| setup at SS, 5% OCV, 30 ps uncertainty | no negative slack | -91.8 ps at SS in func and capture, 127 endpoints (TNS -3.61 ns); shift, TT and FF meet | sign-off, run 17 |
+| hold at SS, TT and FF | no negative slack | -8.2 ps at FF on 18 endpoints and -2.5 ps at TT on 1, shift paths into u_corr_seq | sign-off, run 17 |
+| skew within a domain | 80 ps | clk_core 122 ps, clk_adc 47 ps, hclk 41 ps (worst over modes and corners) | `scripts/clock_report.sh`, run 17 |
+| insertion delay from the pin | 350 ps | clk_core 379 to 499 ps, clk_adc 332 to 375 ps, hclk 196 to 234 ps at SS | `scripts/clock_report.sh`, run 17 |
+| SLVT share | at most 32% of cells | 11.7% | `scripts/clock_report.sh`, run 17 |
+| static IR drop per rail | 3% | 1.04% (7.3 mV) | sign-off, run 17 |
+| power on the workload | no limit (the plan expects about 110 mW) | 118 mW, 87 mW of it the macros' stated power | sign-off, run 17 |
+| utilization | 56% | 59.48% routed | floorplan check, run 17 |
+| outline | about 1.6:1, at least 172 um high | die 293.76 x 185.76 um (core 289.44 x 181.44 um), 1.60:1 | sign-off, run 17 |
+| cell instances | about 52,000 planned, at most 104,000 | 87,382 after synthesis, 101,577 routed (taps and fill aside) | sign-off, run 17 |
+| function against the reference model | every bench run passes | 12 of 12 runs on RTL, and on the synthesized and final netlists from four starts each; line coverage 100%, branch 99.8%; 29 of 30 and 19 of 20 mutants caught | sign-off, run 17 |
+| scan shift through every chain | every chain shifts | 16 of 16 chains, lengths 879 to 891 and 587, on the routed netlist | `tests/scan/run.sh`, run 17 |
+| four-state reset | no control output unknown after reset | passes | `tests/reset_x/run.sh`, run 17 |
+| whole sign-off in func, shift, capture | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; rtl, clocks, electrical and record fail, slack and sdc open | sign-off, run 17 |
 
 The cell count is 1.7 times the plan after synthesis and 2.0 times after routing.
 The estimator and the detector hold most of the synthesis excess (about 26,000 cells each against 6,000 and 9,000 planned), because their 24 signed products take 1,500 to 2,000 cells each when mapped for 1 GHz at SS.
 CORR_COLUMNS is therefore at its minimum of 12.
-The clock-tree and routing stages add 9,555 hold buffers, most of them on the ADC inputs and on paths between branches of the clk_core tree (runs/cts.rst).
+The clock-tree and routing stages add 8,650 hold buffers, most of them on the ADC inputs and on paths between branches of the clk_core tree (runs/cts.rst).
 
-RTL freeze: the RTL is frozen at commit `65bbeaa`, where it last changed, and is unchanged since.
-A later RTL change needs a reason from a report, a review or a failing test.
+RTL freeze was declared at commit `65bbeaa`.
+A later RTL change needs a reason from a report, a review or a failing test, and three have been made since:
+the CORDIC turns use prefix adders (`8438916`, setup of sign-off run 16),
+the detector registers only the live bits of its wraps and adds its bias in a sign row (`8438916`, the rtl check of run 16),
+and the estimator's 16x8 products are rows with a prefix adder (`1abc770`, placement of run 17).
 The measured areas and the outline that 56% would give are in runs/signoff.rst.
 
 ## Closed
 
-- Scan: 16 chains stitched by placement in their own domains and reordered by clock-tree leaf, checked in CI by the floorplan check and by a shift simulation through every chain, which fails on a bypassed chain.
-- Clock trees, routing, fillers and GDS, with no router violation, and a whole sign-off run in every mode.
-- In that run, 24 checks pass: lock, design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, electrical, constrained, exceptions and goals.
+- Scan: 16 chains stitched by placement in their own domains and reordered by clock-tree leaf, checked in CI by the floorplan check and by a shift simulation through every chain, which fails on a bypassed chain. No chain ends on a synchronizer's first stage, however the flops fall.
+- Clock trees, routing, fillers and GDS with no router violation, rebuilt from a clean checkout by `make signoff`, and a whole sign-off run in every mode.
+- In run 17, 22 checks pass: design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings, placement, macros, grid, routing, parasitics, power, ir, drc, lvs, corners, constrained, exceptions and goals.
+- The rtl check's registers: synthesis had tied five detector flops to one and kept binary copies of recoded state machines. The detector no longer registers those bits and synthesis keeps the state encoding (`-nofsm`), and all registers now prove equal.
+- Flops that the tree builder hung on H-tree branch nets move to the nearest leaf (15 slow clock pins in run 16, 3 in run 17).
+- The reset simulation, scan shift, clock-tree report and routed floorplan check all ran to a verdict in `make signoff`.
 
 ## Open
 
-- The clk_core tree: insertion up to 498 ps against 350 ps and skew 116 ps against 80 ps, with a long last level of the H-tree and delay buffers on the ungated branch (runs/cts.rst). Setup misses by 55 ps on paths from its latest leaves.
-- Hold from scan_in to the first flop of each chain (the scan ports got functional budgets after this layout was built).
-- Clock slew at 15 flops that the tree builder put straight on an H-tree branch net.
-- 19 registers of the detector whose next state the `rtl` check finds different from the RTL, most likely because synthesis removed 7 constant low bits of the carry-save sums that feed them, not yet shown (equivalence with the synthesized netlist and gate-level simulation pass).
-- Hold in capture on shift paths (-5.1 ps at FF), since the flow repairs hold in functional mode only.
+- Setup: -91.8 ps, worse than run 16's -52.4 ps. The CORDIC paths are fixed, but this placement left the estimator's products 77 ps short, and the fold write and estimator ring paths close behind. The products were rebuilt after the run (run 18: -67.7 ps at placement, the detector's carry-save total now worst). The adders that synthesis maps are ripple-like chains of MAJ cells on many of these paths.
+- The clk_core tree: insertion up to 499 ps against 350 ps and skew 122 ps against 80 ps, from the long last level of the H-tree and delay buffers on the ungated branch (runs/cts.rst); port skew 51.3 ps against 50 ps at FF.
+- Hold: -8.2 ps at FF on 18 shift paths, which detailed routing took below the flow's 10 ps margin. A 15 ps margin brought 5,583 endpoints into repair and was dropped, and an ECO stage that adds hold buffers needs an incremental route that works on this block (runs/eco.rst).
+- Clock slew at 3 flops (66.6 ps against 60 ps at TT), and data slew at 18 pins of the fold read-data select nets (328 ps against 320 ps at FF).
 - The limits give the scan ports no functional-mode budget, so `sdc` stays open on them (signoff/pending).
-- Routed utilization 59.27% against the 56% target, from the hold buffers; the ADC inputs alone take about 1,900 of them, because clk_adc reaches its port registers about 350 ps after the pin.
-- `make signoff` from a clean checkout (run 16) ran the whole sign-off and the scan shift simulation, but its reset, clock-tree and floorplan checks were not recorded before this landing.
+- Routed utilization 59.48% against the 56% target, from the hold buffers; the ADC inputs alone take about 1,900 of them, because clk_adc reaches its port registers about 330 ps after the pin.
+- The record check failed in run 17 because runs/signoff.csv held run 15's figures; it holds run 17's now.
 - The hand-off views (LEF, Liberty, SPEF) are not built yet.
 
 ## Tools
@@ -96,4 +104,4 @@ It also needs OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW
 It runs `signoff run signoff/lishui_acq.toml --only lock,design,bench,coverage,mutants`, the model checks, the capture and reset simulations, the flow through placement with its scan chains, `signoff run --early` on the placed database, the floorplan and scan check, and the scan shift simulation on the placed netlist with its rejected broken chain.
 `make signoff` runs `signoff run` whole and then the scan shift simulation on the routed netlist, the reset simulation, the clock-tree report and the floorplan check on the routed database (scripts/signoff.sh).
 Each stage is redone when the content of its inputs changes.
-`bash .ci/run` on a fresh clone of commit `8ae41a6` gave 11 passed, 0 failed in about 13 minutes.
+`bash .ci/run` on a fresh clone of commit `775e8b4` gave 11 passed, 0 failed in about 18 minutes.
