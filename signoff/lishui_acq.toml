@@ -91,3 +91,10 @@ modes = ["capture"]
 from = ["*"]
 to = ["scan_out"]
 reason = "in capture the chains' last flops capture on their own domain's pulses, and the tester reads scan_out only in the following shift, on clk_scan"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["*"]
+to = ["scan_out"]
+reason = "in func the scan outputs show the chains' last flops, which nothing reads outside test; the constraints bound them by one clk_scan period and give them no hold relation (scan and clock control)"
