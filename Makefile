@@ -54,8 +54,9 @@ $(BUILD)/floorplan.inputs: $(BUILD)/synth.v $(SETUP) flow/floorplan.tcl
 $(BUILD)/scan.inputs: $(BUILD)/2_floorplan.odb flow/scan.tcl
 $(BUILD)/pdn.inputs: $(BUILD)/3_scan.odb flow/pdn.tcl
 $(BUILD)/place.inputs: $(BUILD)/4_pdn.odb $(SETUP) flow/parasitics.tcl flow/timing.tcl flow/place.tcl \
-	flow/stitch.tcl flow/chain_end.tcl flow/unloaded_buffers.tcl flow/report_place.tcl constraints/func.sdc
-$(BUILD)/cts.inputs: $(BUILD)/5_place.odb $(SETUP) flow/parasitics.tcl flow/timing.tcl flow/cts.tcl flow/clock_trunk.tcl flow/restitch.tcl flow/chain_end.tcl \
+	flow/trees.tcl flow/scan_enable_tree.tcl flow/stitch.tcl flow/chain_end.tcl flow/unloaded_buffers.tcl flow/report_place.tcl constraints/func.sdc
+$(BUILD)/cts.inputs: $(BUILD)/5_place.odb $(SETUP) flow/parasitics.tcl flow/timing.tcl flow/cts.tcl flow/trees.tcl flow/clock_trunk.tcl flow/test_hold.tcl \
+	constraints/shift.sdc constraints/capture.sdc flow/restitch.tcl flow/chain_end.tcl \
 	flow/unloaded_buffers.tcl constraints/func.sdc
 $(BUILD)/route.inputs: $(BUILD)/7_cts.odb $(SETUP) flow/parasitics.tcl flow/timing.tcl flow/route.tcl \
 	constraints/func.sdc
@@ -97,8 +98,15 @@ $(BUILD)/4_pdn.odb: $(BUILD)/pdn.inputs
 $(BUILD)/5_place.odb: $(BUILD)/place.inputs
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/5_place.log
 
+# Hold in shift and capture is repaired after the tree in a session of each mode and corner.
 $(BUILD)/7_cts.odb: $(BUILD)/cts.inputs
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/7_cts.log
+	cp $(BUILD)/7_1_cts.odb $(BUILD)/7_2_test.odb
+	for step in shift_slow shift_fast capture_slow capture_fast; do \
+	  MODE=$${step%_*} CORNER=$${step#*_} INPUT=7_2_test.odb OUTPUT=7_2_test.odb \
+	    $(OPENROAD) flow/test_hold.tcl 2>&1 | tee $(BUILD)/7_2_$$step.log || exit 1; \
+	done
+	mv $(BUILD)/7_2_test.odb $@
 
 $(BUILD)/8_route.odb: $(BUILD)/route.inputs
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/8_route.log

@@ -1,79 +1,12 @@
 # Clock trees, built level by level from the placed sinks
 
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set dbu [$tech getDbUnitsPerMicron]
-
-proc master {name} {
-  set cell [[ord::get_db] findMaster $name]
-  if {$cell eq "NULL"} {
-    error "no cell $name"
-  }
-  return $cell
-}
-
-proc pin_center {pin} {
-  set box [$pin getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Splits items {object x y} at a median of their wider side until every group has at most size members and spans
-# at most span (half perimeter, dbu). The split follows the number of groups on each side, so the groups come
-# out nearly equal rather than in powers of two.
-proc split_groups {items size span} {
-  set xs [lmap item $items {lindex $item 1}]
-  set ys [lmap item $items {lindex $item 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set count [llength $items]
-  set needed [expr {($count + $size - 1) / $size}]
-  if {$needed == 1} {
-    if {$width + $height <= $span || $count == 1} {
-      return [list $items]
-    }
-    set needed 2
-  }
-  set axis [expr {$width >= $height ? 1 : 2}]
-  set items [lsort -integer -index $axis $items]
-  set first [expr {int(round(double($count) * ($needed / 2) / $needed))}]
-  return [concat [split_groups [lrange $items 0 $first-1] $size $span] \
-    [split_groups [lrange $items $first end] $size $span]]
-}
-
-proc centroid {items} {
-  set x 0
-  set y 0
-  foreach item $items {
-    incr x [lindex $item 1]
-    incr y [lindex $item 2]
-  }
-  set count [llength $items]
-  return [list [expr {$x / $count}] [expr {$y / $count}]]
-}
-
-# A new cell centred on (x, y) and kept inside the core, so that legalization moves it only a little.
-proc place_cell {cell_master name x y} {
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  set inst [odb::dbInst_create $block $cell_master $name]
-  set x [expr {max([$core xMin], min([$core xMax] - [$cell_master getWidth], $x - [$cell_master getWidth] / 2))}]
-  set y [expr {max([$core yMin], min([$core yMax] - [$cell_master getHeight], $y - [$cell_master getHeight] / 2))}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  lappend ::clock_cells $inst
-  return $inst
-}
+source flow/trees.tcl
 
 # A buffer at (x, y) whose new net takes over the given input pins
 proc drive {pins cell_master name x y} {
-  set buffer [place_cell $cell_master $name $x $y]
-  set net [odb::dbNet_create [ord::get_db_block] ${name}_clock]
+  set buffer [drive_pins $pins $cell_master $name ${name}_clock $x $y]
+  set net [[$buffer findITerm Y] getNet]
   $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  foreach pin $pins {
-    $pin disconnect
-    $pin connect $net
-  }
   lappend ::clock_nets $net
   return $buffer
 }
@@ -214,7 +147,7 @@ proc build_trunk {net inputs levels root_fanout root_cell root_place prefix reac
   return $level
 }
 
-set clock_cells {}
+set tree_cells {}
 set clock_nets {}
 
 # controllers beside their pins
@@ -245,6 +178,11 @@ move_beside_pin clk_adc u_occ_adc
 move_beside_pin hclk u_bus_clock_mux
 move_beside_pin clk_scan ""
 
+# clk_core's port buffer and the OR of its switch drive the root of the largest tree, so they take the next
+# sizes up.
+[[lindex [[[$block findBTerm clk_core] getNet] getITerms] 0] getInst] swapMaster [master BUFx12f_ASAP7_75t_SL]
+[$block findInst u_occ_core.u_clock_or] swapMaster [master OR2x6_ASAP7_75t_SL]
+
 # clk_scan to the far controllers
 # clk_scan now enters beside clk_core and runs about 260 um to the clk_adc controller. It is held at 0 by case
 # analysis in the flow's constraints, so repair never sees it, and it gets SLVT repeaters here.
@@ -273,18 +211,30 @@ foreach pin [$scan_net getITerms] {
 
 # clk_core
 # Free registers and the SRAMs get a leaf buffer per cluster, gated registers a gate clone per cluster. The leaf
-# buffer is the smaller BUFx6f, whose delay is close to the gate's. Drive points take ten leaves and the trunk
-# nodes above them four drive points each. From there up the trunk is binary, since a star of long wires from
-# one buffer was slower and spread wider than two more levels.
+# buffer is the smaller BUFx6f, whose delay is close to the gate's, and a gate clone takes at most 24 registers,
+# since the gate is the slowest leaf. Drive points take ten leaves and every node above them four, so the trunk
+# has three levels from its centre to the leaves. A binary trunk needed two more levels and about 25 ps more.
 set core_net [controller_output clk_core]
 set gated_sinks {}
 set leaf_span [expr {40 * $dbu}]
 set core_sinks [sinks_of $core_net]
-set core_leaves [add_level [split_groups $core_sinks 32 $leaf_span] [master BUFx6f_ASAP7_75t_SL] core_leaf]
-set core_gates [clone_gates $core_net 32 $leaf_span ICGx5_ASAP7_75t_SL]
+# Each SRAM clock pin (25 fF) gets a leaf of its own. Clustered with 31 registers, it left their clock slew at
+# 119 ps at TT.
+set register_sinks {}
+set macro_sinks {}
+foreach item $core_sinks {
+  if {[[[[lindex $item 0] getInst] getMaster] isBlock]} {
+    lappend macro_sinks [list $item]
+  } else {
+    lappend register_sinks $item
+  }
+}
+set core_leaves [concat [add_level [split_groups $register_sinks 32 $leaf_span] [master BUFx6f_ASAP7_75t_SL] core_leaf] \
+  [add_level $macro_sinks [master BUFx6f_ASAP7_75t_SL] core_macro_leaf]]
+set core_gates [clone_gates $core_net 24 $leaf_span ICGx5_ASAP7_75t_SL]
 puts "clk_core: [llength $core_leaves] leaf buffers, [llength $core_gates] gate leaves"
 build_trunk $core_net [concat $core_leaves $core_gates] \
-  {{10 BUFx16f_ASAP7_75t_SL} {4 BUFx24_ASAP7_75t_SL} {2 BUFx24_ASAP7_75t_SL}} 1 BUFx24_ASAP7_75t_SL controller core \
+  {{10 BUFx16f_ASAP7_75t_SL} {4 BUFx24_ASAP7_75t_SL} {5 BUFx24_ASAP7_75t_SL}} 1 BUFx24_ASAP7_75t_SL controller core \
   [expr {120 * $dbu}]
 
 # clk_adc
@@ -346,12 +296,13 @@ set bus_leaves [add_level [split_groups [sinks_of $bus_net] 32 $leaf_span] [mast
 build_trunk $bus_net $bus_leaves {{6 BUFx16f_ASAP7_75t_SL}} 6 BUFx24_ASAP7_75t_SL centroid bus [expr {100 * $dbu}]
 
 # trunk wires
-# Every tree net above the leaves gets double width and spacing, which halves its resistance and its coupling.
+# Every tree net above the leaves gets double spacing, which halves its coupling. The width stays at the minimum,
+# since ASAP7 forbids a wire whose width is an even multiple of it (W.3) and a wide wire that bends (AUX.3).
 set widths {}
 set spacings {}
 foreach name {M4 M5 M6 M7} {
   set layer [$tech findLayer $name]
-  lappend widths $name [expr {2.0 * [$layer getWidth] / $dbu}]
+  lappend widths $name [expr {double([$layer getWidth]) / $dbu}]
   lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
@@ -360,13 +311,13 @@ foreach net $clock_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
 }
-puts "clock cells placed: [llength $clock_cells]"
+puts "clock cells placed: [llength $tree_cells]"
 
 # controller flops
 # The controllers' own flops run on the clock ahead of the switch, a few picoseconds after the pin, while every
 # other register of the domain is a whole tree later. A chain of buffers beside the controller brings them to the
-# tree's mean arrival at the slow corner plus a tenth, since the chain scales more from slow to fast than the
-# tree's wires do.
+# tree's mean arrival at the slow corner. With a tenth more, as before, they were the domain's latest sinks at
+# 410 ps.
 proc arrival {pin} {
   return [get_property [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] arrival_max_rise]
 }
@@ -395,7 +346,7 @@ proc delay_controller_flops {port sinks cell} {
   set sample [lindex $flops 0]
 
   estimate_parasitics -placement
-  set target [expr {1.1 * [mean_arrival $sinks]}]
+  set target [mean_arrival $sinks]
   set start [arrival $sample]
   set head [[drive $flops [master $cell] ${port}_controller_delay_0 $x $y] findITerm A]
   $head connect $port_net

@@ -58,4 +58,4 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-write_db $build/7_cts.odb
+write_db $build/7_1_cts.odb

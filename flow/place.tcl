@@ -32,6 +32,11 @@ global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 # scan chains
 source flow/stitch.tcl
 
+# scan-enable tree
+# Left to repair, the scan enable's loads were chained through 25 buffers, 2.9 ns at SS against the 3 ns that
+# capture allows it inside the block.
+source flow/scan_enable_tree.tcl
+
 # repair at the slow corner
 estimate_parasitics -placement
 repair_design
