@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 	WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) CORR_COLUMNS=$(CORR_COLUMNS) \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
-.PHONY: all synth floorplan scan pdn place cts route finish gds signoff power-sources ci-place check-floorplan \
+.PHONY: all synth floorplan scan pdn place cts route finish gds views signoff power-sources ci-place check-floorplan \
 	check-sdc unit-cells image image-routed chains clean FORCE
 
 all: gds
@@ -128,6 +128,52 @@ $(BUILD)/final.gds: $(BUILD)/gds.inputs
 	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/10_gds.log
 
+# hand-off views
+# Every view comes from the final database, each timing model from a session of its own mode and corner.
+VIEWS := $(BUILD)/views
+VIEWS_WORK := $(BUILD)/views_work
+VIEW_MODES := func capture
+VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,$(mode)_$(corner)))
+VIEW_OPENROAD := openroad -no_init -no_splash -threads 2 -exit
+LAYOUT_VIEWS := $(addprefix $(VIEWS)/lishui_acq,.lef .v _pg.v _max.spef _min.spef)
+
+views: $(BUILD)/final.gds $(LAYOUT_VIEWS) $(VIEWS_WORK)/lef_check.pass \
+	$(foreach mode,func shift capture,$(VIEWS)/lishui_acq_$(mode).sdc) \
+	$(foreach model,$(VIEW_MODELS),$(VIEWS)/lishui_acq_$(model).lib $(VIEWS_WORK)/compare_$(model).pass)
+
+$(LAYOUT_VIEWS) &: $(BUILD)/final.odb flow/views_layout.tcl
+	@mkdir -p $(VIEWS) $(VIEWS_WORK)
+	DATABASE=$< VIEWS=$(VIEWS) WORK=$(VIEWS_WORK) $(VIEW_OPENROAD) flow/views_layout.tcl 2>&1 | tee $(VIEWS_WORK)/layout.log
+
+$(VIEWS_WORK)/lef_check.pass: $(VIEWS)/lishui_acq.lef $(BUILD)/final.odb flow/views_lef_check.tcl
+	LEF=$< DATABASE=$(BUILD)/final.odb $(VIEW_OPENROAD) flow/views_lef_check.tcl 2>&1 | tee $(VIEWS_WORK)/lef_check.log
+	touch $@
+
+# the constraints as the chip reads them
+$(VIEWS)/lishui_acq_%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# constraints for the timing models, without the input driver and the output load
+$(VIEWS_WORK)/%.sdc: constraints/%.sdc flow/views_sdc.tcl
+	@mkdir -p $(@D)
+	tclsh flow/views_sdc.tcl $< $@
+
+# One session writes the model and the block's own figures. The slow corner reads the maximum RC, the fast one
+# the minimum.
+$(VIEWS)/lishui_acq_%.lib $(VIEWS_WORK)/%.figures: $(BUILD)/final.odb $(VIEWS)/lishui_acq_max.spef \
+	$(VIEWS)/lishui_acq_min.spef $(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/$(mode).sdc) $(SEQUENTIAL_LIBS) \
+	flow/views_timing.tcl
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) DATABASE=$< WORK=$(VIEWS_WORK) \
+	  SPEF=$(VIEWS)/lishui_acq_$(if $(findstring slow,$*),max,min).spef MODEL=$(VIEWS)/lishui_acq_$*.lib \
+	  FIGURES=$(VIEWS_WORK)/$*.figures $(VIEW_OPENROAD) flow/views_timing.tcl 2>&1 | tee $(VIEWS_WORK)/$*.log
+
+# the model on the chip's timer against the block's figures
+$(VIEWS_WORK)/compare_%.pass: $(VIEWS)/lishui_acq_%.lib $(VIEWS_WORK)/%.figures flow/views_compare.tcl
+	MODEL=$< FIGURES=$(VIEWS_WORK)/$*.figures WORK=$(VIEWS_WORK) sta -no_init -no_splash -exit flow/views_compare.tcl \
+	  2>&1 | tee $(VIEWS_WORK)/compare_$*.log
+	touch $@
+
 # checks
 # each mode's constraints on the synthesized netlist; a name that matches nothing fails
 check-sdc: $(BUILD)/synth.v $(SETUP)
@@ -171,5 +217,5 @@ $(BUILD)/chains.txt: $(BUILD)/final.odb scripts/chains.tcl
 	DATABASE=$(BUILD)/final.odb CHAINS=$@ $(OPENROAD) scripts/chains.tcl 2>&1 | tee $(BUILD)/chains.log
 
 # whole sign-off of the routed block and the project's own checks
-signoff: $(BUILD)/final.gds $(BUILD)/chains.txt
+signoff: $(BUILD)/final.gds $(BUILD)/chains.txt views
 	THREADS=$(THREADS) RECORD=$(RECORD) bash scripts/signoff.sh
