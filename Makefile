@@ -130,6 +130,8 @@ $(BUILD)/final.gds: $(BUILD)/gds.inputs
 
 # hand-off views
 # Every view comes from the final database, each timing model from a session of its own mode and corner.
+# Shift has no model: its three scan clocks are one clock at the ports, so the hold exceptions between them
+# would cover every shift path.
 VIEWS := $(BUILD)/views
 VIEWS_WORK := $(BUILD)/views_work
 VIEW_MODES := func capture
