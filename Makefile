@@ -136,8 +136,10 @@ VIEWS := $(BUILD)/views
 VIEWS_WORK := $(BUILD)/views_work
 VIEW_MODES := func capture
 VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,$(mode)_$(corner)))
-VIEW_OPENROAD := openroad -no_init -no_splash -threads 2 -exit
 LAYOUT_VIEWS := $(addprefix $(VIEWS)/lishui_acq,.lef .v _pg.v _max.spef _min.spef)
+
+# The block's figures are kept beside each model for its comparison.
+.SECONDARY: $(foreach model,$(VIEW_MODELS),$(VIEWS_WORK)/$(model).figures)
 
 views: $(BUILD)/final.gds $(LAYOUT_VIEWS) $(VIEWS_WORK)/lef_check.pass \
 	$(foreach mode,func shift capture,$(VIEWS)/lishui_acq_$(mode).sdc) \
@@ -145,10 +147,10 @@ views: $(BUILD)/final.gds $(LAYOUT_VIEWS) $(VIEWS_WORK)/lef_check.pass \
 
 $(LAYOUT_VIEWS) &: $(BUILD)/final.odb flow/views_layout.tcl
 	@mkdir -p $(VIEWS) $(VIEWS_WORK)
-	DATABASE=$< VIEWS=$(VIEWS) WORK=$(VIEWS_WORK) $(VIEW_OPENROAD) flow/views_layout.tcl 2>&1 | tee $(VIEWS_WORK)/layout.log
+	DATABASE=$< VIEWS=$(VIEWS) WORK=$(VIEWS_WORK) $(OPENROAD) flow/views_layout.tcl 2>&1 | tee $(VIEWS_WORK)/layout.log
 
 $(VIEWS_WORK)/lef_check.pass: $(VIEWS)/lishui_acq.lef $(BUILD)/final.odb flow/views_lef_check.tcl
-	LEF=$< DATABASE=$(BUILD)/final.odb $(VIEW_OPENROAD) flow/views_lef_check.tcl 2>&1 | tee $(VIEWS_WORK)/lef_check.log
+	LEF=$< DATABASE=$(BUILD)/final.odb $(OPENROAD) flow/views_lef_check.tcl 2>&1 | tee $(VIEWS_WORK)/lef_check.log
 	touch $@
 
 # the constraints as the chip reads them
@@ -168,7 +170,7 @@ $(VIEWS)/lishui_acq_%.lib $(VIEWS_WORK)/%.figures: $(BUILD)/final.odb $(VIEWS)/l
 	flow/views_timing.tcl
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) DATABASE=$< WORK=$(VIEWS_WORK) \
 	  SPEF=$(VIEWS)/lishui_acq_$(if $(findstring slow,$*),max,min).spef MODEL=$(VIEWS)/lishui_acq_$*.lib \
-	  FIGURES=$(VIEWS_WORK)/$*.figures $(VIEW_OPENROAD) flow/views_timing.tcl 2>&1 | tee $(VIEWS_WORK)/$*.log
+	  FIGURES=$(VIEWS_WORK)/$*.figures $(OPENROAD) flow/views_timing.tcl 2>&1 | tee $(VIEWS_WORK)/$*.log
 
 # the model on the chip's timer against the block's figures
 $(VIEWS_WORK)/compare_%.pass: $(VIEWS)/lishui_acq_%.lib $(VIEWS_WORK)/%.figures flow/views_compare.tcl

@@ -14,9 +14,9 @@ write_verilog $views/lishui_acq.v
 write_verilog -include_pwr_gnd $views/lishui_acq_pg.v
 
 # parasitics
-# The kit's extraction rules hold one process corner, and OpenRCX takes each model index once, so the maximum
-# and the minimum RC corner are written from one extraction, as sign-off reads them. OpenRCX leaves a .totCap
-# file in the working folder, so it runs in a scratch folder.
+# The platform's rcx_patterns.rules holds a single extraction corner (model 0, no maximum or minimum variant),
+# so the maximum and the minimum RC SPEF are both written from that one extraction, as sign-off extracts them.
+# OpenRCX leaves a .totCap file in the working folder, so it runs in a scratch folder.
 set repository [pwd]
 set scratch $::env(WORK)/extraction
 file mkdir $scratch

@@ -23,17 +23,7 @@ read_db $::env(DATABASE)
 read_sdc $work/$mode.sdc
 set_propagated_clock [all_clocks]
 
-# parasitics
-proc parasitics {} {
-  if {$::env(SPEF) ne ""} {
-    read_spef $::env(SPEF)
-  } else {
-    uplevel #0 source flow/parasitics.tcl
-    estimate_parasitics -placement
-    puts "parasitics estimated from placement: every figure is an estimate"
-  }
-}
-parasitics
+read_spef $::env(SPEF)
 
 write_timing_model -library_name lishui_acq_${mode}_$corner -cell_name lishui_acq $::env(MODEL)
 
@@ -52,7 +42,7 @@ if {![regexp -line {^set_load\s+(\S+)\s+\[all_outputs\]} [read $file] -> load]} 
 }
 close $file
 set_load $load [all_outputs]
-parasitics
+read_spef $::env(SPEF)
 
 set figures [open $::env(FIGURES) w]
 puts $figures [list load $load]
@@ -78,6 +68,8 @@ foreach clock [all_clocks] {
 
 # ports
 # Each input is timed from zero delay into its registers, and each output from its clock at zero output delay.
+# No scan port is compared in func, because its set_max_delay bound replaces the register's own timing there
+# and a Liberty model cannot carry it.
 set arcs [dict get {
   func {
     check adc_data[0] clk_adc
@@ -85,7 +77,7 @@ set arcs [dict get {
     check hwdata[0] hclk
     output res_valid clk_core
     output hrdata[0] hclk
-    output scan_out[14] clk_adc
+    output res_data[0] clk_core
   }
   capture {
     check adc_data[0] clk_adc
