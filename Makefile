@@ -24,8 +24,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 	WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) CORR_COLUMNS=$(CORR_COLUMNS) \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
-.PHONY: all synth floorplan scan pdn place cts route finish gds views signoff power-sources ci-place check-floorplan \
-	check-sdc unit-cells image image-routed chains clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route finish gds views views-fault views-fault-case signoff \
+	power-sources ci-place check-floorplan check-sdc unit-cells image image-routed chains clean FORCE
 
 all: gds
 
@@ -177,6 +177,30 @@ $(VIEWS_WORK)/compare_%.pass: $(VIEWS)/lishui_acq_%.lib $(VIEWS_WORK)/%.figures 
 	MODEL=$< FIGURES=$(VIEWS_WORK)/$*.figures WORK=$(VIEWS_WORK) sta -no_init -no_splash -exit flow/views_compare.tcl \
 	  2>&1 | tee $(VIEWS_WORK)/compare_$*.log
 	touch $@
+
+# comparison fault case
+# tests/cases/views_model holds run 20's func model at SS and the block's figures from its session, with 25 ps
+# added to the latest clk_core insertion and to the setup of adc_data[0], as a driving cell on the clock port
+# would add. views-fault-case writes it from a built model, and the comparison must reject exactly those rows.
+VIEWS_FAULT := tests/cases/views_model
+
+views-fault-case: $(VIEWS)/lishui_acq_func_slow.lib $(VIEWS_WORK)/func_slow.figures
+	@mkdir -p $(VIEWS_FAULT)
+	perl -0pe 's/comment\s*: "";/comment : "func model at SS with two arcs moved by 25 ps, written by make views-fault-case";/; \
+	  s/(pin\("clk_core"\).*?max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")([-0-9.]+)/$$1 . ($$2 + 25)/se; \
+	  s/(pin\("adc_data\[0\]"\).*?setup_rising;\s*rise_constraint\(scalar\) \{\s*values\(")([-0-9.]+)/$$1 . ($$2 + 25)/se' \
+	  $< > $(VIEWS_FAULT)/lishui_acq_doctored.lib
+	(echo '# block figures of the func model at SS, written by make views-fault-case'; \
+	  cat $(VIEWS_WORK)/func_slow.figures) > $(VIEWS_FAULT)/block.figures
+
+views-fault: $(VIEWS_FAULT)/lishui_acq_doctored.lib $(VIEWS_FAULT)/block.figures flow/views_compare.tcl
+	@mkdir -p $(BUILD)/views_fault
+	! MODEL=$< FIGURES=$(VIEWS_FAULT)/block.figures WORK=$(BUILD)/views_fault sta -no_init -no_splash -exit \
+	  flow/views_compare.tcl > $(BUILD)/views_fault/compare.log 2>&1
+	grep FAIL $(BUILD)/views_fault/compare.log
+	grep -Eq '^insertion_max +clk_core .* FAIL$$' $(BUILD)/views_fault/compare.log
+	grep -Eq '^setup +adc_data\[0\] .* FAIL$$' $(BUILD)/views_fault/compare.log
+	grep -q '^COMPARE FAIL lishui_acq_doctored: 2 of ' $(BUILD)/views_fault/compare.log
 
 # checks
 # each mode's constraints on the synthesized netlist; a name that matches nothing fails

@@ -40,6 +40,7 @@ function_checks() {
   step occ_capture bash tests/occ/run.sh
   step occ_capture_rejects_third_pulse rejects occ_fault
   step reset_x bash tests/reset_x/run.sh
+  step views_compare_rejects_doctored_model make views-fault
 }
 
 # flow through global placement with its scan chains, its early sign-off, the floorplan check and the shift
