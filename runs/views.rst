@@ -1,0 +1,114 @@
+Hand-off views of run 20
+========================
+
+``make views`` writes the block's hand-off views from the final database into ``build/lishui_acq/views``.
+We ran its recipes on the routed database of run 20 (commit bd2b7d5), whose ``final.odb``, ``final.v``, ``final.def``, ``final.gds``, ``8_route.odb`` and sequential libraries were copied into a fresh build folder.
+The scripts were those of commit 7274f91 (the first pass of the models had the func rows before it), run as ``make -o build/lishui_acq/final.odb -o build/lishui_acq/final.gds THREADS=4`` one target at a time, so that no stage upstream of the views ran again.
+The GDS is run 20's own and was not streamed again.
+
+Views
+-----
+
+Each timing model is written in an OpenROAD session of its own, with only its corner's libraries loaded, from constraints without ``set_driving_cell`` and ``set_load`` (flow/views_sdc.tcl).
+Shift has no model, for the reason given in the Makefile.
+
+================================  =========  =========  ===========  ==============================================
+file                              size       wall time  peak memory  contents
+================================  =========  =========  ===========  ==============================================
+``lishui_acq.lef``                46 kB      59 s       1.14 GB      278 pins (149 on M4, 127 on M5, VDD and VSS
+                                                                     on M9), obstructions on M1 to M9
+``lishui_acq.v``                  40 MB                              netlist, equal to ``final.v``
+``lishui_acq_pg.v``               59 MB                              netlist with supply connections
+``lishui_acq_max.spef``           158 MB                             maximum RC corner
+``lishui_acq_min.spef``           158 MB                             minimum RC corner, the same extraction
+``lishui_acq_func_slow.lib``      205 kB     72.9 s     1.83 GB      func, SS, maximum RC
+``lishui_acq_func_fast.lib``      204 kB     72.7 s     1.83 GB      func, FF, minimum RC
+``lishui_acq_capture_slow.lib``   208 kB     86.1 s     1.80 GB      capture, SS, maximum RC
+``lishui_acq_capture_fast.lib``   208 kB     80.6 s     1.80 GB      capture, FF, minimum RC
+``lishui_acq_MODE.sdc``           5 to 7 kB  0.05 s                  copies of constraints/ for func, shift and
+                                                                     capture
+================================  =========  =========  ===========  ==============================================
+
+One session writes the abstract, both netlists and both SPEF files, so its time and memory stand on the first row.
+The LEF check took 3.2 s (0.64 GB) and each comparison 0.1 s.
+The abstract also covers the threshold implant layers (LVTN to SLVTP) whole.
+
+The platform's extraction rules hold a single corner, so the two SPEF files differ only in their date line, as in sign-off's own extraction.
+The SDC files source ``/opt/signoff/sdc.tcl`` for the port budgets against the mean clock arrival, so a chip flow must have that file, or the budgets written out, to read them.
+
+Comparison
+----------
+
+flow/views_compare.tcl reads each model on its own, instantiates it in a wrapper with every pin on a port, and times it in OpenSTA against the block's figures from the model's own session.
+The rows are each clock's earliest and latest insertion at its registers, the setup and hold of one input per interface at zero input delay, and three clock-to-output slacks at zero output delay.
+Both sides leave out the derates and the clock uncertainty, since write_timing_model does.
+A row fails beyond 5 ps or when either side has no figure.
+
+The first pass of the four comparisons failed in func only::
+
+    output         scan_out[14]   clk_adc        9728.3     1562.4  -8165.9  FAIL
+    COMPARE FAIL lishui_acq_func_slow: 1 of 15 beyond 5.0 ps or missing
+
+The block's figure for ``scan_out[14]`` is bound by the functional constraints' ``set_max_delay 10000 -ignore_clock_latency`` to the scan outputs, which no Liberty model can carry, while the model gives the register's real clock-to-output.
+The row was a poor choice rather than a fault of the model, so func now compares ``res_data[0]`` on ``clk_core`` in its place.
+The chip must still apply the scan ports' functional exceptions itself.
+After that change all four models pass, for example at SS in func::
+
+    figure         port           clock        block ps   model ps  diff ps  verdict
+    insertion_max  clk_core       clk_core        385.1      385.1     -0.0  PASS
+    insertion_max  clk_adc        clk_adc         196.8      196.8     -0.0  PASS
+    setup          adc_data[0]    clk_adc        2005.4     2005.4      0.0  PASS
+    hold           res_ready      clk_core       -238.0     -238.0      0.0  PASS
+    output         res_valid      clk_core        455.2      458.5      3.2  PASS
+    COMPARE PASS lishui_acq_func_slow: 15 figures within 5.0 ps
+
+==============  =========  =====================  ===============================
+model           rows       largest difference     clk_core insertion (ps)
+==============  =========  =====================  ===============================
+func, SS        15 pass    3.2 ps (res_valid)     293.7 to 385.1
+func, FF        15 pass    3.5 ps (res_valid)     201.1 to 260.7
+capture, SS     15 pass    3.2 ps (res_valid)     293.8 to 385.1
+capture, FF     15 pass    3.5 ps (res_valid)     201.1 to 260.7
+==============  =========  =====================  ===============================
+
+The outputs differ by up to 3.5 ps because the model's clock-to-output is a table in load, read between its 5.76 and 11.52 fF points at the 10 fF load.
+These insertion figures carry no derate, which is one reason why they lie below sign-off's 327.7 to 409.8 ps for ``clk_core`` at SS.
+
+tests/cases/views_model holds a copy of the func model at SS with 25 ps added to the latest ``clk_core`` insertion and to the rising setup of ``adc_data[0]``, as a clock port's driving cell would add.
+``make views-fault`` runs the comparison on it and passes only if exactly those rows fail::
+
+    insertion_max  clk_core       clk_core        385.1      410.1     25.0  FAIL
+    setup          adc_data[0]    clk_adc        2005.4     1992.1    -13.2  FAIL
+    COMPARE FAIL lishui_acq_doctored: 2 of 15 beyond 5.0 ps or missing
+
+The setup row moves by only 13.2 ps because the falling constraint, which was not changed, now limits it.
+With the undoctored model in its place the target fails, as it should.
+The LEF check (flow/views_lef_check.tcl) was seen to fail once on a copy of the abstract without the ``res_valid`` pin and the M3 obstruction, with ``LEF FAIL ...: no pin res_valid; no obstruction on M3``.
+
+Not checked
+-----------
+
+- No chip-level flow read the LEF, the netlists or the SPEF, and no model was used in a chip's timing.
+- The comparison covers 15 rows a model, not every port, and only rising-edge insertion.
+- The SRAMs have a typical view only, so any arc through a macro is an estimate at both corners.
+- Neither netlist was simulated or checked against the layout here.
+- Run 20 did not sign off (runs/signoff.rst), so the views describe a block with open setup, hold and DRC misses.
+
+IR-drop maps of run 20
+----------------------
+
+runs/ir_VDD.png and runs/ir_VSS.png were drawn by ``python3 scripts/ir_map.py`` from the ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` that sign-off wrote in run 20 (commit bd2b7d5).
+Each is coloured from no drop to that rail's worst, with the macros and the blockage between them in grey.
+
+=====  ==============  =================  =====================
+rail   worst drop      share of 0.70 V    at
+=====  ==============  =================  =====================
+VDD    6.97 mV         1.00%              ``core_level_0_7``
+VSS    6.40 mV         0.91%              ``core_leaf_37``
+=====  ==============  =================  =====================
+
+Both worst points are SLVT clock-tree buffers (``BUFx5`` and ``BUFx6f``) at about x = 127.6 um, on the east edge of the fold 1 and fold 2 column.
+
+.. image:: ir_VDD.png
+
+.. image:: ir_VSS.png
