@@ -46,3 +46,4 @@ Run 17 is one ``make signoff`` whose checkout moved from commit 8438916 to fa8f9
 Run 18 placed commit 1abc770's RTL on four threads; the same RTL as run 17 placed on four threads gave run 17's worst slack (-77.3 ps) exactly.
 
 The function checks are recorded in mutation.rst.
+The hand-off views written from run 20's routed database, and its IR-drop maps, are recorded in views.rst.
