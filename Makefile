@@ -153,10 +153,10 @@ $(VIEWS_WORK)/lef_check.pass: $(VIEWS)/lishui_acq.lef $(BUILD)/final.odb flow/vi
 	LEF=$< DATABASE=$(BUILD)/final.odb $(OPENROAD) flow/views_lef_check.tcl 2>&1 | tee $(VIEWS_WORK)/lef_check.log
 	touch $@
 
-# the constraints as the chip reads them
-$(VIEWS)/lishui_acq_%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# the constraints as the chip reads them, with the port budgets resolved on the final tree
+$(VIEWS)/lishui_acq_%.sdc: constraints/%.sdc $(BUILD)/final.odb $(SETUP) flow/views_constraints.tcl
+	@mkdir -p $(@D) $(VIEWS_WORK)
+	MODE=$* DATABASE=$(BUILD)/final.odb SDC=$@ $(OPENROAD) flow/views_constraints.tcl 2>&1 | tee $(VIEWS_WORK)/$*_sdc.log
 
 # constraints for the timing models, without the input driver and the output load
 $(VIEWS_WORK)/%.sdc: constraints/%.sdc flow/views_sdc.tcl

@@ -34,7 +34,9 @@ The LEF check took 3.2 s (0.64 GB) and each comparison 0.1 s.
 The abstract also covers the threshold implant layers (LVTN to SLVTP) whole.
 
 The platform's extraction rules hold a single corner, so the two SPEF files differ only in their date line, as in sign-off's own extraction.
-The SDC files source ``/opt/signoff/sdc.tcl`` for the port budgets against the mean clock arrival, so a chip flow must have that file, or the budgets written out, to read them.
+The mode constraints in the repository compute the port budgets against the mean clock arrival with sign-off's helper procedures.
+The SDC views are therefore written by OpenSTA (flow/views_constraints.tcl) after it has read each mode on the final database, so they hold only plain commands with the budgets resolved to reference pins.
+In this record they were written from run 20's database as a one-off test (884 lines for shift); the timing models above did not use them.
 
 Comparison
 ----------
