@@ -307,11 +307,7 @@ module acq_detect
     );
   end
 
-  // Some sign-extension bits of the partial rows are equal. Synthesis merged
-  // them, which left the logic equivalence of the next rows undecided (sign-off
-  // rtl check: u_detect.reduced[29] and five more differ, partial bit 29 of
-  // row 8 has no partner). The keep holds one register per bit.
-  (* keep *) always_ff @(posedge datapath_clock) begin
+  always_ff @(posedge datapath_clock) begin
     partial <= partial_next;
   end
 
