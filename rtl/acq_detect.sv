@@ -36,8 +36,10 @@ module acq_detect
   localparam int TEST_WIDTH = 27;
 
   // Each Booth row carries its sign as an inverted top bit, and the -2^17
-  // that this leaves out of every row is added back once, in the first sign
-  // row. As a row of its own it left a constant one in the partial registers.
+  // that this leaves out of every row is added back once, as a constant row
+  // of the second reduction. Added any earlier, its bit 29 stayed a constant
+  // one in a partial register, whose next rows sign-off's rtl check could not
+  // match from an unknown start.
   localparam longint ROW_BIAS_VALUE = (longint'(1) << SUM_WIDTH)
                                       - longint'(TERMS * 1365) * (longint'(1) << 17);
   localparam logic [SUM_WIDTH-1:0] ROW_BIAS = ROW_BIAS_VALUE[SUM_WIDTH-1:0];
@@ -292,7 +294,7 @@ module acq_detect
         end
 
         if (k == DIGITS - 1) begin : g_last
-          assign sum_rows[o][PRODUCT_ROWS + t] = (SUM_WIDTH'(negative[k]) << (2 * k)) | ((t == 0) ? ROW_BIAS : '0);
+          assign sum_rows[o][PRODUCT_ROWS + t] = SUM_WIDTH'(negative[k]) << (2 * k);
         end
       end
     end
@@ -318,10 +320,10 @@ module acq_detect
   for (genvar o = 0; o < 2; o++) begin : g_reduce
     acq_detect_compress #(
       .WIDTH   (SUM_WIDTH),
-      .INPUTS  (PARTIAL_ROWS),
+      .INPUTS  (PARTIAL_ROWS + 1),
       .OUTPUTS (2)
     ) u_reduce (
-      .rows_in  (partial[o]),
+      .rows_in  ({ROW_BIAS, partial[o]}),
       .rows_out (reduced_next[o])
     );
   end

@@ -32,15 +32,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after synthesis"
 
-# detector registers that synthesis drops
-# Bit 29 of the ninth partial row of each carry-save sum is a constant, so synthesis drops its register and folds
-# the constant into the next rows. From an unknown start the RTL's register can differ, so the next states of
-# the sums (u_detect.reduced) cannot be matched from it.
-[[retimed]]
-registers = ["u_detect.g_reduce[0].u_reduce.g_layer[0].g_group[2].c[29]",
-  "u_detect.g_reduce[1].u_reduce.g_layer[0].g_group[2].c[29]"]
-reason = "the register holds a constant that synthesis folds into the carry-save sums (specification, combiner and detector)"
-
 # AHB-Lite ports that the register file never uses
 [[allow]]
 what = "constant_output"
