@@ -282,33 +282,37 @@ Every clock-path cell (port buffer, controllers, clock gates, trunk and leaf buf
 
 Each controller sits beside its own clock pin, with its port buffer.
 For ``clk_core`` that is the middle of the north edge, 98 um from the core's centre.
-A root buffer beside the controller drives a trunk node at the centre, and the trunk then splits in two three times (2, 4 and 8 nodes), once more four ways (about 15 nodes), and reaches about 60 drive points.
+A root buffer beside the controller drives a trunk node at the centre, and the trunk then splits four ways twice (4 and about 18 nodes) to reach about 70 drive points.
 A drive point feeds about ten leaf drivers, and a leaf driver clocks up to 32 registers within 40 um (half perimeter).
-The leaf driver of free registers and SRAMs is a BUFx6f.
-Gated registers get a copy of their clock gate (ICGx5) as their leaf driver, so the nineteen functional gates become about 380 gates at the leaf level, and a gated register is exactly as many stages from the pin as a free one.
+The leaf driver of free registers is a BUFx6f, and each SRAM clock pin (25 fF) has a BUFx6f of its own.
+Gated registers get a copy of their clock gate (ICGx5) as their leaf driver, so the nineteen functional gates become about 410 gates at the leaf level, and a gated register is exactly as many stages from the pin as a free one.
 No branch needs delay buffers to match another.
+The trunk nets above the leaves have double spacing at the minimum width, because ASAP7 allows no wire whose width is an even multiple of the minimum.
+The port buffer of ``clk_core`` is a BUFx12f and the OR of its switch an OR2x6, one size above the other controllers, since they drive the largest tree.
 
 The controllers' own flops (three of the capture window and three of the ``scan_en`` synchronizer) must run on the clock ahead of the switch.
-They sit behind a chain of small buffers that brings them to about the tree's mean arrival, so they stay inside the domain's skew.
+They sit behind a chain of small buffers that brings them to the tree's mean arrival at SS, so they stay inside the domain's skew.
 
 We budget each stage at SS with the late derate as the delay from the previous stage's output to its own, so a row holds the wire that the stage is driven through.
 One SLVT stage takes about 20 ps at 30 ps input slew, and a clock wire on M5 (19.3 ohm/um, 0.17 fF/um) adds 0.5 r c L\ :sup:`2`, which is 16 ps for 100 um and 4 ps for 50 um, plus its resistance times the load.
+The estimate column is the tree script's figure for one register (``u_regs.config_pending[54]``) on run 20's placement, with placement parasitics and before legalization.
 
-=============================  ========  =============================================
-stage (clk_core, SS)           budget    wire and load
-=============================  ========  =============================================
-port buffer                    30 ps     pin wire, driven by the specified BUFx4
-controller clock gate          15 ps
-controller OR                  25 ps
-root buffer                    25 ps     beside the OR
-trunk node at the centre       40 ps     98 um from the root
-first split                    35 ps     about 70 um from the centre
-second and third splits        60 ps     about 45 and 35 um
-four-way level                 30 ps     four drive points within about 40 um
-drive point                    35 ps     ten leaf drivers within about 30 um
-leaf driver and its wire       40 ps     32 registers within 40 um
-total                          335 ps    15 ps left for legalization
-=============================  ========  =============================================
+=============================  ========  ========  =============================================
+stage (clk_core, SS)           budget    estimate  wire and load
+=============================  ========  ========  =============================================
+port buffer                    25 ps     23.5 ps   pin wire, driven by the specified BUFx4
+controller clock gate          15 ps     14.4 ps
+controller OR                  20 ps     19.8 ps
+root buffer                    25 ps     24.0 ps   beside the OR
+trunk node at the centre       50 ps     51.8 ps   98 um from the root
+quadrant node                  75 ps     76.3 ps   about 75 um from the centre, four loads
+four-way level                 50 ps     48.4 ps   four or five drive points within about 40 um
+drive point                    45 ps     42.0 ps   ten leaf drivers within about 30 um
+leaf driver and its wire       40 ps     38.2 ps   32 registers within 40 um
+total                          345 ps    338.4 ps  5 ps left for legalization
+=============================  ========  ========  =============================================
+
+The binary trunk of run 20 had two more levels and reached 368 to 407 ps in the same estimate, and 328 to 410 ps at sign-off.
 
 ``clk_adc`` and ``hclk`` use the same leaves and drive points with fewer levels above them, since their registers sit within about 70 um of their pins.
 
