@@ -141,12 +141,28 @@ Its checks at the ports assume that the chip meets the budgets above, and the pa
 Views
 -----
 
-The hand-off views and the commands that make them are listed below.
+Every view is built from the final database into ``build/lishui_acq/`` by ``make views``, which ``make signoff`` runs too.
+Paths below are under that folder.
 
-=======  ========  ========  ==========================
-view     file      corners   made by
-=======  ========  ========  ==========================
-=======  ========  ========  ==========================
+=============================  ===============================================  ===========  ==================
+view                           file                                             corners      made by
+=============================  ===============================================  ===========  ==================
+layout                         ``final.gds``                                    none         ``make gds``
+abstract                       ``views/lishui_acq.lef``                         none         ``make views``
+timing model, func             ``views/lishui_acq_func_{slow,fast}.lib``        SS, FF       ``make views``
+timing model, capture          ``views/lishui_acq_capture_{slow,fast}.lib``     SS, FF       ``make views``
+netlist                        ``views/lishui_acq.v``                           none         ``make views``
+netlist with supplies          ``views/lishui_acq_pg.v``                        none         ``make views``
+parasitics                     ``views/lishui_acq_{max,min}.spef``              max, min RC  ``make views``
+constraints per mode           ``views/lishui_acq_{func,shift,capture}.sdc``    none         ``make views``
+=============================  ===============================================  ===========  ==================
+
+Each timing model is written in a session of its own corner from the mode's constraints without their input driver and output load, so the chip adds its own.
+Shift has no model, because its three scan clocks are one clock at the ports and the hold exceptions between them would cover every shift path.
+The chip times shift from the netlist and the SPEF with the shift constraints.
+The platform's extraction rules hold one corner only, so the maximum and minimum SPEF files carry the same values.
+The constraint views are written by OpenSTA after each mode has been read on the final database, so the port budgets that the repository's constraints derive from the mean clock arrival stand in them as plain input and output delays on reference pins.
+``make views`` also compares a few arcs of each model with full timing of the block (input setup, output delay and each clock's insertion) and fails above 5 ps; runs/views.rst has the comparison of run 20's database.
 
 Open items
 ----------
