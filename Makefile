@@ -14,6 +14,7 @@ PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 RTL := $(sort $(wildcard rtl/*.sv))
 SEQUENTIAL_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS FF,$(BUILD)/lib/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 SETUP := flow/setup.tcl $(SEQUENTIAL_LIBS)
+TYPICAL_LIBS := $(foreach vt,LVT RVT SLVT,$(BUILD)/lib/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
 # The platform sets DONT_USE_CELLS with '=', so ours goes on the command line. DFFHQx4 has no scan twin.
@@ -24,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 	WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) CORR_COLUMNS=$(CORR_COLUMNS) \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
-.PHONY: all synth floorplan scan pdn place cts route finish gds views views-fault views-fault-case signoff \
+.PHONY: all synth floorplan scan pdn place cts route eco finish gds views views-fault views-fault-case signoff \
 	power-sources ci-place check-floorplan check-sdc unit-cells image image-routed chains clean FORCE
 
 all: gds
@@ -36,6 +37,7 @@ pdn: $(BUILD)/4_pdn.odb
 place: $(BUILD)/5_place.odb
 cts: $(BUILD)/7_cts.odb
 route: $(BUILD)/8_route.odb
+eco: $(BUILD)/8_eco.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -60,6 +62,8 @@ $(BUILD)/cts.inputs: $(BUILD)/5_place.odb $(SETUP) flow/parasitics.tcl flow/timi
 	flow/unloaded_buffers.tcl constraints/func.sdc
 $(BUILD)/route.inputs: $(BUILD)/7_cts.odb $(SETUP) flow/parasitics.tcl flow/timing.tcl flow/route.tcl \
 	constraints/func.sdc
+$(BUILD)/eco.inputs: $(BUILD)/8_route.odb $(SETUP) $(TYPICAL_LIBS) flow/parasitics.tcl flow/timing.tcl \
+	flow/extract.tcl flow/eco.tcl constraints/func.sdc
 $(BUILD)/finish.inputs: $(BUILD)/8_route.odb $(SETUP) flow/finish.tcl
 $(BUILD)/gds.inputs: $(BUILD)/final.odb
 
@@ -110,6 +114,14 @@ $(BUILD)/7_cts.odb: $(BUILD)/cts.inputs
 
 $(BUILD)/8_route.odb: $(BUILD)/route.inputs
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/8_route.log
+
+# ECO on the routed block
+# The routed block is extracted in a session of its own, since extraction rewrites the wires it reads. The stage
+# stays out of the chain to the fillers, because its incremental detailed routing did not converge on run 20's
+# block within 40 minutes (runs/eco.rst).
+$(BUILD)/8_eco.odb: $(BUILD)/eco.inputs
+	DATABASE=$(BUILD)/8_route.odb SPEF=$(BUILD)/8_route.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/8_extract.log
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/8_eco.log
 
 $(BUILD)/final.odb: $(BUILD)/finish.inputs
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/9_finish.log
