@@ -174,3 +174,36 @@ Still open and not checked: ``clk_core`` misses 350 ps and 80 ps in every mode, 
 Each ADC input still carries two or three hold buffers behind its port buffer, one more than planned.
 Nothing has been routed or extracted, so the double-width trunk on M6 and M7, the clock-pin slew at TT, the skew of the port registers at FF and every sign-off check are unmeasured.
 Equivalence with the cloned clock gates, the scan shift simulation over the moved controllers and the CI checks were not run.
+
+Four-way trunk, scan-enable tree and test-mode hold (run 21)
+------------------------------------------------------------
+
+Run 20's sign-off left four misses whose cause sits in this stage or just before it.
+The ``scan_en`` loads had been chained by placement repair through 25 buffers, 2.9 ns at SS against the 3 ns that capture allows after the pin, so capture missed setup by 204.6 ps on the ADC port registers.
+The binary trunk had two levels more than the plan and reached 368 to 407 ps in the tree stage's estimate (328 to 410 ps at sign-off, against 350 ps).
+A leaf that clocked an SRAM (25 fF) with 31 flops gave 119 ps of clock slew at TT, and the trunk's double-width rule broke the width and bend rules of M4 to M7.
+The flow's func constraints give the scan inputs no hold relation, so nothing repaired the shift and capture hold paths from them (-30.5 ps and -18.6 ps).
+
+The fixes, all in run 21 (commit 7413d79):
+
+- ``flow/scan_enable_tree.tcl`` removes placement's repair buffers on ``scan_en`` (444) and builds leaves of 24 loads within 40 um with two levels of eight above them, 787 buffers in all. The flow's timing now gives ``scan_en`` capture's bound, 4 ns outside and 7 ns in all.
+- Above the drive points the trunk splits four ways (the top node five), the port buffer is a BUFx12f and the switch's OR an OR2x6, and each SRAM has its own leaf. Gate clones take at most 24 registers. The controllers' flops go to the mean arrival instead of a tenth above it, where they had been the latest sinks.
+- The trunk rule keeps the minimum width with double spacing.
+- ``flow/test_hold.tcl`` repairs hold after the tree in shift and capture, one session per mode and corner. Loading both corners in one session had made the scan clocks, which are generated at the controllers, take the slow latency at FF too, and repair then chased 850 endpoints that sign-off does not see. Paths from the scan inputs get 15 ps of margin.
+
+The tree stage's own figures at SS, with placement parasitics:
+
+=====================================================  ===================  ===================
+tree stage                                             run 20               run 21
+=====================================================  ===================  ===================
+clk_core leaves after drive-point sizing (ps)          367.9 to 407.4       326.9 to 348.9
+clk_core controller flops (ps)                         402.2                308.5
+clk_adc controller flops (ps)                          205.8                184.1
+leaf buffers and gate leaves of clk_core               206 and 410          202 and 483
+clock cells placed                                     789                  865
+hold buffers in func after the tree                    3,787 and 6          3,074 and 10
+setup and hold worst slack after repair (ps)           +33.9, +5.0          +68.3, +5.0
+=====================================================  ===================  ===================
+
+The test-mode sessions of run 21 found the scan-input paths at -31.9 ps (shift, SS) and -9.6 ps (shift, FF) and added 48 buffers, leaving at least 16.4 ps in each mode and corner.
+Routing and sign-off of run 21 are in runs/signoff.rst.
