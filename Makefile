@@ -63,7 +63,8 @@ $(BUILD)/cts.inputs: $(BUILD)/5_place.odb $(SETUP) flow/parasitics.tcl flow/timi
 $(BUILD)/route.inputs: $(BUILD)/7_cts.odb $(SETUP) flow/parasitics.tcl flow/timing.tcl flow/route.tcl \
 	constraints/func.sdc
 $(BUILD)/eco.inputs: $(BUILD)/8_route.odb $(SETUP) $(TYPICAL_LIBS) flow/parasitics.tcl flow/timing.tcl \
-	flow/extract.tcl flow/eco.tcl constraints/func.sdc
+	flow/extract.tcl flow/eco_timing.tcl flow/eco.tcl constraints/func.sdc
+$(BUILD)/eco_route.inputs: $(BUILD)/8_eco_place.odb $(BUILD)/8_eco_nets.txt flow/eco_timing.tcl flow/eco_route.tcl
 $(BUILD)/finish.inputs: $(BUILD)/8_route.odb $(SETUP) flow/finish.tcl
 $(BUILD)/gds.inputs: $(BUILD)/final.odb
 
@@ -116,12 +117,15 @@ $(BUILD)/8_route.odb: $(BUILD)/route.inputs
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/8_route.log
 
 # ECO on the routed block
-# The routed block is extracted in a session of its own, since extraction rewrites the wires it reads. The stage
-# stays out of the chain to the fillers, because its incremental detailed routing did not converge on run 20's
-# block within 40 minutes (runs/eco.rst).
-$(BUILD)/8_eco.odb: $(BUILD)/eco.inputs
+# The routed block is extracted in a session of its own, since extraction rewrites the wires it reads. Repair
+# writes its placed database before detailed routing, so that a second routing attempt starts from there. The
+# stage stays out of the chain to the fillers until a build signs off with it (runs/eco.rst).
+$(BUILD)/8_eco_place.odb $(BUILD)/8_eco_nets.txt &: $(BUILD)/eco.inputs
 	DATABASE=$(BUILD)/8_route.odb SPEF=$(BUILD)/8_route.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/8_extract.log
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/8_eco.log
+
+$(BUILD)/8_eco.odb: $(BUILD)/eco_route.inputs
+	$(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(BUILD)/8_eco_route.log
 
 $(BUILD)/final.odb: $(BUILD)/finish.inputs
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/9_finish.log
