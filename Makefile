@@ -119,7 +119,8 @@ $(BUILD)/8_route.odb: $(BUILD)/route.inputs
 # ECO on the routed block
 # The routed block is extracted in a session of its own, since extraction rewrites the wires it reads. Repair
 # writes its placed database before detailed routing, so that a second routing attempt starts from there. The
-# stage stays out of the chain to the fillers until a build signs off with it (runs/eco.rst).
+# stage stays out of the chain to the fillers, because its first routing pass stops on DRT-1231 on the blocks of
+# runs 20 and 21 (runs/eco.rst).
 $(BUILD)/8_eco_place.odb $(BUILD)/8_eco_nets.txt &: $(BUILD)/eco.inputs
 	DATABASE=$(BUILD)/8_route.odb SPEF=$(BUILD)/8_route.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/8_extract.log
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/8_eco.log

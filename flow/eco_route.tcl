@@ -31,22 +31,12 @@ close $list
 # The router is stepped by hand, so that it works on the changed nets only and stops as soon as it is back at
 # the route stage's count. Every pass rips up only nets without routing (ripup mode 3, incremental), so a net
 # that kept its wires is never rerouted. The first pass covers the die in tiles of 7 by 7 gcells and routes the
-# changed nets from their guides. It can stop on a pin whose shape reaches 2 to 5 nm into the next tile
-# (DRT-1231), on changed and untouched nets alike. On run 20 that happened at every tile size tried (7, 8 and
-# 9 gcells), each time on another pin, and the same pass run again in the same session went through, so the
-# pass is repeated rather than the session. The first pass must start at offset 0, since the tool indexes its
-# gcell table by that offset.
+# changed nets from their guides. It must start at offset 0, since the tool indexes its gcell table by that
+# offset. On runs 20 and 21 it stopped on DRT-1231 at an SDFHx1 pin whose M2 bar reaches a few nm into the next
+# tile, and no retry got past that pin (runs/eco.rst), so the stage stops there and names the pin.
 detailed_route -no_pin_access -single_step_dr -output_drc $build/8_eco_drc.rpt -verbose 1
-
-set first_pass 0
-for {set attempt 1} {$attempt <= 3} {incr attempt} {
-  if {![catch {drt::step_dr 7 0 3 8 0 8 0.95 3 1} error]} {
-    set first_pass 1
-    break
-  }
-  puts "eco: first pass, attempt $attempt, stopped: $error"
-}
-if {!$first_pass} {
+if {[catch {drt::step_dr 7 0 3 8 0 8 0.95 3 1} error]} {
+  puts "eco: first routing pass stopped: $error"
   exit 1
 }
 
