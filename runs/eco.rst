@@ -4,9 +4,10 @@ ECO stage on the routed block
 The ECO stage (``make eco``, ``8_eco.odb``) works on the routed block. It is not in the chain to the fillers yet, for the reason below.
 flow/extract.tcl first extracts the routed block into ``8_route.spef`` in a session of its own, because extraction rewrites the routed wires.
 flow/eco.tcl then times that extraction at SS, TT and FF, and repairs slew with ``repair_design`` and hold with ``repair_timing -hold`` inside an incremental global-routing session.
-It legalizes only the new and resized cells, destroys the wires of every net whose pins changed, and stops if any other net has lost or changed its wires.
-The changed nets are then routed again, with a second attempt after DRT-1231, and the stage stops on a router violation or an unrouted net.
-Finally it writes ``8_eco.odb`` and times a new extraction of it.
+It legalizes only the new and resized cells, with two sites of padding, destroys the wires of every net whose pins changed, and stops if any other net has lost or changed its wires.
+It computes pin access once, keeps it in the database and writes ``8_eco_place.odb`` with a list of the changed nets and every other net's wire checksum (``8_eco_nets.txt``).
+flow/eco_route.tcl routes the changed nets from there in a session of its own, steps the router in incremental passes that never rip up a net with wires, and stops when the router's count is back at the route stage's.
+It fails when the router ends above that count or a net has no wires, and otherwise writes ``8_eco.odb`` and times a new extraction of it.
 
 Trial on run 20's routed block
 ------------------------------
@@ -126,6 +127,104 @@ Open
 - Each routing attempt costs the whole block's pin access and first iteration, about 20 minutes on 4 threads. Writing the database before detailed routing would let a second attempt start there.
 - The router's 1,381 violations after its first iteration, against 132 in the routed database, come with only 228 changed nets. Fewer changed nets should help, which argues against a larger slew margin.
 - The stage stops on any router violation, so it cannot pass on a database that keeps run 20's 132 trunk markers. It should compare with the route stage's count, or the trunk rule must be fixed first.
+
+Incremental routing on runs 20 and 21
+-------------------------------------
+
+These runs took the stage's two sessions by hand with ``-threads 4``, on copies of the routed databases and sequential libraries of run 20 and of run 21 (commit 7413d79), with the scripts of commit 99ba60a and the changes to flow/eco_route.tcl described below.
+No upstream stage was run.
+
+Why every attempt covered the whole die
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ``detailed_route`` computes pin access for all 485 cell patterns again (6 min 45 s on 4 threads), assigns tracks to all 865,532 guides, and then runs iterations 0 to 2, which the tool turns from rip-up-all into incremental mode because the database carries routing.
+An incremental iteration visits every 7 by 7 gcell tile of the die and routes only the nets without wires, but it loads and checks everything in the tile, so the first iteration took 12 minutes for 228 nets.
+A second ``detailed_route`` in the same session does all of that again and starts from the router's state in memory: the trial's retry began its first iteration at 327 violations, the count where the failed attempt stopped.
+From the fourth iteration on, the tool works only on tiles with markers but rips up the nets at each marker, untouched ones included, and since the route stage's 132 trunk markers of run 20 never clear it would have run all 64 iterations around them.
+
+The stage now computes pin access once in the repair session and keeps it in ``8_eco_place.odb``, and the routing session starts from that database with ``-no_pin_access``.
+The router is stepped by hand (``detailed_route -single_step_dr`` and ``drt::step_dr``, the tool's own iteration arguments) in incremental passes only.
+In that mode the tool refuses to rip up a net that has wires, so no untouched net can be rerouted, and the stage stops as soon as the count is back at the route stage's.
+The route stage's count is the number of markers that it left in the database (category DRC), 132 on run 20 and 0 on run 21, and the stage fails above it.
+
+DRT-1231 in the first pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first pass stopped on DRT-1231 in every configuration tried, a few minutes into the pass.
+The tiles of 8 and 9 gcells were tried in the same session after the pass in tiles of 7 had stopped:
+
+==========================================  =========================================================
+run 20, 228 changed nets                    pin that stopped the first pass
+==========================================  =========================================================
+trial, no padding, tiles of 7               ``g_corr[1]...result[5]$_DFF_P_/SE``
+padding, tiles of 7                         the same pin
+padding, tiles of 8                         ``u_ingest.u_fifo.storage[541]$_DFFE_PP_/SI``
+padding, tiles of 9                         ``u_ingest.u_fifo.storage[262]$_DFFE_PP_/SE``
+==========================================  =========================================================
+
+Each is a pin of an SDFHx1 flop whose M2 bar reaches 2 to 5 nm over a tile edge (SE of result[5] spans x = 46.867 to 47.885 um against an edge at 47.880 um), and two of the three nets had kept their wires.
+The pins are not predictable from pin access: result[5]/SE had a preferred access point, and a check that the repair session made at first, over the 3,227 pins of changed nets and of cells within a micron of a moved cell, found none without one. The check was taken out again.
+Geometry alone does not single them out either, since 158 pins of changed nets cross an edge of the 7-gcell tiles on run 20, and the route stage's own first iteration, on the same tiles and flops, did not stop.
+Padding the moved cells by two sites did not move the failure off result[5]/SE, and a first pass at a negative offset stops the tool on an assertion (``initDR_mergeBoundaryPin``).
+
+On run 21 the first pass stopped on ``g_corr[3].u_corr.g_column[11].u_column.result[27]$_DFF_P_/SE``, again an SDFHx1 SE pin, and it stopped on the same pin when the pass was repeated in the session (three times) and when ``detailed_route`` was issued again on the stored access points (three times).
+The trial's own retry had gone through its first iteration after a second ``detailed_route`` that computed pin access again, but on run 21 a retry of that kind stopped on the same pin as well, and the run was stopped by hand during its third attempt.
+The routing session therefore makes one first pass and stops on DRT-1231 with the pin's name::
+
+    [ERROR DRT-1231] Pin g_corr\[3\].u_corr.g_column\[11\].u_column.result\[27\]$_DFF_P_/SE does not have access point
+    eco: first routing pass stopped: DRT-1231
+
+The marker check was seen to fail on run 20's placed database (``5_place.odb``), which carries no markers from a route stage::
+
+    eco: the database has no markers from the route stage to compare with
+
+Run 21
+~~~~~~
+
+Run 21's route stage ended with no router violation, so the stage must end with none on it.
+The repair session ran through::
+
+    [INFO RSZ-0034] Found 27 slew violations.
+    [INFO RSZ-0038] Inserted 47 buffers in 27 nets.
+    [INFO RSZ-0046] Found 22 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 21 hold buffers.
+    eco: 69 new or resized cells, 69 moved by legalization, 17.34 um at most
+    eco: 118 nets changed (69 new), 0 removed
+
+===========================  ==============================  ===========================
+func, own extraction         run 21 routed                   after the ECO
+===========================  ==============================  ===========================
+setup SS / TT / FF           +54.6 / +195.7 / +267.5 ps      not reached
+hold SS / TT / FF            +22.7 / +13.0 / -3.4 ps         not reached
+slew or capacitance          61 slew, 0 capacitance          not reached
+nets changed                                                 118 (69 new)
+untouched nets rerouted                                      none written
+router violations            0                               first pass stopped
+===========================  ==============================  ===========================
+
+The hold miss at FF is on 6 endpoints.
+
+================================================  ===============================
+step (4 threads)                                  wall time, peak memory
+================================================  ===============================
+extraction, run 21 (run 20)                       36 s (48 s), 0.5 GB
+repair session with pin access, run 21 (run 20)   11 min 20 s (10 min 50 s), 6.1 GB
+of which pin access                               6 min 43 s (6 min 45 s)
+run 20, routing session to DRT-1231               7 min 37 s, 17.2 GB
+run 20, first pass in tiles of 7, 8 and 9         17 min 16 s, 17.4 GB
+run 21, three repeats of the first pass           10 min 47 s, 17.3 GB
+run 21, three new ``detailed_route``              11 min 49 s, 17.1 GB
+run 21, pin access again, stopped by hand         20 min, 17.2 GB
+================================================  ===============================
+
+No ``8_eco.odb`` was written on either block, so the stepped passes after the first one, the comparison with the route stage's count, the count of untouched nets rerouted, the final extraction and sign-off were not run.
+The incremental passes therefore have no measured convergence or run time yet.
+
+Open
+~~~~
+
+- DRT-1231 in the incremental first pass is the remaining fault. The route stage's own first iteration passes the same flops, so the difference lies in how an incremental pass takes pins into a tile. Routing the changed nets in a scratch session in which every other net is special, with its shapes as special wires, would avoid the incremental mode altogether.
+- The pin-access check, the tile sizes and the padding gave no way around it, and the padding remains in flow/eco.tcl without a measured benefit.
 
 Earlier trials
 --------------
