@@ -56,7 +56,7 @@ proc report_violations {stage corners} {
 }
 
 # net wires
-# A wire is compared by the checksum of its opcodes and data, which survive write_db and read_db unchanged.
+# A wire is compared by a checksum of its opcodes and data.
 proc wire_checksum {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {

@@ -169,7 +169,7 @@ Padding the moved cells by two sites did not move the failure off result[5]/SE, 
 
 On run 21 the first pass stopped on ``g_corr[3].u_corr.g_column[11].u_column.result[27]$_DFF_P_/SE``, again an SDFHx1 SE pin, and it stopped on the same pin when the pass was repeated in the session (three times) and when ``detailed_route`` was issued again on the stored access points (three times).
 The trial's own retry had gone through its first iteration after a second ``detailed_route`` that computed pin access again, but on run 21 a retry of that kind stopped on the same pin as well, and the run was stopped by hand during its third attempt.
-The routing session therefore makes one first pass and stops on DRT-1231 with the pin's name::
+The routing session therefore makes one first pass and stops on DRT-1231 with the pin's name, as it did on run 21 with commit 8c874a6::
 
     [ERROR DRT-1231] Pin g_corr\[3\].u_corr.g_column\[11\].u_column.result\[27\]$_DFF_P_/SE does not have access point
     eco: first routing pass stopped: DRT-1231
@@ -215,6 +215,7 @@ run 20, first pass in tiles of 7, 8 and 9         17 min 16 s, 17.4 GB
 run 21, three repeats of the first pass           10 min 47 s, 17.3 GB
 run 21, three new ``detailed_route``              11 min 49 s, 17.1 GB
 run 21, pin access again, stopped by hand         20 min, 17.2 GB
+run 21, routing session of commit 8c874a6         5 min 10 s, 17.0 GB
 ================================================  ===============================
 
 No ``8_eco.odb`` was written on either block, so the stepped passes after the first one, the comparison with the route stage's count, the count of untouched nets rerouted, the final extraction and sign-off were not run.
