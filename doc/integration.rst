@@ -7,20 +7,19 @@ It takes the ADC streams on ``clk_adc``, computes on ``clk_core`` at 1.000 GHz a
 What the block does at its ports is specified in the interface description, and the scan and capture sequences in the scan and clock control description.
 
 The block is not signed off yet, and the items still open are listed at the end of this page.
-Figures marked run 17 come from the last whole sign-off run recorded in runs/.
+Figures come from run 21, the last whole sign-off run recorded in runs/ (commit ``7413d79``), unless a row names another run.
 
 Outline
 -------
 
 The outline is a rectangle with its origin at its south-west corner.
-The figures below are read from the placed database of commit ``3156907`` (``make place``).
-Run 17 had a die 0.86 um wider (293.76 x 185.76 um), and the LEF of the final build is the reference.
+The figures below are read from the placed database of run 21, whose floorplan routing keeps, and the LEF of the final build (``make views``) is the reference.
 
 ==========  ====================================  ===========
 box         corners (um)                          size (um)
 ==========  ====================================  ===========
-die         (0, 0) to (292.896, 185.760)          292.896 x 185.760
-core        (2.160, 2.160) to (290.736, 183.600)  288.576 x 181.440
+die         (0, 0) to (300.672, 190.080)          300.672 x 190.080
+core        (2.160, 2.160) to (298.512, 187.920)  296.352 x 185.760
 ==========  ====================================  ===========
 
 Signals use M1 to M7, and M8 and M9 carry the supply mesh and its bump connections.
@@ -35,11 +34,11 @@ Positions are pin centres, from the same placed database as the outline.
 =====  =====  ====  =========================================================================  ========================
 edge   layer  pins  ports, in order of rising coordinate                                       coordinate (um)
 =====  =====  ====  =========================================================================  ========================
-west   M4     99    ``clk_adc``, ``rst_adc_n``, ``adc_valid``, ``adc_data[0]`` to ``[95]``     y 70.236 to 89.052
-north  M5     65    ``hclk``, ``hresetn``, ``hsel``, ``hready``, ``hwrite``, ``htrans``,       x 119.580 to 136.284
+west   M4     99    ``clk_adc``, ``rst_adc_n``, ``adc_valid``, ``adc_data[0]`` to ``[95]``     y 74.652 to 93.468
+north  M5     65    ``hclk``, ``hresetn``, ``hsel``, ``hready``, ``hwrite``, ``htrans``,       x 123.612 to 140.316
                     ``hsize``, ``haddr``, ``hwdata``, ``hrdata``, ``hreadyout``, ``hresp``,
                     each bus from bit 0
-north  M5     62    ``rst_core_n``, ``clk_core``, ``clk_scan``, ``test_mode``, ``scan_en``,     x 149.148 to 156.444
+north  M5     62    ``rst_core_n``, ``clk_core``, ``clk_scan``, ``test_mode``, ``scan_en``,     x 152.988 to 160.284
                     ``test_occ_sel``, ``scan_in[0]`` to ``[15]``, ``scan_out[0]`` to ``[15]``
 east   M4     50    ``res_data[0]`` to ``[47]``, ``res_valid``, ``res_ready``                  y 96.732 to 106.140
 =====  =====  ====  =========================================================================  ========================
@@ -51,12 +50,14 @@ Supplies
 --------
 
 The block has one supply, ``VDD`` at 0.70 V, and ``VSS``.
-Both are block pins on M9, 27 vertical straps each, 1.6 um wide and running the core's full height.
+Both are block pins on M9, vertical straps 1.6 um wide that run the core's full height.
 ``VSS`` straps start at x = 4.86 um and ``VDD`` straps at x = 8.06 um, and each net repeats every 10.8 um.
 
-The grid is fed from above by bumps on a 25 um grid starting at (12.5, 12.5) um, ``VDD`` and ``VSS`` alternating in a checkerboard, which gives 84 bumps of 16 um.
+The grid is fed from above by bumps on a 25 um grid starting at (12.5, 12.5) um, ``VDD`` and ``VSS`` alternating in a checkerboard, which gives 96 bumps of 16 um on run 21's outline.
 Each bump feeds every M9 strap of its own net that it covers, at three points 5 um apart.
-These feed points (201 on ``VDD``, 189 on ``VSS``) are listed in ``signoff/lishui_acq.power.toml``, which the power-grid stage writes, and sign-off's drop analysis assumes an ideal supply at each of them.
+These feed points are listed in ``signoff/lishui_acq.power.toml`` (201 on ``VDD``, 189 on ``VSS``), and sign-off's drop analysis assumes an ideal supply at each of them.
+The file is the power-grid stage's output for an earlier, 4.4 um narrower outline, and its points all lie on the current straps.
+For run 21's outline the stage writes 228 and 216 points, but it puts the top row 1 um inside the die, above the straps' end at the core's top edge, and sign-off refuses such a point, so that file is not used yet.
 The chip's bump map must land a bump of the right net on each of these points.
 
 IR drop
@@ -68,13 +69,13 @@ Since the drop of the chip's grid and package adds to the block's own, the limit
 =================  =====  =======  ================================================
 share              drop   mV       from
 =================  =====  =======  ================================================
-chip               1.96%  13.7     the supply to the block's feed points
-block (run 17)     1.04%  7.3      the feed points to the cells, worst of two rails
+chip               1.95%  13.65    the supply to the block's feed points
+block (run 21)     1.05%  7.35     the feed points to the cells, worst of two rails
 total              3%     21       the specification's limit per rail
 =================  =====  =======  ================================================
 
-The block's figure is at the 118 mW of the testbench workload (run 17).
-The chip's share holds only while the chip keeps every feed point within 13.7 mV of the supply at that current.
+The block's figure is at the 115.2 mW of the testbench workload (run 21).
+The chip's share holds only while the chip keeps every feed point within 13.65 mV of the supply at that current.
 
 Sign-off writes the voltage at every cell supply pin to ``ir/NET.voltage.csv`` in its output folder.
 ``python3 scripts/ir_map.py build/signoff/lishui_acq/ir runs`` draws one picture of each rail from those files (``runs/ir_VDD.png`` and ``runs/ir_VSS.png``), coloured from no drop to the rail's worst, with macros and blockages left grey.
@@ -85,16 +86,16 @@ Clocks
 The four clocks are asynchronous to each other, and every crossing between them is synchronized inside the block.
 
 =============  ===============  ===========  ===============================================
-clock          source           frequency    insertion from the pin at SS (run 20)
+clock          source           frequency    insertion from the pin at SS (run 21)
 =============  ===============  ===========  ===============================================
-``clk_core``   chip PLL         1.000 GHz    327.7 to 409.8 ps
-``clk_adc``    ADC, forwarded   499.2 MHz    170.1 to 211.8 ps
-``hclk``       SoC fabric       200 MHz      192.9 to 229.7 ps
-``clk_scan``   test controller  100 MHz      only in test, held low in functional mode
+``clk_core``   chip PLL         1.000 GHz    284.4 to 338.2 ps
+``clk_adc``    ADC, forwarded   499.2 MHz    169.1 to 196.1 ps
+``hclk``       SoC fabric       200 MHz      188.8 to 227.8 ps
+``clk_scan``   test controller  100 MHz      306.2 to 360.0 ps to the clk_core registers in shift
 =============  ===============  ===========  ===============================================
 
 ``clk_adc`` arrives with the ADC data, and the ADC inputs are timed against the pin, so the chip must route ``clk_adc`` and ``adc_data`` as one source-synchronous bundle from the front end.
-The specification's insertion budget is 350 ps, which ``clk_core`` still misses at SS (see the open items).
+The specification's insertion budget is 350 ps, which ``clk_scan`` still misses by 10 ps at SS on its way to the clk_core registers in shift (see the open items).
 
 Resets
 ------
@@ -167,20 +168,17 @@ The constraint views are written by OpenSTA after each mode has been read on the
 Open items
 ----------
 
-These are the rows of ``signoff/pending`` after run 20 (commit bd2b7d5).
+These are the rows of ``signoff/pending`` after run 21 (commit 7413d79), with the two items that have no row.
 
 ===================================  =========================================================================
 item                                 figure
 ===================================  =========================================================================
-setup, capture, SS                   -204.6 ps on 108 endpoints, ``scan_en`` to the ADC port registers' SE
-hold, shift and capture              -30.5 ps, ``scan_in`` to ``u_regs`` SI pins (10 to 13 endpoints)
-hold, func, FF                       -2.7 ps on 3 fold write paths into the macros
-clock slew, TT                       119.3 ps against 60 ps at 48 clock pins
-data slew, SS                        358.8 ps against 320 ps at 30 SE pins of cloned clock gates
-clock tree                           ``clk_core`` insertion 327.7 to 409.8 ps and skew 82.1 ps at SS,
-                                     against 350 ps and 80 ps
-DRC and routing                      256 DRC and 132 routing markers on the clock trunk's
-                                     double-width wires (M4 to M7)
-RTL register check                   6 detector registers whose next state differs from the RTL
-crossings                            2 unlisted crossings to ``scan_out[14]`` and ``scan_out[15]`` in func
+hold, FF, every mode                 -3.4 ps on 6 channel-response macro inputs (``wd_in``)
+data slew                            up to 368.5 ps at FF and 351.0 ps at SS against 320 ps on 60 pins,
+                                     43 of them on one FIFO read-address net
+clock tree                           ``clk_scan_core`` insertion 306.2 to 360.0 ps at SS in shift, against
+                                     350 ps
+rtl check                            failed in run 21 on the FIFO's read pointer, passed on the same
+                                     database in run 21b; cause not traced
+bump feed points                     the committed points are an earlier outline's (see Supplies)
 ===================================  =========================================================================

@@ -35,6 +35,7 @@ run  commit     columns  stage    WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  
 18b  3156907    12       place    -65.3     -478      -17.1                     13,120      90,040   placement.rst
 19   c90c40f    12       place    +112.7    0         -16.4                     12,902      84,199   placement.rst
 20   bd2b7d5    12       signoff  -204.6    -10,840   -30.5      0         256  13,447      89,572   signoff.rst
+21   7413d79    12       signoff  +60.0     0         -3.4       0         0    13,504      89,207   signoff.rst
 ===  =========  =======  =======  ========  ========  =========  ========  ===  ==========  =======  =============
 
 Area is that of the standard cells without taps, except in run 1, where it is the synthesis report's area with the macros.
@@ -46,4 +47,5 @@ Run 17 is one ``make signoff`` whose checkout moved from commit 8438916 to fa8f9
 Run 18 placed commit 1abc770's RTL on four threads; the same RTL as run 17 placed on four threads gave run 17's worst slack (-77.3 ps) exactly.
 
 The function checks are recorded in mutation.rst.
-The hand-off views written from run 20's routed database, and its IR-drop maps, are recorded in views.rst.
+The hand-off views written from run 20's routed database are recorded in views.rst, and run 21's views are built by its own ``make signoff``.
+The trial of the routed ECO stage on run 20's database is in eco.rst.

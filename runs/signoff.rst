@@ -219,3 +219,65 @@ The cloned clock gates take scan_en from the original gate's net, which the tree
 The ADC port registers now sit on a short branch and are clocked about 150 ps earlier, which takes the capture bound on scan_en below its arrival at their SE pins.
 The rtl check's six detector registers and the two unlisted crossings to scan_out[14] and scan_out[15] were not examined before this record.
 The ECO stage for hold (runs/eco.rst) was not part of this run.
+
+Run 21: four-way trunk, scan-enable tree and test-mode hold
+-----------------------------------------------------------
+
+Run 21 is one ``make signoff THREADS=8 RECORD=1`` of commit 7413d79 from a clean clone, from 16:26 to 18:27 UTC.
+Against run 20 it carries the detector's bias as a row of the second reduction, the crossing entry for the scan outputs in func, the scan-enable tree, the four-way ``clk_core`` trunk with legal trunk wires and SRAM leaves of their own, hold repair in shift and capture, 10% slew margin after global routing, and the hand-off views (runs/cts.rst, runs/views.rst).
+The tree stage ended at +68.3 ps (setup) and +5.0 ps (hold) in the flow's own timing, global routing at +39.9 ps and +4.3 ps, and detailed routing converged to 0 violations in 7 iterations (38 minutes).
+Sign-off ended::
+
+    SIGNOFF FAIL lishui_acq (not signed off): 20 passed; failed: rtl, crossings, routing, drc, slack, clocks, electrical
+
+Four of those seven fail only on the run-20 rows still in signoff/pending at 7413d79 ("nothing fails under the pending row: remove the row"): crossings, routing, drc and clocks pass every item of their own.
+Slack and electrical fail on new misses, and rtl is discussed below.
+
+==========================  ==============================  ==============================
+figure                      run 20                          run 21
+==========================  ==============================  ==============================
+setup at SS, func           met (+23.0 ps)                  met (+60.0 ps)
+setup at SS, capture        -204.6 ps, 108 endpoints        met (+68.9 ps)
+worst hold                  -30.5 ps (shift, scan_in)       -3.4 ps at FF, 6 endpoints
+clk_core insertion at SS    327.7 to 409.8 ps               284.4 to 338.2 ps
+clk_core skew               82.1 ps                         53.8 ps
+clk_scan_core at SS, shift  342.4 to 409.7 ps               306.2 to 360.0 ps
+clock-pin slew at TT        119.3 ps, 48 pins               51.5 ps, none over
+data slew                   358.8 ps at SS, 30 pins         368.5 ps at FF, 53 pins
+DRC markers                 256                             0
+router violations           132                             0
+routed utilization          55.44%                          55.54%
+die area                    57,152 um2                      57,152 um2
+power (workload, TT)        115.3 mW                        115.2 mW
+IR drop, worst rail         1.00%                           1.05% (VDD, 7.35 mV)
+==========================  ==============================  ==============================
+
+The remaining hold misses are six channel-response macro inputs (``u_corr_seq.chresp_write_data`` to ``wd_in``) at FF, -3.4 ps, which the route stage's repair left at +4.3 ps on global-route parasitics.
+Of the 60 slew misses at SS, 43 sit on one net: the FIFO read-address copy ``u_ingest.u_fifo.read_address[10]`` drives 89 storage-mux inputs through one BUFx10, and 14 more are on the cophase multiplier operand ``b[16]``.
+The extracted slew on them is up to 15% above the 320 ps limit at every corner, so the 10% margin after global routing did not reach them.
+``clk_scan_core`` misses 350 ps in shift by 10 ps because ``clk_scan`` reaches the core controller through a BUFx4 port buffer and the scan gate, about 22 ps more than the ``clk_core`` path that the trunk was sized for.
+
+The rtl check of the whole run failed with 4,568 registers and 60 macro inputs whose next state or value differed, all behind ``u_ingest.u_fifo.read_pointer_gray``, which it reported as differing while three of its bits had no partner.
+The same check run alone on run 21's database (``signoff run --only rtl``, commit 7413d79, default seed and ``--seed 2``) proved every register and macro input, with six compare points resting on random cycles.
+The netlist's FIFO registers carry the same names as in run 20, whose rtl check matched them, and the RTL of the FIFO did not change, so we take the whole run's failure for a difference in the check's pairing rather than in the design; it was not traced further.
+The detector's six carry-save sum bits that run 20 flagged are proved in both single runs.
+
+The project's own checks: scan shift through every chain, the reset and capture simulations and the routed floorplan check pass; the clock-tree report fails only on ``clk_scan_core`` in shift at SS.
+
+Runs 21b and 21c: sign-off again on run 21's build
+--------------------------------------------------
+
+Run 21b is ``signoff run signoff/lishui_acq.toml -j 8 --record`` of commit 59454bb on run 21's build, from 19:11 to 19:53 UTC, with its own output folder.
+That commit changes no flow input, only the pending rows (run 20's rows out, run 21's misses in) and the bump feed points, which it took from run 21's power-grid stage.
+It ended::
+
+    SIGNOFF FAIL lishui_acq (not signed off): 24 passed; failed: ir; open: slack, electrical
+
+Crossings, routing, DRC and clocks now pass, and so does the rtl check, which proved every register and macro input of the same database that run 21's rtl check had failed on.
+Slack and electrical are open on run 21's hold and slew rows.
+The ir check refused the new feed points::
+
+    error drop/VDD: power.sources: ['M9', 40.46, 189.08] lies on no wire of VDD
+
+flow/pdn.tcl places the top row of feed points 1 um inside the die, while the M9 straps end at the core's top edge (187.92 um), so the next commit restores the points that run 21 passed with (an earlier, narrower outline's, all on the current straps).
+Run 21c is ``signoff run --only ir`` of that commit on the same build.

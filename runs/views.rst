@@ -96,20 +96,21 @@ Not checked
 - Neither netlist was simulated or checked against the layout here.
 - Run 20 did not sign off (runs/signoff.rst), so the views describe a block with open setup, hold and DRC misses.
 
-IR-drop maps of run 20
+IR-drop maps of run 21
 ----------------------
 
-runs/ir_VDD.png and runs/ir_VSS.png were drawn by ``python3 scripts/ir_map.py`` from the ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` that sign-off wrote in run 20 (commit bd2b7d5).
+runs/ir_VDD.png and runs/ir_VSS.png were drawn by ``python3 scripts/ir_map.py`` from the ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` that sign-off wrote in run 21 (commit 7413d79), on the workload's 115.2 mW at TT.
 Each is coloured from no drop to that rail's worst, with the macros and the blockage between them in grey.
 
 =====  ==============  =================  =====================
 rail   worst drop      share of 0.70 V    at
 =====  ==============  =================  =====================
-VDD    6.97 mV         1.00%              ``core_level_0_7``
-VSS    6.40 mV         0.91%              ``core_leaf_37``
+VDD    7.35 mV         1.05%              ``core_level_1_3``
+VSS    6.97 mV         1.00%              ``FILLER_232_2334``
 =====  ==============  =================  =====================
 
-Both worst points are SLVT clock-tree buffers (``BUFx5`` and ``BUFx6f``) at about x = 127.6 um, on the east edge of the fold 1 and fold 2 column.
+Both worst points lie at about (128.2, 64.6) um, under a node of the clk_core trunk on the east edge of the fold 1 and fold 2 column.
+Run 20's maps (1.00% and 0.91%) were drawn the same way and are replaced by these.
 
 .. image:: ir_VDD.png
 
