@@ -281,3 +281,11 @@ The ir check refused the new feed points::
 
 flow/pdn.tcl places the top row of feed points 1 um inside the die, while the M9 straps end at the core's top edge (187.92 um), so the next commit restores the points that run 21 passed with (an earlier, narrower outline's, all on the current straps).
 Run 21c is ``signoff run --only ir`` of that commit on the same build.
+It ran from 20:00 to 20:16 UTC and passed::
+
+    PASS  ir           2 of 2 items passed, 916 s
+    drop/VDD 1.0499 % (at most 3), 7.35 mV at core_level_1_3 (128.142, 64.53)
+    drop/VSS 0.99514 % (at most 3), 6.97 mV at core_level_1_3 (128.142, 64.8)
+
+With run 21b's other checks, the release commit's sign-off on run 21's build therefore has 25 checks passing and two open (slack and electrical), besides clk_scan_core's insertion in the project's clock-tree report.
+No whole ``signoff run`` of the release commit was made after run 21c.

@@ -16,7 +16,7 @@ Every miss is listed in signoff/pending with its figure.
 
 Figures below come from run 21 of runs/README.rst, a `make signoff THREADS=8 RECORD=1` of commit `7413d79` from a clean clone (runs/signoff.rst).
 Its sign-off failed seven checks, four of them only on run 20's rows that were still in signoff/pending.
-Run 21b repeated `signoff run` on run 21's build with the pending rows of commit `59454bb`, which changes no flow input, and ended `SIGNOFF FAIL: 24 passed; failed: ir; open: slack, electrical`. Its ir check refused the new bump feed points of that commit (the top row lies above the straps), so the next commit restores the points that run 21 passed with, and run 21c repeated the ir check with them (runs/signoff.rst).
+Run 21b repeated `signoff run` on run 21's build with the pending rows of commit `59454bb`, which changes no flow input, and ended `SIGNOFF FAIL: 24 passed; failed: ir; open: slack, electrical`. Its ir check refused the new bump feed points of that commit (the top row lies above the straps), so the next commit restores the points that run 21 passed with, and run 21c repeated the ir check with them and passed (1.05% on VDD, runs/signoff.rst).
 runs/signoff.csv holds run 21's figures.
 Commits after `7413d79` change documents, the sign-off configuration and an ECO target that is not in the chain to the GDS (`make eco`), so `make signoff` of the current commit rebuilds run 21's layout.
 
@@ -112,4 +112,4 @@ It also needs OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW
 It runs `signoff run signoff/lishui_acq.toml --only lock,design,bench,coverage,mutants`, the model checks, the capture and reset simulations, the flow through placement with its scan chains, `signoff run --early` on the placed database, the floorplan and scan check, and the scan shift simulation on the placed netlist with its rejected broken chain.
 `make signoff` runs `signoff run` whole and then the scan shift simulation on the routed netlist, the reset simulation, the clock-tree report and the floorplan check on the routed database (scripts/signoff.sh).
 Each stage is redone when the content of its inputs changes.
-`bash .ci/run` on a fresh clone of commit `775e8b4` gave 11 passed, 0 failed in about 18 minutes.
+`bash .ci/run` on a fresh clone of commit `0c07f15` (run 21's documents, before the record of run 21c) gave 12 passed, 0 failed in about 20 minutes, with an empty HOME.
