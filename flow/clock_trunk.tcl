@@ -200,13 +200,24 @@ proc repeat_to {pin cell reach} {
   return [expr {$steps - 1}]
 }
 
-set scan_net [[[lindex [[[$block findBTerm clk_scan] getNet] getITerms] 0] getInst] findITerm Y]
-set scan_net [$scan_net getNet]
+# The port buffer takes clk_core's size and drives only the core controller's scan gate, and a second buffer
+# beside it drives the far controllers. With one BUFx4 for all three, clk_scan_core came 22 ps after clk_core and
+# missed its insertion limit in shift (run 21).
+set scan_buffer [[lindex [[[$block findBTerm clk_scan] getNet] getITerms] 0] getInst]
+$scan_buffer swapMaster [master BUFx12f_ASAP7_75t_SL]
+set scan_net [[$scan_buffer findITerm Y] getNet]
+set far_pins {}
 foreach pin [$scan_net getITerms] {
-  if {[$pin isInputSignal]} {
-    set repeaters [repeat_to $pin BUFx12f_ASAP7_75t_SL [expr {80 * $dbu}]]
-    puts "clk_scan to [[$pin getInst] getName]: $repeaters repeaters"
+  if {[$pin isInputSignal] && ![string match u_occ_core.* [[$pin getInst] getName]]} {
+    lappend far_pins $pin
   }
+}
+lassign [pin_center [$scan_buffer findITerm Y]] x y
+set far_buffer [drive $far_pins [master BUFx12f_ASAP7_75t_SL] clk_scan_far $x $y]
+[$far_buffer findITerm A] connect $scan_net
+foreach pin $far_pins {
+  set repeaters [repeat_to $pin BUFx12f_ASAP7_75t_SL [expr {80 * $dbu}]]
+  puts "clk_scan to [[$pin getInst] getName]: $repeaters repeaters"
 }
 
 # clk_core
@@ -218,19 +229,21 @@ set core_net [controller_output clk_core]
 set gated_sinks {}
 set leaf_span [expr {40 * $dbu}]
 set core_sinks [sinks_of $core_net]
-# Each SRAM clock pin (25 fF) gets a leaf of its own. Clustered with 31 registers, it left their clock slew at
-# 119 ps at TT.
+# The SRAM clock pins (25 fF) hang on the drive points beside the leaves, a level above the registers. Behind a
+# leaf of their own they were clocked 35 ps after the registers that write them, which with the SRAMs' 50 ps hold
+# time left the channel-response inputs 3.4 ps short at FF (run 21). Clustered with 31 registers, a pin had left
+# their clock slew at 119 ps at TT.
 set register_sinks {}
 set macro_sinks {}
 foreach item $core_sinks {
   if {[[[[lindex $item 0] getInst] getMaster] isBlock]} {
-    lappend macro_sinks [list $item]
+    lappend macro_sinks $item
   } else {
     lappend register_sinks $item
   }
 }
 set core_leaves [concat [add_level [split_groups $register_sinks 32 $leaf_span] [master BUFx6f_ASAP7_75t_SL] core_leaf] \
-  [add_level $macro_sinks [master BUFx6f_ASAP7_75t_SL] core_macro_leaf]]
+  $macro_sinks]
 set core_gates [clone_gates $core_net 24 $leaf_span ICGx5_ASAP7_75t_SL]
 puts "clk_core: [llength $core_leaves] leaf buffers, [llength $core_gates] gate leaves"
 build_trunk $core_net [concat $core_leaves $core_gates] \
@@ -381,7 +394,12 @@ proc leaf_arrival {leaf} {
 proc drive_point_arrival {buffer} {
   set latest 0.0
   foreach pin [[[$buffer findITerm Y] getNet] getITerms] {
-    if {[$pin isInputSignal]} {
+    if {![$pin isInputSignal]} {
+      continue
+    }
+    if {[[[$pin getInst] getMaster] isBlock]} {
+      set latest [expr {max($latest, [arrival $pin])}]
+    } else {
       set latest [expr {max($latest, [leaf_arrival [$pin getInst]])}]
     }
   }

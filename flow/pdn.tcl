@@ -34,16 +34,17 @@ pdngen
 
 # bumps
 # Bumps stand on a 25 um grid, VDD and VSS alternating, so each rail has one every 35 um or so. Each 16 um pad
-# feeds the M9 straps of its net that it covers, at three points along each.
+# feeds the M9 straps of its net that it covers, at three points along each. Only pads that lie wholly on the
+# die count, since a row whose pads overhang the top edge put its points above the straps' ends.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
 set sources [dict create VDD {} VSS {}]
 set column 0
-for {set x 12.5} {$x < $die_width} {set x [expr {$x + 25}]} {
+for {set x 12.5} {$x + 8 <= $die_width} {set x [expr {$x + 25}]} {
   set row 0
-  for {set y 12.5} {$y < $die_height} {set y [expr {$y + 25}]} {
+  for {set y 12.5} {$y + 8 <= $die_height} {set y [expr {$y + 25}]} {
     set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
     foreach swire [[$block findNet $net] getSWires] {
       foreach box [$swire getWires] {

@@ -18,10 +18,10 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build/8_congestion.rpt -verbose
 
 # repair on global-route parasitics
-# Slew gets 10% of margin, since extraction after detailed routing read up to 12% more than these estimates
-# (run 20).
+# Slew gets 20% of margin. Extraction after detailed routing read up to 12% more than these estimates in run 20,
+# and 12% to 22% more on the three nets that passed here and failed sign-off in run 21.
 estimate_parasitics -global_routing
-repair_design -slew_margin 10
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 74
 # Hold gets 10 ps of margin here. Detailed routing then took up to 14 ps at FF from what global routing promised,
 # but a 15 ps margin brought 5,583 endpoints into repair, whose buffers would have passed the cell ceiling.
