@@ -70,7 +70,11 @@ module acq_async_fifo #(
   assign write_accept = write_enable & write_ready;
   assign write_pointer_next = write_pointer + 1'b1;
 
-  always_ff @(posedge write_clk) begin
+  // The pointers keep registers of their own. Synthesis otherwise merges each
+  // Gray top bit into its binary twin and the binary read pointer into the
+  // read-address copies, which leaves the RTL's pointer bits without partners
+  // in the netlist.
+  (* keep *) always_ff @(posedge write_clk) begin
     if (write_reset) begin
       write_pointer <= '0;
       write_pointer_gray <= '0;
@@ -105,7 +109,7 @@ module acq_async_fifo #(
   assign read_accept = read_enable & read_valid;
   assign read_pointer_next = read_pointer + 1'b1;
 
-  always_ff @(posedge read_clk) begin
+  (* keep *) always_ff @(posedge read_clk) begin
     if (read_reset) begin
       read_pointer <= '0;
       read_pointer_gray <= '0;
