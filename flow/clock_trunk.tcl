@@ -229,21 +229,19 @@ set core_net [controller_output clk_core]
 set gated_sinks {}
 set leaf_span [expr {40 * $dbu}]
 set core_sinks [sinks_of $core_net]
-# The SRAM clock pins (25 fF) hang on the drive points beside the leaves, a level above the registers. Behind a
-# leaf of their own they were clocked 35 ps after the registers that write them, which with the SRAMs' 50 ps hold
-# time left the channel-response inputs 3.4 ps short at FF (run 21). Clustered with 31 registers, a pin had left
-# their clock slew at 119 ps at TT.
+# Each SRAM clock pin (25 fF) gets a leaf of its own. Clustered with 31 registers, it left their clock slew at
+# 119 ps at TT.
 set register_sinks {}
 set macro_sinks {}
 foreach item $core_sinks {
   if {[[[[lindex $item 0] getInst] getMaster] isBlock]} {
-    lappend macro_sinks $item
+    lappend macro_sinks [list $item]
   } else {
     lappend register_sinks $item
   }
 }
 set core_leaves [concat [add_level [split_groups $register_sinks 32 $leaf_span] [master BUFx6f_ASAP7_75t_SL] core_leaf] \
-  $macro_sinks]
+  [add_level $macro_sinks [master BUFx6f_ASAP7_75t_SL] core_macro_leaf]]
 set core_gates [clone_gates $core_net 24 $leaf_span ICGx5_ASAP7_75t_SL]
 puts "clk_core: [llength $core_leaves] leaf buffers, [llength $core_gates] gate leaves"
 build_trunk $core_net [concat $core_leaves $core_gates] \
@@ -394,12 +392,7 @@ proc leaf_arrival {leaf} {
 proc drive_point_arrival {buffer} {
   set latest 0.0
   foreach pin [[[$buffer findITerm Y] getNet] getITerms] {
-    if {![$pin isInputSignal]} {
-      continue
-    }
-    if {[[[$pin getInst] getMaster] isBlock]} {
-      set latest [expr {max($latest, [arrival $pin])}]
-    } else {
+    if {[$pin isInputSignal]} {
       set latest [expr {max($latest, [leaf_arrival [$pin getInst]])}]
     }
   }

@@ -6,6 +6,12 @@ source flow/parasitics.tcl
 source flow/timing.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
+# Placement repair splits every net above 48 loads. Extraction put the two nets that it had left at 61 and 88
+# loads 22% over their global-route slew and 15% over the limit (run 21). The later stages have no such limit,
+# since their repair split the enables of the cloned clock gates into branches of 1 ns slew. Sign-off's
+# constraints set no fanout limit.
+set_max_fanout 48 [current_design]
+
 # The scan enable is left free in the flow, so that its net gets a buffer tree and shift paths get repair.
 unset_case_analysis [get_ports scan_en]
 

@@ -26,6 +26,21 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 74
 # Hold gets 10 ps of margin here. Detailed routing then took up to 14 ps at FF from what global routing promised,
 # but a 15 ps margin brought 5,583 endpoints into repair, whose buffers would have passed the cell ceiling.
 repair_timing -hold -hold_margin 10 -max_utilization 74 -max_buffer_percent 30
+
+# SRAM inputs
+# The SRAMs ask for 50 ps of hold, and detailed routing took up to 14.5 ps of it from what global routing promised
+# on their input paths, since the estimate overrates the long wires from the writing flops (13.8 fF against
+# 10.1 fF extracted on the worst). The channel-response inputs then missed by 3.4 ps at FF (run 21). The paths
+# into SRAM pins alone get a second repair with 25 ps of margin.
+set other_endpoints {}
+foreach pin [all_registers -data_pins] {
+  if {![string match *u_macro/* [get_full_name $pin]]} {
+    lappend other_endpoints $pin
+  }
+}
+set_false_path -hold -to [concat $other_endpoints [all_outputs]]
+repair_timing -hold -hold_margin 25 -max_utilization 74 -max_buffer_percent 30
+unset_path_exceptions -hold -to [concat $other_endpoints [all_outputs]]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/8_congestion_repair.rpt

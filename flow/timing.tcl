@@ -9,7 +9,3 @@ set_input_delay -clock clk_scan -max 4000 [get_ports scan_en]
 set_max_delay 7000 -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 
-# fanout
-# Repair splits every net above 48 loads. Extraction put the two nets that it had left at 61 and 88 loads 22% over
-# their global-route slew, and 15% over the limit (run 21). Sign-off's constraints set no fanout limit.
-set_max_fanout 48 [current_design]
