@@ -27,17 +27,72 @@ while {[gets $list line] >= 0} {
 }
 close $list
 
+# nets added after DRT-1231
+# An incremental pass can stop on DRT-1231 at the pin of a cell whose nets all kept their wires. An attempt that
+# stops so appends the nets on that cell's pins to this list, with the pin, and exits with status 2. The next
+# attempt starts again from the placed database and destroys their wires too, so that the router takes the
+# cell's pins afresh. They count as changed nets and are reported by name.
+set extra_list $build/8_eco_extra_nets.txt
+set extra [dict create]
+if {[file exists $extra_list]} {
+  set list [open $extra_list]
+  while {[gets $list line] >= 0} {
+    lassign $line name cause
+    dict set extra $name $cause
+  }
+  close $list
+}
+set destroyed 0
+dict for {name cause} $extra {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+  dict set changed $name 1
+}
+puts "eco: wires destroyed on $destroyed of [dict size $extra] nets added after DRT-1231"
+
 # detailed routing
 # The router is stepped by hand, so that it works on the changed nets only and stops as soon as it is back at
 # the route stage's count. Every pass rips up only nets without routing (ripup mode 3, incremental), so a net
 # that kept its wires is never rerouted. The first pass covers the die in tiles of 7 by 7 gcells and routes the
 # changed nets from their guides. It must start at offset 0, since the tool indexes its gcell table by that
-# offset. On runs 20 and 21 it stopped on DRT-1231 at an SDFHx1 pin whose M2 bar reaches a few nm into the next
-# tile, and no retry got past that pin (runs/eco.rst), so the stage stops there and names the pin.
+# offset. A pass that has failed leaves the router unusable, so a retry needs a new session.
 detailed_route -no_pin_access -single_step_dr -output_drc $build/8_eco_drc.rpt -verbose 1
-if {[catch {drt::step_dr 7 0 3 8 0 8 0.95 3 1} error]} {
-  puts "eco: first routing pass stopped: $error"
-  exit 1
+utl::teeStringBegin
+set failed [catch {drt::step_dr 7 0 3 8 0 8 0.95 3 1} error]
+set log [utl::teeStringEnd]
+if {$failed} {
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
+    puts "eco: first routing pass stopped: $error"
+    exit 1
+  }
+  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  if {$inst eq "NULL"} {
+    puts "eco: first routing pass stopped on DRT-1231 at $pin, which is on no cell"
+    exit 1
+  }
+  set added {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $changed [$net getName]]} {
+      lappend added [$net getName]
+    }
+  }
+  if {![llength $added]} {
+    puts "eco: first routing pass stopped on DRT-1231 at $pin, whose nets are all rerouted already"
+    exit 1
+  }
+  set list [open $extra_list a]
+  foreach name $added {
+    puts $list [list $name "DRT-1231 at $pin"]
+  }
+  close $list
+  puts "eco: first routing pass stopped on DRT-1231 at $pin, [llength $added] nets added for the next attempt\
+    ([join $added])"
+  exit 2
 }
 
 set passes 1
@@ -66,6 +121,10 @@ foreach net [signal_nets $block] {
 puts "eco: router violations $violations against $route_violations after the route stage"
 puts "eco: [dict size $changed] changed nets routed, [llength $unrouted] nets without wires,\
   [llength $rerouted] untouched nets rerouted ([lrange $rerouted 0 4])"
+puts "eco: [dict size $extra] nets rerouted on purpose after DRT-1231:"
+dict for {name cause} $extra {
+  puts "eco:   $name ($cause)"
+}
 if {$violations > $route_violations || [llength $unrouted]} {
   puts "eco: routing failed ([lrange $unrouted 0 4])"
   exit 1
