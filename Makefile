@@ -125,8 +125,8 @@ $(BUILD)/8_eco_place.odb $(BUILD)/8_eco_nets.txt &: $(BUILD)/eco.inputs
 	DATABASE=$(BUILD)/8_route.odb SPEF=$(BUILD)/8_route.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/8_extract.log
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/8_eco.log
 
-# A routing session that stops on DRT-1231 adds the nets of the cell named in it to 8_eco_extra_nets.txt and
-# ends with status 2. It then starts again from the placed database, six times at most.
+# A routing session that stops on DRT-1231, or ends with markers against old nets, adds the nets to rip up to
+# 8_eco_extra_nets.txt and ends with status 2. It then starts again from the placed database, six times at most.
 $(BUILD)/8_eco.odb: $(BUILD)/eco_route.inputs
 	rm -f $(BUILD)/8_eco_extra_nets.txt $(BUILD)/8_eco_route.log
 	for attempt in 1 2 3 4 5 6; do \

@@ -27,11 +27,11 @@ while {[gets $list line] >= 0} {
 }
 close $list
 
-# nets added after DRT-1231
-# An incremental pass can stop on DRT-1231 at the pin of a cell whose nets all kept their wires. An attempt that
-# stops so appends the nets on that cell's pins to this list, with the pin, and exits with status 2. The next
-# attempt starts again from the placed database and destroys their wires too, so that the router takes the
-# cell's pins afresh. They count as changed nets and are reported by name.
+# nets added by earlier attempts
+# An incremental pass can stop on DRT-1231 at the pin of a cell whose nets all kept their wires, or end with
+# markers against old nets that it may not move. An attempt that ends so appends those nets to this list, with
+# the cause, and exits with status 2. The next attempt starts again from the placed database and destroys their
+# wires too, so that the router takes them afresh. They count as changed nets and are reported by name.
 set extra_list $build/8_eco_extra_nets.txt
 set extra [dict create]
 if {[file exists $extra_list]} {
@@ -52,7 +52,7 @@ dict for {name cause} $extra {
   }
   dict set changed $name 1
 }
-puts "eco: wires destroyed on $destroyed of [dict size $extra] nets added after DRT-1231"
+puts "eco: wires destroyed on $destroyed of [dict size $extra] nets added by earlier attempts"
 
 # detailed routing
 # The router is stepped by hand, so that it works on the changed nets only and stops as soon as it is back at
@@ -107,25 +107,142 @@ drt::step_end
 set violations [drt::detailed_route_num_drvs]
 puts "eco: $passes routing passes"
 
+# markers left
+# A marker that stays between a new net and an old one can only clear if the old net moves, and an incremental
+# pass never moves it. Its old nets go on the list for the next attempt, as after DRT-1231.
+if {$violations > $route_violations} {
+  set markers {}
+  set report [open $build/8_eco_drc.rpt]
+  while {[gets $report line] >= 0} {
+    regexp {violation type: (.*)} $line -> type
+    if {[regexp {srcs: (.*)} $line -> sources]} {
+      set nets {}
+      foreach source [split [string trim $sources] " "] {
+        if {[regexp {^net:(.+)} $source -> name] && [$block findNet $name] ne "NULL"} {
+          lappend nets $name
+        }
+      }
+      lappend markers [list [string trim $type] $nets]
+    }
+  }
+  close $report
+
+  set added {}
+  foreach marker $markers {
+    lassign $marker type nets
+    set old {}
+    set new 0
+    foreach name $nets {
+      if {[dict exists $changed $name]} {
+        incr new
+      } else {
+        lappend old $name
+      }
+    }
+    if {!$new} {
+      continue
+    }
+    foreach name [lsort -unique $old] {
+      if {$name ni $added} {
+        lappend added $name
+        set reason($name) "$type marker"
+      }
+    }
+  }
+  puts "eco: router violations $violations against $route_violations after the route stage"
+  if {![llength $added]} {
+    puts "eco: routing failed, no marker left has an old net beside a changed one"
+    exit 1
+  }
+  set list [open $extra_list a]
+  foreach name $added {
+    puts $list [list $name $reason($name)]
+  }
+  close $list
+  puts "eco: [llength $added] untouched nets at markers added for the next attempt ([join $added])"
+  exit 2
+}
+
+# untouched nets
+# The router writes every net back, and some come back encoded in another order. A net whose encoding changed
+# is therefore compared by its shapes with the placed database, and counts as rerouted only if they differ.
+proc wire_geometry {net} {
+  set regions [dict create]
+  set vias {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return [list $regions $vias]
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend vias [list [$via getName] [$shape xMin] [$shape yMin]]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+        set rect [odb::newSetFromRect [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        if {[dict exists $regions $layer]} {
+          set rect [odb::orSet [dict get $regions $layer] $rect]
+        }
+        dict set regions $layer $rect
+      }
+    }
+  }
+  return [list $regions [lsort $vias]]
+}
+
+proc same_geometry {net reference} {
+  lassign [wire_geometry $net] regions vias
+  lassign [wire_geometry $reference] reference_regions reference_vias
+  if {$vias ne $reference_vias || [lsort [dict keys $regions]] ne [lsort [dict keys $reference_regions]]} {
+    return 0
+  }
+  dict for {layer region} $regions {
+    set reference_region [dict get $reference_regions $layer]
+    if {[llength [odb::getPolygons [odb::subtractSet $region $reference_region]]] ||
+        [llength [odb::getPolygons [odb::subtractSet $reference_region $region]]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set placed [odb::dbDatabase_create]
+odb::read_db $placed $database
+set placed_block [[$placed getChip] getBlock]
+
 set unrouted {}
 set rerouted {}
+set reencoded 0
 foreach net [signal_nets $block] {
   set name [$net getName]
   set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
   if {$terms > 1 && [$net getWire] eq "NULL"} {
     lappend unrouted $name
   } elseif {![dict exists $changed $name] && [wire_checksum $net] != [dict get $checksums $name]} {
-    lappend rerouted $name
+    if {[same_geometry $net [$placed_block findNet $name]]} {
+      incr reencoded
+    } else {
+      lappend rerouted $name
+    }
   }
 }
 puts "eco: router violations $violations against $route_violations after the route stage"
 puts "eco: [dict size $changed] changed nets routed, [llength $unrouted] nets without wires,\
-  [llength $rerouted] untouched nets rerouted ([lrange $rerouted 0 4])"
-puts "eco: [dict size $extra] nets rerouted on purpose after DRT-1231:"
+  [llength $rerouted] untouched nets rerouted ([join $rerouted]), $reencoded with the same shapes in another order"
+puts "eco: [dict size $extra] nets rerouted on purpose after earlier attempts:"
 dict for {name cause} $extra {
   puts "eco:   $name ($cause)"
 }
-if {$violations > $route_violations || [llength $unrouted]} {
+if {[llength $unrouted]} {
   puts "eco: routing failed ([lrange $unrouted 0 4])"
   exit 1
 }
