@@ -119,8 +119,8 @@ $(BUILD)/8_route.odb: $(BUILD)/route.inputs
 # ECO on the routed block
 # The routed block is extracted in a session of its own, since extraction rewrites the wires it reads. Repair
 # writes its placed database before detailed routing, so that a second routing attempt starts from there. The
-# stage stays out of the chain to the fillers, because its first routing pass stops on DRT-1231 on the blocks of
-# runs 20 and 21 (runs/eco.rst).
+# stage stays out of the chain to the fillers for now, because on run 21 it routes but leaves a hold miss of
+# 1.4 ps at FF (run record of the ECO stage, "Retries past DRT-1231 on run 21").
 $(BUILD)/8_eco_place.odb $(BUILD)/8_eco_nets.txt &: $(BUILD)/eco.inputs
 	DATABASE=$(BUILD)/8_route.odb SPEF=$(BUILD)/8_route.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/8_extract.log
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/8_eco.log

@@ -48,4 +48,4 @@ Run 18 placed commit 1abc770's RTL on four threads; the same RTL as run 17 place
 
 The function checks are recorded in mutation.rst.
 The hand-off views written from run 20's routed database are recorded in views.rst, and run 21's views are built by its own ``make signoff``.
-The trial of the routed ECO stage on run 20's database is in eco.rst.
+The trials of the routed ECO stage on the databases of runs 20 and 21 are in eco.rst.

@@ -7,6 +7,7 @@ flow/eco.tcl then times that extraction at SS, TT and FF, and repairs slew with 
 It legalizes only the new and resized cells, with two sites of padding, destroys the wires of every net whose pins changed, and stops if any other net has lost or changed its wires.
 It computes pin access once, keeps it in the database and writes ``8_eco_place.odb`` with a list of the changed nets and every other net's wire checksum (``8_eco_nets.txt``).
 flow/eco_route.tcl routes the changed nets from there in a session of its own, steps the router in incremental passes that never rip up a net with wires, and stops when the router's count is back at the route stage's.
+When a session stops on DRT-1231, or ends with markers against old nets, it lists the old nets to rip up in ``8_eco_extra_nets.txt`` and make starts it again from ``8_eco_place.odb``, six sessions at most.
 It fails when the router ends above that count or a net has no wires, and otherwise writes ``8_eco.odb`` and times a new extraction of it.
 
 Trial on run 20's routed block
@@ -226,6 +227,99 @@ Open
 
 - DRT-1231 in the incremental first pass is the remaining fault. The route stage's own first iteration passes the same flops, so the difference lies in how an incremental pass takes pins into a tile. Routing the changed nets in a scratch session in which every other net is special, with its shapes as special wires, would avoid the incremental mode altogether.
 - The pin-access check, the tile sizes and the padding gave no way around it, and the padding remains in flow/eco.tcl without a measured benefit.
+
+Retries past DRT-1231 on run 21
+-------------------------------
+
+This trial took the routing session alone, by hand with ``-threads 4``, on run 21's ``8_route.odb`` and the repair session's ``8_eco_place.odb`` and ``8_eco_nets.txt`` (118 changed nets, 69 of them new).
+No upstream stage was run.
+
+Cause and fix
+~~~~~~~~~~~~~
+
+The first pass stops on the SE pin of ``result[27]`` in column 11 of correlator 3, and every net on that flop had kept its wires::
+
+    [ERROR DRT-1231] Pin g_corr\[3\].u_corr.g_column\[11\].u_column.result\[27\]$_DFF_P_/SE does not have access point
+    eco: first routing pass stopped on DRT-1231 at g_corr\[3\].u_corr.g_column\[11\].u_column.result\[27\]$_DFF_P_/SE,
+      5 nets added for the next attempt
+
+We did not find out why the router wants an access point on a pin whose net it leaves alone.
+Earlier retries repeated the pass on the same database and met the same pin every time.
+The session now takes the failing cell from the message, appends every signal net on its pins to ``8_eco_extra_nets.txt`` and ends with status 2.
+The Makefile then starts a new session from ``8_eco_place.odb``, which destroys those nets' wires as well and counts them as changed.
+With the five nets of ``result[27]`` ripped up, the second attempt went through its first pass and ended its sixth with three M2 shorts, each between a new net of the repair and an old net::
+
+    violation type: Short
+        srcs: net:net14744 net:net7242
+        bbox = (15.0070, 81.8460) - (15.0710, 81.8640) on Layer M2
+
+These shorts cannot clear in that session, because an incremental pass never moves the old net.
+A session that ends above the route stage's count now adds the old nets of every marker that touches a changed net to the list and ends with status 2 too.
+The second attempt ran before that rule was written, and its three nets were added by hand in the form that the session writes.
+The third attempt then ended with no violation::
+
+    eco: 4 routing passes
+    eco: router violations 0 against 0 after the route stage
+    eco: 126 changed nets routed, 0 nets without wires, 1 untouched nets rerouted (_012135_),
+      114 with the same shapes in another order
+
+====================================================================  ============================================
+net ripped up on purpose                                              cause
+====================================================================  ============================================
+``g_corr[3].u_corr.g_column[0].u_column.result_clock_clone_7``        CLK of ``result[27]`` (leaf clock, 25 pins)
+``scan_enable_leaf_352_net``                                          SE of ``result[27]`` (25 pins)
+``_009004_``                                                          QN of ``result[27]``
+``g_corr[3].u_corr.g_column[11].u_column.g_part[1].high[3]``          D of ``result[27]``
+``_009015_``                                                          SI of ``result[27]``
+``net7242``, ``net9743``, ``net8105``                                 M2 short against a new net
+====================================================================  ============================================
+
+The untouched-net check compared opcode checksums, and the router writes every net back.
+In the second attempt 114 untouched nets looked rerouted, the clock trunk (``bus_root_clock``, ``bus_level_*``) among them.
+The check now compares such a net by its shapes with the placed database.
+In the third attempt 114 of them have their old shapes in another order.
+The one that differs, ``_012135_`` (``hold13217/A`` to two flops of ``u_corr_seq``), has wires in ``8_route.odb`` but none in ``8_eco_place.odb``, and ``8_eco_nets.txt`` lists it as unchanged with no wires.
+The repair session takes its snapshot of the routed wires after the global-routing session has started, so its own check would not see a loss before that point.
+The router routed it again as a net without wires.
+Where it lost them is not known yet.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+===========================  ==============================  ====================================
+func, own extraction         run 21 routed                   after the ECO
+===========================  ==============================  ====================================
+setup SS / TT / FF           +54.6 / +195.7 / +267.5 ps      +54.7 / +195.7 / +267.5 ps
+hold SS / TT / FF            +22.7 / +13.0 / -3.4 ps         +22.7 / +13.0 / -1.4 ps
+hold endpoints below zero    6 at FF                         1 at FF
+slew or capacitance          61 slew, 0 capacitance          0 slew, 0 capacitance
+nets routed                                                  118 changed, 8 ripped up on purpose
+untouched nets rerouted                                      1 (``_012135_``, see above)
+router violations            0                               0
+===========================  ==============================  ====================================
+
+The six hold misses of the routed block, ``wd_in`` of ``g_chresp[0]`` at -3.39 ps and better, all pass now.
+The ECO made a new one at ``wd_in[254]`` of the same macro, which went from +5.27 to -1.37 ps at FF.
+Its path gained no cell and its two nets are not among the changed ones, but the inverter's load fell from 14.46 to 11.88 fF and the wire delay into the macro from 22.7 to 18.1 ps.
+We take it that a rerouted neighbour took coupling capacitance with it, which the repair, timing the changed nets on placement estimates, could not foresee.
+``check_placement`` passes on ``8_eco.odb``.
+
+==========================================================  ===============================
+step (4 threads)                                            wall time, peak memory
+==========================================================  ===============================
+attempt 1, to DRT-1231                                      5 min 43 s, 17.0 GB
+attempt 2, six passes, three shorts left                    27 min 41 s, 17.7 GB
+attempt 3, four passes, extraction and timing               31 min 42 s, 17.8 GB
+first and second pass of attempt 3                          13 min 56 s and 13 min 51 s
+==========================================================  ===============================
+
+Not done
+~~~~~~~~
+
+- Hold at FF still misses by 1.37 ps on one endpoint, and the stage does not pass yet. A second hold repair on the routed result, with its own extraction, would see it.
+- The route with every wire destroyed and the guides kept was not tried, since ripping up the named nets got through.
+- ``make eco`` was not run, because make would rebuild the upstream stages of this worktree. The sessions were started by hand with the recipe's commands.
+- Sign-off, the antenna check, the fillers and the GDS of ``8_eco.odb`` were not run.
 
 Earlier trials
 --------------

@@ -55,7 +55,7 @@ Commits after `7413d79` change documents, the sign-off configuration and an ECO 
 
 ## Open
 
-- Hold at FF: -3.4 ps on 6 channel-response macro inputs. The routed ECO stage (`make eco`) repaired such misses on run 20's database, but its incremental detailed route did not converge within 40 minutes (runs/eco.rst), so it is not in the flow.
+- Hold at FF: -3.4 ps on 6 channel-response macro inputs. The routed ECO stage (`make eco`) fixes those six on run 21's database and routes clean in three sessions, but another input of the same macro then misses by 1.4 ps (runs/eco.rst), so it is not in the flow yet.
 - Data slew: up to 368.5 ps against 320 ps on 60 pins, mostly one FIFO read-address copy that drives 89 storage-mux inputs through one buffer and a cophase multiplier operand.
 - clk_scan_core insertion in shift at SS: 360.0 ps against 350 ps; clk_scan's port buffer and scan gate are slower than clk_core's path.
 - The rtl check of run 21 failed on the ADC FIFO's read pointer and 4,568 registers behind it, while the same check on the same database passed in run 21b and twice alone (runs/signoff.rst). The cause was not traced.
