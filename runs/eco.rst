@@ -311,14 +311,19 @@ attempt 1, to DRT-1231                                      5 min 43 s, 17.0 GB
 attempt 2, six passes, three shorts left                    27 min 41 s, 17.7 GB
 attempt 3, four passes, extraction and timing               31 min 42 s, 17.8 GB
 first and second pass of attempt 3                          13 min 56 s and 13 min 51 s
+rerun of the recipe's loop from an empty list               1 h 2 min 33 s, 17.7 GB
 ==========================================================  ===============================
+
+The rerun used the committed script and started from an empty list.
+Its three sessions stopped and ended exactly as above, on the same pin, with the same three shorts and the same figures after the ECO, in 5 min 34 s, 28 min 13 s and 28 min 47 s.
+From its second session on, another 8-thread routing job shared the machine.
 
 Not done
 ~~~~~~~~
 
 - Hold at FF still misses by 1.37 ps on one endpoint, and the stage does not pass yet. A second hold repair on the routed result, with its own extraction, would see it.
 - The route with every wire destroyed and the guides kept was not tried, since ripping up the named nets got through.
-- ``make eco`` was not run, because make would rebuild the upstream stages of this worktree. The sessions were started by hand with the recipe's commands.
+- ``make eco`` itself was not run, because make would rebuild the upstream stages of this worktree. The recipe's loop was run by hand with the same commands.
 - Sign-off, the antenna check, the fillers and the GDS of ``8_eco.odb`` were not run.
 
 Earlier trials
