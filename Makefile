@@ -119,14 +119,23 @@ $(BUILD)/8_route.odb: $(BUILD)/route.inputs
 # ECO on the routed block
 # The routed block is extracted in a session of its own, since extraction rewrites the wires it reads. Repair
 # writes its placed database before detailed routing, so that a second routing attempt starts from there. The
-# stage stays out of the chain to the fillers, because its first routing pass stops on DRT-1231 on the blocks of
-# runs 20 and 21 (runs/eco.rst).
+# stage stays out of the chain to the fillers for now, because on run 21 it routes but leaves a hold miss of
+# 1.4 ps at FF (run record of the ECO stage, "Retries past DRT-1231 on run 21").
 $(BUILD)/8_eco_place.odb $(BUILD)/8_eco_nets.txt &: $(BUILD)/eco.inputs
 	DATABASE=$(BUILD)/8_route.odb SPEF=$(BUILD)/8_route.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/8_extract.log
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/8_eco.log
 
+# A routing session that stops on DRT-1231, or ends with markers against old nets, adds the nets to rip up to
+# 8_eco_extra_nets.txt and ends with status 2. It then starts again from the placed database, six times at most.
 $(BUILD)/8_eco.odb: $(BUILD)/eco_route.inputs
-	$(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(BUILD)/8_eco_route.log
+	rm -f $(BUILD)/8_eco_extra_nets.txt $(BUILD)/8_eco_route.log
+	for attempt in 1 2 3 4 5 6; do \
+	  $(OPENROAD) flow/eco_route.tcl 2>&1 | tee -a $(BUILD)/8_eco_route.log; \
+	  status=$${PIPESTATUS[0]}; \
+	  if [ $$status -ne 2 ]; then exit $$status; fi; \
+	done; \
+	echo "eco: routing did not finish in six attempts"; \
+	exit 1
 
 $(BUILD)/final.odb: $(BUILD)/finish.inputs
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/9_finish.log
