@@ -320,6 +320,28 @@ The binary trunk of run 20 had two more levels and reached 368 to 407 ps in the 
 The 97 port registers are placed beside their pins and get their own branch of four leaves, level with the four drive points of the FIFO's write side, so they are clocked early and each ADC input needs little hold delay.
 ``hclk`` drives the register file under the AHB pins through its test mux.
 In shift, ``clk_scan`` enters beside ``clk_core`` at the north edge and reaches the ``clk_adc`` controller at the west edge over about 260 um with three SLVT repeaters.
+Its port buffer is a BUFx12f, as on ``clk_core``, and drives only the core controller's scan gate, while a second BUFx12f beside it drives the repeaters to the other two controllers.
+``clk_scan_core`` then has ``clk_core``'s path up to the switch, where one BUFx4 for all three controllers had made it 22 ps slower.
+
+Repair margins
+~~~~~~~~~~~~~~
+
+The flow repairs on estimated parasitics, so each margin covers the difference between an estimate and the extraction after detailed routing, measured on earlier runs.
+Setup is repaired with no margin, because the constraints already carry 30 ps of uncertainty and setup came out better after routing than at global routing.
+
+=========================================  ========  ==========================================================
+repair                                     margin    reason
+=========================================  ========  ==========================================================
+hold after the tree, func                  5 ps      sign-off's 10 ps hold uncertainty is in the constraints
+hold from the scan inputs, shift, capture  15 ps     routing took up to 14 ps from global-route hold
+hold after global routing                  10 ps     a 15 ps margin brought 5,583 endpoints into repair
+hold into SRAM pins after global routing   25 ps     routing took up to 14.5 ps from these paths (run 21)
+slew after global routing                  20%       extraction read up to 22% more on failing nets (run 21)
+fanout at placement                        48 loads  nets of 61 and 88 loads failed slew after extraction
+=========================================  ========  ==========================================================
+
+The SRAMs need 50 ps of hold at their inputs, and their writing flops drive them over the longest data wires in the block, which the global-route estimate overrates.
+On the worst channel-response input of run 21 the estimate gave the inverter 13.8 fF against 10.1 fF extracted, so that path lost 14.5 ps of hold in routing and missed by 3.4 ps at FF.
 
 Floorplan
 ---------

@@ -323,7 +323,7 @@ Not done
 
 - Hold at FF still misses by 1.37 ps on one endpoint, and the stage does not pass yet. A second hold repair on the routed result, with its own extraction, would see it.
 - The route with every wire destroyed and the guides kept was not tried, since ripping up the named nets got through.
-- ``make eco`` itself was not run, because make would rebuild the upstream stages of this worktree. The recipe's loop was run by hand with the same commands.
+- ``make eco`` itself was not run, because make would have rebuilt the upstream stages in the trial's build folder. The recipe's loop was run by hand with the same commands.
 - Sign-off, the antenna check, the fillers and the GDS of ``8_eco.odb`` were not run.
 
 Earlier trials
