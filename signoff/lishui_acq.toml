@@ -46,10 +46,10 @@ reason = "registers are 32-bit words at word addresses, and a transfer is taken 
 # clock-domain crossings (specification, clocks and modes; interface description, resets)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ingest.u_fifo.write_pointer_gray", "u_ingest.u_fifo.read_pointer_gray", "u_ingest.u_fifo.write_pointer[3]",
-  "u_ingest.u_fifo.read_pointer[3]", "u_ingest.gap_request", "u_ingest.gap_acknowledge", "u_regs.config_request",
-  "u_regs.config_acknowledge", "u_regs.status_request", "u_regs.status_acknowledge"]
-reason = "Gray pointers of the ADC FIFO (the top bit of each binary pointer is the same register as the Gray one's), the gap flag and its acknowledge, and the request and acknowledge of the configuration and status handshakes"
+from = ["u_ingest.u_fifo.write_pointer_gray", "u_ingest.u_fifo.read_pointer_gray", "u_ingest.gap_request",
+  "u_ingest.gap_acknowledge", "u_regs.config_request", "u_regs.config_acknowledge", "u_regs.status_request",
+  "u_regs.status_acknowledge"]
+reason = "Gray pointers of the ADC FIFO, the gap flag and its acknowledge, and the request and acknowledge of the configuration and status handshakes"
 
 [[crossing]]
 scheme = "reset"
