@@ -6,14 +6,14 @@ Its ADC port on the west edge faces the four-channel radio front end, and its re
 It takes the ADC streams on ``clk_adc``, computes on ``clk_core`` at 1.000 GHz and is configured over AHB-Lite on ``hclk``.
 What the block does at its ports is specified in the interface description, and the scan and capture sequences in the scan and clock control description.
 
-The block is not signed off yet, and the items still open are listed at the end of this page.
-Figures come from run 21, the last whole sign-off run recorded in runs/ (commit ``7413d79``), unless a row names another run.
+The block is signed off by run 22c (runs/signoff.rst), and the items still open are listed at the end of this page.
+Figures come from run 22, the last whole build recorded in runs/ (commit ``736c1c2``), unless a row names another run.
 
 Outline
 -------
 
 The outline is a rectangle with its origin at its south-west corner.
-The figures below are read from the placed database of run 21, whose floorplan routing keeps, and the LEF of the final build (``make views``) is the reference.
+The figures below are read from the placed database of run 22, whose floorplan routing keeps, and the LEF of the final build (``make views``) is the reference.
 
 ==========  ====================================  ===========
 box         corners (um)                          size (um)
@@ -53,11 +53,10 @@ The block has one supply, ``VDD`` at 0.70 V, and ``VSS``.
 Both are block pins on M9, vertical straps 1.6 um wide that run the core's full height.
 ``VSS`` straps start at x = 4.86 um and ``VDD`` straps at x = 8.06 um, and each net repeats every 10.8 um.
 
-The grid is fed from above by bumps on a 25 um grid starting at (12.5, 12.5) um, ``VDD`` and ``VSS`` alternating in a checkerboard, which gives 96 bumps of 16 um on run 21's outline.
+The grid is fed from above by bumps on a 25 um grid starting at (12.5, 12.5) um, ``VDD`` and ``VSS`` alternating in a checkerboard, which gives 84 bumps of 16 um wholly on the die of run 22's outline.
 Each bump feeds every M9 strap of its own net that it covers, at three points 5 um apart.
 These feed points are listed in ``signoff/lishui_acq.power.toml`` (201 on ``VDD``, 189 on ``VSS``), and sign-off's drop analysis assumes an ideal supply at each of them.
-The file is the power-grid stage's output for an earlier, 4.4 um narrower outline, and its points all lie on the current straps.
-For run 21's outline the stage writes 228 and 216 points, but it puts the top row 1 um inside the die, above the straps' end at the core's top edge, and sign-off refuses such a point, so that file is not used yet.
+The power-grid stage writes exactly this file (``make power-sources`` copies it into signoff/), counting only bumps whose 16 um pad lies wholly on the die.
 The chip's bump map must land a bump of the right net on each of these points.
 
 IR drop
@@ -69,13 +68,13 @@ Since the drop of the chip's grid and package adds to the block's own, the limit
 =================  =====  =======  ================================================
 share              drop   mV       from
 =================  =====  =======  ================================================
-chip               1.95%  13.65    the supply to the block's feed points
-block (run 21)     1.05%  7.35     the feed points to the cells, worst of two rails
+chip               1.55%  10.88    the supply to the block's feed points
+block (run 22)     1.45%  10.12    the feed points to the cells, worst of two rails
 total              3%     21       the specification's limit per rail
 =================  =====  =======  ================================================
 
-The block's figure is at the 115.2 mW of the testbench workload (run 21).
-The chip's share holds only while the chip keeps every feed point within 13.65 mV of the supply at that current.
+The block's figure is at the 115.5 mW of the testbench workload (run 22).
+The chip's share holds only while the chip keeps every feed point within 10.88 mV of the supply at that current.
 
 Sign-off writes the voltage at every cell supply pin to ``ir/NET.voltage.csv`` in its output folder.
 ``python3 scripts/ir_map.py build/signoff/lishui_acq/ir runs`` draws one picture of each rail from those files (``runs/ir_VDD.png`` and ``runs/ir_VSS.png``), coloured from no drop to the rail's worst, with macros and blockages left grey.
@@ -86,16 +85,16 @@ Clocks
 The four clocks are asynchronous to each other, and every crossing between them is synchronized inside the block.
 
 =============  ===============  ===========  ===============================================
-clock          source           frequency    insertion from the pin at SS (run 21)
+clock          source           frequency    insertion from the pin at SS (run 22)
 =============  ===============  ===========  ===============================================
-``clk_core``   chip PLL         1.000 GHz    284.4 to 338.2 ps
-``clk_adc``    ADC, forwarded   499.2 MHz    169.1 to 196.1 ps
-``hclk``       SoC fabric       200 MHz      188.8 to 227.8 ps
-``clk_scan``   test controller  100 MHz      306.2 to 360.0 ps to the clk_core registers in shift
+``clk_core``   chip PLL         1.000 GHz    270.9 to 326.8 ps
+``clk_adc``    ADC, forwarded   499.2 MHz    168.0 to 192.3 ps
+``hclk``       SoC fabric       200 MHz      177.2 to 226.6 ps
+``clk_scan``   test controller  100 MHz      273.6 to 329.4 ps to the clk_core registers in shift
 =============  ===============  ===========  ===============================================
 
 ``clk_adc`` arrives with the ADC data, and the ADC inputs are timed against the pin, so the chip must route ``clk_adc`` and ``adc_data`` as one source-synchronous bundle from the front end.
-The specification's insertion budget is 350 ps, which ``clk_scan`` still misses by 10 ps at SS on its way to the clk_core registers in shift (see the open items).
+The specification's insertion budget is 350 ps, and every clock meets it in every mode at SS and FF.
 
 Resets
 ------
@@ -168,17 +167,14 @@ The constraint views are written by OpenSTA after each mode has been read on the
 Open items
 ----------
 
-These are the rows of ``signoff/pending`` after run 21 (commit 7413d79), with the two items that have no row.
+These are the rows of ``signoff/pending`` of commit eca4378. Run 22c passed the rtl check with them, and they stay because the check failed in the whole runs 22 and 22b.
 
 ===================================  =========================================================================
 item                                 figure
 ===================================  =========================================================================
-hold, FF, every mode                 -3.4 ps on 6 channel-response macro inputs (``wd_in``)
-data slew                            up to 368.5 ps at FF and 351.0 ps at SS against 320 ps on 60 pins,
-                                     43 of them on one FIFO read-address net
-clock tree                           ``clk_scan_core`` insertion 306.2 to 360.0 ps at SS in shift, against
-                                     350 ps
-rtl check                            failed in run 21 on the FIFO's read pointer, passed on the same
-                                     database in run 21b; cause not traced
-bump feed points                     the committed points are an earlier outline's (see Supplies)
+rtl check, registers (tool)          3,725 of 15,299 registers reported different in the whole sign-off run,
+                                     after the check's second, optimised read of the RTL; the check alone
+                                     proves every register of the same database
+rtl check, SRAM inputs (tool)        60 of 1,646 SRAM inputs unproved in the whole run; the check alone
+                                     proves all of them
 ===================================  =========================================================================

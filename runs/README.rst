@@ -36,6 +36,7 @@ run  commit     columns  stage    WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  
 19   c90c40f    12       place    +112.7    0         -16.4                     12,902      84,199   placement.rst
 20   bd2b7d5    12       signoff  -204.6    -10,840   -30.5      0         256  13,447      89,572   signoff.rst
 21   7413d79    12       signoff  +60.0     0         -3.4       0         0    13,504      89,207   signoff.rst
+22   736c1c2    12       signoff  +52.7     0         +6.6       0         0    13,617      90,857   signoff.rst
 ===  =========  =======  =======  ========  ========  =========  ========  ===  ==========  =======  =============
 
 Area is that of the standard cells without taps, except in run 1, where it is the synthesis report's area with the macros.
@@ -46,6 +47,8 @@ Runs 1 and 2 were made on the working tree of commit 76b99b3 while its units wer
 Run 17 is one ``make signoff`` whose checkout moved from commit 8438916 to fa8f98c while it ran; each row names the commit whose scripts that stage ran (signoff.rst).
 Run 18 placed commit 1abc770's RTL on four threads; the same RTL as run 17 placed on four threads gave run 17's worst slack (-77.3 ps) exactly.
 
+Runs 22b and 22c repeated sign-off on run 22's build with later sign-off configurations, and the rtl check ran alone on it too (signoff.rst).
+
 The function checks are recorded in mutation.rst.
-The hand-off views written from run 20's routed database are recorded in views.rst, and run 21's views are built by its own ``make signoff``.
+The hand-off views written from run 20's routed database are recorded in views.rst, and later runs build their views in their own ``make signoff``.
 The trials of the routed ECO stage on the databases of runs 20 and 21 are in eco.rst.

@@ -207,3 +207,31 @@ setup and hold worst slack after repair (ps)           +33.9, +5.0          +68.
 
 The test-mode sessions of run 21 found the scan-input paths at -31.9 ps (shift, SS) and -9.6 ps (shift, FF) and added 48 buffers, leaving at least 16.4 ps in each mode and corner.
 Routing and sign-off of run 21 are in runs/signoff.rst.
+
+Scan clock port and SRAM inputs (run 22)
+----------------------------------------
+
+Run 21's sign-off left ``clk_scan_core`` at 306.2 to 360.0 ps in shift at SS, 22 ps behind ``clk_core``.
+Both reach the same trunk through the core controller's switch, but ``clk_scan`` came through a BUFx4 port buffer that also drove the wires to the two far controllers, while ``clk_core`` has a BUFx12f with a single load::
+
+     1    1.2   15.2    2.8    2.8 ^ clk_scan (in)
+     3   15.1   49.2   37.1   39.9 ^ clk_scan_buffer267/Y (BUFx4_ASAP7_75t_SL)
+     1    1.4   13.0   21.0   60.9 ^ u_occ_core.u_scan_gate.u_icg/GCLK (ICGx2_ASAP7_75t_SL)
+
+The tree script now makes the ``clk_scan`` port buffer a BUFx12f that drives only the core controller's scan gate, and puts a second BUFx12f beside it for the repeaters to the ``clk_adc`` and ``hclk`` controllers.
+
+We also tried two ways of clocking the SRAMs earlier, to help the channel-response inputs' hold at FF, on run 22's placement with the tree stage alone.
+With the SRAM clock pins on the drive points, their registers became the latest sinks (leaves at 313 to 368 ps in the stage's estimate, against 327 to 349 ps in run 21).
+With the SRAM leaves a level above the drive points, the SRAMs came at 261 ps at SS while registers reached 369 ps, past the skew limit.
+Neither went into the flow, and the SRAMs keep their BUFx6f leaves below the drive points; the route stage repairs their inputs instead (runs/signoff.rst, run 22).
+
+=================================  ====================  ====================
+scripts/clock_report.sh at SS      run 21                run 22
+=================================  ====================  ====================
+clk_core, func                     284.4 to 338.2 ps     270.9 to 326.8 ps
+clk_scan_core, shift               306.2 to 360.0 ps     273.6 to 329.4 ps
+clk_core skew                      53.8 ps               55.9 ps
+clk_scan_adc, shift                275.6 to 302.7 ps     270.9 to 292.1 ps
+=================================  ====================  ====================
+
+Every domain passes in every mode and corner in run 22.

@@ -289,3 +289,93 @@ It ran from 20:00 to 20:16 UTC and passed::
 
 With run 21b's other checks, the release commit's sign-off on run 21's build therefore has 25 checks passing and two open (slack and electrical), besides clk_scan_core's insertion in the project's clock-tree report.
 No whole ``signoff run`` of the release commit was made after run 21c.
+
+Run 22: the last three misses
+-----------------------------
+
+Run 22 is one ``make signoff THREADS=8 RECORD=1`` of commit 736c1c2 from a clean clone, from 22:35 to 00:50 UTC.
+Against run 21 it carries four changes, each at the cause of one of run 21's misses:
+
+- The FIFO's pointers keep registers of their own (rtl/acq_async_fifo.sv). Synthesis had merged the binary read pointer into the kept read-address copies and each Gray top bit into its binary twin, which left three Gray bits without an RTL partner in run 21's rtl check.
+- ``clk_scan`` has a BUFx12f port buffer for the core controller's scan gate alone and a second one for the far controllers (runs/cts.rst).
+- Placement repair splits every net above 48 loads, so the FIFO's read-address copy and the cophase operand no longer drive 88 and 61 loads through one buffer. Slew repair after global routing has 20% of margin, against the 12% to 22% by which extraction exceeded the estimate on run 21's failing nets.
+- The paths into SRAM pins get a second hold repair after global routing with 25 ps of margin (doc/plan.rst, repair margins).
+
+The route stage put 922 hold buffers on the whole block and then 1,271 more on the SRAM inputs, and its repairs took 22 minutes before detailed routing began, against 10 in run 21.
+Global routing ended at +31.9 ps (setup) and +9.9 ps (hold) in the flow's own timing, and detailed routing converged to 0 violations in 7 iterations (29 minutes).
+Sign-off ended::
+
+    SIGNOFF FAIL lishui_acq (not signed off): 25 passed; failed: rtl, crossings
+
+Timing, clocks and electrical pass, and so do the project's clock-tree report, scan shift, reset and capture simulations and the routed floorplan check.
+
+==========================  ==============================  ==============================
+figure                      run 21                          run 22
+==========================  ==============================  ==============================
+setup at SS, func           +60.0 ps                        +52.7 ps
+setup at SS, capture        +68.9 ps                        +62.6 ps
+worst hold                  -3.4 ps at FF, 6 endpoints      +6.6 ps at FF
+worst SRAM input hold, FF   -3.4 ps                         +12.5 ps
+clk_core insertion at SS    284.4 to 338.2 ps               270.9 to 326.8 ps
+clk_scan_core at SS, shift  306.2 to 360.0 ps               273.6 to 329.4 ps
+clock-pin slew at TT        51.5 ps                         53.9 ps
+data slew, worst            368.5 ps at FF, 60 pins over    313.1 ps at SS, none over
+DRC markers                 0                               0
+router violations           0                               0
+routed utilization          55.54%                          55.75%
+cells placed                89,207                          90,857
+power (workload, TT)        115.2 mW                        115.5 mW
+IR drop, worst rail         1.05%                           1.45% (VDD, 10.1 mV)
+==========================  ==============================  ==============================
+
+The crossings check failed on the FIFO's synchronizer entry, which still named the binary pointers' top bits (``write_pointer[3]``, ``read_pointer[3]``) from the time when synthesis merged them with the Gray bits.
+With the pointers kept they no longer cross, and commit 3b7471c takes the two names out.
+
+The rtl check failed again, now with 3,725 of 15,299 registers and 60 SRAM inputs that it did not prove, none of them in the FIFO::
+
+    FAIL  rtl    registers: 3725 of 15299 registers' next states differ from the RTL: g_corr[0].u_corr.drain_data[0], ...
+                 158 registers of the RTL have no partner: u_detect.u_near_delay.stage[16], ...
+
+Run 21's failing rtl check had the same kind of note (166 RTL registers of ``u_detect.u_near_delay`` without a partner) and counted 15,292 registers, while the passing checks of run 21b and of ``--only rtl`` on run 21 counted 15,399 registers and reported no register without a partner.
+The netlists of runs 21 and 22 hold the same 108 ``u_near_delay`` stage registers, and the detector's RTL did not change between the runs.
+
+Run 22b and the rtl check alone
+-------------------------------
+
+Run 22b is ``signoff run signoff/lishui_acq.toml -j 8 --record`` of commit 3b7471c on run 22's build, from 00:49 to 01:30 UTC, with its own output folder.
+That commit changes no flow input against 736c1c2, only the crossing entry, documents and the ECO target that is off the chain.
+At the same time, ``signoff run --only rtl -j 4`` of the same commit ran on the same build with an output folder of its own.
+Run 22b ended::
+
+    SIGNOFF FAIL lishui_acq (not signed off): 26 passed; failed: rtl
+
+Crossings now pass, and the rtl check failed with exactly run 22's figures (3,725 registers, 60 SRAM inputs, 158 RTL registers without a partner), after 2,349 s.
+The rtl check alone passed on the same database and commit::
+
+    PASS  rtl          7 of 7 items passed, 277 s
+            note: not a full proof: 6 of 47347 compare points rest on 20000 random cycles (u_detect.pairs_even[7], ...)
+
+The check's folders show the difference.
+Alone, it reads the RTL once (``read_slang-written``) and finishes in under five minutes.
+In the whole run it spends about 35 minutes on the same read and its proofs, beside the other checks, and then reads the RTL a second time through Yosys's coarse synthesis and ``opt -full`` (``read_slang-optimised``).
+That second read drops or merges registers, such as the first stages of ``u_detect.u_near_delay`` that the chosen delay leaves unread, so 158 of its registers find no partner in the netlist and everything behind them is reported as different.
+The same happened in run 21, whose rtl check failed behind the FIFO's read pointer, while run 21b's whole run and both checks alone on run 21 passed.
+We read this as the check's own behaviour in a whole run and list its two items in signoff/pending with reasons that start with ``tool:``.
+The check alone stands in for it when it fails so, and that is not a sign-off.
+
+Run 22c: SIGNOFF PASS
+---------------------
+
+Run 22c is ``signoff run signoff/lishui_acq.toml -j 8 --record`` of commit eca4378, which adds the two rows, on run 22's build, from 01:30 to 02:08 UTC, with its own output folder, while CI ran on the same machine.
+It ended::
+
+    SIGNOFF PASS lishui_acq: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+This time the rtl check read the RTL once and passed in 1,690 s, with a note for each row::
+
+    PASS  rtl          7 of 7 items passed, 1690 s
+            note: nothing fails under the pending row lishui_acq:rtl:registers in signoff 1.6d: remove the row if its fault is mended
+
+The rows stay, since the same check on the same database failed in runs 22 and 22b, and we have not found what makes it take the second read.
+Every figure of run 22c but the RTL simulation's time equals run 22's, and runs/signoff.csv holds run 22c's.
+No ``make signoff`` from a clean checkout of commit eca4378 or later was run, so the flow stages of run 22 (commit 736c1c2) and the sign-off of run 22c come from two commits that differ in no flow input.

@@ -96,21 +96,22 @@ Not checked
 - Neither netlist was simulated or checked against the layout here.
 - Run 20 did not sign off (runs/signoff.rst), so the views describe a block with open setup, hold and DRC misses.
 
-IR-drop maps of run 21
+IR-drop maps of run 22
 ----------------------
 
-runs/ir_VDD.png and runs/ir_VSS.png were drawn by ``python3 scripts/ir_map.py`` from the ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` that sign-off wrote in run 21 (commit 7413d79), on the workload's 115.2 mW at TT.
+runs/ir_VDD.png and runs/ir_VSS.png were drawn by ``python3 scripts/ir_map.py`` from the ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` that sign-off wrote in run 22 (commit 736c1c2), on the workload's 115.5 mW at TT.
 Each is coloured from no drop to that rail's worst, with the macros and the blockage between them in grey.
 
 =====  ==============  =================  =====================
 rail   worst drop      share of 0.70 V    at
 =====  ==============  =================  =====================
-VDD    7.35 mV         1.05%              ``core_level_1_3``
-VSS    6.97 mV         1.00%              ``FILLER_232_2334``
+VDD    10.12 mV        1.45%              ``place9278``
+VSS    9.13 mV         1.30%              ``place9279``
 =====  ==============  =================  =====================
 
-Both worst points lie at about (128.2, 64.6) um, under a node of the clk_core trunk on the east edge of the fold 1 and fold 2 column.
-Run 20's maps (1.00% and 0.91%) were drawn the same way and are replaced by these.
+Both worst points lie at (127.5, 55.3) um, at two placement buffers on the east edge of the fold 1 and fold 2 column, as in run 21 along the macros' edges.
+We did not look into why the drop rose from run 21's.
+Run 21's maps (1.05% and 1.00%, under a trunk node at (128.2, 64.6) um) were drawn the same way and are replaced by these.
 
 .. image:: ir_VDD.png
 
