@@ -56,9 +56,13 @@ foreach inst [$block getInsts] {
 # repair
 # The resizer sizes the nets that it builds on placement estimates. On run 20's routed block the extracted slew
 # was 17% above that estimate at the median pin over 200 ps, and 11% to 48% above it at the 30 pins over the
-# limit, so slew gets 20% of margin. Hold keeps 5 ps for the same reason.
+# limit, so slew gets 20% of margin.
+# Hold gets 8 ps. Routing the changed nets took 6.6 ps at FF from an endpoint whose own nets it left alone
+# (run 21, wd_in[254] of a channel-response SRAM, +5.27 to -1.37 ps, through coupling to rerouted neighbours),
+# which a 5 ps margin could not cover. The extracted slacks of untouched paths are exact, so the margin only
+# has to cover that loss.
 repair_design -slew_margin 20
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 8
 
 # Endpoints that repair_timing leaves (RSZ-0064) get a buffer in front of the flop.
 set leftover 0
@@ -129,7 +133,7 @@ puts [format "eco: %d new or resized cells, %d moved by legalization, %.2f um at
 # changed nets
 # A net is changed when one of its pins is new, gone, moved or on another cell. The resizer has already
 # removed the wires of the nets on every cell that it changed (run 17 lost 640 that way), so the stage
-# destroys the rest and then checks that every other net still has its wires exactly as routed.
+# destroys the rest.
 set changed [dict create]
 set created 0
 set stripped 0
@@ -161,19 +165,31 @@ dict for {name state} $routed {
 puts "eco: [dict size $changed] nets changed ($created new), $removed removed"
 puts "eco: wires destroyed on $destroyed changed nets, already removed by the resizer on $stripped"
 
+global_route -end_incremental -congestion_report_file $build/8_eco_congestion.rpt
+
+# untouched nets
+# The end of the incremental session destroys the wires of every net that the resizer marked, even one whose
+# pins are the same again, as _012135_ on run 21 (hold13217/A). Such a net is routed again as a changed net and
+# named here. Any other difference from the routed wires stops the stage.
+set dropped {}
 set lost {}
 foreach net [signal_nets $block] {
   set name [$net getName]
-  if {![dict exists $changed $name] && [wire_checksum $net] != [lindex [dict get $routed $name] 1]} {
+  if {[dict exists $changed $name] || [wire_checksum $net] == [lindex [dict get $routed $name] 1]} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    lappend dropped $name
+    dict set changed $name 1
+  } else {
     lappend lost $name
   }
 }
+puts "eco: [llength $dropped] nets with the same pins lost their wires in global routing ([join $dropped])"
 if {[llength $lost]} {
-  puts "eco: untouched nets without their routed wires: [llength $lost] ([lrange $lost 0 4])"
+  puts "eco: untouched nets with other wires than routed: [llength $lost] ([lrange $lost 0 4])"
   exit 1
 }
-
-global_route -end_incremental -congestion_report_file $build/8_eco_congestion.rpt
 
 # pin access
 # Pin access is computed once here and kept in the database, so that the routing session, and any second
