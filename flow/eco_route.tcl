@@ -248,7 +248,7 @@ if {[llength $unrouted]} {
 }
 
 global_connect
-write_db $build/8_eco.odb
+write_db $build/8_eco_routed.odb
 
 # timing on the new extraction
 # The database is already written, so extraction may rewrite the wires in this session.
@@ -258,4 +258,13 @@ write_spef $build/8_eco.spef
 foreach corner $corners {
   read_spef -corner $corner $build/8_eco.spef
 }
-report_violations after $corners
+
+# closing check
+# Rerouted neighbours change the coupling of paths that the repair timed as untouched, so the routed result
+# is timed again and becomes 8_eco.odb only without a violation. Otherwise it stays as 8_eco_routed.odb.
+set violations [report_violations after $corners]
+if {$violations} {
+  puts "eco: $violations violations after routing, 8_eco.odb not written"
+  exit 1
+}
+file rename -force $build/8_eco_routed.odb $build/8_eco.odb

@@ -30,6 +30,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 proc report_violations {stage corners} {
+  set violations 0
   foreach corner $corners {
     foreach {check delay} {hold min setup max} {
       set worst {}
@@ -49,10 +50,13 @@ proc report_violations {stage corners} {
           slack]
       }
       puts [format "eco %s: %s %s worst %.1f ps, %d endpoints below zero" $stage $check $corner $worst $count]
+      incr violations $count
     }
   }
-  puts [format "eco %s: %d slew and %d capacitance violations" $stage [sta::max_slew_violation_count] \
-    [sta::max_capacitance_violation_count]]
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  puts [format "eco %s: %d slew and %d capacitance violations" $stage $slew $capacitance]
+  return [expr {$violations + $slew + $capacitance}]
 }
 
 # net wires
