@@ -7,6 +7,9 @@ SHELL := /bin/bash
 CORR_COLUMNS ?= 12
 THREADS ?= 4
 
+# routed database that the fillers start from, 8_eco for the ECO stage's result
+export ROUTED ?= 8_route
+
 export BUILD := build/lishui_acq
 export FLOW_HOME
 
@@ -65,7 +68,7 @@ $(BUILD)/route.inputs: $(BUILD)/7_cts.odb $(SETUP) flow/parasitics.tcl flow/timi
 $(BUILD)/eco.inputs: $(BUILD)/8_route.odb $(SETUP) $(TYPICAL_LIBS) flow/parasitics.tcl flow/timing.tcl \
 	flow/extract.tcl flow/eco_timing.tcl flow/eco.tcl constraints/func.sdc
 $(BUILD)/eco_route.inputs: $(BUILD)/8_eco_place.odb $(BUILD)/8_eco_nets.txt flow/eco_timing.tcl flow/eco_route.tcl
-$(BUILD)/finish.inputs: $(BUILD)/8_route.odb $(SETUP) flow/finish.tcl
+$(BUILD)/finish.inputs: $(BUILD)/$(ROUTED).odb $(SETUP) flow/finish.tcl
 $(BUILD)/gds.inputs: $(BUILD)/final.odb
 
 # sequential libraries
@@ -119,14 +122,15 @@ $(BUILD)/8_route.odb: $(BUILD)/route.inputs
 # ECO on the routed block
 # The routed block is extracted in a session of its own, since extraction rewrites the wires it reads. Repair
 # writes its placed database before detailed routing, so that a second routing attempt starts from there. The
-# stage stays out of the chain to the fillers for now, because on run 21 it routes but leaves a hold miss of
-# 1.4 ps at FF (run record of the ECO stage, "Retries past DRT-1231 on run 21").
+# stage is not in the default chain, because run 22's routed block needs no ECO. ROUTED=8_eco puts it between
+# detailed routing and the fillers.
 $(BUILD)/8_eco_place.odb $(BUILD)/8_eco_nets.txt &: $(BUILD)/eco.inputs
 	DATABASE=$(BUILD)/8_route.odb SPEF=$(BUILD)/8_route.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/8_extract.log
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/8_eco.log
 
 # A routing session that stops on DRT-1231, or ends with markers against old nets, adds the nets to rip up to
 # 8_eco_extra_nets.txt and ends with status 2. It then starts again from the placed database, six times at most.
+# A session that routes but leaves a timing, slew or capacitance violation fails and writes no 8_eco.odb.
 $(BUILD)/8_eco.odb: $(BUILD)/eco_route.inputs
 	rm -f $(BUILD)/8_eco_extra_nets.txt $(BUILD)/8_eco_route.log
 	for attempt in 1 2 3 4 5 6; do \

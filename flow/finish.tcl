@@ -1,7 +1,7 @@
 # Filler cells and the final database, DEF and netlist
 
 source flow/setup.tcl
-read_db $build/8_route.odb
+read_db $build/$::env(ROUTED).odb
 
 # Each Vt has its own fillers. Decap cells are left out, since cells added after routing can break spacing
 # to the wires.
