@@ -338,10 +338,15 @@ hold after global routing                  10 ps     a 15 ps margin brought 5,58
 hold into SRAM pins after global routing   25 ps     routing took up to 14.5 ps from these paths (run 21)
 slew after global routing                  20%       extraction read up to 22% more on failing nets (run 21)
 fanout at placement                        48 loads  nets of 61 and 88 loads failed slew after extraction
+slew in the routed ECO                     20%       extraction read 11% to 48% over the placement estimate
+hold in the routed ECO                     8 ps      routing the ECO took 6.6 ps from an untouched path (run 21)
 =========================================  ========  ==========================================================
 
 The SRAMs need 50 ps of hold at their inputs, and their writing flops drive them over the longest data wires in the block, which the global-route estimate overrates.
 On the worst channel-response input of run 21 the estimate gave the inverter 13.8 fF against 10.1 fF extracted, so that path lost 14.5 ps of hold in routing and missed by 3.4 ps at FF.
+
+The ECO on the routed block times every untouched path on its extraction, which is exact until the changed nets are routed.
+Their new wires then change the coupling of the paths beside them, and on run 21 one SRAM input that the ECO did not touch went from +5.27 to -1.37 ps at FF, so the ECO's hold margin is 8 ps, and the stage fails on any miss left after it has routed.
 
 Floorplan
 ---------
