@@ -36,6 +36,7 @@ run  commit     columns  stage    WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  
 19   c90c40f    12       place    +112.7    0         -16.4                     12,902      84,199   placement.rst
 20   bd2b7d5    12       signoff  -204.6    -10,840   -30.5      0         256  13,447      89,572   signoff.rst
 21   7413d79    12       signoff  +60.0     0         -3.4       0         0    13,504      89,207   signoff.rst
+21e  169dff5    12       eco      +60.3     0         +2.8                 0    13,515      89,307   eco.rst
 22   736c1c2    12       signoff  +52.7     0         +6.6       0         0    13,617      90,857   signoff.rst
 ===  =========  =======  =======  ========  ========  =========  ========  ===  ==========  =======  =============
 
@@ -52,3 +53,4 @@ Runs 22b and 22c repeated sign-off on run 22's build with later sign-off configu
 The function checks are recorded in mutation.rst.
 The hand-off views written from run 20's routed database are recorded in views.rst, and later runs build their views in their own ``make signoff``.
 The trials of the routed ECO stage on the databases of runs 20 and 21 are in eco.rst.
+Run 21e is that stage on run 21's routed block, with the fillers and GDS built from its result and only sign-off's layout and timing checks run on them.

@@ -1,14 +1,17 @@
 ECO stage on the routed block
 =============================
 
-The ECO stage (``make eco``, ``8_eco.odb``) works on the routed block. It is not in the chain to the fillers yet, for the reason below.
+The ECO stage (``make eco``, ``8_eco.odb``) repairs hold and slew on the routed block.
+It is not in the default chain, because run 22's routed block needs no ECO, and ``make gds ROUTED=8_eco`` builds the fillers, the final database and the GDS from its result.
 flow/extract.tcl first extracts the routed block into ``8_route.spef`` in a session of its own, because extraction rewrites the routed wires.
-flow/eco.tcl then times that extraction at SS, TT and FF, and repairs slew with ``repair_design`` and hold with ``repair_timing -hold`` inside an incremental global-routing session.
-It legalizes only the new and resized cells, with two sites of padding, destroys the wires of every net whose pins changed, and stops if any other net has lost or changed its wires.
+flow/eco.tcl then times that extraction at SS, TT and FF, and repairs slew with ``repair_design`` (20% of margin) and hold with ``repair_timing -hold`` (8 ps) inside an incremental global-routing session.
+It legalizes only the new and resized cells, with two sites of padding, and destroys the wires of every net whose pins changed.
+The end of the global-routing session also strips the wires of a few nets that keep their pins. Those are routed again as changed nets and named in the log, and any other change to an old net's wires stops the stage.
 It computes pin access once, keeps it in the database and writes ``8_eco_place.odb`` with a list of the changed nets and every other net's wire checksum (``8_eco_nets.txt``).
 flow/eco_route.tcl routes the changed nets from there in a session of its own, steps the router in incremental passes that never rip up a net with wires, and stops when the router's count is back at the route stage's.
 When a session stops on DRT-1231, or ends with markers against old nets, it lists the old nets to rip up in ``8_eco_extra_nets.txt`` and make starts it again from ``8_eco_place.odb``, six sessions at most.
-It fails when the router ends above that count or a net has no wires, and otherwise writes ``8_eco.odb`` and times a new extraction of it.
+It fails when the router ends above that count or a net has no wires.
+It then extracts and times the result, which becomes ``8_eco.odb`` only if no hold, setup, slew or capacitance violation is left in func at any of the three corners. Otherwise the stage fails and the result stays in ``8_eco_routed.odb``.
 
 Trial on run 20's routed block
 ------------------------------
@@ -325,6 +328,160 @@ Not done
 - The route with every wire destroyed and the guides kept was not tried, since ripping up the named nets got through.
 - ``make eco`` itself was not run, because make would have rebuilt the upstream stages in the trial's build folder. The recipe's loop was run by hand with the same commands.
 - Sign-off, the antenna check, the fillers and the GDS of ``8_eco.odb`` were not run.
+
+Hold margin and closing check on run 21
+---------------------------------------
+
+This trial ran the whole stage by hand with ``-threads 4`` on run 21's ``8_route.odb`` (commit 7413d79) and its sequential libraries, with the scripts of commit 7c98443: the extraction, the repair session and the recipe's loop of routing sessions.
+The fillers, the final database and the GDS were then built from ``8_eco.odb`` with the commands of the finish and GDS recipes and ``ROUTED=8_eco`` (commit 169dff5), and sign-off ran its layout and timing checks on that result.
+Run 21's own final database, DEF, netlist and GDS were kept aside in the build folder first.
+No upstream stage was run.
+
+Cause and fix
+~~~~~~~~~~~~~
+
+The last trial's miss was on a path that the ECO did not touch.
+``wd_in[254]`` of ``g_chresp[0]``'s SRAM went from +5.27 to -1.37 ps at FF, while its two nets kept their wires and its inverter's load fell from 14.46 to 11.88 fF.
+The repair times such a path on the routed extraction, which is exact, so the 5 ps margin was there only for the changed nets' placement estimates and could not cover a loss through the coupling of rerouted neighbours.
+Routing took 6.6 ps from that path, so the repair now uses 8 ps, which covers it with 1.4 ps to spare.
+At FF the routed block had 6 endpoints below zero, 22 below 5 ps, 54 below 8 ps, 175 below 10 ps and 593 below 12 ps, so 10 ps would have brought three times as many endpoints into repair for 2 ps more.
+
+A margin can still be short where routing takes more elsewhere, so the routing session now treats its own timing of the new extraction as a closing check.
+Any hold or setup endpoint below zero, or any slew or capacitance violation, at SS, TT or FF fails the stage, and the result is kept as ``8_eco_routed.odb``.
+Only a clean result is renamed to ``8_eco.odb``.
+
+We also found where ``_012135_`` lost its wires.
+Two extra sessions on ``8_route.odb`` checked its checksum after every step of the repair session.
+It kept its wires through ``read_db``, ``global_route -start_incremental``, the placement estimate, ``read_spef``, the timing report, ``repair_design`` and ``repair_timing -hold``, and lost them in ``global_route -end_incremental``.
+In that probe, which did not destroy any wire itself, the nets without wires went from 69 after the repair to 119 after the end of the session, one more than the last trial's 118 changed nets.
+The end of the incremental session therefore destroys the wires of every net that the resizer has marked, including one whose pins end up as they were.
+The stage's old check ran before that command and could not see it.
+It now runs after it, and a net that has lost its wires with its pins unchanged is counted as changed and named.
+Why the resizer marked ``_012135_`` (``hold13217/A``, on a scan path between two ``u_corr_seq`` flops) was not traced.
+
+Repair
+~~~~~~
+
+::
+
+    eco before: hold fast worst -3.4 ps, 6 endpoints below zero
+    eco before: 61 slew and 0 capacitance violations
+    [INFO RSZ-0034] Found 27 slew violations.
+    [INFO RSZ-0038] Inserted 47 buffers in 27 nets.
+    [INFO RSZ-0046] Found 55 endpoints with hold violations.
+        final |       0 |       5 |            0 |    +0.0% |   8.008 |   0.000 | g_fold[0]...u_macro/wd_in[44]
+    eco: 100 new or resized cells, 100 moved by legalization, 17.34 um at most
+    eco: 180 nets changed (100 new), 0 removed
+    eco: 3 nets with the same pins lost their wires in global routing (_012135_ _012180_ _012259_)
+
+The hold repair's table counts 5 buffers, but 53 of the 100 new cells come from it, against 21 at the 5 ps margin.
+
+Routing
+~~~~~~~
+
+The loop took three sessions, as on the last trial.
+The first stopped on DRT-1231 at the SE pin of ``g_corr[3].u_corr.g_column[11].u_column.result[27]``, and its five nets were ripped up.
+The second ended its sixth pass with four M2 shorts between new and old nets, the three of the last trial (``net7242``, ``net9743``, ``net8105``) and ``_010517_`` against the changed ``_010457_``.
+The third ended clean::
+
+    eco: 4 routing passes
+    eco: router violations 0 against 0 after the route stage
+    eco: 192 changed nets routed, 0 nets without wires, 0 untouched nets rerouted (), 114 with the same shapes in another order
+    eco after: hold fast worst 2.8 ps, 0 endpoints below zero
+    eco after: 0 slew and 0 capacitance violations
+
+No untouched net was rerouted.
+The worst hold path after the ECO is not the last trial's.
+``wd_in[251]`` of the same SRAM went from +11.91 to +2.80 ps at FF, because the slew repair put two buffers (``wire14729``, ``wire14728``) behind its inverter, which had driven 16.2 fF at a 96.7 ps slew.
+The hold repair saw that path above 8 ps on placement estimates, so the routed wires took at least 5.2 ps from what it estimated.
+``wd_in[254]`` got a hold buffer (``hold14787``) and ends at +8.64 ps.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+===========================  ==============================  ====================================
+func, own extraction         run 21 routed                   after the ECO
+===========================  ==============================  ====================================
+setup SS / TT / FF           +54.6 / +195.7 / +267.5 ps      +54.7 / +195.7 / +267.5 ps
+hold SS / TT / FF            +22.7 / +13.0 / -3.4 ps         +24.4 / +15.2 / +2.8 ps
+hold endpoints below zero    6 at FF                         none
+slew or capacitance          61 slew, 0 capacitance          0 slew, 0 capacitance
+nets routed                                                  192: 180 changed, 3 stripped by global
+                                                             routing, 9 ripped up on purpose
+untouched nets rerouted                                      none
+router violations            0                               0
+===========================  ==============================  ====================================
+
+Sign-off
+~~~~~~~~
+
+Sign-off ran from the repository's root on the new ``final.odb`` and ``final.gds``::
+
+    signoff run signoff/lishui_acq.toml -j 4 --only parasitics,routing,antenna,drc,lvs,slack,electrical,clocks,equiv,structure,placement
+
+It ended::
+
+    PASS  structure    7 of 7 items passed, 35 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 68 s
+    PASS  equiv        6 of 6 items passed, 69 s
+    PASS  lvs          7 of 7 items passed, 275 s
+    PASS  electrical   19 of 19 items passed, 684 s
+    PASS  parasitics   3 of 3 items passed, 688 s
+    PASS  slack        54 of 54 items passed, 690 s
+    PASS  clocks       33 of 33 items passed, 1521 s
+    PASS  routing      5 of 5 items passed, 1611 s
+    PASS  drc          3 of 3 items passed, 1959 s
+            note: the deck ran on 124 of the die's 620 windows; --seed draws others
+            note: 74485 markers lie in 16 rules that stock blocks break too, and are not judged
+    SIGNOFF PARTIAL lishui_acq (not signed off): 10 passed; not applicable: antenna; not run: lock, design, ...
+
+Sign-off's own extraction gives the stage's hold figures exactly (+24.4, +15.2 and +2.8 ps at SS, TT and FF in func), and the same worst hold of +2.8 ps in shift and capture.
+The slack check notes that paths into the SRAMs are estimates, because their timing views are typical only.
+
+=============================  ==============================  ====================================
+sign-off                       run 21 (runs 21 and 21b)        after the ECO
+=============================  ==============================  ====================================
+setup at SS, func              +60.0 ps                        +60.3 ps
+worst hold                     -3.4 ps at FF, 6 endpoints      +2.8 ps at FF
+slack                          open (hold)                     pass
+electrical                     open (53 slew pins at FF)       pass
+parasitics, routing, clocks    pass                            pass
+drc, lvs                       pass                            pass
+cell area                      13,504 um2                      13,515 um2
+wire length                    681,782 um                      681,720 um
+=============================  ==============================  ====================================
+
+==========================================================  ===============================
+step (4 threads)                                            wall time, peak memory
+==========================================================  ===============================
+extraction                                                  43 s, 0.5 GB
+repair session, with pin access (6 min 40 s)                10 min 50 s, 6.1 GB
+routing session 1, to DRT-1231                              4 min 41 s, 17.0 GB
+routing session 2, six passes, four shorts left             26 min 17 s, 17.7 GB
+routing session 3, four passes, extraction and timing       29 min 38 s, 17.6 GB
+fillers, final database, DEF and netlist                    29 s, 1.6 GB
+GDS                                                         17 s, 1.2 GB
+sign-off, 11 checks (``-j 4``)                               32 min 44 s, 11.9 GB
+==========================================================  ===============================
+
+Another 8-thread routing job shared the machine from the second routing session on.
+
+Use
+~~~
+
+``make eco`` builds ``8_eco.odb`` from ``8_route.odb``, and ``make gds ROUTED=8_eco`` (or ``make signoff ROUTED=8_eco``) builds the final database and the GDS from it.
+The default ``ROUTED=8_route`` leaves the chain as it was.
+
+Not done
+~~~~~~~~
+
+- ``make eco`` and ``make gds ROUTED=8_eco`` were not run as make targets, because make would have rebuilt the upstream stages in this build folder, whose stamps come from commit 7413d79. Their recipes' commands were run by hand.
+- Sign-off ran only the eleven checks above. Lock, design, bench, coverage, mutants, gatesim, size, rtl, crossings, frozen, macros, grid, power, ir, corners, sdc, constrained, exceptions, rebuilt, levels, goals, faults and record were not run on the ECO result, so it is not signed off.
+- The hand-off views, the scan chain description and the project's own checks (scan shift, reset and capture simulations, clock-tree report, routed floorplan check) were not rebuilt or run on it.
+- The ECO has no sign-off configuration of its own with a ``[frozen]`` table yet.
+- The cause inside the resizer that marks ``_012135_``, ``_012180_`` and ``_012259_`` was not traced.
+- The stage times func only. Shift and capture hold passed in sign-off, but the stage does not check them.
 
 Earlier trials
 --------------
