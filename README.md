@@ -60,7 +60,7 @@ Commits after `736c1c2` change documents, the sign-off configuration and the ECO
 
 - The rtl check inside a whole sign-off run (tool item): in runs 21, 22 and 22b it switched to a second, optimised read of the RTL and failed, while in runs 21b and 22c and in every run of the check alone it proved every register and SRAM input of the same databases. signoff/pending keeps its two items with reasons that start with `tool:`, so that a failure of that kind is shown as open. `signoff run --only rtl` stands in when it happens, and that is no sign-off.
 - No single `make signoff` from a clean checkout has ended SIGNOFF PASS yet. Run 22 of `736c1c2` failed on the crossing entry's two stale names and on the rtl check, and the PASS of run 22c came from sign-off alone on run 22's build with commit `eca4378`, which changes no flow input.
-- The routed ECO stage (`make eco`) routes clean on run 21's database after ripping up the nets at DRT-1231, but leaves a new hold miss of 1.4 ps at FF (runs/eco.rst), so it is not in the chain to the GDS. The flow needs it no longer for run 22's misses.
+- The routed ECO stage (`make eco`) is not in the default chain, since run 22's routed block needs no ECO. On run 21's database it now ends with no timing, slew or capacitance miss, and `make gds ROUTED=8_eco` builds the GDS from its result (runs/eco.rst). Only its layout and timing checks were signed off on that result.
 - `make check-sdc` (not in CI) flags the inverters on the fold adders' kept prefix nets in the synthesized netlist, which the floorplan stage removes; it was not changed.
 
 ## Hand-off views
@@ -105,7 +105,7 @@ It also needs OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW
     make gds            # then clock trees, routing, fillers, the final database and the GDS
     make views          # the hand-off views of the final database (make signoff builds them too)
     make signoff        # the whole sign-off run and the project's own checks, a verdict line each
-    make eco            # the routed ECO stage, off the chain to the GDS (runs/eco.rst)
+    make eco            # the routed ECO stage, off the default chain; ROUTED=8_eco builds the GDS from it
     make check-floorplan
     bash .ci/run        # the CI checks; the last line is 'N passed, N failed'
 
