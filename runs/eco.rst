@@ -465,7 +465,7 @@ GDS                                                         17 s, 1.2 GB
 sign-off, 11 checks (``-j 4``)                               32 min 44 s, 11.9 GB
 ==========================================================  ===============================
 
-Another 8-thread routing job shared the machine from the second routing session on.
+Another 8-thread routing job ran on the machine from the second routing session on.
 
 Use
 ~~~

@@ -22,7 +22,7 @@ Run 22b repeated `signoff run` on run 22's build with commit `3b7471c` and ended
 The rtl check alone on the same build and commit passed (7 of 7 items, 277 s), while in the whole run it switched after about 35 minutes to a second, optimised read of the RTL that leaves 158 registers without a partner (runs/signoff.rst).
 Its two items are listed in signoff/pending as tool items, and run 22c, the whole sign-off of commit `eca4378` on the same build, ended `SIGNOFF PASS lishui_acq: 27 passed`, with the rtl check passing in 1,690 s and noting that nothing failed under its two rows.
 runs/signoff.csv holds run 22c's figures.
-Commits after `736c1c2` change documents, the sign-off configuration and the ECO target that is not in the chain to the GDS (`make eco`), so `make signoff` of the current commit rebuilds run 22's layout.
+Commits after `736c1c2` change documents, the sign-off configuration, the ECO target that is not in the default chain (`make eco`) and the choice of routed database for the fillers (`ROUTED`, `8_route` by default), so `make signoff` of the current commit rebuilds run 22's layout.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -60,7 +60,7 @@ Commits after `736c1c2` change documents, the sign-off configuration and the ECO
 
 - The rtl check inside a whole sign-off run (tool item): in runs 21, 22 and 22b it switched to a second, optimised read of the RTL and failed, while in runs 21b and 22c and in every run of the check alone it proved every register and SRAM input of the same databases. signoff/pending keeps its two items with reasons that start with `tool:`, so that a failure of that kind is shown as open. `signoff run --only rtl` stands in when it happens, and that is no sign-off.
 - No single `make signoff` from a clean checkout has ended SIGNOFF PASS yet. Run 22 of `736c1c2` failed on the crossing entry's two stale names and on the rtl check, and the PASS of run 22c came from sign-off alone on run 22's build with commit `eca4378`, which changes no flow input.
-- The routed ECO stage (`make eco`) is not in the default chain, since run 22's routed block needs no ECO. On run 21's database it now ends with no timing, slew or capacitance miss, and `make gds ROUTED=8_eco` builds the GDS from its result (runs/eco.rst). Only its layout and timing checks were signed off on that result.
+- The routed ECO stage (`make eco`) is not in the default chain, since run 22's routed block needs no ECO. On run 21's database it now ends with no timing, slew or capacitance miss, and `make gds ROUTED=8_eco` builds the GDS from its result (run record of the ECO stage, "Hold margin and closing check on run 21"). Only its layout and timing checks were signed off on that result.
 - `make check-sdc` (not in CI) flags the inverters on the fold adders' kept prefix nets in the synthesized netlist, which the floorplan stage removes; it was not changed.
 
 ## Hand-off views
