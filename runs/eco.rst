@@ -467,6 +467,26 @@ sign-off, 11 checks (``-j 4``)                               32 min 44 s, 11.9 G
 
 Another 8-thread routing job ran on the machine from the second routing session on.
 
+The closing check was also run once on a bad input, run 21's routed block before any ECO, to see it fail.
+This session reads ``8_route.odb`` with ``8_route.spef`` at the three corners and makes the check's decision as flow/eco_route.tcl does::
+
+    set database $::env(BUILD)/8_route.odb
+    source flow/eco_timing.tcl
+    foreach corner $corners {
+      read_spef -corner $corner $build/8_route.spef
+    }
+    set violations [report_violations after $corners]
+    if {$violations} {
+      puts "eco: $violations violations after routing, 8_eco.odb not written"
+      exit 1
+    }
+
+It ended with status 1 after 2 min 32 s (3.4 GB)::
+
+    eco after: hold fast worst -3.4 ps, 6 endpoints below zero
+    eco after: 61 slew and 0 capacitance violations
+    eco: 67 violations after routing, 8_eco.odb not written
+
 Use
 ~~~
 
