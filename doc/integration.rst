@@ -6,14 +6,14 @@ Its ADC port on the west edge faces the four-channel radio front end, and its re
 It takes the ADC streams on ``clk_adc``, computes on ``clk_core`` at 1.000 GHz and is configured over AHB-Lite on ``hclk``.
 What the block does at its ports is specified in the interface description, and the scan and capture sequences in the scan and clock control description.
 
-The block is signed off by run 22c (runs/signoff.rst), and the items still open are listed at the end of this page.
-Figures come from run 22, the last whole build recorded in runs/ (commit ``736c1c2``), unless a row names another run.
+This page describes release 1.2, the layout of run 23, whose whole sign-off left the rtl check open as a tool item (runs/signoff.rst). The items still open are listed at the end of this page.
+Figures come from run 23, the last whole build recorded in runs/ (a clean ``make signoff`` of commit ``74d665c``, the same flow as run 22), unless a row names another run.
 
 Outline
 -------
 
 The outline is a rectangle with its origin at its south-west corner.
-The figures below are read from the placed database of run 22, whose floorplan routing keeps, and the LEF of the final build (``make views``) is the reference.
+The figures below are read from the placed database of run 22, whose floorplan run 23 repeats and routing keeps, and the LEF of the final build (``make views``) is the reference.
 
 ==========  ====================================  ===========
 box         corners (um)                          size (um)
@@ -68,13 +68,13 @@ Since the drop of the chip's grid and package adds to the block's own, the limit
 =================  =====  =======  ================================================
 share              drop   mV       from
 =================  =====  =======  ================================================
-chip               1.55%  10.88    the supply to the block's feed points
-block (run 22)     1.45%  10.12    the feed points to the cells, worst of two rails
+chip               1.55%  10.86    the supply to the block's feed points
+block (run 23)     1.45%  10.14    the feed points to the cells, worst of two rails
 total              3%     21       the specification's limit per rail
 =================  =====  =======  ================================================
 
-The block's figure is at the 115.5 mW of the testbench workload (run 22).
-The chip's share holds only while the chip keeps every feed point within 10.88 mV of the supply at that current.
+The block's figure is at the 115.5 mW of the testbench workload (run 23).
+The chip's share holds only while the chip keeps every feed point within 10.86 mV of the supply at that current.
 
 Sign-off writes the voltage at every cell supply pin to ``ir/NET.voltage.csv`` in its output folder.
 ``python3 scripts/ir_map.py build/signoff/lishui_acq/ir runs`` draws one picture of each rail from those files (``runs/ir_VDD.png`` and ``runs/ir_VSS.png``), coloured from no drop to the rail's worst, with macros and blockages left grey.
@@ -85,11 +85,11 @@ Clocks
 The four clocks are asynchronous to each other, and every crossing between them is synchronized inside the block.
 
 =============  ===============  ===========  ===============================================
-clock          source           frequency    insertion from the pin at SS (run 22)
+clock          source           frequency    insertion from the pin at SS (run 23)
 =============  ===============  ===========  ===============================================
-``clk_core``   chip PLL         1.000 GHz    270.9 to 326.8 ps
-``clk_adc``    ADC, forwarded   499.2 MHz    168.0 to 192.3 ps
-``hclk``       SoC fabric       200 MHz      177.2 to 226.6 ps
+``clk_core``   chip PLL         1.000 GHz    271.6 to 327.4 ps
+``clk_adc``    ADC, forwarded   499.2 MHz    168.5 to 192.1 ps
+``hclk``       SoC fabric       200 MHz      178.0 to 226.5 ps
 ``clk_scan``   test controller  100 MHz      273.6 to 329.4 ps to the clk_core registers in shift
 =============  ===============  ===========  ===============================================
 
@@ -167,7 +167,7 @@ The constraint views are written by OpenSTA after each mode has been read on the
 Open items
 ----------
 
-These are the rows of ``signoff/pending`` of commit eca4378. Run 22c passed the rtl check with them, and they stay because the check failed in the whole runs 22 and 22b.
+These are the rows of ``signoff/pending``. Run 22c passed the rtl check with them, and they stay because the check failed in the whole runs 22, 22b, 23 and 23b.
 
 ===================================  =========================================================================
 item                                 figure

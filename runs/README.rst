@@ -38,6 +38,7 @@ run  commit     columns  stage    WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  
 21   7413d79    12       signoff  +60.0     0         -3.4       0         0    13,504      89,207   signoff.rst
 21e  169dff5    12       eco      +60.3     0         +2.8                 0    13,515      89,307   eco.rst
 22   736c1c2    12       signoff  +52.7     0         +6.6       0         0    13,617      90,857   signoff.rst
+23   74d665c    12       signoff  +52.8     0         +7.4       0         0    13,617      90,857   signoff.rst
 ===  =========  =======  =======  ========  ========  =========  ========  ===  ==========  =======  =============
 
 Area is that of the standard cells without taps, except in run 1, where it is the synthesis report's area with the macros.
@@ -49,6 +50,7 @@ Run 17 is one ``make signoff`` whose checkout moved from commit 8438916 to fa8f9
 Run 18 placed commit 1abc770's RTL on four threads; the same RTL as run 17 placed on four threads gave run 17's worst slack (-77.3 ps) exactly.
 
 Runs 22b and 22c repeated sign-off on run 22's build with later sign-off configurations, and the rtl check ran alone on it too (signoff.rst).
+Run 23 is the same flow as run 22 from a fresh clone of a later commit that changes no flow input, and run 23b repeated its sign-off with four parallel checks (signoff.rst).
 
 The function checks are recorded in mutation.rst.
 The hand-off views written from run 20's routed database are recorded in views.rst, and later runs build their views in their own ``make signoff``.

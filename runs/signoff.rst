@@ -379,3 +379,56 @@ This time the rtl check read the RTL once and passed in 1,690 s, with a note for
 The rows stay, since the same check on the same database failed in runs 22 and 22b, and we have not found what makes it take the second read.
 Every figure of run 22c but the RTL simulation's time equals run 22's, and runs/signoff.csv holds run 22c's.
 No ``make signoff`` from a clean checkout of commit eca4378 or later was run, so the flow stages of run 22 (commit 736c1c2) and the sign-off of run 22c come from two commits that differ in no flow input.
+
+Run 23: make signoff from a clean clone
+---------------------------------------
+
+Run 23 is one ``make signoff THREADS=8 RECORD=1`` of commit 74d665c from a fresh clone, from 02:35 to 04:48 UTC.
+That commit changes no flow input against run 22's 736c1c2, only documents, the crossing entry and the pending rows, so run 23 repeats run 22 from an empty build folder.
+It ended::
+
+    SIGNOFF OPEN lishui_acq (not signed off): 26 passed; open: rtl; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    5 passed, 1 failed
+
+Every check but rtl passed, and so did every project check (scan shift through 16 chains, reset, capture, clock-tree report, routed floorplan at 55.75%).
+The one failure of scripts/signoff.sh is its own line for sign-off, which counts only SIGNOFF PASS.
+
+The rtl check took its second, optimised read of the RTL again, 34 minutes after its first, and failed with exactly run 22's figures (3,725 registers, 60 SRAM inputs, 158 RTL registers without a partner), which the two tool rows hold open.
+Run alone on run 23's build (``signoff run --only rtl -j 4``, own output folder) it passed in 292 s and noted that nothing fails under either row.
+In two more runs of the check alone, with a scratch copy of the configuration whose ``patience`` was 0.25 and then 0.03 instead of 4, it also passed in 287 s and 259 s with a single read.
+The second read is therefore not a time-out that ``patience`` scales, and the kernel logged no process killed for memory during run 23.
+Of the seven whole runs on the layouts of runs 21 to 23, the rtl check passed in two (21b and 22c) and failed in five (21, 22, 22b, 23 and 23b below).
+
+Synthesis wrote the same cells and connections as in run 22, but in another order (the two netlists differ in 10,642 lines and are equal once sorted).
+The layout therefore differs slightly from run 22's, while the route stage inserted the same 119 repair buffers and 922 plus 1,271 hold buffers.
+
+==========================  ==============================  ==============================
+figure                      run 22                          run 23
+==========================  ==============================  ==============================
+setup at SS, func           +52.7 ps                        +52.8 ps
+setup at SS, capture        +62.6 ps                        +61.6 ps
+setup at SS, shift          +352.7 ps                       +354.0 ps
+worst hold                  +6.6 ps at FF                   +7.4 ps at FF
+hold at TT and SS           +13.4 and +21.0 ps              +13.7 and +21.0 ps
+clk_core insertion at SS    270.9 to 326.8 ps               271.6 to 327.4 ps
+clk_scan_core at SS, shift  273.6 to 329.4 ps               273.6 to 329.4 ps
+clock-pin slew at TT        53.9 ps                         55.1 ps
+data slew, worst            313.1 ps at SS                  311 ps at SS, none over
+DRC markers                 0                               0
+router violations           0                               0
+routed utilization          55.75%                          55.75%
+cells placed                90,857                          90,857
+wire length                 682,416 um                      682,399 um
+power (workload, TT)        115.5 mW                        115.5 mW
+IR drop, worst rail         1.45% (VDD, 10.12 mV)           1.45% (VDD, 10.14 mV)
+==========================  ==============================  ==============================
+
+runs/signoff.csv holds run 23's figures, runs/route.png its routed block, and runs/ir_VDD.png and runs/ir_VSS.png its drop maps.
+The route stage took 47 minutes (detailed routing 31), the views 9 and sign-off 37.
+
+Run 23b is ``signoff run signoff/lishui_acq.toml -j 4`` of commit 74d665c on run 23's build, from 05:02 to 06:15 UTC, with its own output folder, to see whether fewer checks beside the rtl check keep it on its first read.
+It did not: the check took the optimised read 51 minutes in and failed with the same figures, and the run ended::
+
+    SIGNOFF OPEN lishui_acq (not signed off): 27 passed; open: rtl; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Its record check compared the run with run 23's figures in runs/signoff.csv and passed 16 of 16.

@@ -96,22 +96,25 @@ Not checked
 - Neither netlist was simulated or checked against the layout here.
 - Run 20 did not sign off (runs/signoff.rst), so the views describe a block with open setup, hold and DRC misses.
 
-IR-drop maps of run 22
+IR-drop maps of run 23
 ----------------------
 
-runs/ir_VDD.png and runs/ir_VSS.png were drawn by ``python3 scripts/ir_map.py`` from the ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` that sign-off wrote in run 22 (commit 736c1c2), on the workload's 115.5 mW at TT.
+runs/ir_VDD.png and runs/ir_VSS.png were drawn by ``python3 scripts/ir_map.py`` from the ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` that sign-off wrote in run 23 (commit 74d665c), on the workload's 115.5 mW at TT.
 Each is coloured from no drop to that rail's worst, with the macros and the blockage between them in grey.
 
 =====  ==============  =================  =====================
 rail   worst drop      share of 0.70 V    at
 =====  ==============  =================  =====================
-VDD    10.12 mV        1.45%              ``place9278``
-VSS    9.13 mV         1.30%              ``place9279``
+VDD    10.14 mV        1.45%              ``place9278``
+VSS    9.15 mV         1.31%              ``place9279``
 =====  ==============  =================  =====================
 
 Both worst points lie at (127.5, 55.3) um, at two placement buffers on the east edge of the fold 1 and fold 2 column, as in run 21 along the macros' edges.
-We did not look into why the drop rose from run 21's.
-Run 21's maps (1.05% and 1.00%, under a trunk node at (128.2, 64.6) um) were drawn the same way and are replaced by these.
+The drop there comes from the clock trunk rather than from the buffers that the maps name.
+In runs 21 to 23 a BUFx24 SLVT trunk buffer of clk_core sits at the first site of a row (x = 127.33 um), where the M1 rails start at the macro column and are fed from the east only: ``core_level_2_0`` at y = 55.08 um in runs 22 and 23, and ``core_level_1_3`` at y = 64.53 um in run 21.
+The average drop is the same in runs 21 and 22 (1.51 mV on VDD), so the rise from 7.35 to 10.12 mV is local, and follows the trunk buffer that the tree stage put at the row start in run 22.
+We read this from sign-off's voltage files and the final databases of runs 21 to 23, and did not run a trial with the buffer moved east.
+Run 22's maps (1.45% and 1.30%, at the same points) and run 21's (1.05% and 1.00%, under a trunk node at (128.2, 64.6) um) were drawn the same way and are replaced by these.
 
 .. image:: ir_VDD.png
 

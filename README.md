@@ -4,46 +4,43 @@ Lishui-ACQ is the four-antenna preamble acquisition and co-phasing block of a UW
 It folds sixteen preamble symbols per antenna from the 998.4 MS/s ADC streams, correlates each fold with the configured length-127 ternary code, estimates a unit co-phasing weight per antenna, and reports the first path of the combined channel response on a 48-bit valid/ready port, one result per 16.3 us fold.
 It is built flat as `lishui_acq` in ASAP7 at 1.000 GHz, with ten SRAM macros, and signed off in three modes (func, shift, capture).
 
-![routed block of run 22: signal wires on M2 to M7 over the cells, supply straps left out](runs/route.png)
+![routed block of run 23: signal wires on M2 to M7 over the cells, supply straps left out](runs/route.png)
 
-The routed block of run 22 (runs/route.png, supply straps left out): from west to east the ingest band, fold 0, the band of antennas 0 and 1, folds 1 and 2 back to back, the band of antennas 2 and 3, fold 3, the estimator band, the channel-response column and the output band. M6 (purple) carries the bands' traffic over the macro columns.
+The routed block of run 23 (runs/route.png, supply straps left out): from west to east the ingest band, fold 0, the band of antennas 0 and 1, folds 1 and 2 back to back, the band of antennas 2 and 3, fold 3, the estimator band, the channel-response column and the output band. M6 (purple) carries the bands' traffic over the macro columns.
 
 ## Status
 
-The block is **signed off**: run 22c, the whole `signoff run` of commit `eca4378` on run 22's build, ended `SIGNOFF PASS lishui_acq: 27 passed`, and every project check passed on that build in run 22.
-Release 1.1 (doc/release.rst) hands it over.
-The rtl check is not reliable inside a whole sign-off run, though (below), and no single `make signoff` from a clean checkout has yet ended SIGNOFF PASS.
+Release 1.2 (doc/release.rst) hands the block over.
+Its layout is that of run 23, one `make signoff THREADS=8 RECORD=1` of commit `74d665c` from a clean clone (runs/signoff.rst), which ended `SIGNOFF OPEN lishui_acq (not signed off): 26 passed; open: rtl`.
+Every other sign-off check and every project check passed in that run.
+The one open check is the rtl check inside a whole sign-off run, a tool item in signoff/pending: in the whole run it switched to a second, optimised read of the RTL and failed, while the same check alone on run 23's build (`signoff run --only rtl`) proved every register and SRAM input in 292 s.
+That check alone stands in for it, and it is no sign-off.
+The last SIGNOFF PASS is run 22c, the whole `signoff run` of commit `eca4378` on run 22's build, which is the same flow as run 23 (`SIGNOFF PASS lishui_acq: 27 passed`).
 It is built at full size from a clean checkout to GDS and the hand-off views by `make signoff`: scan chains stitched by placement, a scan-enable tree, designed clock trees, test-mode hold repair, routing, fillers, GDS and views, then `signoff run signoff/lishui_acq.toml` in func, shift and capture and the project's own checks.
 
-Figures below come from run 22 of runs/README.rst, a `make signoff THREADS=8 RECORD=1` of commit `736c1c2` from a clean clone (runs/signoff.rst).
-Its sign-off ended `SIGNOFF FAIL: 25 passed; failed: rtl, crossings`, and every project check passed.
-The crossings check failed on two stale names in the FIFO's synchronizer entry, which commit `3b7471c` removes.
-Run 22b repeated `signoff run` on run 22's build with commit `3b7471c` and ended `SIGNOFF FAIL: 26 passed; failed: rtl`.
-The rtl check alone on the same build and commit passed (7 of 7 items, 277 s), while in the whole run it switched after about 35 minutes to a second, optimised read of the RTL that leaves 158 registers without a partner (runs/signoff.rst).
-Its two items are listed in signoff/pending as tool items, and run 22c, the whole sign-off of commit `eca4378` on the same build, ended `SIGNOFF PASS lishui_acq: 27 passed`, with the rtl check passing in 1,690 s and noting that nothing failed under its two rows.
-runs/signoff.csv holds run 22c's figures.
-Commits after `736c1c2` change documents, the sign-off configuration, the ECO target that is not in the default chain (`make eco`) and the choice of routed database for the fillers (`ROUTED`, `8_route` by default), so `make signoff` of the current commit rebuilds run 22's layout.
+Figures below come from run 23 of runs/README.rst, and runs/signoff.csv holds its figures.
+Commits after `74d665c` change documents, the pending rows' text, the ECO stage that is not in the default chain (`make eco`) and the choice of routed database for the fillers (`ROUTED`, `8_route` by default), so `make signoff` of the current commit runs the same flow as run 23.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| detection rate: fold processing span | at most 16,282 cycles | 14,064 cycles | `bench_fold_cycles`, run 22 |
-| setup at SS, 5% OCV, 30 ps uncertainty | no negative slack | met in every mode: +52.7 ps func, +62.6 ps capture, +352.7 ps shift | sign-off, run 22 |
-| hold at SS, TT and FF | no negative slack | met in every mode: +6.6 ps at FF, +13.4 ps at TT, +21.0 ps at SS | sign-off, run 22 |
-| skew within a domain | 80 ps | clk_core 55.9 ps, clk_adc 24.4 ps, hclk 49.4 ps (worst over modes and corners) | `scripts/clock_report.sh`, run 22 |
-| insertion delay from the pin | 350 ps | clk_core 270.9 to 326.8 ps, clk_adc 168.0 to 192.3 ps, hclk 177.2 to 226.6 ps at SS; clk_scan_core in shift 273.6 to 329.4 ps | `scripts/clock_report.sh`, run 22 |
-| clock-pin slew at TT | 60 ps | 53.9 ps | sign-off, run 22 |
-| data slew | 320 ps | 313.1 ps at SS, no pin over | sign-off, run 22 |
-| SLVT share | at most 32% of cells | 10.5% | `scripts/clock_report.sh`, run 22 |
-| static IR drop per rail | 3% | 1.45% on VDD (10.12 mV), 1.30% on VSS | sign-off, run 22 |
-| power on the workload | no limit (the plan expects about 110 mW) | 115.5 mW | sign-off, run 22 |
-| utilization | 56% | 55.75% routed | sign-off, run 22 |
-| die area | at most 58,000 um2 | 57,152 um2 (core 296.35 x 185.76 um) | sign-off goals, run 22 |
-| cell instances | about 52,000 planned, at most 104,000 | 89,070 after synthesis, 90,857 routed (taps and fill aside) | sign-off, run 22 |
-| function against the reference model | every bench run passes | 18 of 18 bench items, gate-level 24 of 24; mutants 28 of 30 (survivors explained in runs/mutation.rst) | sign-off, run 22 |
-| scan shift through every chain | every chain shifts | 16 of 16 chains on the routed netlist | `tests/scan/run.sh`, run 22 |
-| four-state reset and capture | no unknown control output; two pulses, no runt | both pass | `tests/reset_x`, `tests/occ`, run 22 |
-| DRC and routing | no class beyond a stock block's, no router violation | 0 markers, 0 violations | sign-off, run 22 |
-| whole sign-off in func, shift, capture | SIGNOFF PASS | run 22c: SIGNOFF PASS, 27 checks passed | sign-off, runs 22 to 22c |
+| detection rate: fold processing span | at most 16,282 cycles | 14,064 cycles | `bench_fold_cycles`, run 23 |
+| setup at SS, 5% OCV, 30 ps uncertainty | no negative slack | met in every mode: +52.8 ps func, +61.6 ps capture, +354.0 ps shift | sign-off, run 23 |
+| hold at SS, TT and FF | no negative slack | met in every mode: +7.4 ps at FF, +13.7 ps at TT, +21.0 ps at SS | sign-off, run 23 |
+| skew within a domain | 80 ps | clk_core 55.8 ps, clk_adc 23.6 ps, hclk 48.5 ps (worst over modes and corners) | `scripts/clock_report.sh`, run 23 |
+| insertion delay from the pin | 350 ps | clk_core 271.6 to 327.4 ps, clk_adc 168.5 to 192.1 ps, hclk 178.0 to 226.5 ps at SS; clk_scan_core in shift 273.6 to 329.4 ps | `scripts/clock_report.sh`, run 23 |
+| clock-pin slew at TT | 60 ps | 55.1 ps | sign-off, run 23 |
+| data slew | 320 ps | 311 ps at SS, no pin over | sign-off, run 23 |
+| SLVT share | at most 32% of cells | 10.5% | `scripts/clock_report.sh`, run 23 |
+| static IR drop per rail | 3% | 1.45% on VDD (10.14 mV), 1.31% on VSS | sign-off, run 23 |
+| power on the workload | no limit (the plan expects about 110 mW) | 115.5 mW | sign-off, run 23 |
+| utilization | 56% | 55.75% routed | sign-off, run 23 |
+| die area | at most 58,000 um2 | 57,152 um2 (core 296.35 x 185.76 um) | sign-off goals, run 23 |
+| cell instances | about 52,000 planned, at most 104,000 | 89,070 after synthesis, 90,857 routed (taps and fill aside) | sign-off, run 23 |
+| function against the reference model | every bench run passes | 18 of 18 bench items, gate-level 24 of 24; mutants 28 of 30 (survivors explained in runs/mutation.rst) | sign-off, run 23 |
+| scan shift through every chain | every chain shifts | 16 of 16 chains on the routed netlist | `tests/scan/run.sh`, run 23 |
+| four-state reset and capture | no unknown control output; two pulses, no runt | both pass | `tests/reset_x`, `tests/occ`, run 23 |
+| DRC and routing | no class beyond a stock block's, no router violation | 0 markers, 0 violations | sign-off, run 23 |
+| whole sign-off in func, shift, capture | SIGNOFF PASS | run 23: SIGNOFF OPEN, 26 checks passed, rtl open as a tool item; run 22c on run 22's build: SIGNOFF PASS, 27 passed | sign-off, runs 22c and 23 |
 
 ## Closed
 
@@ -58,9 +55,10 @@ Commits after `736c1c2` change documents, the sign-off configuration, the ECO ta
 
 ## Open
 
-- The rtl check inside a whole sign-off run (tool item): in runs 21, 22 and 22b it switched to a second, optimised read of the RTL and failed, while in runs 21b and 22c and in every run of the check alone it proved every register and SRAM input of the same databases. signoff/pending keeps its two items with reasons that start with `tool:`, so that a failure of that kind is shown as open. `signoff run --only rtl` stands in when it happens, and that is no sign-off.
-- No single `make signoff` from a clean checkout has ended SIGNOFF PASS yet. Run 22 of `736c1c2` failed on the crossing entry's two stale names and on the rtl check, and the PASS of run 22c came from sign-off alone on run 22's build with commit `eca4378`, which changes no flow input.
-- The routed ECO stage (`make eco`) is not in the default chain, since run 22's routed block needs no ECO. On run 21's database it now ends with no timing, slew or capacitance miss, and `make gds ROUTED=8_eco` builds the GDS from its result (run record of the ECO stage, "Hold margin and closing check on run 21"). Only its layout and timing checks were signed off on that result.
+- The rtl check inside a whole sign-off run (tool item): in runs 21, 22, 22b, 23 and 23b it switched to a second, optimised read of the RTL and failed, while in runs 21b and 22c and in every run of the check alone it proved every register and SRAM input of the same databases. Fewer parallel checks (`-j 4`, run 23b) and a smaller `patience` for the check alone changed nothing, and the cause is not known. signoff/pending keeps its two items with reasons that start with `tool:`, so that a failure of that kind is shown as open. `signoff run --only rtl` stands in when it happens, and that is no sign-off.
+- So the clean `make signoff` of run 23 ended SIGNOFF OPEN on that item alone, and no clean `make signoff` has yet ended SIGNOFF PASS.
+- The routed ECO stage (`make eco`) is not in the default chain, since the routed blocks of runs 22 and 23 need no ECO. On run 21's database it ends with no timing, slew or capacitance miss, and `make gds ROUTED=8_eco` builds the GDS from its result (run record of the ECO stage, "Hold margin and closing check on run 21"). Only sign-off's layout and timing checks were run on that result, and they passed.
+- The static drop peaks where a clk_core trunk buffer (BUFx24) sits at the first site of a row beside the fold 1 and 2 column (runs/views.rst). It is within the limit and was left.
 - `make check-sdc` (not in CI) flags the inverters on the fold adders' kept prefix nets in the synthesized netlist, which the floorplan stage removes; it was not changed.
 
 ## Hand-off views
