@@ -111,4 +111,4 @@ It also needs OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW
 It runs `signoff run signoff/lishui_acq.toml --only lock,design,bench,coverage,mutants`, the model checks, the capture and reset simulations, the flow through placement with its scan chains, `signoff run --early` on the placed database, the floorplan and scan check, and the scan shift simulation on the placed netlist with its rejected broken chain.
 `make signoff` runs `signoff run` whole and then the scan shift simulation on the routed netlist, the reset simulation, the clock-tree report and the floorplan check on the routed database (scripts/signoff.sh).
 Each stage is redone when the content of its inputs changes.
-`bash .ci/run` on a fresh clone of commit `eca4378` (the sign-off configuration of run 22c, before its records) gave 12 passed, 0 failed in about 23 minutes, with an empty HOME.
+`bash .ci/run` on a fresh clone of commit `0c04011` (the records of runs 23 and 23b) gave 12 passed, 0 failed in about 20 minutes, with an empty HOME.
