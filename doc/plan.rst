@@ -3,10 +3,11 @@ Lishui-ACQ specification
 
 Lishui-ACQ is the preamble acquisition and co-phasing block of a UWB HRP anchor radio.
 It takes the four antenna streams of the radio front end, folds sixteen preamble symbols per antenna, correlates each fold with the configured length-127 ternary code, estimates a unit co-phasing weight per antenna, combines the four channel responses and reports the first path of the combined response.
-It is built in ASAP7 at 1.000 GHz as one flat level, ``lishui_acq``, of about 52,000 cell instances with ten SRAM macros.
+It is built in ASAP7 at 1.000 GHz as one flat level, ``lishui_acq``, of about 89,000 cell instances with ten SRAM macros.
+The architecture planned 52,000 cells, and Size below explains the measured count.
 
 This page is the block's specification.
-The port and register level behaviour that a testbench checks is in the interface description (``doc/interface.rst``), and the bit-exact arithmetic below is what the reference model in ``model/`` computes.
+The port and register level behaviour that a testbench checks is in the interface description, and the bit-exact arithmetic below is what the reference model computes.
 
 Rates and the fold budget
 -------------------------

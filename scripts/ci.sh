@@ -37,6 +37,7 @@ function_checks() {
   step signoff_function signoff run signoff/lishui_acq.toml --only lock,design,bench,coverage,mutants -j 6 \
     --out build/ci/signoff_function
   step model python3 model/test_model.py
+  step signoff_verdict bash tests/verdict/run.sh
   step occ_capture bash tests/occ/run.sh
   step occ_capture_rejects_third_pulse rejects occ_fault
   step reset_x bash tests/reset_x/run.sh

@@ -18,12 +18,14 @@ check() {
   fi
 }
 
-# signoff exits 0 on OPEN as well, so only the verdict SIGNOFF PASS counts here.
-# RECORD=1 writes the run's figures into runs/signoff.csv, so that the record check compares the run with itself;
-# a release run does this, and its csv is committed with the run's record.
+# signoff exits 0 on OPEN as well, so only the verdict SIGNOFF PASS counts here (scripts/signoff_verdict.sh; its
+# cases are tests/cases/verdict). RECORD=1 writes the run's figures into runs/signoff.csv, so that the record check
+# compares the run with itself; a release run does this, and its csv is committed with the run's record.
 whole_signoff() {
-  signoff run signoff/lishui_acq.toml -j "$threads" ${RECORD:+--record}
-  [ "$(grep -v '^\s*$' $out/signoff.log | tail -n 1)" = "SIGNOFF PASS" ]
+  signoff run signoff/lishui_acq.toml -j "$threads" ${RECORD:+--record} > $out/signoff_run.log 2>&1
+  local status=$?
+  cat $out/signoff_run.log
+  [ $status -eq 0 ] && bash scripts/signoff_verdict.sh $out/signoff_run.log
 }
 
 # Icarus prints its own line after the verdict, so the verdict is repeated for the summary.
