@@ -6,8 +6,8 @@ set block [ord::get_db_block]
 
 # route stage's violations
 # The database still holds the route stage's last markers (category DRC). Run 20 ends with 132 on the clock
-# trunk's double-width wires (runs/signoff.rst), which no ECO removes, so the stage passes when the router ends
-# with no more violations than the route stage left, not with none.
+# trunk's double-width wires (run record "Whole sign-off runs", section Run 20), which no ECO removes, so the
+# stage passes when the router ends with no more violations than the route stage left, not with none.
 set category [$block findMarkerCategory DRC]
 if {$category eq "NULL"} {
   puts "eco: the database has no markers from the route stage to compare with"

@@ -8,51 +8,64 @@ From the clock tree on (stage cts and later), WNS, TNS and hold are the worst ov
 Overflow and DRC are blank until routing runs. DRC is the router's violation count in run 11 and the judged markers of sign-off's deck from run 12 on.
 The sign-off rows (12 on) give setup and hold from sign-off's own extraction and timing, worst over modes and corners, and TNS is the total of the functional misses at SS.
 
-===  =========  =======  =======  ========  ========  =========  ========  ===  ==========  =======  =============
-run  commit     columns  stage    WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  area (um2)  cells    record
-===  =========  =======  =======  ========  ========  =========  ========  ===  ==========  =======  =============
-1    (tree)     13       synth                                                  28,686      91,259   synthesis.rst
-2    (tree)     13       place    -51.8     -493      -17.2                     13,528      93,782   placement.rst
-3    ca099d8    13       place    -63.7     -686      -17.3                     13,522      93,850   placement.rst
-4    65bbeaa    12       place    -2.6      -5.5      -17.2                     13,125      90,330   placement.rst
-5    0e788b4    12       place    -0.52                                         13,135      90,418   cts.rst
-6    (tree)     12       cts      -15.9     -27       +10.1                                          cts.rst
-7    8a2635e    12       place    -3.39     -14.4     -17.2                     13,183      90,855   cts.rst
-8    (tree)     12       cts                                                                         cts.rst
-9    (tree)     12       cts      -41.9     -778      +5.0                                           cts.rst
-10   (tree)     12       cts      -41.9     -777      +5.0                                           cts.rst
-11   (tree)     12       route    -71.5     -2,264    +8.7       0         0    14,209      101,893  route.rst
-12   (tree)     12       signoff  -54.6     -1,280    -211                 0    14,209      101,893  signoff.rst
-13   (tree)     12       signoff  -54.6     -1,280    -211                 0    14,209      101,893  signoff.rst
-14   8ae41a6    12       signoff  -54.6     -1,280    -46.8                0    14,209      101,893  signoff.rst
-15   (tree)     12       signoff  -54.6     -1,280    -46.8                0    14,209      101,893  signoff.rst
-16   8ae41a6    12       signoff  -52.4     -1,188    -4.2       0         0    14,218      101,992  signoff.rst
-17   8438916    12       place    -77.3     -970      -17.3                     13,252      91,602   signoff.rst
-17   8438916    12       cts      -92.8     -2,529    +5.0                                           signoff.rst
-17   3e0aab0    12       route    -116.7    -6,723    +9.7       0         0    14,189      101,577  signoff.rst
-17   fa8f98c    12       signoff  -91.8     -3,611    -8.2       0         0    14,189      101,577  signoff.rst
-18   1abc770    12       place    -67.7     -431      -16.9                     13,123      90,072   signoff.rst
-18b  3156907    12       place    -65.3     -478      -17.1                     13,120      90,040   placement.rst
-19   c90c40f    12       place    +112.7    0         -16.4                     12,902      84,199   placement.rst
-20   bd2b7d5    12       signoff  -204.6    -10,840   -30.5      0         256  13,447      89,572   signoff.rst
-21   7413d79    12       signoff  +60.0     0         -3.4       0         0    13,504      89,207   signoff.rst
-21e  169dff5    12       eco      +60.3     0         +2.8                 0    13,515      89,307   eco.rst
-22   736c1c2    12       signoff  +52.7     0         +6.6       0         0    13,617      90,857   signoff.rst
-23   74d665c    12       signoff  +52.8     0         +7.4       0         0    13,617      90,857   signoff.rst
-===  =========  =======  =======  ========  ========  =========  ========  ===  ==========  =======  =============
+===  =========  =======  =======  ========  ========  =========  ========  ===  ==========  =======
+run  commit     columns  stage    WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  area (um2)  cells
+===  =========  =======  =======  ========  ========  =========  ========  ===  ==========  =======
+1    (tree)     13       synth                                                  28,686      91,259
+2    (tree)     13       place    -51.8     -493      -17.2                     13,528      93,782
+3    ca099d8    13       place    -63.7     -686      -17.3                     13,522      93,850
+4    65bbeaa    12       place    -2.6      -5.5      -17.2                     13,125      90,330
+5    0e788b4    12       place    -0.52                                         13,135      90,418
+6    (tree)     12       cts      -15.9     -27       +10.1
+7    8a2635e    12       place    -3.39     -14.4     -17.2                     13,183      90,855
+8    (tree)     12       cts
+9    (tree)     12       cts      -41.9     -778      +5.0
+10   (tree)     12       cts      -41.9     -777      +5.0
+11   (tree)     12       route    -71.5     -2,264    +8.7       0         0    14,209      101,893
+12   (tree)     12       signoff  -54.6     -1,280    -211                 0    14,209      101,893
+13   (tree)     12       signoff  -54.6     -1,280    -211                 0    14,209      101,893
+14   8ae41a6    12       signoff  -54.6     -1,280    -46.8                0    14,209      101,893
+15   (tree)     12       signoff  -54.6     -1,280    -46.8                0    14,209      101,893
+16   8ae41a6    12       signoff  -52.4     -1,188    -4.2       0         0    14,218      101,992
+17   8438916    12       place    -77.3     -970      -17.3                     13,252      91,602
+17   8438916    12       cts      -92.8     -2,529    +5.0
+17   3e0aab0    12       route    -116.7    -6,723    +9.7       0         0    14,189      101,577
+17   fa8f98c    12       signoff  -91.8     -3,611    -8.2       0         0    14,189      101,577
+18   1abc770    12       place    -67.7     -431      -16.9                     13,123      90,072
+18b  3156907    12       place    -65.3     -478      -17.1                     13,120      90,040
+19   c90c40f    12       place    +112.7    0         -16.4                     12,902      84,199
+20   bd2b7d5    12       signoff  -204.6    -10,840   -30.5      0         256  13,447      89,572
+21   7413d79    12       signoff  +60.0     0         -3.4       0         0    13,504      89,207
+21e  169dff5    12       eco      +60.3     0         +2.8                 0    13,515      89,307
+22   736c1c2    12       signoff  +52.7     0         +6.6       0         0    13,617      90,857
+23   74d665c    12       signoff  +52.8     0         +7.4       0         0    13,617      90,857
+===  =========  =======  =======  ========  ========  =========  ========  ===  ==========  =======
+
+Each run of the table is described in one run record:
+
+=====================================================  ===============================
+run record                                             runs
+=====================================================  ===============================
+First synthesis and the number of correlator columns   1
+Placed timing at the slow corner                       2 to 4, 18b and 19
+Scan stitching and clock trees                         5 to 10
+First routed block                                     11
+Whole sign-off runs                                    12 to 18 and 20 to 23
+ECO stage on the routed block                          21e
+=====================================================  ===============================
 
 Area is that of the standard cells without taps, except in run 1, where it is the synthesis report's area with the macros.
 A commit of "(tree)" means the working tree of the commit above it with the stage's scripts still changing; each record says what changed.
 Run 4 ran on the RTL, flow and functional constraints that commit 65bbeaa holds, two of whose RTL edits were committed after the run unchanged.
 Runs 1 and 2 were made on the working tree of commit 76b99b3 while its units were still changing, with the clock controllers' enables held by a flow setting in place of the later RTL fix.
 
-Run 17 is one ``make signoff`` whose checkout moved from commit 8438916 to fa8f98c while it ran; each row names the commit whose scripts that stage ran (signoff.rst).
+Run 17 is one ``make signoff`` whose checkout moved from commit 8438916 to fa8f98c while it ran; each row names the commit whose scripts that stage ran (run record "Whole sign-off runs", section Run 17).
 Run 18 placed commit 1abc770's RTL on four threads; the same RTL as run 17 placed on four threads gave run 17's worst slack (-77.3 ps) exactly.
 
-Runs 22b and 22c repeated sign-off on run 22's build with later sign-off configurations, and the rtl check ran alone on it too (signoff.rst).
-Run 23 is the same flow as run 22 from a fresh clone of a later commit that changes no flow input, and run 23b repeated its sign-off with four parallel checks (signoff.rst).
+Runs 22b and 22c repeated sign-off on run 22's build with later sign-off configurations, and the rtl check ran alone on it too (run record "Whole sign-off runs", sections Run 22b and Run 22c).
+Run 23 is the same flow as run 22 from a fresh clone of a later commit that changes no flow input, and run 23b repeated its sign-off with four parallel checks (run record "Whole sign-off runs", section Run 23).
 
-The function checks are recorded in mutation.rst.
-The hand-off views written from run 20's routed database are recorded in views.rst, and later runs build their views in their own ``make signoff``.
-The trials of the routed ECO stage on the databases of runs 20 and 21 are in eco.rst.
+The function checks are recorded in the run record "Function checks and mutants".
+The hand-off views written from run 20's routed database are recorded in the run record "Hand-off views and IR-drop maps", and later runs build their views in their own ``make signoff``.
+The trials of the routed ECO stage on the databases of runs 20 and 21 are in the run record "ECO stage on the routed block".
 Run 21e is that stage on run 21's routed block, with the fillers and GDS built from its result and only sign-off's layout and timing checks run on them.

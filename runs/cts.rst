@@ -206,7 +206,7 @@ setup and hold worst slack after repair (ps)           +33.9, +5.0          +68.
 =====================================================  ===================  ===================
 
 The test-mode sessions of run 21 found the scan-input paths at -31.9 ps (shift, SS) and -9.6 ps (shift, FF) and added 48 buffers, leaving at least 16.4 ps in each mode and corner.
-Routing and sign-off of run 21 are in runs/signoff.rst.
+Routing and sign-off of run 21 are in the run record "Whole sign-off runs", section Run 21.
 
 Scan clock port and SRAM inputs (run 22)
 ----------------------------------------
@@ -223,7 +223,7 @@ The tree script now makes the ``clk_scan`` port buffer a BUFx12f that drives onl
 We also tried two ways of clocking the SRAMs earlier, to help the channel-response inputs' hold at FF, on run 22's placement with the tree stage alone.
 With the SRAM clock pins on the drive points, their registers became the latest sinks (leaves at 313 to 368 ps in the stage's estimate, against 327 to 349 ps in run 21).
 With the SRAM leaves a level above the drive points, the SRAMs came at 261 ps at SS while registers reached 369 ps, past the skew limit.
-Neither went into the flow, and the SRAMs keep their BUFx6f leaves below the drive points; the route stage repairs their inputs instead (runs/signoff.rst, run 22).
+Neither went into the flow, and the SRAMs keep their BUFx6f leaves below the drive points; the route stage repairs their inputs instead (run record "Whole sign-off runs", section Run 22).
 
 =================================  ====================  ====================
 scripts/clock_report.sh at SS      run 21                run 22

@@ -97,7 +97,7 @@ The second attempt ended its first iteration with 1,381 violations, about half o
 
 The router had reached 1,138 violations 40% into its second iteration, 40 minutes after detailed routing began, when we stopped the run at that limit.
 The full route of run 20 went from 26,740 violations after its first iteration to 132 after its last, in 1 hour 55 minutes on 8 threads.
-Those 132 are the trunk's width markers (runs/signoff.rst), and they stay in any ECO of this database, so the stage's rule of no router violation cannot pass on it.
+Those 132 are the trunk's width markers (run record "Whole sign-off runs", section Run 20), and they stay in any ECO of this database, so the stage's rule of no router violation cannot pass on it.
 
 ==========================================  ===============================
 step (4 threads)                            wall time, peak memory

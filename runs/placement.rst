@@ -21,7 +21,7 @@ The worst path now ended on the estimator's real and imaginary sums::
 
 The four-operand 33-bit sums had been mapped as ripple chains of majority gates, and a single repair pass after global placement left legalization to take back part of what it had gained.
 Two fixes went into run 4 (commit 3e6f4d6): ABC maps against 900 ps instead of 1,000, so it builds the adders for speed, and placement repairs timing again after detailed placement and then legalizes once more.
-The column count went to 12 in the same commit (synthesis.rst).
+The column count went to 12 in the same commit (run record "First synthesis and the number of correlator columns").
 
 ==========================  ========  ========  ========
 figure                      run 2     run 3     run 4
@@ -75,6 +75,6 @@ bench_fold_cycles              13,898       14,064
 =============================  ===========  ===========
 
 The one family left under 120 ps is ``u_corr_seq.group_select -> u_corr_seq.tap`` at +112.7 ps.
-Placement now adds only 3.0% to the synthesized cell area, against 6.8% when setup was missed, so the floorplan's growth factor went down to 1.10 after this run (plan, floorplan).
-The bench, coverage and mutants checks pass on this RTL; three mutants survive (runs/mutation.rst).
+Placement now adds only 3.0% to the synthesized cell area, against 6.8% when setup was missed, so the floorplan's growth factor went down to 1.10 after this run (specification, section Floorplan).
+The bench, coverage and mutants checks pass on this RTL; three mutants survive (run record "Function checks and mutants", section "The fold adder's survivor").
 Not checked here: the tree, routing, and the shift and capture modes.

@@ -20,7 +20,7 @@ Global routing gave no overflow on any layer, with 18% of the routing resources 
 The first attempt read the functional constraints without marking the tree as built, so the port budgets counted from an ideal clock and the result port missed by 280 ps (``res_data[1]``).
 The route stage now sets ``clock_tree_built`` before it reads them, as the tree stage does.
 Repair on global-route parasitics then added 1,243 hold buffers and left setup at -71.5 ps (TNS -2,264 ps) in the flow's own timing.
-The worst paths are those of the tree's long leaf wires described in cts.rst.
+The worst paths are those of the tree's long leaf wires described in the run record "Scan stitching and clock trees", section "Long leaf wires in the clk_core tree".
 
 Detailed routing
 ----------------
@@ -59,6 +59,6 @@ What was run and what was not
 The tree, route and finishing stages of run 10 and run 11 are those of commit 8ae41a6.
 The database they start from differs from what that commit builds in three ways.
 Its placement (run 7) still had 14 unloaded buffers in front of SI pins, which placement now removes.
-Its scan port buffers had brackets in their names, which a one-off odb script renamed in the final database before sign-off (signoff.rst); the stitching stage now gives the new names itself.
+Its scan port buffers had brackets in their names, which a one-off odb script renamed in the final database before sign-off (run record "Whole sign-off runs", section Run 12); the stitching stage now gives the new names itself.
 And the functional constraints gave the scan ports no budget yet, so the flow never repaired their hold.
 The stages were run one by one, the finishing stage and the GDS by hand with the Makefile's commands, not as one ``make signoff`` from a clean checkout, and no rebuild of the changed placement has been routed.

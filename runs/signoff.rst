@@ -1,7 +1,7 @@
-Whole sign-off of the first routed block
-========================================
+Whole sign-off runs
+===================
 
-Runs 12 to 15 are whole ``signoff run signoff/lishui_acq.toml`` runs on the routed database of run 11 (route.rst), each with ``-j 12``.
+Runs 12 to 15 are whole ``signoff run signoff/lishui_acq.toml`` runs on the routed database of run 11 (run record "First routed block"), each with ``-j 12``.
 Each run took 20 to 28 minutes.
 Between them only names in the database, the sign-off configuration and the test-mode constraints changed, never the layout.
 
@@ -62,7 +62,7 @@ Run 14, on the constraints and configuration of commit 8ae41a6, passed 24 checks
     FAIL  rtl     registers: 19 of 14054 registers' next states differ from the RTL: u_detect.cell_lag[8], ...
     OPEN  sdc     input_delay/func, output_delay/func (scan ports, see below)
 
-The setup misses start at the latest leaves of the clk_core tree (cts.rst).
+The setup misses start at the latest leaves of the clk_core tree (run record "Scan stitching and clock trees", section "Long leaf wires in the clk_core tree").
 The scan inputs got functional budgets after the layout was built, so the flow never repaired their hold, and the capture misses are shift paths that capture times because scan_en stays free there, while the flow repairs hold in functional mode only.
 The 15 flops with slow clock edges hang straight on a branch net of the H-tree (``clknet_4_6_0_core_clock_regs``, 17 loads over 64 x 58 um), next to the leaf buffers it drives.
 The rtl check proves 19 registers of the detector different from the RTL and finds no partner for 7 RTL registers (``u_detect.reduced[0]`` and others) or for 8 recoded state registers of the estimator.
@@ -129,7 +129,8 @@ a chain of 14 MAJx2 cells
 rtl registers: 19 differ, 7 and 8 without a partner             the wraps keep their 8 live bits, the bias joins the
                                                                 first sign row, and synthesis runs with ``-nofsm``
 clocks slew/TT 148.9 ps at ``u_fold_ctrl.finish_count[0]``,     after the tree, flops on a branch net move to the
-on ``clknet_4_6_0_core_clock_regs``                             nearest leaf (runs/cts.rst)
+on ``clknet_4_6_0_core_clock_regs``                             nearest leaf (run record "Scan stitching and clock
+                                                                trees", section "Lone flops and leaf clustering")
 hold/FF -4.2 ps after a 10 ps margin at global route            15 ps of margin there
 ==============================================================  ======================================================
 
@@ -140,7 +141,7 @@ Placement came out at -77.3 ps against run 16's -3.4 ps, now on the estimator's 
 Hold repair after global routing then found 5,583 endpoints under the 15 ps margin, against 1,380 under 10 ps, and the stage was stopped, since their buffers would have taken the block past its ceiling of 104,000 cells.
 The checkout moved to commit 3e0aab0 (10 ps again) and make re-ran only the routing stage, whose inputs alone had changed.
 Global routing had no overflow and left -116.7 ps, and detailed routing ended with no violations after 33 minutes.
-The ECO stage of commit e03f860 ran next and broke the wiring of 640 nets (runs/eco.rst), so the checkout moved to commit fa8f98c, which takes it out, and make re-ran the fillers, the GDS and ``scripts/signoff.sh``::
+The ECO stage of commit e03f860 ran next and broke the wiring of 640 nets (run record "ECO stage on the routed block", section "Earlier trials"), so the checkout moved to commit fa8f98c, which takes it out, and make re-ran the fillers, the GDS and ``scripts/signoff.sh``::
 
     SIGNOFF FAIL lishui_acq (not signed off): 22 passed; failed: rtl, clocks, electrical, record; open: slack, sdc
     PASS clock_tree ... FAIL: CLOCK FAIL 8 (clk_core in every mode, clk_adc at SS)
@@ -190,7 +191,7 @@ Run 20: pipeline stages and designed clock trees
 -------------------------------------------------
 
 Run 20 is one ``make signoff THREADS=8 RECORD=1`` of commit bd2b7d5 from a clean clone, from 10:58 to 14:05 UTC.
-It carries the pipeline stages of run 19 and the designed trees of flow/clock_trunk.tcl (runs/cts.rst), and it wrote runs/signoff.csv, so its record check had nothing to compare and reads N/A.
+It carries the pipeline stages of run 19 and the designed trees of flow/clock_trunk.tcl (run record "Scan stitching and clock trees", section "Designed trees for clk_core, clk_adc and hclk"), and it wrote runs/signoff.csv, so its record check had nothing to compare and reads N/A.
 The tree stage ended at +33.9 ps (setup) and +5.0 ps (hold) in the flow's own timing, and routing at +37.4 ps and +7.1 ps before detailed routing.
 Sign-off ended::
 
@@ -218,13 +219,13 @@ Its trunk nets carry a double-width non-default rule, and on ASAP7 a width that 
 The cloned clock gates take scan_en from the original gate's net, which the tree stage does not repair afterwards, so their SE pins see 359 ps.
 The ADC port registers now sit on a short branch and are clocked about 150 ps earlier, which takes the capture bound on scan_en below its arrival at their SE pins.
 The rtl check's six detector registers and the two unlisted crossings to scan_out[14] and scan_out[15] were not examined before this record.
-The ECO stage for hold (runs/eco.rst) was not part of this run.
+The ECO stage for hold (run record "ECO stage on the routed block") was not part of this run.
 
 Run 21: four-way trunk, scan-enable tree and test-mode hold
 -----------------------------------------------------------
 
 Run 21 is one ``make signoff THREADS=8 RECORD=1`` of commit 7413d79 from a clean clone, from 16:26 to 18:27 UTC.
-Against run 20 it carries the detector's bias as a row of the second reduction, the crossing entry for the scan outputs in func, the scan-enable tree, the four-way ``clk_core`` trunk with legal trunk wires and SRAM leaves of their own, hold repair in shift and capture, 10% slew margin after global routing, and the hand-off views (runs/cts.rst, runs/views.rst).
+Against run 20 it carries the detector's bias as a row of the second reduction, the crossing entry for the scan outputs in func, the scan-enable tree, the four-way ``clk_core`` trunk with legal trunk wires and SRAM leaves of their own, hold repair in shift and capture, 10% slew margin after global routing, and the hand-off views (run records "Scan stitching and clock trees", section "Four-way trunk, scan-enable tree and test-mode hold", and "Hand-off views and IR-drop maps", section Views).
 The tree stage ended at +68.3 ps (setup) and +5.0 ps (hold) in the flow's own timing, global routing at +39.9 ps and +4.3 ps, and detailed routing converged to 0 violations in 7 iterations (38 minutes).
 Sign-off ended::
 
@@ -297,9 +298,9 @@ Run 22 is one ``make signoff THREADS=8 RECORD=1`` of commit 736c1c2 from a clean
 Against run 21 it carries four changes, each at the cause of one of run 21's misses:
 
 - The FIFO's pointers keep registers of their own (rtl/acq_async_fifo.sv). Synthesis had merged the binary read pointer into the kept read-address copies and each Gray top bit into its binary twin, which left three Gray bits without an RTL partner in run 21's rtl check.
-- ``clk_scan`` has a BUFx12f port buffer for the core controller's scan gate alone and a second one for the far controllers (runs/cts.rst).
+- ``clk_scan`` has a BUFx12f port buffer for the core controller's scan gate alone and a second one for the far controllers (run record "Scan stitching and clock trees", section "Scan clock port and SRAM inputs").
 - Placement repair splits every net above 48 loads, so the FIFO's read-address copy and the cophase operand no longer drive 88 and 61 loads through one buffer. Slew repair after global routing has 20% of margin, against the 12% to 22% by which extraction exceeded the estimate on run 21's failing nets.
-- The paths into SRAM pins get a second hold repair after global routing with 25 ps of margin (doc/plan.rst, repair margins).
+- The paths into SRAM pins get a second hold repair after global routing with 25 ps of margin (specification, section Repair margins).
 
 The route stage put 922 hold buffers on the whole block and then 1,271 more on the SRAM inputs, and its repairs took 22 minutes before detailed routing began, against 10 in run 21.
 Global routing ended at +31.9 ps (setup) and +9.9 ps (hold) in the flow's own timing, and detailed routing converged to 0 violations in 7 iterations (29 minutes).

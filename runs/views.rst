@@ -1,5 +1,5 @@
-Hand-off views of run 20
-========================
+Hand-off views and IR-drop maps
+===============================
 
 ``make views`` writes the block's hand-off views from the final database into ``build/lishui_acq/views``.
 We ran its recipes on the routed database of run 20 (commit bd2b7d5), whose ``final.odb``, ``final.v``, ``final.def``, ``final.gds``, ``8_route.odb`` and sequential libraries were copied into a fresh build folder.
@@ -94,7 +94,7 @@ Not checked
 - The comparison covers 15 rows a model, not every port, and only rising-edge insertion.
 - The SRAMs have a typical view only, so any arc through a macro is an estimate at both corners.
 - Neither netlist was simulated or checked against the layout here.
-- Run 20 did not sign off (runs/signoff.rst), so the views describe a block with open setup, hold and DRC misses.
+- Run 20 did not sign off (run record "Whole sign-off runs", section Run 20), so the views describe a block with open setup, hold and DRC misses.
 
 IR-drop maps of run 23
 ----------------------
