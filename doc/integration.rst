@@ -6,8 +6,8 @@ Its ADC port on the west edge faces the four-channel radio front end, and its re
 It takes the ADC streams on ``clk_adc``, computes on ``clk_core`` at 1.000 GHz and is configured over AHB-Lite on ``hclk``.
 What the block does at its ports is specified in the interface description, and the scan and capture sequences in the scan and clock control description.
 
-This page describes release 1.2, the layout of run 23, whose whole sign-off left the rtl check open as a tool item (runs/signoff.rst). The items still open are listed at the end of this page.
-Figures come from run 23, the last whole build recorded in runs/ (a clean ``make signoff`` of commit ``74d665c``, the same flow as run 22), unless a row names another run.
+This page describes release 1.2, the layout of run 23, whose whole sign-off left the rtl check open as a tool item (run record "Whole sign-off runs", section Run 23). The items still open are listed at the end of this page.
+Figures come from run 23, the last whole build in the table of Runs (a clean ``make signoff`` of commit ``74d665c``, the same flow as run 22), unless a row names another run.
 
 Outline
 -------
@@ -162,7 +162,7 @@ Shift has no model, because its three scan clocks are one clock at the ports and
 The chip times shift from the netlist and the SPEF with the shift constraints.
 The platform's extraction rules hold one corner only, so the maximum and minimum SPEF files carry the same values.
 The constraint views are written by OpenSTA after each mode has been read on the final database, so the port budgets that the repository's constraints derive from the mean clock arrival stand in them as plain input and output delays on reference pins.
-``make views`` also compares a few arcs of each model with full timing of the block (input setup, output delay and each clock's insertion) and fails above 5 ps; runs/views.rst has the comparison of run 20's database.
+``make views`` also compares a few arcs of each model with full timing of the block (input setup, output delay and each clock's insertion) and fails above 5 ps. The run record "Hand-off views and IR-drop maps" has the comparison of run 20's database in its section Comparison.
 
 Open items
 ----------

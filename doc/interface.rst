@@ -2,7 +2,7 @@ Lishui-ACQ interface
 ====================
 
 This page gives what the block does at its ports and registers, fully enough to verify it from.
-The arithmetic of a result is in the specification (``doc/plan.rst``).
+The arithmetic of a result is in the specification, from its section Correlator to its section Combiner and detector.
 
 Ports
 -----

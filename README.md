@@ -10,15 +10,15 @@ The routed block of run 23 (runs/route.png, supply straps left out): from west t
 
 ## Status
 
-Release 1.2 (doc/release.rst) hands the block over.
-Its layout is that of run 23, one `make signoff THREADS=8 RECORD=1` of commit `74d665c` from a clean clone (runs/signoff.rst), which ended `SIGNOFF OPEN lishui_acq (not signed off): 26 passed; open: rtl`.
+Release 1.2 hands the block over (release note Lishui-ACQ release 1.2).
+Its layout is that of run 23, one `make signoff THREADS=8 RECORD=1` of commit `74d665c` from a clean clone (run record "Whole sign-off runs", section Run 23), which ended `SIGNOFF OPEN lishui_acq (not signed off): 26 passed; open: rtl`.
 Every other sign-off check and every project check passed in that run.
 The one open check is the rtl check inside a whole sign-off run, a tool item in signoff/pending: in the whole run it switched to a second, optimised read of the RTL and failed, while the same check alone on run 23's build (`signoff run --only rtl`) proved every register and SRAM input in 292 s.
 That check alone stands in for it, and it is no sign-off.
 The last SIGNOFF PASS is run 22c, the whole `signoff run` of commit `eca4378` on run 22's build, which is the same flow as run 23 (`SIGNOFF PASS lishui_acq: 27 passed`).
 It is built at full size from a clean checkout to GDS and the hand-off views by `make signoff`: scan chains stitched by placement, a scan-enable tree, designed clock trees, test-mode hold repair, routing, fillers, GDS and views, then `signoff run signoff/lishui_acq.toml` in func, shift and capture and the project's own checks.
 
-Figures below come from run 23 of runs/README.rst, and runs/signoff.csv holds its figures.
+Figures below come from run 23 in the table of Runs, and runs/signoff.csv holds its figures.
 Commits after `74d665c` change documents, the pending rows' text, the ECO stage that is not in the default chain (`make eco`) and the choice of routed database for the fillers (`ROUTED`, `8_route` by default), so `make signoff` of the current commit runs the same flow as run 23.
 
 | target | specification | measured | source |
@@ -36,7 +36,7 @@ Commits after `74d665c` change documents, the pending rows' text, the ECO stage 
 | utilization | 56% | 55.75% routed | sign-off, run 23 |
 | die area | at most 58,000 um2 | 57,152 um2 (core 296.35 x 185.76 um) | sign-off goals, run 23 |
 | cell instances | about 52,000 planned, at most 104,000 | 89,070 after synthesis, 90,857 routed (taps and fill aside) | sign-off, run 23 |
-| function against the reference model | every bench run passes | 18 of 18 bench items, gate-level 24 of 24; mutants 28 of 30 (survivors explained in runs/mutation.rst) | sign-off, run 23 |
+| function against the reference model | every bench run passes | 18 of 18 bench items, gate-level 24 of 24; mutants 28 of 30 (survivors explained in the run record "Function checks and mutants", section "The fold adder's survivor") | sign-off, run 23 |
 | scan shift through every chain | every chain shifts | 16 of 16 chains on the routed netlist | `tests/scan/run.sh`, run 23 |
 | four-state reset and capture | no unknown control output; two pulses, no runt | both pass | `tests/reset_x`, `tests/occ`, run 23 |
 | DRC and routing | no class beyond a stock block's, no router violation | 0 markers, 0 violations | sign-off, run 23 |
@@ -44,12 +44,12 @@ Commits after `74d665c` change documents, the pending rows' text, the ECO stage 
 
 ## Closed
 
-- Setup at SS in every mode, and hold at SS, TT and FF in every mode. The SRAM inputs, which need 50 ps of hold, get a second repair after global routing with 25 ps of margin, since routing took up to 14.5 ps from the estimate on those paths (doc/plan.rst).
+- Setup at SS in every mode, and hold at SS, TT and FF in every mode. The SRAM inputs, which need 50 ps of hold, get a second repair after global routing with 25 ps of margin, since routing took up to 14.5 ps from the estimate on those paths (specification, section Repair margins).
 - Data slew: placement splits every net above 48 loads, and slew repair after global routing has 20% of margin.
-- Clock insertion and skew in every domain, mode and corner, with clk_scan's own port buffers (runs/cts.rst); clock-pin slew at TT.
+- Clock insertion and skew in every domain, mode and corner, with clk_scan's own port buffers (run record "Scan stitching and clock trees", section "Scan clock port and SRAM inputs"); clock-pin slew at TT.
 - DRC and routing: no marker and no router violation.
 - Crossings, with the FIFO's pointers kept as registers of their own and the synchronizer entry naming the Gray pointers only.
-- The hand-off views (LEF, Liberty timing models, netlists, SPEF, SDC) are built by `make views` and by `make signoff`, and each timing model is compared with the block's own timing (doc/integration.rst).
+- The hand-off views (LEF, Liberty timing models, netlists, SPEF, SDC) are built by `make views` and by `make signoff`, and each timing model is compared with the block's own timing (chip integration notes, section Views).
 - Routed utilization (55.75%) and the die area goal (57,152 um2) pass.
 - flow/pdn.tcl now writes exactly the committed bump feed points.
 
@@ -57,13 +57,13 @@ Commits after `74d665c` change documents, the pending rows' text, the ECO stage 
 
 - The rtl check inside a whole sign-off run (tool item): in runs 21, 22, 22b, 23 and 23b it switched to a second, optimised read of the RTL and failed, while in runs 21b and 22c and in every run of the check alone it proved every register and SRAM input of the same databases. Fewer parallel checks (`-j 4`, run 23b) and a smaller `patience` for the check alone changed nothing, and the cause is not known. signoff/pending keeps its two items with reasons that start with `tool:`, so that a failure of that kind is shown as open. `signoff run --only rtl` stands in when it happens, and that is no sign-off.
 - So the clean `make signoff` of run 23 ended SIGNOFF OPEN on that item alone, and no clean `make signoff` has yet ended SIGNOFF PASS.
-- The routed ECO stage (`make eco`) is not in the default chain, since the routed blocks of runs 22 and 23 need no ECO. On run 21's database it ends with no timing, slew or capacitance miss, and `make gds ROUTED=8_eco` builds the GDS from its result (run record of the ECO stage, "Hold margin and closing check on run 21"). Only sign-off's layout and timing checks were run on that result, and they passed.
-- The static drop peaks where a clk_core trunk buffer (BUFx24) sits at the first site of a row beside the fold 1 and 2 column (runs/views.rst). It is within the limit and was left.
+- The routed ECO stage (`make eco`) is not in the default chain, since the routed blocks of runs 22 and 23 need no ECO. On run 21's database it ends with no timing, slew or capacitance miss, and `make gds ROUTED=8_eco` builds the GDS from its result (run record "ECO stage on the routed block", section "Hold margin and closing check on run 21"). Only sign-off's layout and timing checks were run on that result, and they passed.
+- The static drop peaks where a clk_core trunk buffer (BUFx24) sits at the first site of a row beside the fold 1 and 2 column (run record "Hand-off views and IR-drop maps", section "IR-drop maps of run 23"). It is within the limit and was left.
 - `make check-sdc` (not in CI) flags the inverters on the fold adders' kept prefix nets in the synthesized netlist, which the floorplan stage removes; it was not changed.
 
 ## Hand-off views
 
-Paths are under build/lishui_acq/. doc/integration.rst says how the chip uses them.
+Paths are under build/lishui_acq/. The chip integration notes (Lishui-ACQ chip integration) say how the chip uses them.
 
 | view | make target | path |
 |---|---|---|
