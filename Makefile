@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
 .PHONY: all synth floorplan scan pdn place cts route eco finish gds views views-fault views-fault-case signoff \
-	power-sources ci-place check-floorplan check-sdc unit-cells image image-routed chains clean FORCE
+	power-sources ci-place check-floorplan check-sdc unit-cells image image-routed pictures chains clean FORCE
 
 all: gds
 
@@ -260,6 +260,15 @@ image-routed: $(BUILD)/final.png
 
 $(BUILD)/final.png: $(BUILD)/final.odb flow/image.py
 	klayout -zz -rd layout=$(BUILD)/final.def -rd png=$@ -rd routed=1 -r flow/image.py
+
+# hand-off pictures of the routed block
+pictures: $(BUILD)/units.png
+
+$(BUILD)/picture_cells.tsv: $(BUILD)/final.odb flow/picture_cells.tcl
+	DATABASE=$< CELLS=$@ $(OPENROAD) flow/picture_cells.tcl 2>&1 | tee $(BUILD)/picture_cells.log
+
+$(BUILD)/units.png: $(BUILD)/picture_cells.tsv flow/picture.py
+	klayout -zz -rd kind=units -rd dump=$< -rd png=$@ -r flow/picture.py
 
 clean:
 	rm -rf $(BUILD)

@@ -1,0 +1,141 @@
+# Cells by unit for the placement picture: DATABASE=FILE CELLS=FILE
+
+read_db $::env(DATABASE)
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc microns {box} {
+  global dbu
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {format %.3f [expr {double($value) / $dbu}]}]
+}
+
+# Registers, clock gates and macros keep their RTL path, so their unit is the first part of the name
+# (g_corr[2], u_cophase). The tree builders name their own cells, and those stay out of every unit.
+proc unit_of {name} {
+  set name [string map {\\ ""} $name]
+  if {[regexp {^(g_[a-z_]+\[[0-9]+\]|u_[a-z_]+)\.} $name -> unit]} {
+    return $unit
+  }
+  if {[regexp {^(core|adc|bus)_(root|level|leaf|macro_leaf|port_leaf|port_branch|drive|repeater)|^clk_\w+_controller_delay|^clk_scan_far|^scan_(enable|in_buffer|out_buffer)|^\w+_buffer[0-9]+$} $name]} {
+    return tree
+  }
+  return ""
+}
+
+# cells and their named units
+set unit [dict create]
+set cells {}
+set frontier {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+    continue
+  }
+  set id [$inst getId]
+  lappend cells $inst
+  set name_unit [unit_of [$inst getName]]
+  if {$name_unit ne ""} {
+    dict set unit $id $name_unit
+    if {$name_unit ne "tree" && ![$master isBlock]} {
+      lappend frontier $inst
+    }
+  }
+}
+puts "cells [llength $cells], named [dict size $unit]"
+
+# Unnamed cells
+# Rule: an unnamed cell takes the unit of the nearest named register or clock gate, counted in cells along
+# signal nets, and the most common unit among those equally near. The walk never passes a named cell or a macro,
+# and starts from no macro, so the logic around an SRAM goes with the registers that it serves.
+# Clock, supply and scan-enable nets and nets of more than 24 pins are left out, because a broadcast
+# (reset, configuration, code tap) would give its whole fanout the unit of its source.
+set usable [dict create]
+proc usable {net} {
+  global usable
+  set id [$net getId]
+  if {![dict exists $usable $id]} {
+    set ok [expr {[$net getSigType] ni {CLOCK POWER GROUND} && [$net getITermCount] <= 24
+      && ![regexp {^(scan_en|test_mode|scan_enable)} [$net getName]]}]
+    dict set usable $id $ok
+  }
+  return [dict get $usable $id]
+}
+
+set depth 0
+while {[llength $frontier]} {
+  set votes [dict create]
+  set reached [dict create]
+  foreach inst $frontier {
+    set source [dict get $unit [$inst getId]]
+    set seen [dict create]
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net eq "NULL" || ![usable $net]} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        set id [$neighbour getId]
+        if {[dict exists $unit $id] || [dict exists $seen $id]} {
+          continue
+        }
+        dict set seen $id 1
+        dict set reached $id $neighbour
+        dict lappend votes $id $source
+      }
+    }
+  }
+
+  set frontier {}
+  dict for {id neighbour} $reached {
+    set count [dict create]
+    foreach source [dict get $votes $id] {
+      dict incr count $source
+    }
+    dict set unit $id [lindex [lsort -stride 2 -index 1 -integer -decreasing $count] 0]
+    lappend frontier $neighbour
+  }
+  incr depth
+  puts "walk step $depth: [llength $frontier] cells"
+}
+
+# dump
+set out [open $::env(CELLS) w]
+puts $out "die\t[join [microns [$block getDieArea]] \t]"
+puts $out "core\t[join [microns [$block getCoreArea]] \t]"
+set unassigned 0
+foreach inst $cells {
+  set name [string map {\\ ""} [$inst getName]]
+  set box [microns [$inst getBBox]]
+  if {[[$inst getMaster] isBlock]} {
+    puts $out "macro\t$name\t[[$inst getMaster] getName]\t[join $box \t]"
+    continue
+  }
+  set id [$inst getId]
+  if {[dict exists $unit $id]} {
+    set cell_unit [dict get $unit $id]
+  } else {
+    set cell_unit none
+    incr unassigned
+  }
+  puts $out "cell\t$name\t$cell_unit\t[join $box \t]"
+}
+
+# I/O pins by interface
+foreach port [$block getBTerms] {
+  if {[$port getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$port getName]
+  switch -regexp -- $name {
+    {^(adc_|clk_adc|rst_adc_n)} { set group adc }
+    {^res_} { set group result }
+    {^(h|hclk)} { set group ahb }
+    {^(scan_|test_|clk_scan)} { set group test }
+    default { set group core }
+  }
+  lassign [microns [$port getBBox]] x0 y0 x1 y1
+  puts $out [format "pin\t%s\t%s\t%.3f\t%.3f" $group $name [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+close $out
+puts "cells written to $::env(CELLS), $unassigned not reached by the walk"
