@@ -261,14 +261,20 @@ image-routed: $(BUILD)/final.png
 $(BUILD)/final.png: $(BUILD)/final.odb flow/image.py
 	klayout -zz -rd layout=$(BUILD)/final.def -rd png=$@ -rd routed=1 -r flow/image.py
 
-# hand-off pictures of the routed block
-pictures: $(BUILD)/units.png
+# hand-off pictures of the routed block: cells by unit, and the clk_core tree by stage
+pictures: $(BUILD)/units.png $(BUILD)/clock_tree.png
 
 $(BUILD)/picture_cells.tsv: $(BUILD)/final.odb flow/picture_cells.tcl
 	DATABASE=$< CELLS=$@ $(OPENROAD) flow/picture_cells.tcl 2>&1 | tee $(BUILD)/picture_cells.log
 
 $(BUILD)/units.png: $(BUILD)/picture_cells.tsv flow/picture.py
 	klayout -zz -rd kind=units -rd dump=$< -rd png=$@ -r flow/picture.py
+
+$(BUILD)/picture_clock.tsv: $(BUILD)/final.odb flow/picture_clock.tcl
+	DATABASE=$< TREE=$@ $(OPENROAD) flow/picture_clock.tcl 2>&1 | tee $(BUILD)/picture_clock.log
+
+$(BUILD)/clock_tree.png: $(BUILD)/picture_clock.tsv flow/picture.py
+	klayout -zz -rd kind=clock -rd dump=$< -rd png=$@ -r flow/picture.py
 
 clean:
 	rm -rf $(BUILD)

@@ -1,4 +1,4 @@
-# Hand-off pictures: klayout -zz -rd kind=units -rd dump=TSV -rd png=PNG -r flow/picture.py
+# Hand-off pictures: klayout -zz -rd kind=units|clock -rd dump=TSV -rd png=PNG -r flow/picture.py
 import math
 import statistics
 
@@ -226,4 +226,95 @@ def draw_units():
     render(pya.DBox(die[0] - 40, -17 - 5 * 4.2 * 1.8 - 3, die[2] + 40, die[3] + 20))
 
 
-{"units": draw_units}[kind]()
+# clk_core tree
+# Lines run from each driver's output to its loads' inputs and take the driver's colour. Stages count cells from
+# the clk_core pin. The leaves' lines to the registers are left out.
+ROLES = [
+    ("root", "root buffer", "square", 7.0, 0x000000),
+    ("trunk node", "trunk node at the centre", "diamond", 9.0, 0xd62728),
+    ("four-way level", "four-way level", "circle", 5.5, 0xff7f0e),
+    ("four-way level", "four-way level", "circle", 4.0, 0xd4b000),
+    ("drive point", "drive points", "triangle", 4.0, 0x2ca02c),
+    ("leaf driver", "leaf buffers", "square", 2.2, 0x1f3fbf),
+    ("clock gate", "clock gate leaves", "square", 2.2, 0x17becf),
+    ("SRAM leaf", "SRAM leaf buffers", "square", 3.0, 0x9467bd),
+]
+
+
+def draw_clock():
+    cells = {row[1]: row for row in rows if row[0] == "cell"}
+    sinks = [row for row in rows if row[0] == "sink"]
+    macros = [row for row in rows if row[0] == "macro"]
+
+    # The two four-way levels share a role and differ in stage, so the stage picks the style of a cell.
+    styles_by_stage = {}
+    for role, label, shape, size, colour in ROLES:
+        stage = min(int(row[4]) for row in cells.values() if row[3] == role
+                    and (role, int(row[4])) not in styles_by_stage)
+        styles_by_stage[(role, stage)] = (label, shape, size, colour)
+
+    frame = layer(0x000000)
+    outline(frame, die)
+    blocks = layer(0xeeeeee, frame=0xb0b0b0)
+    for _, name, *box in macros:
+        blocks.insert(pya.DBox(*[float(value) for value in box]))
+    registers = layer(0xcccccc)
+    for _, name, kind, stage, x, y, driver in sinks:
+        if kind == "register":
+            marker(registers, "square", float(x), float(y), 0.5)
+
+    # wires, the upper stages drawn last so that they stay on top
+    widths = {"root": 4, "trunk node": 4, "four-way level": 3, "drive point": 1, "SRAM leaf": 2}
+    wires = {}
+    for (role, stage), (label, shape, size, colour) in sorted(styles_by_stage.items(), key=lambda item: -item[0][1]):
+        if role in widths:
+            wires[(role, stage)] = layer(colour, width=widths[role])
+    for _, name, master, role, stage, x, y, out_x, out_y, driver in cells.values():
+        source = cells.get(driver)
+        if source and (source[3], int(source[4])) in wires:
+            wires[(source[3], int(source[4]))].insert(pya.DEdge(float(source[7]), float(source[8]), float(x), float(y)))
+    for _, name, kind, stage, x, y, driver in sinks:
+        source = cells[driver]
+        if kind == "SRAM":
+            wires[(source[3], int(source[4]))].insert(pya.DEdge(float(source[7]), float(source[8]), float(x), float(y)))
+
+    # markers, leaves first
+    marks = {}
+    counts = {}
+    for key, (label, shape, size, colour) in sorted(styles_by_stage.items(), key=lambda item: -item[0][1]):
+        marks[key] = layer(colour, frame=colour if size < 3 else 0x000000)
+    for _, name, master, role, stage, x, y, out_x, out_y, driver in cells.values():
+        key = (role, int(stage))
+        if key in marks:
+            label, shape, size, colour = styles_by_stage[key]
+            marker(marks[key], shape, float(x), float(y), size)
+            counts[key] = counts.get(key, 0) + 1
+    sram_pins = layer(0xffffff, width=2, frame=0x9467bd)
+    for _, name, kind, stage, x, y, driver in sinks:
+        if kind == "SRAM":
+            marker(sram_pins, "diamond", float(x), float(y), 4.0)
+
+    words = layer(TEXT)
+    pin_x, pin_y = [float(value) for value in next(row for row in rows if row[0] == "pin")[2:4]]
+    arrow(words, pin_x, die[3] + 16, pin_x, die[3] + 3, 2.0, 5.0)
+    text(words, "clk_core", pin_x + 4, die[3] + 8, 5.0)
+
+    controller = [row for row in cells.values() if row[3] in ("port buffer", "controller")]
+    front = layer(0x000000)
+    entries = [(lambda x, y, legend_size: marker(front, "square", x, y, legend_size * 0.5),
+                f"port buffer and controller, stages 1 to {max(int(row[4]) for row in controller)} ({len(controller)})")]
+    for key, (label, shape, size, colour) in sorted(styles_by_stage.items(), key=lambda item: item[0][1]):
+        entries.append((lambda x, y, legend_size, shapes=marks[key], shape=shape:
+                        marker(shapes, shape, x, y, legend_size), f"{label}, stage {key[1]} ({counts[key]:,})"))
+    entries.append((lambda x, y, legend_size: marker(sram_pins, "diamond", x, y, legend_size),
+                    f"SRAM clock pins ({sum(1 for row in sinks if row[2] == 'SRAM')})"))
+    entries.append((lambda x, y, legend_size: marker(registers, "square", x, y, legend_size * 0.4),
+                    f"register clock pins ({sum(1 for row in sinks if row[2] == 'register'):,})"))
+    words = layer(TEXT)
+    text(words, "lishui_acq, clk_core tree by stage from the pin. A wire takes its driver's colour.",
+         die[0], -9, 4.6)
+    legend(entries, words, 2, -17, 175, 4.2)
+    render(pya.DBox(die[0] - 40, -17 - 6 * 4.2 * 1.8 - 3, die[2] + 40, die[3] + 20))
+
+
+{"units": draw_units, "clock": draw_clock}[kind]()
