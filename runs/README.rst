@@ -54,5 +54,6 @@ Run 23 is the same flow as run 22 from a fresh clone of a later commit that chan
 
 The function checks are recorded in mutation.rst.
 The hand-off views written from run 20's routed database are recorded in views.rst, and later runs build their views in their own ``make signoff``.
+The placement and clock-tree pictures of run 23 are described there too.
 The trials of the routed ECO stage on the databases of runs 20 and 21 are in eco.rst.
 Run 21e is that stage on run 21's routed block, with the fillers and GDS built from its result and only sign-off's layout and timing checks run on them.
