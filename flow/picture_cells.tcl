@@ -49,16 +49,16 @@ puts "cells [llength $cells], named [dict size $unit]"
 # and starts from no macro, so the logic around an SRAM goes with the registers that it serves.
 # Clock, supply and scan-enable nets and nets of more than 24 pins are left out, because a broadcast
 # (reset, configuration, code tap) would give its whole fanout the unit of its source.
-set usable [dict create]
+set usable_nets [dict create]
 proc usable {net} {
-  global usable
+  global usable_nets
   set id [$net getId]
-  if {![dict exists $usable $id]} {
+  if {![dict exists $usable_nets $id]} {
     set ok [expr {[$net getSigType] ni {CLOCK POWER GROUND} && [$net getITermCount] <= 24
       && ![regexp {^(scan_en|test_mode|scan_enable)} [$net getName]]}]
-    dict set usable $id $ok
+    dict set usable_nets $id $ok
   }
-  return [dict get $usable $id]
+  return [dict get $usable_nets $id]
 }
 
 set depth 0
