@@ -54,7 +54,7 @@ $(BUILD)/%.inputs: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/synth.inputs: SETTINGS = CORR_COLUMNS=$(CORR_COLUMNS)
-$(BUILD)/synth.inputs: $(RTL) flow/config.mk constraints/func.sdc
+$(BUILD)/synth.inputs: $(RTL) flow/config.mk flow/synth_canonicalize.tcl constraints/func.sdc
 $(BUILD)/floorplan.inputs: $(BUILD)/synth.v $(SETUP) flow/floorplan.tcl
 $(BUILD)/scan.inputs: $(BUILD)/2_floorplan.odb flow/scan.tcl
 $(BUILD)/pdn.inputs: $(BUILD)/3_scan.odb flow/pdn.tcl
@@ -290,5 +290,5 @@ $(BUILD)/chains.txt: $(BUILD)/final.odb scripts/chains.tcl
 	DATABASE=$(BUILD)/final.odb CHAINS=$@ $(OPENROAD) scripts/chains.tcl 2>&1 | tee $(BUILD)/chains.log
 
 # whole sign-off of the routed block and the project's own checks
-signoff: $(BUILD)/final.gds $(BUILD)/chains.txt views
+signoff: $(BUILD)/final.gds $(BUILD)/chains.txt views pictures image-routed
 	THREADS=$(THREADS) RECORD=$(RECORD) bash scripts/signoff.sh

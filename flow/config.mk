@@ -27,6 +27,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 
 # mapping
 export SYNTH_HIERARCHICAL = 0
+# Registers keep their RTL names (the hook's comments say why).
+export SYNTH_CANONICALIZE_TCL = $(REPOSITORY)/flow/synth_canonicalize.tcl
 # State machines keep their encoding. Recoding left binary copies of the state that the RTL comparison could not pair.
 export SYNTH_ARGS = -noabc -nofsm
 export ADDER_MAP_FILE =

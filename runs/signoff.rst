@@ -433,3 +433,46 @@ It did not: the check took the optimised read 51 minutes in and failed with the 
     SIGNOFF OPEN lishui_acq (not signed off): 27 passed; open: rtl; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 Its record check compared the run with run 23's figures in runs/signoff.csv and passed 16 of 16.
+
+The rtl check's search and register names
+-----------------------------------------
+
+The rtl check first pairs the netlist's flip-flops with the RTL's registers by name.
+Registers that it cannot pair go into a search that proves candidate pairs in rounds, one short ABC run a round, and the check falls back to its second, optimised read when the search has not ended after about 30 minutes.
+We watched the check's folder on run 23's build (the abc files change once a round) and sampled what the sign-off process ran beside it.
+
+==========================================================  ========  ======  ================  =======
+run of the rtl check (run 23's build unless named)          cores     rounds  search            check
+==========================================================  ========  ======  ================  =======
+alone                                                       ``-j 1``  17      about 40 s        229 s
+alone                                                       ``-j 2``  17      35 s              270 s
+beside placement, routing and macros                        ``-j 4``  17      7 min             642 s
+whole sign-off (``whole_j8``)                               ``-j 8``  17      30 min            fails
+==========================================================  ========  ======  ================  =======
+
+In the whole run the rounds came 0.2 to 8 minutes apart.
+Between them the check ran nothing and used no core, while gate-level simulation benches, timing runs and DRC windows held all eight.
+The search finished its 17th round at 10:17, 30 minutes after its first, and the check then took the optimised read and failed with run 23's figures (3,725 registers, 60 SRAM inputs).
+The whole run took 38 minutes.
+The search's own work is under a minute, so its time in a whole run is the number of rounds times the wait for a core, and fewer parallel checks do not shorten the wait (run 23b with ``-j 4`` failed the same way).
+
+Each round proved about 530 to 650 compare points.
+scripts/register_names.py lists the RTL's registers that have no flip-flop of the same name in a netlist, and the other way round.
+On run 23's netlist it found 588 flip-flops whose names match no RTL register, all in the estimator: the three five-entry accumulator rings (172 each) and the weight queue (72).
+Yosys takes these shifted register arrays as memories, and synth's ``memory_share`` and ``opt_mem_widen`` join their words into one wide word named after word 0 (``u_cophase.u_ring_b_imag.entries[0][171]`` for the RTL's ``entries[4][42]``).
+A further 396 RTL register bits had no flip-flop at all: constant bits of the detector's carry-save rows (``u_detect.partial``, ``reduced``, ``test``, ``pairs_even[7]``), lane copies that ``opt_merge`` joined (``drain_select`` of correlators 0 to 2, the fold write and add addresses, the multipliers' product registers) and bits that nothing reads (``training_low_sum[1:0]``).
+
+A synthesis hook (flow/synth_canonicalize.tcl) now maps register arrays word by word before synth runs, and sets ``keep`` on every register so that none is merged or dropped.
+We measured each step on the scan database (``3_scan.odb``) of the same RTL, with the check alone at ``-j 2`` and a scratch configuration that names that database:
+
+=====================================  ============  ===============  ======  =================  ======
+netlist                                flip-flops    flops unnamed    rounds  points per round   check
+=====================================  ============  ===============  ======  =================  ======
+run 23's synthesis                     14,983        588              17      588 to 728         261 s
+arrays mapped word by word             14,983        0                16      65 to 138          262 s
+arrays mapped and registers kept       15,141        0                none    none               82 s
+=====================================  ============  ===============  ======  =================  ======
+
+With every register kept, the check pairs all of them by name, proves every next state without a random run, and no longer notes that six points rest on random cycles.
+The cost is 158 flip-flops and 77 um2 after synthesis (89,705 cells against 89,165).
+Two RTL edits tried on a scratch copy, holding the detector's dead and constant bits at zero, left all 17 rounds in place and were not kept.

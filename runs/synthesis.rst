@@ -45,6 +45,7 @@ Yosys runs its coarse steps on the flat design, where ``alumacc`` turns each add
 With SYNTH_OPERATIONS_ARGS unset, the flow passes the platform's Kogge-Stone carry map, so every such cell gets a Kogge-Stone carry tree when it is mapped to gates.
 ADDER_MAP_FILE is empty, so ``extract_fa`` does not run and no full- or half-adder cells are placed by a map file.
 ``-noabc`` in SYNTH_ARGS keeps the generic script's own ABC pass out, and ``-nofsm`` keeps the state encoding.
+A hook that runs before synth (flow/synth_canonicalize.tcl) maps register arrays word by word and sets ``keep`` on every register, so that no register is merged, dropped or renamed and each flip-flop carries its RTL name (run record "Whole sign-off runs", section The rtl check's search and register names).
 
 After the flops are mapped, ABC maps the whole netlist once with the platform's speed script (ABC_AREA is 0): five rounds of structural choices, ``&syn2``, SOP balancing (``&if -g -K 6``), ``&synch2`` and delay-oriented mapping onto the cells (``&nf``), then buffering, upsizing and downsizing against the ``-D`` value.
 That value (ABC_CLOCK_PERIOD_IN_PS, 900 ps) only reaches the sizing steps at the end, and in an earlier trial 800 ps gave exactly the netlist of 900 ps.
