@@ -6,20 +6,20 @@ Its ADC port on the west edge faces the four-channel radio front end, and its re
 It takes the ADC streams on ``clk_adc``, computes on ``clk_core`` at 1.000 GHz and is configured over AHB-Lite on ``hclk``.
 What the block does at its ports is specified in the interface description, and the scan and capture sequences in the scan and clock control description.
 
-This page describes release 1.2, the layout of run 23, whose whole sign-off left the rtl check open as a tool item (run record "Whole sign-off runs", section Run 23). The items still open are listed at the end of this page.
-Figures come from run 23, the last whole build in the table of Runs (a clean ``make signoff`` of commit ``74d665c``, the same flow as run 22), unless a row names another run.
+This page describes release 1.3, the layout of run 24, whose whole sign-off ended SIGNOFF PASS (run record "Whole sign-off runs", section Run 24).
+Figures come from run 24, the last whole build in the table of Runs (a clean ``make signoff`` of commit ``e13c125``), unless a row names another run.
 
 Outline
 -------
 
 The outline is a rectangle with its origin at its south-west corner.
-The figures below are read from the placed database of run 22, whose floorplan run 23 repeats and routing keeps, and the LEF of the final build (``make views``) is the reference.
+The figures below are read from the LEF of run 24's final build (``make views``), which is the reference.
 
 ==========  ====================================  ===========
 box         corners (um)                          size (um)
 ==========  ====================================  ===========
-die         (0, 0) to (300.672, 190.080)          300.672 x 190.080
-core        (2.160, 2.160) to (298.512, 187.920)  296.352 x 185.760
+die         (0, 0) to (301.536, 190.080)          301.536 x 190.080
+core        (2.160, 2.160) to (299.376, 187.920)  297.216 x 185.760
 ==========  ====================================  ===========
 
 Signals use M1 to M7, and M8 and M9 carry the supply mesh and its bump connections.
@@ -29,16 +29,16 @@ Pin map
 -------
 
 Every signal pin sits on the die edge with a 0.192 um pitch, as a 0.084 x 0.024 um rectangle on M4 on the west and east edges and a 0.024 x 0.084 um rectangle on M5 on the north edge.
-Positions are pin centres, from the same placed database as the outline.
+Positions are pin centres, from the same LEF as the outline.
 
 =====  =====  ====  =========================================================================  ========================
 edge   layer  pins  ports, in order of rising coordinate                                       coordinate (um)
 =====  =====  ====  =========================================================================  ========================
 west   M4     99    ``clk_adc``, ``rst_adc_n``, ``adc_valid``, ``adc_data[0]`` to ``[95]``     y 74.652 to 93.468
-north  M5     65    ``hclk``, ``hresetn``, ``hsel``, ``hready``, ``hwrite``, ``htrans``,       x 123.612 to 140.316
+north  M5     88    ``hclk``, ``hresetn``, ``hsel``, ``hready``, ``hwrite``, ``htrans``,       x 123.996 to 140.700
                     ``hsize``, ``haddr``, ``hwdata``, ``hrdata``, ``hreadyout``, ``hresp``,
                     each bus from bit 0
-north  M5     62    ``rst_core_n``, ``clk_core``, ``clk_scan``, ``test_mode``, ``scan_en``,     x 152.988 to 160.284
+north  M5     39    ``rst_core_n``, ``clk_core``, ``clk_scan``, ``test_mode``, ``scan_en``,     x 153.372 to 160.668
                     ``test_occ_sel``, ``scan_in[0]`` to ``[15]``, ``scan_out[0]`` to ``[15]``
 east   M4     50    ``res_data[0]`` to ``[47]``, ``res_valid``, ``res_ready``                  y 96.732 to 106.140
 =====  =====  ====  =========================================================================  ========================
@@ -53,7 +53,7 @@ The block has one supply, ``VDD`` at 0.70 V, and ``VSS``.
 Both are block pins on M9, vertical straps 1.6 um wide that run the core's full height.
 ``VSS`` straps start at x = 4.86 um and ``VDD`` straps at x = 8.06 um, and each net repeats every 10.8 um.
 
-The grid is fed from above by bumps on a 25 um grid starting at (12.5, 12.5) um, ``VDD`` and ``VSS`` alternating in a checkerboard, which gives 84 bumps of 16 um wholly on the die of run 22's outline.
+The grid is fed from above by bumps on a 25 um grid starting at (12.5, 12.5) um, ``VDD`` and ``VSS`` alternating in a checkerboard, which gives 84 bumps of 16 um wholly on the die of run 24's outline.
 Each bump feeds every M9 strap of its own net that it covers, at three points 5 um apart.
 These feed points are listed in ``signoff/lishui_acq.power.toml`` (201 on ``VDD``, 189 on ``VSS``), and sign-off's drop analysis assumes an ideal supply at each of them.
 The power-grid stage writes exactly this file (``make power-sources`` copies it into signoff/), counting only bumps whose 16 um pad lies wholly on the die.
@@ -68,13 +68,13 @@ Since the drop of the chip's grid and package adds to the block's own, the limit
 =================  =====  =======  ================================================
 share              drop   mV       from
 =================  =====  =======  ================================================
-chip               1.55%  10.86    the supply to the block's feed points
-block (run 23)     1.45%  10.14    the feed points to the cells, worst of two rails
+chip               1.81%  12.67    the supply to the block's feed points
+block (run 24)     1.19%  8.33     the feed points to the cells, worst of two rails
 total              3%     21       the specification's limit per rail
 =================  =====  =======  ================================================
 
-The block's figure is at the 115.5 mW of the testbench workload (run 23).
-The chip's share holds only while the chip keeps every feed point within 10.86 mV of the supply at that current.
+The block's figure is at the 115.4 mW of the testbench workload (run 24).
+The chip's share holds only while the chip keeps every feed point within 12.67 mV of the supply at that current.
 
 Sign-off writes the voltage at every cell supply pin to ``ir/NET.voltage.csv`` in its output folder.
 ``python3 scripts/ir_map.py build/signoff/lishui_acq/ir runs`` draws one picture of each rail from those files (``runs/ir_VDD.png`` and ``runs/ir_VSS.png``), coloured from no drop to the rail's worst, with macros and blockages left grey.
@@ -85,12 +85,12 @@ Clocks
 The four clocks are asynchronous to each other, and every crossing between them is synchronized inside the block.
 
 =============  ===============  ===========  ===============================================
-clock          source           frequency    insertion from the pin at SS (run 23)
+clock          source           frequency    insertion from the pin at SS (run 24)
 =============  ===============  ===========  ===============================================
-``clk_core``   chip PLL         1.000 GHz    271.6 to 327.4 ps
-``clk_adc``    ADC, forwarded   499.2 MHz    168.5 to 192.1 ps
-``hclk``       SoC fabric       200 MHz      178.0 to 226.5 ps
-``clk_scan``   test controller  100 MHz      273.6 to 329.4 ps to the clk_core registers in shift
+``clk_core``   chip PLL         1.000 GHz    280.4 to 339.9 ps
+``clk_adc``    ADC, forwarded   499.2 MHz    159.9 to 190.3 ps
+``hclk``       SoC fabric       200 MHz      179.8 to 219.4 ps
+``clk_scan``   test controller  100 MHz      280.6 to 331.2 ps to the clk_core registers in shift
 =============  ===============  ===========  ===============================================
 
 ``clk_adc`` arrives with the ADC data, and the ADC inputs are timed against the pin, so the chip must route ``clk_adc`` and ``adc_data`` as one source-synchronous bundle from the front end.
@@ -167,14 +167,4 @@ The constraint views are written by OpenSTA after each mode has been read on the
 Open items
 ----------
 
-These are the rows of ``signoff/pending``. Run 22c passed the rtl check with them, and they stay because the check failed in the whole runs 22, 22b, 23 and 23b.
-
-===================================  =========================================================================
-item                                 figure
-===================================  =========================================================================
-rtl check, registers (tool)          3,725 of 15,299 registers reported different in the whole sign-off run,
-                                     after the check's second, optimised read of the RTL; the check alone
-                                     proves every register of the same database
-rtl check, SRAM inputs (tool)        60 of 1,646 SRAM inputs unproved in the whole run; the check alone
-                                     proves all of them
-===================================  =========================================================================
+``signoff/pending`` is empty, and run 24's whole sign-off left nothing open.

@@ -39,6 +39,7 @@ run  commit     columns  stage    WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  
 21e  169dff5    12       eco      +60.3     0         +2.8                 0    13,515      89,307
 22   736c1c2    12       signoff  +52.7     0         +6.6       0         0    13,617      90,857
 23   74d665c    12       signoff  +52.8     0         +7.4       0         0    13,617      90,857
+24   e13c125    12       signoff  +34.4     0         +5.7       0         0    13,702      91,540
 ===  =========  =======  =======  ========  ========  =========  ========  ===  ==========  =======
 
 Each run of the table is described in one run record:
@@ -50,7 +51,7 @@ First synthesis and the number of correlator columns   1
 Placed timing at the slow corner                       2 to 4, 18b and 19
 Scan stitching and clock trees                         5 to 10
 First routed block                                     11
-Whole sign-off runs                                    12 to 18 and 20 to 23
+Whole sign-off runs                                    12 to 18 and 20 to 24
 ECO stage on the routed block                          21e
 =====================================================  ===============================
 
@@ -64,9 +65,11 @@ Run 18 placed commit 1abc770's RTL on four threads; the same RTL as run 17 place
 
 Runs 22b and 22c repeated sign-off on run 22's build with later sign-off configurations, and the rtl check ran alone on it too (run record "Whole sign-off runs", sections Run 22b and Run 22c).
 Run 23 is the same flow as run 22 from a fresh clone of a later commit that changes no flow input, and run 23b repeated its sign-off with four parallel checks (run record "Whole sign-off runs", section Run 23).
+The rtl check's search was measured on run 23's build, alone and in a whole sign-off at ``-j 8`` (``whole_j8``), and on the scan databases of three synthesis variants (run record "Whole sign-off runs", section The rtl check's search and register names).
+Run 24 is the first clean ``make signoff`` that ended SIGNOFF PASS, with every register keeping its RTL name through synthesis (section Run 24 of the same record).
 
 The function checks are recorded in the run record "Function checks and mutants".
 The hand-off views written from run 20's routed database are recorded in the run record "Hand-off views and IR-drop maps", and later runs build their views in their own ``make signoff``.
-The placement and clock-tree pictures of run 23 are described there too.
+The placement and clock-tree pictures of run 24 are described there too.
 The trials of the routed ECO stage on the databases of runs 20 and 21 are in the run record "ECO stage on the routed block".
 Run 21e is that stage on run 21's routed block, with the fillers and GDS built from its result and only sign-off's layout and timing checks run on them.

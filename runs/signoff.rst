@@ -474,5 +474,62 @@ arrays mapped and registers kept       15,141        0                none    no
 =====================================  ============  ===============  ======  =================  ======
 
 With every register kept, the check pairs all of them by name, proves every next state without a random run, and no longer notes that six points rest on random cycles.
-The cost is 158 flip-flops and 77 um2 after synthesis (89,705 cells against 89,165).
+The cost is 158 flip-flops and 77 um2 after synthesis (89,705 cells, against 89,165 with the arrays mapped alone).
 Two RTL edits tried on a scratch copy, holding the detector's dead and constant bits at zero, left all 17 rounds in place and were not kept.
+
+Run 24: SIGNOFF PASS from a clean clone
+---------------------------------------
+
+Run 24 is one ``make signoff THREADS=8 RECORD=1`` of commit e13c125 from a fresh clone, with the locked limits beside it and an empty HOME, from 11:05 to 13:12 UTC on a machine with nothing else of the flow running.
+That commit keeps every register's name through synthesis (section above), draws the pictures in ``make signoff``, reads the sign-off verdict by its word, and has no row in signoff/pending.
+It ended::
+
+    SIGNOFF PASS lishui_acq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS signoff (2016 s)
+    PASS scan_shift (83 s)
+    PASS reset_x (232 s)
+    PASS occ_capture (0 s)
+    PASS clock_tree (155 s)
+    PASS floorplan (10 s)
+    6 passed, 0 failed
+
+The lock check passed (``0 of 1 locked files are missing or changed``), and the rtl check passed on its first read in 198 s, beside the other checks::
+
+    PASS  rtl          6 of 6 items passed, 198 s
+            note: compared only with scan_en = 0, test_mode = 0
+
+It ran no search round and no random run, and its list of unproved points is empty.
+The whole sign-off took 34 minutes at ``-j 8``, and the project's checks 8 more.
+
+The 158 kept flip-flops made the core 0.864 um wider at the floorplan's 56% (die 301.536 x 190.080 um).
+The worst setup path is the same as in run 23, from the ``res_ready`` input (450 ps after the clock) into the enables of ``u_detect.spare_data``, and it has 18.4 ps less slack; we did not trace which part of that path grew.
+
+==========================  ==============================  ==============================
+figure                      run 23                          run 24
+==========================  ==============================  ==============================
+sign-off verdict            OPEN (rtl)                      PASS
+rtl check in the whole run  fails after 34 min              passes in 198 s
+setup at SS, func           +52.8 ps                        +34.4 ps
+setup at SS, capture        +61.6 ps                        +46.3 ps
+setup at SS, shift          +354.0 ps                       +473.8 ps
+worst hold                  +7.4 ps at FF                   +5.7 ps at FF
+hold at TT and SS           +13.7 and +21.0 ps              +12.5 and +26.1 ps
+clk_core insertion at SS    271.6 to 327.4 ps               280.4 to 339.9 ps
+clk_scan_core at SS, shift  273.6 to 329.4 ps               280.6 to 331.2 ps
+clock-pin slew at TT        55.1 ps                         49.3 ps
+data slew, worst            311 ps at SS                    260 ps at SS
+DRC markers                 0                               0
+router violations           0                               0
+routed utilization          55.75%                          55.74%
+die area                    57,152 um2                      57,316 um2
+flip-flops                  14,983                          15,141
+cells placed                90,857                          91,540
+wire length                 682,399 um                      668,004 um
+power (workload, TT)        115.5 mW                        115.4 mW
+IR drop, worst rail         1.45% (VDD, 10.14 mV)           1.19% (VDD, 8.33 mV)
+==========================  ==============================  ==============================
+
+scripts/register_names.py finds no flip-flop of run 24's routed netlist without an RTL register of its name.
+The worst drop still lies at the clk_core trunk buffer ``core_level_2_0`` at the start of a row beside the fold 1 and 2 column.
+runs/signoff.csv holds run 24's figures, runs/route.png its routed block, runs/units.png and runs/clock_tree.png its placement by unit and its clk_core tree, and runs/ir_VDD.png and runs/ir_VSS.png its drop maps.
+Synthesis took 3 minutes, placement 10, the clock trees and test-mode hold repair 9, the route stage 53 (global routing and its repairs 21, detailed routing 29), the views and pictures 8 and sign-off 34.
