@@ -499,6 +499,7 @@ The lock check passed (``0 of 1 locked files are missing or changed``), and the 
             note: compared only with scan_en = 0, test_mode = 0
 
 It ran no search round and no random run, and its list of unproved points is empty.
+Alone on run 24's build (``signoff run --only rtl -j 2``, own output folder) the check passed in 75 s with two ABC runs and no round, against 270 s and 17 rounds on run 23's build.
 The whole sign-off took 34 minutes at ``-j 8``, and the project's checks 8 more.
 
 The 158 kept flip-flops made the core 0.864 um wider at the floorplan's 56% (die 301.536 x 190.080 um).
