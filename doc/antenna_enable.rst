@@ -1,0 +1,295 @@
+Lishui-ACQ antenna enable change
+================================
+
+The antenna enable lets software take any of the four antennas out of the co-phased result while the block goes on collecting and correlating all four.
+``CTRL`` gains a four-bit mask, ``ANTENNA_ENABLE``, with one bit per antenna.
+A disabled antenna is never chosen as the strongest antenna, its weight is (0, 0) in every estimator iteration and in the combiner, and the matrix scale ``S`` is taken from the enabled antennas alone.
+Its ingest, trim, fold and correlation run as before and its channel response is still written, so it can be enabled again from the next fold without any restart.
+
+None of this is implemented in release 1.3.
+The released block has no such field, and the interface description and the specification still describe the released block.
+This page gives the change as those two documents will read once it is made, and the cases, timing and verification that the RTL will be written against.
+We plan to make it as an ECO on the routed database of release 1.3, and the review of that plan is in Design review, section Antenna enable change.
+
+Registers
+---------
+
+Only ``ID`` and ``CTRL`` change.
+Their rows in the register map of the interface description (section AHB-Lite registers) will read:
+
+=========  ==========  ====  ==========  ==================================================
+address    name        type  reset       fields
+=========  ==========  ====  ==========  ==================================================
+0x000      ``ID``      RO    0x41435102  [31:8] block code, [7:0] revision
+0x004      ``CTRL``    RW    0x000000F0  [0] ``ENABLE``, [7:4] ``ANTENNA_ENABLE``
+=========  ==========  ====  ==========  ==================================================
+
+=====  ===================  =======  ==================================================================
+bits   ``CTRL`` field       reset    meaning
+=====  ===================  =======  ==================================================================
+0      ``ENABLE``           0        acquisition enabled
+3:1                         0        read 0, writes ignored
+7:4    ``ANTENNA_ENABLE``   1111     bit 4 + a set: antenna a takes part in the result
+31:8                        0        read 0, writes ignored
+=====  ===================  =======  ==================================================================
+
+=====  ===============  ==========  ==================================================================
+bits   ``ID`` field     value       meaning
+=====  ===============  ==========  ==================================================================
+31:8   block code       0x414351    the letters ``ACQ`` in ASCII
+7:0    revision         0x02        revision of the register interface
+=====  ===============  ==========  ==================================================================
+
+The interface description gives ``ID`` only as a fixed identification.
+Read byte by byte, the released value 0x41435101 is ``ACQ`` followed by 0x01, and we take that low byte as the revision of the register interface, which is 1 in release 1.3.
+The changed block reads revision 2, which is how software tells the two apart.
+On a block with revision 1, bits 7:4 of ``CTRL`` read 0 and ignore writes, as every unlisted field does.
+
+``CTRL`` is written as a whole word, so every write sets the mask along with ``ENABLE``.
+Software written for release 1.3 that enables acquisition with 0x00000001 therefore disables every antenna on the changed block (see No antenna enabled below).
+It must write 0x000000F1 for all four antennas, or read ``CTRL`` and keep bits 7:4.
+``hresetn`` returns ``CTRL`` to 0x000000F0, which is acquisition disabled with all four antennas enabled.
+
+``CTRL`` is already a configuration register, so the mask travels to the core with the whole set (interface description, section Configuration transfer) and is taken at a fold boundary like the code and the trims.
+Two other entries of the interface description change in meaning only:
+
+* ``strongest`` in the result word (bits 38:37, also bits 6:5 of ``RESULT_HI``) is the enabled antenna with the largest energy, or 0 when no antenna is enabled.
+* ``WEIGHT0`` to ``WEIGHT3`` read 0 for an antenna that was disabled in the fold of the last estimate.
+
+Function
+--------
+
+This section is written in the notation of the specification, sections Estimator and Combiner and detector.
+Let ``m_a`` be bit ``4 + a`` of ``CTRL`` in the configuration set that the fold was collected under (specification, section Configuration by fold).
+Everything below applies to that one fold, and ``m_a = 1`` for every antenna gives exactly the released arithmetic.
+
+Matrix
+~~~~~~
+
+A disabled antenna's products are dropped before they enter the lag sums, so its row and column of ``R`` are exactly zero, its energy ``R[a][a]`` included::
+
+    R[a][b] = sum over lags of conj(h_a) * h_b     if m_a = 1 and m_b = 1
+    R[a][b] = 0                                    otherwise
+
+The enabled entries are the released 43-bit sums, bit for bit.
+Setting ``h_a`` to zero at the estimator's lag input for a disabled antenna gives exactly this.
+
+Strongest antenna and scale
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both are taken over the enabled antennas::
+
+    E = max over a with m_a = 1 of R[a][a]         (0 when no antenna is enabled)
+    s = the lowest a with m_a = 1 and R[a][a] = E
+    S = max(0, bitlen(E) - 15)
+
+Since the disabled energies are already 0, ``S`` is the released formula applied to the masked matrix.
+The choice of ``s`` is not, and it must be restricted to enabled antennas.
+On a fold whose enabled energies are all 0 (a fold of zero samples), a disabled antenna 0 would tie at 0 and win on the lowest index.
+With mask 1110 on such a fold, ``s`` is 1.
+
+``S`` follows the enabled antennas because a strong disabled antenna would otherwise shift the enabled entries down and cost them precision.
+For example, in fold 0 of the dominant case, antenna 1 carries the signal with about 25 times the energy of each other antenna.
+With antenna 1 disabled, ``S`` falls from 13 to 9, so the entries of the other three keep 4 more bits.
+By the Cauchy-Schwarz inequality ``E`` still bounds every enabled entry, and the rest are 0, so every stored component of ``R'`` still fits in signed 16 bits.
+
+Iterations
+~~~~~~~~~~
+
+The first weight set starts from ``s`` only when an antenna is enabled::
+
+    w_s = (2047, 0), w_a = (0, 0) for a != s       if some m_a = 1
+    w_a = (0, 0) for every a                       if no m_a = 1
+
+Each of the three iterations then masks the new weights after ``unit``::
+
+    rho_a = sum over b of R'[a][b] * w_b           (complex, exact)
+    w_a   = unit(rho_a)                            if m_a = 1
+    w_a   = (0, 0)                                 if m_a = 0
+
+The mask has to come after ``unit``, because ``unit(0, 0)`` is (2047, 0), and a disabled antenna, whose ``rho`` is always 0, would otherwise get full weight.
+An enabled antenna whose ``rho`` is 0 still gets (2047, 0), as in release 1.3.
+The estimator runs every row of every iteration whatever the mask, so its length and the processing schedule do not change.
+
+Combiner and detector
+~~~~~~~~~~~~~~~~~~~~~
+
+The combiner's formula is unchanged.
+It uses the final weights, in which a disabled antenna has (0, 0), so that antenna's products are zero before the sum and before the single shift by 13.
+The combined response is therefore the exact sum over the enabled antennas.
+The detector and its settings are unchanged.
+
+``WEIGHT0`` to ``WEIGHT3`` show the final ``w_a`` and ``strongest`` shows ``s``.
+
+No antenna enabled
+~~~~~~~~~~~~~~~~~~
+
+With ``ANTENNA_ENABLE`` at 0000 and ``ENABLE`` at 1, acquisition runs on.
+Every fold is collected, processed and reported, and its result is counted in ``RESULT_COUNT`` and carries a sequence number like any other.
+Every weight is (0, 0), so ``WEIGHT0`` to ``WEIGHT3`` read 0, and ``strongest`` reads 0.
+The combined response is 0 at every lag, so the peak is lag 0 (the first lag of the largest magnitude) with magnitude 0.
+No lag passes CFAR, because ``0 > scale * 0`` is false, so ``detected`` is 0 for every CFAR and threshold setting and the first path is lag 0.
+Software that wants no results clears ``ENABLE``.
+
+We chose this over treating 0000 as acquisition disabled for three reasons.
+It is the general rule applied to four disabled antennas and needs no state of its own.
+``ENABLE`` stays the only control of collection, so the fold controller, its configuration take and ``STATUS.ENABLED`` are not touched, and a mask change never starts or stops a fold or moves the fold alignment.
+The receiver keeps getting one result per fold.
+A weight of 0 never occurs in release 1.3, because ``unit`` never returns (0, 0).
+So four ``WEIGHTn`` reading 0 tell software that no antenna was enabled, which also shows up software that still writes ``CTRL`` as 0x00000001.
+
+Cases
+-----
+
+The table gives the expected results of the cases that the testbench will run (see Model and testbench below), fold by fold in one continuous stream.
+Folds 0 to 5 all carry the same data, fold 0 of the periodic case, so only the mask changes between them.
+Fold 6 is fold 0 of the dominant case and fold 7 is fold 1 of the levels case (every sample zero), each with its own case's configuration.
+Weights are (I, Q) as ``WEIGHT0`` to ``WEIGHT3`` show them.
+The figures come from the released model's arithmetic (correlation, ``unit``, combiner and detector) with the rules above applied to the committed case data, and the changed model must reproduce them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 36 5 15 6
+
+   * - fold
+     - input and ``ANTENNA_ENABLE``
+     - strongest
+     - ``WEIGHT0`` to ``WEIGHT3``
+     - S
+     - peak, first path, magnitude
+     - detected
+   * - 0
+     - periodic, 1011: one antenna disabled
+     - 0
+     - (2047, -7) (557, -1970) (0, 0) (719, 1916)
+     - 14
+     - 347, 335, 6797
+     - 1
+   * - 1
+     - periodic, 1110: the strongest disabled
+     - 3
+     - (0, 0) (-1794, -985) (-623, 1950) (2047, 0)
+     - 14
+     - 347, 336, 5670
+     - 1
+   * - 2
+     - periodic, 0100: a single antenna enabled
+     - 2
+     - (0, 0) (0, 0) (2047, 0) (0, 0)
+     - 14
+     - 347, 336, 1860
+     - 1
+   * - 3
+     - periodic, 0000: no antenna enabled
+     - 0
+     - (0, 0) (0, 0) (0, 0) (0, 0)
+     - 0
+     - 0, 0, 0
+     - 0
+   * - 4
+     - periodic, 1111: all enabled, as release 1.3
+     - 0
+     - (2047, -13) (486, -1989) (-2039, 181) (766, 1898)
+     - 14
+     - 347, 336, 8698
+     - 1
+   * - 5
+     - periodic, 0001: only the strongest enabled
+     - 0
+     - (2047, 0) (0, 0) (0, 0) (0, 0)
+     - 14
+     - 347, 336, 2481
+     - 1
+   * - 6
+     - dominant, 1101: the dominant antenna disabled
+     - 3
+     - (-657, -1938) (0, 0) (1866, -841) (2047, -1)
+     - 9
+     - 500, 500, 415
+     - 1
+   * - 7
+     - levels fold 1, 1110: all energies 0
+     - 1
+     - (0, 0) (2047, 0) (2047, 0) (2047, 0)
+     - 0
+     - 0, 0, 0
+     - 0
+
+With all four antennas enabled, fold 6 gives strongest 1 and ``S`` = 13, and fold 7 gives strongest 0 with (2047, 0) on every antenna.
+Fold 4 equals the released result of the periodic case.
+``RESULT_COUNT`` counts every fold, fold 3 included, so it reads ``k + 1`` once fold ``k``'s result is in the snapshot.
+``ABORT_COUNT`` and ``DROP_COUNT`` stay 0 while the receiver is ready, because the mask neither aborts nor delays a fold.
+
+Timing
+------
+
+The mask belongs to the configuration set, so it follows the specification, section Configuration by fold, with no rule of its own.
+A ``CTRL`` write reaches the core as part of a pending set, and once ``STATUS.CONFIG_BUSY`` reads 0 after the write, the core holds that set.
+The pending set is taken at the next fold boundary, or at once while no fold has collected a sample.
+The fold that starts there is the first one collected, and so the first one processed, with the new mask.
+The fold that ends at that boundary, and every earlier one, is processed with the mask it was collected under, even though its estimate runs during the next fold.
+
+For example, a write in the middle of fold 4 that has cleared ``CONFIG_BUSY`` before fold 4 ends changes nothing in fold 4's result, and fold 5 is the first result with the new mask.
+A transfer takes at most 8 ``hclk`` cycles (40 ns), and a set that has not reached the core when the fold ends, or reaches it in the cycle where the core takes the pending one, waits for the following boundary.
+So a write in the last 40 ns or so of a fold may first apply one fold later, and the testbench writes each mask well inside a fold to stay out of that window.
+
+The status snapshot shows the new mask only through its results.
+``WEIGHT0`` to ``WEIGHT3`` hold the last finished estimate, so they change when the estimate of the first fold with the new mask ends, which is shortly before that fold's result leaves (the combining and CFAR passes, at most 1,220 cycles).
+Until then a newly disabled antenna still shows its old weight and a newly enabled one still reads 0.
+``RESULT_LO`` and ``RESULT_HI`` change when the result leaves, and the snapshot reaches the registers within about 20 ``hclk`` cycles.
+So software reads the weights of fold ``k`` once ``RESULT_COUNT`` has counted it, and before the next estimate ends about 15 us later at the full input rate.
+No register shows the mask in use, since ``CTRL`` reads back what was written.
+
+Implementation
+--------------
+
+Four registers gain the four mask bits, all of them free (not behind a clock gate):
+
+==================================  ==============  ===========  ==============================
+register                            clock           scan chains  function
+==================================  ==============  ===========  ==============================
+``u_regs.config_registers``         ``hclk``        15           ``CTRL`` bits 7:4, reset 1111
+``u_regs.config_pending``           ``clk_core``    0 to 13      set captured from ``hclk``
+``u_fold_ctrl.active``              ``clk_core``    0 to 13      set of the fold in collection
+``u_fold_ctrl.config_process``      ``clk_core``    0 to 13      set of the fold in processing
+==================================  ==============  ===========  ==============================
+
+That is 16 new flops, 4 on ``hclk`` and 12 on ``clk_core``.
+The estimator takes the mask from ``config_process`` at four points and needs no flops of its own for it: the lag input registers that build ``R``, the search for ``s``, the first weight set, and the weights that come out of the CORDIC.
+If timing to the estimator band later needs a local copy of the mask, those flops are gated ones and follow finding E1 of the design review.
+The combiner and the detector do not change.
+
+Model and testbench
+-------------------
+
+The reference model gains the mask in its configuration, with 1111 as the default.
+It writes ``CTRL`` as ``ENABLE`` plus the mask in bits 7:4 and reads both back from a write list.
+Its estimate takes the mask and applies the rules of the Function section: ``h`` zeroed for disabled antennas before the matrix, ``s`` and ``S`` over the enabled antennas, the first set, and the weights masked after ``unit`` in each iteration.
+Every case's ``config.hex`` is then written again with ``CTRL`` as 0x000000F1 instead of 0x00000001, and its ``expect.hex`` and ``info.txt`` must come out unchanged.
+The model's tests gain these checks:
+
+* With mask 1111 every committed case gives its released results (the existing case test).
+* For every mask from 0001 to 1110 on random folds, a disabled antenna has (0, 0) after every iteration, ``s`` is enabled and the lowest on ties, ``S`` comes from the enabled energies, and the combined response equals the one computed from the enabled antennas alone.
+* Mask 0000 gives zero weights, strongest 0, ``S`` = 0 and the result word of the No antenna enabled section.
+* A fold of zero samples with mask 1110 gives strongest 1.
+* The figures of the Cases table come out exactly.
+* ``CTRL`` makes a register round trip with bits 7:4 set, and bits 3:1 and 31:8 read back as 0.
+
+The case generator writes one new case, ``antenna_enable``, with the eight folds of the Cases table.
+Its ADC lines are the data of those folds, its ``config.hex`` sets the periodic case's configuration with mask 1011, and a list of register writes gives the new ``CTRL`` value for each of folds 1 to 5 and the whole configuration for folds 6 and 7, whose trims differ.
+``info.txt`` gives each fold's strongest antenna, ``S`` and weights in the existing format, which the testbench reads for its weight checks.
+
+The testbench changes in three ways.
+Its value of ``ID`` becomes 0x41435102, and its register image gives ``CTRL`` the reset value 0x000000F0 with bits 0 and 7:4 writable.
+Every ``CTRL`` write of 0x1 becomes 0xF1, and every check of ``CTRL`` after ``hresetn`` expects 0xF0, which touches the runs ``reset_bus``, ``reset_all``, ``reset_config`` and ``config_change``.
+And one new run, ``antenna_enable``, streams the new case without a gap.
+It writes each fold's mask at pair 200 of the fold before, which is a write in the middle of a fold and a mask change between two folds, and checks that ``CONFIG_BUSY`` has fallen at least 500 pairs before the boundary.
+It checks every result word exactly, and after each result the snapshot's ``WEIGHT0`` to ``WEIGHT3``, ``RESULT_LO``, ``RESULT_HI`` and ``RESULT_COUNT``, then ``ABORT_COUNT`` and ``DROP_COUNT`` at 0 at the end.
+Because every fold's mask differs from the one before, a mask taken one fold early or late gives a wrong result word.
+It also reads ``CTRL`` back after a write with every bit set (0x000000F1 expected).
+
+The sign-off bench allows at most twelve runs, and the bench has twelve.
+To make room, ``phases_dominant`` and ``wrap_levels_boundary`` become one run, ``cases``, with the same five cases back to back, and the workload run stays as it is.
+Run 24's sign-off simulated the twelve runs in 9.5 s against the bench's limit of 40 s together, with 0.75 s for the workload's six folds and 0.85 s and 0.88 s for the two case runs.
+The new run has eight folds and should take about 1 s, so the bench stays well inside the limit.
+The merged run has thirteen folds and needs its watchdog raised to about 240 us of simulated time.
