@@ -4,7 +4,7 @@ Lishui-ACQ antenna enable change
 The antenna enable lets software take any of the four antennas out of the co-phased result while the block goes on collecting and correlating all four.
 ``CTRL`` gains a four-bit mask, ``ANTENNA_ENABLE``, with one bit per antenna.
 A disabled antenna is never chosen as the strongest antenna, its weight is (0, 0) in every estimator iteration and in the combiner, and the matrix scale ``S`` is taken from the enabled antennas alone.
-Its ingest, trim, fold and correlation run as before and its channel response is still written, so it can be enabled again from the next fold without any restart.
+Its ingest, trim, fold and correlation run as before and its channel response is still written, so enabling it again takes effect at a fold boundary without any restart.
 
 None of this is implemented in release 1.3.
 The released block has no such field, and the interface description and the specification still describe the released block.
@@ -135,8 +135,8 @@ We chose this over treating 0000 as acquisition disabled for three reasons.
 It is the general rule applied to four disabled antennas and needs no state of its own.
 ``ENABLE`` stays the only control of collection, so the fold controller, its configuration take and ``STATUS.ENABLED`` are not touched, and a mask change never starts or stops a fold or moves the fold alignment.
 The receiver keeps getting one result per fold.
-A weight of 0 never occurs in release 1.3, because ``unit`` never returns (0, 0).
-So four ``WEIGHTn`` reading 0 tell software that no antenna was enabled, which also shows up software that still writes ``CTRL`` as 0x00000001.
+In release 1.3 no estimate gives a weight of 0, because ``unit`` never returns (0, 0), and the weights read 0 only before the first result after a reset.
+So four ``WEIGHTn`` reading 0 while ``RESULT_COUNT`` is not 0 tell software that no antenna was enabled, which also shows up software that still writes ``CTRL`` as 0x00000001.
 
 Cases
 -----
