@@ -113,7 +113,7 @@ None of the fixes is implemented yet, and every test and run in the last column 
      - One ECO script in one session on the routed database follows the stage's sequence with the edit inside it. It extracts and records every signal net's pins and wire checksum, makes the edit, marks every net whose pins differ from the record as changed (a net that only gained loads included), destroys those nets' wires and estimates them again from placement, then repairs (E4) and writes the placed database and the changed-net list for the stage's routing step.
      - Planned, not yet run: the changed-net list compared with the nets that the edit touched; the routing step's existing failure on a net without wires; sign-off routing, LVS, extraction and timing on the ECO result.
    * - E3
-     - A new flop stitched at a chain's end has its scan path to or from a scan port, and those scan-input paths carry no functional hold check, so nothing in the ECO's repair covers them. The chain description of release 1.3 also keeps the old lengths, and a chain that gains one flop goes from 879 to 880, an even length, so ``scan_out`` no longer gives the complement of the pattern.
+     - A new flop stitched at a chain's end has its scan path to or from a scan port, and those scan-input paths carry no functional hold check, so nothing in the ECO's repair covers them. The chain description of release 1.3 also keeps the old lengths, and a chain that gains an odd number of flops changes parity, so whether ``scan_out`` gives the complement of the pattern changes with it.
      - medium
      - Each new flop is stitched between two adjacent flops of a chain of its own domain, near it (the ``hclk`` flops into chain 15, the ``clk_core`` flops into chains 0 to 13), never first or last. The chain description is written again from the ECO database with the new lengths and parities. The shift and capture hold repair (15 ps margin, specification section Repair margins) runs on the ECO's placed database before routing.
      - Planned, not yet run: scan shift simulation through all 16 chains of the ECO's routed netlist against the new description; the description checked for no new flop at a chain's end; sign-off hold in shift and capture at FF.
@@ -125,5 +125,5 @@ None of the fixes is implemented yet, and every test and run in the last column 
    * - E5
      - With ``ANTENNA_ENABLE`` at 0000 there is no strongest antenna. ``strongest`` has no code for none, and the first weight set has no antenna to put (2047, 0) on. The released search loads antenna 0's energy unconditionally, so it would report antenna 0 and start the iterations from it.
      - medium
-     - Acquisition runs on with 0000. Every weight is (0, 0) and ``WEIGHT0`` to ``WEIGHT3`` read 0, ``strongest`` reads 0, the result has peak and first path at lag 0, magnitude 0 and ``detected`` 0, and it is counted and numbered like any other. ``ENABLE`` alone stops collection. The rule and its reasons are in the change description, section No antenna enabled, and go into the interface description with the change.
+     - Acquisition runs on with 0000. Every weight is (0, 0) and ``WEIGHT0`` to ``WEIGHT3`` read 0, ``strongest`` reads 0, the result has peak and first path at lag 0, magnitude 0 and ``detected`` 0, and it is counted and numbered like any other. ``ENABLE`` alone stops collection. The rule and its reasons are in Lishui-ACQ antenna enable change, section No antenna enabled, and go into the interface description with the change.
      - Planned, not yet run: model test of mask 0000; fold 3 of bench run ``antenna_enable`` (result word, snapshot weights and ``RESULT_COUNT``).
