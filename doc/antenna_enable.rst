@@ -56,6 +56,11 @@ Two other entries of the interface description change in meaning only:
 * ``strongest`` in the result word (bits 38:37, also bits 6:5 of ``RESULT_HI``) is the enabled antenna with the largest energy, or 0 when no antenna is enabled.
 * ``WEIGHT0`` to ``WEIGHT3`` read 0 for an antenna that was disabled in the fold of the last estimate.
 
+The interface description will also state the exception for a mask of 0000 (the reasons are under No antenna enabled below).
+With ``ANTENNA_ENABLE`` at 0000 and ``ENABLE`` at 1, folds are still collected, processed and reported.
+Each such result has ``detected`` 0, ``strongest`` 0, peak and first path at lag 0 and peak magnitude 0, it is counted in ``RESULT_COUNT`` and has its sequence number, and ``WEIGHT0`` to ``WEIGHT3`` read 0 after it.
+To stop results, software clears ``ENABLE``.
+
 Function
 --------
 
@@ -83,6 +88,7 @@ Both are taken over the enabled antennas::
     s = the lowest a with m_a = 1 and R[a][a] = E
     S = max(0, bitlen(E) - 15)
 
+With no antenna enabled there is no ``s``, and ``strongest`` reports 0.
 Since the disabled energies are already 0, ``S`` is the released formula applied to the masked matrix.
 The choice of ``s`` is not, and it must be restricted to enabled antennas.
 On a fold whose enabled energies are all 0 (a fold of zero samples), a disabled antenna 0 would tie at 0 and win on the lowest index.
@@ -131,7 +137,7 @@ The combined response is 0 at every lag, so the peak is lag 0 (the first lag of 
 No lag passes CFAR, because ``0 > scale * 0`` is false, so ``detected`` is 0 for every CFAR and threshold setting and the first path is lag 0.
 Software that wants no results clears ``ENABLE``.
 
-We chose this over treating 0000 as acquisition disabled for three reasons.
+We chose this over treating 0000 as acquisition disabled.
 It is the general rule applied to four disabled antennas and needs no state of its own.
 ``ENABLE`` stays the only control of collection, so the fold controller, its configuration take and ``STATUS.ENABLED`` are not touched, and a mask change never starts or stops a fold or moves the fold alignment.
 The receiver keeps getting one result per fold.
@@ -144,6 +150,7 @@ Cases
 The table gives the expected results of the cases that the testbench will run (see Model and testbench below), fold by fold in one continuous stream.
 Folds 0 to 5 all carry the same data, fold 0 of the periodic case, so only the mask changes between them.
 Fold 6 is fold 0 of the dominant case and fold 7 is fold 1 of the levels case (every sample zero), each with its own case's configuration.
+Masks are written as ``ANTENNA_ENABLE[3:0]``, antenna 3 first, so fold 0 has antenna 2 disabled and its ``CTRL`` value is 0x000000B1.
 Weights are (I, Q) as ``WEIGHT0`` to ``WEIGHT3`` show them.
 The figures come from the released model's arithmetic (correlation, ``unit``, combiner and detector) with the rules above applied to the committed case data, and the changed model must reproduce them.
 
