@@ -231,7 +231,9 @@ Timing
 ------
 
 The mask belongs to the configuration set, so it follows the specification, section Configuration by fold, with no rule of its own.
-A ``CTRL`` write reaches the core as part of a pending set, and once ``STATUS.CONFIG_BUSY`` reads 0 after the write, the core holds that set.
+A ``CTRL`` write reaches the core as part of a pending set.
+Once a read of ``STATUS`` that starts after the write has completed shows ``CONFIG_BUSY`` at 0, the core holds that set.
+A read whose address phase overlaps the write's data phase can still show the flag from before the write.
 The pending set is taken at the next fold boundary, or at once while no fold has collected a sample.
 The fold that starts there is the first one collected, and so the first one processed, with the new mask.
 The fold that ends at that boundary, and every earlier one, is processed with the mask it was collected under, even though its estimate runs during the next fold.
@@ -263,7 +265,7 @@ register                            clock           scan chains  function
 
 That is 16 new flops, 4 on ``hclk`` and 12 on ``clk_core``.
 The estimator takes the mask from ``config_process`` at four points and needs no flops of its own for it: the lag input registers that build ``R``, the search for ``s``, the first weight set, and the weights that come out of the CORDIC.
-If timing to the estimator band later needs a local copy of the mask, those flops are gated ones and follow finding E1 of the design review.
+If timing to the estimator band later needs a local copy of the mask, its flops are placed and clocked by the rule of finding E1 in the design review, like the others.
 The combiner and the detector do not change.
 
 Model and testbench
@@ -273,6 +275,7 @@ The reference model gains the mask in its configuration, with 1111 as the defaul
 It writes ``CTRL`` as ``ENABLE`` plus the mask in bits 7:4 and reads both back from a write list.
 Its estimate takes the mask and applies the rules of the Function section: ``h`` zeroed for disabled antennas before the matrix, ``s`` and ``S`` over the enabled antennas, the first set, and the weights masked after ``unit`` in each iteration.
 Every case's ``config.hex`` is then written again with ``CTRL`` as 0x000000F1 instead of 0x00000001, and its ``expect.hex`` and ``info.txt`` must come out unchanged.
+For the workload case that is the only change, so the workload run, its results and its fold span stay as they are.
 The model's tests gain these checks:
 
 * With mask 1111 every committed case gives its released results (the existing case test).
@@ -293,10 +296,10 @@ And one new run, ``antenna_enable``, streams the new case without a gap.
 It writes each fold's mask at pair 200 of the fold before, which is a write in the middle of a fold and a mask change between two folds, and checks that ``CONFIG_BUSY`` has fallen at least 500 pairs before the boundary.
 It checks every result word exactly, and after each result the snapshot's ``WEIGHT0`` to ``WEIGHT3``, ``RESULT_LO``, ``RESULT_HI`` and ``RESULT_COUNT``, then ``ABORT_COUNT`` and ``DROP_COUNT`` at 0 at the end.
 Because every fold's mask differs from the one before, a mask taken one fold early or late gives a wrong result word.
-It also reads ``CTRL`` back after a write with every bit set (0x000000F1 expected).
+Fold 4's mask is written as 0xFFFFFFFF, and ``CTRL`` must then read back 0x000000F1.
 
 The sign-off bench allows at most twelve runs, and the bench has twelve.
-To make room, ``phases_dominant`` and ``wrap_levels_boundary`` become one run, ``cases``, with the same five cases back to back, and the workload run stays as it is.
+To make room, ``phases_dominant`` and ``wrap_levels_boundary`` become one run, ``cases``, with the same five cases back to back.
 Run 24's sign-off simulated the twelve runs in 9.5 s against the bench's limit of 40 s together, with 0.75 s for the workload's six folds and 0.85 s and 0.88 s for the two case runs.
 The new run has eight folds and should take about 1 s, so the bench stays well inside the limit.
 The merged run has thirteen folds and needs its watchdog raised to about 240 us of simulated time.
