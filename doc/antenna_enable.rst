@@ -141,7 +141,7 @@ We chose this over treating 0000 as acquisition disabled.
 It is the general rule applied to four disabled antennas and needs no state of its own.
 ``ENABLE`` stays the only control of collection, so the fold controller, its configuration take and ``STATUS.ENABLED`` are not touched, and a mask change never starts or stops a fold or moves the fold alignment.
 The receiver keeps getting one result per fold.
-In release 1.3 no estimate gives a weight of 0, because ``unit`` never returns (0, 0), and the weights read 0 only before the first result after a reset.
+In release 1.3 no estimate gives a weight of 0, because ``unit`` never returns (0, 0), and the weights read 0 only before the first estimate after a reset.
 So four ``WEIGHTn`` reading 0 while ``RESULT_COUNT`` is not 0 tell software that no antenna was enabled, which also shows up software that still writes ``CTRL`` as 0x00000001.
 
 Cases
@@ -156,7 +156,7 @@ The figures come from the released model's arithmetic (correlation, ``unit``, co
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 26 7 36 5 15 6
+   :widths: 5 24 7 34 4 14 6 6
 
    * - fold
      - input and ``ANTENNA_ENABLE``
@@ -165,12 +165,14 @@ The figures come from the released model's arithmetic (correlation, ``unit``, co
      - S
      - peak, first path, magnitude
      - detected
+     - ``RESULT_COUNT``
    * - 0
      - periodic, 1011: one antenna disabled
      - 0
      - (2047, -7) (557, -1970) (0, 0) (719, 1916)
      - 14
      - 347, 335, 6797
+     - 1
      - 1
    * - 1
      - periodic, 1110: the strongest disabled
@@ -179,6 +181,7 @@ The figures come from the released model's arithmetic (correlation, ``unit``, co
      - 14
      - 347, 336, 5670
      - 1
+     - 2
    * - 2
      - periodic, 0100: a single antenna enabled
      - 2
@@ -186,6 +189,7 @@ The figures come from the released model's arithmetic (correlation, ``unit``, co
      - 14
      - 347, 336, 1860
      - 1
+     - 3
    * - 3
      - periodic, 0000: no antenna enabled
      - 0
@@ -193,6 +197,7 @@ The figures come from the released model's arithmetic (correlation, ``unit``, co
      - 0
      - 0, 0, 0
      - 0
+     - 4
    * - 4
      - periodic, 1111: all enabled, as release 1.3
      - 0
@@ -200,6 +205,7 @@ The figures come from the released model's arithmetic (correlation, ``unit``, co
      - 14
      - 347, 336, 8698
      - 1
+     - 5
    * - 5
      - periodic, 0001: only the strongest enabled
      - 0
@@ -207,6 +213,7 @@ The figures come from the released model's arithmetic (correlation, ``unit``, co
      - 14
      - 347, 336, 2481
      - 1
+     - 6
    * - 6
      - dominant, 1101: the dominant antenna disabled
      - 3
@@ -214,6 +221,7 @@ The figures come from the released model's arithmetic (correlation, ``unit``, co
      - 9
      - 500, 500, 415
      - 1
+     - 7
    * - 7
      - levels fold 1, 1110: all energies 0
      - 1
@@ -221,10 +229,11 @@ The figures come from the released model's arithmetic (correlation, ``unit``, co
      - 0
      - 0, 0, 0
      - 0
+     - 8
 
 With all four antennas enabled, fold 6 gives strongest 1 and ``S`` = 13, and fold 7 gives strongest 0 with (2047, 0) on every antenna.
 Fold 4 equals the released result of the periodic case.
-``RESULT_COUNT`` counts every fold, fold 3 included, so it reads ``k + 1`` once fold ``k``'s result is in the snapshot.
+``RESULT_COUNT`` counts every fold, fold 3 included, and the last column gives it once fold ``k``'s result is in the snapshot.
 ``ABORT_COUNT`` and ``DROP_COUNT`` stay 0 while the receiver is ready, because the mask neither aborts nor delays a fold.
 
 Timing
@@ -238,9 +247,30 @@ The pending set is taken at the next fold boundary, or at once while no fold has
 The fold that starts there is the first one collected, and so the first one processed, with the new mask.
 The fold that ends at that boundary, and every earlier one, is processed with the mask it was collected under, even though its estimate runs during the next fold.
 
-For example, a write in the middle of fold 4 that has cleared ``CONFIG_BUSY`` before fold 4 ends changes nothing in fold 4's result, and fold 5 is the first result with the new mask.
 A transfer takes at most 8 ``hclk`` cycles (40 ns), and a set that has not reached the core when the fold ends, or reaches it in the cycle where the core takes the pending one, waits for the following boundary.
-So a write in the last 40 ns or so of a fold may first apply one fold later, and the testbench writes each mask well inside a fold to stay out of that window.
+The cases of a mask change are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - write of a new mask
+     - first fold processed with it
+     - folds before it
+   * - in the middle of fold k, ``CONFIG_BUSY`` low before fold k ends
+     - k + 1
+     - fold k and every earlier fold keep their own mask, including fold k - 1, whose estimate may run while the write arrives
+   * - in the last 40 ns or so of fold k
+     - k + 1 or k + 2, and which one is free
+     - as above
+   * - while no fold has collected a sample (``ENABLE`` 0, or after a gap or a reset of the sample stream)
+     - the next fold to start
+     - folds already finished keep their own mask
+   * - two writes within one fold
+     - the last one that is pending at the boundary
+     - an earlier pending set is replaced and never used
+
+The testbench writes each mask well inside a fold to stay out of the window at the boundary.
 
 The status snapshot shows the new mask only through its results.
 ``WEIGHT0`` to ``WEIGHT3`` hold the last finished estimate, so they change when the estimate of the first fold with the new mask ends, which is shortly before that fold's result leaves (the combining and CFAR passes, at most 1,220 cycles).
