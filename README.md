@@ -63,6 +63,7 @@ Commits after `e13c125` change documents and records only, so `make signoff` of 
 - Setup margin fell from +52.8 ps (run 23) to +34.4 ps on the same input path (`res_ready` into `u_detect.spare_data`), and hold at FF from +7.4 to +5.7 ps. Both pass; what grew on that path was not traced.
 - The static drop peaks where a clk_core trunk buffer (BUFx24) sits at the first site of a row beside the fold 1 and 2 column (run record "Hand-off views and IR-drop maps", section "IR-drop maps of run 24"). It is within the limit and was left.
 - `make check-sdc` (not in CI) flags the inverters on the fold adders' kept prefix nets in the synthesized netlist, which the floorplan stage removes; it was not changed.
+- A per-antenna enable mask (`CTRL[7:4]`, planned as an ECO on this release) is specified and its written specification reviewed (Lishui-ACQ antenna enable change; Design review, sections Antenna enable change and Review of the antenna enable specification). Nothing of it is implemented: no RTL, model, testbench, ECO script or sign-off configuration exists yet, and release 1.3 has no such field.
 - The specification's planned size of about 52,000 cells is exceeded (89,695 after synthesis) for the reasons given in the specification, section Size; the locked ceiling of 104,000 holds.
 
 ## Hand-off views
@@ -97,7 +98,7 @@ It also needs OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW
 | constraints/ | one SDC per mode |
 | flow/ | synthesis settings and our own floorplan, scan, power-grid, placement, clock-tree, routing and finishing stages |
 | signoff/ | the sign-off configuration and the specification's locked limits |
-| doc/ | specification (plan.rst), interface, design review, scan and clock control |
+| doc/ | specification (plan.rst), interface, design review, scan and clock control, the planned antenna enable change |
 | runs/ | run table, run records, the sign-off figures (signoff.csv) and the layout pictures |
 | scripts/ | CI, the floorplan and scan check, the clock-tree report, the register-name report, the sign-off verdict reader and the whole sign-off with the project's own checks |
 
