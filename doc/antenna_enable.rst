@@ -10,6 +10,7 @@ None of this is implemented in release 1.3.
 The released block has no such field, and the interface description and the specification still describe the released block.
 This page gives the change as those two documents will read once it is made, and the cases, timing and verification that the RTL will be written against.
 We plan to make it as an ECO on the routed database of release 1.3, and the review of that plan is in Design review, section Antenna enable change.
+Release 1.3 keeps its RTL, model, case generator, case files and testbench as they are, and every change on this page goes into the ECO's patch (see Model and testbench).
 
 Registers
 ---------
@@ -115,7 +116,11 @@ Each of the three iterations then masks the new weights after ``unit``::
 
 The mask has to come after ``unit``, because ``unit(0, 0)`` is (2047, 0), and a disabled antenna, whose ``rho`` is always 0, would otherwise get full weight.
 An enabled antenna whose ``rho`` is 0 still gets (2047, 0), as in release 1.3.
-The estimator runs every row of every iteration whatever the mask, so its length and the processing schedule do not change.
+The estimator runs every row of every iteration whatever the mask.
+Only its scale step changes length.
+That step takes one pass of about six cycles for each bit of ``S``, and ``S`` now comes from the enabled antennas alone, so a mask can only shorten the estimate.
+In the Cases table below, fold 6 takes four scale passes fewer than with all four antennas enabled (``S`` of 9 against 13), and fold 3 takes fourteen fewer (0 against 14).
+Because ``S`` over the enabled antennas never exceeds ``S`` over all four, the estimate is never longer than in release 1.3 and the processing schedule still holds.
 
 Combiner and detector
 ~~~~~~~~~~~~~~~~~~~~~
@@ -298,14 +303,26 @@ The estimator takes the mask from ``config_process`` at four points and needs no
 If timing to the estimator band later needs a local copy of the mask, its flops are placed and clocked by the rule of finding E1 in the design review, like the others.
 The combiner and the detector do not change.
 
+The mask is declared as ``antenna_enable``, the first field of ``acq_config_t``, ahead of ``enable``, and ``CONFIG_DEFAULT`` gains 1111 at its head in the same way.
+The released structure is 339 bits wide with ``enable`` at bit 338, so the mask takes bits 342:339 and every released bit keeps its index.
+This matters because synthesis keeps each configuration flop under its register name and bit index (``u_regs.config_pending[54]`` is a code bit), and both the RTL comparison in sign-off and the ECO's patch pair registers by those names.
+Declared after ``detect``, the mask would move every bit of the four registers up by four, and all 1,356 released flops would pair with another bit's logic.
+Declared after ``enable``, it would move ``enable`` from bit 338 to bit 342 instead.
+
 Model and testbench
 -------------------
+
+``make signoff`` must go on rebuilding and signing off release 1.3 from its own RTL, model, case generator, case files and testbench.
+So the changes in this section go into the ECO's patch along with the RTL change, and make applies the patch to a copy of the tree.
+The ECO has its own sign-off configuration, which names the patched testbench and its twelve runs.
+The released files stay exactly as they are, and the 1.3 level keeps its testbench and its run names.
 
 The reference model gains the mask in its configuration, with 1111 as the default.
 It writes ``CTRL`` as ``ENABLE`` plus the mask in bits 7:4 and reads both back from a write list.
 Its estimate takes the mask and applies the rules of the Function section: ``h`` zeroed for disabled antennas before the matrix, ``s`` and ``S`` over the enabled antennas, the first set, and the weights masked after ``unit`` in each iteration.
-Every case's ``config.hex`` is then written again with ``CTRL`` as 0x000000F1 instead of 0x00000001, and its ``expect.hex`` and ``info.txt`` must come out unchanged.
+In the copy, every case's ``config.hex`` and the second configuration of the ``config_change`` case (``config_b.hex``) are written again with ``CTRL`` as 0x000000F1 instead of 0x00000001, and every ``expect.hex`` and ``info.txt`` must come out unchanged.
 For the workload case that is the only change, so the workload run, its results and its fold span stay as they are.
+Left at 0x00000001, ``config_b.hex`` would run fold 2 of ``config_change`` with mask 0000 and give a zero result.
 The model's tests gain these checks:
 
 * With mask 1111 every committed case gives its released results (the existing case test).
@@ -319,17 +336,20 @@ The case generator writes one new case, ``antenna_enable``, with the eight folds
 Its ADC lines are the data of those folds, its ``config.hex`` sets the periodic case's configuration with mask 1011, and a list of register writes gives the new ``CTRL`` value for each of folds 1 to 5 and the whole configuration for folds 6 and 7, whose trims differ.
 ``info.txt`` gives each fold's strongest antenna, ``S`` and weights in the existing format, which the testbench reads for its weight checks.
 
-The testbench changes in three ways.
+The patched testbench differs from the released one in three ways.
 Its value of ``ID`` becomes 0x41435102, and its register image gives ``CTRL`` the reset value 0x000000F0 with bits 0 and 7:4 writable.
-Every ``CTRL`` write of 0x1 becomes 0xF1, and every check of ``CTRL`` after ``hresetn`` expects 0xF0, which touches the runs ``reset_bus``, ``reset_all``, ``reset_config`` and ``config_change``.
+Every ``CTRL`` write of 0x1 becomes 0xF1, and every check of ``CTRL`` after ``hresetn`` expects 0xF0.
+The two checks of ``CTRL`` after ``rst_core_n`` (the first read after the reset in ``reset_core``, and the first read after ``rst_core_n`` in a transfer in ``reset_all``) expect the value last written, which is now 0xF1.
+This touches the runs ``reset_core``, ``reset_bus``, ``reset_all``, ``reset_config`` and ``config_change``.
+The random ``CTRL`` write in the history of ``reset_all`` keeps its random mask, because no result of that history is checked.
 And one new run, ``antenna_enable``, streams the new case without a gap.
 It writes each fold's mask at pair 200 of the fold before, which is a write in the middle of a fold and a mask change between two folds, and checks that ``CONFIG_BUSY`` has fallen at least 500 pairs before the boundary.
 It checks every result word exactly, and after each result the snapshot's ``WEIGHT0`` to ``WEIGHT3``, ``RESULT_LO``, ``RESULT_HI`` and ``RESULT_COUNT``, then ``ABORT_COUNT`` and ``DROP_COUNT`` at 0 at the end.
 Because every fold's mask differs from the one before, a mask taken one fold early or late gives a wrong result word.
 Fold 4's mask is written as 0xFFFFFFFF, and ``CTRL`` must then read back 0x000000F1.
 
-The sign-off bench allows at most twelve runs, and the bench has twelve.
-To make room, ``phases_dominant`` and ``wrap_levels_boundary`` become one run, ``cases``, with the same five cases back to back.
+The sign-off bench allows at most twelve runs, and the released bench has twelve.
+To make room, the patched bench merges ``phases_dominant`` and ``wrap_levels_boundary`` into one run, ``cases``, with the same five cases back to back.
 Run 24's sign-off simulated the twelve runs in 9.5 s against the bench's limit of 40 s together, with 0.75 s for the workload's six folds and 0.85 s and 0.88 s for the two case runs.
 The new run has eight folds and should take about 1 s, so the bench stays well inside the limit.
 The merged run has thirteen folds and needs its watchdog raised to about 240 us of simulated time.

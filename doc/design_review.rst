@@ -146,20 +146,20 @@ A1 to A4 are its findings, none of the fixes is made yet, and every test and run
    * - A1
      - The change is planned as an ECO on the routed database of release 1.3, so the released RTL and bench must stay as they are for ``make signoff`` to rebuild and sign off that level. Section Model and testbench changes the bench itself, with ``ID`` 0x41435102, ``CTRL`` reset 0xF0 and the merge of ``phases_dominant`` and ``wrap_levels_boundary`` into ``cases``. On the unchanged 1.3 RTL, ``reset_bus`` then reads ``ID`` as 0x41435101 and ``CTRL`` as 0 after ``hresetn``, and fails, and R2 and D1 above cite runs that no longer exist.
      - medium
-     - The bench, model and case generator changes go into the ECO's patch, which make applies to a copy, and the ECO's own sign-off configuration names the patched bench with its twelve runs. The 1.3 level keeps its bench and its run names. The regenerated case files can serve both, because release 1.3 ignores ``CTRL`` bits 7:4 and its bench compares only bit 0.
+     - The bench, model and case generator changes go into the ECO's patch, which make applies to a copy, and the ECO's own sign-off configuration names the patched bench with its twelve runs. The 1.3 level keeps its bench and its run names. The regenerated case files can serve both, because release 1.3 ignores ``CTRL`` bits 7:4 and its bench compares only bit 0. Lishui-ACQ antenna enable change now states this in section Model and testbench, and puts the case files in the patch too, so the released ones stay unchanged.
      - Planned, not yet run: one ``make signoff`` with both levels, the 1.3 bench passing on the 1.3 RTL and netlists, and the patched bench, ``antenna_enable`` and ``cases`` included, on the patched RTL and the ECO netlist.
    * - A2
      - Synthesis keeps every configuration flop under its RTL name with its bit index in ``acq_config_t`` (``u_regs.config_pending[54]`` is a code bit), and both sign-off's RTL comparison and the ECO's patch pair registers by those names. The page does not say where the four mask bits go. Declared after ``detect``, they shift every bit of ``config_registers``, ``config_pending``, ``active`` and ``config_process`` up by four, so all 1,356 released flops of those registers pair with another bit's logic. Declared after ``enable``, they move ``enable`` from bit 338 to bit 342. In release 1.2 the search for unpaired registers already took that comparison past its time limit.
      - medium
-     - Declare ``antenna_enable`` as the first field of ``acq_config_t``, ahead of ``enable``, so that it takes bits 342:339 and every released bit keeps its index, and extend ``CONFIG_DEFAULT`` the same way. Section Implementation states this.
+     - Declare ``antenna_enable`` as the first field of ``acq_config_t``, ahead of ``enable``, so that it takes bits 342:339 and every released bit keeps its index, and extend ``CONFIG_DEFAULT`` the same way. Lishui-ACQ antenna enable change, section Implementation, now states this with the reason.
      - Planned, not yet run: the patched synthesis's register names compared with the 1.3 netlist (16 added, none removed or renamed); sign-off's RTL comparison of the ECO netlist with every register paired by name.
    * - A3
      - Two bench checks read ``CTRL`` after ``rst_core_n`` and expect 0x1 (the first read after the reset in ``reset_core``, and the first read after ``rst_core_n`` in a transfer in ``reset_all``). They are neither writes of 0x1 nor checks after ``hresetn``, so the stated edits leave them, and they fail once the runs write 0xF1. ``reset_core`` is missing from the list of touched runs. The second configuration of the ``config_change`` case (``config_b.hex``) also writes ``CTRL`` as 0x00000001 and is not named among the case files that change. Left so, fold 2 of ``config_change`` runs with mask 0000 and reports a zero result.
      - low
-     - Every read of ``CTRL`` after ``rst_core_n`` expects the value last written (0xF1), ``reset_core`` joins the touched runs, and ``config_b.hex`` is generated again with the other case files. The random ``CTRL`` write in the history of ``reset_all`` may keep its random mask, because no result of that history is checked.
+     - Every read of ``CTRL`` after ``rst_core_n`` expects the value last written (0xF1), ``reset_core`` joins the touched runs, and ``config_b.hex`` is generated again with the other case files. The random ``CTRL`` write in the history of ``reset_all`` may keep its random mask, because no result of that history is checked. Lishui-ACQ antenna enable change, section Model and testbench, now lists these changes.
      - Planned, not yet run: the patched bench's ``reset_core``, ``reset_all``, ``reset_config`` and ``config_change`` runs; a search of the case files and the bench for every ``CTRL`` value, each checked against the mask that its run expects.
    * - A4
      - Section Iterations says that the estimator's length does not change with the mask. Its scale step runs one pass of about six cycles for each bit of ``S``, and ``S`` now follows the enabled antennas, so the estimate gets shorter. Fold 6 of the Cases table takes four passes fewer (``S`` of 9 against 13 with all four antennas), and fold 3 fourteen fewer (``S`` of 0 against 14).
      - low
-     - State that only the scale step changes, by one pass for each bit that ``S`` falls. Since ``S`` over the enabled antennas never exceeds ``S`` over all four, the estimate is never longer than in release 1.3 and the processing schedule holds.
+     - State that only the scale step changes, by one pass for each bit that ``S`` falls. Since ``S`` over the enabled antennas never exceeds ``S`` over all four, the estimate is never longer than in release 1.3 and the processing schedule holds. Lishui-ACQ antenna enable change, section Iterations, now says this with the figures of folds 6 and 3.
      - Planned, not yet run: the RTL assertion that each iteration ends within 1,017 cycles; the fold span of each fold of ``antenna_enable`` printed and held to 16,282 cycles.
