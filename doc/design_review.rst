@@ -132,7 +132,7 @@ Review of the antenna enable specification
 ------------------------------------------
 
 The written specification of the antenna enable (Lishui-ACQ antenna enable change) was reviewed before any of its RTL, by working concrete cases through it and recomputing its figures with the reference model's arithmetic.
-A1 to A4 are its findings, none of the fixes is made yet, and every test and run in the last column is planned and has not been run.
+A1 to A4 are its findings. Their fixes are written into the change's specification, none is implemented, and every test and run in the last column is planned and has not been run.
 
 .. list-table::
    :header-rows: 1
