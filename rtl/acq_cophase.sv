@@ -6,11 +6,6 @@
 // a search pass finds the strongest antenna and further passes shift R down to
 // 16 bits. Each of the three iterations then forms rho = R' w one antenna row
 // at a time on the same multipliers and turns every rho into a unit weight.
-//
-// A disabled antenna (antenna_enable, the mask of the fold being estimated) is
-// zeroed at the lag input, so its row and column of R are 0, it is never the
-// strongest antenna, and its weight is 0 after every iteration. The mask acts
-// on register outputs only, so that the change is a gate on each of them.
 module acq_cophase
   import acq_pkg::*;
 (
@@ -22,7 +17,6 @@ module acq_cophase
   input  logic [9:0]       lag_index,
   input  logic [3:0][31:0] lag_data,
   input  logic             corr_done,
-  input  logic [3:0]       antenna_enable,
   output logic             busy,
   output logic             done,
   output weight_t [3:0]    weight,
@@ -63,15 +57,6 @@ module acq_cophase
       for (int a = 0; a < 4; a++) begin
         lag[a] <= lag_data[a];
       end
-    end
-  end
-
-  // a disabled antenna's lag is 0 as the matrix is built
-  complex16_t lag_enabled [4];
-
-  always_comb begin
-    for (int a = 0; a < 4; a++) begin
-      lag_enabled[a] = antenna_enable[a] ? lag[a] : '0;
     end
   end
 
@@ -386,8 +371,8 @@ module acq_cophase
       conjugate = 1'b0;
       for (int s = 0; s < 5; s++) begin
         logic [1:0] other;
-        first_lag |= {32{slot[s]}} & lag_enabled[FIRST[10*u+2*s+:2]];
-        second_lag |= {32{slot[s]}} & lag_enabled[SECOND[10*u+2*s+:2]];
+        first_lag |= {32{slot[s]}} & lag[FIRST[10*u+2*s+:2]];
+        second_lag |= {32{slot[s]}} & lag[SECOND[10*u+2*s+:2]];
         other = (row == FIRST[10*u+2*s+:2]) ? SECOND[10*u+2*s+:2] : FIRST[10*u+2*s+:2];
         if (row == FIRST[10*u+2*s+:2] || row == SECOND[10*u+2*s+:2]) begin
           in_row |= slot[s];
@@ -502,18 +487,6 @@ module acq_cophase
     end
   end
 
-  // A disabled antenna's energy is 0, so a largest energy above 0 belongs to an
-  // enabled antenna and the search's choice stands. When the largest is 0, the
-  // strongest is the lowest enabled antenna, or 0 when none is enabled.
-  logic       maximum_zero;
-  logic [1:0] lowest_enabled;
-  logic [1:0] best_enabled;
-
-  assign maximum_zero = maximum == '0;
-  assign lowest_enabled[0] = ~antenna_enable[0] & (antenna_enable[1] | ~antenna_enable[2] & antenna_enable[3]);
-  assign lowest_enabled[1] = ~antenna_enable[0] & ~antenna_enable[1] & (antenna_enable[2] | antenna_enable[3]);
-  assign best_enabled = maximum_zero ? lowest_enabled : best;
-
   always_ff @(posedge clk) begin
     if (reset || pass_start) begin
       scale_needed <= 1'b0;
@@ -597,16 +570,8 @@ module acq_cophase
   );
 
   // New weights queue up here until the iteration ends. The first set puts
-  // 1.0 on the strongest antenna. A disabled antenna's new weight is 0, since
-  // unit(0, 0) is 1.0.
+  // 1.0 on the strongest antenna.
   weight_t next [4];
-  weight_t next_enabled [4];
-
-  always_comb begin
-    for (int a = 0; a < 4; a++) begin
-      next_enabled[a] = antenna_enable[a] ? next[a] : '0;
-    end
-  end
 
   always_ff @(posedge queue_clock) begin
     next[3] <= unit_weight;
@@ -618,12 +583,12 @@ module acq_cophase
   always_ff @(posedge current_clock) begin
     for (int a = 0; a < 4; a++) begin
       if (phase == PHASE_LOAD) begin
-        current[a].i <= (best_enabled == 2'(a)) ? 12'd2047 : 12'd0;
+        current[a].i <= (best == 2'(a)) ? 12'd2047 : 12'd0;
         current[a].q <= '0;
         current_conjugate[a] <= '0;
       end else begin
-        current[a] <= next_enabled[a];
-        current_conjugate[a] <= -next_enabled[a].q;
+        current[a] <= next[a];
+        current_conjugate[a] <= -next[a].q;
       end
     end
   end
@@ -642,7 +607,7 @@ module acq_cophase
       for (int a = 0; a < 4; a++) begin
         weight[a] <= current[a];
       end
-      strongest <= best_enabled;
+      strongest <= best;
     end
   end
 

@@ -25,9 +25,7 @@ package acq_pkg;
   } detect_config_t;
 
   // one configuration as the core takes it; chip k of the code is code[2k+1:2k]
-  // The antenna mask comes first, so that every other field keeps the bit index it had before the mask.
   typedef struct packed {
-    logic [3:0]      antenna_enable;
     logic            enable;
     trim_t [3:0]     trim;
     logic [253:0]    code;
