@@ -10,7 +10,11 @@ THREADS ?= 4
 # routed database that the fillers start from, 8_eco for the ECO stage's result
 export ROUTED ?= 8_route
 
-export BUILD := build/lishui_acq
+# Release 1.3 is built in FROZEN. Its antenna enable ECO is built in ECO by the same rules, through a recursive
+# make with BUILD=$(ECO), which starts from the frozen routed database.
+FROZEN := build/lishui_acq
+ECO := build/lishui_acq_eco
+export BUILD := $(FROZEN)
 export FLOW_HOME
 
 PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -29,7 +33,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
 .PHONY: all synth floorplan scan pdn place cts route eco finish gds views views-fault views-fault-case signoff \
-	power-sources ci-place check-floorplan check-sdc unit-cells image image-routed pictures chains clean FORCE
+	power-sources ci-place check-floorplan check-sdc unit-cells image image-routed pictures chains clean FORCE \
+	eco-src eco-synth eco-layout eco-views
 
 all: gds
 
@@ -47,12 +52,13 @@ gds: $(BUILD)/final.gds
 # stage inputs
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they change, so a stage
 # runs again when the content of its inputs changes, whatever their dates.
-$(BUILD)/%.inputs: FORCE
+%.inputs: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@echo '$(SETTINGS)' >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+ifneq ($(BUILD),$(ECO))
 $(BUILD)/synth.inputs: SETTINGS = CORR_COLUMNS=$(CORR_COLUMNS)
 $(BUILD)/synth.inputs: $(RTL) flow/config.mk flow/synth_canonicalize.tcl constraints/func.sdc
 $(BUILD)/floorplan.inputs: $(BUILD)/synth.v $(SETUP) flow/floorplan.tcl
@@ -67,6 +73,7 @@ $(BUILD)/route.inputs: $(BUILD)/7_cts.odb $(SETUP) flow/parasitics.tcl flow/timi
 	constraints/func.sdc
 $(BUILD)/eco.inputs: $(BUILD)/8_route.odb $(SETUP) $(TYPICAL_LIBS) flow/parasitics.tcl flow/timing.tcl \
 	flow/extract.tcl flow/eco_timing.tcl flow/eco.tcl constraints/func.sdc
+endif
 $(BUILD)/eco_route.inputs: $(BUILD)/8_eco_place.odb $(BUILD)/8_eco_nets.txt flow/eco_timing.tcl flow/eco_route.tcl
 $(BUILD)/finish.inputs: $(BUILD)/$(ROUTED).odb $(SETUP) flow/finish.tcl
 $(BUILD)/gds.inputs: $(BUILD)/final.odb
@@ -74,10 +81,18 @@ $(BUILD)/gds.inputs: $(BUILD)/final.odb
 # sequential libraries
 # The clock gates' falling-edge arc loses its enable condition, as in sign-off's timer, so that a gate held open
 # passes both edges.
-$(BUILD)/lib/%.lib: $(PLATFORM_LIB)/%.lib
-	@mkdir -p $(@D)
-	perl -0pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $< > $@
+define sequential_copy
+@mkdir -p $(@D)
+perl -0pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $< > $@
+endef
 
+$(BUILD)/lib/%.lib: $(PLATFORM_LIB)/%.lib
+	$(sequential_copy)
+
+$(ECO)/lib/%.lib: $(PLATFORM_LIB)/%.lib
+	$(sequential_copy)
+
+ifneq ($(BUILD),$(ECO))
 # synthesis
 # ORFS remakes its copy of the ABC clock period only when the SDC's date changes, so it is removed first.
 $(BUILD)/synth.v: $(BUILD)/synth.inputs
@@ -127,6 +142,14 @@ $(BUILD)/8_route.odb: $(BUILD)/route.inputs
 $(BUILD)/8_eco_place.odb $(BUILD)/8_eco_nets.txt &: $(BUILD)/eco.inputs
 	DATABASE=$(BUILD)/8_route.odb SPEF=$(BUILD)/8_route.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/8_extract.log
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/8_eco.log
+
+else
+# The ECO folder has no synthesis of the checkout's RTL and no layout stages up to routing. Its netlist is the
+# synthesis of the patched copy (below), and its layout starts from the frozen routed database.
+$(addprefix $(BUILD)/,2_floorplan.odb 3_scan.odb 4_pdn.odb 5_place.odb 7_cts.odb 8_route.odb) unit-cells:
+	@echo "$@: not made in $(ECO), whose layout starts from $(FROZEN)/8_route.odb"
+	@exit 1
+endif
 
 # A routing session that stops on DRT-1231, or ends with markers against old nets, adds the nets to rip up to
 # 8_eco_extra_nets.txt and ends with status 2. It then starts again from the placed database, six times at most.
@@ -289,6 +312,64 @@ chains: $(BUILD)/chains.txt
 $(BUILD)/chains.txt: $(BUILD)/final.odb scripts/chains.tcl
 	DATABASE=$(BUILD)/final.odb CHAINS=$@ $(OPENROAD) scripts/chains.tcl 2>&1 | tee $(BUILD)/chains.log
 
-# whole sign-off of the routed block and the project's own checks
-signoff: $(BUILD)/final.gds $(BUILD)/chains.txt views pictures image-routed
+# antenna enable ECO
+# The change to the RTL, model, testbench and cases is eco/antenna_enable.patch, applied to a copy of the
+# checkout in $(ECO)/src. The copy is synthesized with the frozen settings, and flow/antenna_eco.sh changes the
+# frozen routed database. Everything after that runs the rules above in a recursive make with BUILD=$(ECO).
+ECO_PATCH := eco/antenna_enable.patch
+ECO_SOURCES := rtl tb model tests design.json
+ECO_COPY := $(addprefix $(ECO)/src/,patch.log rtl.sha256 design.json)
+ECO_RTL := $(abspath $(ECO)/src/rtl)
+ECO_ORFS_WORK := $(abspath $(ECO)/orfs)
+ECO_ORFS_RESULTS := $(ECO_ORFS_WORK)/results/asap7/lishui_acq/base
+ECO_SETUP := $(subst $(BUILD)/lib/,$(ECO)/lib/,$(SETUP))
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) ROUTED=8_eco
+
+eco-src: $(ECO_COPY) $(ECO)/design.json
+eco-synth: $(ECO)/synth.v $(ECO)/flops.txt
+
+$(ECO)/src.inputs: $(shell find $(ECO_SOURCES) -type f -not -path '*/__pycache__/*') $(ECO_PATCH)
+$(ECO)/design.inputs: $(ECO)/src/design.json scripts/eco_design.py
+# The setting is private, since the copy's own stamp is made as a prerequisite of this one.
+$(ECO)/synth.inputs: private SETTINGS = CORR_COLUMNS=$(CORR_COLUMNS)
+$(ECO)/synth.inputs: $(ECO)/src/rtl.sha256 flow/config.mk flow/synth_canonicalize.tcl constraints/func.sdc
+$(ECO)/flops.inputs: $(FROZEN)/synth.v $(ECO)/synth.v scripts/eco_flops.sh
+$(ECO)/antenna_eco.inputs: $(FROZEN)/8_route.odb $(ECO)/synth.v $(ECO_SETUP) $(wildcard flow/antenna_eco*) \
+	flow/eco_timing.tcl flow/parasitics.tcl flow/timing.tcl flow/extract.tcl $(wildcard constraints/*.sdc)
+
+# The patch must apply exactly, since it was written against release 1.3.
+$(ECO_COPY) &: $(ECO)/src.inputs
+	rm -rf $(ECO)/src
+	mkdir -p $(ECO)/src
+	cp -r $(ECO_SOURCES) $(ECO)/src/
+	patch -d $(ECO)/src -p1 --force --fuzz=0 --no-backup-if-mismatch < $(ECO_PATCH) | tee $(ECO)/src/patch.log
+	cd $(ECO)/src && sha256sum rtl/*.sv > rtl.sha256
+
+$(ECO)/design.json: $(ECO)/design.inputs
+	python3 scripts/eco_design.py $(ECO)/src/design.json $(ECO)/src > $@
+
+# The ORFS settings are the frozen ones, with the copy's RTL in place of rtl/.
+$(ECO)/synth.v: $(ECO)/synth.inputs
+	rm -f $(ECO_ORFS_RESULTS)/clock_period.txt
+	$(ORFS) WORK_HOME=$(ECO_ORFS_WORK) \
+	  VERILOG_FILES="$(ECO_RTL)/acq_pkg.sv $$(LC_ALL=C ls $(ECO_RTL)/*.sv | grep -v /acq_pkg.sv | tr '\n' ' ')" \
+	  do-yosys-canonicalize do-yosys
+	cp $(ECO_ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(ECO_ORFS_WORK)/reports/asap7/lishui_acq/base/synth_stat.txt $(ECO)/synth_stat.txt
+
+# Sign-off and the ECO pair registers by name, so every frozen flop must keep its name in the new synthesis.
+$(ECO)/flops.txt: $(ECO)/flops.inputs
+	bash scripts/eco_flops.sh $(FROZEN)/synth.v $(ECO)/synth.v | tee $@
+
+$(ECO)/8_eco_place.odb $(ECO)/8_eco_nets.txt $(ECO)/scan_chains_cts.tsv &: $(ECO)/antenna_eco.inputs
+	BUILD=$(ECO) FROZEN=$(FROZEN) THREADS=$(THREADS) bash flow/antenna_eco.sh 2>&1 | tee $(ECO)/8_antenna_eco.log
+
+eco-layout: $(FROZEN)/8_route.odb eco-synth
+	+$(ECO_MAKE) $(ECO)/final.gds $(ECO)/chains.txt
+
+eco-views: eco-layout
+	+$(ECO_MAKE) views pictures image-routed
+
+# whole sign-off of both routed blocks and the project's own checks
+signoff: $(BUILD)/final.gds $(BUILD)/chains.txt views pictures image-routed eco-views $(ECO)/design.json
 	THREADS=$(THREADS) RECORD=$(RECORD) bash scripts/signoff.sh
