@@ -3,9 +3,11 @@
 set -u
 cd "$(dirname "$0")/.."
 
-database=${DATABASE:-build/lishui_acq/final.odb}
-scratch=${SCRATCH:-build/clock_report}
-report=${REPORT:-build/lishui_acq/clock_report.txt}
+export BUILD=${BUILD:-build/lishui_acq}
+database=${DATABASE:-$BUILD/final.odb}
+export SCRATCH=${SCRATCH:-build/clock_report}
+scratch=$SCRATCH
+report=${REPORT:-$BUILD/clock_report.txt}
 modes="func shift capture"
 corners="slow fast"
 mkdir -p "$scratch" "$(dirname "$report")"

@@ -62,7 +62,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 } elseif {$routed} {
   # OpenRCX leaves a .totCap file in the working folder, so it runs in this session's own scratch folder.
   set repository [pwd]
-  set scratch $repository/build/clock_report/${mode}_$corner
+  set scratch [file normalize [expr {[info exists ::env(SCRATCH)] ? $::env(SCRATCH) : "build/clock_report"}]]/${mode}_$corner
   file mkdir $scratch
   cd $scratch
   define_process_corner -ext_model_index 0 X

@@ -1,54 +1,65 @@
 #!/usr/bin/env bash
-# Whole sign-off of the routed block and the project's own checks, one verdict line each
+# Whole sign-off of release 1.3 and of its antenna enable ECO, and the project's own checks on each
 set -u
 cd "$(dirname "$0")/.."
 threads=${THREADS:-8}
 out=build/signoff_checks
 mkdir -p $out
-rm -f $out/*.result
+rm -f $out/*/*.result
 
+# One line each: verdict, configuration, check, time and the last line of the check's log.
 check() {
-  local name=$1
-  shift
+  local name=$1 item=$2
+  shift 2
+  local log=$out/$name/$item.log
   local start=$SECONDS
-  if "$@" > $out/$name.log 2>&1; then
-    echo "PASS $name ($((SECONDS - start)) s)" | tee $out/$name.result
-  else
-    echo "FAIL $name ($((SECONDS - start)) s): $(grep -v '^\s*$' $out/$name.log | tail -n 1)" | tee $out/$name.result
+  local verdict=FAIL
+  if "$@" > $log 2>&1; then
+    verdict=PASS
   fi
+  echo "$verdict $name $item ($((SECONDS - start)) s): $(grep -v '^\s*$' $log | tail -n 1)" | tee $out/$name/$item.result
 }
 
 # signoff exits 0 on OPEN as well, so only the verdict SIGNOFF PASS counts here (scripts/signoff_verdict.sh; its
 # cases are tests/cases/verdict). RECORD=1 writes the run's figures into runs/signoff.csv, so that the record check
 # compares the run with itself; a release run does this, and its csv is committed with the run's record.
 whole_signoff() {
-  signoff run signoff/lishui_acq.toml -j "$threads" ${RECORD:+--record} > $out/signoff_run.log 2>&1
+  local configuration=$1 log=$2
+  signoff run $configuration -j "$threads" ${RECORD:+--record} > $log 2>&1
   local status=$?
-  cat $out/signoff_run.log
-  [ $status -eq 0 ] && bash scripts/signoff_verdict.sh $out/signoff_run.log
+  cat $log
+  [ $status -eq 0 ] && bash scripts/signoff_verdict.sh $log
 }
 
 # Icarus prints its own line after the verdict, so the verdict is repeated for the summary.
 capture_simulation() {
-  rm -rf $out/occ
-  OCC_BUILD=$PWD/$out/occ bash tests/occ/run.sh
+  local build=$1 work=$2
+  rm -rf $work
+  BUILD=$build OCC_BUILD=$PWD/$work bash tests/occ/run.sh
   local status=$?
-  grep -x 'OCC PASS\|OCC FAIL' $out/occ/acq_occ_tb.log
+  grep -x 'OCC PASS\|OCC FAIL' $work/acq_occ_tb.log
   return $status
 }
 
 routed_floorplan() {
-  DATABASE=build/lishui_acq/final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+  DATABASE=$1/final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 }
 
-check signoff whole_signoff
-check scan_shift sh tests/scan/run.sh build/lishui_acq/final.v build/lishui_acq/scan_chains_cts.tsv
-check reset_x bash tests/reset_x/run.sh
-check occ_capture capture_simulation
-check clock_tree bash scripts/clock_report.sh
-check floorplan routed_floorplan
+# the frozen release first, then the ECO on its database
+for level in "lishui_acq build/lishui_acq signoff/lishui_acq.toml" \
+  "lishui_acq-eco build/lishui_acq_eco signoff/lishui_acq_eco.toml"; do
+  read -r name build configuration <<< "$level"
+  work=$out/$name
+  mkdir -p $work
+  check $name signoff whole_signoff $configuration $work/signoff_run.log
+  check $name scan_shift env SCAN_WORK=$work/scan sh tests/scan/run.sh $build/final.v $build/scan_chains_cts.tsv
+  check $name reset_x env BUILD=$build RESET_WORK=$work/reset_x bash tests/reset_x/run.sh
+  check $name occ_capture capture_simulation $build $work/occ
+  check $name clock_tree env BUILD=$build SCRATCH=$work/clock_report bash scripts/clock_report.sh
+  check $name floorplan routed_floorplan $build
+done
 
-passed=$(grep -c '^PASS' $out/*.result | awk -F: '{sum += $2} END {print sum}')
-failed=$(grep -c '^FAIL' $out/*.result | awk -F: '{sum += $2} END {print sum}')
+passed=$(cat $out/*/*.result | grep -c '^PASS')
+failed=$(cat $out/*/*.result | grep -c '^FAIL')
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,8 +1,9 @@
 #!/bin/sh
-# Scan shift simulation of a stitched netlist in Icarus (arguments: netlist, chain list)
+# Scan shift simulation of a stitched netlist in Icarus (arguments: netlist, chain list; by default those of BUILD)
 cd "$(dirname "$0")/../.."
-netlist=${1:-${SCAN_NETLIST:-build/lishui_acq/final.v}}
-chains=${2:-${SCAN_CHAINS:-build/lishui_acq/scan_chains.tsv}}
+build=${BUILD:-build/lishui_acq}
+netlist=${1:-${SCAN_NETLIST:-$build/final.v}}
+chains=${2:-${SCAN_CHAINS:-$build/scan_chains.tsv}}
 work=${SCAN_WORK:-build/tb/scan/shift}
 mkdir -p "$work"
 rm -f "$work/shift.log"
