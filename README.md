@@ -19,7 +19,7 @@ The build took 2 h 7 min on eight threads, of which the whole sign-off took 34 m
 It is built at full size from a clean checkout to GDS and the hand-off views by `make signoff`: synthesis that keeps every register's RTL name, scan chains stitched by placement, a scan-enable tree, designed clock trees, test-mode hold repair, routing, fillers, GDS, views and pictures, then `signoff run signoff/lishui_acq.toml` in func, shift and capture and the project's own checks.
 
 Figures below come from run 24 in the table of Runs, and runs/signoff.csv holds its figures.
-Commits after `e13c125` change documents and records only, so `make signoff` of the current commit runs run 24's flow.
+Commits after `e13c125` leave the inputs of every frozen stage as they were, so `make` of the current commit rebuilds run 24's database. They add documents, records and the build and sign-off of the antenna enable ECO (see Building and testing).
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -63,7 +63,7 @@ Commits after `e13c125` change documents and records only, so `make signoff` of 
 - Setup margin fell from +52.8 ps (run 23) to +34.4 ps on the same input path (`res_ready` into `u_detect.spare_data`), and hold at FF from +7.4 to +5.7 ps. Both pass; what grew on that path was not traced.
 - The static drop peaks where a clk_core trunk buffer (BUFx24) sits at the first site of a row beside the fold 1 and 2 column (run record "Hand-off views and IR-drop maps", section "IR-drop maps of run 24"). It is within the limit and was left.
 - `make check-sdc` (not in CI) flags the inverters on the fold adders' kept prefix nets in the synthesized netlist, which the floorplan stage removes; it was not changed.
-- A per-antenna enable mask (`CTRL[7:4]`, planned as an ECO on this release) is specified and its written specification reviewed (Lishui-ACQ antenna enable change; Design review, sections Antenna enable change and Review of the antenna enable specification). Nothing of it is implemented: no RTL, model, testbench, ECO script or sign-off configuration exists yet, and release 1.3 has no such field.
+- A per-antenna enable mask (`CTRL[7:4]`, planned as an ECO on this release) is specified and its written specification reviewed (Lishui-ACQ antenna enable change; Design review, sections Antenna enable change and Review of the antenna enable specification). Release 1.3 has no such field. The RTL change is in eco/antenna_enable.patch, and its synthesis adds exactly the 16 mask flops. The model, testbench and case changes are not in the patch yet, so the ECO's bench fails and stands in signoff/pending. flow/antenna_eco.sh, the layout change, is not written, so no ECO layout exists and lishui_acq-eco has not been signed off.
 - The specification's planned size of about 52,000 cells is exceeded (89,695 after synthesis) for the reasons given in the specification, section Size; the locked ceiling of 104,000 holds.
 
 ## Hand-off views
@@ -96,11 +96,12 @@ It also needs OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW
 | tests/occ/, tests/reset_x/, tests/scan/ | four-state simulations of the clock controllers, of the reset and of scan shift |
 | tests/faults/ | deliberate faults that the project's own checks must catch |
 | constraints/ | one SDC per mode |
+| eco/ | the antenna enable change to the RTL, as a patch on release 1.3 |
 | flow/ | synthesis settings and our own floorplan, scan, power-grid, placement, clock-tree, routing and finishing stages |
-| signoff/ | the sign-off configuration and the specification's locked limits |
+| signoff/ | the sign-off configurations of release 1.3 and of its ECO, their shared tables and the specification's locked limits |
 | doc/ | specification (plan.rst), interface, design review, scan and clock control, the planned antenna enable change |
 | runs/ | run table, run records, the sign-off figures (signoff.csv) and the layout pictures |
-| scripts/ | CI, the floorplan and scan check, the clock-tree report, the register-name report, the sign-off verdict reader and the whole sign-off with the project's own checks |
+| scripts/ | CI, the floorplan and scan check, the clock-tree report, the register-name report, the sign-off verdict reader, the whole sign-off with the project's own checks, and the ECO's design.json and flop comparison |
 
 ## Building and testing
 
@@ -109,13 +110,24 @@ It also needs OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW
     make views          # the hand-off views of the final database (make signoff builds them too)
     make signoff        # the whole sign-off run and the project's own checks, a verdict line each
     make eco            # the routed ECO stage, off the default chain; ROUTED=8_eco builds the GDS from it
+    make eco-src        # the antenna enable patch applied to a copy in build/lishui_acq_eco/src, and its design.json
+    make eco-synth      # synthesis of the patched copy, and its flops against the frozen synthesis
+    make eco-layout     # flow/antenna_eco.sh on the frozen routed database, then ECO routing, fillers, GDS and chains
+    make eco-views      # the ECO's hand-off views and pictures
     make pictures       # the routed block's cells by unit and its clk_core tree (make signoff draws them too)
     make check-floorplan
     bash .ci/run        # the CI checks; the last line is 'N passed, N failed'
 
 `bash .ci/run` is the test command.
 It runs `signoff run signoff/lishui_acq.toml --only lock,design,bench,coverage,mutants`, the model checks, the sign-off verdict reader on its seven cases, the capture and reset simulations, the flow through placement with its scan chains, `signoff run --early` on the placed database, the floorplan and scan check, and the scan shift simulation on the placed netlist with its rejected broken chain.
-`make signoff` runs `signoff run` whole and then the scan shift simulation on the routed netlist, the reset simulation, the clock-tree report and the floorplan check on the routed database (scripts/signoff.sh).
+`make signoff` runs `signoff run` whole and then the scan shift simulation on the routed netlist, the reset simulation, the capture simulation, the clock-tree report and the floorplan check on the routed database (scripts/signoff.sh), first for release 1.3 (signoff/lishui_acq.toml) and then for the antenna enable ECO (signoff/lishui_acq_eco.toml).
 Each stage is redone when the content of its inputs changes.
+
+The antenna enable change is built as an ECO of release 1.3, which stays in build/lishui_acq.
+make applies eco/antenna_enable.patch to a copy of rtl/, tb/, model/, tests/ and design.json in build/lishui_acq_eco/src, writes a design.json that points into the copy (scripts/eco_design.py), and synthesizes the copy with the frozen settings.
+The layout starts from build/lishui_acq/8_route.odb, and the stages after flow/antenna_eco.sh are the frozen ones, run by a recursive make with `BUILD=build/lishui_acq_eco ROUTED=8_eco`.
+That make refuses synthesis of rtl/ and every stage from floorplan to routing in the ECO folder.
+The ECO's configuration includes the same limits and tables (signoff/lishui_acq.common.toml) and keeps release 1.3's pins, pin order and outline in its [frozen] table.
+CI builds the patched copy and runs `signoff run signoff/lishui_acq_eco.toml --only design,bench`, which takes about a minute.
 `bash .ci/run` on fresh clones of commit `e13c125` (run 24's commit, beside run 24) and of `135e3de` (its records) gave 13 passed, 0 failed each, in about 24 minutes, with an empty HOME.
 `python3 scripts/register_names.py NETLIST.v` lists the RTL registers without a flip-flop of the same name, and the other way round.
