@@ -23,9 +23,14 @@ check() {
 # signoff exits 0 on OPEN as well, so only the verdict SIGNOFF PASS counts here (scripts/signoff_verdict.sh; its
 # cases are tests/cases/verdict). RECORD=1 writes the run's figures into runs/signoff.csv, so that the record check
 # compares the run with itself; a release run does this, and its csv is committed with the run's record.
+# RECORD=NAME records that configuration alone, as the first run of a new one must.
 whole_signoff() {
-  local configuration=$1 log=$2
-  signoff run $configuration -j "$threads" ${RECORD:+--record} > $log 2>&1
+  local name=$1 configuration=$2 log=$3
+  local record=""
+  if [[ ${RECORD:-} == 1 || ${RECORD:-} == "$name" ]]; then
+    record=--record
+  fi
+  signoff run $configuration -j "$threads" $record > $log 2>&1
   local status=$?
   cat $log
   [ $status -eq 0 ] && bash scripts/signoff_verdict.sh $log
@@ -51,7 +56,7 @@ for level in "lishui_acq build/lishui_acq signoff/lishui_acq.toml" \
   read -r name build configuration <<< "$level"
   work=$out/$name
   mkdir -p $work
-  check $name signoff whole_signoff $configuration $work/signoff_run.log
+  check $name signoff whole_signoff $name $configuration $work/signoff_run.log
   check $name scan_shift env SCAN_WORK=$work/scan sh tests/scan/run.sh $build/final.v $build/scan_chains_cts.tsv
   check $name reset_x env BUILD=$build RESET_WORK=$work/reset_x bash tests/reset_x/run.sh
   check $name occ_capture capture_simulation $build $work/occ
