@@ -127,7 +127,11 @@ The antenna enable change is built as an ECO of release 1.3, which stays in buil
 make applies eco/antenna_enable.patch to a copy of rtl/, tb/, model/, tests/ and design.json in build/lishui_acq_eco/src, writes a design.json that points into the copy (scripts/eco_design.py), and synthesizes the copy with the frozen settings.
 The layout starts from build/lishui_acq/8_route.odb, and the stages after flow/antenna_eco.sh are the frozen ones, run by a recursive make with `BUILD=build/lishui_acq_eco ROUTED=8_eco`.
 That make refuses synthesis of rtl/ and every stage from floorplan to routing in the ECO folder.
+`make eco-synth` also compares the flops of both syntheses by name (build/lishui_acq_eco/flops.txt) and fails if a frozen register is missing.
+The current patch adds exactly the 16 mask flops (`u_regs.config_registers`, `u_regs.config_pending`, `u_fold_ctrl.active` and `u_fold_ctrl.config_process`, bits 339 to 342).
+Note that Yosys also gives `u_cophase.current[0][11]` to `u_cophase.current[3][11]` another suffix (`$_SDFF_PN0_` in place of `$_SDFF_PP0_`), because the first weight set now starts from the strongest enabled antenna, and the frozen layout keeps their old instance names.
 The ECO's configuration includes the same limits and tables (signoff/lishui_acq.common.toml) and keeps release 1.3's pins, pin order and outline in its [frozen] table.
+Its first whole run has no figures in runs/signoff.csv to compare with, so it is run as `make signoff RECORD=lishui_acq-eco`.
 CI builds the patched copy and runs `signoff run signoff/lishui_acq_eco.toml --only design,bench`, which takes about a minute.
 `bash .ci/run` on fresh clones of commit `e13c125` (run 24's commit, beside run 24) and of `135e3de` (its records) gave 13 passed, 0 failed each, in about 24 minutes, with an empty HOME.
 `python3 scripts/register_names.py NETLIST.v` lists the RTL registers without a flip-flop of the same name, and the other way round.
