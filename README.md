@@ -129,7 +129,7 @@ The layout starts from build/lishui_acq/8_route.odb, and the stages after flow/a
 That make refuses synthesis of rtl/ and every stage from floorplan to routing in the ECO folder.
 `make eco-synth` also compares the flops of both syntheses by name (build/lishui_acq_eco/flops.txt) and fails if a frozen register is missing.
 The current patch adds exactly the 16 mask flops (`u_regs.config_registers`, `u_regs.config_pending`, `u_fold_ctrl.active` and `u_fold_ctrl.config_process`, bits 339 to 342).
-Note that Yosys also gives `u_cophase.current[0][11]` to `u_cophase.current[3][11]` another suffix (`$_SDFF_PN0_` in place of `$_SDFF_PP0_`), because the first weight set now starts from the strongest enabled antenna, and the frozen layout keeps their old instance names.
+Note that Yosys also gives `u_cophase.current[0][11]` to `u_cophase.current[3][11]` another suffix (`$_SDFF_PN0_` in place of `$_SDFF_PP0_`), because the mask changes the logic in front of them, and the frozen layout keeps their old instance names.
 The ECO's configuration includes the same limits and tables (signoff/lishui_acq.common.toml) and keeps release 1.3's pins, pin order and outline in its [frozen] table.
 Its first whole run has no figures in runs/signoff.csv to compare with, so it is run as `make signoff RECORD=lishui_acq-eco`.
 CI builds the patched copy and runs `signoff run signoff/lishui_acq_eco.toml --only design,bench`, which takes about a minute.
