@@ -6,17 +6,18 @@ The antenna enable lets software take any of the four antennas out of the co-pha
 A disabled antenna is never chosen as the strongest antenna, its weight is (0, 0) in every estimator iteration and in the combiner, and the matrix scale ``S`` is taken from the enabled antennas alone.
 Its ingest, trim, fold and correlation run as before and its channel response is still written, so enabling it again takes effect at a fold boundary without any restart.
 
-None of this is implemented in release 1.3.
-The released block has no such field, and the interface description and the specification still describe the released block.
-This page gives the change as those two documents will read once it is made, and the cases, timing and verification that the RTL will be written against.
-We plan to make it as an ECO on the routed database of release 1.3, and the review of that plan is in Design review, section Antenna enable change.
-Release 1.3 keeps its RTL, model, case generator, case files and testbench as they are, and every change on this page goes into the ECO's patch (see Model and testbench).
+The change is implemented as the ECO that makes release 1.4, a scripted change on the routed database of release 1.3.
+Release 1.3 stays buildable and signed off as the frozen design, with its own RTL, model, case generator, case files and testbench.
+Every change on this page is in the ECO's patch, which the build applies to a copy of the tree, and the ECO has its own sign-off configuration (see Model and testbench).
+The interface description and the specification describe release 1.4 and say where release 1.3 differs.
+This page keeps the reasons for the change, its cases and timing, and how it is verified.
+The review of the ECO is in Design review, section Antenna enable change.
 
 Registers
 ---------
 
 Only ``ID`` and ``CTRL`` change.
-Their rows in the register map of the interface description (section AHB-Lite registers) will read:
+Their rows in the register map of the interface description (section AHB-Lite registers) read:
 
 =========  ==========  ====  ==========  ==================================================
 address    name        type  reset       fields
@@ -41,13 +42,13 @@ bits   ``ID`` field     value       meaning
 7:0    revision         0x02        revision of the register interface
 =====  ===============  ==========  ==================================================================
 
-The interface description gives ``ID`` only as a fixed identification.
-Read byte by byte, the released value 0x41435101 is ``ACQ`` followed by 0x01, and we take that low byte as the revision of the register interface, which is 1 in release 1.3.
-The changed block reads revision 2, which is how software tells the two apart.
+Release 1.3 gave ``ID`` only as a fixed identification.
+Read byte by byte, its value 0x41435101 is ``ACQ`` followed by 0x01, and we take that low byte as the revision of the register interface, which is 1 in release 1.3.
+Release 1.4 reads revision 2, which is how software tells the two apart.
 On a block with revision 1, bits 7:4 of ``CTRL`` read 0 and ignore writes, as every unlisted field does.
 
 ``CTRL`` is written as a whole word, so every write sets the mask along with ``ENABLE``.
-Software written for release 1.3 that enables acquisition with 0x00000001 therefore disables every antenna on the changed block (see No antenna enabled below).
+Software written for release 1.3 that enables acquisition with 0x00000001 therefore disables every antenna on release 1.4 (see No antenna enabled below).
 It must write 0x000000F1 for all four antennas, or read ``CTRL`` and keep bits 7:4.
 ``hresetn`` returns ``CTRL`` to 0x000000F0, which is acquisition disabled with all four antennas enabled.
 
@@ -57,7 +58,7 @@ Two other entries of the interface description change in meaning only:
 * ``strongest`` in the result word (bits 38:37, also bits 6:5 of ``RESULT_HI``) is the enabled antenna with the largest energy, or 0 when no antenna is enabled.
 * ``WEIGHT0`` to ``WEIGHT3`` read 0 for an antenna that was disabled in the fold of the last estimate.
 
-The interface description will also state the exception for a mask of 0000 (the reasons are under No antenna enabled below).
+The interface description also states the exception for a mask of 0000 (the reasons are under No antenna enabled below).
 With ``ANTENNA_ENABLE`` at 0000 and ``ENABLE`` at 1, folds are still collected, processed and reported.
 Each such result has ``detected`` 0, ``strongest`` 0, peak and first path at lag 0 and peak magnitude 0, it is counted in ``RESULT_COUNT`` and has its sequence number, and ``WEIGHT0`` to ``WEIGHT3`` read 0 after it.
 To stop results, software clears ``ENABLE``.
@@ -152,12 +153,12 @@ So four ``WEIGHTn`` reading 0 while ``RESULT_COUNT`` is not 0 tell software that
 Cases
 -----
 
-The table gives the expected results of the cases that the testbench will run (see Model and testbench below), fold by fold in one continuous stream.
+The table gives the expected results of the case that the testbench runs (see Model and testbench below), fold by fold in one continuous stream.
 Folds 0 to 5 all carry the same data, fold 0 of the periodic case, so only the mask changes between them.
 Fold 6 is fold 0 of the dominant case and fold 7 is fold 1 of the levels case (every sample zero), each with its own case's configuration.
 Masks are written as ``ANTENNA_ENABLE[3:0]``, antenna 3 first, so fold 0 has antenna 2 disabled and its ``CTRL`` value is 0x000000B1.
 Weights are (I, Q) as ``WEIGHT0`` to ``WEIGHT3`` show them.
-The figures come from the released model's arithmetic (correlation, ``unit``, combiner and detector) with the rules above applied to the committed case data, and the changed model must reproduce them.
+The figures come from the released model's arithmetic (correlation, ``unit``, combiner and detector) with the rules above applied to the committed case data, and the changed model reproduces them exactly.
 
 .. list-table::
    :header-rows: 1
@@ -313,7 +314,7 @@ Model and testbench
 -------------------
 
 ``make signoff`` must go on rebuilding and signing off release 1.3 from its own RTL, model, case generator, case files and testbench.
-So the changes in this section go into the ECO's patch along with the RTL change, and make applies the patch to a copy of the tree.
+So the changes in this section are in the ECO's patch along with the RTL change, and make applies the patch to a copy of the tree.
 The ECO has its own sign-off configuration, which names the patched testbench and its twelve runs.
 The released files stay exactly as they are, and the 1.3 level keeps its testbench and its run names.
 
