@@ -87,10 +87,10 @@ Strongest antenna and scale
 Both are taken over the enabled antennas::
 
     E = max over a with m_a = 1 of R[a][a]         (0 when no antenna is enabled)
-    s = the lowest a with m_a = 1 and R[a][a] = E
+    s = the lowest a with m_a = 1 and R[a][a] = E  (0 when no antenna is enabled)
     S = max(0, bitlen(E) - 15)
 
-With no antenna enabled there is no ``s``, and ``strongest`` reports 0.
+With no antenna enabled, ``s`` is 0 and ``strongest`` reports 0.
 Since the disabled energies are already 0, ``S`` is the released formula applied to the masked matrix.
 The choice of ``s`` is not, and it must be restricted to enabled antennas.
 On a fold whose enabled energies are all 0 (a fold of zero samples), a disabled antenna 0 would tie at 0 and win on the lowest index.
@@ -104,10 +104,9 @@ By the Cauchy-Schwarz inequality ``E`` still bounds every enabled entry, and the
 Iterations
 ~~~~~~~~~~
 
-The first weight set starts from ``s`` only when an antenna is enabled::
+The first weight set starts from ``s``, as in release 1.3::
 
-    w_s = (2047, 0), w_a = (0, 0) for a != s       if some m_a = 1
-    w_a = (0, 0) for every a                       if no m_a = 1
+    w_s = (2047, 0), w_a = (0, 0) for a != s
 
 Each of the three iterations then masks the new weights after ``unit``::
 
@@ -117,6 +116,13 @@ Each of the three iterations then masks the new weights after ``unit``::
 
 The mask has to come after ``unit``, because ``unit(0, 0)`` is (2047, 0), and a disabled antenna, whose ``rho`` is always 0, would otherwise get full weight.
 An enabled antenna whose ``rho`` is 0 still gets (2047, 0), as in release 1.3.
+
+The first set itself is not masked.
+With mask 0000, ``s`` is 0, so that set has (2047, 0) on antenna 0 rather than all zeros.
+``R'`` is then all zero, so every ``rho`` is 0, and the mask after ``unit`` zeroes every weight in the first iteration.
+Every output (the weights, ``strongest`` and the result) is as the Cases table gives it.
+We leave the first set unmasked because the change is made as gates on register outputs of the routed database, and masking it would need a gate inside the synthesized decode of ``best == a``.
+
 The estimator runs every row of every iteration whatever the mask.
 Only its scale step changes length.
 That step takes one pass of about six cycles for each bit of ``S``, and ``S`` now comes from the enabled antennas alone, so a mask can only shorten the estimate.
@@ -300,7 +306,20 @@ register                            clock           scan chains  function
 ==================================  ==============  ===========  ==============================
 
 That is 16 new flops, 4 on ``hclk`` and 12 on ``clk_core``.
-The estimator takes the mask from ``config_process`` at four points and needs no flops of its own for it: the lag input registers that build ``R``, the search for ``s``, the first weight set, and the weights that come out of the CORDIC.
+The estimator (``acq_cophase``) takes the mask from ``config_process`` and needs no flops of its own for it.
+It gates three register outputs, and its search for the largest energy is unchanged:
+
+=====================  ========================================================================
+register output        with the mask
+=====================  ========================================================================
+``lag[a]``             zeroed for a disabled antenna before the matrix is built
+``next[a]``            the queued new weights, zeroed as they load the current weights (the
+                       queue's own shift is not masked)
+``best``               replaced by ``best_enabled``, which drives ``strongest`` and the first set
+=====================  ========================================================================
+
+When the largest energy ``maximum`` is 0, ``best_enabled`` is the lowest enabled antenna, or 0 when none is enabled.
+Otherwise it is the search's choice, which is then always an enabled antenna because the disabled energies are 0.
 If timing to the estimator band later needs a local copy of the mask, its flops are placed and clocked by the rule of finding E1 in the design review, like the others.
 The combiner and the detector do not change.
 
