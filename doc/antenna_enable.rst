@@ -340,7 +340,8 @@ The released files stay exactly as they are, and the 1.3 level keeps its testben
 The reference model gains the mask in its configuration, with 1111 as the default.
 It writes ``CTRL`` as ``ENABLE`` plus the mask in bits 7:4 and reads both back from a write list.
 Its estimate takes the mask and applies the rules of the Function section: ``h`` zeroed for disabled antennas before the matrix, ``s`` and ``S`` over the enabled antennas, the first set, and the weights masked after ``unit`` in each iteration.
-In the copy, every case's ``config.hex`` and the second configuration of the ``config_change`` case (``config_b.hex``) are written again with ``CTRL`` as 0x000000F1 instead of 0x00000001, and every ``expect.hex`` and ``info.txt`` must come out unchanged.
+With mask 0000 the model starts from a first set of all zeros instead of (2047, 0) on antenna 0, which gives the same first iteration and the same outputs.
+In the copy, every case's ``config.hex`` and the second configuration of the ``config_change`` case (``config_b.hex``) are written again with ``CTRL`` as 0x000000F1 instead of 0x00000001, and every ``expect.hex`` and ``info.txt`` comes out unchanged.
 For the workload case that is the only change, so the workload run, its results and its fold span stay as they are.
 Left at 0x00000001, ``config_b.hex`` would run fold 2 of ``config_change`` with mask 0000 and give a zero result.
 The model's tests gain these checks:
@@ -351,6 +352,8 @@ The model's tests gain these checks:
 * A fold of zero samples with mask 1110 gives strongest 1.
 * The figures of the Cases table come out exactly.
 * ``CTRL`` makes a register round trip with bits 7:4 set, and bits 3:1 and 31:8 read back as 0.
+
+The model's tests pass (23 passed, 0 failed), and each new check was seen to fail on a deliberately broken copy of the model.
 
 The case generator writes one new case, ``antenna_enable``, with the eight folds of the Cases table.
 Its ADC lines are the data of those folds, its ``config.hex`` sets the periodic case's configuration with mask 1011, and a list of register writes gives the new ``CTRL`` value for each of folds 1 to 5 and the whole configuration for folds 6 and 7, whose trims differ.
@@ -369,7 +372,11 @@ Because every fold's mask differs from the one before, a mask taken one fold ear
 Fold 4's mask is written as 0xFFFFFFFF, and ``CTRL`` must then read back 0x000000F1.
 
 The sign-off bench allows at most twelve runs, and the released bench has twelve.
-To make room, the patched bench merges ``phases_dominant`` and ``wrap_levels_boundary`` into one run, ``cases``, with the same five cases back to back.
-Run 24's sign-off simulated the twelve runs in 9.5 s against the bench's limit of 40 s together, with 0.75 s for the workload's six folds and 0.85 s and 0.88 s for the two case runs.
-The new run has eight folds and should take about 1 s, so the bench stays well inside the limit.
-The merged run has thirteen folds and needs its watchdog raised to about 240 us of simulated time.
+To make room, the patched bench merges ``phases_dominant`` and ``wrap_levels_boundary`` into one run, ``cases``, with the same five cases back to back, and raises its watchdog to 250 us of simulated time for the thirteen folds.
+The run ``antenna_enable`` also holds each fold's span, from its last pair at the ADC port to its result, to 16,282 cycles.
+
+On the patched RTL, sign-off's design and bench checks pass all twelve runs of the patched bench.
+They took 11.3 s together against the limit of 40 s, with 1.61 s for ``cases`` and 1.25 s for ``antenna_enable`` (run 24 took 9.5 s for the released twelve, with 0.85 s and 0.88 s for the two case runs that ``cases`` replaces).
+The fold spans of ``antenna_enable`` were 13,559 to 14,042 cycles.
+These results are on the RTL.
+Gate-level runs on the ECO netlist and the rest of the ECO's sign-off are not among them.
