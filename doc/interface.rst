@@ -2,6 +2,8 @@ Lishui-ACQ interface
 ====================
 
 This page gives what the block does at its ports and registers, fully enough to verify it from.
+It describes release 1.4, which adds a per-antenna enable mask to release 1.3 (Lishui-ACQ antenna enable change).
+Release 1.3, the frozen design, reads ``ID`` as 0x41435101 and has no mask (see AHB-Lite registers).
 The arithmetic of a result is in the specification, from its section Correlator to its section Combiner and detector.
 
 Ports
@@ -66,7 +68,7 @@ bits      field                 meaning
 19:10     ``peak_lag``          lag of the largest combined magnitude, 0 to 1015
 35:20     ``peak_magnitude``    magnitude at the peak, saturated to 65,535
 36        ``detected``          the peak passes CFAR and the peak threshold
-38:37     ``strongest``         antenna with the largest energy
+38:37     ``strongest``         enabled antenna with the largest energy, 0 with none enabled
 47:39     ``sequence_number``   count of finished folds since ``rst_core_n``, mod 512
 ========  ====================  ========================================================
 
@@ -86,31 +88,31 @@ Unmapped addresses read 0 and ignore writes.
 Reads complete without wait states.
 A write to a configuration register while a configuration transfer is in flight is held with ``hreadyout`` low until the transfer ends, at most 8 ``hclk`` cycles.
 
-=========  ==================  ====  =========  =============================================================
-address    name                type  reset      fields
-=========  ==================  ====  =========  =============================================================
-0x000      ``ID``              RO    0x41435101 fixed identification
-0x004      ``CTRL``            RW    0          [0] ``ENABLE``: acquisition enabled
-0x008      ``STATUS``          RO    0          see below
-0x00C      ``CFAR``            RW    0x00203022 [1:0] ``TRAIN``, [6:4] ``GUARD``, [15:8] ``SCALE``, [22:16] ``WINDOW``
-0x010      ``THRESHOLD``       RW    0x40       [15:0] ``PEAK_THRESHOLD``
-0x020      ``TRIM0``           RW    0          antenna 0: [5:0] I offset, [13:8] Q offset, signed
-0x024      ``TRIM1``           RW    0          antenna 1, as ``TRIM0``
-0x028      ``TRIM2``           RW    0          antenna 2, as ``TRIM0``
-0x02C      ``TRIM3``           RW    0          antenna 3, as ``TRIM0``
-0x040      ``CODE0``           RW    0          chips 0 to 15, chip 16i+k in bits 2k+1:2k
-...        ...                 RW    0          ...
-0x05C      ``CODE7``           RW    0          chips 112 to 126; bits 31:30 read 0
-0x080      ``WEIGHT0``         RO    0          antenna 0 weight: [11:0] I, [27:16] Q, signed
-0x084      ``WEIGHT1``         RO    0          antenna 1 weight
-0x088      ``WEIGHT2``         RO    0          antenna 2 weight
-0x08C      ``WEIGHT3``         RO    0          antenna 3 weight
-0x090      ``RESULT_LO``       RO    0          bits 31:0 of the last result word
-0x094      ``RESULT_HI``       RO    0          [15:0] bits 47:32 of the last result word, [31] a result has been seen
-0x0A0      ``RESULT_COUNT``    RO    0          [15:0] results produced since ``rst_core_n``, saturating
-0x0A4      ``ABORT_COUNT``     RO    0          [15:0] folds aborted since ``rst_core_n``, saturating
-0x0A8      ``DROP_COUNT``      RO    0          [15:0] results dropped at the port since ``rst_core_n``, saturating
-=========  ==================  ====  =========  =============================================================
+=========  ==================  ====  ==========  =============================================================
+address    name                type  reset       fields
+=========  ==================  ====  ==========  =============================================================
+0x000      ``ID``              RO    0x41435102  [31:8] block code, [7:0] revision
+0x004      ``CTRL``            RW    0xF0        [0] ``ENABLE``, [7:4] ``ANTENNA_ENABLE``
+0x008      ``STATUS``          RO    0           see below
+0x00C      ``CFAR``            RW    0x00203022  [1:0] ``TRAIN``, [6:4] ``GUARD``, [15:8] ``SCALE``, [22:16] ``WINDOW``
+0x010      ``THRESHOLD``       RW    0x40        [15:0] ``PEAK_THRESHOLD``
+0x020      ``TRIM0``           RW    0           antenna 0: [5:0] I offset, [13:8] Q offset, signed
+0x024      ``TRIM1``           RW    0           antenna 1, as ``TRIM0``
+0x028      ``TRIM2``           RW    0           antenna 2, as ``TRIM0``
+0x02C      ``TRIM3``           RW    0           antenna 3, as ``TRIM0``
+0x040      ``CODE0``           RW    0           chips 0 to 15, chip 16i+k in bits 2k+1:2k
+...        ...                 RW    0           ...
+0x05C      ``CODE7``           RW    0           chips 112 to 126; bits 31:30 read 0
+0x080      ``WEIGHT0``         RO    0           antenna 0 weight: [11:0] I, [27:16] Q, signed
+0x084      ``WEIGHT1``         RO    0           antenna 1 weight
+0x088      ``WEIGHT2``         RO    0           antenna 2 weight
+0x08C      ``WEIGHT3``         RO    0           antenna 3 weight
+0x090      ``RESULT_LO``       RO    0           bits 31:0 of the last result word
+0x094      ``RESULT_HI``       RO    0           [15:0] bits 47:32 of the last result word, [31] a result has been seen
+0x0A0      ``RESULT_COUNT``    RO    0           [15:0] results produced since ``rst_core_n``, saturating
+0x0A4      ``ABORT_COUNT``     RO    0           [15:0] folds aborted since ``rst_core_n``, saturating
+0x0A8      ``DROP_COUNT``      RO    0           [15:0] results dropped at the port since ``rst_core_n``, saturating
+=========  ==================  ====  ==========  =============================================================
 
 A chip is coded 00 for 0, 01 for +1 and 11 for -1, and 10 counts as 0.
 Fields not listed read 0 and ignore writes.
@@ -118,6 +120,47 @@ Fields not listed read 0 and ignore writes.
 ``STATUS`` holds [0] ``ENABLED`` (the core's active configuration has acquisition enabled), [1] ``BUSY`` (the core is processing a fold), [2] ``CONFIG_BUSY`` (a configuration transfer is in flight or waits to start) and [3] ``CORE_RESET`` (the core is in reset as seen from ``hclk``).
 
 The CFAR defaults give ``T = 8`` training cells on each side, ``G = 2`` guard cells, a scale of 6.0 and a first-path window of 32 lags.
+
+=====  ===================  =======  ============================================================
+bits   ``CTRL`` field       reset    meaning
+=====  ===================  =======  ============================================================
+0      ``ENABLE``           0        acquisition enabled
+7:4    ``ANTENNA_ENABLE``   1111     bit 4 + a set: antenna a takes part in the result
+=====  ===================  =======  ============================================================
+
+=====  ===============  ==========  ==================================
+bits   ``ID`` field     value       meaning
+=====  ===============  ==========  ==================================
+31:8   block code       0x414351    the letters ``ACQ`` in ASCII
+7:0    revision         0x02        revision of the register interface
+=====  ===============  ==========  ==================================
+
+Software tells the releases apart by the revision in ``ID``.
+Release 1.3, the frozen design, reads ``ID`` as 0x41435101 (revision 1) and has no antenna mask.
+There ``CTRL`` resets to 0 and its bits 7:4 read 0 and ignore writes, and every fold is processed as release 1.4 processes it with all four antennas enabled.
+
+``CTRL`` is written as a whole word, so every write sets the mask along with ``ENABLE``.
+Software written for release 1.3 that enables acquisition with 0x00000001 therefore disables every antenna on release 1.4.
+It must write 0x000000F1 for all four antennas, or read ``CTRL`` and keep bits 7:4.
+
+Antenna enable
+--------------
+
+Bit ``4 + a`` of ``CTRL`` enables antenna ``a``.
+Masks are written antenna 3 first, so mask 1011 has antenna 2 disabled and goes with a ``CTRL`` value of 0x000000B1 for acquisition enabled.
+A disabled antenna is still collected and correlated, but it is never reported as ``strongest``, its weight is (0, 0), and it adds nothing to the combined response.
+The mask is part of the configuration set, so it is taken at a fold boundary like the code and the trims (see Configuration transfer), and every fold is processed with the mask that it was collected under.
+Lishui-ACQ antenna enable change, section Timing, works through a mask written at each point of a fold.
+
+``strongest`` in the result word (bits 6:5 of ``RESULT_HI``) is the enabled antenna with the largest energy, the lowest on ties, or 0 when no antenna is enabled.
+``WEIGHT0`` to ``WEIGHT3`` hold the weights of the last finished estimate, and read 0 for an antenna that was disabled in the fold of that estimate.
+
+With ``ANTENNA_ENABLE`` at 0000 and ``ENABLE`` at 1, acquisition goes on.
+Every fold is still collected, processed and reported.
+Each such result has ``detected`` 0, ``strongest`` 0, peak and first path at lag 0 and peak magnitude 0.
+It is counted in ``RESULT_COUNT`` and has its sequence number, and ``WEIGHT0`` to ``WEIGHT3`` read 0 after it.
+To stop results, software clears ``ENABLE``.
+Lishui-ACQ antenna enable change, section No antenna enabled, gives the reasons for this rule.
 
 Configuration transfer
 ----------------------
