@@ -9,6 +9,10 @@ The architecture planned 52,000 cells, and Size below explains the measured coun
 This page is the block's specification.
 The port and register level behaviour that a testbench checks is in the interface description, and the bit-exact arithmetic below is what the reference model computes.
 
+It describes release 1.4, which adds a per-antenna enable mask as an ECO on the routed database of release 1.3 (Lishui-ACQ antenna enable change).
+Release 1.3, the frozen design, reads ``ID`` as 0x41435101 and has no mask, and its arithmetic is the one below with every antenna enabled.
+The sizes and layout figures on this page are those of release 1.3.
+
 Rates and the fold budget
 -------------------------
 
@@ -72,9 +76,13 @@ Configuration by fold
 The register side transfers the whole configuration to the core as one set (see the interface description).
 The core keeps the latest set as pending.
 At a fold boundary, or at once while no fold has collected a sample, the pending set becomes the active one and governs the next fold's collection (enable and offsets).
-When a fold finishes, its active set, including the code and detector settings, goes to processing along with the bank and stays there until that fold's result has left the detector.
+When a fold finishes, its active set, including the code, the antenna mask and the detector settings, goes to processing along with the bank and stays there until that fold's result has left the detector.
 So a fold is always processed with the settings under which it was collected.
 A configuration that disables acquisition is taken at the next fold boundary, and the fold that was finished there is still processed and reported.
+
+In the RTL a set is an ``acq_config_t``.
+Its first field is the antenna mask ``antenna_enable`` (``CTRL`` bits 7:4), at bits 342:339 above ``enable`` at bit 338.
+Every field of release 1.3 therefore keeps its bit index, and the configuration flops of the ECO pair by name with those of the frozen netlist (Lishui-ACQ antenna enable change, section Implementation).
 
 Correlator
 ----------
@@ -128,7 +136,12 @@ The estimator builds the Hermitian antenna correlation matrix from every valid l
 The sums are exact in 43-bit signed accumulators (each product is under 2^31 in magnitude and there are 1,016 lags).
 ``R[b][a]`` is ``conj(R[a][b])``.
 
-The strongest antenna ``s`` has the largest ``R[a][a]``, the lowest index on ties.
+Each fold carries the antenna mask of the set it was collected under, and ``m_a`` (bit ``4 + a`` of ``CTRL``) is 1 when antenna ``a`` is enabled.
+The estimator zeroes a disabled antenna's response at its lag input, so ``h_a`` above is 0 when ``m_a`` is 0, and that antenna's row and column of ``R``, its energy included, are 0.
+The enabled entries are the same sums as without the mask, and with every ``m_a`` at 1 the arithmetic is that of release 1.3.
+
+The strongest antenna ``s`` is the enabled antenna with the largest ``R[a][a]``, the lowest index on ties, and 0 when no antenna is enabled.
+Since the disabled energies are 0, a largest energy above 0 always belongs to an enabled antenna, and on a fold whose enabled energies are all 0 ``s`` is the lowest enabled antenna (1 with mask 1110).
 The matrix is then scaled to 16 bits by one shift for all entries::
 
     S = max(0, bitlen(max_a R[a][a]) - 15)
@@ -138,12 +151,17 @@ The matrix is then scaled to 16 bits by one shift for all entries::
 where ``bitlen(x)`` is the number of bits of ``x`` (0 for 0).
 Only the upper triangle is stored and shifted, and the lower one is its conjugate, so ``Im R'[b][a]`` is ``-(Im R[a][b] >> S)``.
 By the Cauchy-Schwarz inequality every stored component of ``R'`` then fits in signed 16 bits.
+``S`` thus comes from the enabled antennas alone, and a strong disabled antenna costs the others no precision.
 
 The weights start as ``w_s = (2047, 0)`` and ``w_a = (0, 0)`` for the other antennas.
 Three iterations follow, back to back, each with the weights of the previous one::
 
     rho_a = sum over b of R'[a][b] * w_b     (complex, exact)
-    w_a   = unit(rho_a)
+    w_a   = unit(rho_a)                      if m_a = 1
+    w_a   = (0, 0)                           if m_a = 0
+
+The mask comes after ``unit``, because ``unit(0, 0)`` is (2047, 0) and a disabled antenna's ``rho`` is always 0.
+The first set is not masked, so with no antenna enabled it has (2047, 0) on antenna 0, but ``R'`` is then all zero and the first iteration sets every weight to (0, 0).
 
 Since ``R[a][b] = sum over tau of conj(h_a) h_b``, ``rho_a`` equals the inner product of antenna ``a``'s response with the combined reference ``sum over b of w_b h_b``, and one iteration needs 16 complex multiply-adds instead of a pass over the 1,016 lags.
 Each iteration must end within 1,017 cycles, the length of one symbol.
@@ -207,6 +225,9 @@ The second pass combines the lags from ``P - W - G - T`` to ``P + G + T`` again,
 
 For example, with the peak at lag 3, a weaker path at lag 1011 and ``W = 32``, the window runs from lag 987 through 1015 and 0 to 3, and the first path is reported at lag 1011.
 
+A disabled antenna's weight is (0, 0), so the combined response is the exact sum over the enabled antennas.
+With no antenna enabled ``mag`` is 0 at every lag, so the peak and the first path are lag 0 with magnitude 0, and ``detected`` is 0 because no lag passes CFAR (``0 > scale * 0`` is false).
+
 The result word carries the first-path lag, the peak lag, the peak magnitude, the detection flag, the strongest antenna and a 9-bit fold sequence number (see the interface description).
 A two-entry buffer drives ``res_data``.
 A result that finds both entries full is dropped and counted in ``DROP_COUNT``, and the sequence number still advances, so the receiver sees the gap.
@@ -216,20 +237,21 @@ Processing schedule
 
 Per fold, after the bank swap, at ``C`` columns:
 
-======================  =====================  ===========  ===========
-step                    cycles                 C = 12       C = 16
-======================  =====================  ===========  ===========
-correlation             8 ceil(127/C) (127+C)  12,232       9,152
-last drain              5 per valid column     about 40     about 80
-estimation              three iterations       at most 750  at most 750
-combining and CFAR      two passes             at most 1,220 at most 1,220
-total                                          about 14,260 about 11,210
-======================  =====================  ===========  ===========
+======================  =====================  =============  =============
+step                    cycles                 C = 12         C = 16
+======================  =====================  =============  =============
+correlation             8 ceil(127/C) (127+C)  12,232         9,152
+last drain              5 per valid column     about 40       about 80
+estimation              three iterations       at most 750    at most 750
+combining and CFAR      two passes             at most 1,220  at most 1,220
+total                                          about 14,260   about 11,210
+======================  =====================  =============  =============
 
 ``CORR_COLUMNS`` is 12.
 The architecture asks for the value within 12 to 24 that comes nearest the planned 52,000 cells, and the first synthesis gave 91,000 cells at 13 columns (see Size below), so the smallest value is taken.
 The workload run of the testbench measures 14,064 cycles from a fold's last sample at the ADC port to its result on the result port, which leaves 2,218 of the 16,282 cycles.
 The estimator's CORDIC takes two cycles a step, which costs 144 cycles a fold, and the pipeline stages that the estimator and the detector gained for setup at SS cost 22 more.
+The estimator's scale step takes one pass of about six cycles for each bit of ``S``, and a mask can only lower ``S``, so the mask never lengthens a fold's processing.
 
 Size
 ----
