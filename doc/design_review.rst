@@ -89,9 +89,9 @@ A later review of the plan added D1 and D2.
 Antenna enable change
 ---------------------
 
-The antenna enable (Lishui-ACQ antenna enable change) changes the estimator's function and is planned as an ECO on the routed database of release 1.3, so its plan was reviewed the same way.
+The antenna enable (Lishui-ACQ antenna enable change) changes the estimator's function and is made as the ECO that gives release 1.4, on the routed database of release 1.3, so its plan was reviewed the same way.
 E1 to E5 are its findings.
-None of the fixes is implemented yet, and every test and run in the last column is planned and has not been run.
+The last column says what has been done and run on each so far.
 
 .. list-table::
    :header-rows: 1
@@ -105,34 +105,34 @@ None of the fixes is implemented yet, and every test and run in the last column 
    * - E1
      - A new ``clk_core`` flop placed in the estimator band and put on the nearest leaf driver usually lands on a clock-gate copy, because most leaves there are copies of the estimator's gates. A free register on such a copy loads only while another unit's gate is open and misses its data. On the branch of the clock controller's own flops it runs on the clock ahead of the switch, and on a leaf already at 32 sinks it breaks the leaf's load and skew budget.
      - high
-     - The ECO script picks each new flop's leaf by query from its RTL register's clock. A free register goes on a free leaf (BUFx6f fed by a drive point) of its own domain, and a gated one on a copy of its own clock gate, never on another unit's gate copy or the controller's flop branch. The leaf must have fewer than 32 sinks and lie within 40 um (half perimeter). The script stops if no leaf qualifies. The 16 flops as planned are all free (4 on ``hclk``, 12 on ``clk_core``).
-     - Planned, not yet run: the ECO script's list of each new flop with its leaf driver, that driver's input and sink count; the clock report (350 ps insertion, 80 ps skew) and sign-off clocks and timing on the ECO result; gate-level simulation of every bench run, ``antenna_enable`` included, on the ECO netlist.
+     - The ECO script picks each new flop's leaf by query from its RTL register's clock. A free register goes on a free leaf (BUFx6f fed by a drive point) of its own domain, and a gated one on a copy of its own clock gate, never on another unit's gate copy or the controller's flop branch. The leaf must have fewer than 32 sinks and lie within 40 um (half perimeter). The script stops if no leaf qualifies. The RTL adds exactly the 16 free flops of the plan (4 on ``hclk``, 12 on ``clk_core``).
+     - Implemented in the ECO script, results in the ECO's note. Checks: the ECO script's list of each new flop with its leaf driver, that driver's input and sink count; the clock report (350 ps insertion, 80 ps skew) and sign-off clocks and timing on the ECO result; gate-level simulation of every bench run, ``antenna_enable`` included, on the ECO netlist.
    * - E2
      - The routed ECO stage (``make eco``) reads the untouched routed database and records every net's pins after its own extraction, so it sees none of the edit. Run after an edit made elsewhere, it takes the edited pins as the starting state. A net that only gains loads, such as ``hwdata[4]`` to ``hwdata[7]`` for the new ``CTRL`` bits or the leaf clock net that a new flop joins, keeps its old wires and its extraction, so it is never routed to the new pin and is timed as if unchanged.
      - high
      - One ECO script in one session on the routed database follows the stage's sequence with the edit inside it. It extracts and records every signal net's pins and wire checksum, makes the edit, marks every net whose pins differ from the record as changed (a net that only gained loads included), destroys those nets' wires and estimates them again from placement, then repairs (E4) and writes the placed database and the changed-net list for the stage's routing step.
-     - Planned, not yet run: the changed-net list compared with the nets that the edit touched; the routing step's existing failure on a net without wires; sign-off routing, LVS, extraction and timing on the ECO result.
+     - Implemented in the ECO script, results in the ECO's note. Checks: the changed-net list compared with the nets that the edit touched; the routing step's existing failure on a net without wires; sign-off routing, LVS, extraction and timing on the ECO result.
    * - E3
      - A new flop stitched at a chain's end has its scan path to or from a scan port, and those scan-input paths carry no functional hold check, so nothing in the ECO's repair covers them. The chain description of release 1.3 also keeps the old lengths, and a chain that gains an odd number of flops changes parity, so whether ``scan_out`` gives the complement of the pattern changes with it.
      - medium
      - Each new flop is stitched between two adjacent flops of a chain of its own domain, near it (the ``hclk`` flops into chain 15, the ``clk_core`` flops into chains 0 to 13), never first or last. The chain description is written again from the ECO database with the new lengths and parities. The shift and capture hold repair (15 ps margin, specification section Repair margins) runs on the ECO's placed database before routing.
-     - Planned, not yet run: scan shift simulation through all 16 chains of the ECO's routed netlist against the new description; the description checked for no new flop at a chain's end; sign-off hold in shift and capture at FF.
+     - Implemented in the ECO script, results in the ECO's note. Checks: scan shift simulation through all 16 chains of the ECO's routed netlist against the new description; the description checked for no new flop at a chain's end; sign-off hold in shift and capture at FF.
    * - E4
      - Outside the change the signed-off block already sits inside the ECO's repair margins: hold is +5.7 ps at FF in release 1.3 against the 8 ps margin, and data slew reaches 260 ps against the 256 ps that slew repair aims at. A whole-block repair would insert hold buffers and resize drivers on paths far from the change, and each of them then needs routing that changes its neighbours' coupling.
      - medium
      - Repair is limited to the new cells and the fan-in and fan-out of the changed nets. Every other instance and net is marked dont-touch before hold and slew repair, which keep their margins inside that cone.
-     - Planned, not yet run: the ECO log's list of inserted and resized instances, each checked to lie in the cone; the wire checksum of every other net unchanged; sign-off timing and electrical checks in func, shift and capture at SS, TT and FF.
+     - Implemented in the ECO script, results in the ECO's note. Checks: the ECO log's list of inserted and resized instances, each checked to lie in the cone; the wire checksum of every other net unchanged; sign-off timing and electrical checks in func, shift and capture at SS, TT and FF.
    * - E5
      - With ``ANTENNA_ENABLE`` at 0000 there is no strongest antenna. ``strongest`` has no code for none, and the first weight set has no antenna to put (2047, 0) on. The released search loads antenna 0's energy unconditionally, so it would report antenna 0 and start the iterations from it.
      - medium
-     - Acquisition runs on with 0000. Every weight is (0, 0) and ``WEIGHT0`` to ``WEIGHT3`` read 0, ``strongest`` reads 0, the result has peak and first path at lag 0, magnitude 0 and ``detected`` 0, and it is counted and numbered like any other. ``ENABLE`` alone stops collection. The rule and its reasons are in Lishui-ACQ antenna enable change, section No antenna enabled, and go into the interface description with the change.
-     - Planned, not yet run: model test of mask 0000; fold 3 of bench run ``antenna_enable`` (result word, snapshot weights and ``RESULT_COUNT``).
+     - Acquisition runs on with 0000. Every weight is (0, 0) and ``WEIGHT0`` to ``WEIGHT3`` read 0, ``strongest`` reads 0, the result has peak and first path at lag 0, magnitude 0 and ``detected`` 0, and it is counted and numbered like any other. ``ENABLE`` alone stops collection. The RTL leaves the first weight set unmasked, so it has (2047, 0) on antenna 0, and the first iteration zeroes it (Lishui-ACQ antenna enable change, section Iterations). The rule is in the interface description, and its reasons in Lishui-ACQ antenna enable change, section No antenna enabled.
+     - Passed: the model test of mask 0000, and fold 3 of bench run ``antenna_enable`` (result word, snapshot weights and ``RESULT_COUNT``) on the patched RTL. Not yet run: ``antenna_enable`` on the ECO netlist.
 
 Review of the antenna enable specification
 ------------------------------------------
 
 The written specification of the antenna enable (Lishui-ACQ antenna enable change) was reviewed before any of its RTL, by working concrete cases through it and recomputing its figures with the reference model's arithmetic.
-A1 to A4 are its findings. Their fixes are written into the change's specification, none is implemented, and every test and run in the last column is planned and has not been run.
+A1 to A4 are its findings. Their fixes are in the change's specification and in the RTL, model and testbench of the ECO's patch, and the last column says what has been run so far.
 
 .. list-table::
    :header-rows: 1
@@ -146,20 +146,20 @@ A1 to A4 are its findings. Their fixes are written into the change's specificati
    * - A1
      - The change is planned as an ECO on the routed database of release 1.3, so the released RTL and bench must stay as they are for ``make signoff`` to rebuild and sign off that level. Section Model and testbench changes the bench itself, with ``ID`` 0x41435102, ``CTRL`` reset 0xF0 and the merge of ``phases_dominant`` and ``wrap_levels_boundary`` into ``cases``. On the unchanged 1.3 RTL, ``reset_bus`` then reads ``ID`` as 0x41435101 and ``CTRL`` as 0 after ``hresetn``, and fails, and R2 and D1 above cite runs that no longer exist.
      - medium
-     - The bench, model and case generator changes go into the ECO's patch, which make applies to a copy, and the ECO's own sign-off configuration names the patched bench with its twelve runs. The 1.3 level keeps its bench and its run names. The regenerated case files can serve both, because release 1.3 ignores ``CTRL`` bits 7:4 and its bench compares only bit 0. Lishui-ACQ antenna enable change now states this in section Model and testbench, and puts the case files in the patch too, so the released ones stay unchanged.
-     - Planned, not yet run: one ``make signoff`` with both levels, the 1.3 bench passing on the 1.3 RTL and netlists, and the patched bench, ``antenna_enable`` and ``cases`` included, on the patched RTL and the ECO netlist.
+     - The bench, model and case generator changes are in the ECO's patch, which make applies to a copy, and the ECO's own sign-off configuration names the patched bench with its twelve runs. The 1.3 level keeps its bench and its run names. The regenerated case files can serve both, because release 1.3 ignores ``CTRL`` bits 7:4 and its bench compares only bit 0. Lishui-ACQ antenna enable change now states this in section Model and testbench, and puts the case files in the patch too, so the released ones stay unchanged.
+     - Passed: the patched bench's twelve runs, ``antenna_enable`` and ``cases`` included, on the patched RTL in sign-off's design and bench checks (11.3 s of the 40 s limit). Not yet run: one ``make signoff`` with both levels, with the 1.3 bench on the 1.3 RTL and netlists and the patched bench on the ECO netlist.
    * - A2
      - Synthesis keeps every configuration flop under its RTL name with its bit index in ``acq_config_t`` (``u_regs.config_pending[54]`` is a code bit), and both sign-off's RTL comparison and the ECO's patch pair registers by those names. The page does not say where the four mask bits go. Declared after ``detect``, they shift every bit of ``config_registers``, ``config_pending``, ``active`` and ``config_process`` up by four, so all 1,356 released flops of those registers pair with another bit's logic. Declared after ``enable``, they move ``enable`` from bit 338 to bit 342. In release 1.2 the search for unpaired registers already took that comparison past its time limit.
      - medium
      - Declare ``antenna_enable`` as the first field of ``acq_config_t``, ahead of ``enable``, so that it takes bits 342:339 and every released bit keeps its index, and extend ``CONFIG_DEFAULT`` the same way. Lishui-ACQ antenna enable change, section Implementation, now states this with the reason.
-     - Planned, not yet run: the patched synthesis's register names compared with the 1.3 netlist (16 added, none removed or renamed); sign-off's RTL comparison of the ECO netlist with every register paired by name.
+     - Done in the RTL: ``antenna_enable`` is the first field of ``acq_config_t`` at bits 342:339, and ``CONFIG_DEFAULT`` starts with 1111. Not yet run: the patched synthesis's register names compared with the 1.3 netlist (16 added, none removed or renamed); sign-off's RTL comparison of the ECO netlist with every register paired by name.
    * - A3
      - Two bench checks read ``CTRL`` after ``rst_core_n`` and expect 0x1 (the first read after the reset in ``reset_core``, and the first read after ``rst_core_n`` in a transfer in ``reset_all``). They are neither writes of 0x1 nor checks after ``hresetn``, so the stated edits leave them, and they fail once the runs write 0xF1. ``reset_core`` is missing from the list of touched runs. The second configuration of the ``config_change`` case (``config_b.hex``) also writes ``CTRL`` as 0x00000001 and is not named among the case files that change. Left so, fold 2 of ``config_change`` runs with mask 0000 and reports a zero result.
      - low
      - Every read of ``CTRL`` after ``rst_core_n`` expects the value last written (0xF1), ``reset_core`` joins the touched runs, and ``config_b.hex`` is generated again with the other case files. The random ``CTRL`` write in the history of ``reset_all`` may keep its random mask, because no result of that history is checked. Lishui-ACQ antenna enable change, section Model and testbench, now lists these changes.
-     - Planned, not yet run: the patched bench's ``reset_core``, ``reset_all``, ``reset_config`` and ``config_change`` runs; a search of the case files and the bench for every ``CTRL`` value, each checked against the mask that its run expects.
+     - Passed on the patched RTL: the patched bench's ``reset_core``, ``reset_all``, ``reset_config`` and ``config_change`` runs. A search of the case files finds ``CTRL`` as 0x000000F1 in every ``config.hex`` and in ``config_b.hex``, and only the ``antenna_enable`` case writes other masks. In the bench every fixed ``CTRL`` write is 0xF1, or 0 to disable, and only the random write in the history of ``reset_all`` has another mask. Its checks expect 0xF0 after ``hresetn`` and 0xF1 after ``rst_core_n``. Not yet run: these runs on the ECO netlist.
    * - A4
      - Section Iterations says that the estimator's length does not change with the mask. Its scale step runs one pass of about six cycles for each bit of ``S``, and ``S`` now follows the enabled antennas, so the estimate gets shorter. Fold 6 of the Cases table takes four passes fewer (``S`` of 9 against 13 with all four antennas), and fold 3 fourteen fewer (``S`` of 0 against 14).
      - low
      - State that only the scale step changes, by one pass for each bit that ``S`` falls. Since ``S`` over the enabled antennas never exceeds ``S`` over all four, the estimate is never longer than in release 1.3 and the processing schedule holds. Lishui-ACQ antenna enable change, section Iterations, now says this with the figures of folds 6 and 3.
-     - Planned, not yet run: the RTL assertion that each iteration ends within 1,017 cycles; the fold span of each fold of ``antenna_enable`` printed and held to 16,282 cycles.
+     - Passed on the patched RTL: ``antenna_enable`` prints each fold's span and holds it to 16,282 cycles, and the spans were 13,559 to 14,042 cycles. The RTL assertion that each iteration ends within 1,017 cycles is unchanged and has no result of its own. Not yet run: the same on the ECO netlist.
