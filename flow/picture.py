@@ -1,4 +1,4 @@
-# Hand-off pictures: klayout -zz -rd kind=units|clock -rd dump=TSV -rd png=PNG -r flow/picture.py
+# Hand-off pictures: klayout -zz -rd kind=units|clock|eco -rd dump=TSV -rd png=PNG -r flow/picture.py
 import math
 import statistics
 
@@ -317,4 +317,129 @@ def draw_clock():
     render(pya.DBox(die[0] - 40, -17 - 6 * 4.2 * 1.8 - 3, die[2] + 40, die[3] + 20))
 
 
-{"units": draw_units, "clock": draw_clock}[kind]()
+# ECO against the frozen release
+# Changed cells are markers, on the faint die and again in a panel on the right that enlarges the estimator band.
+KINDS = [
+    ("gate", "gates of the change", "square", 0xd62728),
+    ("register", "new registers", "diamond", 0x1f3fbf),
+    ("repair", "repair buffers", "triangle", 0xff7f0e),
+    ("resized", "resized cells", "circle", 0x2ca02c),
+    ("moved", "moved cells, drawn with a line from the old site", "circle", 0x17becf),
+    ("removed", "removed cells", "square", 0x000000),
+]
+
+
+def draw_eco():
+    cells = [[float(value) for value in row[1:5]] for row in rows if row[0] == "cell"]
+    macros = [row for row in rows if row[0] == "macro"]
+    changes = [row for row in rows if row[0] == "change"]
+
+    def centre(box):
+        return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+    # estimator band
+    # The band is the column between macros that holds most gates of the change. The enlarged box spans its
+    # gates from the 5 % to the 95 % quantile on each axis, so that a few far gates do not shrink the scale.
+    spans = sorted((float(row[3]), float(row[5])) for row in macros)
+    columns = []
+    edge = die[0]
+    for x0, x1 in spans:
+        if x0 > edge:
+            columns.append((edge, x0))
+        edge = max(edge, x1)
+    columns.append((edge, die[2]))
+    gates = [centre([float(value) for value in row[4:8]]) for row in changes if row[2] == "gate"]
+    band = max(columns, key=lambda column: sum(1 for x, _ in gates if column[0] <= x <= column[1]))
+    inside = [(x, y) for x, y in gates if band[0] <= x <= band[1]]
+    margin = 5.0
+    zoom = []
+    for axis in (0, 1):
+        values = sorted(point[axis] for point in inside)
+        zoom.append(values[round(0.05 * (len(values) - 1))] - margin)
+        zoom.append(values[round(0.95 * (len(values) - 1))] + margin)
+    zoom = [max(zoom[0], die[0]), max(zoom[2], die[1]), min(zoom[1], die[2]), min(zoom[3], die[3])]
+
+    scale = (die[3] - die[1]) / (zoom[3] - zoom[1])
+    panel = [die[2] + 30, die[1], die[2] + 30 + (zoom[2] - zoom[0]) * scale, die[3]]
+
+    def enlarge(x, y):
+        return panel[0] + (x - zoom[0]) * scale, panel[1] + (y - zoom[1]) * scale
+
+    def clipped(box):
+        box = [max(box[0], zoom[0]), max(box[1], zoom[1]), min(box[2], zoom[2]), min(box[3], zoom[3])]
+        if box[0] >= box[2] or box[1] >= box[3]:
+            return None
+        return pya.DBox(*enlarge(box[0], box[1]), *enlarge(box[2], box[3]))
+
+    # unchanged cells and macros
+    background = layer(0xe4e4e4)
+    for box in cells:
+        background.insert(pya.DBox(*box))
+        if clipped(box):
+            background.insert(clipped(box))
+    blocks = layer(0xf4f4f4, width=1, frame=0x909090)
+    names = layer(0x707070)
+    for _, name, master, *box in macros:
+        box = [float(value) for value in box]
+        blocks.insert(pya.DBox(*box))
+        if clipped(box):
+            blocks.insert(clipped(box))
+        unit, _, rest = name.partition(".")
+        index = unit[unit.index("[") + 1:unit.index("]")]
+        if unit.startswith("g_fold"):
+            label = f"fold RAM {index}{'A' if 'g_bank[0]' in rest else 'B'}"
+        else:
+            label = f"channel response RAM {index}"
+        text(names, label, *centre(box), 4.2, rotated=True, align="centre")
+
+    frame = layer(0x000000)
+    outline(frame, die)
+    outline(frame, panel)
+    outline(frame, zoom)
+    guides = layer(0x909090)
+    guides.insert(pya.DEdge(zoom[2], zoom[3], panel[0], panel[3]))
+    guides.insert(pya.DEdge(zoom[2], zoom[1], panel[0], panel[1]))
+
+    # changed cells
+    # A removed cell is an outline drawn last, because the gates that replace it usually sit on its site.
+    marks = {key: layer(colour, width=2 if key == "removed" else 1) for key, _, _, colour in KINDS}
+    counts = {key: 0 for key, _, _, _ in KINDS}
+    shapes = {key: shape for key, _, shape, _ in KINDS}
+
+    def draw(key, x, y, size):
+        if key == "removed":
+            outline(marks[key], (x - size / 2, y - size / 2, x + size / 2, y + size / 2))
+        else:
+            marker(marks[key], shapes[key], x, y, size)
+
+    for _, name, key, master, *boxes in changes:
+        x, y = centre([float(value) for value in boxes[:4]])
+        draw(key, x, y, 2.2)
+        counts[key] += 1
+        inset = zoom[0] <= x <= zoom[2] and zoom[1] <= y <= zoom[3]
+        if inset:
+            draw(key, *enlarge(x, y), 2.2)
+        if key == "moved":
+            old_x, old_y = centre([float(value) for value in boxes[5:9]])
+            marks[key].insert(pya.DEdge(old_x, old_y, x, y))
+            if inset:
+                marks[key].insert(pya.DEdge(*enlarge(old_x, old_y), *enlarge(x, y)))
+
+    words = layer(TEXT)
+    text(words, f"estimator band, {scale:.1f} times", panel[0], die[3] + 3, 4.2)
+
+    entries = [(lambda x, y, size, key=key: draw(key, x, y, size), f"{label} ({counts[key]:,})")
+               for key, label, _, _ in KINDS]
+    entries.append((lambda x, y, size: marker(background, "square", x, y, size), f"unchanged cells ({len(cells):,})"))
+    added = counts["gate"] + counts["register"] + counts["repair"]
+    changed = added + counts["resized"] + counts["moved"]
+    words = layer(TEXT)
+    text(words, "lishui_acq, cells changed by the antenna enable ECO against release 1.3", die[0], -9, 4.6)
+    text(words, f"{added} cells added, {counts['removed']} removed and {counts['resized'] + counts['moved']} "
+         f"resized or moved, {100 * changed / (changed + len(cells)):.1f} % of the block's cells",
+         die[0], -17, 4.2)
+    legend(entries, words, 2, -25, 175, 4.2)
+    render(pya.DBox(die[0] - 5, -25 - 4 * 4.2 * 1.8 - 3, panel[2] + 5, die[3] + 14))
+
+
+{"units": draw_units, "clock": draw_clock, "eco": draw_eco}[kind]()
