@@ -299,6 +299,18 @@ $(BUILD)/picture_clock.tsv: $(BUILD)/final.odb flow/picture_clock.tcl
 $(BUILD)/clock_tree.png: $(BUILD)/picture_clock.tsv flow/picture.py
 	klayout -zz -rd kind=clock -rd dump=$< -rd png=$@ -r flow/picture.py
 
+# The ECO folder adds its changed cells against the frozen final database.
+ifeq ($(BUILD),$(ECO))
+pictures: $(BUILD)/eco_change.png
+endif
+
+$(BUILD)/picture_eco.tsv: $(BUILD)/final.odb $(FROZEN)/final.odb flow/picture_eco.tcl
+	DATABASE=$< FROZEN_DATABASE=$(FROZEN)/final.odb CHANGES=$@ $(OPENROAD) flow/picture_eco.tcl 2>&1 \
+	  | tee $(BUILD)/picture_eco.log
+
+$(BUILD)/eco_change.png: $(BUILD)/picture_eco.tsv flow/picture.py
+	klayout -zz -rd kind=eco -rd dump=$< -rd png=$@ -r flow/picture.py
+
 clean:
 	rm -rf $(BUILD)
 
@@ -367,7 +379,7 @@ $(ECO)/8_eco_place.odb $(ECO)/8_eco_nets.txt $(ECO)/scan_chains_cts.tsv &: $(ECO
 eco-layout: $(FROZEN)/8_route.odb eco-synth
 	+$(ECO_MAKE) $(ECO)/final.gds $(ECO)/chains.txt
 
-eco-views: eco-layout
+eco-views: eco-layout $(FROZEN)/final.odb
 	+$(ECO_MAKE) views pictures image-routed
 
 # whole sign-off of both routed blocks and the project's own checks
