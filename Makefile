@@ -34,7 +34,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 
 .PHONY: all synth floorplan scan pdn place cts route eco finish gds views views-fault views-fault-case signoff \
 	power-sources ci-place check-floorplan check-sdc unit-cells image image-routed pictures chains clean FORCE \
-	eco-src eco-synth eco-layout eco-views
+	eco-src eco-synth eco-layout eco-views eco-check-fault
 
 all: gds
 
@@ -72,10 +72,10 @@ $(BUILD)/cts.inputs: $(BUILD)/5_place.odb $(SETUP) flow/parasitics.tcl flow/timi
 $(BUILD)/route.inputs: $(BUILD)/7_cts.odb $(SETUP) flow/parasitics.tcl flow/timing.tcl flow/route.tcl \
 	constraints/func.sdc
 $(BUILD)/eco.inputs: $(BUILD)/8_route.odb $(SETUP) $(TYPICAL_LIBS) flow/parasitics.tcl flow/timing.tcl \
-	flow/extract.tcl flow/eco_timing.tcl flow/eco.tcl constraints/func.sdc
+	flow/extract.tcl flow/eco_timing.tcl flow/nets.tcl flow/eco.tcl constraints/func.sdc
 endif
-$(BUILD)/eco_route.inputs: $(BUILD)/8_eco_place.odb $(BUILD)/8_eco_nets.txt flow/eco_timing.tcl flow/eco_route.tcl
-$(BUILD)/finish.inputs: $(BUILD)/$(ROUTED).odb $(SETUP) flow/finish.tcl
+$(BUILD)/eco_route.inputs: $(BUILD)/8_eco_place.odb $(BUILD)/8_eco_nets.txt flow/eco_timing.tcl flow/nets.tcl flow/eco_route.tcl
+$(BUILD)/finish.inputs: $(BUILD)/$(ROUTED).odb $(SETUP) flow/finish.tcl $(if $(filter $(ECO),$(BUILD)),$(ECO)/8_eco_check.log)
 $(BUILD)/gds.inputs: $(BUILD)/final.odb
 
 # sequential libraries
@@ -154,10 +154,11 @@ endif
 # A routing session that stops on DRT-1231, or ends with markers against old nets, adds the nets to rip up to
 # 8_eco_extra_nets.txt and ends with status 2. It then starts again from the placed database, six times at most.
 # A session that routes but leaves a timing, slew or capacitance violation fails and writes no 8_eco.odb.
+# The antenna enable's routing leaves slew and capacitance to its closing check (CLOSING=timing).
 $(BUILD)/8_eco.odb: $(BUILD)/eco_route.inputs
 	rm -f $(BUILD)/8_eco_extra_nets.txt $(BUILD)/8_eco_route.log
 	for attempt in 1 2 3 4 5 6; do \
-	  $(OPENROAD) flow/eco_route.tcl 2>&1 | tee -a $(BUILD)/8_eco_route.log; \
+	  $(if $(filter $(ECO),$(BUILD)),CLOSING=timing) $(OPENROAD) flow/eco_route.tcl 2>&1 | tee -a $(BUILD)/8_eco_route.log; \
 	  status=$${PIPESTATUS[0]}; \
 	  if [ $$status -ne 2 ]; then exit $$status; fi; \
 	done; \
@@ -335,6 +336,7 @@ ECO_RTL := $(abspath $(ECO)/src/rtl)
 ECO_ORFS_WORK := $(abspath $(ECO)/orfs)
 ECO_ORFS_RESULTS := $(ECO_ORFS_WORK)/results/asap7/lishui_acq/base
 ECO_SETUP := $(subst $(BUILD)/lib/,$(ECO)/lib/,$(SETUP))
+ECO_TYPICAL_LIBS := $(subst $(BUILD)/lib/,$(ECO)/lib/,$(TYPICAL_LIBS))
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) ROUTED=8_eco
 
 eco-src: $(ECO_COPY) $(ECO)/design.json
@@ -346,7 +348,8 @@ $(ECO)/design.inputs: $(ECO)/src/design.json scripts/eco_design.py
 $(ECO)/synth.inputs: private SETTINGS = CORR_COLUMNS=$(CORR_COLUMNS)
 $(ECO)/synth.inputs: $(ECO)/src/rtl.sha256 flow/config.mk flow/synth_canonicalize.tcl constraints/func.sdc
 $(ECO)/flops.inputs: $(FROZEN)/synth.v $(ECO)/synth.v scripts/eco_flops.sh
-$(ECO)/antenna_eco.inputs: $(FROZEN)/8_route.odb $(ECO)/synth.v $(ECO_SETUP) $(wildcard flow/antenna_eco*) \
+$(ECO)/antenna_eco.inputs: $(FROZEN)/8_route.odb $(ECO)/synth.v $(ECO_SETUP) $(ECO_TYPICAL_LIBS) \
+	$(wildcard flow/antenna_eco*) flow/nets.tcl flow/spef_without.py \
 	flow/eco_timing.tcl flow/parasitics.tcl flow/timing.tcl flow/extract.tcl $(wildcard constraints/*.sdc)
 
 # The patch must apply exactly, since it was written against release 1.3.
@@ -375,6 +378,26 @@ $(ECO)/flops.txt: $(ECO)/flops.inputs
 
 $(ECO)/8_eco_place.odb $(ECO)/8_eco_nets.txt $(ECO)/scan_chains_cts.tsv &: $(ECO)/antenna_eco.inputs
 	BUILD=$(ECO) FROZEN=$(FROZEN) THREADS=$(THREADS) bash flow/antenna_eco.sh 2>&1 | tee $(ECO)/8_antenna_eco.log
+
+# closing check of the routed change: func, shift and capture at SS and FF, each a session of its own
+ECO_CHECKS := $(foreach mode,func shift capture,$(foreach corner,slow fast,$(mode)_$(corner)))
+
+$(ECO)/8_eco_check.log: $(ECO)/8_eco.odb flow/antenna_eco_check.tcl $(wildcard constraints/*.sdc)
+	rm -f $@.new
+	for check in $(ECO_CHECKS); do \
+	  MODE=$${check%_*} CORNER=$${check#*_} BUILD=$(ECO) $(OPENROAD) flow/antenna_eco_check.tcl > $(ECO)/8_eco_check_$$check.log 2>&1; \
+	  status=$$?; grep '^antenna_eco check' $(ECO)/8_eco_check_$$check.log | tee -a $@.new; \
+	  if [ $$status -ne 0 ]; then echo "antenna_eco check $$check: FAIL"; exit 1; fi; \
+	done
+	mv $@.new $@
+
+# fault case of the closing check: clk_core at 900 ps must fail func at SS
+eco-check-fault: $(ECO)/8_eco.odb flow/antenna_eco_check.tcl
+	sed 's/-period 1000 \[get_ports clk_core\]/-period 900 [get_ports clk_core]/' constraints/func.sdc > $(ECO)/func_900ps.sdc
+	grep -q -- '-period 900 \[get_ports clk_core\]' $(ECO)/func_900ps.sdc
+	! MODE=func CORNER=slow SDC=$(ECO)/func_900ps.sdc BUILD=$(ECO) $(OPENROAD) flow/antenna_eco_check.tcl \
+	  > $(ECO)/eco_check_fault.log 2>&1
+	grep -E '^antenna_eco check func slow: setup worst -[0-9.]+ ps, [1-9][0-9]* endpoints below zero' $(ECO)/eco_check_fault.log
 
 eco-layout: $(FROZEN)/8_route.odb eco-synth
 	+$(ECO_MAKE) $(ECO)/final.gds $(ECO)/chains.txt

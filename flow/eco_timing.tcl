@@ -56,30 +56,8 @@ proc report_violations {stage corners} {
   set slew [sta::max_slew_violation_count]
   set capacitance [sta::max_capacitance_violation_count]
   puts [format "eco %s: %d slew and %d capacitance violations" $stage $slew $capacitance]
+  set ::timing_violations $violations
   return [expr {$violations + $slew + $capacitance}]
 }
 
-# net wires
-# A wire is compared by a checksum of its opcodes and data.
-proc wire_checksum {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return 0
-  }
-  set shape ""
-  set length [$wire length]
-  for {set i 0} {$i < $length} {incr i} {
-    append shape [$wire getOpcode $i] . [$wire getData $i] " "
-  }
-  return [zlib crc32 $shape]
-}
-
-proc signal_nets {block} {
-  set nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
+source flow/nets.tcl
