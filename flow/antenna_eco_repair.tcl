@@ -54,6 +54,25 @@ dict for {name flag} $changed {
     dict set cone [$iterm getInst] 1
   }
 }
+
+# Buffers and inverters pass a changed net on unchanged, so the cells behind them belong to the cone too (run of
+# the edit on release 1.3: the hold buffer of g_fold[2].u_fold.write_data[30]/SI behind a lag output lost 0.9 ps).
+set frontier [dict keys $cone]
+for {set depth 0} {$depth < 3 && [llength $frontier]} {incr depth} {
+  set next {}
+  foreach inst $frontier {
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {![dict exists $cone [$iterm getInst]]} {
+        dict set cone [$iterm getInst] 1
+        lappend next [$iterm getInst]
+      }
+    }
+  }
+  set frontier $next
+}
 set cone_nets [dict create]
 dict for {inst flag} $cone {
   foreach iterm [$inst getITerms] {
