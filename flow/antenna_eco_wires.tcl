@@ -68,8 +68,10 @@ if {[llength $lost]} {
   exit 1
 }
 
-# timing before detailed routing, with the changed nets on their global routes
-estimate_parasitics -global_routing
+# timing before detailed routing
+# The incremental session leaves no global routing that the estimator can read, so changed nets are estimated
+# from placement.
+estimate_parasitics -placement
 set list [open $build/8_eco_changed.txt w]
 puts $list [join [dict keys $changed] "\n"]
 close $list
