@@ -13,9 +13,10 @@ while {[gets $file line] >= 0} {
 close $file
 
 # changed nets
-# The edit and the repair ran in other sessions, so the incremental router has not seen them. Each changed net
-# loses its wires, and one of its pins is connected again, which marks it for the router.
-global_route -start_incremental
+# The edit and the repair ran in other sessions, so an incremental global routing here would not see the nets
+# that they made (run of the edit on release 1.3: its 416 new nets came out without guides). Each changed net
+# loses its wires, and global routing then runs on the whole block, which rewrites guides only. The wires of
+# every other net stay as routed.
 set changed [changed_nets $block $build/8_eco_routed.txt]
 set created 0
 set destroyed 0
@@ -29,11 +30,6 @@ dict for {name flag} $changed {
     odb::dbWire_destroy $wire
     incr destroyed
   }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
 }
 set removed 0
 dict for {name state} $routed {
@@ -43,7 +39,7 @@ dict for {name state} $routed {
 }
 puts "antenna_eco: [dict size $changed] nets changed ($created new), $removed removed, wires destroyed on $destroyed"
 
-global_route -end_incremental -congestion_report_file $build/8_eco_congestion.rpt
+global_route -congestion_iterations 50 -congestion_report_file $build/8_eco_congestion.rpt
 
 # untouched nets
 # A net whose pins are the same must keep its routed wires. One that lost them in global routing is routed again
@@ -68,10 +64,8 @@ if {[llength $lost]} {
   exit 1
 }
 
-# timing before detailed routing
-# The incremental session leaves no global routing that the estimator can read, so changed nets are estimated
-# from placement.
-estimate_parasitics -placement
+# timing before detailed routing, with the changed nets on their global routes
+estimate_parasitics -global_routing
 set list [open $build/8_eco_changed.txt w]
 puts $list [join [dict keys $changed] "\n"]
 close $list

@@ -103,6 +103,17 @@ foreach offset {-2 -5 -1 -4 -3} {
   drt::step_dr 7 $offset 8 8 32 16 0.95 3 0
   incr passes
 }
+
+# Incremental passes never rip up a routed net, so a marker between two changed nets stays. Passes that rip up
+# the nets at each marker follow (ripup mode 0), as long as any are left (antenna enable on release 1.3: 50
+# markers between its own nets after six incremental passes). An old net that they reroute is reported below.
+foreach offset {0 -2 -5 -1 -4 -3} {
+  if {[drt::detailed_route_num_drvs] <= $route_violations} {
+    break
+  }
+  drt::step_dr 7 $offset 8 8 32 16 0.95 0 0
+  incr passes
+}
 drt::step_end
 set violations [drt::detailed_route_num_drvs]
 puts "eco: $passes routing passes"
