@@ -53,7 +53,10 @@ foreach name [dict keys $changed] {
   set net [$block findNet $name]
   if {$net ne "NULL"} {
     foreach iterm [$net getITerms] {
-      dict set changed_pins [get_full_name [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]] 1
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin ne ""} {
+        dict set changed_pins [get_full_name $pin] 1
+      }
     }
   }
 }
