@@ -17,6 +17,8 @@ foreach macro {fakeram_256x128 fakeram7_256x256} {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 read_db $build/8_eco.odb
+# The port budgets count from the tree's mean arrival only once the tree is built (signoff's sdc.tcl).
+set ::clock_tree_built 1
 # SDC names another constraints file, as the check's fault case does
 if {[info exists ::env(SDC)]} {
   read_sdc $::env(SDC)
