@@ -14,15 +14,15 @@ start = "build/lishui_acq/final.odb"
 keep = ["pins", "pin_order", "outline"]
 reason = "the antenna enable is a change on the routed database of release 1.3, and the chip has planned around that block's outline and pins"
 
-# Bounds on the layout change. The ECO's note derives them, and until then they are wide placeholders.
+# Bounds on the layout change, derived in the ECO's note (Lishui-ACQ antenna enable ECO, section Bounds on the change)
 [[goal]]
 figure = "cells_added"
-max = 2000
+max = 650
 
 [[goal]]
 figure = "cells_moved"
-max = 200
+max = 20
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3000
+max = 1200
