@@ -40,6 +40,7 @@ run  commit     columns  stage    WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  
 22   736c1c2    12       signoff  +52.7     0         +6.6       0         0    13,617      90,857
 23   74d665c    12       signoff  +52.8     0         +7.4       0         0    13,617      90,857
 24   e13c125    12       signoff  +34.4     0         +5.7       0         0    13,702      91,540
+24e  a1a3674    12       signoff  +36.4     0         +5.7       0         0    13,743      91,945
 ===  =========  =======  =======  ========  ========  =========  ========  ===  ==========  =======
 
 Each run of the table is described in one run record:
@@ -53,6 +54,7 @@ Scan stitching and clock trees                         5 to 10
 First routed block                                     11
 Whole sign-off runs                                    12 to 18 and 20 to 24
 ECO stage on the routed block                          21e
+Antenna enable ECO runs                                24e
 =====================================================  ===============================
 
 Area is that of the standard cells without taps, except in run 1, where it is the synthesis report's area with the macros.
@@ -73,3 +75,4 @@ The hand-off views written from run 20's routed database are recorded in the run
 The placement and clock-tree pictures of run 24 are described there too.
 The trials of the routed ECO stage on the databases of runs 20 and 21 are in the run record "ECO stage on the routed block".
 Run 21e is that stage on run 21's routed block, with the fillers and GDS built from its result and only sign-off's layout and timing checks run on them.
+Run 24e is the antenna enable ECO on a copy of run 24's build, signed off as lishui_acq-eco, and is described in the run record "Antenna enable ECO runs". Its table row gives the ECO's own sign-off.
