@@ -106,22 +106,22 @@ The last column says what has been done and run on each so far.
      - A new ``clk_core`` flop placed in the estimator band and put on the nearest leaf driver usually lands on a clock-gate copy, because most leaves there are copies of the estimator's gates. A free register on such a copy loads only while another unit's gate is open and misses its data. On the branch of the clock controller's own flops it runs on the clock ahead of the switch, and on a leaf already at 32 sinks it breaks the leaf's load and skew budget.
      - high
      - The ECO script picks each new flop's leaf by query from its RTL register's clock. A free register goes on a free leaf (BUFx6f fed by a drive point) of its own domain, and a gated one on a copy of its own clock gate, never on another unit's gate copy or the controller's flop branch. The leaf must have fewer than 32 sinks and lie within 40 um (half perimeter). The script stops if no leaf qualifies. The RTL adds exactly the 16 free flops of the plan (4 on ``hclk``, 12 on ``clk_core``).
-     - Implemented in the ECO script, results in the ECO's note. Checks: the ECO script's list of each new flop with its leaf driver, that driver's input and sink count; the clock report (350 ps insertion, 80 ps skew) and sign-off clocks and timing on the ECO result; gate-level simulation of every bench run, ``antenna_enable`` included, on the ECO netlist.
+     - Run 24e (Lishui-ACQ antenna enable ECO). The edit's log lists each new register with its leaf: ``bus_leaf_5`` and ``bus_leaf_7`` for ``hclk``, seven ``core_leaf`` buffers for ``clk_core``, none over 32 sinks, none a gate copy, macro leaf or controller branch. The clock report passed, and sign-off's clocks, slack and gate-level simulation (24 of 24, ``antenna_enable`` included) passed on the ECO netlist.
    * - E2
      - The routed ECO stage (``make eco``) reads the untouched routed database and records every net's pins after its own extraction, so it sees none of the edit. Run after an edit made elsewhere, it takes the edited pins as the starting state. A net that only gains loads, such as ``hwdata[4]`` to ``hwdata[7]`` for the new ``CTRL`` bits or the leaf clock net that a new flop joins, keeps its old wires and its extraction, so it is never routed to the new pin and is timed as if unchanged.
      - high
      - One ECO script in one session on the routed database follows the stage's sequence with the edit inside it. It extracts and records every signal net's pins and wire checksum, makes the edit, marks every net whose pins differ from the record as changed (a net that only gained loads included), destroys those nets' wires and estimates them again from placement, then repairs (E4) and writes the placed database and the changed-net list for the stage's routing step.
-     - Implemented in the ECO script, results in the ECO's note. Checks: the changed-net list compared with the nets that the edit touched; the routing step's existing failure on a net without wires; sign-off routing, LVS, extraction and timing on the ECO result.
+     - Run 24e. 790 changed nets (416 new; nets that only gained loads, such as clock leaves, included) lost their wires and were routed, none was left without wires, and every other net kept its wires through global routing. Detailed routing tore up 64 old nets at markers. Sign-off routing, LVS, parasitics and slack passed. A first trial with an incremental global routing in another session left the new nets without guides, which the routing step's check stopped.
    * - E3
      - A new flop stitched at a chain's end has its scan path to or from a scan port, and those scan-input paths carry no functional hold check, so nothing in the ECO's repair covers them. The chain description of release 1.3 also keeps the old lengths, and a chain that gains an odd number of flops changes parity, so whether ``scan_out`` gives the complement of the pattern changes with it.
      - medium
      - Each new flop is stitched between two adjacent flops of a chain of its own domain, near it (the ``hclk`` flops into chain 15, the ``clk_core`` flops into chains 0 to 13), never first or last. The chain description is written again from the ECO database with the new lengths and parities. The shift and capture hold repair (15 ps margin, specification section Repair margins) runs on the ECO's placed database before routing.
-     - Implemented in the ECO script, results in the ECO's note. Checks: scan shift simulation through all 16 chains of the ECO's routed netlist against the new description; the description checked for no new flop at a chain's end; sign-off hold in shift and capture at FF.
+     - Run 24e. The 16 registers went into chains 4 to 7 and 15, each in front of a flop with a flop ahead of it, on the same leaf where one was free. Shift and capture hold were repaired in a session of each mode and corner before routing. Scan shift through all 16 chains of the routed netlist passed against the new description, the closing check gave shift hold +3.2 ps at FF, and sign-off slack passed in every mode.
    * - E4
      - Outside the change the signed-off block already sits inside the ECO's repair margins: hold is +5.7 ps at FF in release 1.3 against the 8 ps margin, and data slew reaches 260 ps against the 256 ps that slew repair aims at. A whole-block repair would insert hold buffers and resize drivers on paths far from the change, and each of them then needs routing that changes its neighbours' coupling.
      - medium
      - Repair is limited to the new cells and the fan-in and fan-out of the changed nets. Every other instance and net is marked dont-touch before hold and slew repair, which keep their margins inside that cone.
-     - Implemented in the ECO script, results in the ECO's note. Checks: the ECO log's list of inserted and resized instances, each checked to lie in the cone; the wire checksum of every other net unchanged; sign-off timing and electrical checks in func, shift and capture at SS, TT and FF.
+     - Run 24e. Repair ran with every cell and net outside the cone dont_touch (3,143 cells and 5,663 nets in the cone) and hold only at cone endpoints, and left 10 endpoints below the 8 ps margin outside the cone alone. It added 42 buffers and resized 4 of the new gates. Sign-off timing and electrical checks passed in func, shift and capture at SS, TT and FF. We did not check each inserted instance against the cone list by script.
    * - E5
      - With ``ANTENNA_ENABLE`` at 0000 there is no strongest antenna. ``strongest`` has no code for none, and the first weight set has no antenna to put (2047, 0) on. The released search loads antenna 0's energy unconditionally, so it would report antenna 0 and start the iterations from it.
      - medium

@@ -8,6 +8,7 @@ What the block does at its ports is specified in the interface description, and 
 
 This page describes release 1.3, the layout of run 24, whose whole sign-off ended SIGNOFF PASS (run record "Whole sign-off runs", section Run 24).
 Figures come from run 24, the last whole build in the table of Runs (a clean ``make signoff`` of commit ``e13c125``), unless a row names another run.
+Release 1.4 adds the antenna enable as an ECO on run 24's database and keeps its outline, pins and LEF abstract (see Release 1.4 below).
 
 Outline
 -------
@@ -163,6 +164,16 @@ The chip times shift from the netlist and the SPEF with the shift constraints.
 The platform's extraction rules hold one corner only, so the maximum and minimum SPEF files carry the same values.
 The constraint views are written by OpenSTA after each mode has been read on the final database, so the port budgets that the repository's constraints derive from the mean clock arrival stand in them as plain input and output delays on reference pins.
 ``make views`` also compares a few arcs of each model with full timing of the block (input setup, output delay and each clock's insertion) and fails above 5 ps. The run record "Hand-off views and IR-drop maps" has the comparison of run 20's database in its section Comparison.
+
+Release 1.4
+-----------
+
+Release 1.4 is run 24e, the antenna enable ECO on run 24's routed database (Lishui-ACQ antenna enable ECO).
+Its outline, pin map, supplies and bump feed points are release 1.3's. Sign-off's frozen check compared its pins, pin order and outline with run 24's final database, and its LEF abstract equals run 24's apart from the header.
+``make eco-views`` writes its views under the same names into ``build/lishui_acq_eco/``, and the chip must take the timing models, netlists, SPEF and constraints from there, since 416 cells were added and 11 removed.
+Each of its four timing models passed the comparison with the block's own timing.
+Its scan chain description is ``build/lishui_acq_eco/chains.txt``. Chains 4, 5, 6, 7 and 15 are 982, 978, 976, 976 and 591 flops long, and every other chain is unchanged.
+Software tells the two releases apart by ``ID`` (0x41435101 for release 1.3, 0x41435102 for release 1.4), and must write ``CTRL`` as 0x000000F1 on release 1.4 to keep all four antennas.
 
 Open items
 ----------

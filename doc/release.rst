@@ -1,5 +1,88 @@
-Lishui-ACQ release 1.3
+Lishui-ACQ release 1.4
 ======================
+
+Release 1.4 is release 1.3 with the per-antenna enable mask (Lishui-ACQ antenna enable change), made as an ECO on release 1.3's routed database (Lishui-ACQ antenna enable ECO).
+Its layout is that of run 24e: the ECO's scripts of commit ``a1a3674`` on a copy of run 24's build, with stages mended and rerun by hand on the way (run record "Antenna enable ECO runs").
+The outline, the pins, their order and the LEF abstract are those of release 1.3, and sign-off's frozen check compared them with run 24's final database.
+
+**The ECO passed its own sign-off.** Run 24e's sign-off of ``signoff/lishui_acq_eco.toml`` ended ``SIGNOFF PASS lishui_acq-eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record``, in func, shift and capture, and the ECO's project checks on the same database passed.
+Its lock check was not applicable because the worktree had no locked limits beside it. The configuration includes the same locked limits file as release 1.3's.
+
+Release 1.4 is not yet the result of one clean ``make signoff`` of one commit. Run 26 is that run, and it had not ended when this note was written.
+
+Changes since release 1.3
+-------------------------
+
+- ``CTRL[7:4]`` is ``ANTENNA_ENABLE``, reset 1111, taken at a fold boundary with the rest of the configuration. A disabled antenna is never ``strongest``, its weight is 0, and it adds nothing to the combined response (interface description, section Antenna enable).
+- ``ID`` reads 0x41435102, revision 2 of the register interface. Software written for release 1.3 must write ``CTRL`` as 0x000000F1 to keep all four antennas.
+- 16 registers, 358 gates and 42 buffers are added and 11 buffers and inverters removed; no old cell moved. The chain description changes in chains 4 to 7 and 15, which grow by 7, 3, 1, 1 and 4 flops.
+- The Liberty timing models, netlists, SPEF and SDC are written again from the ECO's database. The LEF abstract is unchanged.
+
+Check verdicts
+--------------
+
+=============================  =================================  =====================================================
+check                          release 1.3 (run 24)               release 1.4 (run 24e)
+=============================  =================================  =====================================================
+antenna                        not applicable (no antenna rules)  not applicable (no antenna rules)
+bench                          pass                               pass
+clocks                         pass                               pass
+constrained                    pass                               pass
+corners                        pass                               pass
+coverage                       pass                               pass
+crossings                      pass                               pass
+design                         pass                               pass
+drc                            pass                               pass
+electrical                     pass                               pass
+equiv                          pass                               pass
+exceptions                     pass                               pass
+faults                         not applicable                     not applicable
+frozen                         not applicable                     pass (pins, pin order, outline)
+gatesim                        pass                               pass
+goals                          pass                               pass
+grid                           pass                               pass
+ir                             pass                               pass
+levels                         not applicable                     not applicable
+lock                           pass                               not applicable (no locked limits beside the worktree)
+lvs                            pass                               pass
+macros                         pass                               pass
+mutants                        pass                               pass
+parasitics                     pass                               pass
+placement                      pass                               pass
+power                          pass                               pass
+rebuilt                        not applicable                     not applicable
+record                         not applicable (recorded)          not applicable (recorded)
+routing                        pass                               pass
+rtl                            pass                               pass
+sdc                            pass                               pass
+size                           pass                               pass
+slack                          pass                               pass
+structure                      pass                               pass
+=============================  =================================  =====================================================
+
+Project checks
+--------------
+
+=============================  ==============================  ==============================
+check                          release 1.3 (run 24)            release 1.4 (run 24e)
+=============================  ==============================  ==============================
+scan shift, 16 chains          pass                            pass
+reset simulation               pass                            pass
+capture simulation             pass                            pass
+clock-tree report              pass                            pass
+routed floorplan               pass                            pass (55.81%)
+ECO closing check              not applicable                  pass, six sessions
+=============================  ==============================  ==============================
+
+Views of release 1.4
+--------------------
+
+``make eco-views`` builds the views of the ECO's database into ``build/lishui_acq_eco/views/`` under the same names as release 1.3's, and ``make signoff`` builds both sets.
+The ECO's scan chain description is ``build/lishui_acq_eco/chains.txt`` and its layout ``build/lishui_acq_eco/final.gds``.
+Each of its timing models passed the comparison with the block's own timing.
+
+Release 1.3
+-----------
 
 Release 1.3 hands the flat ``lishui_acq`` block to chip integration and to the chip's test team, and replaces release 1.2.
 It is the layout of run 24, one ``make signoff THREADS=8 RECORD=1`` of commit ``e13c125`` from a clean clone, with the locked limits beside it and an empty HOME.
@@ -9,7 +92,7 @@ Run 24's whole sign-off ended ``SIGNOFF PASS lishui_acq: 28 passed; not applicab
 signoff/pending is empty.
 
 Changes since release 1.2
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Synthesis keeps every register's RTL name. A hook before synth maps register arrays word by word and keeps every register from being merged or dropped, so the rtl check pairs all registers by name and needs no search. In release 1.2 that search waited for free cores in the whole run and took the check past its time limit (run record "Whole sign-off runs", section The rtl check's search and register names). This costs 158 flip-flops (15,141) and widens the core by 0.864 um.
 - The whole sign-off line of scripts/signoff.sh passes on the verdict SIGNOFF PASS and fails on every other verdict and on a missing one. Its cases run in CI.
@@ -17,7 +100,7 @@ Changes since release 1.2
 - The two ``tool:`` rows of the rtl check are removed.
 
 Passed
-------
+~~~~~~
 
 These checks pass in run 24, on extracted parasitics where timing is concerned:
 
@@ -33,7 +116,7 @@ These checks pass in run 24, on extracted parasitics where timing is concerned:
 The project's own checks of run 24 pass: scan shift through all 16 chains of the routed netlist, the four-state reset simulation, the capture simulation through each clock controller, the clock-tree report (every clock within 350 ps of insertion and 80 ps of skew in every mode and corner) and the routed floorplan check (55.74%).
 
 Open
-----
+~~~~
 
 Nothing is open in sign-off.
 The routed ECO stage (``make eco``) is not used by this layout.
@@ -41,28 +124,28 @@ On run 21's routed block it ends with no timing, slew or capacitance miss, and i
 The static drop peaks at a clk_core trunk buffer at the start of a row, within the limit (run record "Hand-off views and IR-drop maps", section IR-drop maps of run 24).
 
 Views
------
+~~~~~
 
 ``make views`` builds every view from the final database into ``build/lishui_acq/views/``, and ``make signoff`` builds them too.
 
-=============================  ===============================================  ===========
-view                           file                                             corners
-=============================  ===============================================  ===========
-layout                         ``build/lishui_acq/final.gds`` (``make gds``)    none
-abstract                       ``lishui_acq.lef``                               none
-timing model, func             ``lishui_acq_func_{slow,fast}.lib``              SS, FF
-timing model, capture          ``lishui_acq_capture_{slow,fast}.lib``           SS, FF
-netlist                        ``lishui_acq.v``, ``lishui_acq_pg.v``            none
-parasitics                     ``lishui_acq_{max,min}.spef``                    max, min RC
-constraints per mode           ``lishui_acq_{func,shift,capture}.sdc``          none
-scan chains                    ``build/lishui_acq/chains.txt`` (``make chains``)  none
-=============================  ===============================================  ===========
+=============================  ==================================================  ===========
+view                           file                                                corners
+=============================  ==================================================  ===========
+layout                         ``build/lishui_acq/final.gds`` (``make gds``)       none
+abstract                       ``lishui_acq.lef``                                  none
+timing model, func             ``lishui_acq_func_{slow,fast}.lib``                 SS, FF
+timing model, capture          ``lishui_acq_capture_{slow,fast}.lib``              SS, FF
+netlist                        ``lishui_acq.v``, ``lishui_acq_pg.v``               none
+parasitics                     ``lishui_acq_{max,min}.spef``                       max, min RC
+constraints per mode           ``lishui_acq_{func,shift,capture}.sdc``             none
+scan chains                    ``build/lishui_acq/chains.txt`` (``make chains``)   none
+=============================  ==================================================  ===========
 
 Each timing model is written in an OpenROAD session of its own with one corner loaded, and ``make views`` compares a few arcs of each with the block's own timing and fails above 5 ps; it passed in run 24.
 The outline, pin map, supplies, bump feed points, clocks, resets and constraints are described in the integration notes, and the chains, the shift and capture sequences and the clock controllers in the scan and clock control description.
 
 To build
---------
+~~~~~~~~
 
 From a clean checkout of the release commit on a machine with the tools listed in the project overview (Lishui-ACQ, section Tools)::
 

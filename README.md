@@ -10,13 +10,18 @@ The routed block of run 24 (runs/route.png, supply straps left out): from west t
 
 ## Status
 
-**The block is signed off.**
-Release 1.3 hands it over (release note Lishui-ACQ release 1.3).
+**Release 1.3 is signed off.** Release 1.3 hands the block over (release note Lishui-ACQ release 1.3).
 Its layout is that of run 24, one `make signoff THREADS=8 RECORD=1` of commit `e13c125` from a clean clone with the locked limits beside it and an empty HOME (run record "Whole sign-off runs", section Run 24).
 Its whole sign-off ended `SIGNOFF PASS lishui_acq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, in func, shift and capture, and every project check of the same run passed (`6 passed, 0 failed`).
-signoff/pending is empty.
 The build took 2 h 7 min on eight threads, of which the whole sign-off took 34 minutes at `-j 8` and the project's checks 8.
 It is built at full size from a clean checkout to GDS and the hand-off views by `make signoff`: synthesis that keeps every register's RTL name, scan chains stitched by placement, a scan-enable tree, designed clock trees, test-mode hold repair, routing, fillers, GDS, views and pictures, then `signoff run signoff/lishui_acq.toml` in func, shift and capture and the project's own checks.
+
+**The antenna enable ECO (release 1.4) passed its own sign-off on run 24e, not yet in one clean run.**
+The per-antenna enable mask (`CTRL[7:4]`, `ID` revision 2) is made as an ECO on run 24's routed database (Lishui-ACQ antenna enable ECO).
+Run 24e is `make eco-layout` and `make eco-views` with the scripts of commit `a1a3674` on a copy of run 24's build, with stages mended and rerun by hand on the way, and `signoff run signoff/lishui_acq_eco.toml -j 6 --record` (run record "Antenna enable ECO runs").
+Its sign-off ended `SIGNOFF PASS lishui_acq-eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record`. The lock check was not applicable because that worktree had no locked limits beside it; the configuration includes the same locked limits file.
+The ECO's project checks on the same database passed: scan shift through all 16 chains, the reset and capture simulations, the clock-tree report and the routed floorplan.
+One clean `make signoff THREADS=8 RECORD=1` of both configurations (run 26) was started from a clean clone and had not ended when these records were written.
 
 Figures below come from run 24 in the table of Runs, and runs/signoff.csv holds its figures.
 Commits after `e13c125` leave the inputs of every frozen stage as they were, so `make` of the current commit rebuilds run 24's database. They add documents, records and the build and sign-off of the antenna enable ECO (see Building and testing).
@@ -57,13 +62,16 @@ Commits after `e13c125` leave the inputs of every frozen stage as they were, so 
 - Routed utilization (55.74%) and the die area goal (57,316 um2) pass.
 - flow/pdn.tcl writes exactly the committed bump feed points.
 
+- The antenna enable (`CTRL[7:4]`, `ID` 0x41435102) as an ECO of release 1.3: its RTL, model, testbench and cases in eco/antenna_enable.patch, the twelve bench runs passing on the patched RTL, the model's 23 checks, and on run 24e the layout change, a closing check of func, shift and capture at SS and FF, and the ECO's whole sign-off and project checks (Lishui-ACQ antenna enable ECO).
+
 ## Open
 
 - The routed ECO stage (`make eco`) is not in the default chain, since run 24's routed block needs no ECO. On run 21's database it ends with no timing, slew or capacitance miss, and `make gds ROUTED=8_eco` builds the GDS from its result (run record "ECO stage on the routed block", section "Hold margin and closing check on run 21"). Only sign-off's layout and timing checks were run on that result, and they passed.
 - Setup margin fell from +52.8 ps (run 23) to +34.4 ps on the same input path (`res_ready` into `u_detect.spare_data`), and hold at FF from +7.4 to +5.7 ps. Both pass; what grew on that path was not traced.
 - The static drop peaks where a clk_core trunk buffer (BUFx24) sits at the first site of a row beside the fold 1 and 2 column (run record "Hand-off views and IR-drop maps", section "IR-drop maps of run 24"). It is within the limit and was left.
 - `make check-sdc` (not in CI) flags the inverters on the fold adders' kept prefix nets in the synthesized netlist, which the floorplan stage removes; it was not changed.
-- A per-antenna enable mask (`CTRL[7:4]`, planned as an ECO on this release) is specified and its written specification reviewed (Lishui-ACQ antenna enable change; Design review, sections Antenna enable change and Review of the antenna enable specification). Release 1.3 has no such field. The RTL change is in eco/antenna_enable.patch, and its synthesis adds exactly the 16 mask flops. The model, testbench and case changes are not in the patch yet, so the ECO's bench fails and stands in signoff/pending. flow/antenna_eco.sh, the layout change, is not written, so no ECO layout exists and lishui_acq-eco has not been signed off.
+- Release 1.4 has no clean run yet. Run 24e's ECO database was reached with stages rerun by hand after fixes (run record "Antenna enable ECO runs", section Trials on the way), and its sign-off ran in a worktree with no locked limits beside it, so its lock check was not applicable there. Run 26, one clean `make signoff` of both configurations, was still running when this was written.
+- The ECO reroutes 64 nets that it did not change, among them one hclk leaf, one gated clk_core leaf and one scan-enable leaf, because the passes that clear markers between changed nets rip up the old nets beside them too.
 - The specification's planned size of about 52,000 cells is exceeded (89,695 after synthesis) for the reasons given in the specification, section Size; the locked ceiling of 104,000 holds.
 
 ## Hand-off views
@@ -96,10 +104,10 @@ It also needs OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW
 | tests/occ/, tests/reset_x/, tests/scan/ | four-state simulations of the clock controllers, of the reset and of scan shift |
 | tests/faults/ | deliberate faults that the project's own checks must catch |
 | constraints/ | one SDC per mode |
-| eco/ | the antenna enable change to the RTL, as a patch on release 1.3 |
+| eco/ | the antenna enable change to the RTL, model, testbench and cases, as a patch on release 1.3 |
 | flow/ | synthesis settings and our own floorplan, scan, power-grid, placement, clock-tree, routing and finishing stages |
 | signoff/ | the sign-off configurations of release 1.3 and of its ECO, their shared tables and the specification's locked limits |
-| doc/ | specification (plan.rst), interface, design review, scan and clock control, the planned antenna enable change |
+| doc/ | specification (plan.rst), interface, design review, scan and clock control, the antenna enable change and its ECO, release note, chip integration |
 | runs/ | run table, run records, the sign-off figures (signoff.csv) and the layout pictures |
 | scripts/ | CI, the floorplan and scan check, the clock-tree report, the register-name report, the sign-off verdict reader, the whole sign-off with the project's own checks, and the ECO's design.json and flop comparison |
 
@@ -113,7 +121,8 @@ It also needs OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW
     make eco-src        # the antenna enable patch applied to a copy in build/lishui_acq_eco/src, and its design.json
     make eco-synth      # synthesis of the patched copy, and its flops against the frozen synthesis
     make eco-layout     # flow/antenna_eco.sh on the frozen routed database, then ECO routing, fillers, GDS and chains
-    make eco-views      # the ECO's hand-off views and pictures
+    make eco-views      # the ECO's hand-off views and pictures, with the changed cells (eco_change.png)
+    make BUILD=build/lishui_acq_eco eco-check-fault   # the ECO's closing check must fail with clk_core at 900 ps
     make pictures       # the routed block's cells by unit and its clk_core tree (make signoff draws them too)
     make check-floorplan
     bash .ci/run        # the CI checks; the last line is 'N passed, N failed'
@@ -131,7 +140,7 @@ That make refuses synthesis of rtl/ and every stage from floorplan to routing in
 The current patch adds exactly the 16 mask flops (`u_regs.config_registers`, `u_regs.config_pending`, `u_fold_ctrl.active` and `u_fold_ctrl.config_process`, bits 339 to 342).
 Note that Yosys also gives `u_cophase.current[0][11]` to `u_cophase.current[3][11]` another suffix (`$_SDFF_PN0_` in place of `$_SDFF_PP0_`), because the mask changes the logic in front of them, and the frozen layout keeps their old instance names.
 The ECO's configuration includes the same limits and tables (signoff/lishui_acq.common.toml) and keeps release 1.3's pins, pin order and outline in its [frozen] table.
-Its first whole run has no figures in runs/signoff.csv to compare with, so it is run as `make signoff RECORD=lishui_acq-eco`.
+runs/signoff.csv holds its figures from run 24e, which the record check compares with.
 CI builds the patched copy and runs `signoff run signoff/lishui_acq_eco.toml --only design,bench`, which takes about a minute.
 `bash .ci/run` on fresh clones of commit `e13c125` (run 24's commit, beside run 24) and of `135e3de` (its records) gave 13 passed, 0 failed each, in about 24 minutes, with an empty HOME.
 `python3 scripts/register_names.py NETLIST.v` lists the RTL registers without a flip-flop of the same name, and the other way round.
