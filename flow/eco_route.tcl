@@ -61,17 +61,23 @@ puts "eco: wires destroyed on $destroyed of [dict size $extra] nets added by ear
 # changed nets from their guides. It must start at offset 0, since the tool indexes its gcell table by that
 # offset. A pass that has failed leaves the router unusable, so a retry needs a new session.
 detailed_route -no_pin_access -single_step_dr -output_drc $build/8_eco_drc.rpt -verbose 1
-utl::teeStringBegin
-set failed [catch {drt::step_dr 7 0 3 8 0 8 0.95 3 1} error]
-set log [utl::teeStringEnd]
-if {$failed} {
+
+# A pass that stops on DRT-1231 puts the nets of that pin's cell on the list for the next attempt.
+proc routing_pass {label args} {
+  global block changed extra_list
+  utl::teeStringBegin
+  set failed [catch {drt::step_dr {*}$args} error]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    return
+  }
   if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
-    puts "eco: first routing pass stopped: $error"
+    puts "eco: $label routing pass stopped: $error"
     exit 1
   }
   set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
   if {$inst eq "NULL"} {
-    puts "eco: first routing pass stopped on DRT-1231 at $pin, which is on no cell"
+    puts "eco: $label routing pass stopped on DRT-1231 at $pin, which is on no cell"
     exit 1
   }
   set added {}
@@ -82,7 +88,7 @@ if {$failed} {
     }
   }
   if {![llength $added]} {
-    puts "eco: first routing pass stopped on DRT-1231 at $pin, whose nets are all rerouted already"
+    puts "eco: $label routing pass stopped on DRT-1231 at $pin, whose nets are all rerouted already"
     exit 1
   }
   set list [open $extra_list a]
@@ -90,17 +96,19 @@ if {$failed} {
     puts $list [list $name "DRT-1231 at $pin"]
   }
   close $list
-  puts "eco: first routing pass stopped on DRT-1231 at $pin, [llength $added] nets added for the next attempt\
+  puts "eco: $label routing pass stopped on DRT-1231 at $pin, [llength $added] nets added for the next attempt\
     ([join $added])"
   exit 2
 }
+
+routing_pass first 7 0 3 8 0 8 0.95 3 1
 
 set passes 1
 foreach offset {-2 -5 -1 -4 -3} {
   if {[drt::detailed_route_num_drvs] <= $route_violations} {
     break
   }
-  drt::step_dr 7 $offset 8 8 32 16 0.95 3 0
+  routing_pass incremental 7 $offset 8 8 32 16 0.95 3 0
   incr passes
 }
 
@@ -111,7 +119,7 @@ foreach offset {0 -2 -5 -1 -4 -3} {
   if {[drt::detailed_route_num_drvs] <= $route_violations} {
     break
   }
-  drt::step_dr 7 $offset 8 8 32 16 0.95 0 0
+  routing_pass ripup 7 $offset 8 8 32 16 0.95 0 0
   incr passes
 }
 drt::step_end
