@@ -58,7 +58,7 @@ A net is changed when it is new or its pins differ from the frozen database, a n
 Changed nets are estimated from placement and every other net keeps its extraction, so each session times the edit on the routed block as it stands.
 Repair may touch only the cone: the new cells, every cell on a changed net and the cells behind buffers and inverters of those nets.
 Everything else is dont_touch, and hold is repaired only at endpoints in the cone.
-The frozen block sits inside the repair margins already (hold +7.4 ps against 8 ps in the flow's own timing), so a repair of the whole block would touch nets far from the change.
+The frozen block already sits inside the repair margin (hold +5.7 ps at FF in run 24's sign-off, against 8 ps), so a repair of the whole block would touch nets far from the change.
 An endpoint that repair leaves on the extraction gets a buffer in front of its pin.
 
 flow/eco_route.tcl then routes only the changed nets, as the routed ECO stage does, and its timing check covers setup and hold.

@@ -370,6 +370,7 @@ It writes each fold's mask at pair 200 of the fold before, which is a write in t
 It checks every result word exactly, and after each result the snapshot's ``WEIGHT0`` to ``WEIGHT3``, ``RESULT_LO``, ``RESULT_HI`` and ``RESULT_COUNT``, then ``ABORT_COUNT`` and ``DROP_COUNT`` at 0 at the end.
 Because every fold's mask differs from the one before, a mask taken one fold early or late gives a wrong result word.
 Fold 4's mask is written as 0xFFFFFFFF, and ``CTRL`` must then read back 0x000000F1.
+The build runs the patched bench from the project's root on the patched copy of the cases, so the bench also takes its case folder from a plusarg (``+cases=``, ``tests/cases/`` when it is absent).
 
 The sign-off bench allows at most twelve runs, and the released bench has twelve.
 To make room, the patched bench merges ``phases_dominant`` and ``wrap_levels_boundary`` into one run, ``cases``, with the same five cases back to back, and raises its watchdog to 250 us of simulated time for the thirteen folds.

@@ -15,6 +15,7 @@ Each of these stopped a stage, and each fix is in the commit above.
 - The repair's cone first stopped at the cells on changed nets. ``g_fold[2].u_fold.write_data[30]/SI`` sits behind a hold buffer on a lag output, lost 0.9 ps when the lag output lost its other loads and was left alone. The cone now reaches through buffers and inverters.
 - An incremental global routing in the last session left the 416 new nets without guides (the edit and the repair made them in other sessions), and detailed routing then left them without wires. The session now routes the whole block globally once the changed nets have lost their wires. That rewrites guides only, and every other net kept its wires.
 - The routed ECO stage's incremental passes never rip up a routed net, and 50 markers between changed nets stayed after six passes. Passes that rip up the nets at each marker now follow, and they cleared them.
+- Run 26, a clean ``make signoff`` in a fresh clone (started at ``baf2ccb`` and moved forward to later commits, which changed only the ECO's scripts, before those scripts ran), rebuilt release 1.3, whose synthesis writes the same netlist in another order, so its routed database is equivalent to run 24's but not the same. Its ECO routing then stopped on DRT-1231 at ``u_cophase.u_ring_b_imag.entries[4][20]/SE`` in a pass that rips up nets at markers, a pass that the handling of that error did not cover. Since commit ``49c1593`` every pass hands such a pin's nets to the next attempt. This happened after the run above and does not change it.
 - The closing check first read the constraints without ``clock_tree_built``, so the port budgets counted from an ideal clock and hold read -185.9 ps at SS. It now sets it, as sign-off's constraints expect.
 
 The change

@@ -21,10 +21,10 @@ The per-antenna enable mask (`CTRL[7:4]`, `ID` revision 2) is made as an ECO on 
 Run 24e is `make eco-layout` and `make eco-views` with the scripts of commit `a1a3674` on a copy of run 24's build, with stages mended and rerun by hand on the way, and `signoff run signoff/lishui_acq_eco.toml -j 6 --record` (run record "Antenna enable ECO runs").
 Its sign-off ended `SIGNOFF PASS lishui_acq-eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record`. The lock check was not applicable because that worktree had no locked limits beside it; the configuration includes the same locked limits file.
 The ECO's project checks on the same database passed: scan shift through all 16 chains, the reset and capture simulations, the clock-tree report and the routed floorplan.
-One clean `make signoff THREADS=8 RECORD=1` of both configurations (run 26) was started from a clean clone and had not ended when these records were written.
+Run 26, a clean `make signoff THREADS=8 RECORD=1` from a fresh clone (started at `baf2ccb` and moved forward to later commits, which changed only the ECO's scripts, before those scripts ran), rebuilt release 1.3 and then stopped in the ECO's detailed routing, where a pass that rips up nets at markers met a pin without access point (DRT-1231) that only the first pass handled. Commit `49c1593` hands such a pin's nets to the next attempt in every pass. That clone's `make signoff` was started again at `49c1593` from its own build, so it redoes only the ECO's stages, and it had not ended when these records were written.
 
 Figures below come from run 24 in the table of Runs, and runs/signoff.csv holds its figures.
-Commits after `e13c125` leave the inputs of every frozen stage as they were, so `make` of the current commit rebuilds run 24's database. They add documents, records and the build and sign-off of the antenna enable ECO (see Building and testing).
+Commits after `e13c125` leave the inputs of every frozen stage as they were, so `make` of the current commit rebuilds run 24's stages. Synthesis writes its netlist in another order on another clone (the same content once sorted), so a fresh clone's layout is equivalent to run 24's but not the same, as run 26's was. They add documents, records and the build and sign-off of the antenna enable ECO (see Building and testing).
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -70,7 +70,7 @@ Commits after `e13c125` leave the inputs of every frozen stage as they were, so 
 - Setup margin fell from +52.8 ps (run 23) to +34.4 ps on the same input path (`res_ready` into `u_detect.spare_data`), and hold at FF from +7.4 to +5.7 ps. Both pass; what grew on that path was not traced.
 - The static drop peaks where a clk_core trunk buffer (BUFx24) sits at the first site of a row beside the fold 1 and 2 column (run record "Hand-off views and IR-drop maps", section "IR-drop maps of run 24"). It is within the limit and was left.
 - `make check-sdc` (not in CI) flags the inverters on the fold adders' kept prefix nets in the synthesized netlist, which the floorplan stage removes; it was not changed.
-- Release 1.4 has no clean run yet. Run 24e's ECO database was reached with stages rerun by hand after fixes (run record "Antenna enable ECO runs", section Trials on the way), and its sign-off ran in a worktree with no locked limits beside it, so its lock check was not applicable there. Run 26, one clean `make signoff` of both configurations, was still running when this was written.
+- Release 1.4 has no clean run yet, and release 1.3 was not signed off again in one run together with it. Run 24e's ECO database was reached with stages rerun by hand after fixes (run record "Antenna enable ECO runs", section Trials on the way), and its sign-off ran in a worktree with no locked limits beside it, so its lock check was not applicable there. Run 26 is described under Status.
 - The ECO reroutes 64 nets that it did not change, among them one hclk leaf, one gated clk_core leaf and one scan-enable leaf, because the passes that clear markers between changed nets rip up the old nets beside them too.
 - The specification's planned size of about 52,000 cells is exceeded (89,695 after synthesis) for the reasons given in the specification, section Size; the locked ceiling of 104,000 holds.
 
