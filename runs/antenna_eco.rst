@@ -112,3 +112,29 @@ nets rerouted                  none                947
 
 Sign-off counts 947 nets rerouted, more than the 790 changed nets and the 64 old nets that routing tore up, and we did not trace which other nets it counts.
 The frozen design's figures come from run 24's sign-off (run record "Whole sign-off runs", section Run 24).
+
+Run 26 at ``49c1593``
+---------------------
+
+Run 26's clone, moved to ``49c1593``, ran ``make signoff THREADS=8 RECORD=1`` again on its own build, so only the ECO's stages were redone on its release 1.3 database.
+Routing took four attempts. The first three each stopped on DRT-1231 (at ``tap_nonzero/SE`` of a correlator column, ``u_cophase.weight[53]/SE`` and ``u_cophase.u_ring_b_imag.entries[4][20]/SE``), and each handed that cell's nets to the next one.
+The fourth ended with no router violation::
+
+    eco: 805 changed nets routed, 0 nets without wires, 74 untouched nets rerouted (...)
+    eco: 15 nets rerouted on purpose after earlier attempts
+
+Its closing check passed in all six sessions:
+
+=======  ======  ==========  =========
+mode     corner  setup (ps)  hold (ps)
+=======  ======  ==========  =========
+func     SS      +46.7       +27.1
+func     FF      +259.3      +6.1
+shift    SS      +478.0      +21.1
+shift    FF      +676.3      +2.6
+capture  SS      +53.4       +27.1
+capture  FF      +276.2      +6.1
+=======  ======  ==========  =========
+
+Its fillers, views and the sign-off of both configurations were still running when this record was written.
+

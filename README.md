@@ -21,7 +21,7 @@ The per-antenna enable mask (`CTRL[7:4]`, `ID` revision 2) is made as an ECO on 
 Run 24e is `make eco-layout` and `make eco-views` with the scripts of commit `a1a3674` on a copy of run 24's build, with stages mended and rerun by hand on the way, and `signoff run signoff/lishui_acq_eco.toml -j 6 --record` (run record "Antenna enable ECO runs").
 Its sign-off ended `SIGNOFF PASS lishui_acq-eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record`. The lock check was not applicable because that worktree had no locked limits beside it; the configuration includes the same locked limits file.
 The ECO's project checks on the same database passed: scan shift through all 16 chains, the reset and capture simulations, the clock-tree report and the routed floorplan.
-Run 26, a clean `make signoff THREADS=8 RECORD=1` from a fresh clone (started at `baf2ccb` and moved forward to later commits, which changed only the ECO's scripts, before those scripts ran), rebuilt release 1.3 and then stopped in the ECO's detailed routing, where a pass that rips up nets at markers met a pin without access point (DRT-1231) that only the first pass handled. Commit `49c1593` hands such a pin's nets to the next attempt in every pass. That clone's `make signoff` was started again at `49c1593` from its own build, so it redoes only the ECO's stages, and it had not ended when these records were written.
+Run 26, a clean `make signoff THREADS=8 RECORD=1` from a fresh clone (started at `baf2ccb` and moved forward to later commits, which changed only the ECO's scripts, before those scripts ran), rebuilt release 1.3 and then stopped in the ECO's detailed routing, where a pass that rips up nets at markers met a pin without access point (DRT-1231) that only the first pass handled. Commit `49c1593` hands such a pin's nets to the next attempt in every pass. That clone's `make signoff` was started again at `49c1593` from its own build, so it redoes only the ECO's stages. Its ECO routing then ended with no violation after four attempts and its closing check passed in all six sessions (run record "Antenna enable ECO runs", section Run 26 at `49c1593`), but its sign-off had not ended when these records were written.
 
 Figures below come from run 24 in the table of Runs, and runs/signoff.csv holds its figures.
 Commits after `e13c125` leave the inputs of every frozen stage as they were, so `make` of the current commit rebuilds run 24's stages. Synthesis writes its netlist in another order on another clone (the same content once sorted), so a fresh clone's layout is equivalent to run 24's but not the same, as run 26's was. They add documents, records and the build and sign-off of the antenna enable ECO (see Building and testing).
