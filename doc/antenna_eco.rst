@@ -73,35 +73,36 @@ The ECO's configuration bounds three of the frozen check's figures (signoff/lish
 ``cells_added`` is at most 650.
 The edit is bounded by the RTL difference: 16 registers, at most two gates (one for each polarity) on each of the 224 masked register bits, at most 30 gates for ``best_enabled``, at most four cells for each of the 16 copied register cones with one OR and one inverter for the reset of 1, and 15 for the read decode.
 That is 578 cells at most, and 72 more allow for repair buffers, about one for every five changed nets.
-Run 24e added 374 in the edit and 42 in repair, 416 in all.
+Runs 24e and 27 each added 374 in the edit and 42 in repair, 416 in all.
 
 ``cells_moved`` is at most 20.
-The edit stops if an old cell moves, and repair legalizes only new and resized cells, so only a resized old cell can move. Run 24e moved none.
+The edit stops if an old cell moves, and repair legalizes only new and resized cells, so only a resized old cell can move. Runs 24e and 27 moved none.
 
 ``nets_rerouted`` is at most 1,200.
 The change touches about 800 nets (790 in run 24e: the new nets, the nets whose loads moved and the clock, scan-enable and chain nets of the new registers), and 50% more allows for old nets that routing tears up at markers.
-Sign-off counted 947 in run 24e.
+Sign-off counted 947 in run 24e and 950 in run 27.
 
 Figures
 -------
 
-These come from run 24e, the ECO on a copy of run 24's build with the scripts of commit ``a1a3674`` (run record "Antenna enable ECO runs"), and run 24 for release 1.3.
+These come from run 27, one ``make signoff`` of commit ``ac6e761`` from a clean clone that built release 1.3 and then the ECO on it (run record "Antenna enable ECO runs", section Run 27).
+Run 24e, the first ECO on a copy of run 24's build, gave figures within 2 ps and 0.1 mW of these (same record).
 
 =============================  ==================  ==================
 figure                         release 1.3         release 1.4
 =============================  ==================  ==================
-setup, func at SS              +34.4 ps            +36.4 ps
-setup, capture at SS           +46.3 ps            +45.6 ps
-hold at FF                     +5.7 ps             +5.7 ps
-static IR drop, VDD            1.19% (8.33 mV)     1.19% (8.34 mV)
+setup, func at SS              +37.5 ps            +36.3 ps
+setup, capture at SS           +46.1 ps            +46.7 ps
+hold at FF                     +5.0 ps             +5.5 ps
+static IR drop, VDD            1.19% (8.33 mV)     1.19% (8.33 mV)
 power on the workload          115.4 mW            115.5 mW
 routed utilization             55.74%              55.81%
 cells added, removed, moved                        416, 11, 0
-nets rerouted                                      947
+nets rerouted                                      950
 =============================  ==================  ==================
 
 The estimator's paths take the new gates at 1 GHz.
-The closing check puts the worst func setup at SS at +46.3 ps and the worst hold at FF at +3.2 ps (shift), and sign-off puts them at +36.4 ps on the same input path as release 1.3 (``res_ready``) and at +5.7 ps.
+The closing check puts the worst func setup at SS at +47.7 ps and the worst hold at FF at +4.0 ps (shift), and sign-off puts them at +36.3 ps on the same input path as release 1.3 (``res_ready``) and at +5.5 ps.
 The mask bits of ``config_process`` sit among the lag registers, so the masked lag outputs add one OR or NOR to the multiplier's operand path and no long wire.
 
 runs/eco_change.png shows where the cells went: the gates and the mask registers in the estimator band, the ``config_registers`` bits beside the register file, and the removed inverters beside fold RAM 3A.

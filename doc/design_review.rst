@@ -128,6 +128,10 @@ The last column says what has been done and run on each so far.
      - Acquisition runs on with 0000. Every weight is (0, 0) and ``WEIGHT0`` to ``WEIGHT3`` read 0, ``strongest`` reads 0, the result has peak and first path at lag 0, magnitude 0 and ``detected`` 0, and it is counted and numbered like any other. ``ENABLE`` alone stops collection. The RTL leaves the first weight set unmasked, so it has (2047, 0) on antenna 0, and the first iteration zeroes it (Lishui-ACQ antenna enable change, section Iterations). The rule is in the interface description, and its reasons in Lishui-ACQ antenna enable change, section No antenna enabled.
      - Passed: the model test of mask 0000, and fold 3 of bench run ``antenna_enable`` (result word, snapshot weights and ``RESULT_COUNT``) on the patched RTL. Not yet run: ``antenna_enable`` on the ECO netlist.
 
+Run 27, one ``make signoff`` of commit ``ac6e761`` from a clean clone (run record "Antenna enable ECO runs", section Run 27), ran the same scripts on its own release 1.3 database with nothing done by hand.
+For E1 and E3 its edit log lists the same leaves and chain positions as run 24e's. For E2 it routed 790 changed nets, and detailed routing tore up 68 old nets at markers. For E4 repair left 6 endpoints below the 8 ps margin outside the cone, and the closing check gave shift hold +4.0 ps at FF.
+Its sign-off ended SIGNOFF PASS for the ECO, and scan shift through all 16 chains, the reset and capture simulations and the clock report passed on its database.
+
 Review of the antenna enable specification
 ------------------------------------------
 

@@ -168,8 +168,8 @@ The constraint views are written by OpenSTA after each mode has been read on the
 Release 1.4
 -----------
 
-Release 1.4 is run 24e, the antenna enable ECO on run 24's routed database (Lishui-ACQ antenna enable ECO).
-Its outline, pin map, supplies and bump feed points are release 1.3's. Sign-off's frozen check compared its pins, pin order and outline with run 24's final database, and its LEF abstract equals run 24's apart from the header.
+Release 1.4 is run 27's antenna enable ECO, built by one ``make signoff`` on the same run's release 1.3 routed database (Lishui-ACQ antenna enable ECO).
+Its outline, pin map, supplies and bump feed points are release 1.3's. Sign-off's frozen check compared its pins, pin order and outline with that release 1.3 database, and its LEF abstract is byte for byte the same as run 24's and run 27's release 1.3 abstract.
 ``make eco-views`` writes its views under the same names into ``build/lishui_acq_eco/``, and the chip must take the timing models, netlists, SPEF and constraints from there, since 416 cells were added and 11 removed.
 Each of its four timing models passed the comparison with the block's own timing.
 Its scan chain description is ``build/lishui_acq_eco/chains.txt``. Chains 4, 5, 6, 7 and 15 are 982, 978, 976, 976 and 591 flops long, and every other chain is unchanged.

@@ -2,13 +2,13 @@ Lishui-ACQ release 1.4
 ======================
 
 Release 1.4 is release 1.3 with the per-antenna enable mask (Lishui-ACQ antenna enable change), made as an ECO on release 1.3's routed database (Lishui-ACQ antenna enable ECO).
-Its layout is that of run 24e: the ECO's scripts of commit ``a1a3674`` on a copy of run 24's build, with stages mended and rerun by hand on the way (run record "Antenna enable ECO runs").
-The outline, the pins, their order and the LEF abstract are those of release 1.3, and sign-off's frozen check compared them with run 24's final database.
+Its layout is that of run 27, one ``make signoff THREADS=8 RECORD=1`` of commit ``ac6e761`` from a clean clone, with the locked limits beside it and an empty HOME, which built release 1.3 and then the ECO on that routed database (run record "Antenna enable ECO runs", section Run 27).
+The outline, the pins, their order and the LEF abstract are those of release 1.3, and sign-off's frozen check compared them with the same run's release 1.3 database.
 
-**The ECO passed its own sign-off.** Run 24e's sign-off of ``signoff/lishui_acq_eco.toml`` ended ``SIGNOFF PASS lishui_acq-eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record``, in func, shift and capture, and the ECO's project checks on the same database passed.
-Its lock check was not applicable because the worktree had no locked limits beside it. The configuration includes the same locked limits file as release 1.3's.
+**Release 1.4 is signed off.** Run 27's sign-off of ``signoff/lishui_acq_eco.toml`` ended ``SIGNOFF PASS lishui_acq-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``, in func, shift and capture, and the same run's sign-off of release 1.3 ended ``SIGNOFF PASS lishui_acq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``.
+Every project check passed on both databases (``12 passed, 0 failed``).
 
-Release 1.4 is not yet the result of one clean ``make signoff`` of one commit. Run 26 is that run, and it had not ended when this note was written.
+The ECO was first made and signed off on a copy of run 24's build (run 24e, with stages rerun by hand after fixes, and no locked limits beside its worktree). Run 27 repeats it from a clean checkout with nothing done by hand. Its release 1.3 is equivalent to run 24's but not the same layout, since synthesis writes the same netlist in another order on another clone; the LEF abstract is the same.
 
 Changes since release 1.3
 -------------------------
@@ -22,7 +22,7 @@ Check verdicts
 --------------
 
 =============================  =================================  =====================================================
-check                          release 1.3 (run 24)               release 1.4 (run 24e)
+check                          release 1.3 (run 27)               release 1.4 (run 27e)
 =============================  =================================  =====================================================
 antenna                        not applicable (no antenna rules)  not applicable (no antenna rules)
 bench                          pass                               pass
@@ -43,7 +43,7 @@ goals                          pass                               pass
 grid                           pass                               pass
 ir                             pass                               pass
 levels                         not applicable                     not applicable
-lock                           pass                               not applicable (no locked limits beside the worktree)
+lock                           pass                               pass
 lvs                            pass                               pass
 macros                         pass                               pass
 mutants                        pass                               pass
@@ -64,7 +64,7 @@ Project checks
 --------------
 
 =============================  ==============================  ==============================
-check                          release 1.3 (run 24)            release 1.4 (run 24e)
+check                          release 1.3 (run 27)            release 1.4 (run 27e)
 =============================  ==============================  ==============================
 scan shift, 16 chains          pass                            pass
 reset simulation               pass                            pass

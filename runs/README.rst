@@ -41,6 +41,8 @@ run  commit     columns  stage    WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  
 23   74d665c    12       signoff  +52.8     0         +7.4       0         0    13,617      90,857
 24   e13c125    12       signoff  +34.4     0         +5.7       0         0    13,702      91,540
 24e  a1a3674    12       signoff  +36.4     0         +5.7       0         0    13,743      91,945
+27   ac6e761    12       signoff  +37.5     0         +5.0       0         0    13,702      91,540
+27e  ac6e761    12       signoff  +36.3     0         +5.5       0         0    13,743      91,945
 ===  =========  =======  =======  ========  ========  =========  ========  ===  ==========  =======
 
 Each run of the table is described in one run record:
@@ -52,9 +54,9 @@ First synthesis and the number of correlator columns   1
 Placed timing at the slow corner                       2 to 4, 18b and 19
 Scan stitching and clock trees                         5 to 10
 First routed block                                     11
-Whole sign-off runs                                    12 to 18 and 20 to 24
+Whole sign-off runs                                    12 to 18, 20 to 24 and 27
 ECO stage on the routed block                          21e
-Antenna enable ECO runs                                24e
+Antenna enable ECO runs                                24e, 26 and 27e
 =====================================================  ===============================
 
 Area is that of the standard cells without taps, except in run 1, where it is the synthesis report's area with the macros.
@@ -76,3 +78,5 @@ The placement and clock-tree pictures of run 24 are described there too.
 The trials of the routed ECO stage on the databases of runs 20 and 21 are in the run record "ECO stage on the routed block".
 Run 21e is that stage on run 21's routed block, with the fillers and GDS built from its result and only sign-off's layout and timing checks run on them.
 Run 24e is the antenna enable ECO on a copy of run 24's build, signed off as lishui_acq-eco, and is described in the run record "Antenna enable ECO runs". Its table row gives the ECO's own sign-off.
+Run 26 rebuilt release 1.3 and the ECO from a fresh clone whose commit moved while it ran, and stopped before its sign-off began; it has no row.
+Run 27 is one ``make signoff THREADS=8 RECORD=1`` of commit ac6e761 from a fresh clone, with the locked limits beside it and an empty HOME. It built release 1.3 (row 27) and then the ECO on that database (row 27e), and signed off both: each ended SIGNOFF PASS, and all 12 project checks passed (run record "Antenna enable ECO runs", section Run 27).

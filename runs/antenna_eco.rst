@@ -136,5 +136,81 @@ capture  SS      +53.4       +27.1
 capture  FF      +276.2      +6.1
 =======  ======  ==========  =========
 
-Its fillers, views and the sign-off of both configurations were still running when this record was written.
+Its fillers, views and pictures were built, and the run then stopped as scripts/signoff.sh began, before either sign-off, when its working session ended. Run 27 is the clean run.
 
+
+Run 27: one clean ``make signoff`` of both configurations
+---------------------------------------------------------
+
+Run 27 is one ``make signoff THREADS=8 RECORD=1`` of commit ``ac6e761`` from a fresh clone, with the locked limits beside it and an empty HOME, from 20:32 to 00:04 UTC.
+It built release 1.3 (run record "Whole sign-off runs", section Run 27), then the ECO on that routed database, then signed off both configurations and ran the project checks on each.
+Nothing was mended or rerun by hand. scripts/signoff.sh ended::
+
+    PASS lishui_acq signoff (2045 s): SIGNOFF PASS lishui_acq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS lishui_acq scan_shift (101 s): SCAN SHIFT PASS
+    PASS lishui_acq reset_x (267 s)
+    PASS lishui_acq occ_capture (0 s): OCC PASS
+    PASS lishui_acq clock_tree (172 s): CLOCK PASS
+    PASS lishui_acq floorplan (11 s): floorplan check: all passed
+    PASS lishui_acq-eco signoff (2208 s): SIGNOFF PASS lishui_acq-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    PASS lishui_acq-eco scan_shift (111 s): SCAN SHIFT PASS
+    PASS lishui_acq-eco reset_x (293 s)
+    PASS lishui_acq-eco occ_capture (0 s): OCC PASS
+    PASS lishui_acq-eco clock_tree (174 s): CLOCK PASS
+    PASS lishui_acq-eco floorplan (12 s): floorplan check: all passed
+    12 passed, 0 failed
+
+The ECO's lock check passed this time (``0 of 1 locked files are missing or changed``).
+Its record check was not applicable because ``RECORD=1`` wrote the run's figures into runs/signoff.csv, which this record commits.
+
+The edit, from ``8_antenna_eco.log``, was the same as run 24e's: 374 new cells (16 registers and 358 gates), 591 loads moved, 11 buffers and inverters removed, no old cell moved, the same leaves and the same chain positions.
+Repair found 279 slew and 3 capacitance violations and a hold miss of -2.0 ps at FF on 2 endpoints before it, and none after, with 39 slew buffers on 4 nets, 2 hold buffers and the hold buffer in front of ``g_fold[2].u_fold.write_data[30]/SI`` after extraction.
+Six hold endpoints below the margin outside the cone were left alone, as the repair's rule says (E4), among them ``u_detect.digit_one[0]/D``, which is the block's worst hold endpoint at FF in both configurations.
+Detailed routing took one attempt of eight passes and ended with no router violation::
+
+    eco: 790 changed nets routed, 0 nets without wires, 68 untouched nets rerouted (...), 107 with the same shapes in another order
+
+The 68 untouched nets include ``bus_leaf_9_clock`` (hclk), ``core_leaf_90_clock`` and ``u_cophase.ring_clock_clone_5`` (clk_core) and three scan-enable leaves.
+
+Closing check (``8_eco_check.log``):
+
+=======  ======  ==========  =========
+mode     corner  setup (ps)  hold (ps)
+=======  ======  ==========  =========
+func     SS      +47.7       +27.2
+func     FF      +259.4      +5.5
+shift    SS      +475.2      +20.8
+shift    FF      +675.0      +4.0
+capture  SS      +54.0       +27.2
+capture  FF      +274.7      +5.5
+=======  ======  ==========  =========
+
+Sign-off of both configurations:
+
+=============================  ==================  ==================
+figure                         run 27 (1.3)        run 27e (1.4)
+=============================  ==================  ==================
+verdict                        PASS, 28 passed     PASS, 29 passed
+setup, func at SS              +37.5 ps            +36.3 ps
+setup, capture at SS           +46.1 ps            +46.7 ps
+setup, shift at SS             +475.2 ps           +475.2 ps
+hold at FF, TT and SS          +5.0, +16.0, +27.2  +5.5, +16.0, +27.2
+clock skew (sign-off)          60.0 ps             59.4 ps
+clock-pin slew at TT           57.0 ps             47.6 ps
+data slew, worst               262 ps at SS        262 ps at SS
+static IR drop, VDD            1.19% (8.33 mV)     1.19% (8.33 mV)
+power on the workload          115.4 mW            115.5 mW
+routed utilization             55.74%              55.81%
+placed cells                   91,540              91,945
+flip-flops                     15,141              15,157
+wire length                    667,964 um          673,459 um
+cells added, removed, moved    none                416, 11, 0
+nets rerouted                  none                950
+=============================  ==================  ==================
+
+The worst setup path in both is ``res_ready`` into ``u_detect.spare_data[23]``.
+The worst clock-pin slew of release 1.3, 57.0 ps at ``u_corr_seq.done``, is not the worst in the ECO (47.6 ps at ``u_regs.config_registers[338]``); that pin hangs on ``core_leaf_57_clock``, which gained the new register ``u_fold_ctrl.config_process[339]`` and so was rerouted as a changed net.
+Sign-off counts 950 nets rerouted, against the 790 changed and 68 untouched nets that the route stage reports; which other nets it counts was not traced.
+The LEF abstracts of both configurations are byte for byte the same as run 24's, and each timing model of both passed the comparison with the block's own timing.
+The ECO's pictures are byte for byte those of run 24e: runs/eco_change.png stands for both.
+The ECO's stages took 49 minutes (edit and repair 21, detailed routing 16, fillers and GDS 4, views and pictures 8), its sign-off 37 and its project checks 10. The whole run took 3 h 31 min on eight threads.

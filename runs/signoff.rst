@@ -534,3 +534,49 @@ scripts/register_names.py finds no flip-flop of run 24's routed netlist without 
 The worst drop still lies at the clk_core trunk buffer ``core_level_2_0`` at the start of a row beside the fold 1 and 2 column.
 runs/signoff.csv holds run 24's figures, runs/route.png its routed block, runs/units.png and runs/clock_tree.png its placement by unit and its clk_core tree, and runs/ir_VDD.png and runs/ir_VSS.png its drop maps.
 Synthesis took 3 minutes, placement 10, the clock trees and test-mode hold repair 9, the route stage 53 (global routing and its repairs 21, detailed routing 29), the views and pictures 8 and sign-off 34.
+
+Run 27: release 1.3 again, ahead of its ECO
+-------------------------------------------
+
+Run 27 is one ``make signoff THREADS=8 RECORD=1`` of commit ac6e761 from a fresh clone, with the locked limits beside it and an empty HOME, from 20:32 to 00:04 UTC on a machine with nothing else of the flow running.
+Commits after e13c125 change no input of release 1.3's stages, so it rebuilt run 24's flow; it then built and signed off the antenna enable ECO on its own routed database (run record "Antenna enable ECO runs", section Run 27).
+Its release 1.3 part ended::
+
+    SIGNOFF PASS lishui_acq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS lishui_acq signoff (2045 s)
+    PASS lishui_acq scan_shift (101 s)
+    PASS lishui_acq reset_x (267 s)
+    PASS lishui_acq occ_capture (0 s)
+    PASS lishui_acq clock_tree (172 s)
+    PASS lishui_acq floorplan (11 s)
+
+The lock check passed (``0 of 1 locked files are missing or changed``).
+Synthesis writes the same netlist in another order on another clone, so the routed database is equivalent to run 24's but not the same.
+Placement came out the same: the pictures of cells by unit and of the clk_core tree are byte for byte those of run 24, and so is the LEF abstract.
+Routing differs: 40 um less wire, and the figures below.
+
+==========================  ==============================  ==============================
+figure                      run 24                          run 27
+==========================  ==============================  ==============================
+sign-off verdict            PASS                            PASS
+setup at SS, func           +34.4 ps                        +37.5 ps
+setup at SS, capture        +46.3 ps                        +46.1 ps
+setup at SS, shift          +473.8 ps                       +475.2 ps
+worst hold                  +5.7 ps at FF                   +5.0 ps at FF
+hold at TT and SS           +12.5 and +26.1 ps              +16.0 and +27.2 ps
+clk_core insertion at SS    280.4 to 339.9 ps               280.3 to 339.4 ps
+clock-pin slew at TT        49.3 ps                         57.0 ps
+data slew, worst            260 ps at SS                    262 ps at SS
+DRC markers                 0                               0
+router violations           0                               0
+routed utilization          55.74%                          55.74%
+cells placed                91,540                          91,540
+wire length                 668,004 um                      667,964 um
+power (workload, TT)        115.4 mW                        115.4 mW
+IR drop, worst rail         1.19% (VDD, 8.33 mV)            1.19% (VDD, 8.33 mV)
+==========================  ==============================  ==============================
+
+The worst setup path is again ``res_ready`` into ``u_detect.spare_data[23]``, and the worst hold path ``u_cophase.weight[0]`` into ``u_detect.digit_one[0]`` at FF.
+The clock-pin slew at TT rose to 57.0 ps at ``u_corr_seq.done`` (leaf ``core_leaf_57_clock``) against a limit of 60 ps; we did not trace which wire of that leaf changed. The ECO reroutes that leaf, since it gains a register, and the pin's slew is no longer the worst there.
+The build of release 1.3 took 1 h 12 min (to 21:44), its sign-off 34 minutes and its project checks 9.
+Since run 27, runs/route.png shows its ECO database (release 1.4); runs/units.png and runs/clock_tree.png are run 27's release 1.3 as well as run 24's, and runs/ir_VDD.png and runs/ir_VSS.png stay those of run 24.

@@ -4,53 +4,52 @@ Lishui-ACQ is the four-antenna preamble acquisition and co-phasing block of a UW
 It folds sixteen preamble symbols per antenna from the 998.4 MS/s ADC streams, correlates each fold with the configured length-127 ternary code, estimates a unit co-phasing weight per antenna, and reports the first path of the combined channel response on a 48-bit valid/ready port, one result per 16.3 us fold.
 It is built flat as `lishui_acq` in ASAP7 at 1.000 GHz, with ten SRAM macros, and signed off in three modes (func, shift, capture).
 
-![routed block of run 24: signal wires on M2 to M7 over the cells, supply straps left out](runs/route.png)
+![routed block of release 1.4 (run 27e): signal wires on M2 to M7 over the cells, supply straps left out](runs/route.png)
 
-The routed block of run 24 (runs/route.png, supply straps left out): from west to east the ingest band, fold 0, the band of antennas 0 and 1, folds 1 and 2 back to back, the band of antennas 2 and 3, fold 3, the estimator band, the channel-response column and the output band. M6 (purple) carries the bands' traffic over the macro columns. runs/units.png colours the same cells by unit, and runs/clock_tree.png draws the clk_core tree by stage.
+The routed block of release 1.4, run 27's ECO database (runs/route.png, supply straps left out): from west to east the ingest band, fold 0, the band of antennas 0 and 1, folds 1 and 2 back to back, the band of antennas 2 and 3, fold 3, the estimator band, the channel-response column and the output band. M6 (purple) carries the bands' traffic over the macro columns. runs/units.png colours release 1.3's cells by unit, runs/clock_tree.png draws its clk_core tree by stage (both are byte for byte the same from runs 24 and 27), and runs/eco_change.png marks the cells that the ECO added.
 
 ## Status
 
-**Release 1.3 is signed off.** Release 1.3 hands the block over (release note Lishui-ACQ release 1.3).
-Its layout is that of run 24, one `make signoff THREADS=8 RECORD=1` of commit `e13c125` from a clean clone with the locked limits beside it and an empty HOME (run record "Whole sign-off runs", section Run 24).
-Its whole sign-off ended `SIGNOFF PASS lishui_acq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, in func, shift and capture, and every project check of the same run passed (`6 passed, 0 failed`).
-The build took 2 h 7 min on eight threads, of which the whole sign-off took 34 minutes at `-j 8` and the project's checks 8.
-It is built at full size from a clean checkout to GDS and the hand-off views by `make signoff`: synthesis that keeps every register's RTL name, scan chains stitched by placement, a scan-enable tree, designed clock trees, test-mode hold repair, routing, fillers, GDS, views and pictures, then `signoff run signoff/lishui_acq.toml` in func, shift and capture and the project's own checks.
+**Release 1.4 and release 1.3 are signed off in one clean run.** Run 27 is one `make signoff THREADS=8 RECORD=1` of commit `ac6e761` from a fresh clone, with the locked limits beside it and an empty HOME (run record "Antenna enable ECO runs", section Run 27).
+It built release 1.3, then the antenna enable ECO on that routed database, and signed off both:
+`SIGNOFF PASS lishui_acq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` and `SIGNOFF PASS lishui_acq-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`, each in func, shift and capture.
+Every project check passed on both databases (`12 passed, 0 failed`): scan shift through all 16 chains, the reset and capture simulations, the clock-tree report and the routed floorplan.
+The whole run took 3 h 31 min on eight threads, with nothing mended or rerun by hand.
 
-**The antenna enable ECO (release 1.4) passed its own sign-off on run 24e, not yet in one clean run.**
-The per-antenna enable mask (`CTRL[7:4]`, `ID` revision 2) is made as an ECO on run 24's routed database (Lishui-ACQ antenna enable ECO).
-Run 24e is `make eco-layout` and `make eco-views` with the scripts of commit `a1a3674` on a copy of run 24's build, with stages mended and rerun by hand on the way, and `signoff run signoff/lishui_acq_eco.toml -j 6 --record` (run record "Antenna enable ECO runs").
-Its sign-off ended `SIGNOFF PASS lishui_acq-eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record`. The lock check was not applicable because that worktree had no locked limits beside it; the configuration includes the same locked limits file.
-The ECO's project checks on the same database passed: scan shift through all 16 chains, the reset and capture simulations, the clock-tree report and the routed floorplan.
-Run 26, a clean `make signoff THREADS=8 RECORD=1` from a fresh clone (started at `baf2ccb` and moved forward to later commits, which changed only the ECO's scripts, before those scripts ran), rebuilt release 1.3 and then stopped in the ECO's detailed routing, where a pass that rips up nets at markers met a pin without access point (DRT-1231) that only the first pass handled. Commit `49c1593` hands such a pin's nets to the next attempt in every pass. That clone's `make signoff` was started again at `49c1593` from its own build, so it redoes only the ECO's stages. Its ECO routing then ended with no violation after four attempts and its closing check passed in all six sessions (run record "Antenna enable ECO runs", section Run 26 at `49c1593`), but its sign-off had not ended when these records were written.
+Release 1.4 (release note Lishui-ACQ release 1.4) is release 1.3 with the per-antenna enable mask (`CTRL[7:4]`, `ID` revision 2), made as an ECO on release 1.3's routed database (Lishui-ACQ antenna enable ECO): 16 registers, 358 gates and 42 buffers added, 11 buffers and inverters removed, no old cell moved, and release 1.3's pins, pin order, outline and LEF abstract kept.
+It is built at full size from a clean checkout to GDS and the hand-off views by `make signoff`: synthesis that keeps every register's RTL name, scan chains stitched by placement, a scan-enable tree, designed clock trees, test-mode hold repair, routing, fillers, GDS, views and pictures, then the ECO script on the routed database, its repair, routing, closing check, fillers, GDS and views, then `signoff run` of both configurations and the project's own checks.
 
-Figures below come from run 24 in the table of Runs, and runs/signoff.csv holds its figures.
-Commits after `e13c125` leave the inputs of every frozen stage as they were, so `make` of the current commit rebuilds run 24's stages. Synthesis writes its netlist in another order on another clone (the same content once sorted), so a fresh clone's layout is equivalent to run 24's but not the same, as run 26's was. They add documents, records and the build and sign-off of the antenna enable ECO (see Building and testing).
+Release 1.3 was first signed off by run 24, a clean `make signoff` of commit `e13c125` (run record "Whole sign-off runs", section Run 24), and the ECO was first made and signed off on a copy of run 24's build (run 24e). Run 27's release 1.3 is equivalent to run 24's but not the same layout, since synthesis writes the same netlist in another order on another clone; its placement pictures and LEF abstract are the same byte for byte, and its routing differs slightly (run record "Whole sign-off runs", section Run 27).
 
-| target | specification | measured | source |
-|---|---|---|---|
-| detection rate: fold processing span | at most 16,282 cycles | 14,064 cycles | `bench_fold_cycles`, run 24 |
-| setup at SS, 5% OCV, 30 ps uncertainty | no negative slack | met in every mode: +34.4 ps func, +46.3 ps capture, +473.8 ps shift | sign-off, run 24 |
-| hold at SS, TT and FF | no negative slack | met in every mode: +5.7 ps at FF, +12.5 ps at TT, +26.1 ps at SS | sign-off, run 24 |
-| skew within a domain | 80 ps | clk_core 59.4 ps, clk_adc 30.4 ps, hclk 39.5 ps (worst over modes and corners) | `scripts/clock_report.sh`, run 24 |
-| insertion delay from the pin | 350 ps | clk_core 280.4 to 339.9 ps, clk_adc 159.9 to 190.3 ps, hclk 179.8 to 219.4 ps at SS; clk_scan_core in shift 280.6 to 331.2 ps | `scripts/clock_report.sh`, run 24 |
-| clock-pin slew at TT | 60 ps | 49.3 ps | sign-off, run 24 |
-| data slew | 320 ps | 260 ps at SS, no pin over | sign-off, run 24 |
-| SLVT share | at most 32% of cells | 9.4% | `scripts/clock_report.sh`, run 24 |
-| static IR drop per rail | 3% | 1.19% on VDD (8.33 mV), 1.09% on VSS | sign-off, run 24 |
-| power on the workload | no limit (the plan expects about 110 mW) | 115.4 mW | sign-off, run 24 |
-| utilization | 56% | 55.74% routed | sign-off, run 24 |
-| die area | at most 58,000 um2 | 57,316 um2 (core 297.22 x 185.76 um) | sign-off goals, run 24 |
-| cell instances | about 52,000 planned, at most 104,000 | 89,695 after synthesis, 91,540 routed (taps and fill aside) | sign-off, run 24 |
-| function against the reference model | every bench run passes | 18 of 18 bench items, gate-level 24 of 24; mutants 28 of 30 (survivors explained in the run record "Function checks and mutants", section "The fold adder's survivor") | sign-off, run 24 |
-| final netlist against the RTL | every register proved | 15,141 flip-flops paired by name and proved, no random run | sign-off, run 24 |
-| scan shift through every chain | every chain shifts | 16 of 16 chains on the routed netlist | `tests/scan/run.sh`, run 24 |
-| four-state reset and capture | no unknown control output; two pulses, no runt | both pass | `tests/reset_x`, `tests/occ`, run 24 |
-| DRC and routing | no class beyond a stock block's, no router violation | 0 markers, 0 violations | sign-off, run 24 |
-| whole sign-off in func, shift, capture | SIGNOFF PASS | SIGNOFF PASS, 28 passed | sign-off, run 24 |
+Figures below come from run 27 (rows 27 and 27e in the table of Runs), and runs/signoff.csv holds them for both configurations.
+Commits after `ac6e761` change only documents and records.
+
+| target | specification | release 1.4 (run 27e) | release 1.3 (run 27) | source |
+|---|---|---|---|---|
+| detection rate: fold processing span | at most 16,282 cycles | 14,064 cycles | 14,064 cycles | `bench_fold_cycles` |
+| setup at SS, 5% OCV, 30 ps uncertainty | no negative slack | +36.3 ps func, +46.7 ps capture, +475.2 ps shift | +37.5 ps func, +46.1 ps capture, +475.2 ps shift | sign-off |
+| hold at SS, TT and FF | no negative slack | +5.5 ps at FF, +16.0 ps at TT, +27.2 ps at SS | +5.0 ps at FF, +16.0 ps at TT, +27.2 ps at SS | sign-off |
+| skew within a domain | 80 ps | clk_core 58.5 ps, clk_adc 30.4 ps, hclk 40.5 ps | clk_core 59.1 ps, clk_adc 30.4 ps, hclk 40.3 ps | `scripts/clock_report.sh`, worst over modes and corners |
+| insertion delay from the pin | 350 ps | at SS: clk_core 281.0 to 339.5 ps, clk_adc 160.0 to 190.4 ps, hclk 179.9 to 220.4 ps; clk_scan_core in shift 281.3 to 331.4 ps | at SS: clk_core 280.3 to 339.4 ps, clk_adc 160.0 to 190.4 ps, hclk 179.5 to 219.8 ps; clk_scan_core in shift 280.6 to 332.4 ps | `scripts/clock_report.sh` |
+| clock-pin slew at TT | 60 ps | 47.6 ps | 57.0 ps | sign-off |
+| data slew | 320 ps | 262 ps at SS, no pin over | 262 ps at SS, no pin over | sign-off |
+| SLVT share | at most 32% of cells | 9.3% | 9.4% | `scripts/clock_report.sh` |
+| static IR drop per rail | 3% | 1.19% on VDD (8.33 mV), 1.09% on VSS | 1.19% on VDD (8.33 mV), 1.09% on VSS | sign-off |
+| power on the workload | no limit (the plan expects about 110 mW) | 115.5 mW | 115.4 mW | sign-off |
+| utilization | 56% | 55.81% routed | 55.74% routed | sign-off |
+| die area | at most 58,000 um2 | 57,316 um2 (core 297.22 x 185.76 um) | 57,316 um2 | sign-off goals |
+| cell instances | about 52,000 planned, at most 104,000 | 91,945 routed (taps and fill aside) | 89,695 after synthesis, 91,540 routed | sign-off |
+| function against the reference model | every bench run passes | 18 of 18 bench items, gate-level 24 of 24 with the antenna enable cases; mutants 28 of 30 | 18 of 18 bench items, gate-level 24 of 24; mutants 28 of 30 (survivors explained in the run record "Function checks and mutants", section "The fold adder's survivor") | sign-off |
+| final netlist against the RTL | every register proved | 15,157 flip-flops paired by name and proved against the patched RTL, no random run | 15,141 flip-flops paired by name and proved, no random run | sign-off |
+| scan shift through every chain | every chain shifts | 16 of 16 chains on the routed netlist | 16 of 16 chains on the routed netlist | `tests/scan/run.sh` |
+| four-state reset and capture | no unknown control output; two pulses, no runt | both pass | both pass | `tests/reset_x`, `tests/occ` |
+| DRC and routing | no class beyond a stock block's, no router violation | 0 markers, 0 violations | 0 markers, 0 violations | sign-off |
+| ECO bounds | the ECO note's goals: cells added 650, moved 20, nets rerouted 1,200 | 416 added, 0 moved, 950 rerouted | not applicable | sign-off frozen and goals |
+| whole sign-off in func, shift, capture | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 28 passed | sign-off |
 
 ## Closed
 
-- The whole sign-off from a clean checkout: run 24 ended SIGNOFF PASS with every project check passing.
+- The whole sign-off of both configurations from a clean checkout: run 27 (commit `ac6e761`) ended SIGNOFF PASS for release 1.3 and for its antenna enable ECO, with all 12 project checks passing. Run 24 had signed off release 1.3 alone.
 - The rtl check inside a whole sign-off run. It used to send about 400 renamed, merged or dropped registers into a search whose 17 rounds each waited for a free core, and failed after 30 minutes of it in runs 21, 22, 22b, 23, 23b and a measured run on run 23's build. Synthesis now keeps every register's RTL name (flow/synth_canonicalize.tcl), and the check passed in 198 s inside run 24's whole run, with no search (run record "Whole sign-off runs", section The rtl check's search and register names). Its two `tool:` rows are removed.
 - scripts/signoff.sh counts its sign-off line on the verdict word: SIGNOFF PASS passes, and OPEN, PARTIAL, FAIL, ERROR and a missing verdict fail (tests/verdict, in CI).
 - Setup at SS in every mode, and hold at SS, TT and FF in every mode. The SRAM inputs, which need 50 ps of hold, get a second repair after global routing with 25 ps of margin, since routing took up to 14.5 ps from the estimate on those paths (specification, section Repair margins).
@@ -59,24 +58,26 @@ Commits after `e13c125` leave the inputs of every frozen stage as they were, so 
 - DRC and routing: no marker and no router violation.
 - Crossings, with the FIFO's pointers kept as registers of their own and the synchronizer entry naming the Gray pointers only.
 - The hand-off views (LEF, Liberty timing models, netlists, SPEF, SDC) are built by `make views` and by `make signoff`, and each timing model is compared with the block's own timing (chip integration notes, section Views).
-- Routed utilization (55.74%) and the die area goal (57,316 um2) pass.
+- Routed utilization (55.74%, 55.81% with the ECO) and the die area goal (57,316 um2) pass.
 - flow/pdn.tcl writes exactly the committed bump feed points.
 
-- The antenna enable (`CTRL[7:4]`, `ID` 0x41435102) as an ECO of release 1.3: its RTL, model, testbench and cases in eco/antenna_enable.patch, the twelve bench runs passing on the patched RTL, the model's 23 checks, and on run 24e the layout change, a closing check of func, shift and capture at SS and FF, and the ECO's whole sign-off and project checks (Lishui-ACQ antenna enable ECO).
+- The antenna enable (`CTRL[7:4]`, `ID` 0x41435102) as an ECO of release 1.3: its RTL, model, testbench and cases in eco/antenna_enable.patch, the twelve bench runs passing on the patched RTL, the model's 23 checks, and, built by `make signoff` in run 27, the layout change, a closing check of func, shift and capture at SS and FF, the ECO's whole sign-off and its project checks (Lishui-ACQ antenna enable ECO). The ECO keeps release 1.3's pins, pin order, outline and LEF abstract, and lies within the goals that its note derives.
 
 ## Open
 
 - The routed ECO stage (`make eco`) is not in the default chain, since run 24's routed block needs no ECO. On run 21's database it ends with no timing, slew or capacitance miss, and `make gds ROUTED=8_eco` builds the GDS from its result (run record "ECO stage on the routed block", section "Hold margin and closing check on run 21"). Only sign-off's layout and timing checks were run on that result, and they passed.
-- Setup margin fell from +52.8 ps (run 23) to +34.4 ps on the same input path (`res_ready` into `u_detect.spare_data`), and hold at FF from +7.4 to +5.7 ps. Both pass; what grew on that path was not traced.
+- Setup margin fell from +52.8 ps (run 23) to +34.4 ps (run 24) and +37.5 ps (run 27) on the same input path (`res_ready` into `u_detect.spare_data`), and hold at FF from +7.4 to +5.7 and +5.0 ps. All pass; what grew on that path was not traced.
+- Run 27's release 1.3 has a clock-pin slew at TT of 57.0 ps at `u_corr_seq.done`, against 49.3 ps in run 24 and a limit of 60 ps. It passes; which wire of its leaf changed was not traced. The ECO reroutes that leaf and the worst pin there is 47.6 ps.
 - The static drop peaks where a clk_core trunk buffer (BUFx24) sits at the first site of a row beside the fold 1 and 2 column (run record "Hand-off views and IR-drop maps", section "IR-drop maps of run 24"). It is within the limit and was left.
 - `make check-sdc` (not in CI) flags the inverters on the fold adders' kept prefix nets in the synthesized netlist, which the floorplan stage removes; it was not changed.
-- Release 1.4 has no clean run yet, and release 1.3 was not signed off again in one run together with it. Run 24e's ECO database was reached with stages rerun by hand after fixes (run record "Antenna enable ECO runs", section Trials on the way), and its sign-off ran in a worktree with no locked limits beside it, so its lock check was not applicable there. Run 26 is described under Status.
-- The ECO reroutes 64 nets that it did not change, among them one hclk leaf, one gated clk_core leaf and one scan-enable leaf, because the passes that clear markers between changed nets rip up the old nets beside them too.
+- A fresh clone's release 1.3 layout is equivalent to run 24's but not the same, because synthesis writes the same netlist in another order on another clone; the ECO then meets a slightly different routed database each time (runs 24e, 26 and 27 in the run record "Antenna enable ECO runs"). Release 1.4's layout is run 27's.
+- The ECO reroutes nets that it did not change (68 in run 27), among them one hclk leaf, two clk_core leaves and three scan-enable leaves, because the passes that clear markers between changed nets rip up the old nets beside them too. Sign-off counts 950 nets rerouted, more than the 790 changed and 68 untouched nets; the rest were not traced.
+- No script checks that the ECO's added cells lie within the change's cone; the edit's and the repair's logs list them, and sign-off's frozen check counts them.
 - The specification's planned size of about 52,000 cells is exceeded (89,695 after synthesis) for the reasons given in the specification, section Size; the locked ceiling of 104,000 holds.
 
 ## Hand-off views
 
-Paths are under build/lishui_acq/. The chip integration notes (Lishui-ACQ chip integration) say how the chip uses them.
+Release 1.3's paths are under build/lishui_acq/, and release 1.4's, under the same names, under build/lishui_acq_eco/ (`make eco-views`; `make signoff` builds both). The LEF abstract is the same in both. The chip integration notes (Lishui-ACQ chip integration, section Release 1.4) say how the chip uses them.
 
 | view | make target | path |
 |---|---|---|
@@ -140,7 +141,7 @@ That make refuses synthesis of rtl/ and every stage from floorplan to routing in
 The current patch adds exactly the 16 mask flops (`u_regs.config_registers`, `u_regs.config_pending`, `u_fold_ctrl.active` and `u_fold_ctrl.config_process`, bits 339 to 342).
 Note that Yosys also gives `u_cophase.current[0][11]` to `u_cophase.current[3][11]` another suffix (`$_SDFF_PN0_` in place of `$_SDFF_PP0_`), because the mask changes the logic in front of them, and the frozen layout keeps their old instance names.
 The ECO's configuration includes the same limits and tables (signoff/lishui_acq.common.toml) and keeps release 1.3's pins, pin order and outline in its [frozen] table.
-runs/signoff.csv holds its figures from run 24e, which the record check compares with.
+runs/signoff.csv holds the figures of both configurations from run 27, which the record check compares with.
 CI builds the patched copy and runs `signoff run signoff/lishui_acq_eco.toml --only design,bench`, which takes about a minute.
 `bash .ci/run` on fresh clones of commit `e13c125` (run 24's commit, beside run 24) and of `135e3de` (its records) gave 13 passed, 0 failed each, in about 24 minutes, with an empty HOME.
 `python3 scripts/register_names.py NETLIST.v` lists the RTL registers without a flip-flop of the same name, and the other way round.
