@@ -144,4 +144,5 @@ The ECO's configuration includes the same limits and tables (signoff/lishui_acq.
 runs/signoff.csv holds the figures of both configurations from run 27, which the record check compares with.
 CI builds the patched copy and runs `signoff run signoff/lishui_acq_eco.toml --only design,bench`, which takes about a minute.
 `bash .ci/run` on fresh clones of commit `e13c125` (run 24's commit, beside run 24) and of `135e3de` (its records) gave 13 passed, 0 failed each, in about 24 minutes, with an empty HOME.
+`bash .ci/run` on a fresh clone of commit `0518f06` (run 27's records, whose flow is that of `ac6e761`) gave 14 passed, 0 failed in about 22 minutes, with an empty HOME.
 `python3 scripts/register_names.py NETLIST.v` lists the RTL registers without a flip-flop of the same name, and the other way round.
