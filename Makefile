@@ -33,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
 .PHONY: all synth floorplan scan pdn place cts route eco finish gds views views-fault views-fault-case signoff \
-	power-sources ci-place check-floorplan check-sdc unit-cells image image-routed pictures chains clean FORCE \
+	power-sources ci-place check-floorplan gds-xor gds-xor-fault check-sdc unit-cells image image-routed pictures chains clean FORCE \
 	eco-src eco-synth eco-layout eco-views eco-check-fault
 
 all: gds
@@ -60,7 +60,7 @@ gds: $(BUILD)/final.gds
 
 ifneq ($(BUILD),$(ECO))
 $(BUILD)/synth.inputs: SETTINGS = CORR_COLUMNS=$(CORR_COLUMNS)
-$(BUILD)/synth.inputs: $(RTL) flow/config.mk flow/synth_canonicalize.tcl constraints/func.sdc
+$(BUILD)/synth.inputs: $(RTL) flow/config.mk flow/synth_canonicalize.tcl flow/synth_order.py constraints/func.sdc
 $(BUILD)/floorplan.inputs: $(BUILD)/synth.v $(SETUP) flow/floorplan.tcl
 $(BUILD)/scan.inputs: $(BUILD)/2_floorplan.odb flow/scan.tcl
 $(BUILD)/pdn.inputs: $(BUILD)/3_scan.odb flow/pdn.tcl
@@ -76,7 +76,7 @@ $(BUILD)/eco.inputs: $(BUILD)/8_route.odb $(SETUP) $(TYPICAL_LIBS) flow/parasiti
 endif
 $(BUILD)/eco_route.inputs: $(BUILD)/8_eco_place.odb $(BUILD)/8_eco_nets.txt flow/eco_timing.tcl flow/nets.tcl flow/eco_route.tcl
 $(BUILD)/finish.inputs: $(BUILD)/$(ROUTED).odb $(SETUP) flow/finish.tcl $(if $(filter $(ECO),$(BUILD)),$(ECO)/8_eco_check.log)
-$(BUILD)/gds.inputs: $(BUILD)/final.odb
+$(BUILD)/gds.inputs: $(BUILD)/final.odb flow/gds_release.py
 
 # sequential libraries
 # The clock gates' falling-edge arc loses its enable condition, as in sign-off's timer, so that a gate held open
@@ -98,7 +98,7 @@ ifneq ($(BUILD),$(ECO))
 $(BUILD)/synth.v: $(BUILD)/synth.inputs
 	rm -f $(ORFS_RESULTS)/clock_period.txt
 	$(ORFS) do-yosys-canonicalize do-yosys
-	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	python3 flow/synth_order.py $(ORFS_RESULTS)/1_2_yosys.v $@
 	cp $(ORFS_REPORTS)/synth_stat.txt $(BUILD)/synth_stat.txt
 
 # per-unit cell counts, from a hierarchical run of the same settings
@@ -179,8 +179,26 @@ $(BUILD)/final.gds: $(BUILD)/gds.inputs
 	  --output $(BUILD)/klayout.lyt --lef-files $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) \
 	  --reference-dir $(abspath $(BUILD))
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=lishui_acq -rd in_def=$(BUILD)/final.def \
-	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(BUILD)/final_stamped.gds -rd tech_file=$(BUILD)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/10_gds.log
+	klayout -zz -rd in_gds=$(BUILD)/final_stamped.gds -rd out_gds=$@ -r flow/gds_release.py
+	rm $(BUILD)/final_stamped.gds
+	cd $(@D) && sha256sum $(@F) | tee $(@F).sha256
+
+# shape check of two streams: make gds-xor SECOND=OTHER.gds
+gds-xor: $(BUILD)/final.gds flow/gds_xor.drc
+	klayout -b -r flow/gds_xor.drc -rd first=$< -rd second=$(SECOND) -rd report=$(BUILD)/gds_xor.txt
+	grep -q '^xor PASS' $(BUILD)/gds_xor.txt
+
+# fault case of the shape check: one M1 rectangle added to a copy must be found, on M1 alone
+gds-xor-fault: $(BUILD)/final.gds flow/gds_xor.drc flow/gds_doctor.py
+	@mkdir -p $(BUILD)/gds_xor_fault
+	klayout -zz -rd in_gds=$< -rd out_gds=$(BUILD)/gds_xor_fault/doctored.gds -r flow/gds_doctor.py
+	klayout -b -r flow/gds_xor.drc -rd first=$< -rd second=$(BUILD)/gds_xor_fault/doctored.gds \
+	  -rd report=$(BUILD)/gds_xor_fault/xor.txt
+	grep -q '^xor FAIL: 1 differences' $(BUILD)/gds_xor_fault/xor.txt
+	grep -qx 'layer 19/0: 1 differences' $(BUILD)/gds_xor_fault/xor.txt
+	rm $(BUILD)/gds_xor_fault/doctored.gds
 
 # hand-off views
 # Every view comes from the final database, each timing model from a session of its own mode and corner.
