@@ -91,8 +91,8 @@
       "+test=backpressure",
       "+test=gaps",
       "+test=config_change",
-      "+test=phases_dominant",
-      "+test=wrap_levels_boundary"
+      "+test=cases",
+      "+test=antenna_enable"
     ]
   },
   "spec": "doc/plan.rst",

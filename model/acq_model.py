@@ -17,6 +17,7 @@ CORR_COLUMNS = 13
 ACCUMULATOR_BITS = 18
 MATRIX_BITS = 43
 WEIGHT_ONE = 2047
+ALL_ANTENNAS = 0b1111
 CORDIC_START = 9944
 CORDIC_STEPS = 12
 COMBINE_SHIFT = 13
@@ -63,6 +64,10 @@ class Config:
     window: int = 32
     peak_threshold: int = 0x40
     enable: bool = False
+    antenna_enable: int = ALL_ANTENNAS
+
+    def ctrl_word(self):
+        return int(self.enable) | self.antenna_enable << 4
 
     @property
     def training_cells(self):
@@ -88,7 +93,7 @@ class Config:
         for index, word in enumerate(code_words):
             writes.append((REGISTER_CODE + 4 * index, word))
 
-        writes.append((REGISTER_CTRL, int(self.enable)))
+        writes.append((REGISTER_CTRL, self.ctrl_word()))
         return writes
 
     @classmethod
@@ -100,6 +105,7 @@ class Config:
             address &= 0xFFC
             if address == REGISTER_CTRL:
                 config.enable = bool(data & 1)
+                config.antenna_enable = data >> 4 & 0xF
             elif address == REGISTER_CFAR:
                 config.train = data & 0x3
                 config.guard = data >> 4 & 0x7
@@ -129,6 +135,30 @@ def parse_register_writes(text):
             address, data = line.split()
             writes.append((int(address, 16), int(data, 16)))
     return writes
+
+
+def format_fold_writes(fold_writes):
+    """One line per write: the fold that it is meant for, then address and data."""
+    return "".join(f"{fold:x} {address:03x} {data:08x}\n" for fold, writes in sorted(fold_writes.items())
+                   for address, data in writes)
+
+
+def parse_fold_writes(text):
+    fold_writes = {}
+    for line in text.split("\n"):
+        if line.strip():
+            fold, address, data = line.split()
+            fold_writes.setdefault(int(fold, 16), []).append((int(address, 16), int(data, 16)))
+    return fold_writes
+
+
+def fold_configs(writes, fold_writes, folds):
+    """Configuration of each fold after the first set and the writes meant for each later fold."""
+    configs = []
+    for fold in range(folds):
+        writes = writes + fold_writes.get(fold, [])
+        configs.append(Config.from_register_writes(writes))
+    return configs
 
 
 # ADC port words
@@ -284,10 +314,14 @@ class Estimate:
     iterations: list
 
 
-def estimate_weights(real, imag):
+def estimate_weights(real, imag, antenna_enable=ALL_ANTENNAS):
+    """Weights from a matrix whose rows and columns of disabled antennas are already zero."""
+    enabled = [bool(antenna_enable >> a & 1) for a in range(ANTENNAS)]
     energies = [int(real[a, a]) for a in range(ANTENNAS)]
-    strongest = energies.index(max(energies))
-    shift = max(0, bitlen(max(energies)) - 15)
+    candidates = [a for a in range(ANTENNAS) if enabled[a]]
+    largest = max((energies[a] for a in candidates), default=0)
+    strongest = next((a for a in candidates if energies[a] == largest), 0)
+    shift = max(0, bitlen(largest) - 15)
 
     # the upper triangle is shifted and the lower one is its conjugate, as the hardware stores it
     scaled = [[None] * ANTENNAS for _ in range(ANTENNAS)]
@@ -299,13 +333,22 @@ def estimate_weights(real, imag):
                for part in scaled[a][b])
 
     weights = [(0, 0)] * ANTENNAS
-    weights[strongest] = (WEIGHT_ONE, 0)
+    if candidates:
+        weights[strongest] = (WEIGHT_ONE, 0)
     iterations = []
     for _ in range(3):
-        weights = [unit(re, im) for re, im in matrix_times_weights(scaled, weights)]
+        # unit(0, 0) is full weight, so the mask must come after it
+        rho = matrix_times_weights(scaled, weights)
+        weights = [unit(re, im) if enabled[a] else (0, 0) for a, (re, im) in enumerate(rho)]
         iterations.append(weights)
 
     return Estimate(strongest, shift, scaled, weights, iterations)
+
+
+def mask_response(h, antenna_enable):
+    """The estimator's lag input, with a disabled antenna's response zeroed."""
+    enabled = np.array([antenna_enable >> a & 1 for a in range(ANTENNAS)], dtype=np.int64)
+    return h * enabled[:, None, None]
 
 
 # Combiner and detector
@@ -400,8 +443,8 @@ def process_fold(samples, config, columns=CORR_COLUMNS):
     fold = fold_samples(trim(samples, config.trims))
     r, writes = correlate_passes(fold, config.code, columns)
     h = round_response(r)
-    real, imag = correlation_matrix(h)
-    estimate = estimate_weights(real, imag)
+    real, imag = correlation_matrix(mask_response(h, config.antenna_enable))
+    estimate = estimate_weights(real, imag, config.antenna_enable)
     y_i, y_q, magnitude = combine(h, estimate.weights)
     detection = detect(magnitude, config)
     return FoldResult(fold, r, h, writes, real, imag, estimate, y_i, y_q, magnitude, detection)

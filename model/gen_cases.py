@@ -145,7 +145,7 @@ def clipped_fraction(samples):
 
 # Case output
 
-def write_case(name, description, configs, samples, notes, config_change=None, periodic=False):
+def write_case(name, description, configs, samples, notes, config_change=None, periodic=False, fold_writes=None):
     """Writes one case and returns its results and a summary line. configs holds one configuration per fold."""
     results = model.run_stream(samples, configs)
     directory = os.path.join(CASES, name)
@@ -156,6 +156,9 @@ def write_case(name, description, configs, samples, notes, config_change=None, p
     if config_change is not None:
         with open(os.path.join(directory, "config_b.hex"), "w") as handle:
             handle.write(model.format_register_writes(config_change))
+    if fold_writes is not None:
+        with open(os.path.join(directory, "fold_writes.hex"), "w") as handle:
+            handle.write(model.format_fold_writes(fold_writes))
     with open(os.path.join(directory, "adc.hex"), "w") as handle:
         handle.writelines(model.pack_adc_lines(samples))
     with open(os.path.join(directory, "expect.hex"), "w") as handle:
@@ -177,14 +180,19 @@ def write_case(name, description, configs, samples, notes, config_change=None, p
     info.append("")
     info += notes
     info.append("")
+    show_mask = any(config.antenna_enable != model.ALL_ANTENNAS for config in configs)
+    last_code = None
     for index, config in enumerate(configs):
         if index == 0 or config != configs[index - 1]:
-            info.append(
-                f"configuration from fold {index}: train {config.train} (T = {config.training_cells}), "
-                f"guard {config.guard}, scale {config.scale} ({config.scale / 8:g}), window {config.window}, "
-                f"peak threshold {config.peak_threshold}, trims (I, Q) {config.trims}"
-            )
-            info.append(f"  code {code_text(config.code)}")
+            line = (f"configuration from fold {index}: train {config.train} (T = {config.training_cells}), "
+                    f"guard {config.guard}, scale {config.scale} ({config.scale / 8:g}), window {config.window}, "
+                    f"peak threshold {config.peak_threshold}, trims (I, Q) {config.trims}")
+            if show_mask:
+                line += f", antenna enable {config.antenna_enable:04b}"
+            info.append(line)
+            if config.code != last_code:
+                info.append(f"  code {code_text(config.code)}")
+                last_code = config.code
     info.append("")
 
     for index, result in enumerate(results):
@@ -491,6 +499,62 @@ def boundary_case(code, code_note):
                       [config], samples, notes)
 
 
+def read_case(name):
+    """Configuration and samples of a case already written."""
+    directory = os.path.join(CASES, name)
+    with open(os.path.join(directory, "config.hex")) as handle:
+        config = model.Config.from_register_writes(model.parse_register_writes(handle.read()))
+    with open(os.path.join(directory, "adc.hex")) as handle:
+        _, samples = model.parse_adc_lines(handle.read().splitlines())
+    return config, samples
+
+
+# mask of each fold, antenna 3 first, and the CTRL word that sets it
+ANTENNA_ENABLE_FOLDS = [
+    (0b1011, 0x000000B1),
+    (0b1110, 0x000000E1),
+    (0b0100, 0x00000041),
+    (0b0000, 0x00000001),
+    (0b1111, 0xFFFFFFFF),
+    (0b0001, 0x00000011),
+    (0b1101, 0x000000D1),
+    (0b1110, 0x000000E1),
+]
+
+
+def antenna_enable_case(code_note):
+    periodic, periodic_samples = read_case("periodic")
+    dominant, dominant_samples = read_case("dominant")
+    levels, levels_samples = read_case("levels")
+    span = model.FOLD_SAMPLES
+    samples = np.concatenate([periodic_samples[:, :span]] * 6
+                             + [dominant_samples[:, :span], levels_samples[:, span:2 * span]], axis=1)
+
+    bases = [periodic] * 6 + [dominant, levels]
+    configs = [with_settings(base, antenna_enable=mask) for base, (mask, _) in zip(bases, ANTENNA_ENABLE_FOLDS)]
+
+    # folds 6 and 7 change the trims, so they get the whole set
+    fold_writes = {}
+    for fold in range(1, len(configs)):
+        ctrl = ANTENNA_ENABLE_FOLDS[fold][1]
+        if bases[fold] is bases[fold - 1]:
+            fold_writes[fold] = [(model.REGISTER_CTRL, ctrl)]
+        else:
+            fold_writes[fold] = configs[fold].register_writes()[:-1] + [(model.REGISTER_CTRL, ctrl)]
+    assert model.fold_configs(configs[0].register_writes(), fold_writes, len(configs)) == configs
+
+    notes = [f"code A: {code_note}",
+             "Folds 0 to 5 carry fold 0 of the periodic case, fold 6 fold 0 of the dominant case and fold 7 "
+             "fold 1 of the levels case (all samples zero), each with its own case's configuration. Only "
+             "ANTENNA_ENABLE changes between folds 0 to 5, and it differs from one fold to the next in every fold.",
+             "fold_writes.hex gives the writes meant for each fold from fold 1 on, as fold, address and data. "
+             "The testbench makes them in the middle of the fold before, so each takes effect at the boundary. "
+             "Fold 4 writes CTRL as ffffffff, which reads back as 000000f1, and fold 3 writes 00000001, "
+             "which enables no antenna."]
+    return write_case("antenna_enable", "Antenna enable mask changed at every fold boundary, eight folds.",
+                      configs, samples, notes, fold_writes=fold_writes)
+
+
 def main():
     code_a, note_a = make_code((7, 6), 16)
     code_b, note_b = make_code((7, 3), 24)
@@ -503,6 +567,7 @@ def main():
         levels_case(code_a, note_a),
         config_change_case(code_a, note_a, code_b, note_b),
         boundary_case(code_a, note_a),
+        antenna_enable_case(note_a),
     ]
     for _, summary in cases:
         print(summary)

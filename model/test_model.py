@@ -50,7 +50,7 @@ def test_register_round_trip():
                           train=3, guard=7, scale=255, window=127, peak_threshold=0xFFFF, enable=True)
     for zero_codes in ((0b00,), (0b10,), (0b00, 0b10)):
         writes = config.register_writes(zero_chip_codes=zero_codes)
-        assert writes[-1] == (model.REGISTER_CTRL, 1)
+        assert writes[-1] == (model.REGISTER_CTRL, 0xF1)
         assert model.Config.from_register_writes(writes) == config
         text = model.format_register_writes(writes)
         assert all(re.fullmatch(r"[0-9a-f]{3} [0-9a-f]{8}", line) for line in text.splitlines())
@@ -60,6 +60,21 @@ def test_register_round_trip():
 
     defaults = model.Config()
     assert defaults.cfar_word() == 0x00203022 and defaults.training_cells == 8
+
+
+def test_ctrl_round_trip():
+    assert model.Config().ctrl_word() == 0xF0
+    for mask in range(16):
+        for enable in (False, True):
+            config = model.Config(enable=enable, antenna_enable=mask)
+            writes = config.register_writes()
+            assert writes[-1] == (model.REGISTER_CTRL, mask << 4 | int(enable))
+            assert model.Config.from_register_writes(writes) == config
+
+    # bits 3:1 and 31:8 are dropped on the way in and read back as 0
+    for data, ctrl in ((0xFFFFFFFF, 0xF1), (0xFFFFFF0E, 0x00), (0x12345AB5, 0xB1), (0x00000001, 0x01)):
+        config = model.Config.from_register_writes([(model.REGISTER_CTRL, data)])
+        assert config.register_writes()[-1] == (model.REGISTER_CTRL, ctrl), (hex(data), config)
 
 
 def test_adc_pack_round_trip():
@@ -227,6 +242,139 @@ def test_unit_special_values():
     assert angle_error(model.unit(0, -12345), -90) < 0.1
 
 
+# Antenna enable
+
+def fold_of_levels(rng, amplitudes):
+    """Samples of one fold with each antenna's own amplitude."""
+    return np.stack([rng.integers(-amplitude, amplitude + 1, size=(model.FOLD_SAMPLES, 2))
+                     for amplitude in amplitudes])
+
+
+def direct_combine(h, weights, antennas):
+    """The combiner's response summed over the given antennas only."""
+    y_i = sum(weights[a][0] * h[a, :, 0] - weights[a][1] * h[a, :, 1] for a in antennas) >> model.COMBINE_SHIFT
+    y_q = sum(weights[a][0] * h[a, :, 1] + weights[a][1] * h[a, :, 0] for a in antennas) >> model.COMBINE_SHIFT
+    big = np.maximum(np.abs(y_i), np.abs(y_q))
+    small = np.minimum(np.abs(y_i), np.abs(y_q))
+    return big + (small >> 2) + (small >> 3)
+
+
+def test_masked_estimate_on_random_folds():
+    rng = np.random.default_rng(11)
+    for mask in range(1, 15):
+        enabled = [a for a in range(model.ANTENNAS) if mask >> a & 1]
+        code = random_code(rng)
+        config = model.Config(code=code, enable=True, antenna_enable=mask)
+
+        # distinct levels, then every antenna with the same samples so that all energies tie
+        distinct = fold_of_levels(rng, rng.permutation([3, 7, 15, 31]))
+        tied = np.repeat(fold_of_levels(rng, [20]), model.ANTENNAS, axis=0)
+        for samples in (distinct, tied):
+            result = model.process_fold(samples, config)
+            h = result.h.astype(object)
+            energies = [int((h[a] * h[a]).sum()) for a in range(model.ANTENNAS)]
+            largest = max(energies[a] for a in enabled)
+            assert result.strongest == min(a for a in enabled if energies[a] == largest), (mask, energies)
+            assert result.estimate.shift == max(0, largest.bit_length() - 15), mask
+
+            # enabled entries are the full matrix's, the rest are zero
+            full_real, full_imag = model.correlation_matrix(result.h)
+            for a in range(model.ANTENNAS):
+                for b in range(model.ANTENNAS):
+                    both = a in enabled and b in enabled
+                    assert result.real[a, b] == (full_real[a, b] if both else 0)
+                    assert result.imag[a, b] == (full_imag[a, b] if both else 0)
+
+            for weights in result.estimate.iterations:
+                for antenna, weight in enumerate(weights):
+                    if antenna in enabled:
+                        assert abs(math.hypot(*weight) - model.WEIGHT_ONE) < 3, (mask, weights)
+                    else:
+                        assert weight == (0, 0), (mask, weights)
+            assert result.weights[result.strongest][0] == model.WEIGHT_ONE
+
+            assert (result.magnitude == direct_combine(h, result.weights, enabled)).all(), mask
+
+
+def test_no_antenna_enabled():
+    rng = np.random.default_rng(12)
+    samples = fold_of_levels(rng, [31, 20, 10, 5])
+    for train, scale, threshold in ((2, 48, 0x40), (0, 0, 0), (3, 255, 0xFFFF)):
+        config = model.Config(code=random_code(rng), train=train, scale=scale, peak_threshold=threshold,
+                              enable=True, antenna_enable=0)
+        result = model.process_fold(samples, config)
+        assert result.strongest == 0 and result.estimate.shift == 0
+        assert all(weights == [(0, 0)] * model.ANTENNAS for weights in result.estimate.iterations)
+        assert (result.magnitude == 0).all()
+        assert result.detection == model.Detection(peak=0, first_path=0, detected=False, peak_magnitude=0)
+        assert result.word(300) == 300 << 39
+
+
+def test_zero_fold_strongest_is_enabled():
+    zero = np.zeros((model.ANTENNAS, model.FOLD_SAMPLES, 2), dtype=np.int64)
+    expected = {
+        0b1110: (1, [(0, 0), (2047, 0), (2047, 0), (2047, 0)]),
+        0b1100: (2, [(0, 0), (0, 0), (2047, 0), (2047, 0)]),
+        0b1111: (0, [(2047, 0)] * model.ANTENNAS),
+    }
+    for mask, (strongest, weights) in expected.items():
+        result = model.process_fold(zero, model.Config(code=[1] * model.CODE_LENGTH, enable=True,
+                                                       antenna_enable=mask))
+        assert (result.strongest, result.estimate.shift, result.weights) == (strongest, 0, weights), mask
+        assert not result.detection.detected
+
+
+# fold, mask, strongest, weights, S, peak, first path, magnitude, detected
+ANTENNA_ENABLE_TABLE = [
+    (0, 0b1011, 0, [(2047, -7), (557, -1970), (0, 0), (719, 1916)], 14, 347, 335, 6797, 1),
+    (1, 0b1110, 3, [(0, 0), (-1794, -985), (-623, 1950), (2047, 0)], 14, 347, 336, 5670, 1),
+    (2, 0b0100, 2, [(0, 0), (0, 0), (2047, 0), (0, 0)], 14, 347, 336, 1860, 1),
+    (3, 0b0000, 0, [(0, 0), (0, 0), (0, 0), (0, 0)], 0, 0, 0, 0, 0),
+    (4, 0b1111, 0, [(2047, -13), (486, -1989), (-2039, 181), (766, 1898)], 14, 347, 336, 8698, 1),
+    (5, 0b0001, 0, [(2047, 0), (0, 0), (0, 0), (0, 0)], 14, 347, 336, 2481, 1),
+    (6, 0b1101, 3, [(-657, -1938), (0, 0), (1866, -841), (2047, -1)], 9, 500, 500, 415, 1),
+    (7, 0b1110, 1, [(0, 0), (2047, 0), (2047, 0), (2047, 0)], 0, 0, 0, 0, 0),
+]
+
+
+def antenna_enable_folds():
+    """Data and released configuration of each fold of the antenna enable table."""
+    periodic, periodic_samples = gen_cases.read_case("periodic")
+    dominant, dominant_samples = gen_cases.read_case("dominant")
+    levels, levels_samples = gen_cases.read_case("levels")
+    span = model.FOLD_SAMPLES
+    return ([(periodic_samples[:, :span], periodic)] * 6
+            + [(dominant_samples[:, :span], dominant), (levels_samples[:, span:2 * span], levels)])
+
+
+def test_antenna_enable_table():
+    folds = antenna_enable_folds()
+    for (fold, mask, strongest, weights, shift, peak, first_path, magnitude, detected), (samples, config) \
+            in zip(ANTENNA_ENABLE_TABLE, folds):
+        result = model.process_fold(samples, gen_cases.with_settings(config, antenna_enable=mask))
+        detection = result.detection
+        assert (result.strongest, result.weights, result.estimate.shift) == (strongest, weights, shift), fold
+        assert (detection.peak, detection.first_path, detection.peak_magnitude) == (peak, first_path, magnitude), fold
+        assert detection.detected == detected, fold
+
+    # with all four enabled
+    dominant = model.process_fold(*folds[6])
+    assert (dominant.strongest, dominant.estimate.shift) == (1, 13)
+    zero = model.process_fold(*folds[7])
+    assert zero.strongest == 0 and zero.weights == [(2047, 0)] * model.ANTENNAS
+    with open(os.path.join(CASES, "periodic", "expect.hex")) as handle:
+        released = int(handle.readline(), 16)
+    assert model.process_fold(*folds[4]).word(0) == released
+
+    # the committed case holds the same figures, with RESULT_COUNT at fold + 1
+    with open(os.path.join(CASES, "antenna_enable", "expect.hex")) as handle:
+        words = [int(line, 16) for line in handle]
+    assert len(words) == len(ANTENNA_ENABLE_TABLE)
+    for (fold, _, strongest, _, _, peak, first_path, magnitude, detected), word in zip(ANTENNA_ENABLE_TABLE, words):
+        detection = model.Detection(peak, first_path, bool(detected), magnitude)
+        assert word == model.result_word(detection, strongest, fold), fold
+
+
 # Detector
 
 def test_first_path_window_wraps():
@@ -359,10 +507,22 @@ def bench_cases():
     return sorted(name for name in os.listdir(CASES) if os.path.exists(os.path.join(CASES, name, "adc.hex")))
 
 
+def case_configs(directory, folds):
+    """Each fold's configuration from config.hex and, where the case has them, the writes for later folds."""
+    with open(os.path.join(directory, "config.hex")) as handle:
+        writes = model.parse_register_writes(handle.read())
+    fold_writes = {}
+    if os.path.exists(os.path.join(directory, "fold_writes.hex")):
+        with open(os.path.join(directory, "fold_writes.hex")) as handle:
+            fold_writes = model.parse_fold_writes(handle.read())
+        assert min(fold_writes) >= 1 and max(fold_writes) < folds
+    return model.fold_configs(writes, fold_writes, folds)
+
+
 def test_cases_match_model():
     names = bench_cases()
     assert {"workload", "periodic", "phases", "dominant", "wrap", "levels", "config_change",
-            "boundary"} <= set(names)
+            "boundary", "antenna_enable"} <= set(names)
     total_bytes = 0
     for name in names:
         directory = os.path.join(CASES, name)
@@ -377,7 +537,9 @@ def test_cases_match_model():
         with open(os.path.join(directory, "expect.hex")) as handle:
             expected = handle.read().splitlines()
         assert all(re.fullmatch(r"[0-9a-f]{12}", line) for line in expected)
-        configs = [config] * len(expected)
+        configs = case_configs(directory, len(expected))
+        if name != "antenna_enable":
+            assert writes[-1][1] == 0xF1 and configs == [config] * len(expected), name
         if name == "config_change":
             with open(os.path.join(directory, "config_b.hex")) as handle:
                 changed = model.Config.from_register_writes(writes + model.parse_register_writes(handle.read()))
@@ -429,11 +591,11 @@ def test_cases_show_every_visible_fold_adder_fault():
     made = np.zeros((model.ANTENNAS, 8, words.size), dtype=bool)
     for name in bench_cases():
         directory = os.path.join(CASES, name)
-        with open(os.path.join(directory, "config.hex")) as handle:
-            config = model.Config.from_register_writes(model.parse_register_writes(handle.read()))
         with open(os.path.join(directory, "adc.hex")) as handle:
             _, stream = model.parse_adc_lines(handle.read().splitlines())
-        for start in range(0, stream.shape[1], model.FOLD_SAMPLES):
+        configs = case_configs(directory, stream.shape[1] // model.FOLD_SAMPLES)
+        for fold, config in enumerate(configs):
+            start = fold * model.FOLD_SAMPLES
             trimmed = model.trim(stream[:, start:start + model.FOLD_SAMPLES], config.trims)
             for antenna in range(model.ANTENNAS):
                 for lane in range(8):

@@ -6,6 +6,9 @@
 // a search pass finds the strongest antenna and further passes shift R down to
 // 16 bits. Each of the three iterations then forms rho = R' w one antenna row
 // at a time on the same multipliers and turns every rho into a unit weight.
+// A disabled antenna in antenna_enable, the mask of the fold being estimated,
+// has its lags zeroed as they are registered and its weight cleared after
+// every iteration.
 module acq_cophase
   import acq_pkg::*;
 (
@@ -17,6 +20,7 @@ module acq_cophase
   input  logic [9:0]       lag_index,
   input  logic [3:0][31:0] lag_data,
   input  logic             corr_done,
+  input  logic [3:0]       antenna_enable,
   output logic             busy,
   output logic             done,
   output weight_t [3:0]    weight,
@@ -55,7 +59,7 @@ module acq_cophase
   always_ff @(posedge clk) begin
     if (lag_valid) begin
       for (int a = 0; a < 4; a++) begin
-        lag[a] <= lag_data[a];
+        lag[a] <= antenna_enable[a] ? lag_data[a] : '0;
       end
     end
   end
@@ -470,10 +474,22 @@ module acq_cophase
   );
 
   // strongest antenna and scaling, energies pass the lane A tail in slots 1 to 4
+  // The search starts from the lowest enabled antenna. A disabled antenna's
+  // energy is 0, so it never wins against a strictly greater comparison.
   logic [42:0] maximum;
   logic [1:0]  best;
+  logic [1:0]  first_enabled;
   logic        energy_slot;
   logic        too_wide;
+
+  always_comb begin
+    first_enabled = '0;
+    for (int a = 3; a >= 0; a--) begin
+      if (antenna_enable[a]) begin
+        first_enabled = 2'(a);
+      end
+    end
+  end
 
   assign energy_slot = pass_active && (pass_kind == PASS_SEARCH || pass_kind == PASS_SCALE)
                     && !slot[0];
@@ -483,7 +499,7 @@ module acq_cophase
   always_ff @(posedge data_clock) begin
     if (energy_slot && pass_kind == PASS_SEARCH && (slot[1] || ring_a_real > maximum)) begin
       maximum <= ring_a_real;
-      best <= {slot[3] || slot[4], slot[2] || slot[4]};
+      best <= slot[1] ? first_enabled : {slot[3] || slot[4], slot[2] || slot[4]};
     end
   end
 
@@ -570,7 +586,8 @@ module acq_cophase
   );
 
   // New weights queue up here until the iteration ends. The first set puts
-  // 1.0 on the strongest antenna.
+  // 1.0 on the strongest antenna. A disabled antenna's weight is cleared
+  // here, because unit(0, 0) is 1.0.
   weight_t next [4];
 
   always_ff @(posedge queue_clock) begin
@@ -586,9 +603,12 @@ module acq_cophase
         current[a].i <= (best == 2'(a)) ? 12'd2047 : 12'd0;
         current[a].q <= '0;
         current_conjugate[a] <= '0;
-      end else begin
+      end else if (antenna_enable[a]) begin
         current[a] <= next[a];
         current_conjugate[a] <= -next[a].q;
+      end else begin
+        current[a] <= '0;
+        current_conjugate[a] <= '0;
       end
     end
   end

@@ -71,6 +71,7 @@ module acq_fold_ctrl
 
   always_ff @(posedge clk) begin
     if (config_take) begin
+      active.antenna_enable <= config_pending.antenna_enable;
       active.trim <= config_pending.trim;
       active.code <= config_pending.code;
       active.detect <= config_pending.detect;

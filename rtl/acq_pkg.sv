@@ -25,7 +25,9 @@ package acq_pkg;
   } detect_config_t;
 
   // one configuration as the core takes it; chip k of the code is code[2k+1:2k]
+  // The antenna mask is the top field, so the other fields keep the bit indices, and the flop names, of release 1.3.
   typedef struct packed {
+    logic [3:0]      antenna_enable;
     logic            enable;
     trim_t [3:0]     trim;
     logic [253:0]    code;

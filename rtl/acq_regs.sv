@@ -46,12 +46,13 @@ module acq_regs
   localparam logic [9:0] WORD_ABORT_COUNT  = 10'h029;
   localparam logic [9:0] WORD_DROP_COUNT   = 10'h02A;
 
-  localparam logic [31:0] ID_VALUE = 32'h41435101;
+  // block code "ACQ" and the register interface's revision
+  localparam logic [31:0] ID_VALUE = 32'h41435102;
 
   // peak threshold 0x40, window 32, scale 6.0, guard 2, train 2 (T = 8)
   localparam detect_config_t DETECT_DEFAULT = {16'h0040, 7'd32, 8'd48, 3'd2, 2'd2};
 
-  localparam acq_config_t CONFIG_DEFAULT = {1'b0, 48'h0, 254'h0, DETECT_DEFAULT};
+  localparam acq_config_t CONFIG_DEFAULT = {4'b1111, 1'b0, 48'h0, 254'h0, DETECT_DEFAULT};
 
   function automatic logic config_word(input logic [9:0] word);
     return (word == WORD_CTRL)
@@ -113,6 +114,7 @@ module acq_regs
     if (write_commit) begin
       if (write_word == WORD_CTRL) begin
         config_next.enable = hwdata[0];
+        config_next.antenna_enable = hwdata[7:4];
       end
 
       if (write_word == WORD_CFAR) begin
@@ -270,6 +272,7 @@ module acq_regs
 
     if (read_word == WORD_CTRL) begin
       read_value[0] = config_next.enable;
+      read_value[7:4] = config_next.antenna_enable;
     end
 
     if (read_word == WORD_STATUS) begin

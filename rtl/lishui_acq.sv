@@ -297,6 +297,7 @@ module lishui_acq
     .lag_index   (lag_index),
     .lag_data    (lag_data),
     .corr_done   (corr_done),
+    .antenna_enable (config_process.antenna_enable),
     .busy        (estimate_busy),
     .done        (estimate_done),
     .weight      (weight),

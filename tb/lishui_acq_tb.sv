@@ -13,9 +13,10 @@ module lishui_acq_tb;
   localparam int MAX_LINES = 131072;
   localparam int MAX_RESULTS = 64;
   localparam int MAX_WRITES = 64;
+  localparam int MAX_FOLD_WRITES = 64;
   localparam int HISTORY = 8192;
-  localparam int CASE_SLOTS = 3;
-  localparam int CHANGE_SLOT = 3;
+  localparam int CASE_SLOTS = 5;
+  localparam int CHANGE_SLOT = 5;
 
   // register map
   localparam logic [11:0] REG_ID = 12'h000;
@@ -33,7 +34,9 @@ module lishui_acq_tb;
   localparam logic [11:0] REG_ABORT_COUNT = 12'h0A4;
   localparam logic [11:0] REG_DROP_COUNT = 12'h0A8;
 
-  localparam logic [31:0] ID_VALUE = 32'h4143_5101;
+  localparam logic [31:0] ID_VALUE = 32'h4143_5102;
+  localparam logic [31:0] CTRL_DEFAULT = 32'hF0;
+  localparam logic [31:0] CTRL_ENABLE = 32'hF1;
   localparam logic [31:0] STATUS_ENABLED = 32'h1;
   localparam logic [31:0] STATUS_BUSY = 32'h2;
   localparam logic [31:0] STATUS_CONFIG_BUSY = 32'h4;
@@ -109,6 +112,7 @@ module lishui_acq_tb;
 
   // run settings
   string   test_name = "";
+  string   case_folder = "tests/cases/";
   int      seed = 1;
   real     core_period = 1.0;
   realtime core_reset_length = 18.0;
@@ -320,6 +324,28 @@ module lishui_acq_tb;
       stop($sformatf("no register writes in %s", path));
   endtask
 
+  // writes meant for later folds, as fold, address and data
+  int           fold_write_count = 0;
+  int           fold_write_fold [MAX_FOLD_WRITES];
+  logic [11:0]  fold_write_address [MAX_FOLD_WRITES];
+  logic [31:0]  fold_write_data [MAX_FOLD_WRITES];
+
+  task automatic load_fold_writes(input string path);
+    logic [31:0] buffer [3 * MAX_FOLD_WRITES];
+    for (int k = 0; k < 3 * MAX_FOLD_WRITES; k++)
+      buffer[k] = '1;
+    $readmemh(path, buffer);
+    fold_write_count = 0;
+    while (fold_write_count < MAX_FOLD_WRITES && buffer[3 * fold_write_count] != '1) begin
+      fold_write_fold[fold_write_count] = int'(buffer[3 * fold_write_count]);
+      fold_write_address[fold_write_count] = buffer[3 * fold_write_count + 1][11:0];
+      fold_write_data[fold_write_count] = buffer[3 * fold_write_count + 2];
+      fold_write_count++;
+    end
+    if (fold_write_count == 0)
+      stop($sformatf("no register writes in %s", path));
+  endtask
+
   task automatic load_info(input int slot, input string path);
     int    file;
     int    fields;
@@ -364,7 +390,7 @@ module lishui_acq_tb;
     logic [47:0] buffer [MAX_RESULTS];
     int          start;
     int          length;
-    folder = {"tests/cases/", name, "/"};
+    folder = {case_folder, name, "/"};
     start = slot == 0 ? 0 : case_start[slot - 1] + case_length[slot - 1];
     for (int line = start; line < MAX_LINES; line++)
       adc_lines[line] = 104'd1 << 103;
@@ -513,6 +539,8 @@ module lishui_acq_tb;
   function automatic logic [31:0] register_default(input logic [11:0] address);
     if (address == REG_ID)
       return ID_VALUE;
+    if (address == REG_CTRL)
+      return CTRL_DEFAULT;
     if (address == REG_CFAR)
       return 32'h0020_3022;
     if (address == REG_THRESHOLD)
@@ -522,7 +550,7 @@ module lishui_acq_tb;
 
   function automatic logic [31:0] register_mask(input logic [11:0] address);
     if (address == REG_CTRL)
-      return 32'h1;
+      return 32'hF1;
     if (address == REG_CFAR)
       return 32'h007F_FF73;
     if (address == REG_THRESHOLD)
@@ -1041,7 +1069,7 @@ module lishui_acq_tb;
     res_ready = 1;
     ready_mode = 1;
     bus_ready_time = $realtime;
-    check_register(REG_CTRL, 32'h1, "first read after rst_core_n");
+    check_register(REG_CTRL, CTRL_ENABLE, "first read after rst_core_n");
     check_config_registers("after rst_core_n");
     capture_window(core_release_edge + 1, 400);
 
@@ -1241,7 +1269,7 @@ module lishui_acq_tb;
     logic [31:0] draw;
     for (int index = 1; index < 15; index++)
       write_register(config_address(index), random_word());
-    write_register(REG_CTRL, 32'h1);
+    write_register(REG_CTRL, CTRL_ENABLE);
     ready_mode = 2;
     start_stream(0, case_length[0], 1);
     repeat (random_range(3, 8)) begin
@@ -1302,15 +1330,15 @@ module lishui_acq_tb;
         pulse_bus_reset(2);
         write_register(REG_THRESHOLD, 32'(point));
         check_register(REG_THRESHOLD, 32'(point), "first write after hresetn in a transfer");
-        write_register(REG_CTRL, 32'h1);
+        write_register(REG_CTRL, CTRL_ENABLE);
         wait_status(STATUS_ENABLED | STATUS_CONFIG_BUSY, STATUS_ENABLED, 2000.0,
                     $sformatf("enable after hresetn in transfer %0d", point));
       end else begin
-        write_register(REG_CTRL, 32'h1);
+        write_register(REG_CTRL, CTRL_ENABLE);
         #(BUS_DRIVE + 1.7 * real'(point - 12));
         pulse_core_reset();
         bus_ready_time = $realtime;
-        check_register(REG_CTRL, 32'h1, "first read after rst_core_n in a transfer");
+        check_register(REG_CTRL, CTRL_ENABLE, "first read after rst_core_n in a transfer");
         wait_status(STATUS_ENABLED | STATUS_CONFIG_BUSY | STATUS_CORE_RESET, STATUS_ENABLED, 2000.0,
                     $sformatf("resent enable after rst_core_n in transfer %0d", point));
       end
@@ -1377,7 +1405,7 @@ module lishui_acq_tb;
     longint      cycle;
     deadline = 350000.0;
     load_case(0, "config_change");
-    load_writes(CHANGE_SLOT, "tests/cases/config_change/config_b.hex");
+    load_writes(CHANGE_SLOT, {case_folder, "config_change/config_b.hex"});
 
     // hresetn at each hclk cycle of a transfer: the fold under way reports, and the
     // defaults stop acquisition at its boundary
@@ -1396,7 +1424,7 @@ module lishui_acq_tb;
           @(posedge hclk);
       end
       pulse_bus_reset(2);
-      check_register(REG_CTRL, 0, "first read after hresetn in a transfer");
+      check_register(REG_CTRL, CTRL_DEFAULT, "first read after hresetn in a transfer");
       check_config_registers("after hresetn in a transfer");
       wait_pairs(enabled_at + FOLD_PAIRS + 300);
       wait_snapshot();
@@ -1604,7 +1632,7 @@ module lishui_acq_tb;
     longint      cycle;
     deadline = 100000.0;
     load_case(0, "config_change");
-    load_writes(CHANGE_SLOT, "tests/cases/config_change/config_b.hex");
+    load_writes(CHANGE_SLOT, {case_folder, "config_change/config_b.hex"});
     configure(0);
     ready_mode = 1;
     start_stream(0, case_length[0], 1);
@@ -1622,7 +1650,7 @@ module lishui_acq_tb;
     write_register(REG_THRESHOLD, 32'h0000_0100);
     #(random_time(6.0));
     pulse_bus_reset(2);
-    check_register(REG_CTRL, 0, "first read after hresetn in fold 2");
+    check_register(REG_CTRL, CTRL_DEFAULT, "first read after hresetn in fold 2");
     get_result(word, cycle, "fold 2", 40000.0);
     check_exact(word, expect_words[0][2], 2, "fold 2 under B, finished after hresetn");
     check_snapshot(0, 2, word, 3, "after fold 2");
@@ -1633,28 +1661,24 @@ module lishui_acq_tb;
   endtask
 
   // cases back to back, each configured during the last fold of the one before
-  task automatic run_cases(input string first, input string second, input string third = "");
-    string       names [CASE_SLOTS];
+  task automatic run_cases(input string names [CASE_SLOTS]);
     logic [47:0] word;
     longint      cycle;
     longint      fold_start;
-    int          slots;
     int          sequence_number;
     string       what;
-    deadline = 170000.0;
-    names = '{first, second, third};
-    slots = third == "" ? 2 : 3;
-    for (int slot = 0; slot < slots; slot++)
+    deadline = 250000.0;
+    for (int slot = 0; slot < CASE_SLOTS; slot++)
       load_case(slot, names[slot]);
     configure(0);
     ready_mode = 1;
-    start_stream(0, case_start[slots - 1] + case_length[slots - 1], 0);
+    start_stream(0, case_start[CASE_SLOTS - 1] + case_length[CASE_SLOTS - 1], 0);
 
     sequence_number = 0;
-    for (int slot = 0; slot < slots; slot++)
+    for (int slot = 0; slot < CASE_SLOTS; slot++)
       for (int k = 0; k < expect_count[slot]; k++) begin
         what = $sformatf("%s fold %0d", names[slot], k);
-        if (slot + 1 < slots && k == expect_count[slot] - 1) begin
+        if (slot + 1 < CASE_SLOTS && k == expect_count[slot] - 1) begin
           fold_start = longint'(sequence_number) * FOLD_PAIRS;
           wait_pairs(fold_start + 200);
           apply_config(slot + 1);
@@ -1677,9 +1701,77 @@ module lishui_acq_tb;
     check_status(STATUS_ENABLED, "after the cases");
   endtask
 
+  // antenna enable: a new mask at every fold boundary, each written at pair 200 of the fold before
+  task automatic run_antenna_enable();
+    logic [47:0] word;
+    longint      cycle;
+    longint      fold_start;
+    longint      span;
+    int          folds;
+    int          writes;
+    string       what;
+    deadline = 170000.0;
+    load_case(0, "antenna_enable");
+    load_fold_writes({case_folder, "antenna_enable/fold_writes.hex"});
+    folds = expect_count[0];
+    configure(0);
+    ready_mode = 1;
+    start_stream(0, case_length[0], 0);
+
+    for (int fold = 0; fold <= folds; fold++) begin
+      if (fold + 1 < folds) begin
+        fold_start = longint'(fold) * FOLD_PAIRS;
+        wait_pairs(fold_start + 200);
+        if (stream_pairs > fold_start + 300)
+          fail($sformatf("bench: the writes for fold %0d start at pair %0d of fold %0d", fold + 1,
+                         stream_pairs - fold_start, fold));
+        writes = 0;
+        for (int k = 0; k < fold_write_count; k++)
+          if (fold_write_fold[k] == fold + 1) begin
+            write_register(fold_write_address[k], fold_write_data[k]);
+            writes++;
+          end
+        if (writes == 0)
+          stop($sformatf("bench: no writes for fold %0d", fold + 1));
+        wait_status(STATUS_CONFIG_BUSY, 0, 2000.0, $sformatf("configuration of fold %0d", fold + 1));
+        if (stream_pairs > fold_start + FOLD_PAIRS - 500)
+          fail($sformatf("CONFIG_BUSY fell at pair %0d of fold %0d, less than 500 pairs before the boundary",
+                         stream_pairs - fold_start, fold));
+
+        // bits 3:1 and 31:8 read 0, so an all-ones write reads back as 0xF1
+        check_register(REG_CTRL, shadow[REG_CTRL >> 2], $sformatf("CTRL written for fold %0d", fold + 1));
+      end
+
+      // the result of the fold before arrives while this one is collected
+      if (fold > 0) begin
+        what = $sformatf("antenna_enable fold %0d", fold - 1);
+        get_result(word, cycle, what, 40000.0);
+        check_exact(word, expect_words[0][fold - 1], fold - 1, what);
+        if (fold - 1 < fold_end_cycles.size()) begin
+          span = cycle - fold_end_cycles[fold - 1];
+          $display("fold %0d: %0d clk_core cycles from its last pair to its result", fold - 1, span);
+          if (span > 16282)
+            fail($sformatf("%s: %0d cycles from the last pair to the result, more than a fold", what, span));
+        end else begin
+          fail($sformatf("%s: result before the fold's last pair", what));
+        end
+        check_snapshot(0, fold - 1, word, fold, {"after ", what});
+      end
+    end
+
+    while (stream_position < stream_end)
+      @(posedge clk_adc);
+    repeat (2000)
+      @(posedge clk_core);
+    expect_no_result("after the antenna enable case");
+    check_counts(folds, 0, 0, "after the antenna enable case");
+    check_status(STATUS_ENABLED, "after the antenna enable case");
+  endtask
+
   // main
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_folder));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
     random_state = random_state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
@@ -1688,9 +1780,8 @@ module lishui_acq_tb;
     adc_reset_length = real'($ceil((3.0 * ADC_PERIOD + 3.0 * core_period) * 1000.0)) / 1000.0;
     for (int slot = 0; slot < HISTORY; slot++)
       history_line[slot] = -1;
-    reset_shadow();
-    $display("run %s, seed %0d, clk_core %0.4f ns, reset lengths %0.3f and %0.3f ns", test_name, seed, core_period,
-             core_reset_length, adc_reset_length);
+    $display("run %s, seed %0d, clk_core %0.4f ns, reset lengths %0.3f and %0.3f ns, cases from %s", test_name, seed,
+             core_period, core_reset_length, adc_reset_length, case_folder);
     clocks_armed = 1;
 
     reset_block(40.0, 40.0, 8);
@@ -1707,8 +1798,8 @@ module lishui_acq_tb;
       "backpressure": run_backpressure();
       "gaps": run_gaps();
       "config_change": run_config_change();
-      "phases_dominant": run_cases("phases", "dominant");
-      "wrap_levels_boundary": run_cases("wrap", "levels", "boundary");
+      "cases": run_cases('{"phases", "dominant", "wrap", "levels", "boundary"});
+      "antenna_enable": run_antenna_enable();
       default: stop($sformatf("unknown run '%s'", test_name));
     endcase
     finish_run();
