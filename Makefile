@@ -10,11 +10,7 @@ THREADS ?= 4
 # routed database that the fillers start from, 8_eco for the ECO stage's result
 export ROUTED ?= 8_route
 
-# Release 1.3 is built in FROZEN. Its antenna enable ECO is built in ECO by the same rules, through a recursive
-# make with BUILD=$(ECO), which starts from the frozen routed database.
-FROZEN := build/lishui_acq
-ECO := build/lishui_acq_eco
-export BUILD := $(FROZEN)
+export BUILD := build/lishui_acq
 export FLOW_HOME
 
 PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -34,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 
 .PHONY: all synth floorplan scan pdn place cts route eco finish gds views views-fault views-fault-case signoff \
 	power-sources ci-place check-floorplan check-sdc unit-cells image image-routed pictures chains clean FORCE \
-	eco-src eco-synth eco-layout eco-views eco-check-fault
+	eco-check eco-check-fault
 
 all: gds
 
@@ -58,7 +54,6 @@ gds: $(BUILD)/final.gds
 	@echo '$(SETTINGS)' >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-ifneq ($(BUILD),$(ECO))
 $(BUILD)/synth.inputs: SETTINGS = CORR_COLUMNS=$(CORR_COLUMNS)
 $(BUILD)/synth.inputs: $(RTL) flow/config.mk flow/synth_canonicalize.tcl constraints/func.sdc
 $(BUILD)/floorplan.inputs: $(BUILD)/synth.v $(SETUP) flow/floorplan.tcl
@@ -73,9 +68,8 @@ $(BUILD)/route.inputs: $(BUILD)/7_cts.odb $(SETUP) flow/parasitics.tcl flow/timi
 	constraints/func.sdc
 $(BUILD)/eco.inputs: $(BUILD)/8_route.odb $(SETUP) $(TYPICAL_LIBS) flow/parasitics.tcl flow/timing.tcl \
 	flow/extract.tcl flow/eco_timing.tcl flow/nets.tcl flow/eco.tcl constraints/func.sdc
-endif
 $(BUILD)/eco_route.inputs: $(BUILD)/8_eco_place.odb $(BUILD)/8_eco_nets.txt flow/eco_timing.tcl flow/nets.tcl flow/eco_route.tcl
-$(BUILD)/finish.inputs: $(BUILD)/$(ROUTED).odb $(SETUP) flow/finish.tcl $(if $(filter $(ECO),$(BUILD)),$(ECO)/8_eco_check.log)
+$(BUILD)/finish.inputs: $(BUILD)/$(ROUTED).odb $(SETUP) flow/finish.tcl $(if $(filter 8_eco,$(ROUTED)),$(BUILD)/8_eco_check.log)
 $(BUILD)/gds.inputs: $(BUILD)/final.odb
 
 # sequential libraries
@@ -89,10 +83,6 @@ endef
 $(BUILD)/lib/%.lib: $(PLATFORM_LIB)/%.lib
 	$(sequential_copy)
 
-$(ECO)/lib/%.lib: $(PLATFORM_LIB)/%.lib
-	$(sequential_copy)
-
-ifneq ($(BUILD),$(ECO))
 # synthesis
 # ORFS remakes its copy of the ABC clock period only when the SDC's date changes, so it is removed first.
 $(BUILD)/synth.v: $(BUILD)/synth.inputs
@@ -143,22 +133,13 @@ $(BUILD)/8_eco_place.odb $(BUILD)/8_eco_nets.txt &: $(BUILD)/eco.inputs
 	DATABASE=$(BUILD)/8_route.odb SPEF=$(BUILD)/8_route.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/8_extract.log
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/8_eco.log
 
-else
-# The ECO folder has no synthesis of the checkout's RTL and no layout stages up to routing. Its netlist is the
-# synthesis of the patched copy (below), and its layout starts from the frozen routed database.
-$(addprefix $(BUILD)/,2_floorplan.odb 3_scan.odb 4_pdn.odb 5_place.odb 7_cts.odb 8_route.odb) unit-cells:
-	@echo "$@: not made in $(ECO), whose layout starts from $(FROZEN)/8_route.odb"
-	@exit 1
-endif
-
 # A routing session that stops on DRT-1231, or ends with markers against old nets, adds the nets to rip up to
 # 8_eco_extra_nets.txt and ends with status 2. It then starts again from the placed database, six times at most.
 # A session that routes but leaves a timing, slew or capacitance violation fails and writes no 8_eco.odb.
-# The antenna enable's routing leaves slew and capacitance to its closing check (CLOSING=timing).
 $(BUILD)/8_eco.odb: $(BUILD)/eco_route.inputs
 	rm -f $(BUILD)/8_eco_extra_nets.txt $(BUILD)/8_eco_route.log
 	for attempt in 1 2 3 4 5 6; do \
-	  $(if $(filter $(ECO),$(BUILD)),CLOSING=timing) $(OPENROAD) flow/eco_route.tcl 2>&1 | tee -a $(BUILD)/8_eco_route.log; \
+	  $(OPENROAD) flow/eco_route.tcl 2>&1 | tee -a $(BUILD)/8_eco_route.log; \
 	  status=$${PIPESTATUS[0]}; \
 	  if [ $$status -ne 2 ]; then exit $$status; fi; \
 	done; \
@@ -300,18 +281,6 @@ $(BUILD)/picture_clock.tsv: $(BUILD)/final.odb flow/picture_clock.tcl
 $(BUILD)/clock_tree.png: $(BUILD)/picture_clock.tsv flow/picture.py
 	klayout -zz -rd kind=clock -rd dump=$< -rd png=$@ -r flow/picture.py
 
-# The ECO folder adds its changed cells against the frozen final database.
-ifeq ($(BUILD),$(ECO))
-pictures: $(BUILD)/eco_change.png
-endif
-
-$(BUILD)/picture_eco.tsv: $(BUILD)/final.odb $(FROZEN)/final.odb flow/picture_eco.tcl
-	DATABASE=$< FROZEN_DATABASE=$(FROZEN)/final.odb CHANGES=$@ $(OPENROAD) flow/picture_eco.tcl 2>&1 \
-	  | tee $(BUILD)/picture_eco.log
-
-$(BUILD)/eco_change.png: $(BUILD)/picture_eco.tsv flow/picture.py
-	klayout -zz -rd kind=eco -rd dump=$< -rd png=$@ -r flow/picture.py
-
 clean:
 	rm -rf $(BUILD)
 
@@ -325,86 +294,27 @@ chains: $(BUILD)/chains.txt
 $(BUILD)/chains.txt: $(BUILD)/final.odb scripts/chains.tcl
 	DATABASE=$(BUILD)/final.odb CHAINS=$@ $(OPENROAD) scripts/chains.tcl 2>&1 | tee $(BUILD)/chains.log
 
-# antenna enable ECO
-# The change to the RTL, model, testbench and cases is eco/antenna_enable.patch, applied to a copy of the
-# checkout in $(ECO)/src. The copy is synthesized with the frozen settings, and flow/antenna_eco.sh changes the
-# frozen routed database. Everything after that runs the rules above in a recursive make with BUILD=$(ECO).
-ECO_PATCH := eco/antenna_enable.patch
-ECO_SOURCES := rtl tb model tests design.json
-ECO_COPY := $(addprefix $(ECO)/src/,patch.log rtl.sha256 design.json)
-ECO_RTL := $(abspath $(ECO)/src/rtl)
-ECO_ORFS_WORK := $(abspath $(ECO)/orfs)
-ECO_ORFS_RESULTS := $(ECO_ORFS_WORK)/results/asap7/lishui_acq/base
-ECO_SETUP := $(subst $(BUILD)/lib/,$(ECO)/lib/,$(SETUP))
-ECO_TYPICAL_LIBS := $(subst $(BUILD)/lib/,$(ECO)/lib/,$(TYPICAL_LIBS))
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) ROUTED=8_eco
-
-eco-src: $(ECO_COPY) $(ECO)/design.json
-eco-synth: $(ECO)/synth.v $(ECO)/flops.txt
-
-$(ECO)/src.inputs: $(shell find $(ECO_SOURCES) -type f -not -path '*/__pycache__/*') $(ECO_PATCH)
-$(ECO)/design.inputs: $(ECO)/src/design.json scripts/eco_design.py
-# The setting is private, since the copy's own stamp is made as a prerequisite of this one.
-$(ECO)/synth.inputs: private SETTINGS = CORR_COLUMNS=$(CORR_COLUMNS)
-$(ECO)/synth.inputs: $(ECO)/src/rtl.sha256 flow/config.mk flow/synth_canonicalize.tcl constraints/func.sdc
-$(ECO)/flops.inputs: $(FROZEN)/synth.v $(ECO)/synth.v scripts/eco_flops.sh
-$(ECO)/antenna_eco.inputs: $(FROZEN)/8_route.odb $(ECO)/synth.v $(ECO_SETUP) $(ECO_TYPICAL_LIBS) \
-	$(wildcard flow/antenna_eco*) flow/nets.tcl flow/spef_without.py \
-	flow/eco_timing.tcl flow/parasitics.tcl flow/timing.tcl flow/extract.tcl $(wildcard constraints/*.sdc)
-
-# The patch must apply exactly, since it was written against release 1.3.
-$(ECO_COPY) &: $(ECO)/src.inputs
-	rm -rf $(ECO)/src
-	mkdir -p $(ECO)/src
-	cp -r $(ECO_SOURCES) $(ECO)/src/
-	patch -d $(ECO)/src -p1 --force --fuzz=0 --no-backup-if-mismatch < $(ECO_PATCH) | tee $(ECO)/src/patch.log
-	cd $(ECO)/src && sha256sum rtl/*.sv > rtl.sha256
-
-$(ECO)/design.json: $(ECO)/design.inputs
-	python3 scripts/eco_design.py $(ECO)/src/design.json $(ECO)/src > $@
-
-# The ORFS settings are the frozen ones, with the copy's RTL in place of rtl/.
-$(ECO)/synth.v: $(ECO)/synth.inputs
-	rm -f $(ECO_ORFS_RESULTS)/clock_period.txt
-	$(ORFS) WORK_HOME=$(ECO_ORFS_WORK) \
-	  VERILOG_FILES="$(ECO_RTL)/acq_pkg.sv $$(LC_ALL=C ls $(ECO_RTL)/*.sv | grep -v /acq_pkg.sv | tr '\n' ' ')" \
-	  do-yosys-canonicalize do-yosys
-	cp $(ECO_ORFS_RESULTS)/1_2_yosys.v $@
-	cp $(ECO_ORFS_WORK)/reports/asap7/lishui_acq/base/synth_stat.txt $(ECO)/synth_stat.txt
-
-# Sign-off and the ECO pair registers by name, so every frozen flop must keep its name in the new synthesis.
-$(ECO)/flops.txt: $(ECO)/flops.inputs
-	bash scripts/eco_flops.sh $(FROZEN)/synth.v $(ECO)/synth.v | tee $@
-
-$(ECO)/8_eco_place.odb $(ECO)/8_eco_nets.txt $(ECO)/scan_chains_cts.tsv &: $(ECO)/antenna_eco.inputs
-	BUILD=$(ECO) FROZEN=$(FROZEN) THREADS=$(THREADS) bash flow/antenna_eco.sh 2>&1 | tee $(ECO)/8_antenna_eco.log
-
-# closing check of the routed change: func, shift and capture at SS and FF, each a session of its own
+# closing check of the ECO stage's routed block: func, shift and capture at SS and FF, each a session of its own
 ECO_CHECKS := $(foreach mode,func shift capture,$(foreach corner,slow fast,$(mode)_$(corner)))
 
-$(ECO)/8_eco_check.log: $(ECO)/8_eco.odb flow/antenna_eco_check.tcl $(wildcard constraints/*.sdc)
+eco-check: $(BUILD)/8_eco_check.log
+
+$(BUILD)/8_eco_check.log: $(BUILD)/8_eco.odb flow/eco_check.tcl $(SEQUENTIAL_LIBS) $(wildcard constraints/*.sdc)
 	rm -f $@.new
 	for check in $(ECO_CHECKS); do \
-	  MODE=$${check%_*} CORNER=$${check#*_} BUILD=$(ECO) $(OPENROAD) flow/antenna_eco_check.tcl > $(ECO)/8_eco_check_$$check.log 2>&1; \
-	  status=$$?; grep '^antenna_eco check' $(ECO)/8_eco_check_$$check.log | tee -a $@.new; \
-	  if [ $$status -ne 0 ]; then echo "antenna_eco check $$check: FAIL"; exit 1; fi; \
+	  MODE=$${check%_*} CORNER=$${check#*_} $(OPENROAD) flow/eco_check.tcl > $(BUILD)/8_eco_check_$$check.log 2>&1; \
+	  status=$$?; grep '^eco check' $(BUILD)/8_eco_check_$$check.log | tee -a $@.new; \
+	  if [ $$status -ne 0 ]; then echo "eco check $$check: FAIL"; exit 1; fi; \
 	done
 	mv $@.new $@
 
 # fault case of the closing check: clk_core at 900 ps must fail func at SS
-eco-check-fault: $(ECO)/8_eco.odb flow/antenna_eco_check.tcl
-	sed 's/-period 1000 \[get_ports clk_core\]/-period 900 [get_ports clk_core]/' constraints/func.sdc > $(ECO)/func_900ps.sdc
-	grep -q -- '-period 900 \[get_ports clk_core\]' $(ECO)/func_900ps.sdc
-	! MODE=func CORNER=slow SDC=$(ECO)/func_900ps.sdc BUILD=$(ECO) $(OPENROAD) flow/antenna_eco_check.tcl \
-	  > $(ECO)/eco_check_fault.log 2>&1
-	grep -E '^antenna_eco check func slow: setup worst -[0-9.]+ ps, [1-9][0-9]* endpoints below zero' $(ECO)/eco_check_fault.log
+eco-check-fault: $(BUILD)/8_eco.odb flow/eco_check.tcl $(SEQUENTIAL_LIBS)
+	sed 's/-period 1000 \[get_ports clk_core\]/-period 900 [get_ports clk_core]/' constraints/func.sdc > $(BUILD)/func_900ps.sdc
+	grep -q -- '-period 900 \[get_ports clk_core\]' $(BUILD)/func_900ps.sdc
+	! MODE=func CORNER=slow SDC=$(BUILD)/func_900ps.sdc $(OPENROAD) flow/eco_check.tcl > $(BUILD)/eco_check_fault.log 2>&1
+	grep -E '^eco check func slow: setup worst -[0-9.]+ ps, [1-9][0-9]* endpoints below zero' $(BUILD)/eco_check_fault.log
 
-eco-layout: $(FROZEN)/8_route.odb eco-synth
-	+$(ECO_MAKE) $(ECO)/final.gds $(ECO)/chains.txt
-
-eco-views: eco-layout $(FROZEN)/final.odb
-	+$(ECO_MAKE) views pictures image-routed
-
-# whole sign-off of both routed blocks and the project's own checks
-signoff: $(BUILD)/final.gds $(BUILD)/chains.txt views pictures image-routed eco-views $(ECO)/design.json
+# whole sign-off of the routed block and the project's own checks
+signoff: $(BUILD)/final.gds $(BUILD)/chains.txt views pictures image-routed
 	THREADS=$(THREADS) RECORD=$(RECORD) bash scripts/signoff.sh

@@ -281,12 +281,7 @@ foreach corner $corners {
 # closing check
 # Rerouted neighbours change the coupling of paths that the repair timed as untouched, so the routed result
 # is timed again and becomes 8_eco.odb only without a violation. Otherwise it stays as 8_eco_routed.odb.
-# The antenna enable's stage (CLOSING=timing) leaves slew and capacitance to its own check, which judges
-# only the nets that it changed, since the frozen design counts slew against the flow's tighter limit.
 set violations [report_violations after $corners]
-if {[info exists ::env(CLOSING)] && $::env(CLOSING) eq "timing"} {
-  set violations $::timing_violations
-}
 if {$violations} {
   puts "eco: $violations violations after routing, 8_eco.odb not written"
   exit 1

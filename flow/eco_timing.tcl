@@ -56,7 +56,6 @@ proc report_violations {stage corners} {
   set slew [sta::max_slew_violation_count]
   set capacitance [sta::max_capacitance_violation_count]
   puts [format "eco %s: %d slew and %d capacitance violations" $stage $slew $capacitance]
-  set ::timing_violations $violations
   return [expr {$violations + $slew + $capacitance}]
 }
 

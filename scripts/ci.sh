@@ -32,16 +32,10 @@ occ_fault() {
   (cd $copy && patch -s -p1 < tests/faults/occ_third_pulse.patch && OCC_BUILD=$PWD/build bash tests/occ/run.sh)
 }
 
-# the antenna enable ECO's patched copy, its design.json and its bench
-eco_function() {
-  make eco-src && signoff run signoff/lishui_acq_eco.toml --only design,bench -j 2 --out build/ci/signoff_eco_function
-}
-
 # sign-off groups that need only the sources, and the project's own simulations
 function_checks() {
   step signoff_function signoff run signoff/lishui_acq.toml --only lock,design,bench,coverage,mutants -j 6 \
     --out build/ci/signoff_function
-  step signoff_eco_function eco_function
   step model python3 model/test_model.py
   step signoff_verdict bash tests/verdict/run.sh
   step occ_capture bash tests/occ/run.sh

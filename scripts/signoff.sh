@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Whole sign-off of release 1.3 and of its antenna enable ECO, and the project's own checks on each
+# Whole sign-off of lishui_acq and the project's own checks on its routed block
 set -u
 cd "$(dirname "$0")/.."
 threads=${THREADS:-8}
@@ -23,11 +23,10 @@ check() {
 # signoff exits 0 on OPEN as well, so only the verdict SIGNOFF PASS counts here (scripts/signoff_verdict.sh; its
 # cases are tests/cases/verdict). RECORD=1 writes the run's figures into runs/signoff.csv, so that the record check
 # compares the run with itself; a release run does this, and its csv is committed with the run's record.
-# RECORD=NAME records that configuration alone, as the first run of a new one must.
 whole_signoff() {
-  local name=$1 configuration=$2 log=$3
+  local configuration=$1 log=$2
   local record=""
-  if [[ ${RECORD:-} == 1 || ${RECORD:-} == "$name" ]]; then
+  if [[ ${RECORD:-} == 1 ]]; then
     record=--record
   fi
   signoff run $configuration -j "$threads" $record > $log 2>&1
@@ -38,9 +37,9 @@ whole_signoff() {
 
 # Icarus prints its own line after the verdict, so the verdict is repeated for the summary.
 capture_simulation() {
-  local build=$1 work=$2
+  local work=$1
   rm -rf $work
-  BUILD=$build OCC_BUILD=$PWD/$work bash tests/occ/run.sh
+  OCC_BUILD=$PWD/$work bash tests/occ/run.sh
   local status=$?
   grep -x 'OCC PASS\|OCC FAIL' $work/acq_occ_tb.log
   return $status
@@ -50,19 +49,16 @@ routed_floorplan() {
   DATABASE=$1/final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 }
 
-# the frozen release first, then the ECO on its database
-for level in "lishui_acq build/lishui_acq signoff/lishui_acq.toml" \
-  "lishui_acq-eco build/lishui_acq_eco signoff/lishui_acq_eco.toml"; do
-  read -r name build configuration <<< "$level"
-  work=$out/$name
-  mkdir -p $work
-  check $name signoff whole_signoff $name $configuration $work/signoff_run.log
-  check $name scan_shift env SCAN_WORK=$work/scan sh tests/scan/run.sh $build/final.v $build/scan_chains_cts.tsv
-  check $name reset_x env BUILD=$build RESET_WORK=$work/reset_x bash tests/reset_x/run.sh
-  check $name occ_capture capture_simulation $build $work/occ
-  check $name clock_tree env BUILD=$build SCRATCH=$work/clock_report bash scripts/clock_report.sh
-  check $name floorplan routed_floorplan $build
-done
+name=lishui_acq
+build=build/lishui_acq
+work=$out/$name
+mkdir -p $work
+check $name signoff whole_signoff signoff/lishui_acq.toml $work/signoff_run.log
+check $name scan_shift env SCAN_WORK=$work/scan sh tests/scan/run.sh $build/final.v $build/scan_chains_cts.tsv
+check $name reset_x env RESET_WORK=$work/reset_x bash tests/reset_x/run.sh
+check $name occ_capture capture_simulation $work/occ
+check $name clock_tree env BUILD=$build SCRATCH=$work/clock_report bash scripts/clock_report.sh
+check $name floorplan routed_floorplan $build
 
 passed=$(cat $out/*/*.result | grep -c '^PASS')
 failed=$(cat $out/*/*.result | grep -c '^FAIL')

@@ -1,4 +1,4 @@
-# Macros, modes and listed structure of lishui_acq, shared by release 1.3 and its ECO
+# Macros, modes and listed structure of lishui_acq
 
 [[macro]]
 name = "fakeram_256x128"

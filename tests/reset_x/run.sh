@@ -5,13 +5,7 @@ cd "$(dirname "$0")/../.."
 work=${RESET_WORK:-build/tb/reset_x}
 mkdir -p $work
 
-# A build folder with a patched copy of the sources (the ECO's) is simulated from that copy.
-build=${BUILD:-build/lishui_acq}
-root=""
-if [ -d $build/src/rtl ]; then
-  root=$build/src/
-fi
-top=${1:-${root}rtl/lishui_acq.sv}
+top=${1:-rtl/lishui_acq.sv}
 
 # the kit's RAM models OR each write into the old word, and Icarus rejects their specify blocks
 for ram in fakeram_256x128 fakeram7_256x256; do
@@ -22,9 +16,9 @@ done
 # Icarus 13 cannot parse some SystemVerilog of the estimator (enum casts, struct members of
 # unpacked arrays), so Yosys elaborates the RTL to generic gates first. Registers without a
 # reset start as X there, as in the RTL, and the gates pass X on pessimistically.
-sources="${root}rtl/acq_pkg.sv $(ls ${root}rtl/*.sv | grep -v -e '/acq_pkg\.sv$' -e '/lishui_acq\.sv$' | tr "\n" " ") $top"
+sources="rtl/acq_pkg.sv $(ls rtl/*.sv | grep -v -e '/acq_pkg\.sv$' -e '/lishui_acq\.sv$' | tr "\n" " ") $top"
 cat > $work/elaborate.ys <<YOSYS
-read_verilog -sv -lib ${root}tests/reset_x/kit_cells.v
+read_verilog -sv -lib tests/reset_x/kit_cells.v
 read_verilog -sv -lib $work/fakeram_256x128.v
 read_verilog -sv -lib $work/fakeram7_256x256.v
 read_slang --top lishui_acq --single-unit --ignore-timing --ignore-assertions $sources
@@ -43,8 +37,8 @@ if ! yosys -q $work/elaborate.ys > $work/elaborate.log 2>&1; then
 fi
 
 if ! iverilog -g2012 -o $work/reset_x.vvp -s reset_x_tb \
-    $work/lishui_acq_gates.v ${root}tests/reset_x/kit_cells.v $work/fakeram_256x128.v $work/fakeram7_256x256.v \
-    ${root}tests/reset_x/reset_x_tb.sv > $work/compile.log 2>&1; then
+    $work/lishui_acq_gates.v tests/reset_x/kit_cells.v $work/fakeram_256x128.v $work/fakeram7_256x256.v \
+    tests/reset_x/reset_x_tb.sv > $work/compile.log 2>&1; then
   cat $work/compile.log
   echo "RESET X FAIL: the design does not compile in Icarus"
   exit 1

@@ -1,4 +1,4 @@
-# Closing check of the routed antenna enable in one mode at one corner, on its own extraction
+# Closing check of the ECO stage's routed block in one mode at one corner, on the stage's extraction
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(BUILD)
@@ -34,13 +34,13 @@ foreach {check delay} {setup max hold min} {
   set paths [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
   set below [llength [lsearch -all -inline -not [lmap path $paths {expr {[get_property $path slack] < 0}}] 0]]
   set worst [get_property [lindex [find_timing_paths -path_delay $delay -sort_by_slack] 0] slack]
-  puts [format "antenna_eco check %s %s: %s worst %.1f ps, %d endpoints below zero" $mode $corner $check $worst $below]
+  puts [format "eco check %s %s: %s worst %.1f ps, %d endpoints below zero" $mode $corner $check $worst $below]
   incr failures $below
 }
 
 # slew and capacitance on the changed nets
-# The frozen design is judged on these by sign-off. The flow's own limits are tighter, and only the nets that
-# the change routed are its concern here.
+# Sign-off judges every net on these. The flow's own limits are tighter, so only the nets that the stage
+# routed are judged here, to avoid failing on old nets that sign-off passes.
 set changed [dict create]
 set list [open $build/8_eco_nets.txt]
 while {[gets $list line] >= 0} {
@@ -68,11 +68,11 @@ set report [utl::teeStringEnd]
 set electrical 0
 foreach line [split $report "\n"] {
   if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+)} $line -> pin slack] && [dict exists $changed_pins $pin]} {
-    puts "antenna_eco check $mode $corner: violation at $pin (slack $slack)"
+    puts "eco check $mode $corner: violation at $pin (slack $slack)"
     incr electrical
   }
 }
-puts "antenna_eco check $mode $corner: [dict size $changed] changed nets, $electrical slew or capacitance violations on them"
+puts "eco check $mode $corner: [dict size $changed] changed nets, $electrical slew or capacitance violations on them"
 incr failures $electrical
 if {$failures} {
   exit 1
