@@ -1,6 +1,7 @@
 Lishui-ACQ antenna enable ECO
 =============================
 
+This ECO is built from tag v1.4 and is retired from main, where the antenna enable is part of the RTL from release 1.5 on.
 Release 1.4 is release 1.3 with the antenna enable (Lishui-ACQ antenna enable change), made as an ECO on release 1.3's routed database.
 The frozen design keeps its RTL, scripts and database, so ``make`` still rebuilds and signs off release 1.3, and the ECO is a script on that database with a sign-off of its own.
 This note gives the change in gates, how it is placed, clocked, stitched, repaired and routed, and its figures.

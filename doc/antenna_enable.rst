@@ -6,12 +6,12 @@ The antenna enable lets software take any of the four antennas out of the co-pha
 A disabled antenna is never chosen as the strongest antenna, its weight is (0, 0) in every estimator iteration and in the combiner, and the matrix scale ``S`` is taken from the enabled antennas alone.
 Its ingest, trim, fold and correlation run as before and its channel response is still written, so enabling it again takes effect at a fold boundary without any restart.
 
-The change is implemented as the ECO that makes release 1.4, a scripted change on the routed database of release 1.3.
-Release 1.3 stays buildable and signed off as the frozen design, with its own RTL, model, case generator, case files and testbench.
-Every change on this page is in the ECO's patch, which the build applies to a copy of the tree, and the ECO has its own sign-off configuration (see Model and testbench).
-The interface description and the specification describe release 1.4 and say where release 1.3 differs.
-This page keeps the reasons for the change, its cases and timing, and how it is verified.
-The review of the ECO is in Design review, section Antenna enable change.
+The mask came in release 1.4 as a scripted change on the routed database of release 1.3.
+From release 1.5 on it is part of the RTL, the model, the case generator and the testbench, and the block is built and signed off with it from a clean checkout.
+Releases 1.3 and 1.4 are rebuilt from their own tags (v1.3 and v1.4).
+The interface description and the specification describe the block with the mask and say where release 1.3 differs.
+This page keeps the reasons for the mask, its cases and timing, and how it is verified.
+The review of the change is in Design review, section Antenna enable change.
 
 Registers
 ---------
@@ -44,11 +44,11 @@ bits   ``ID`` field     value       meaning
 
 Release 1.3 gave ``ID`` only as a fixed identification.
 Read byte by byte, its value 0x41435101 is ``ACQ`` followed by 0x01, and we take that low byte as the revision of the register interface, which is 1 in release 1.3.
-Release 1.4 reads revision 2, which is how software tells the two apart.
+Releases 1.4 and 1.5 read revision 2, which is how software tells a block with the mask from one without it.
 On a block with revision 1, bits 7:4 of ``CTRL`` read 0 and ignore writes, as every unlisted field does.
 
 ``CTRL`` is written as a whole word, so every write sets the mask along with ``ENABLE``.
-Software written for release 1.3 that enables acquisition with 0x00000001 therefore disables every antenna on release 1.4 (see No antenna enabled below).
+Software written for release 1.3 that enables acquisition with 0x00000001 therefore disables every antenna from release 1.4 on (see No antenna enabled below).
 It must write 0x000000F1 for all four antennas, or read ``CTRL`` and keep bits 7:4.
 ``hresetn`` returns ``CTRL`` to 0x000000F0, which is acquisition disabled with all four antennas enabled.
 
@@ -68,7 +68,7 @@ Function
 
 This section is written in the notation of the specification, sections Estimator and Combiner and detector.
 Let ``m_a`` be bit ``4 + a`` of ``CTRL`` in the configuration set that the fold was collected under (specification, section Configuration by fold).
-Everything below applies to that one fold, and ``m_a = 1`` for every antenna gives exactly the released arithmetic.
+Everything below applies to that one fold, and ``m_a = 1`` for every antenna gives exactly the arithmetic of release 1.3.
 
 Matrix
 ~~~~~~
@@ -78,7 +78,7 @@ A disabled antenna's products are dropped before they enter the lag sums, so its
     R[a][b] = sum over lags of conj(h_a) * h_b     if m_a = 1 and m_b = 1
     R[a][b] = 0                                    otherwise
 
-The enabled entries are the released 43-bit sums, bit for bit.
+The enabled entries are the 43-bit sums of release 1.3, bit for bit.
 Setting ``h_a`` to zero at the estimator's lag input for a disabled antenna gives exactly this.
 
 Strongest antenna and scale
@@ -91,7 +91,7 @@ Both are taken over the enabled antennas::
     S = max(0, bitlen(E) - 15)
 
 With no antenna enabled, ``s`` is 0 and ``strongest`` reports 0.
-Since the disabled energies are already 0, ``S`` is the released formula applied to the masked matrix.
+Since the disabled energies are already 0, ``S`` is the formula of release 1.3 applied to the masked matrix.
 The choice of ``s`` is not, and it must be restricted to enabled antennas.
 On a fold whose enabled energies are all 0 (a fold of zero samples), a disabled antenna 0 would tie at 0 and win on the lowest index.
 With mask 1110 on such a fold, ``s`` is 1.
@@ -121,7 +121,7 @@ The first set itself is not masked.
 With mask 0000, ``s`` is 0, so that set has (2047, 0) on antenna 0 rather than all zeros.
 ``R'`` is then all zero, so every ``rho`` is 0, and the mask after ``unit`` zeroes every weight in the first iteration.
 Every output (the weights, ``strongest`` and the result) is as the Cases table gives it.
-We leave the first set unmasked because the change is made as gates on register outputs of the routed database, and masking it would need a gate inside the synthesized decode of ``best == a``.
+Masking the first set as well would change no output, so we leave it as release 1.4 has it.
 
 The estimator runs every row of every iteration whatever the mask.
 Only its scale step changes length.
@@ -164,7 +164,7 @@ Folds 0 to 5 all carry the same data, fold 0 of the periodic case, so only the m
 Fold 6 is fold 0 of the dominant case and fold 7 is fold 1 of the levels case (every sample zero), each with its own case's configuration.
 Masks are written as ``ANTENNA_ENABLE[3:0]``, antenna 3 first, so fold 0 has antenna 2 disabled and its ``CTRL`` value is 0x000000B1.
 Weights are (I, Q) as ``WEIGHT0`` to ``WEIGHT3`` show them.
-The figures come from the released model's arithmetic (correlation, ``unit``, combiner and detector) with the rules above applied to the committed case data, and the changed model reproduces them exactly.
+The figures come from the arithmetic of release 1.3's model (correlation, ``unit``, combiner and detector) with the rules above applied to the committed case data, and the model reproduces them exactly.
 
 .. list-table::
    :header-rows: 1
@@ -244,7 +244,7 @@ The figures come from the released model's arithmetic (correlation, ``unit``, co
      - 8
 
 With all four antennas enabled, fold 6 gives strongest 1 and ``S`` = 13, and fold 7 gives strongest 0 with (2047, 0) on every antenna.
-Fold 4 equals the released result of the periodic case.
+Fold 4 equals the result of the periodic case.
 ``RESULT_COUNT`` counts every fold, fold 3 included, and the last column gives it once fold ``k``'s result is in the snapshot.
 ``ABORT_COUNT`` and ``DROP_COUNT`` stay 0 while the receiver is ready, because the mask neither aborts nor delays a fold.
 
@@ -305,79 +305,65 @@ register                            clock           scan chains  function
 ``u_fold_ctrl.config_process``      ``clk_core``    0 to 13      set of the fold in processing
 ==================================  ==============  ===========  ==============================
 
-That is 16 new flops, 4 on ``hclk`` and 12 on ``clk_core``.
+That is 16 flops, 4 on ``hclk`` and 12 on ``clk_core``, the same 16 that release 1.4 added.
 The estimator (``acq_cophase``) takes the mask from ``config_process`` and needs no flops of its own for it.
-It gates three register outputs, and its search for the largest energy is unchanged:
+It applies the mask in three places:
 
-=====================  ========================================================================
-register output        with the mask
-=====================  ========================================================================
-``lag[a]``             zeroed for a disabled antenna before the matrix is built
-``next[a]``            the queued new weights, zeroed as they load the current weights (the
-                       queue's own shift is not masked)
-``best``               replaced by ``best_enabled``, which drives ``strongest`` and the first set
-=====================  ========================================================================
+=========================  =====================================================================
+register                   with the mask
+=========================  =====================================================================
+``lag[a]``                 loads 0 for a disabled antenna, so the matrix is built from zeros
+``best``                   starts the search at the lowest enabled antenna (0 when none is
+                           enabled), and a greater energy takes over as before
+``current[a]``             loads 0 for a disabled antenna in every iteration, in place of the
+                           queued ``unit`` result
+=========================  =====================================================================
 
-When the largest energy ``maximum`` is 0, ``best_enabled`` is the lowest enabled antenna, or 0 when none is enabled.
-Otherwise it is the search's choice, which is then always an enabled antenna because the disabled energies are 0.
-If timing to the estimator band later needs a local copy of the mask, its flops are placed and clocked by the rule of finding E1 in the design review, like the others.
+A disabled antenna's energy is 0, so it never passes the strict comparison of the search.
+The search therefore ends on an enabled antenna, or on the lowest enabled one when every enabled energy is 0, and ``best`` drives ``strongest`` and the first set directly.
+Release 1.4 made the same function as gates on the outputs of ``lag``, ``next`` and ``best``, because its change could only add cells to a routed database.
 The combiner and the detector do not change.
 
 The mask is declared as ``antenna_enable``, the first field of ``acq_config_t``, ahead of ``enable``, and ``CONFIG_DEFAULT`` gains 1111 at its head in the same way.
-The released structure is 339 bits wide with ``enable`` at bit 338, so the mask takes bits 342:339 and every released bit keeps its index.
-This matters because synthesis keeps each configuration flop under its register name and bit index (``u_regs.config_pending[54]`` is a code bit), and both the RTL comparison in sign-off and the ECO's patch pair registers by those names.
-Declared after ``detect``, the mask would move every bit of the four registers up by four, and all 1,356 released flops would pair with another bit's logic.
+The structure of release 1.3 is 339 bits wide with ``enable`` at bit 338, so the mask takes bits 342:339 and every other bit keeps its index.
+This matters because synthesis keeps each configuration flop under its register name and bit index (``u_regs.config_pending[54]`` is a code bit), and the RTL comparison in sign-off pairs registers by those names.
+Declared after ``detect``, the mask would move every bit of the four registers up by four, and the 1,356 configuration flops of release 1.3 would each take another bit's name.
 Declared after ``enable``, it would move ``enable`` from bit 338 to bit 342 instead.
 
 Model and testbench
 -------------------
 
-``make signoff`` must go on rebuilding and signing off release 1.3 from its own RTL, model, case generator, case files and testbench.
-So the changes in this section are in the ECO's patch along with the RTL change, and make applies the patch to a copy of the tree.
-The ECO has its own sign-off configuration, which names the patched testbench and its twelve runs.
-The released files stay exactly as they are, and the 1.3 level keeps its testbench and its run names.
-
-The reference model gains the mask in its configuration, with 1111 as the default.
+The reference model has the mask in its configuration, with 1111 as the default.
 It writes ``CTRL`` as ``ENABLE`` plus the mask in bits 7:4 and reads both back from a write list.
 Its estimate takes the mask and applies the rules of the Function section: ``h`` zeroed for disabled antennas before the matrix, ``s`` and ``S`` over the enabled antennas, the first set, and the weights masked after ``unit`` in each iteration.
 With mask 0000 the model starts from a first set of all zeros instead of (2047, 0) on antenna 0, which gives the same first iteration and the same outputs.
-In the copy, every case's ``config.hex`` and the second configuration of the ``config_change`` case (``config_b.hex``) are written again with ``CTRL`` as 0x000000F1 instead of 0x00000001, and every ``expect.hex`` and ``info.txt`` comes out unchanged.
-For the workload case that is the only change, so the workload run, its results and its fold span stay as they are.
+Every case's ``config.hex`` and the second configuration of the ``config_change`` case (``config_b.hex``) write ``CTRL`` as 0x000000F1, so that all four antennas take part, and their ``expect.hex`` and ``info.txt`` are those of release 1.3.
 Left at 0x00000001, ``config_b.hex`` would run fold 2 of ``config_change`` with mask 0000 and give a zero result.
-The model's tests gain these checks:
+The model's tests include these checks of the mask:
 
-* With mask 1111 every committed case gives its released results (the existing case test).
+* With mask 1111 every committed case gives the results of release 1.3 (the case test).
 * For every mask from 0001 to 1110 on random folds, a disabled antenna has (0, 0) after every iteration, ``s`` is enabled and the lowest on ties, ``S`` comes from the enabled energies, and the combined response equals the one computed from the enabled antennas alone.
 * Mask 0000 gives zero weights, strongest 0, ``S`` = 0 and the result word of the No antenna enabled section.
 * A fold of zero samples with mask 1110 gives strongest 1.
 * The figures of the Cases table come out exactly.
 * ``CTRL`` makes a register round trip with bits 7:4 set, and bits 3:1 and 31:8 read back as 0.
 
-The model's tests pass (23 passed, 0 failed), and each new check was seen to fail on a deliberately broken copy of the model.
+The case generator (``model/gen_cases.py``) writes the case ``antenna_enable`` with the eight folds of the Cases table.
+Its ADC lines are the data of those folds, its ``config.hex`` sets the periodic case's configuration with mask 1011, and ``fold_writes.hex`` gives the new ``CTRL`` value for each of folds 1 to 5 and the whole configuration for folds 6 and 7, whose trims differ.
+``info.txt`` gives each fold's strongest antenna, ``S`` and weights in the usual format, which the testbench reads for its weight checks.
 
-The case generator writes one new case, ``antenna_enable``, with the eight folds of the Cases table.
-Its ADC lines are the data of those folds, its ``config.hex`` sets the periodic case's configuration with mask 1011, and a list of register writes gives the new ``CTRL`` value for each of folds 1 to 5 and the whole configuration for folds 6 and 7, whose trims differ.
-``info.txt`` gives each fold's strongest antenna, ``S`` and weights in the existing format, which the testbench reads for its weight checks.
-
-The patched testbench differs from the released one in three ways.
-Its value of ``ID`` becomes 0x41435102, and its register image gives ``CTRL`` the reset value 0x000000F0 with bits 0 and 7:4 writable.
-Every ``CTRL`` write of 0x1 becomes 0xF1, and every check of ``CTRL`` after ``hresetn`` expects 0xF0.
-The two checks of ``CTRL`` after ``rst_core_n`` (the first read after the reset in ``reset_core``, and the first read after ``rst_core_n`` in a transfer in ``reset_all``) expect the value last written, which is now 0xF1.
-This touches the runs ``reset_core``, ``reset_bus``, ``reset_all``, ``reset_config`` and ``config_change``.
+The testbench expects ``ID`` 0x41435102, and its register image gives ``CTRL`` the reset value 0x000000F0 with bits 0 and 7:4 writable.
+It enables acquisition with 0xF1, and every check of ``CTRL`` after ``hresetn`` expects 0xF0.
+The two checks of ``CTRL`` after ``rst_core_n`` (the first read after the reset in ``reset_core``, and the first read after ``rst_core_n`` in a transfer in ``reset_all``) expect the value last written, 0xF1.
 The random ``CTRL`` write in the history of ``reset_all`` keeps its random mask, because no result of that history is checked.
-And one new run, ``antenna_enable``, streams the new case without a gap.
+
+The run ``antenna_enable`` streams the case without a gap.
 It writes each fold's mask at pair 200 of the fold before, which is a write in the middle of a fold and a mask change between two folds, and checks that ``CONFIG_BUSY`` has fallen at least 500 pairs before the boundary.
 It checks every result word exactly, and after each result the snapshot's ``WEIGHT0`` to ``WEIGHT3``, ``RESULT_LO``, ``RESULT_HI`` and ``RESULT_COUNT``, then ``ABORT_COUNT`` and ``DROP_COUNT`` at 0 at the end.
 Because every fold's mask differs from the one before, a mask taken one fold early or late gives a wrong result word.
 Fold 4's mask is written as 0xFFFFFFFF, and ``CTRL`` must then read back 0x000000F1.
-The build runs the patched bench from the project's root on the patched copy of the cases, so the bench also takes its case folder from a plusarg (``+cases=``, ``tests/cases/`` when it is absent).
+The run also holds each fold's span, from its last pair at the ADC port to its result, to 16,282 cycles.
+The bench takes its case folder from a plusarg (``+cases=``, ``tests/cases/`` when it is absent).
 
-The sign-off bench allows at most twelve runs, and the released bench has twelve.
-To make room, the patched bench merges ``phases_dominant`` and ``wrap_levels_boundary`` into one run, ``cases``, with the same five cases back to back, and raises its watchdog to 250 us of simulated time for the thirteen folds.
-The run ``antenna_enable`` also holds each fold's span, from its last pair at the ADC port to its result, to 16,282 cycles.
-
-On the patched RTL, sign-off's design and bench checks pass all twelve runs of the patched bench.
-They took 11.3 s together against the limit of 40 s, with 1.61 s for ``cases`` and 1.25 s for ``antenna_enable`` (run 24 took 9.5 s for the released twelve, with 0.85 s and 0.88 s for the two case runs that ``cases`` replaces).
-The fold spans of ``antenna_enable`` were 13,559 to 14,042 cycles.
-These results are on the RTL.
-Gate-level runs on the ECO netlist and the rest of the ECO's sign-off are not among them.
+The sign-off bench allows at most twelve runs.
+The run ``cases`` therefore streams the five cases ``phases``, ``dominant``, ``wrap``, ``levels`` and ``boundary`` back to back, with a watchdog of 250 us of simulated time for the thirteen folds, and ``antenna_enable`` is the twelfth run of the default bench.

@@ -2,8 +2,7 @@ Lishui-ACQ interface
 ====================
 
 This page gives what the block does at its ports and registers, fully enough to verify it from.
-It describes release 1.4, which adds a per-antenna enable mask to release 1.3 (Lishui-ACQ antenna enable change).
-Release 1.3, the frozen design, reads ``ID`` as 0x41435101 and has no mask (see AHB-Lite registers).
+It describes release 1.5, whose function and registers are those of release 1.4, with the per-antenna enable mask (Lishui-ACQ antenna enable change).
 The arithmetic of a result is in the specification, from its section Correlator to its section Combiner and detector.
 
 Ports
@@ -135,12 +134,24 @@ bits   ``ID`` field     value       meaning
 7:0    revision         0x02        revision of the register interface
 =====  ===============  ==========  ==================================
 
-Software tells the releases apart by the revision in ``ID``.
-Release 1.3, the frozen design, reads ``ID`` as 0x41435101 (revision 1) and has no antenna mask.
-There ``CTRL`` resets to 0 and its bits 7:4 read 0 and ignore writes, and every fold is processed as release 1.4 processes it with all four antennas enabled.
+The revision counts changes of the register interface, not releases.
+Software reads it to learn which registers and fields the block has:
+
+========  ==========  ========  ==================================================
+release   ``ID``      revision  register interface
+========  ==========  ========  ==================================================
+1.3       0x41435101  1         no antenna mask
+1.4       0x41435102  2         ``CTRL[7:4]`` ``ANTENNA_ENABLE``
+1.5       0x41435102  2         as release 1.4
+========  ==========  ========  ==================================================
+
+Releases 1.4 and 1.5 read the same ``ID`` and cannot be told apart by software, and software has no need to, because their function and registers are the same.
+Release 1.5 is built from the RTL on new base layers, so it differs from release 1.4 in its netlist and layout only.
+A block that reads revision 1 is release 1.3.
+There ``CTRL`` resets to 0, its bits 7:4 read 0 and ignore writes, and every fold is processed with all four antennas enabled.
 
 ``CTRL`` is written as a whole word, so every write sets the mask along with ``ENABLE``.
-Software written for release 1.3 that enables acquisition with 0x00000001 therefore disables every antenna on release 1.4.
+Software written for revision 1 that enables acquisition with 0x00000001 therefore disables every antenna on revision 2.
 It must write 0x000000F1 for all four antennas, or read ``CTRL`` and keep bits 7:4.
 
 Antenna enable

@@ -9,8 +9,8 @@ The architecture planned 52,000 cells, and Size below explains the measured coun
 This page is the block's specification.
 The port and register level behaviour that a testbench checks is in the interface description, and the bit-exact arithmetic below is what the reference model computes.
 
-It describes release 1.4, which adds a per-antenna enable mask as an ECO on the routed database of release 1.3 (Lishui-ACQ antenna enable change).
-Release 1.3, the frozen design, reads ``ID`` as 0x41435101 and has no mask, and its arithmetic is the one below with every antenna enabled.
+It describes release 1.5, which has the function of release 1.4, including the per-antenna enable mask (Lishui-ACQ antenna enable change).
+Release 1.3 has no mask, and its arithmetic is the one below with every antenna enabled.
 The sizes and layout figures on this page are those of release 1.3.
 
 Rates and the fold budget
@@ -82,7 +82,7 @@ A configuration that disables acquisition is taken at the next fold boundary, an
 
 In the RTL a set is an ``acq_config_t``.
 Its first field is the antenna mask ``antenna_enable`` (``CTRL`` bits 7:4), at bits 342:339 above ``enable`` at bit 338.
-Every field of release 1.3 therefore keeps its bit index, and the configuration flops of the ECO pair by name with those of the frozen netlist (Lishui-ACQ antenna enable change, section Implementation).
+Every other field therefore keeps the bit index that it had in release 1.3, and so do the names of its configuration flops (Lishui-ACQ antenna enable change, section Implementation).
 
 Correlator
 ----------

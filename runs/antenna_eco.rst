@@ -1,6 +1,7 @@
 Antenna enable ECO runs
 =======================
 
+These runs are built from tag v1.4, and the ECO that they record is retired from main, where the antenna enable is part of the RTL from release 1.5 on.
 The antenna enable (Lishui-ACQ antenna enable ECO) was first made on a copy of run 24's build, the routed database of release 1.3, with ``make eco-layout THREADS=8`` and then the sign-off of lishui_acq-eco.
 This record is that run, called run 24e here. Its scripts are those of commit ``a1a3674``.
 The stages that failed on the way were mended and run again by hand from their own inputs, as said below, so run 24e is not one clean ``make``.
