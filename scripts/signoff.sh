@@ -59,6 +59,7 @@ check $name reset_x env RESET_WORK=$work/reset_x bash tests/reset_x/run.sh
 check $name occ_capture capture_simulation $work/occ
 check $name clock_tree env BUILD=$build SCRATCH=$work/clock_report bash scripts/clock_report.sh
 check $name floorplan routed_floorplan $build
+check $name gds_xor_rejects_added_shape make --no-print-directory gds-xor-fault
 
 passed=$(cat $out/*/*.result | grep -c '^PASS')
 failed=$(cat $out/*/*.result | grep -c '^FAIL')
