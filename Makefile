@@ -61,11 +61,12 @@ gds: $(BUILD)/final.gds
 ifneq ($(BUILD),$(ECO))
 $(BUILD)/synth.inputs: SETTINGS = CORR_COLUMNS=$(CORR_COLUMNS)
 $(BUILD)/synth.inputs: $(RTL) flow/config.mk flow/synth_canonicalize.tcl constraints/func.sdc
-$(BUILD)/floorplan.inputs: $(BUILD)/synth.v $(SETUP) flow/floorplan.tcl
+$(BUILD)/floorplan.inputs: $(BUILD)/synth.v $(SETUP) flow/floorplan.tcl flow/units.tcl
 $(BUILD)/scan.inputs: $(BUILD)/2_floorplan.odb flow/scan.tcl
 $(BUILD)/pdn.inputs: $(BUILD)/3_scan.odb flow/pdn.tcl
 $(BUILD)/place.inputs: $(BUILD)/4_pdn.odb $(SETUP) flow/parasitics.tcl flow/timing.tcl flow/place.tcl \
-	flow/trees.tcl flow/scan_enable_tree.tcl flow/stitch.tcl flow/chain_end.tcl flow/unloaded_buffers.tcl flow/report_place.tcl constraints/func.sdc
+	flow/trees.tcl flow/scan_enable_tree.tcl flow/stitch.tcl flow/chain_end.tcl flow/unloaded_buffers.tcl flow/report_place.tcl flow/units.tcl \
+	constraints/func.sdc
 $(BUILD)/cts.inputs: $(BUILD)/5_place.odb $(SETUP) flow/parasitics.tcl flow/timing.tcl flow/cts.tcl flow/trees.tcl flow/clock_trunk.tcl flow/test_hold.tcl \
 	constraints/shift.sdc constraints/capture.sdc flow/restitch.tcl flow/chain_end.tcl \
 	flow/unloaded_buffers.tcl constraints/func.sdc
@@ -288,7 +289,7 @@ $(BUILD)/final.png: $(BUILD)/final.odb flow/image.py
 # hand-off pictures of the routed block: cells by unit, and the clk_core tree by stage
 pictures: $(BUILD)/units.png $(BUILD)/clock_tree.png
 
-$(BUILD)/picture_cells.tsv: $(BUILD)/final.odb flow/picture_cells.tcl
+$(BUILD)/picture_cells.tsv: $(BUILD)/final.odb flow/picture_cells.tcl flow/units.tcl
 	DATABASE=$< CELLS=$@ $(OPENROAD) flow/picture_cells.tcl 2>&1 | tee $(BUILD)/picture_cells.log
 
 $(BUILD)/units.png: $(BUILD)/picture_cells.tsv flow/picture.py

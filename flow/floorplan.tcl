@@ -115,43 +115,112 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 
+# unit areas
+# Each band is sized for the cells of its units in this netlist, counted as above. Cells of no band (the
+# register file, the clock controllers and the core resets) go to a strip along the north edge of the western
+# bands, under the AHB and test pins.
+source flow/units.tcl
+set unit [cell_units $block]
+set unit_area [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  if {[regexp {^DFFHQN(x\d)_ASAP7_75t_(\w+)$} [$master getName] -> size vt]} {
+    set master [$database findMaster SDFH${size}_ASAP7_75t_$vt]
+  }
+  set id [$inst getId]
+  set name [expr {[dict exists $unit $id] ? [dict get $unit $id] : "none"}]
+  if {![dict exists $unit_area $name]} {
+    dict set unit_area $name 0.0
+  }
+  dict set unit_area $name [expr {[dict get $unit_area $name] + \
+    [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
 # macro columns, west to east
-# Each macro column faces its pins to a logic band. Fold 1 and fold 2 stand back to back, and bank A of each
-# fold sits on top of bank B. Bands take the width left over in the plan's proportions.
+# The data flow runs from the ADC pins through the fold and correlator bands to the estimator. The sequencer
+# writes the channel responses by read-modify-write and the detector reads them, so both sit in the east band,
+# where the mirrored channel-response column faces them and the result port. Fold 1 and fold 2 stand back to
+# back, and bank A of each fold sits on top of bank B.
+set columns {
+  band ingest {u_ingest u_dc_trim u_adc_reset u_adc_core_reset u_core_adc_reset}
+  fold 0 MY
+  band antennas_0_1 {g_fold[0] g_fold[1] g_corr[0] g_corr[1]}
+  fold 1 R0
+  fold 2 MY
+  band antennas_2_3 {g_fold[2] g_fold[3] g_corr[2] g_corr[3] u_fold_ctrl}
+  fold 3 R0
+  band estimator {u_cophase}
+  response {} MY
+  band detector {u_corr_seq u_detect}
+}
 set fold_master [$database findMaster fakeram_256x128]
 set response_master [$database findMaster fakeram7_256x256]
 set fold_width [ord::dbu_to_microns [$fold_master getWidth]]
 set response_width [ord::dbu_to_microns [$response_master getWidth]]
 set macro_height [ord::dbu_to_microns [$fold_master getHeight]]
-set columns {
-  band ingest 15
-  fold 0 MY
-  band antennas_0_1 50
-  fold 1 R0
-  fold 2 MY
-  band antennas_2_3 50
-  fold 3 R0
-  band estimator 45
-  response {} R0
-  band output 15
-}
-set band_total 0.0
+
+# band widths
+# Every band gets the same density over its rows, which stop a halo short of each macro. The free cells fill the
+# north strip at that density too, so its height is the core height times their share of the strip bands' cells.
+set halo 2.16
+set last [expr {[llength $columns] - 3}]
+set band_area [dict create]
+set band_halos [dict create]
+set banded 0.0
+set halos 0
+set index 0
 foreach {kind name value} $columns {
-  if {$kind eq "band"} { set band_total [expr {$band_total + $value}] }
+  if {$kind eq "band"} {
+    set area 0.0
+    foreach member $value {
+      if {[dict exists $unit_area $member]} {
+        set area [expr {$area + [dict get $unit_area $member]}]
+        dict unset unit_area $member
+      }
+    }
+    dict set band_area $name $area
+    set banded [expr {$banded + $area}]
+    set count [expr {($index > 0) + ($index < $last)}]
+    dict set band_halos $name $count
+    incr halos $count
+  }
+  incr index 3
 }
-set band_scale [expr {($core_width - 4 * $fold_width - $response_width) / $band_total}]
+set free_area 0.0
+dict for {name area} $unit_area {
+  set free_area [expr {$free_area + $area}]
+}
+set strip_bands [lrange [dict keys $band_area] 0 end-1]
+set strip_area 0.0
+foreach name $strip_bands {
+  set strip_area [expr {$strip_area + [dict get $band_area $name]}]
+}
+set strip_height [expr {$core_height * $free_area / ($strip_area + $free_area)}]
+set rows_width [expr {$core_width - 4 * $fold_width - $response_width - $halos * $halo}]
+set density [expr {($banded + $free_area) / ($rows_width * $core_height)}]
+puts [format "bands: %.0f um2 of cells in bands, %.0f um2 free, density %.1f%%, north strip %.2f um" \
+  $banded $free_area [expr {100 * $density}] $strip_height]
 
 set x $margin
 set bottom $margin
 set top [expr {$margin + $core_height - $macro_height}]
 set macro_columns {}
+set bands {}
 set previous band
 foreach {kind name value} $columns {
   switch $kind {
     band {
-      set width [expr {$value * $band_scale}]
-      puts [format "band %-13s %6.2f um" $name $width]
+      set height [expr {$name in $strip_bands ? $core_height - $strip_height : $core_height}]
+      set rows [expr {[dict get $band_area $name] / $density / $height}]
+      set left [expr {$x > $margin ? $x + $halo : $x}]
+      set right [expr {min($left + $rows, $margin + $core_width)}]
+      set width [expr {$rows + [dict get $band_halos $name] * $halo}]
       set x [expr {$x + $width}]
+      lappend bands [list $name $value $left $right [expr {$margin + $height}]]
+      puts [format "band %-13s %6.2f um, %5.0f um2 of cells" $name $width [dict get $band_area $name]]
       set previous band
       continue
     }
@@ -192,7 +261,6 @@ foreach {kind name value} $columns {
 # keep-outs
 # Rows stop 2.16 um from every macro edge. The gap between the banks of a column is blocked for placement, and
 # its vertical halo removes the rows there, which no cell could reach.
-set halo 2.16
 set gap_bottom [expr {$bottom + $macro_height}]
 set gap_top $top
 foreach column $macro_columns {
@@ -204,6 +272,18 @@ set halo_y [expr {max($halo, ($gap_top - $gap_bottom) / 2 + 0.27)}]
 # taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo -halo_width_y $halo_y
+
+# band regions
+# Placement puts the cells of each band's units into its region for global placement and lifts the regions
+# before repair, so that the bands guide the placer without binding the later moves.
+foreach band $bands {
+  lassign $band name units left right upper
+  set region [odb::dbRegion_create $block band_$name]
+  odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $margin] \
+    [ord::microns_to_dbu $right] [ord::microns_to_dbu $upper]
+  odb::dbStringProperty_create $region units $units
+  puts [format "region band_%-13s x %.2f to %.2f, y to %.2f um" $name $left $right $upper]
+}
 
 # pins by interface
 # ADC on the west edge, result on the east edge. The AHB pins take the west half of the north edge, and the

@@ -31,9 +31,59 @@ foreach clock_port {clk_core clk_adc hclk clk_scan} {
   }
 }
 
+# band guides
+# The floorplan's regions hold their units' cells through global placement only. A region is a fence for the
+# placer, and left in place it would also bind repair and legalization, so it goes once the cells are spread.
+source flow/units.tcl
+set unit [cell_units [ord::get_db_block]]
+set band_of [dict create]
+foreach region [[ord::get_db_block] getRegions] {
+  set group [odb::dbGroup_create $region [$region getName]]
+  foreach name [[odb::dbStringProperty_find $region units] getValue] {
+    dict set band_of $name $group
+  }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  set id [$inst getId]
+  if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}} {
+    continue
+  }
+  if {[dict exists $unit $id] && [dict exists $band_of [dict get $unit $id]]} {
+    [dict get $band_of [dict get $unit $id]] addInst $inst
+  }
+}
+foreach region [[ord::get_db_block] getRegions] {
+  foreach group [$region getGroups] {
+    puts "[$group getName]: [llength [$group getInsts]] cells"
+  }
+}
+
+# The placer counts every placement blockage against the area of each region, wherever it lies, so the blockages
+# in the macro gaps, which have no rows anyway, are lifted for global placement and put back after it.
+set gaps {}
+foreach blockage [[ord::get_db_block] getBlockages] {
+  set box [$blockage getBBox]
+  lappend gaps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
 # global placement
+# The timing-driven passes keep none of their buffers. A new cell belongs to no region, so it could only go to the
+# north strip, which would then overflow.
 set_routing_layers -signal M2-M7 -clock M4-M7
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.60 -pad_left 1 -pad_right 1
+
+foreach gap $gaps {
+  odb::dbBlockage_create [ord::get_db_block] {*}$gap
+}
+foreach region [[ord::get_db_block] getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
 
 # scan chains
 source flow/stitch.tcl
