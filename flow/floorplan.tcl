@@ -141,9 +141,10 @@ foreach inst [$block getInsts] {
 
 # macro columns, west to east
 # The data flow runs from the ADC pins through the fold and correlator bands to the estimator. The sequencer
-# writes the channel responses by read-modify-write and the detector reads them, so both sit in the east band,
-# where the mirrored channel-response column faces them and the result port. Fold 1 and fold 2 stand back to
-# back, and bank A of each fold sits on top of bank B.
+# writes the channel responses by read-modify-write and the detector reads them, so both sit in the band that the
+# channel-response column faces. Fold 1 and fold 2 stand back to back, and bank A of each fold sits on top of
+# bank B. The output band behind the channel-response column holds only the result port's buffers, so it has a
+# fixed width and no units.
 set columns {
   band ingest {u_ingest u_dc_trim u_adc_reset u_adc_core_reset u_core_adc_reset}
   fold 0 MY
@@ -153,9 +154,12 @@ set columns {
   band antennas_2_3 {g_fold[2] g_fold[3] g_corr[2] g_corr[3] u_fold_ctrl}
   fold 3 R0
   band estimator {u_cophase}
-  response {} MY
   band detector {u_corr_seq u_detect}
+  response {} R0
+  band output {}
 }
+set output_width 8.64
+set strip_bands {ingest antennas_0_1 antennas_2_3 estimator}
 set fold_master [$database findMaster fakeram_256x128]
 set response_master [$database findMaster fakeram7_256x256]
 set fold_width [ord::dbu_to_microns [$fold_master getWidth]]
@@ -163,7 +167,8 @@ set response_width [ord::dbu_to_microns [$response_master getWidth]]
 set macro_height [ord::dbu_to_microns [$fold_master getHeight]]
 
 # band widths
-# Every band gets the same density over its rows, which stop a halo short of each macro. The free cells fill the
+# Every band gets the same density over its rows, which stop 2.16 um short of each side that the band shares with
+# another column, so a lane of 4.32 um is left between the estimator and detector bands. The free cells fill the
 # north strip at that density too, so its height is the core height times their share of the strip bands' cells.
 set halo 2.16
 set last [expr {[llength $columns] - 3}]
@@ -193,13 +198,12 @@ set free_area 0.0
 dict for {name area} $unit_area {
   set free_area [expr {$free_area + $area}]
 }
-set strip_bands [lrange [dict keys $band_area] 0 end-1]
 set strip_area 0.0
 foreach name $strip_bands {
   set strip_area [expr {$strip_area + [dict get $band_area $name]}]
 }
 set strip_height [expr {$core_height * $free_area / ($strip_area + $free_area)}]
-set rows_width [expr {$core_width - 4 * $fold_width - $response_width - $halos * $halo}]
+set rows_width [expr {$core_width - 4 * $fold_width - $response_width - $output_width - ($halos - 1) * $halo}]
 set density [expr {($banded + $free_area) / ($rows_width * $core_height)}]
 puts [format "bands: %.0f um2 of cells in bands, %.0f um2 free, density %.1f%%, north strip %.2f um" \
   $banded $free_area [expr {100 * $density}] $strip_height]
@@ -215,6 +219,9 @@ foreach {kind name value} $columns {
     band {
       set height [expr {$name in $strip_bands ? $core_height - $strip_height : $core_height}]
       set rows [expr {[dict get $band_area $name] / $density / $height}]
+      if {$value eq ""} {
+        set rows [expr {$output_width - $halo}]
+      }
       set left [expr {$x > $margin ? $x + $halo : $x}]
       set right [expr {min($left + $rows, $margin + $core_width)}]
       set width [expr {$rows + [dict get $band_halos $name] * $halo}]
@@ -278,6 +285,9 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # before repair, so that the bands guide the placer without binding the later moves.
 foreach band $bands {
   lassign $band name units left right upper
+  if {$units eq ""} {
+    continue
+  }
   set region [odb::dbRegion_create $block band_$name]
   odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $margin] \
     [ord::microns_to_dbu $right] [ord::microns_to_dbu $upper]

@@ -32,8 +32,9 @@ foreach clock_port {clk_core clk_adc hclk clk_scan} {
 }
 
 # band guides
-# The floorplan's regions hold their units' cells through global placement only. A region is a fence for the
-# placer, and left in place it would also bind repair and legalization, so it goes once the cells are spread.
+# The floorplan's regions hold their units' cells through a first, rough global placement. A region is a fence
+# for the placer, so the regions go before the timing-driven placement, which starts from the banded cells and
+# lets them settle across the band edges.
 source flow/units.tcl
 set unit [cell_units [ord::get_db_block]]
 set band_of [dict create]
@@ -59,7 +60,7 @@ foreach region [[ord::get_db_block] getRegions] {
 }
 
 # The placer counts every placement blockage against the area of each region, wherever it lies, so the blockages
-# in the macro gaps, which have no rows anyway, are lifted for global placement and put back after it.
+# in the macro gaps, which have no rows anyway, are lifted for the banded placement.
 set gaps {}
 foreach blockage [[ord::get_db_block] getBlockages] {
   set box [$blockage getBBox]
@@ -69,11 +70,8 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 
-# global placement
-# The timing-driven passes keep none of their buffers. A new cell belongs to no region, so it could only go to the
-# north strip, which would then overflow.
 set_routing_layers -signal M2-M7 -clock M4-M7
-global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.60 -pad_left 1 -pad_right 1
+global_placement -density 0.60 -pad_left 1 -pad_right 1 -overflow 0.3
 
 foreach gap $gaps {
   odb::dbBlockage_create [ord::get_db_block] {*}$gap
@@ -84,6 +82,9 @@ foreach region [[ord::get_db_block] getRegions] {
   }
   odb::dbRegion_destroy $region
 }
+
+# global placement
+global_placement -timing_driven -skip_initial_place -density 0.60 -pad_left 1 -pad_right 1
 
 # scan chains
 source flow/stitch.tcl

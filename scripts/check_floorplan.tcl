@@ -48,9 +48,9 @@ verdict utilization [expr {$utilization >= $lowest && $utilization <= 58.5}] \
   [format "%.2f%% of %.0f um2, accepted from %.1f%%" $utilization [box_area $core] $lowest]
 
 # macro columns
-# West to east: fold 0 mirrored, fold 1, fold 2 mirrored and abutting fold 1, fold 3, channel response mirrored.
+# West to east: fold 0 mirrored, fold 1, fold 2 mirrored and abutting fold 1, fold 3, channel response.
 # Bank A (g_bank[0], or the first response RAM) stands above bank B in every column.
-set expected {MY R0 MY R0 MY}
+set expected {MY R0 MY R0 R0}
 set columns [dict create]
 foreach inst $macros {
   dict lappend columns [[$inst getBBox] xMin] $inst
