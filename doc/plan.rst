@@ -385,27 +385,52 @@ For run 19's netlist that gives a core of 296.35 x 185.76 um and a die of 57,152
 Where more content would push the die past that, the core gives up width and utilization rises, up to the 58.5% that the floorplan check accepts.
 A placed database lacks the tree and hold buffers, about 3% of the content, so the check accepts it from 53%.
 A core 173 um high holds two 84 um macros stacked, but never a macro row beside a pin channel, so the macros stand in five north-south columns of two, and each pin edge faces a logic band.
+The columns follow the data flow.
+The ADC samples enter at the west edge, each fold RAM faces the band that holds its fold and its correlator, and the correlators hand their lags to the estimator east of fold 3.
+The correlator sequencer writes the channel responses by read-modify-write and the detector reads them, so both sit in the band that the channel-response column faces, and the result leaves through the narrow output band behind that column.
+Fold 1 and fold 2 stand back to back, each fold column holds bank A on top of bank B, and the gap between the stacked macros is a placement blockage.
 
-From west to east (widths in um, as planned for the 277 um core; the floorplan script scales the bands by the measured core width, about 1.10 here):
+From west to east, for the 297.22 x 185.76 um core of release 1.5, with widths in um and cell areas in um2 (the floorplan prints the widths on every run):
 
-================  =====  ==============================================
-column            width  contents
-================  =====  ==============================================
-ingest band       15     ADC port registers, FIFO, trim
-fold 0            16.7   mirrored, pins east
-band 0-1          50     fold and correlator logic of antennas 0 and 1
-fold 1            16.7   pins west
-fold 2            16.7   mirrored, abutting fold 1 back to back
-band 2-3          50     fold and correlator logic of antennas 2 and 3
-fold 3            16.7   pins west
-estimator band    45     estimator, code sequencer
-channel response  33.3   pins west
-output band       15     detector tail, result buffer and port
-================  =====  ==============================================
+================  =====  ===================================================  ==========  ==========
+column            width  units                                                cells       run 27
+================  =====  ===================================================  ==========  ==========
+ingest band       12.37  ``u_ingest``, ``u_dc_trim``, the ADC-side resets     698         721
+fold 0            16.72  mirrored, pins east
+band 0-1          36.39  ``g_fold[0]``, ``g_fold[1]``, ``g_corr[0]``,         2,193       2,251
+                         ``g_corr[1]``
+fold 1            16.72  pins west
+fold 2            16.72  mirrored, pins east, back to back with fold 1
+band 2-3          43.51  ``g_fold[2]``, ``g_fold[3]``, ``g_corr[2]``,         2,679       2,741
+                         ``g_corr[3]``, ``u_fold_ctrl``
+fold 3            16.72  pins west
+estimator band    46.44  ``u_cophase``                                        2,880       2,927
+detector band     49.74  ``u_corr_seq``, ``u_detect``                         3,390       3,526
+channel response  33.25  pins west
+output band       8.64   result port buffers
+================  =====  ===================================================  ==========  ==========
 
-Each fold column holds bank A on top of bank B, and the gap between the stacked macros is a placement blockage.
+The cells column is the area of each band's units in the synthesized netlist, with flops counted at the size of their scan flops, as the floorplan stage measures it.
+The run 27 column gives the same units as placed in run 27, for comparison.
+Units are found by name, and a cell without an RTL path takes the unit of the nearest named register, as in the units picture.
+The register file, the clock controllers and the core-side resets (776 um2) belong to no band and go to a strip along the north edge of the four western logic bands, under the AHB and test pins.
+
+Every band gets the same density over its rows.
+Rows stop 2.16 um short of each side that a band shares with another column, so nine halos take 19.44 um, and the output band takes a fixed 8.64 um.
+That leaves 297.22 - 4 x 16.72 - 33.25 - 8.64 - 19.44 = 169.01 um of rows, and the 12,616 um2 of cells fill them at 40.2%.
+The north strip holds the free cells at the same density, so its height is 185.76 x 776 / (698 + 2,193 + 2,679 + 2,880 + 776) = 15.62 um.
+For example, the estimator band needs 2,880 / 0.402 / (185.76 - 15.62) = 42.1 um of rows, and with a halo on each side it is 46.44 um wide.
+Because the estimator and detector bands meet without a macro between them, their halos leave a free lane of 4.32 um.
+The macro columns are then put on the 0.432 um grid, which moves each by less than 0.22 um.
+
+The floorplan stage records each band as a region with its list of units.
+Placement puts the cells of those units into their regions for a rough first global placement, stopped at 30% overflow and not timing-driven, and then removes the regions.
+The timing-driven global placement starts from that banded placement and may let cells cross band edges, so the bands guide the placer rather than fence it.
+Held as fences to the end, the bands cost 36% of wirelength and most of the setup slack (run record "Band widths from the measured units").
+As placed in run 28c, correlators 0 and 1 sit 98% in band 0-1 and correlators 2 and 3 99% in band 2-3, the estimator 75% in its band, and the detector and the sequencer 82% in theirs.
+The ingest band keeps the ADC port registers, while the FIFO settles beside folds 0 and 1 (64% of the ingest cells in band 0-1) and the trim spreads over bands 0-1 and 2-3.
 Bands talk over the macros on M5 to M7.
-The register file sits under the AHB pins, and the correlator sequencer in the middle feeds each band through a registered fanout tree.
+The sequencer feeds every correlator through a registered fanout tree.
 The ``clk_core`` tree is rooted at the core's centre, with its controller beside the pin.
 
 Power grid

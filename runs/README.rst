@@ -43,6 +43,9 @@ run  commit     columns  stage    WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  
 24e  a1a3674    12       signoff  +36.4     0         +5.7       0         0    13,743      91,945
 27   ac6e761    12       signoff  +37.5     0         +5.0       0         0    13,702      91,540
 27e  ac6e761    12       signoff  +36.3     0         +5.5       0         0    13,743      91,945
+28a  d48d6bc    12       place    +1.4      0         -16.8                     13,669      88,133
+28b  (tree)     12       place    +18.0     0         -16.0                     13,027      84,748
+28c  9d81370    12       place    +87.1     0         -17.3                     13,019      84,677
 ===  =========  =======  =======  ========  ========  =========  ========  ===  ==========  =======
 
 Each run of the table is described in one run record:
@@ -57,6 +60,7 @@ First routed block                                     11
 Whole sign-off runs                                    12 to 18, 20 to 24 and 27
 ECO stage on the routed block                          21e
 Antenna enable ECO runs                                24e, 26 and 27e
+Band widths from the measured units                    28a to 28c
 =====================================================  ===============================
 
 Area is that of the standard cells without taps, except in run 1, where it is the synthesis report's area with the macros.

@@ -78,3 +78,65 @@ The one family left under 120 ps is ``u_corr_seq.group_select -> u_corr_seq.tap`
 Placement now adds only 3.0% to the synthesized cell area, against 6.8% when setup was missed, so the floorplan's growth factor went down to 1.10 after this run (specification, section Floorplan).
 The bench, coverage and mutants checks pass on this RTL; three mutants survive (run record "Function checks and mutants", section "The fold adder's survivor").
 Not checked here: the tree, routing, and the shift and capture modes.
+
+Band widths from the measured units (runs 28a to 28c)
+------------------------------------------------------
+
+In run 27 the units were not where the band table put them.
+The bands had the plan's widths for a 52,000-cell block, scaled by one factor, so the 50.7 um estimator band was given the estimator (2,927 um2 placed) while the combiner and detector needed 3,092 um2 more.
+The placer put most of the estimator in band 2-3 (median x 162 um), filled the estimator band with the detector and the sequencer, and left correlator 2 west of the fold 1 and 2 column (median x 71.5 um), although fold RAM 2's pins face east.
+Note also that the estimator takes its lags straight from the correlators and never reads the channel-response RAMs.
+The sequencer writes them by read-modify-write and the detector reads them, so the band facing that column must hold those two units.
+
+The floorplan now sizes each band from the cell area of its units at one density and records the bands as regions, and placement guides the units into them (specification, section Floorplan).
+``flow/place_figures.tcl`` measures a placed database the same way for every run: clk_core WNS at SS on placement parasitics, half-perimeter wirelength of all signal nets, a global route with the flow's layers and adjustment (without pin access, congestion allowed), and the wires of the channel-response RAMs.
+A net driven by a RAM output counts as the read side and a net into a RAM input as the write side.
+Run 27's figures come from its own ``5_place.odb``, which was built from the same RTL as this branch.
+
+Run 28a mirrored the channel-response column to face a sequencer and detector band on the east edge and held every band as a fence through the whole global placement.
+It first stopped in the placer::
+
+    [WARNING GPL-0302] Target density 0.6000 is too low for the available free area.
+    Automatically adjusting to uniform density -3.8200.
+    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, ...
+
+The placer counts every placement blockage against the area of each region, so the macro-gap blockages are now lifted for the banded pass and put back after it.
+The next attempt never converged, because the timing-driven passes kept their buffers (``repair_design delta area: 726.222 um^2 (+69.81%)``), and a new cell belongs to no region, so all of them went to the north strip.
+With ``-keep_resize_below_overflow 0`` run 28a placed, but the fences cost 36% of wirelength and left 1.4 ps of slack, on a path from the fold control's configuration register to the detector.
+Run 28b kept that floorplan and used the bands only for a rough first pass, stopped at 30% overflow, after which the timing-driven placement starts without regions.
+Run 28c used the same guide with run 27's column order, the sequencer and detector band facing the channel-response column's west pins, and a fixed output band.
+
+===============================  ==========  ==========  ==========  ==========
+figure                           run 27      run 28a     run 28b     run 28c
+===============================  ==========  ==========  ==========  ==========
+commit                           ac6e761     d48d6bc     see below   9d81370
+channel response faces           west        east        east        west
+guide                            none        fence       first pass  first pass
+clk_core WNS at SS (ps)          +74.5       +1.4        +18.0       +87.1
+TNS (ps)                         0           0           0           0
+worst hold at FF (ps)            -17.0       -16.8       -16.0       -17.3
+HPWL (um)                        559,128     759,366     534,889     531,796
+global-route usage               16.82%      26.23%      16.17%      16.11%
+global-route overflow            0           0           0           0
+global-route wirelength (um)     797,655     1,179,933   770,450     766,696
+read side HPWL (um)              10,047      13,199      15,591      14,820
+read side routed (um)            11,332      14,925      16,983      16,071
+write side HPWL (um)             9,720       9,675       8,582       8,335
+write side routed (um)           9,742       9,857       8,525       8,206
+placed cells                     84,910      88,133      84,748      84,677
+cell area (um2)                  13,047      13,669      13,027      13,019
+===============================  ==========  ==========  ==========  ==========
+
+Run 28b used the floorplan of d48d6bc with the placement script of 9d81370.
+The read side counts 512 nets and the write side 534, of which the global route's report lists 532.
+
+Run 28c is kept.
+Against run 27 it gains 12.6 ps of slack, 4.9% of wirelength and 0.7 points of routing usage, and its write side is 14% shorter.
+Its read side is 47% longer, and we have not yet found why.
+Each read net in run 28c spans 29 um on average against 20 um in run 27, with the sequencer and the detector on the same side of the column as before.
+Its worst path is now ``u_ingest.u_fifo.read_address[13]`` to ``u_dc_trim.out_data[57]`` at +87.09 ps.
+
+Not run on these placements: the clock tree, routing, the shift and capture modes, hold repair and sign-off.
+The global route of the figures skips pin access, so its figures compare placements with each other but not with the routing stage.
+The units picture of run 28c was drawn from its placed database outside ``make pictures``, which takes the finished database.
+The same drawing failed for run 28a, where the ingest band is too narrow to hold its name tag.
