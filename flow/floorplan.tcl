@@ -203,6 +203,7 @@ foreach name $strip_bands {
   set strip_area [expr {$strip_area + [dict get $band_area $name]}]
 }
 set strip_height [expr {$core_height * $free_area / ($strip_area + $free_area)}]
+# The output band's one halo lies inside its fixed width.
 set rows_width [expr {$core_width - 4 * $fold_width - $response_width - $output_width - ($halos - 1) * $halo}]
 set density [expr {($banded + $free_area) / ($rows_width * $core_height)}]
 puts [format "bands: %.0f um2 of cells in bands, %.0f um2 free, density %.1f%%, north strip %.2f um" \
