@@ -132,9 +132,10 @@ The read side counts 512 nets and the write side 534, of which the global route'
 
 Run 28c is kept.
 Against run 27 it gains 12.6 ps of slack, 4.9% of wirelength and 0.7 points of routing usage, and its write side is 14% shorter.
-Its read side is 47% longer, and we have not yet found why.
+Its read side is 47% longer.
 Each read net in run 28c spans 29 um on average against 20 um in run 27, with the sequencer and the detector on the same side of the column as before.
 A one-off query of the two placed databases shows that the extra length runs north-south: the 1,024 read loads lie 14.7 um from their RAM pin in y on average against 8.1 um, and 7.4 um against 7.8 um in x.
+Why the readers spread further along the column has not been analysed.
 Its worst path is now ``u_ingest.u_fifo.read_address[13]`` to ``u_dc_trim.out_data[57]`` at +87.09 ps.
 
 Not run on these placements: the clock tree, routing, the shift and capture modes, hold repair and sign-off.
