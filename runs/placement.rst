@@ -137,6 +137,7 @@ Each read net in run 28c spans 29 um on average against 20 um in run 27, with th
 A one-off query of the two placed databases shows that the extra length runs north-south: the 1,024 read loads lie 14.7 um from their RAM pin in y on average against 8.1 um, and 7.4 um against 7.8 um in x.
 Why the readers spread further along the column has not been analysed.
 Its worst path is now ``u_ingest.u_fifo.read_address[13]`` to ``u_dc_trim.out_data[57]`` at +87.09 ps.
+The floorplan check passes on its placed database (utilization 54.50%, macro orientations, halos, pin sides, layers, scan and chains).
 
 Not run on these placements: the clock tree, routing, the shift and capture modes, hold repair and sign-off.
 The global route of the figures skips pin access, so its figures compare placements with each other but not with the routing stage.
