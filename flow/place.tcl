@@ -31,9 +31,60 @@ foreach clock_port {clk_core clk_adc hclk clk_scan} {
   }
 }
 
-# global placement
+# band guides
+# The floorplan's regions hold their units' cells through a first, rough global placement. A region is a fence
+# for the placer, so the regions go before the timing-driven placement, which starts from the banded cells and
+# lets them settle across the band edges.
+source flow/units.tcl
+set unit [cell_units [ord::get_db_block]]
+set band_of [dict create]
+foreach region [[ord::get_db_block] getRegions] {
+  set group [odb::dbGroup_create $region [$region getName]]
+  foreach name [[odb::dbStringProperty_find $region units] getValue] {
+    dict set band_of $name $group
+  }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  set id [$inst getId]
+  if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}} {
+    continue
+  }
+  if {[dict exists $unit $id] && [dict exists $band_of [dict get $unit $id]]} {
+    [dict get $band_of [dict get $unit $id]] addInst $inst
+  }
+}
+foreach region [[ord::get_db_block] getRegions] {
+  foreach group [$region getGroups] {
+    puts "[$group getName]: [llength [$group getInsts]] cells"
+  }
+}
+
+# The placer counts every placement blockage against the area of each region, wherever it lies, so the blockages
+# in the macro gaps, which have no rows anyway, are lifted for the banded placement.
+set gaps {}
+foreach blockage [[ord::get_db_block] getBlockages] {
+  set box [$blockage getBBox]
+  lappend gaps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
 set_routing_layers -signal M2-M7 -clock M4-M7
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+global_placement -density 0.60 -pad_left 1 -pad_right 1 -overflow 0.3
+
+foreach gap $gaps {
+  odb::dbBlockage_create [ord::get_db_block] {*}$gap
+}
+foreach region [[ord::get_db_block] getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
+# global placement
+global_placement -timing_driven -skip_initial_place -density 0.60 -pad_left 1 -pad_right 1
 
 # scan chains
 source flow/stitch.tcl
