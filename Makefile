@@ -33,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
 .PHONY: all synth floorplan scan pdn place cts route eco finish gds views views-fault views-fault-case signoff \
-	power-sources ci-place check-floorplan check-sdc unit-cells image image-routed pictures chains clean FORCE \
+	power-sources ci-place check-floorplan outline-table outline-fault check-sdc unit-cells image image-routed pictures chains clean FORCE \
 	eco-src eco-synth eco-layout eco-views eco-check-fault
 
 all: gds
@@ -64,7 +64,7 @@ $(BUILD)/synth.inputs: $(RTL) flow/config.mk flow/synth_canonicalize.tcl constra
 $(BUILD)/floorplan.inputs: $(BUILD)/synth.v $(SETUP) flow/floorplan.tcl
 $(BUILD)/scan.inputs: $(BUILD)/2_floorplan.odb flow/scan.tcl
 $(BUILD)/pdn.inputs: $(BUILD)/3_scan.odb flow/pdn.tcl
-$(BUILD)/place.inputs: $(BUILD)/4_pdn.odb $(SETUP) flow/parasitics.tcl flow/timing.tcl flow/place.tcl \
+$(BUILD)/place.inputs: $(BUILD)/4_pdn.odb $(SETUP) flow/parasitics.tcl flow/timing.tcl flow/place.tcl flow/spares.tcl \
 	flow/trees.tcl flow/scan_enable_tree.tcl flow/stitch.tcl flow/chain_end.tcl flow/unloaded_buffers.tcl flow/report_place.tcl constraints/func.sdc
 $(BUILD)/cts.inputs: $(BUILD)/5_place.odb $(SETUP) flow/parasitics.tcl flow/timing.tcl flow/cts.tcl flow/trees.tcl flow/clock_trunk.tcl flow/test_hold.tcl \
 	constraints/shift.sdc constraints/capture.sdc flow/restitch.tcl flow/chain_end.tcl \
@@ -265,8 +265,28 @@ check-sdc: $(BUILD)/synth.v $(SETUP)
 	  grep -A3 'constraints read\|^Warning' $(BUILD)/check_sdc_$$mode.log; \
 	done
 
-check-floorplan: $(BUILD)/5_place.odb
+OUTLINE_TABLE := tests/cases/outline_release_1_3.tsv
+
+check-floorplan: $(BUILD)/5_place.odb $(OUTLINE_TABLE)
 	DATABASE=$(BUILD)/5_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# kept outline and pins
+# The table is written once from release 1.3's routed database, named on the command line:
+# make outline-table RELEASE_DATABASE=FILE
+outline-table:
+	test -f "$(RELEASE_DATABASE)"
+	DATABASE=$(RELEASE_DATABASE) RELEASE=1.3 TABLE=$(OUTLINE_TABLE) $(OPENROAD) scripts/outline_table.tcl
+
+# fault case of the outline check: a floorplan one 0.432 um column wider must fail on its outline and its pins
+WIDER := $(BUILD)/wider_core
+
+outline-fault: $(BUILD)/synth.v $(SETUP) flow/floorplan.tcl scripts/check_floorplan.tcl $(OUTLINE_TABLE)
+	@mkdir -p $(WIDER)
+	EXTRA_COLUMNS=1 FLOORPLAN_OUTPUT=$(WIDER)/2_floorplan.odb $(OPENROAD) flow/floorplan.tcl > $(WIDER)/2_floorplan.log 2>&1
+	! DATABASE=$(WIDER)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl > $(WIDER)/check.log 2>&1
+	grep -E '^FAIL (outline|pins|pin_order) ' $(WIDER)/check.log
+	grep -q '^FAIL outline ' $(WIDER)/check.log
+	grep -q '^FAIL pins ' $(WIDER)/check.log
 
 ci-place: $(BUILD)/5_place.odb
 	$(OPENROAD) flow/check_place.tcl 2>&1 | tee $(BUILD)/check_place.log

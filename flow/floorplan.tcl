@@ -27,7 +27,8 @@ while {$changed} {
   set changed 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DLL|TIE)} [$master getName]]} {
+    if {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DLL|TIE)} [$master getName]]
+        || [string match spare_cell_* [$inst getName]]} {
       continue
     }
     set outputs [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}]
@@ -76,39 +77,32 @@ foreach inst [$block getInsts] {
   }
 }
 
-# outline
-# The core is sized for the cells that the flow really places. Scan and repair added 3.0% to the synthesized
-# cell area at placement in run 19, and the clock trees, hold buffers and routing repair added 7.1% in run 17,
-# so 10% is added here.
-# Taps, placed later, take about 0.5% of the area outside the macros. Heights and widths are whole multiples
-# of 2.16 um and 0.432 um, so that rows, sites and the M4 and M5 tracks of the macro pins line up.
-set utilization 0.56
+# expected utilization
+# Scan and repair added 3.0% to the synthesized cell area at placement in run 19, and the clock trees, hold
+# buffers and routing repair 7.1% in run 17, so 10% is added for the figure that routing should end with. Taps
+# take about 0.5% of the area outside the macros.
 set growth 1.10
-set aspect 1.6
 set tap_share 0.005
 set placed_area [expr {$cell_area * $growth}]
-set core_area [expr {($placed_area + $macro_area * (1 - $tap_share)) / ($utilization - $tap_share)}]
-set core_height [expr {max(sqrt($core_area / $aspect), 172.0)}]
-set core_height [expr {round($core_height / 2.16) * 2.16}]
-set core_width [expr {ceil($core_area / $core_height / 0.432) * 0.432}]
-set margin 2.16
-set die_height [expr {$core_height + 2 * $margin}]
 
-# The die area goal bounds the outline. Where 56% would pass it, the core gives up width and the expected
-# utilization rises, which the floorplan check accepts up to 58.5%.
-set die_area_goal 58000.0
-set widest_core [expr {floor(($die_area_goal / $die_height - 2 * $margin) / 0.432) * 0.432}]
-set core_width [expr {min($core_width, $widest_core)}]
+# outline
+# Die and core are release 1.3's, so that chip integration and the pins of the LEF abstract stand. The
+# utilization follows from the content and is reported, and the floorplan check holds the outline and the pins.
+# EXTRA_COLUMNS widens the core by that many 0.432 um columns, for the check's fault case only.
+set margin 2.16
+set core_width 297.216
+set core_height 185.760
+if {[info exists ::env(EXTRA_COLUMNS)]} {
+  set core_width [expr {$core_width + 0.432 * $::env(EXTRA_COLUMNS)}]
+}
 set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
 set expected_utilization [expr {($placed_area + $macro_area + $tap_share * ($core_width * $core_height - $macro_area)) \
   / ($core_width * $core_height)}]
 puts [format "content: cells %.0f um2 synthesized, %.0f um2 expected placed, macros %.0f um2" \
   $cell_area $placed_area $macro_area]
-puts [format "core %.2f x %.2f um, die %.0f um2, expected utilization %.2f%%" \
-  $core_width $core_height [expr {$die_width * $die_height}] [expr {100 * $expected_utilization}]]
-if {$expected_utilization > 0.585} {
-  error "the content needs more than the die area goal allows at 58.5% utilization"
-}
+puts [format "core %.3f x %.3f um, die %.3f x %.3f um, expected utilization %.2f%%" \
+  $core_width $core_height $die_width $die_height [expr {100 * $expected_utilization}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -241,4 +235,9 @@ puts [format "utilization %.2f%% (cells %.0f, taps %.0f, macros %.0f um2 over %.
   [expr {100 * ($cell_area + $tap_area + $macro_area) / ($core_width * $core_height)}] \
   $cell_area $tap_area $macro_area [expr {$core_width * $core_height}]]
 
-write_db $build/2_floorplan.odb
+# The fault case of the floorplan check writes its database elsewhere.
+if {[info exists ::env(FLOORPLAN_OUTPUT)]} {
+  write_db $::env(FLOORPLAN_OUTPUT)
+} else {
+  write_db $build/2_floorplan.odb
+}

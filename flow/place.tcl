@@ -35,6 +35,9 @@ foreach clock_port {clk_core clk_adc hclk clk_scan} {
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 
+# spare cells, ahead of the chains so that the spare flops are stitched
+source flow/spares.tcl
+
 # scan chains
 source flow/stitch.tcl
 

@@ -22,9 +22,9 @@ proc box_area {box} {
 }
 
 # utilization
-# The outline is sized for 56% of the content that routing ends with, and 55% to 58.5% is accepted there.
-# A placed database still lacks the clock trees and hold buffers, about 3% of the content in the last full run,
-# so from 53% is accepted before routing. Fillers tell a finished database.
+# Routing must end within 0.3 points of the specification's 56%, spares included, and fillers tell a finished
+# database. A placed database still lacks the clock trees and hold buffers, about 3% of the content in the last
+# full run, so from 53% is accepted before routing.
 set core [$block getCoreArea]
 set content 0.0
 set macros {}
@@ -43,9 +43,93 @@ foreach inst [$block getInsts] {
   set content [expr {$content + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set utilization [expr {100 * $content / [box_area $core]}]
-set lowest [expr {$finished ? 55.0 : 53.0}]
-verdict utilization [expr {$utilization >= $lowest && $utilization <= 58.5}] \
-  [format "%.2f%% of %.0f um2, accepted from %.1f%%" $utilization [box_area $core] $lowest]
+set lowest [expr {$finished ? 55.7 : 53.0}]
+verdict utilization [expr {$utilization >= $lowest && $utilization <= 56.3}] \
+  [format "%.2f%% of %.0f um2, accepted from %.1f%% to 56.3%%" $utilization [box_area $core] $lowest]
+
+# outline and pins
+# Die, core and every signal pin's shape must equal release 1.3's, as tests/cases holds them, so that chip
+# integration and the LEF abstract's pins stand.
+set table_file [expr {[info exists ::env(OUTLINE_TABLE)] ? $::env(OUTLINE_TABLE) : "tests/cases/outline_release_1_3.tsv"}]
+set kept_pins [dict create]
+set kept_boxes [dict create]
+set table [open $table_file]
+foreach line [split [read $table] \n] {
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  set fields [split $line \t]
+  switch [lindex $fields 0] {
+    die - core { dict set kept_boxes [lindex $fields 0] [lrange $fields 1 4] }
+    pin { dict lappend kept_pins [lindex $fields 1] [lrange $fields 2 end] }
+  }
+}
+close $table
+
+set die [$block getDieArea]
+set outline [dict create die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] \
+  core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
+set outline_ok [expr {[dict size $kept_boxes] == 2}]
+foreach name {die core} {
+  if {![dict exists $kept_boxes $name] || [dict get $outline $name] ne [dict get $kept_boxes $name]} {
+    set outline_ok 0
+  }
+}
+verdict outline $outline_ok "die [dict get $outline die], core [dict get $outline core] (dbu), kept $kept_boxes"
+
+proc pin_edge {box die} {
+  foreach {edge touches} [list west [expr {[$box xMin] == [$die xMin]}] east [expr {[$box xMax] == [$die xMax]}] \
+      south [expr {[$box yMin] == [$die yMin]}] north [expr {[$box yMax] == [$die yMax]}]] {
+    if {$touches} {
+      return $edge
+    }
+  }
+  return inside
+}
+set pins [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      dict lappend pins [$bterm getName] [list [pin_edge $box $die] [[$box getTechLayer] getName] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set moved {}
+foreach name [lsort -dictionary [dict keys $kept_pins]] {
+  if {![dict exists $pins $name] || [lsort [dict get $pins $name]] ne [lsort [dict get $kept_pins $name]]} {
+    lappend moved $name
+  }
+}
+set added [lmap name [dict keys $pins] {expr {[dict exists $kept_pins $name] ? [continue] : $name}}]
+verdict pins [expr {[llength $moved] == 0 && [llength $added] == 0 && [dict size $kept_pins] > 0}] \
+  "[dict size $pins] signal pins against [dict size $kept_pins] kept, moved or missing: [lrange $moved 0 5], added: [lrange $added 0 5]"
+
+proc edge_order {pins} {
+  set order [dict create]
+  dict for {name shapes} $pins {
+    lassign [lindex $shapes 0] edge layer x_min y_min x_max y_max
+    dict lappend order $edge [list $name [expr {$edge in {west east} ? $y_min : $x_min}]]
+  }
+  set result {}
+  foreach edge [lsort [dict keys $order]] {
+    lappend result $edge [lmap item [lsort -integer -index 1 [dict get $order $edge]] {lindex $item 0}]
+  }
+  return $result
+}
+set order_faults {}
+set kept_order [edge_order $kept_pins]
+set order [edge_order $pins]
+foreach edge [lsort -unique [concat [dict keys $kept_order] [dict keys $order]]] {
+  set expected [expr {[dict exists $kept_order $edge] ? [dict get $kept_order $edge] : {}}]
+  set found [expr {[dict exists $order $edge] ? [dict get $order $edge] : {}}]
+  if {$expected ne $found} {
+    lappend order_faults "$edge [llength $found] pins against [llength $expected]"
+  }
+}
+verdict pin_order [expr {[llength $order_faults] == 0}] \
+  "[join [lmap {edge names} $order {string cat $edge " " [llength $names]}] {, }] [join $order_faults {; }]"
 
 # macro columns
 # West to east: fold 0 mirrored, fold 1, fold 2 mirrored and abutting fold 1, fold 3, channel response.
@@ -280,6 +364,172 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 verdict chains [expr {[llength $chain_faults] == 0 && [dict size $chained] == $scan_flops}] \
   "[dict size $chained] of $scan_flops scan flops on 16 chains, lengths $lengths [lrange $chain_faults 0 3]"
+
+# spare cells
+# Every spare carries the prefix spare_cell_ and its cluster's number. The counts by kind hold from placement to
+# the final database. Gates and ties are fixed and dont_touch, with every input on their cluster's tie and the
+# output open. Spare flops are fixed and touchable, with D on the tie, SE on the scan-enable tree and the clock
+# of the domain that their name gives.
+set spare_kinds {
+  inverter INVx2 108
+  nand NAND2x1 108
+  nor NOR2x1 108
+  aoi AOI22x1 36
+  oai OAI22x1 36
+  mux AO22x1 72
+  xor XOR2x1 36
+  buffer BUFx2 36
+  buffer_strong BUFx4f 36
+  hold HB1xp67 36
+  tie_high TIEHIx1 36
+  tie_low TIELOx1 72
+  flop_clk_core SDFHx1 72
+  flop_clk_adc SDFHx1 8
+  flop_hclk SDFHx1 4
+}
+set flop_domains {core_flop clk_core adc_flop clk_adc bus_flop hclk}
+set spare_counts [dict create]
+set clusters [dict create]
+set spare_faults {}
+set spare_area 0.0
+set halo [ord::microns_to_dbu 2.0]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^spare_cell_(\d+)_(.+)$} $name -> cluster role]} {
+    continue
+  }
+  regsub {_\d+$} $role {} role
+  set master [$inst getMaster]
+  set cell [regsub {_ASAP7_75t_\w+$} [$master getName] {}]
+  set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set kind [expr {[dict exists $flop_domains $role] ? "flop_[dict get $flop_domains $role]" : $role}]
+  if {$role eq "tie"} {
+    set kind tie_low
+  }
+  dict incr spare_counts "$kind $cell"
+  set box [$inst getBBox]
+  dict lappend clusters $cluster [list $kind [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+
+  foreach macro $macros {
+    set macro_box [$macro getBBox]
+    if {[$box xMax] > [$macro_box xMin] - $halo && [$box xMin] < [$macro_box xMax] + $halo} {
+      lappend spare_faults "$name in the column of [$macro getName]"
+      break
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type in {POWER GROUND}} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getName] ne [expr {$type eq "POWER" ? "VDD" : "VSS"}]} {
+        lappend spare_faults "$name [[$iterm getMTerm] getName] off its supply"
+      }
+    }
+  }
+  set tie_net [$block findNet spare_cell_${cluster}_tie_net]
+  if {[string match flop_* $kind]} {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED} || [$inst isDoNotTouch]} {
+      lappend spare_faults "$name not fixed or dont_touch"
+    }
+    if {[[$inst findITerm D] getNet] ne $tie_net || ![dict exists $enable_nets [[$inst findITerm SE] getNet]]} {
+      lappend spare_faults "$name D or SE on a wrong net"
+    }
+    if {[clock_domain $inst] ne [string range $kind 5 end]} {
+      lappend spare_faults "$name clocked by [clock_domain $inst]"
+    }
+    continue
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED} || ![$inst isDoNotTouch]} {
+    lappend spare_faults "$name not fixed or not dont_touch"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne $tie_net} {
+      lappend spare_faults "$name [[$iterm getMTerm] getName] not on its tie"
+    }
+    if {[$iterm isOutputSignal] && $role ne "tie" && [$iterm getNet] ne "NULL"} {
+      lappend spare_faults "$name [[$iterm getMTerm] getName] connected"
+    }
+  }
+}
+set count_faults {}
+foreach {kind cell count} $spare_kinds {
+  set found [expr {[dict exists $spare_counts "$kind $cell"] ? [dict get $spare_counts "$kind $cell"] : 0}]
+  if {$found != $count} {
+    lappend count_faults "$kind $found of $count"
+  }
+}
+if {[dict size $spare_counts] != [llength $spare_kinds] / 3} {
+  lappend count_faults "[dict size $spare_counts] kinds found"
+}
+verdict spare_counts [expr {[llength $count_faults] == 0}] \
+  [format "%d spares in %d clusters, %.1f um2 %s" [tcl::mathop::+ 0 {*}[dict values $spare_counts]] [dict size $clusters] \
+  $spare_area [join $count_faults {, }]]
+verdict spare_cells [expr {[llength $spare_faults] == 0}] "[llength $spare_faults] faults [lrange $spare_faults 0 4]"
+
+# spare reach
+# Manhattan distance from every placed logic cell to the centre of the nearest cluster that holds the kind, and
+# for spare flops from every register of their domain. The bounds follow from the cluster grid.
+set reach_bounds {gates 40 flop_clk_core 40 flop_clk_adc 40 flop_hclk 60}
+set centres [dict create]
+dict for {cluster members} $clusters {
+  set kinds [lsort -unique [lmap member $members {lindex $member 0}]]
+  set x [expr {[tcl::mathop::+ 0 {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+  set y [expr {[tcl::mathop::+ 0 {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+  foreach kind $kinds {
+    if {[string match flop_* $kind]} {
+      dict lappend centres $kind [list $x $y]
+    }
+  }
+  if {"inverter" in $kinds} {
+    dict lappend centres gates [list $x $y]
+  }
+}
+set sources [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match spare_cell_* [$inst getName]] || ![$inst isPlaced] ||
+      [$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP} || [regexp {^(DECAP|FILLER|TAPCELL)} [$master getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  dict lappend sources gates $point
+  if {[string match SDFH* [$master getName]]} {
+    dict lappend sources flop_[clock_domain $inst] $point
+  }
+}
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set reach_faults {}
+set reach_report {}
+foreach {kind bound} $reach_bounds {
+  set longest 0
+  if {[dict exists $centres $kind] && [dict exists $sources $kind]} {
+    set targets [dict get $centres $kind]
+    foreach point [dict get $sources $kind] {
+      lassign $point x y
+      set nearest 1e18
+      foreach target $targets {
+        set distance [expr {abs($x - [lindex $target 0]) + abs($y - [lindex $target 1])}]
+        if {$distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      set longest [expr {max($longest, $nearest)}]
+    }
+  } else {
+    set longest 1e18
+  }
+  set longest [expr {$longest / double($units)}]
+  if {$longest < 1e9} {
+    lappend reach_report [format "%s %.1f um (at most %d)" $kind $longest $bound]
+  } else {
+    lappend reach_report "$kind unreached"
+  }
+  if {$longest > $bound} {
+    lappend reach_faults $kind
+  }
+}
+verdict spare_reach [expr {[llength $reach_faults] == 0}] [join $reach_report {, }]
 
 if {$failures} {
   puts "floorplan check: $failures failed"

@@ -57,6 +57,7 @@ layout_checks() {
   step signoff_early signoff run signoff/lishui_acq.toml --early build/lishui_acq/ci_place.odb -j 2 \
     --out build/ci/signoff_early &
   step floorplan_check make check-floorplan
+  step floorplan_check_rejects_wider_core make outline-fault
   step floorplan_check_rejects_unswapped rejects env DATABASE=build/lishui_acq/2_floorplan.odb \
     openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
   step scan_shift sh tests/scan/run.sh build/lishui_acq/5_place.v
