@@ -374,16 +374,22 @@ Their new wires then change the coupling of the paths beside them, and on run 21
 Floorplan
 ---------
 
-Utilization is the placed standard cells (taps included, fill and decap not) plus the macros, over the core, and it is 56%.
+Utilization is the placed standard cells (taps and spare cells included, fill and decap not) plus the macros, over the core.
+It is 56%, and routing must end within 0.3 points of it, so at most 56.3%.
 The macros are 8 x 16.72 x 84.0 plus 2 x 33.25 x 84.0 um, or 16,822 um2, with all their pins on the west edge on M4.
 The plan's 10,000 um2 of placed cells would give a core of about 47,900 um2 (277 x 173 um).
-The outline is sized for what routing ends with, not for the synthesized cells.
+
+Release 1.3 sized its outline for what routing ends with, not for the synthesized cells.
 In run 17 the synthesized cells, counted at the size of their scan flops, were 12,405 um2, placement made them 13,252 um2 and routing 14,189 um2, so scan, repair, the clock trees and the hold buffers added 14.4%, 7.1% of it after placement.
 With the pipeline stages of run 19, setup met at placement and scan and repair added only 3.0% (12,530 um2 synthesized, 12,902 um2 placed).
-The floorplan stage therefore multiplies the synthesized cell area by 1.10 before it sizes the core for 56%.
-For run 19's netlist that gives a core of 296.35 x 185.76 um and a die of 57,152 um2, inside the specification's die area of 58,000 um2.
-Where more content would push the die past that, the core gives up width and utilization rises, up to the 58.5% that the floorplan check accepts.
-A placed database lacks the tree and hold buffers, about 3% of the content, so the check accepts it from 53%.
+The floorplan stage therefore multiplied the synthesized cell area by 1.10 and sized the core for 56%.
+That gave the core of release 1.3, from (2.160, 2.160) to (299.376, 187.920) um, or 297.216 x 185.760 um (55,211 um2), and a die of 301.536 x 190.080 um (57,316 um2), inside the specification's die area of 58,000 um2.
+
+From release 1.5 on, the floorplan script sets these figures as they are and reports the utilization that follows from the content, so that chip integration and the pins of the LEF abstract stand.
+Sized from its content, the core of release 1.5 would have grown by one 0.432 um column for the antenna enable mask alone, and the east and north pins would have moved.
+The floorplan check compares the die, the core and every signal pin (layer, shape and order along its edge) with a table written from release 1.3's routed database by ``scripts/outline_table.tcl``.
+``make outline-fault`` floorplans a core one column wider into a scratch folder, and CI requires the check to reject it on its outline and pins.
+A placed database lacks the tree and hold buffers, about 3% of the content, so the check accepts it from 53%, and a routed one from 55.7% to 56.3%.
 A core 173 um high holds two 84 um macros stacked, but never a macro row beside a pin channel, so the macros stand in five north-south columns of two, and each pin edge faces a logic band.
 
 From west to east (widths in um, as planned for the 277 um core; the floorplan script scales the bands by the measured core width, about 1.10 here):
@@ -407,6 +413,112 @@ Each fold column holds bank A on top of bank B, and the gap between the stacked 
 Bands talk over the macros on M5 to M7.
 The register file sits under the AHB pins, and the correlator sequencer in the middle feeds each band through a registered fanout tree.
 The ``clk_core`` tree is rooted at the core's centre, with its controller beside the pin.
+
+Spare cells
+-----------
+
+Changes that come after the base layers are frozen are made in metal only, from spare cells that placement leaves in clusters over the logic bands.
+Every spare instance is named ``spare_cell_N_KIND_I``, where ``N`` is its cluster.
+No RTL or synthesized name starts with ``spare_cell_``, whereas a plain ``spare_`` prefix would meet ``spare_data``, ``spare_valid`` and ``spare_load`` of the result buffer.
+
+Area
+~~~~
+
+Release 1.4 routed at 55.81% of the 55,211 um2 core.
+The limit of 56.3% leaves 0.49 points, or 270 um2, which is about 2% of the standard-cell area.
+The antenna enable mask takes about 30 um2 in RTL form, so at most 240 um2 is left for the spares.
+We give them 95.7 um2 (0.17 points) and keep the rest as margin for the repair and hold buffers, whose area changes from one build to the next.
+
+Mix
+~~~
+
+The mix follows the late changes that this block is likely to need.
+Each cluster holds the cells below, and one more TIELOx1 that ties the inputs of all of them.
+
+==============================================  ===================================  ===========
+change                                          spare cells                          per cluster
+==============================================  ===================================  ===========
+reset or tie value of a configuration register  TIEHIx1, TIELOx1, INVx2              1, 1, 3
+gate in a control or status path                NAND2x1, NOR2x1, AOI22x1, OAI22x1    3, 3, 1, 1
+mux in a datapath select                        AO22x1, with an INVx2 on the select  2
+compare or parity term                          XOR2x1                               1
+slew fix                                        BUFx2, BUFx4f                        1, 1
+hold fix                                        HB1xp67 (delay cell)                 1
+register bit of ``clk_core``                    SDFHx1                               2
+register bit of ``clk_adc``                     SDFHx1, ingest band clusters only    2
+register bit of ``hclk``                        SDFHx1, register file cluster only   4
+==============================================  ===================================  ===========
+
+A changed reset or tie value needs a tie cell of the other polarity, or an inverter after the existing one.
+A new term in an enable or status path is a NAND2 or NOR2, or an AOI22 or OAI22 where it joins two others, and three of the simple gates let one cluster take a change of two or three terms.
+The library has no MUX2, so a select is an AO22 with an inverter for the inverted select.
+The spare flops are the flow's scan flop (SDFHx1, LVT like every other register), so a new register bit is on a chain of its own domain and tested like any other.
+
+With 36 clusters the block holds:
+
+==============  =========  =====
+kind            cell       count
+==============  =========  =====
+inverter        INVx2        108
+NAND2           NAND2x1      108
+NOR2            NOR2x1       108
+AOI             AOI22x1       36
+OAI             OAI22x1       36
+mux             AO22x1        72
+XOR2            XOR2x1        36
+buffer          BUFx2         36
+buffer          BUFx4f        36
+hold buffer     HB1xp67       36
+tie high        TIEHIx1       36
+tie low         TIELOx1       72
+flop, clk_core  SDFHx1        72
+flop, clk_adc   SDFHx1         8
+flop, hclk      SDFHx1         4
+==============  =========  =====
+
+The tie low count includes the 36 TIELOx1 that tie the inputs.
+That is 804 cells and 95.7 um2, and the floorplan check requires exactly these counts on the placed, clock-tree and final databases.
+
+Placement
+~~~~~~~~~
+
+Spares are added right after global placement and before the chains are stitched.
+The logic bands are found from the placed macros, as the stretches of core between the macro columns and their 2.16 um halos, so no spare stands in a macro column or in the channel between two stacked macros.
+Each band gets one column of clusters per 28 um of its width, and four rows of clusters over the core's height, which makes 32 clusters.
+The register file, fold control, estimator (``u_cophase``) and detector get one more cluster each, because most late control changes land there.
+Each stands at the centre of its unit's cells, and the register file's at the centre of the ``hclk`` registers.
+The ``clk_adc`` flops go only into the clusters of the ingest band, which faces the ADC pins, and the ``hclk`` flops only into the register file's cluster.
+A cluster's cells share the four rows nearest its site, one free site apart, and they avoid the taps and each other.
+
+The floorplan check measures the Manhattan distance from every placed logic cell to the centre of the nearest cluster, and for spare flops from every register of their domain.
+Half a column pitch and half a row pitch of the grid give about 37 um at most in the widest band, and the check bounds gates and ``clk_core`` flops at 40 um.
+The other two domains reach further, because their flops stay where the plan puts them while placement spreads the domain's registers.
+The FIFO's write side spills from the ingest band into band 0-1, and the configuration registers spread over the middle of the north half, next to the logic that reads them.
+At 2.0 ns (``clk_adc``) and 5.0 ns (``hclk``) such a wire costs little, so the check bounds these at 90 and 125 um.
+The figures below are those of the placed database.
+
+===============  ============  ==========
+spares           longest (um)  bound (um)
+===============  ============  ==========
+gates and ties           36.1          40
+flops, clk_core          35.6          40
+flops, clk_adc           81.3          90
+flops, hclk             116.1         125
+===============  ============  ==========
+
+Connections and protection
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a spare gate is tied through its cluster's TIELOx1, and every output is left open.
+A spare flop has D on the tie, SE on ``scan_en``, and its clock pin on the ungated clock net of its domain (the net behind the domain's controller), so the clock tree gives it a leaf like any other register.
+The stitcher then puts it on a chain of its domain, and the reordering after the tree treats it like the rest.
+Supplies are connected before the spares are made dont_touch, because ``global_connect`` skips a dont_touch cell.
+Gates and ties are LOCKED and dont_touch, and so are the tie nets.
+Spare flops are FIRM but not dont_touch, since the tree builder and the reordering rewire their clock and scan pins and stop on a dont_touch flop (ODB-0370).
+SDF cells are don't-use in every stage, so repair cannot resize a spare flop, and the removal of gates and buffers without loads skips the prefix.
+
+Sign-off's own notes on spare cells say that it needs no entry for spare gates or flops, so its configuration has none.
+Its equivalence and RTL checks have not yet been run on a build with spares.
 
 Power grid
 ----------

@@ -138,14 +138,14 @@ proc centroid_of {insts} {
 # cluster sites
 # A grid of about 28 um across each band and four rows of clusters over the core's height. The register file,
 # fold control, estimator and detector get one more cluster each at the centre of their cells, since most late
-# control changes land there. clk_adc flops go only into the clusters of the ingest band, which holds the
-# domain's registers, and hclk flops only into the register file's cluster.
+# control changes land there. The register file's cluster stands at the centre of the hclk registers, and only it
+# gets hclk flops. clk_adc flops go only into the clusters of the ingest band, the band at the ADC pins.
 set sites {}
 set cluster_rows 4
 set pitch [expr {28 * $dbu}]
 set height [expr {[$core yMax] - [$core yMin]}]
-lassign [centroid_of [dict get $domain_registers clk_adc]] adc_x
-set ingest_band [band_of $adc_x]
+set adc_pin [[lindex [[$block findBTerm adc_valid] getBPins] 0] getBBox]
+set ingest_band [band_of [$adc_pin xMax]]
 foreach band $bands {
   lassign $band low high
   set columns [expr {max(1, round(double($high - $low) / $pitch))}]
@@ -167,7 +167,11 @@ foreach unit {u_regs u_fold_ctrl u_cophase u_detect} {
   if {![dict exists $unit_members $unit]} {
     error "no cells of $unit"
   }
-  lassign [centroid_of [dict get $unit_members $unit]] x y
+  set members [dict get $unit_members $unit]
+  if {$unit eq "u_regs"} {
+    set members [dict get $domain_registers hclk]
+  }
+  lassign [centroid_of $members] x y
   lassign [band_of $x] low high
   set x [expr {($high - $low) < 16 * $dbu ? ($low + $high) / 2 : max($low + 8 * $dbu, min($high - 8 * $dbu, $x))}]
   lappend sites [list $x $y [expr {$unit eq "u_regs" ? "hclk" : ""}]]

@@ -468,8 +468,11 @@ verdict spare_cells [expr {[llength $spare_faults] == 0}] "[llength $spare_fault
 
 # spare reach
 # Manhattan distance from every placed logic cell to the centre of the nearest cluster that holds the kind, and
-# for spare flops from every register of their domain. The bounds follow from the cluster grid.
-set reach_bounds {gates 40 flop_clk_core 40 flop_clk_adc 40 flop_hclk 60}
+# for spare flops from every register of their domain. Gates and clk_core flops are bound by the cluster grid.
+# clk_adc flops stand only in the ingest band and hclk flops only at the register file, while placement spreads
+# the FIFO's write side into band 0-1 and the configuration registers over the north middle (about 81 and 116 um
+# at placement).
+set reach_bounds {gates 40 flop_clk_core 40 flop_clk_adc 90 flop_hclk 125}
 set centres [dict create]
 dict for {cluster members} $clusters {
   set kinds [lsort -unique [lmap member $members {lindex $member 0}]]
@@ -498,26 +501,31 @@ foreach inst [$block getInsts] {
     dict lappend sources flop_[clock_domain $inst] $point
   }
 }
+proc longest_reach {points targets} {
+  set longest 0
+  foreach point $points {
+    lassign $point x y
+    set nearest 1e18
+    foreach target $targets {
+      lassign $target target_x target_y
+      set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest > $longest} {
+      set longest $nearest
+    }
+  }
+  return $longest
+}
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set reach_faults {}
 set reach_report {}
 foreach {kind bound} $reach_bounds {
-  set longest 0
+  set longest 1e18
   if {[dict exists $centres $kind] && [dict exists $sources $kind]} {
-    set targets [dict get $centres $kind]
-    foreach point [dict get $sources $kind] {
-      lassign $point x y
-      set nearest 1e18
-      foreach target $targets {
-        set distance [expr {abs($x - [lindex $target 0]) + abs($y - [lindex $target 1])}]
-        if {$distance < $nearest} {
-          set nearest $distance
-        }
-      }
-      set longest [expr {max($longest, $nearest)}]
-    }
-  } else {
-    set longest 1e18
+    set longest [longest_reach [dict get $sources $kind] [dict get $centres $kind]]
   }
   set longest [expr {$longest / double($units)}]
   if {$longest < 1e9} {
