@@ -1,0 +1,49 @@
+Spare cells and the kept outline
+================================
+
+This build is the RTL of commit de65b98 (release 1.3's, without the antenna enable mask) through placement and the clock tree, with the outline held at release 1.3's figures and the spare cells added after global placement.
+It was run with ``make synth place THREADS=4`` and ``make cts THREADS=4``, and the floorplan check was run on the placed and clock-tree databases.
+
+The floorplan now reports instead of sizing::
+
+    content: cells 12616 um2 synthesized, 13878 um2 expected placed, macros 16822 um2
+    core 297.216 x 185.760 um, die 301.536 x 190.080 um, expected utilization 55.95%
+    utilization 53.77% (cells 12616, taps 251, macros 16822 um2 over 55211 um2 of core)
+
+The first placement put the ``clk_adc`` spare flops into band 0-1, because the script took the ingest band from the centre of the domain's registers, which placement spreads from the ingest band into band 0-1 (16 flops in eight clusters instead of eight in four).
+The check's counts caught it::
+
+    FAIL spare_counts   812 spares in 36 clusters, 98.6 um2 flop_clk_adc 16 of 8
+
+The ingest band is now the band at the ``adc_valid`` pin, and the register file's cluster stands at the centre of the ``hclk`` registers rather than of every ``u_regs`` cell.
+The second placement passed every verdict of the check, and so did its clock-tree database::
+
+    PASS spare_counts   804 spares in 36 clusters, 95.7 um2
+    PASS spare_cells    0 faults
+    PASS spare_reach    gates 36.0 um (at most 40), flop_clk_core 35.6 um (at most 40), flop_clk_adc 81.3 um (at most 90), flop_hclk 116.1 um (at most 125)
+    PASS chains         15213 of 15213 scan flops on 16 chains, lengths 980 980 980 980 980 980 981 980 980 980 980 980 980 981 900 591
+
+All 84 spare flops got a leaf of their domain's tree, 69 of them on a leaf shared with design registers.
+The tree has 30 more ``clk_core`` leaf buffers than in run 27 and 5 more ``clk_adc`` write-side leaves.
+
+=================================  =======  ==========
+figure                             run 27   this build
+=================================  =======  ==========
+placed cells                       84,910   85,723
+placed cell area (um2)             13,047   13,144
+placed clk_core WNS at SS (ps)     +74.5    +74.5
+utilization, placed                54.55%   54.73%
+utilization, clock tree            55.49%   55.63%
+worst setup slack after tree (ps)  +64.0    +50.1
+worst hold slack after tree (ps)   +5.0     +5.0
+clk_core leaf buffers              206      236
+clock cells placed                 820      863
+=================================  =======  ==========
+
+``make outline-fault`` floorplanned a core one 0.432 um column wider, and the check rejected it on its outline and pins::
+
+    FAIL outline        die 0 0 301968 190080, core 2160 2160 299808 187920 (dbu), kept die {0 0 301536 190080} core {2160 2160 299376 187920}
+    FAIL pins           276 signal pins against 276 kept, moved or missing: clk_core clk_scan {haddr[0]} {haddr[1]} {haddr[2]} {haddr[3]}, added:
+
+Not run here: routing to the end, sign-off, CI as a whole, and the antenna enable mask's RTL, which lands separately.
+The routed utilization with spares and the mask is therefore not measured yet.
