@@ -86,6 +86,9 @@ foreach region [[ord::get_db_block] getRegions] {
 # global placement
 global_placement -timing_driven -skip_initial_place -density 0.60 -pad_left 1 -pad_right 1
 
+# spare cells, ahead of the chains so that the spare flops are stitched
+source flow/spares.tcl
+
 # scan chains
 source flow/stitch.tcl
 
