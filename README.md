@@ -66,8 +66,8 @@ Commits after `ac6e761` change only documents and records.
 ## Open
 
 - The routed ECO stage (`make eco`) is not in the default chain, since run 24's routed block needs no ECO. On run 21's database it ends with no timing, slew or capacitance miss, and `make gds ROUTED=8_eco` builds the GDS from its result (run record "ECO stage on the routed block", section "Hold margin and closing check on run 21"). Only sign-off's layout and timing checks were run on that result, and they passed.
-- Setup margin fell from +52.8 ps (run 23) to +34.4 ps (run 24) and +37.5 ps (run 27) on the same input path (`res_ready` into `u_detect.spare_data`), and hold at FF from +7.4 to +5.7 and +5.0 ps. All pass; what grew on that path was not traced.
-- Run 27's release 1.3 has a clock-pin slew at TT of 57.0 ps at `u_corr_seq.done`, against 49.3 ps in run 24 and a limit of 60 ps. It passes; which wire of its leaf changed was not traced. The ECO reroutes that leaf and the worst pin there is 47.6 ps.
+- Setup margin fell from +52.8 ps (run 23) to +34.4 ps (run 24) and +37.5 ps (run 27) on the same input path (`res_ready` into `u_detect.spare_data`), and hold at FF from +7.4 to +5.7 and +5.0 ps. All pass. The logic and placement of that path did not change; at the clock-tree stage its capture registers sit on lighter, earlier leaves (4.7 ps of the loss), and the rest was not traced past that stage (run record "Whole sign-off runs", section "Run 27's port path and clock-pin slew").
+- Run 27's release 1.3 has a clock-pin slew at TT of 57.0 ps at `u_corr_seq.done`, against 49.3 ps in run 24 and a limit of 60 ps. It passes. The leaf's placement is unchanged, and its route runs on M2 and M3 with 1,738 ohm to that pin, against 1,459 ohm and 47.0 ps in the ECO's route of the same placement (same record). The ECO reroutes that leaf and the worst pin there is 47.6 ps.
 - The static drop peaks where a clk_core trunk buffer (BUFx24) sits at the first site of a row beside the fold 1 and 2 column (run record "Hand-off views and IR-drop maps", section "IR-drop maps of run 24"). It is within the limit and was left.
 - `make check-sdc` (not in CI) flags the inverters on the fold adders' kept prefix nets in the synthesized netlist, which the floorplan stage removes; it was not changed.
 - A fresh clone's release 1.3 layout is equivalent to run 24's but not the same, because synthesis writes the same netlist in another order on another clone; the ECO then meets a slightly different routed database each time (runs 24e, 26 and 27 in the run record "Antenna enable ECO runs"). Release 1.4's layout is run 27's.
