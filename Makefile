@@ -30,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 
 .PHONY: all synth floorplan scan pdn place cts route eco finish gds views views-fault views-fault-case signoff \
 	power-sources ci-place check-floorplan check-sdc unit-cells image image-routed pictures chains clean FORCE \
-	eco-check eco-check-fault
+	eco-check eco-check-fault eco-repair
 
 all: gds
 
@@ -68,6 +68,11 @@ $(BUILD)/route.inputs: $(BUILD)/7_cts.odb $(SETUP) flow/parasitics.tcl flow/timi
 	constraints/func.sdc
 $(BUILD)/eco.inputs: $(BUILD)/8_route.odb $(SETUP) $(TYPICAL_LIBS) flow/parasitics.tcl flow/timing.tcl \
 	flow/extract.tcl flow/eco_timing.tcl flow/nets.tcl flow/eco.tcl constraints/func.sdc
+$(BUILD)/eco_edit.inputs: $(BUILD)/8_route.odb $(SETUP) $(TYPICAL_LIBS) $(EDIT) flow/parasitics.tcl flow/timing.tcl \
+	flow/extract.tcl flow/eco_timing.tcl flow/nets.tcl flow/eco_record.tcl $(wildcard constraints/*.sdc)
+$(BUILD)/eco_repair.inputs: $(BUILD)/8_eco_edit.odb $(BUILD)/8_eco_changed.txt $(BUILD)/8_eco_routed.txt $(SETUP) \
+	$(TYPICAL_LIBS) flow/parasitics.tcl flow/timing.tcl flow/eco_timing.tcl flow/nets.tcl flow/eco_repair.tcl \
+	flow/eco_wires.tcl flow/spef_without.py $(wildcard constraints/*.sdc)
 $(BUILD)/eco_route.inputs: $(BUILD)/8_eco_place.odb $(BUILD)/8_eco_nets.txt flow/eco_timing.tcl flow/nets.tcl flow/eco_route.tcl
 $(BUILD)/finish.inputs: $(BUILD)/$(ROUTED).odb $(SETUP) flow/finish.tcl $(if $(filter 8_eco,$(ROUTED)),$(BUILD)/8_eco_check.log)
 $(BUILD)/gds.inputs: $(BUILD)/final.odb
@@ -128,10 +133,39 @@ $(BUILD)/8_route.odb: $(BUILD)/route.inputs
 # The routed block is extracted in a session of its own, since extraction rewrites the wires it reads. Repair
 # writes its placed database before detailed routing, so that a second routing attempt starts from there. The
 # stage is not in the default chain, because run 22's routed block needs no ECO. ROUTED=8_eco puts it between
-# detailed routing and the fillers.
+# detailed routing and the fillers. Without EDIT, flow/eco.tcl repairs the whole block.
+ifeq ($(EDIT),)
 $(BUILD)/8_eco_place.odb $(BUILD)/8_eco_nets.txt &: $(BUILD)/eco.inputs
 	DATABASE=$(BUILD)/8_route.odb SPEF=$(BUILD)/8_route.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/8_extract.log
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/8_eco.log
+
+eco-repair:
+	@echo "eco-repair: EDIT must name the edit script of the change"
+	@exit 1
+
+else
+# change on the routed block
+# EDIT names a script that starts from 8_route.odb and writes 8_eco_edit.odb, with its new and changed cells in
+# 8_eco_changed.txt, one name a line. The nets are recorded before it in a session of their own. The repair
+# then works on the edit's cone alone, func at all corners and hold in each test mode and corner, and hands
+# 8_eco_place.odb to the same routing rule as the whole-block repair.
+$(BUILD)/8_eco_edit.odb $(BUILD)/8_eco_changed.txt $(BUILD)/8_eco_routed.txt &: $(BUILD)/eco_edit.inputs
+	DATABASE=$(BUILD)/8_route.odb SPEF=$(BUILD)/8_route.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/8_extract.log
+	$(OPENROAD) flow/eco_record.tcl 2>&1 | tee $(BUILD)/8_eco_record.log
+	$(OPENROAD) $(EDIT) 2>&1 | tee $(BUILD)/8_eco_edit.log
+
+ECO_REPAIRS := shift_slow shift_fast capture_slow capture_fast
+
+$(BUILD)/8_eco_place.odb $(BUILD)/8_eco_nets.txt &: $(BUILD)/eco_repair.inputs
+	MODE=func $(OPENROAD) flow/eco_repair.tcl 2>&1 | tee $(BUILD)/8_eco_repair_func.log
+	for step in $(ECO_REPAIRS); do \
+	  MODE=$${step%_*} CORNER=$${step#*_} $(OPENROAD) flow/eco_repair.tcl 2>&1 | tee $(BUILD)/8_eco_repair_$$step.log \
+	    || exit 1; \
+	done
+	$(OPENROAD) flow/eco_wires.tcl 2>&1 | tee $(BUILD)/8_eco_wires.log
+
+eco-repair: $(BUILD)/8_eco_place.odb
+endif
 
 # A routing session that stops on DRT-1231, or ends with markers against old nets, adds the nets to rip up to
 # 8_eco_extra_nets.txt and ends with status 2. It then starts again from the placed database, six times at most.

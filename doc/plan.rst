@@ -371,6 +371,22 @@ On the worst channel-response input of run 21 the estimate gave the inverter 13.
 The ECO on the routed block times every untouched path on its extraction, which is exact until the changed nets are routed.
 Their new wires then change the coupling of the paths beside them, and on run 21 one SRAM input that the ECO did not touch went from +5.27 to -1.37 ps at FF, so the ECO's hold margin is 8 ps, and the stage fails on any miss left after it has routed.
 
+ECO on the routed block
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco`` repairs hold and slew over the whole routed block.
+A later change to the routed database is an edit script, named in ``EDIT``, that starts from ``8_route.odb`` and writes ``8_eco_edit.odb`` with a list of its new and changed cells in ``8_eco_changed.txt``, one instance name a line.
+The nets of the routed block are recorded before the edit, and a net counts as changed when it is new or its pins differ from that record.
+``make eco-repair EDIT=...`` then repairs the change's cone alone, which is the listed cells, every cell on a changed net, and the cells behind buffers and inverters on those nets, up to three levels deep.
+Every other cell and net is dont_touch while the resizer runs, so the rest of the block keeps its routed wires and is timed on its own extraction.
+
+func is repaired first, at all three corners in one session, with the margins above.
+Hold in shift and capture follows, at SS and FF, one corner per session with the tree stage's 5 ps, because with two corners loaded the scan clocks generated at the controllers take the slow latency at the fast corner too.
+Hold endpoints outside the cone that are already below the margin are not repaired, and each session names them in its log.
+Changed and new cells are legalized with two sites clear on each side, and a cone endpoint that still misses hold on the extraction of the untouched nets gets a buffer in front of it.
+The changed nets then lose their wires and are global-routed again, and the same routing rule as for ``make eco`` routes them alone.
+For example, the antenna enable change of release 1.4 gave a cone of 3,143 cells and 5,663 nets out of about 100,500 cells, and 747 changed nets became 790 after repair.
+
 Floorplan
 ---------
 

@@ -16,19 +16,6 @@ foreach corner $corners {
 # routed state
 set block [ord::get_db_block]
 
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-      [$inst getLocation] [$inst getOrient]]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
 proc hold_endpoints {corners} {
   set pins {}
   foreach corner $corners {

@@ -77,8 +77,41 @@ With ``clk_core`` at 900 ps it fails as it must:
 
    eco check func slow: setup worst -52.3 ps, 44 endpoints below zero
 
+Cone repair of a routed change
+------------------------------
+
+The cone-limited repair of the antenna enable ECO is kept as a general stage (``make eco-repair EDIT=...``, ``flow/eco_repair.tcl`` and ``flow/eco_wires.tcl``).
+It takes its seed cells from the edit's list of new and changed cells, where the antenna enable picked them by their name prefix, and its hold buffers are named ``eco_repair_*`` so that later sessions count them as well.
+We tested it on run 27's antenna enable edit of release 1.3's routed block.
+Run 27's ``8_eco_edit.odb`` could not be used as it stands, because the repair sessions of that run wrote their result over it (100,560 cells, one of them the func session's hold buffer).
+The edit was therefore run again with the retired edit script (commit de65b98) on a copy of run 27's frozen ``8_route.odb``, and its log, net record and scan chain table came out identical to run 27's (100,518 cells).
+Its 358 cells named ``antenna_eco_*`` made the list.
+
+Every session gave run 27's figures:
+
+===================  ================  ===============================  ==========================
+session              cone              repair                           worst hold after
+===================  ================  ===============================  ==========================
+func, three corners  3,143 cells       39 buffers on 4 nets, 2 hold     SS +20.9, TT +11.0,
+                     5,663 nets        buffers, 1 after extraction      FF +2.4 ps
+shift, SS            3,185 cells       none                             +20.37 ps
+shift, FF            3,185 cells       3 endpoints found, none changed  +4.26 ps
+capture, SS          3,185 cells       none                             +20.86 ps
+capture, FF          3,185 cells       3 endpoints found, none changed  +4.26 ps
+===================  ================  ===============================  ==========================
+
+The func session found 747 changed nets and left 790, with 0 slew and 0 capacitance violations from 279 and 3 before, and setup unchanged at +42.7 ps (SS).
+It left six endpoints outside the cone below the 8 ps margin alone, as run 27 did.
+Apart from the new count of listed cells and the buffer names, the resizer and placement lines of each session's log are the same as run 27's.
+A list that names a cell the edit did not make stops the func session:
+
+.. code-block:: text
+
+   eco repair func: 1 listed cells are not in the edited database (antenna_eco_no_such_cell)
+
 Not run
 -------
 
 The flow after synthesis, equivalence, the gate-level bench and every layout check were not run on release 1.5.
-``make eco`` itself was not run, and its repair (``flow/eco.tcl``) is the whole-block repair of the routed stage, not the cone-limited repair of the antenna enable ECO, which is retired with it.
+``make eco`` itself was not run, and its repair (``flow/eco.tcl``) is the whole-block repair of the routed stage.
+The cone repair was run by its sessions directly on the copied edit, not through ``make eco-repair``, whose rules were only checked with ``make -n``.

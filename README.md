@@ -119,6 +119,7 @@ It also needs OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW
     make views          # the hand-off views of the final database (make signoff builds them too)
     make signoff        # the whole sign-off run and the project's own checks, a verdict line each
     make eco            # the routed ECO stage, off the default chain; ROUTED=8_eco builds the GDS from it
+    make eco-repair EDIT=flow/change.tcl   # a change on the routed block, its cone repaired in every mode and corner; make eco EDIT=... routes it
     make eco-src        # the antenna enable patch applied to a copy in build/lishui_acq_eco/src, and its design.json
     make eco-synth      # synthesis of the patched copy, and its flops against the frozen synthesis
     make eco-layout     # flow/antenna_eco.sh on the frozen routed database, then ECO routing, fillers, GDS and chains
