@@ -85,7 +85,7 @@ It takes its seed cells from the edit's list of new and changed cells, where the
 We tested it on run 27's antenna enable edit of release 1.3's routed block.
 Run 27's ``8_eco_edit.odb`` could not be used as it stands, because the repair sessions of that run wrote their result over it (100,560 cells, one of them the func session's hold buffer).
 The edit was therefore run again with the retired edit script (commit de65b98) on a copy of run 27's frozen ``8_route.odb``, and its log, net record and scan chain table came out identical to run 27's (100,518 cells).
-Its 358 cells named ``antenna_eco_*`` made the list.
+The 358 cells that the edit named ``antenna_eco_*`` made the list, since the retired repair seeded its cone with exactly those.
 
 Every session gave run 27's figures:
 
@@ -103,6 +103,8 @@ capture, FF          3,185 cells       3 endpoints found, none changed  +4.26 ps
 The func session found 747 changed nets and left 790, with 0 slew and 0 capacitance violations from 279 and 3 before, and setup unchanged at +42.7 ps (SS).
 It left six endpoints outside the cone below the 8 ps margin alone, as run 27 did.
 Apart from the new count of listed cells and the buffer names, the resizer and placement lines of each session's log are the same as run 27's.
+The extraction of the untouched nets that the last session wrote is byte for byte run 27's.
+``flow/eco_wires.tcl`` then took the wires off 374 of the 790 changed nets (416 are new), global-routed them with the same timing as run 27, and wrote a net list for routing that is run 27's line for line, apart from the name of the hold buffer's net.
 A list that names a cell the edit did not make stops the func session:
 
 .. code-block:: text
