@@ -117,3 +117,6 @@ Not run
 The flow after synthesis, equivalence, the gate-level bench and every layout check were not run on release 1.5.
 ``make eco`` itself was not run, and its repair (``flow/eco.tcl``) is the whole-block repair of the routed stage.
 The cone repair was run by its sessions directly on the copied edit, not through ``make eco-repair``, whose rules were only checked with ``make -n``.
+Its result was not routed.
+The routing rule (``make`` of ``8_eco.odb`` on the placed database) was started, and the kernel's out-of-memory killer stopped the router (status 137) at 20% of its first pass with 15.7 GB resident, while two other routing jobs held 32 GB of the machine's 47 GB.
+So neither the routed result nor its closing check can be compared with run 27's (hold +27.2 ps at SS and +5.5 ps at FF after routing, no slew or capacitance violation).
