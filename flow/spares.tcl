@@ -179,10 +179,8 @@ foreach unit {u_regs u_fold_ctrl u_cophase u_detect} {
 }
 
 # cluster contents
-# The gates cover a changed tie or reset value (tie cells, inverters), a gate in a control or status path (NAND2,
-# NOR2, AOI22, OAI22), a datapath select (AO22 with an inverter on the select, as the library has no MUX2), a
-# compare or parity bit (XOR2) and a slew or hold fix (BUFx2, BUFx4f and the HB1 delay cell). Every cluster has
-# two clk_core flops, and the chosen ones two clk_adc or four hclk flops besides.
+# The library has no MUX2, so a datapath select takes an AO22 and an inverter. HB1xp67 is don't-use for repair
+# but serves a hand-made hold fix.
 set gate_mix {
   inverter INVx2_ASAP7_75t_R 3
   nand NAND2x1_ASAP7_75t_R 3
