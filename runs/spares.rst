@@ -38,12 +38,24 @@ worst setup slack after tree (ps)  +64.0    +50.1
 worst hold slack after tree (ps)   +5.0     +5.0
 clk_core leaf buffers              206      236
 clock cells placed                 820      863
+global route wirelength (um)       824,649  826,984
+global route overflow              0        0
+hold buffers in routing            1,738    1,808
+worst setup slack, global (ps)     +28.1    +12.6
+worst hold slack, global (ps)      +10.0    +10.0
+utilization after routing repair   55.74%   55.88%
 =================================  =======  ==========
+
+Run 27's last utilization is its routed one, since detailed routing adds no cell.
+Spread over the 16 chains after the tree, the spare flops sit 72 on chains 0 to 13, 8 on chain 14 and 4 on chain 15, and the scan shift simulation of the placed netlist passed on all 16 chains.
+The early sign-off of the placed database passed its five groups (lock, placement, constrained, exceptions, sdc).
 
 ``make outline-fault`` floorplanned a core one 0.432 um column wider, and the check rejected it on its outline and pins::
 
     FAIL outline        die 0 0 301968 190080, core 2160 2160 299808 187920 (dbu), kept die {0 0 301536 190080} core {2160 2160 299376 187920}
     FAIL pins           276 signal pins against 276 kept, moved or missing: clk_core clk_scan {haddr[0]} {haddr[1]} {haddr[2]} {haddr[3]}, added:
 
-Not run here: routing to the end, sign-off, CI as a whole, and the antenna enable mask's RTL, which lands separately.
-The routed utilization with spares and the mask is therefore not measured yet.
+The check also passed on the database after global routing and its repair (``8_grt.odb``).
+Detailed routing was still running when this record was written, so there is no DRC count, final database or routed check yet.
+Not run here: sign-off, CI as a whole, and the antenna enable mask's RTL, which lands separately.
+With the mask's 30 um2 or so, routing should end near 55.9%, under the 56.3% limit, but that is not measured yet.
