@@ -136,12 +136,12 @@ proc centroid_of {insts} {
 }
 
 # cluster sites
-# A grid of about 28 um across each band and four rows of clusters over the core's height. The register file,
+# A grid of about 28 um across each band and five rows of clusters over the core's height. The register file,
 # fold control, estimator and detector get one more cluster each at the centre of their cells, since most late
 # control changes land there. The register file's cluster stands at the centre of the hclk registers, and only it
 # gets hclk flops. clk_adc flops go only into the clusters of the ingest band, the band at the ADC pins.
 set sites {}
-set cluster_rows 4
+set cluster_rows 5
 set pitch [expr {28 * $dbu}]
 set height [expr {[$core yMax] - [$core yMin]}]
 set adc_pin [[lindex [[$block findBTerm adc_valid] getBPins] 0] getBBox]

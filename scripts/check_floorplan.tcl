@@ -371,20 +371,20 @@ verdict chains [expr {[llength $chain_faults] == 0 && [dict size $chained] == $s
 # output open. Spare flops are fixed and touchable, with D on the tie, SE on the scan-enable tree and the clock
 # of the domain that their name gives.
 set spare_kinds {
-  inverter INVx2 108
-  nand NAND2x1 108
-  nor NOR2x1 108
-  aoi AOI22x1 36
-  oai OAI22x1 36
-  mux AO22x1 72
-  xor XOR2x1 36
-  buffer BUFx2 36
-  buffer_strong BUFx4f 36
-  hold HB1xp67 36
-  tie_high TIEHIx1 36
-  tie_low TIELOx1 72
-  flop_clk_core SDFHx1 72
-  flop_clk_adc SDFHx1 8
+  inverter INVx2 117
+  nand NAND2x1 117
+  nor NOR2x1 117
+  aoi AOI22x1 39
+  oai OAI22x1 39
+  mux AO22x1 78
+  xor XOR2x1 39
+  buffer BUFx2 39
+  buffer_strong BUFx4f 39
+  hold HB1xp67 39
+  tie_high TIEHIx1 39
+  tie_low TIELOx1 78
+  flop_clk_core SDFHx1 78
+  flop_clk_adc SDFHx1 10
   flop_hclk SDFHx1 4
 }
 set flop_domains {core_flop clk_core adc_flop clk_adc bus_flop hclk}
