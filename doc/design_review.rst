@@ -167,3 +167,44 @@ A1 to A4 are its findings. Their fixes are in the change's specification and in 
      - low
      - State that only the scale step changes, by one pass for each bit that ``S`` falls. Since ``S`` over the enabled antennas never exceeds ``S`` over all four, the estimate is never longer than in release 1.3 and the processing schedule holds. Lishui-ACQ antenna enable change, section Iterations, now says this with the figures of folds 6 and 3.
      - Passed on the patched RTL: ``antenna_enable`` prints each fold's span and holds it to 16,282 cycles, and the spans were 13,559 to 14,042 cycles. The RTL assertion that each iteration ends within 1,017 cycles is unchanged and has no result of its own. Not yet run: the same on the ECO netlist.
+
+Review of the release 1.5 plan
+------------------------------
+
+The plan of release 1.5 (the antenna enable in the RTL, spare cells, bands sized from the measured units and a repeatable build) was reviewed before the work began.
+B1 to B5 are its findings, and the last column names the check or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - Spare flops added as plain cells would have no clock leaf and no place on a chain. The clock-tree, stitching and floorplan scripts find registers by their clock and scan pins, so a spare flop with a tied clock would be left out of the tree, fail the floorplan check's scan verdict as a flop with SE off ``scan_en``, and leave a later change to rewire a clock on a frozen tree.
+     - medium
+     - Each spare flop is the flow's scan flop with its clock pin on the ungated clock net of its domain and SE on ``scan_en`` before the tree is built, and only D tied. The stitcher puts it on a chain of its domain and the tree gives it a leaf. Spare flops are fixed but not dont_touch, since the tree builder stops on a dont_touch flop (specification, section Spare cells).
+     - RUN29_B1
+   * - B2
+     - The floorplan sized the core from the content. The mask logic alone (about 30 um2) would likely widen the core by one 0.432 um column, which moves every east and north pin and breaks the LEF abstract that chip integration planned around.
+     - high
+     - Die and core are fixed at release 1.3's figures, and the floorplan reports the utilization that follows. The floorplan check compares outline, pins and pin order with a table written from release 1.3's routed database by ``scripts/outline_table.tcl``.
+     - RUN29_B2
+   * - B3
+     - ``global_connect`` skips a dont_touch cell, and the project's own odb loops stop on one. Spares made dont_touch before their supplies are connected would keep floating supply pins, which only LVS would show.
+     - medium
+     - The spare script ties the inputs, runs ``global_connect`` and only then sets dont_touch. The floorplan check finds every spare supply pin on VDD or VSS.
+     - RUN29_B3
+   * - B4
+     - Release 1.4 routed at 55.81% of the core, and the specification allows 56.3%. That leaves about 270 um2 for the mask logic and the spares together; a generous spare mix of a few percent of the cell area would push routed utilization over the limit.
+     - medium
+     - The specification derives the spare area from the margin (at most 240 um2 once the mask takes about 30 um2) and gives the spares 104.0 um2. The floorplan check bounds utilization at 56.3% on the final database.
+     - RUN29_B4
+   * - B5
+     - The GDS stream-out writes time stamps into every library and structure, so two identical layouts differ in their bytes, and a rebuild cannot be compared with the release by checksum.
+     - low
+     - The released GDS is written again without time stamps and its sha256 is given in the release note. ``flow/gds_xor.drc`` compares the shapes of two streams, with a fault case of one added rectangle.
+     - RUN29_B5

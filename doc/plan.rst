@@ -468,7 +468,7 @@ Area
 Release 1.4 routed at 55.81% of the 55,211 um2 core.
 The limit of 56.3% leaves 0.49 points, or 270 um2, which is about 2% of the standard-cell area.
 The antenna enable mask takes about 30 um2 in RTL form, so at most 240 um2 is left for the spares.
-We give them 95.7 um2 (0.17 points) and keep the rest as margin for the repair and hold buffers, whose area changes from one build to the next.
+We give them 104.0 um2 (0.19 points) and keep the rest as margin for the repair and hold buffers, whose area changes from one build to the next.
 
 Mix
 ~~~
@@ -495,44 +495,44 @@ A new term in an enable or status path is a NAND2 or NOR2, or an AOI22 or OAI22 
 The library has no MUX2, so a select is an AO22 with an inverter for the inverted select.
 The spare flops are the flow's scan flop (SDFHx1, LVT like every other register), so a new register bit is on a chain of its own domain and tested like any other.
 
-With 36 clusters the block holds:
+With 39 clusters the block holds:
 
 ==============  =========  =====
 kind            cell       count
 ==============  =========  =====
-inverter        INVx2        108
-NAND2           NAND2x1      108
-NOR2            NOR2x1       108
-AOI             AOI22x1       36
-OAI             OAI22x1       36
-mux             AO22x1        72
-XOR2            XOR2x1        36
-buffer          BUFx2         36
-buffer          BUFx4f        36
-hold buffer     HB1xp67       36
-tie high        TIEHIx1       36
-tie low         TIELOx1       72
-flop, clk_core  SDFHx1        72
-flop, clk_adc   SDFHx1         8
+inverter        INVx2        117
+NAND2           NAND2x1      117
+NOR2            NOR2x1       117
+AOI             AOI22x1       39
+OAI             OAI22x1       39
+mux             AO22x1        78
+XOR2            XOR2x1        39
+buffer          BUFx2         39
+buffer          BUFx4f        39
+hold buffer     HB1xp67       39
+tie high        TIEHIx1       39
+tie low         TIELOx1       78
+flop, clk_core  SDFHx1        78
+flop, clk_adc   SDFHx1        10
 flop, hclk      SDFHx1         4
 ==============  =========  =====
 
-The tie low count includes the 36 TIELOx1 that tie the inputs.
-That is 804 cells and 95.7 um2, and the floorplan check requires exactly these counts on the placed, clock-tree and final databases.
+The tie low count includes the 39 TIELOx1 that tie the inputs.
+That is 872 cells and 104.0 um2, and the floorplan check requires exactly these counts on the placed, clock-tree and final databases.
 
 Placement
 ~~~~~~~~~
 
 Spares are added right after global placement and before the chains are stitched.
 The logic bands are found from the placed macros, as the stretches of core between the macro columns and their 2.16 um halos, so no spare stands in a macro column or in the channel between two stacked macros.
-Each band gets one column of clusters per 28 um of its width, and four rows of clusters over the core's height, which makes 32 clusters.
+Each band gets one column of clusters per 28 um of its width, and five rows of clusters over the core's height, which makes 35 clusters on the bands of the Floorplan section.
 The register file, fold control, estimator (``u_cophase``) and detector get one more cluster each, because most late control changes land there.
 Each stands at the centre of its unit's cells, and the register file's at the centre of the ``hclk`` registers.
 The ``clk_adc`` flops go only into the clusters of the ingest band, which faces the ADC pins, and the ``hclk`` flops only into the register file's cluster.
 A cluster's cells share the four rows nearest its site, one free site apart, and they avoid the taps and each other.
 
 The floorplan check measures the Manhattan distance from every placed logic cell to the centre of the nearest cluster, and for spare flops from every register of their domain.
-Half a column pitch and half a row pitch of the grid give about 37 um at most in the widest band, and the check bounds gates and ``clk_core`` flops at 40 um.
+Half a column pitch and half a row pitch of the grid give about 35 um at most in the widest band, and the check bounds gates and ``clk_core`` flops at 40 um. With four rows of clusters the longest distance was 42.7 um on these bands, so the grid has five.
 The other two domains reach further, because their flops stay where the plan puts them while placement spreads the domain's registers.
 The FIFO's write side spills from the ingest band into band 0-1, and the configuration registers spread over the middle of the north half, next to the logic that reads them.
 At 2.0 ns (``clk_adc``) and 5.0 ns (``hclk``) such a wire costs little, so the check bounds these at 90 and 125 um.

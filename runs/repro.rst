@@ -1,0 +1,46 @@
+A build that every clone repeats
+================================
+
+Run 27's release 1.3 was equivalent to run 24's but not the same layout, so a released GDS could not be rebuilt exactly from its tag.
+We looked for the cause in synthesis first, since run 27's placement pictures and LEF abstract matched run 24's byte for byte while its routing did not.
+
+Cause
+-----
+
+Two fresh clones of commit ``de65b98`` at different paths (``repro/a`` and ``repro/bb_longer``), each synthesized with ``make synth THREADS=4``, gave netlists of the same size that differ from line 497,886 on.
+A second synthesis in the first clone, at the same path, differed from its own first run in the same place, so the path is not the cause.
+Sorted, the three netlists have the same lines, and read as cells they have the same 89,705 cells with the same connections.
+Only 2,496 instance numbers are dealt to other cells, all of them ``BUFx2_ASAP7_75t_L`` between two kept prefix nets of the fold adders (``_148818_`` to ``_151330_``)::
+
+    _148818_  A g_fold[3].u_fold.g_sum[5].generate_prefix[16]  Y ...generate_prefix[31]    (first run)
+    _148818_  A g_fold[3].u_fold.g_sum[6].generate_prefix[0]   Y ...generate_prefix[15]    (second run)
+
+These are the 2,513 buffers of Yosys's ``insbuf``, the last step of the flow's synthesis script, which buffers every connection between two named wires.
+It numbers them in the order of the module's connection list, and the passes before it build that list in an order that changes from one run to the next.
+The floorplan removes these buffers again, so the layout gets the same cells, but the stages after it read the netlist in another order. We did not trace how that order reached run 27's routing.
+
+Fix
+---
+
+``flow/synth_order.py`` takes the highest-numbered cells of the synthesized netlist, which must all be the smallest buffer, and deals their numbers out again in the order of the wires they join (output, then input).
+The synthesis rule writes ``synth.v`` through it, and it stops the build if it finds no such buffers.
+On the three netlists above it gave one file, sha256 ``82aa2ed7...``.
+
+The GDS stream-out stamps every library and structure with the time of writing.
+The GDS rule now streams to a scratch file and writes ``final.gds`` from it again with KLayout, without the stamps (``flow/gds_release.py``), and writes its sha256 beside it (``final.gds.sha256``).
+Written twice from run 27's GDS the stripped files had one checksum, and ``flow/gds_xor.drc`` found no difference from the stamped one over all 43 layers (2.5 minutes).
+Its fault case, ``make gds-xor-fault``, adds one M1 rectangle to a copy, and the check must report exactly that one difference; on run 27's GDS it did::
+
+    xor FAIL: 1 differences over 43 layers
+    layer 19/0: 1 differences
+
+``scripts/repro_compare.sh`` compares two build folders: ``synth.v``, ``final.def`` and ``final.gds`` byte for byte and the GDS shapes by XOR.
+Run on the first clone's original netlist against its second synthesis it failed, as it should::
+
+    FAIL synth.v: sha256 9e0659cb.../bc2df8e1...
+
+Clones of the fixed flow
+------------------------
+
+Two fresh clones of the fixed synthesis (commit ``b53f286``, at ``det/x`` and ``det/yy_other_path``), built with ``make cts THREADS=3``, gave byte-identical ``synth.v``, floorplan, scan, grid, placed and clock-tree databases.
+Their routing was stopped by the kernel's out-of-memory killer while other routing jobs ran beside them, so they did not reach the GDS.

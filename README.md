@@ -101,49 +101,42 @@ It also needs OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW
 | rtl/ | SystemVerilog, one module per file, top `lishui_acq` |
 | tb/ | the self-checking top-level testbench |
 | model/ | the bit-exact reference model, its checks and the case generator |
-| tests/cases/ | vectors written by `model/gen_cases.py`, and a doctored timing model that the views comparison must reject |
+| tests/cases/ | vectors written by `model/gen_cases.py`, a doctored timing model that the views comparison must reject, and release 1.3's outline and pins (`scripts/outline_table.tcl`) |
 | tests/occ/, tests/reset_x/, tests/scan/ | four-state simulations of the clock controllers, of the reset and of scan shift |
 | tests/faults/ | deliberate faults that the project's own checks must catch |
 | constraints/ | one SDC per mode |
-| eco/ | the antenna enable change to the RTL, model, testbench and cases, as a patch on release 1.3 |
-| flow/ | synthesis settings and our own floorplan, scan, power-grid, placement, clock-tree, routing and finishing stages |
-| signoff/ | the sign-off configurations of release 1.3 and of its ECO, their shared tables and the specification's locked limits |
-| doc/ | specification (plan.rst), interface, design review, scan and clock control, the antenna enable change and its ECO, release note, chip integration |
+| flow/ | synthesis settings and our own floorplan, spare-cell, scan, power-grid, placement, clock-tree, routing, ECO and finishing stages |
+| signoff/ | the sign-off configuration, its shared tables and the specification's locked limits |
+| doc/ | specification (plan.rst), interface, design review, scan and clock control, the antenna enable and release 1.4's ECO, release note, chip integration |
 | runs/ | run table, run records, the sign-off figures (signoff.csv) and the layout pictures |
-| scripts/ | CI, the floorplan and scan check, the clock-tree report, the register-name report, the sign-off verdict reader, the whole sign-off with the project's own checks, and the ECO's design.json and flop comparison |
+| scripts/ | CI, the floorplan, outline and spare check, the clock-tree report, the register-name report, the sign-off verdict reader, the whole sign-off with the project's own checks, and the comparison of two builds |
 
 ## Building and testing
 
-    make place          # synthesis, floorplan, scan swap, power grid, placement and scan stitching into build/lishui_acq
-    make gds            # then clock trees, routing, fillers, the final database and the GDS
+    make place          # synthesis, floorplan, scan swap, power grid, placement, spare cells and scan stitching into build/lishui_acq
+    make gds            # then clock trees, routing, fillers, the final database and the GDS with its sha256
     make views          # the hand-off views of the final database (make signoff builds them too)
     make signoff        # the whole sign-off run and the project's own checks, a verdict line each
-    make eco            # the routed ECO stage, off the default chain; ROUTED=8_eco builds the GDS from it
-    make eco-repair EDIT=flow/change.tcl   # a change on the routed block, its cone repaired in every mode and corner; make eco EDIT=... routes it
-    make eco-src        # the antenna enable patch applied to a copy in build/lishui_acq_eco/src, and its design.json
-    make eco-synth      # synthesis of the patched copy, and its flops against the frozen synthesis
-    make eco-layout     # flow/antenna_eco.sh on the frozen routed database, then ECO routing, fillers, GDS and chains
-    make eco-views      # the ECO's hand-off views and pictures, with the changed cells (eco_change.png)
-    make BUILD=build/lishui_acq_eco eco-check-fault   # the ECO's closing check must fail with clk_core at 900 ps
     make pictures       # the routed block's cells by unit and its clk_core tree (make signoff draws them too)
     make check-floorplan
+    make outline-fault  # the floorplan check must reject a core one column wider
+    make gds-xor SECOND=OTHER.gds   # the shapes of the GDS against another stream; make gds-xor-fault must find one added rectangle
+    bash scripts/repro_compare.sh BUILD_A BUILD_B   # two builds of one commit: netlist, DEF and GDS byte for byte, and the shapes
+    make eco            # the routed ECO stage with whole-block repair, off the default chain; ROUTED=8_eco builds the GDS from it
+    make eco-repair EDIT=flow/change.tcl   # a change on the routed block, its cone repaired in every mode and corner; make eco EDIT=... routes it
+    make eco-check-fault                   # the ECO's closing check must fail with clk_core at 900 ps
     bash .ci/run        # the CI checks; the last line is 'N passed, N failed'
 
 `bash .ci/run` is the test command.
-It runs `signoff run signoff/lishui_acq.toml --only lock,design,bench,coverage,mutants`, the model checks, the sign-off verdict reader on its seven cases, the capture and reset simulations, the flow through placement with its scan chains, `signoff run --early` on the placed database, the floorplan and scan check, and the scan shift simulation on the placed netlist with its rejected broken chain.
-`make signoff` runs `signoff run` whole and then the scan shift simulation on the routed netlist, the reset simulation, the capture simulation, the clock-tree report and the floorplan check on the routed database (scripts/signoff.sh), first for release 1.3 (signoff/lishui_acq.toml) and then for the antenna enable ECO (signoff/lishui_acq_eco.toml).
+It runs `signoff run signoff/lishui_acq.toml --only lock,design,bench,coverage,mutants`, the model checks, the sign-off verdict reader on its seven cases, the capture and reset simulations, the flow through placement with its scan chains and spare cells, `signoff run --early` on the placed database, the floorplan, outline, spare and scan check with its two rejected floorplans (a core one column wider, and flops not yet swapped for scan flops), and the scan shift simulation on the placed netlist with its rejected broken chain.
+`make signoff` runs `signoff run` whole and then the scan shift simulation on the routed netlist, the reset simulation, the capture simulation, the clock-tree report, the floorplan check on the routed database and the GDS shape check's fault case (scripts/signoff.sh).
 Each stage is redone when the content of its inputs changes.
-
-The antenna enable change is built as an ECO of release 1.3, which stays in build/lishui_acq.
-make applies eco/antenna_enable.patch to a copy of rtl/, tb/, model/, tests/ and design.json in build/lishui_acq_eco/src, writes a design.json that points into the copy (scripts/eco_design.py), and synthesizes the copy with the frozen settings.
-The layout starts from build/lishui_acq/8_route.odb, and the stages after flow/antenna_eco.sh are the frozen ones, run by a recursive make with `BUILD=build/lishui_acq_eco ROUTED=8_eco`.
-That make refuses synthesis of rtl/ and every stage from floorplan to routing in the ECO folder.
-`make eco-synth` also compares the flops of both syntheses by name (build/lishui_acq_eco/flops.txt) and fails if a frozen register is missing.
-The current patch adds exactly the 16 mask flops (`u_regs.config_registers`, `u_regs.config_pending`, `u_fold_ctrl.active` and `u_fold_ctrl.config_process`, bits 339 to 342).
-Note that Yosys also gives `u_cophase.current[0][11]` to `u_cophase.current[3][11]` another suffix (`$_SDFF_PN0_` in place of `$_SDFF_PP0_`), because the mask changes the logic in front of them, and the frozen layout keeps their old instance names.
-The ECO's configuration includes the same limits and tables (signoff/lishui_acq.common.toml) and keeps release 1.3's pins, pin order and outline in its [frozen] table.
-runs/signoff.csv holds the figures of both configurations from run 27, which the record check compares with.
-CI builds the patched copy and runs `signoff run signoff/lishui_acq_eco.toml --only design,bench`, which takes about a minute.
-`bash .ci/run` on fresh clones of commit `e13c125` (run 24's commit, beside run 24) and of `135e3de` (its records) gave 13 passed, 0 failed each, in about 24 minutes, with an empty HOME.
-`bash .ci/run` on a fresh clone of commit `0518f06` (run 27's records, whose flow is that of `ac6e761`) gave 14 passed, 0 failed in about 22 minutes, with an empty HOME.
 `python3 scripts/register_names.py NETLIST.v` lists the RTL registers without a flip-flop of the same name, and the other way round.
+
+## Earlier releases
+
+Release 1.3 and release 1.4 are rebuilt from their tags.
+At tag v1.4, one `make signoff THREADS=8` builds and signs off release 1.3 in build/lishui_acq and its antenna enable ECO, release 1.4, in build/lishui_acq_eco, as run 27 did.
+At tag v1.3, `make signoff THREADS=8` builds and signs off release 1.3 alone.
+Neither tag has the repeatable synthesis of release 1.5, so a rebuild gives an equivalent layout, not the same bytes (run record "A build that every clone repeats").
+The ECO that made release 1.4 (its patch, edit, repair and wire scripts, its sign-off configuration, its make targets and its CI step) is retired from main. Its note (Lishui-ACQ antenna enable ECO), its run record and runs/eco_change.png stay as records of release 1.4, and the parts that a later change on a routed database reuses stay as general stages (`make eco`, `make eco-repair`, the closing check `make eco-check` and its fault case).
