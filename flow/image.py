@@ -1,5 +1,7 @@
 # Picture of the block: klayout -zz -rd layout=DEF -rd png=PNG [-rd routed=1] -r flow/image.py
 import os
+import re
+
 import pya
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
@@ -34,6 +36,44 @@ for layer in view.each_layer():
         layer.dither_pattern = 1
     else:
         layer.visible = False
+
+# spare clusters
+# A cluster spans a few um, so its box is drawn 2 um wider on every side to show at this size. The view holds
+# the cell masters as empty ghost cells, so the boxes are taken from the DEF components and the LEF sizes.
+sizes = {}
+for name in lefs:
+    with open(os.path.join(platform, name)) as lef:
+        for macro, width, height in re.findall(r"^MACRO (\S+)\s.*?^\s*SIZE (\S+) BY (\S+)", lef.read(), re.M | re.S):
+            sizes[macro] = (float(width), float(height))
+
+clusters = {}
+with open(layout) as lines:
+    for line in lines:
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            dbu = float(line.split()[3])
+        if line.startswith("END COMPONENTS"):
+            break
+        match = re.match(r"\s*- spare_cell_(\d+)_\S+ (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", line)
+        if match:
+            cluster, master, x, y, orientation = match.groups()
+            width, height = sizes[master]
+            if orientation in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            x, y = int(x) / dbu, int(y) / dbu
+            clusters[cluster] = clusters.get(cluster, pya.DBox()) + pya.DBox(x, y, x + width, y + height)
+
+# marker layer, numbered clear of the LEF layers
+design = view.cellview(0).layout()
+top = view.cellview(0).cell
+spares = design.layer(pya.LayerInfo(1000, 0))
+for box in clusters.values():
+    top.shapes(spares).insert(box.enlarged(2.0, 2.0))
+marker = pya.LayerPropertiesNode()
+marker.source = "1000/0"
+marker.frame_color = 0x00ffff
+marker.dither_pattern = 1
+marker.width = 3
+view.insert_layer(view.end_layers(), marker)
 
 view.zoom_fit()
 view.save_image(png, 960, 620)

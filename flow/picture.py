@@ -120,6 +120,7 @@ UNITS = [
     ("controllers and resets", 0x303030, lambda unit: unit.startswith(("u_occ_", "u_bus_clock_mux"))
      or unit.endswith("_reset")),
     ("clock and scan trees", 0xa8a8a8, lambda unit: unit == "tree"),
+    ("spare cells", 0x000000, lambda unit: unit.startswith("spare_cell_")),
     ("not reached", 0xd8d8d8, lambda unit: True),
 ]
 
@@ -143,11 +144,14 @@ def draw_units():
     counts = [0] * len(UNITS)
     squares = {}
     centres = {}
+    clusters = {}
     for _, name, unit, *box in cells:
         x0, y0, x1, y1 = [float(value) for value in box]
         index = next(index for index, (_, _, match) in enumerate(UNITS) if match(unit))
         groups[index].insert(pya.DBox(x0, y0, x1, y1))
         counts[index] += 1
+        if unit.startswith("spare_cell_"):
+            clusters[unit] = clusters.get(unit, pya.DBox()) + pya.DBox(x0, y0, x1, y1)
         if unit in NAMES:
             square = (unit, int((x0 + x1) / 20), int((y0 + y1) / 20))
             squares[square] = squares.get(square, 0) + 1
@@ -195,6 +199,13 @@ def draw_units():
         text(words, label, x, y, size, align="centre")
         keep_out.append(tag)
 
+    # spare clusters
+    # A cluster is a few um across, so its frame stands 2 um clear of its cells to show at this size.
+    frames = layer(0x000000, width=2)
+    for box in clusters.values():
+        box = box.enlarged(2.0, 2.0)
+        outline(frames, (box.left, box.bottom, box.right, box.top))
+
     # ports
     sides = {}
     for _, group, name, x, y in pins:
@@ -217,7 +228,14 @@ def draw_units():
     text(words, "clk_core, scan", test_x + 4, die[3] + 8, 4.2)
 
     entries = []
+    def spare_key(x, y, size):
+        marker(frames, "square", x, y, size * 0.4)
+        outline(frames, (x - size / 2, y - size / 2, x + size / 2, y + size / 2))
+
     for (label, colour, _), count in zip(UNITS, counts):
+        if label == "spare cells":
+            entries.append((spare_key, f"{label} ({count:,} in {len(clusters)} clusters)"))
+            continue
         shapes = layer(colour)
         entries.append((lambda x, y, size, shapes=shapes: marker(shapes, "square", x, y, size), f"{label} ({count:,})"))
     words = layer(TEXT)

@@ -33,8 +33,11 @@ foreach inst $cells {
     puts $out "macro\t$name\t[[$inst getMaster] getName]\t[join $box \t]"
     continue
   }
+  # Spare cells are listed by cluster, whatever unit the walk gave them through the scan chains.
   set id [$inst getId]
-  if {[dict exists $unit $id]} {
+  if {[regexp {^(spare_cell_[0-9]+)_} $name -> cluster]} {
+    set cell_unit $cluster
+  } elseif {[dict exists $unit $id]} {
     set cell_unit [dict get $unit $id]
   } else {
     set cell_unit none
