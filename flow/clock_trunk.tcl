@@ -153,11 +153,36 @@ set clock_nets {}
 # controllers beside their pins
 # Placement draws the port buffers and controllers together toward clk_scan, up to 160 um from their own pins.
 # They go back beside their pins, since every micron of wire ahead of the tree counts against insertion.
+# A pin above a macro column has its controller moved to the nearer side of the column. Legalization would
+# otherwise push the cells off the macro to both sides, 22 um apart (run 29: 30 ps more clk_core insertion).
+proc clear_of_macros {x} {
+  set halo [ord::microns_to_dbu 2.16]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set low [expr {[$box xMin] - $halo - 4000}]
+      set high [expr {[$box xMax] + $halo}]
+      if {$x > $low && $x < $high} {
+        set x [expr {$x - $low < $high - $x ? $low : $high}]
+        set moved 1
+      }
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  return $x
+}
+
 proc move_beside_pin {port prefix} {
   set block [ord::get_db_block]
   set pin_box [[$block findBTerm $port] getBBox]
   set core [$block getCoreArea]
-  set x [expr {max([$core xMin], min([$core xMax] - 4000, [$pin_box xMin]))}]
+  set x [expr {max([$core xMin], min([$core xMax] - 4000, [clear_of_macros [$pin_box xMin]]))}]
   set y [expr {max([$core yMin], min([$core yMax] - 1000, [$pin_box yMin]))}]
   foreach pin [[[$block findBTerm $port] getNet] getITerms] {
     [$pin getInst] setLocation $x $y
