@@ -1,5 +1,13 @@
-Lishui-ACQ release 1.4
-======================
+Lishui-ACQ releases
+===================
+
+Release 1.5
+-----------
+
+@@RELEASE15@@
+
+Release 1.4
+-----------
 
 Release 1.4 is release 1.3 with the per-antenna enable mask (Lishui-ACQ antenna enable change), made as an ECO on release 1.3's routed database (Lishui-ACQ antenna enable ECO).
 Its layout is that of run 27, one ``make signoff THREADS=8 RECORD=1`` of commit ``ac6e761`` from a clean clone, with the locked limits beside it and an empty HOME, which built release 1.3 and then the ECO on that routed database (run record "Antenna enable ECO runs", section Run 27).
@@ -11,7 +19,7 @@ Every project check passed on both databases (``12 passed, 0 failed``).
 The ECO was first made and signed off on a copy of run 24's build (run 24e, with stages rerun by hand after fixes, and no locked limits beside its worktree). Run 27 repeats it from a clean checkout with nothing done by hand. Its release 1.3 is equivalent to run 24's but not the same layout, since synthesis writes the same netlist in another order on another clone; the LEF abstract is the same.
 
 Changes since release 1.3
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - ``CTRL[7:4]`` is ``ANTENNA_ENABLE``, reset 1111, taken at a fold boundary with the rest of the configuration. A disabled antenna is never ``strongest``, its weight is 0, and it adds nothing to the combined response (interface description, section Antenna enable).
 - ``ID`` reads 0x41435102, revision 2 of the register interface. Software written for release 1.3 must write ``CTRL`` as 0x000000F1 to keep all four antennas.
@@ -19,7 +27,7 @@ Changes since release 1.3
 - The Liberty timing models, netlists, SPEF and SDC are written again from the ECO's database. The LEF abstract is unchanged.
 
 Check verdicts
---------------
+~~~~~~~~~~~~~~
 
 =============================  =================================  =====================================================
 check                          release 1.3 (run 27)               release 1.4 (run 27e)
@@ -61,7 +69,7 @@ structure                      pass                               pass
 =============================  =================================  =====================================================
 
 Project checks
---------------
+~~~~~~~~~~~~~~
 
 =============================  ==============================  ==============================
 check                          release 1.3 (run 27)            release 1.4 (run 27e)
@@ -75,9 +83,9 @@ ECO closing check              not applicable                  pass, six session
 =============================  ==============================  ==============================
 
 Views of release 1.4
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
-``make eco-views`` builds the views of the ECO's database into ``build/lishui_acq_eco/views/`` under the same names as release 1.3's, and ``make signoff`` builds both sets.
+At tag v1.4, where the ECO's targets still are, ``make eco-views`` builds the views of the ECO's database into ``build/lishui_acq_eco/views/`` under the same names as release 1.3's, and ``make signoff`` builds both sets.
 The ECO's scan chain description is ``build/lishui_acq_eco/chains.txt`` and its layout ``build/lishui_acq_eco/final.gds``.
 Each of its timing models passed the comparison with the block's own timing.
 

@@ -37,6 +37,22 @@ foreach clock_port {clk_core clk_adc hclk clk_scan} {
 # lets them settle across the band edges.
 source flow/units.tcl
 set unit [cell_units [ord::get_db_block]]
+
+# Port buffers stay out of the bands. Guided with the unit behind them, the result port's res_valid buffer
+# ended 62 um from its pin, and the timing model's clock-to-output then read 10 ps off the block's (run 30).
+set port_buffers [dict create]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      dict set port_buffers [$inst getId] [list $inst $bterm]
+    }
+  }
+}
 set band_of [dict create]
 foreach region [[ord::get_db_block] getRegions] {
   set group [odb::dbGroup_create $region [$region getName]]
@@ -46,7 +62,7 @@ foreach region [[ord::get_db_block] getRegions] {
 }
 foreach inst [[ord::get_db_block] getInsts] {
   set id [$inst getId]
-  if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}} {
+  if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER} || [dict exists $port_buffers $id]} {
     continue
   }
   if {[dict exists $unit $id] && [dict exists $band_of [dict get $unit $id]]} {
@@ -81,6 +97,18 @@ foreach region [[ord::get_db_block] getRegions] {
     odb::dbGroup_destroy $group
   }
   odb::dbRegion_destroy $region
+}
+
+# The rough placement pulls the port buffers towards their units too, so they go back beside their pins.
+set core [[ord::get_db_block] getCoreArea]
+dict for {id buffer} $port_buffers {
+  lassign $buffer inst bterm
+  set pin [$bterm getBBox]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x [expr {max([$core xMin], min([$core xMax] - $width, ([$pin xMin] + [$pin xMax]) / 2 - $width / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - $height, ([$pin yMin] + [$pin yMax]) / 2 - $height / 2))}]
+  $inst setLocation $x $y
 }
 
 # global placement
