@@ -187,24 +187,24 @@ B1 to B5 are its findings, and the last column names the check or run that cover
      - Spare flops added as plain cells would have no clock leaf and no place on a chain. The clock-tree, stitching and floorplan scripts find registers by their clock and scan pins, so a spare flop with a tied clock would be left out of the tree, fail the floorplan check's scan verdict as a flop with SE off ``scan_en``, and leave a later change to rewire a clock on a frozen tree.
      - medium
      - Each spare flop is the flow's scan flop with its clock pin on the ungated clock net of its domain and SE on ``scan_en`` before the tree is built, and only D tied. The stitcher puts it on a chain of its domain and the tree gives it a leaf. Spare flops are fixed but not dont_touch, since the tree builder stops on a dont_touch flop (specification, section Spare cells).
-     - RUN29_B1
+     - Run 29: all 92 spare flops on the chains of their domains (16 chains, scan shift of the routed netlist passed), on 45 leaves of their domains' trees, 58 of them shared with design registers; the floorplan check's scan and chain verdicts passed on the placed and final databases. Sign-off's equivalence and RTL checks passed with them in.
    * - B2
      - The floorplan sized the core from the content. The mask logic alone (about 30 um2) would likely widen the core by one 0.432 um column, which moves every east and north pin and breaks the LEF abstract that chip integration planned around.
      - high
      - Die and core are fixed at release 1.3's figures, and the floorplan reports the utilization that follows. The floorplan check compares outline, pins and pin order with a table written from release 1.3's routed database by ``scripts/outline_table.tcl``.
-     - RUN29_B2
+     - CI step ``floorplan_check_rejects_wider_core`` (``make outline-fault``): the check fails a core one column wider on its outline and pins. Run 29's final database passed the outline, pin and pin order verdicts.
    * - B3
      - ``global_connect`` skips a dont_touch cell, and the project's own odb loops stop on one. Spares made dont_touch before their supplies are connected would keep floating supply pins, which only LVS would show.
      - medium
      - The spare script ties the inputs, runs ``global_connect`` and only then sets dont_touch. The floorplan check finds every spare supply pin on VDD or VSS.
-     - RUN29_B3
+     - The floorplan check's ``spare_cells`` verdict (every spare supply pin on VDD or VSS, gates and ties fixed and dont_touch) passed on run 29's placed and final databases, and sign-off's LVS and power grid passed.
    * - B4
      - Release 1.4 routed at 55.81% of the core, and the specification allows 56.3%. That leaves about 270 um2 for the mask logic and the spares together; a generous spare mix of a few percent of the cell area would push routed utilization over the limit.
      - medium
      - The specification derives the spare area from the margin (at most 240 um2 once the mask takes about 30 um2) and gives the spares 104.0 um2. The floorplan check bounds utilization at 56.3% on the final database.
-     - RUN29_B4
+     - Run 29 routed at 55.87% with the spares and the mask in, under 56.3% (floorplan check on the final database).
    * - B5
      - The GDS stream-out writes time stamps into every library and structure, so two identical layouts differ in their bytes, and a rebuild cannot be compared with the release by checksum.
      - low
      - The released GDS is written again without time stamps and its sha256 is given in the release note. ``flow/gds_xor.drc`` compares the shapes of two streams, with a fault case of one added rectangle.
-     - RUN29_B5
+     - ``make gds`` writes ``final.gds`` without stamps and ``final.gds.sha256``; runs 29 and 29b, two clones, gave the same checksum and no XOR difference (run record "A build that every clone repeats"). ``make gds-xor-fault`` finds the one added rectangle, in ``make signoff``'s project checks.

@@ -170,10 +170,23 @@ Release 1.4
 
 Release 1.4 is run 27's antenna enable ECO, built by one ``make signoff`` on the same run's release 1.3 routed database (Lishui-ACQ antenna enable ECO).
 Its outline, pin map, supplies and bump feed points are release 1.3's. Sign-off's frozen check compared its pins, pin order and outline with that release 1.3 database, and its LEF abstract is byte for byte the same as run 24's and run 27's release 1.3 abstract.
-``make eco-views`` writes its views under the same names into ``build/lishui_acq_eco/``, and the chip must take the timing models, netlists, SPEF and constraints from there, since 416 cells were added and 11 removed.
+At tag v1.4, ``make eco-views`` writes its views under the same names into ``build/lishui_acq_eco/``, and the chip must take the timing models, netlists, SPEF and constraints from there, since 416 cells were added and 11 removed.
 Each of its four timing models passed the comparison with the block's own timing.
 Its scan chain description is ``build/lishui_acq_eco/chains.txt``. Chains 4, 5, 6, 7 and 15 are 982, 978, 976, 976 and 591 flops long, and every other chain is unchanged.
 Software tells the two releases apart by ``ID`` (0x41435101 for release 1.3, 0x41435102 for release 1.4), and must write ``CTRL`` as 0x000000F1 on release 1.4 to keep all four antennas.
+
+Release 1.5
+-----------
+
+Release 1.5 is rebuilt from its RTL for new base layers, with release 1.4's function (the antenna enable is now in the RTL) and 872 spare cells for metal-only changes (specification, section Spare cells).
+Nothing changes at the pins.
+The floorplan keeps release 1.3's die and core as fixed figures, and the floorplan check compares the outline, every pin's layer and shape, and the pin order on each edge with a table written from release 1.3's routed database; it passed on the final databases of runs 29 and 30.
+The LEF abstract differs from release 1.3's in one figure only: its cover of the implant and threshold layers starts at y = 2.053 um instead of 1.561 um, because the lowest cell sits elsewhere. Every pin, the size and the routing-layer cover are unchanged.
+The supplies and the bump feed points are unchanged.
+The timing models, netlists, SPEF, constraints and the scan chain description must all be taken again from release 1.5's build, since the netlist is new.
+The spare flops are on the scan chains of their domains, so the chain lengths change (``build/lishui_acq/chains.txt``).
+``ID`` reads 0x41435102 as in release 1.4 (interface description, section AHB-Lite registers).
+The GDS is written without time stamps, and its sha256 is given in the release note, so that a rebuild can be compared with it byte for byte.
 
 Open items
 ----------

@@ -143,3 +143,7 @@ Not run on these placements: the clock tree, routing, the shift and capture mode
 The global route of the figures skips pin access, so its figures compare placements with each other but not with the routing stage.
 The units picture of run 28c was drawn from its placed database outside ``make pictures``, which takes the finished database.
 The same drawing failed for run 28a, where the ingest band is too narrow to hold its name tag.
+
+Through the whole flow, two effects of the new bands showed only after routing, and both are fixed in the stages that caused them (run record "Whole sign-off runs", section Release 1.5).
+The fold 3 column now stands under the clk_core pin, and legalization split the clock controller that the tree stage puts beside the pin, which cost 30 ps of insertion in run 29.
+The rough banded pass also took the port buffers along with their units, and ``res_valid``'s buffer stayed 62 um from its pin in run 30, where the timing model's clock-to-output came out 10 ps off the block's.

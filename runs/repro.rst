@@ -44,3 +44,19 @@ Clones of the fixed flow
 
 Two fresh clones of the fixed synthesis (commit ``b53f286``, at ``det/x`` and ``det/yy_other_path``), built with ``make cts THREADS=3``, gave byte-identical ``synth.v``, floorplan, scan, grid, placed and clock-tree databases.
 Their routing was stopped by the kernel's out-of-memory killer while other routing jobs ran beside them, so they did not reach the GDS.
+
+Two clones of release 1.5's first build
+---------------------------------------
+
+Run 29 (``make signoff THREADS=7 RECORD=1`` at ``/var/cache/lishui_acq/run29/src``) and run 29b (``make gds THREADS=7`` at ``/var/cache/lishui_acq/run29b_second_clone/src``) are fresh clones of commit ``b4d243b``, started together.
+Every database up to the clock tree was byte for byte the same in both, and ``scripts/repro_compare.sh`` passed on their build folders::
+
+    PASS synth.v: sha256 dced024180e80993c28b872b3874b36cb44a5f310aec1c56b0d208c159293d0a
+    PASS final.def: sha256 ac6e54038c7fb0282f1b96f1dcffa59b5790fef47778ecb35087f40686d2f206
+    PASS final.gds: sha256 3cd9808f2d6bf6240e203790fb0c712840caf3b26e7388919df28afbddb6da80
+    PASS gds xor: xor PASS: 0 differences over 43 layers
+    4 passed, 0 failed
+
+The global-routing database ``8_grt.odb`` was the only file of the two builds that differed, by 56 bytes in 98.9 MB, while the DEF, the Verilog and the routing guides written from it were the same, and so were the routed and final databases that follow it.
+The 56 bytes are four times the 14 characters by which the two clone paths differ, but the cause was not traced.
+Run 29's GDS is not a release, because its clock tree missed the insertion limit (run record "Whole sign-off runs", section Release 1.5).

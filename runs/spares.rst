@@ -56,6 +56,26 @@ The early sign-off of the placed database passed its five groups (lock, placemen
     FAIL pins           276 signal pins against 276 kept, moved or missing: clk_core clk_scan {haddr[0]} {haddr[1]} {haddr[2]} {haddr[3]}, added:
 
 The check also passed on the database after global routing and its repair (``8_grt.odb``).
-Detailed routing was still running when this record was written, so there is no DRC count, final database or routed check yet.
-Not run here: sign-off, CI as a whole, and the antenna enable mask's RTL, which lands separately.
-With the mask's 30 um2 or so, routing should end near 55.9%, under the 56.3% limit, but that is not measured yet.
+That build's detailed routing was stopped before it ended, so it has no DRC count or routed check; the release 1.5 builds below have them.
+Not run on that build: sign-off and CI as a whole.
+
+On the measured bands (run 29)
+------------------------------
+
+With the bands of release 1.5 (run record "Placement", section "Band widths from the measured units") the four rows of clusters left a logic cell 42.7 um from the nearest cluster, over the check's 40 um, on an integration placement at four threads with the RTL's mask.
+The grid now has five rows, which makes 39 clusters and 872 cells (104.0 um2), and an integration placement of what became commit ``b4d243b`` passed at 37.9 um (eight threads).
+Run 29 built that commit through routing, and the floorplan check on its final database gave::
+
+    PASS utilization    55.87% of 55211 um2, accepted from 55.7% to 56.3%
+    PASS chains         15237 of 15237 scan flops on 16 chains, lengths 981 981 982 981 982 981 982 981 981 982 981 982 981 982 902 595
+    PASS spare_counts   872 spares in 39 clusters, 104.0 um2
+    PASS spare_cells    0 faults
+    PASS spare_reach    gates 38.1 um (at most 40), flop_clk_core 36.4 um (at most 40), flop_clk_adc 66.5 um (at most 90), flop_hclk 95.4 um (at most 125)
+
+What each stage did to the spares, read from run 29's final database:
+
+- Placement made them after global placement, tied their inputs, connected the supplies and fixed them. All 780 gates and ties are still dont_touch at the end.
+- Stitching put the 92 spare flops on the chains of their domains, and the scan shift simulation of the routed netlist passed on all 16 chains.
+- The clock tree gave them 45 leaves. 58 of them share a leaf with design registers.
+- Hold repair in shift put a buffer in front of the SI pin of 4 spare flops, as it does for other flops.
+- Sign-off's equivalence and RTL checks passed with the spare flops in and no entry for them, and so did LVS, the power grid and DRC.
