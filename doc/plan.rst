@@ -535,7 +535,9 @@ The floorplan check measures the Manhattan distance from every placed logic cell
 Half a column pitch and half a row pitch of the grid give about 35 um at most in the widest band, and the check bounds gates and ``clk_core`` flops at 40 um. With four rows of clusters the longest distance was 42.7 um on these bands, so the grid has five.
 The other two domains reach further, because their flops stay where the plan puts them while placement spreads the domain's registers.
 The FIFO's write side spills from the ingest band into band 0-1, and the configuration registers spread over the middle of the north half, next to the logic that reads them.
-At 2.0 ns (``clk_adc``) and 5.0 ns (``hclk``) such a wire costs little, so the check bounds these at 90 and 125 um.
+The first stage of the ``clk_adc`` core reset's synchronizer is placed near the core reset pin in the north middle, 112 um from the ingest band's clusters in run 31, while the rest of the domain stays within about 70 um.
+At 2.0 ns (``clk_adc``) and 5.0 ns (``hclk``) such a wire costs little, so the check bounds both at 125 um.
+The first bound for ``clk_adc``, 90 um, came from one placement (81.3 um) and failed on CI's placement and run 31's, both on that synchronizer.
 The figures below are those of the placed database.
 
 ===============  ============  ==========

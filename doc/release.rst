@@ -4,7 +4,27 @@ Lishui-ACQ releases
 Release 1.5
 -----------
 
-@@RELEASE15@@
+Release 1.5 rebuilds the block from its RTL for new base layers, with release 1.4's function, and carries what the next metal-only change will need.
+It is built by one ``make signoff`` from a clean checkout, with no ECO stage.
+
+**Release 1.5 is not yet signed off.** RELEASE15_STATUS
+
+Changes since release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The antenna enable is in the RTL, model, testbench and cases, written as the RTL would have been with the mask from the start: a disabled antenna's lags are zeroed as they are registered, the search for the strongest antenna starts at the lowest enabled one, and a disabled antenna's weight is cleared after each iteration. Every other register keeps its name.
+- ``ID`` reads 0x41435102, as in release 1.4, since the registers are the same. Software cannot tell release 1.5 from release 1.4 and has no need to (interface description, section AHB-Lite registers).
+- 872 spare cells in 39 clusters (104.0 um2): inverters, NAND2, NOR2, AOI22, OAI22, AO22 as the library's mux, XOR2, two buffers, a hold buffer, tie cells and scan flops of clk_core, clk_adc and hclk, on the chains and clock trees of their domains (specification, section Spare cells).
+- Die, core, pins and pin order are release 1.3's, now fixed figures held by the floorplan check.
+- The logic bands are sized from the measured area of their units, with the port buffers and the clock controllers kept beside their pins.
+- Synthesis and the GDS repeat byte for byte from any clone, and the GDS is written without time stamps; its sha256 is below.
+- The timing models, netlists, SPEF, constraints and chain description are new. The LEF abstract's pins and size are unchanged.
+
+GDS checksum
+~~~~~~~~~~~~
+
+RELEASE15_GDS
+
 
 Release 1.4
 -----------

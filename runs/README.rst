@@ -46,6 +46,7 @@ run  commit     columns  stage    WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  
 28a  d48d6bc    12       place    +1.4      0         -16.8                     13,669      88,133
 28b  (tree)     12       place    +18.0     0         -16.0                     13,027      84,748
 28c  9d81370    12       place    +87.1     0         -17.3                     13,019      84,677
+29   b4d243b    12       signoff  +35.7     0         +2.8       0         0    13,771      91,877
 ===  =========  =======  =======  ========  ========  =========  ========  ===  ==========  =======
 
 Each run of the table is described in one run record:
@@ -61,6 +62,9 @@ Whole sign-off runs                                    12 to 18, 20 to 24 and 27
 ECO stage on the routed block                          21e
 Antenna enable ECO runs                                24e, 26 and 27e
 Band widths from the measured units                    28a to 28c
+Whole sign-off runs, section Release 1.5               29 to 31
+A build that every clone repeats                       29b
+Spare cells and the kept outline                       29
 =====================================================  ===============================
 
 Area is that of the standard cells without taps, except in run 1, where it is the synthesis report's area with the macros.
@@ -84,3 +88,6 @@ Run 21e is that stage on run 21's routed block, with the fillers and GDS built f
 Run 24e is the antenna enable ECO on a copy of run 24's build, signed off as lishui_acq-eco, and is described in the run record "Antenna enable ECO runs". Its table row gives the ECO's own sign-off.
 Run 26 rebuilt release 1.3 and the ECO from a fresh clone whose commit moved while it ran, and stopped before its sign-off began; it has no row.
 Run 27 is one ``make signoff THREADS=8 RECORD=1`` of commit ac6e761 from a fresh clone, with the locked limits beside it and an empty HOME. It built release 1.3 (row 27) and then the ECO on that database (row 27e), and signed off both: each ended SIGNOFF PASS, and all 12 project checks passed (run record "Antenna enable ECO runs", section Run 27).
+Run 29 is one ``make signoff THREADS=7 RECORD=1`` of commit b4d243b from a fresh clone, the first build of release 1.5. It stopped at the timing-model comparison, and its row gives the sign-off that was then run by hand on its final database, which passed every check but the record and the project's clock-tree report. Run 29b built the same commit to GDS from a second clone at another path, and matched it byte for byte.
+RUN30_ROW_NOTE
+

@@ -62,7 +62,7 @@ Not run on that build: sign-off and CI as a whole.
 On the measured bands (run 29)
 ------------------------------
 
-With the bands of release 1.5 (run record "Placement", section "Band widths from the measured units") the four rows of clusters left a logic cell 42.7 um from the nearest cluster, over the check's 40 um, on an integration placement at four threads with the RTL's mask.
+With the bands of release 1.5 (run record "Placed timing at the slow corner", section "Band widths from the measured units (runs 28a to 28c)") the four rows of clusters left a logic cell 42.7 um from the nearest cluster, over the check's 40 um, on an integration placement at four threads with the RTL's mask.
 The grid now has five rows, which makes 39 clusters and 872 cells (104.0 um2), and an integration placement of what became commit ``b4d243b`` passed at 37.9 um (eight threads).
 Run 29 built that commit through routing, and the floorplan check on its final database gave::
 

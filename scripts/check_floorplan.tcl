@@ -470,9 +470,9 @@ verdict spare_cells [expr {[llength $spare_faults] == 0}] "[llength $spare_fault
 # Manhattan distance from every placed logic cell to the centre of the nearest cluster that holds the kind, and
 # for spare flops from every register of their domain. Gates and clk_core flops are bound by the cluster grid.
 # clk_adc flops stand only in the ingest band and hclk flops only at the register file, while placement spreads
-# the FIFO's write side into band 0-1 and the configuration registers over the north middle (about 81 and 116 um
-# at placement).
-set reach_bounds {gates 40 flop_clk_core 40 flop_clk_adc 90 flop_hclk 125}
+# the configuration registers over the north middle (about 116 um at placement) and puts the first stage of the
+# clk_adc core reset's synchronizer near the north reset pin (112 um in runs 31 and CI, 66 um in run 29).
+set reach_bounds {gates 40 flop_clk_core 40 flop_clk_adc 125 flop_hclk 125}
 set centres [dict create]
 dict for {cluster members} $clusters {
   set kinds [lsort -unique [lmap member $members {lindex $member 0}]]

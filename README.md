@@ -4,25 +4,29 @@ Lishui-ACQ is the four-antenna preamble acquisition and co-phasing block of a UW
 It folds sixteen preamble symbols per antenna from the 998.4 MS/s ADC streams, correlates each fold with the configured length-127 ternary code, estimates a unit co-phasing weight per antenna, and reports the first path of the combined channel response on a 48-bit valid/ready port, one result per 16.3 us fold.
 It is built flat as `lishui_acq` in ASAP7 at 1.000 GHz, with ten SRAM macros, and signed off in three modes (func, shift, capture).
 
-![routed block of release 1.4 (run 27e): signal wires on M2 to M7 over the cells, supply straps left out](runs/route.png)
+![routed block of release 1.5's run 30: signal wires on M2 to M7 over the cells, spare-cell clusters in cyan, supply straps left out](runs/route.png)
 
-The routed block of release 1.4, run 27's ECO database (runs/route.png, supply straps left out): from west to east the ingest band, fold 0, the band of antennas 0 and 1, folds 1 and 2 back to back, the band of antennas 2 and 3, fold 3, the estimator band, the channel-response column and the output band. M6 (purple) carries the bands' traffic over the macro columns. runs/units.png colours release 1.3's cells by unit, runs/clock_tree.png draws its clk_core tree by stage (both are byte for byte the same from runs 24 and 27), and runs/eco_change.png marks the cells that the ECO added.
+The routed block of run 30, a build of release 1.5 (runs/route.png, supply straps left out): from west to east the ingest band, fold 0, the band of antennas 0 and 1, folds 1 and 2 back to back, the band of antennas 2 and 3, fold 3, the estimator band, the band of the correlator sequencer and the detector, the channel-response column and the output band. The cyan boxes are the 39 spare-cell clusters. runs/units.png colours the same database's cells by unit with the spare clusters marked, runs/clock_tree.png draws its clk_core tree by stage, and runs/eco_change.png marks the cells that release 1.4's ECO added.
 
 ## Status
 
-**Release 1.4 and release 1.3 are signed off in one clean run.** Run 27 is one `make signoff THREADS=8 RECORD=1` of commit `ac6e761` from a fresh clone, with the locked limits beside it and an empty HOME (run record "Antenna enable ECO runs", section Run 27).
-It built release 1.3, then the antenna enable ECO on that routed database, and signed off both:
-`SIGNOFF PASS lishui_acq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` and `SIGNOFF PASS lishui_acq-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`, each in func, shift and capture.
-Every project check passed on both databases (`12 passed, 0 failed`): scan shift through all 16 chains, the reset and capture simulations, the clock-tree report and the routed floorplan.
-The whole run took 3 h 31 min on eight threads, with nothing mended or rerun by hand.
+**Release 1.4 is the signed-off release. Release 1.5 is built, and its sign-off is not finished.**
 
-Release 1.4 (release note Lishui-ACQ release 1.4) is release 1.3 with the per-antenna enable mask (`CTRL[7:4]`, `ID` revision 2), made as an ECO on release 1.3's routed database (Lishui-ACQ antenna enable ECO): 16 registers, 358 gates and 42 buffers added, 11 buffers and inverters removed, no old cell moved, and release 1.3's pins, pin order, outline and LEF abstract kept.
-It is built at full size from a clean checkout to GDS and the hand-off views by `make signoff`: synthesis that keeps every register's RTL name, scan chains stitched by placement, a scan-enable tree, designed clock trees, test-mode hold repair, routing, fillers, GDS, views and pictures, then the ECO script on the routed database, its repair, routing, closing check, fillers, GDS and views, then `signoff run` of both configurations and the project's own checks.
+Release 1.5 (release note Lishui-ACQ releases, section Release 1.5) rebuilds the block from its RTL for new base layers.
+The antenna enable (`CTRL[7:4]`) is now in the RTL, model, testbench and cases, and `ID` stays 0x41435102 because the registers are release 1.4's.
+872 spare cells in 39 clusters (104.0 um2: gates, ties, a hold buffer and scan flops of all three clock domains) are placed for metal-only changes, and the floorplan check counts them on every database.
+The outline, the pins and their order are release 1.3's, held by the floorplan check against a table of release 1.3.
+The logic bands are sized from the measured area of their units, and two fresh clones of one commit give the same synthesized netlist, final DEF and GDS (runs 29 and 29b).
+The antenna-specific ECO of release 1.4 is retired from main; releases 1.3 and 1.4 are rebuilt from their tags (section Earlier releases).
 
-Release 1.3 was first signed off by run 24, a clean `make signoff` of commit `e13c125` (run record "Whole sign-off runs", section Run 24), and the ECO was first made and signed off on a copy of run 24's build (run 24e). Run 27's release 1.3 is equivalent to run 24's but not the same layout, since synthesis writes the same netlist in another order on another clone; its placement pictures and LEF abstract are the same byte for byte, and its routing differs slightly (run record "Whole sign-off runs", section Run 27).
+Three builds of release 1.5 ran in this session (run record "Whole sign-off runs", section Release 1.5):
 
-Figures below come from run 27 (rows 27 and 27e in the table of Runs), and runs/signoff.csv holds them for both configurations.
-Commits after `ac6e761` change only documents and records.
+- Run 29, one `make signoff THREADS=7 RECORD=1` of commit `b4d243b` from a fresh clone, stopped at the timing-model comparison. Sign-off, run by hand on its database, passed every check but the record (it was not recording), and the clock-tree report failed: clk_core insertion reached 435.7 ps at SS against 350 ps, because the fold 3 column now lies under the clk_core pin and legalization split its controller. Fixed in the clock-tree stage (`284b6b2`).
+- Run 30 continued run 29's build from the clock tree with that fix: the clk_core insertion of the func model fell to 300.2 ps, but the model comparison still failed on `res_valid` (10.0 ps at SS, 12.3 ps at FF) and `hrdata[0]` (5.6 ps at FF), since the banded placement had left their port buffers far from their pins. Fixed in placement (`2c7224e`). RUN30_STATUS
+- Run 31, one `make signoff THREADS=7 RECORD=1` of commit `2c7224e` from a fresh clone, was running when this README was written; its placement has every result-port buffer beside its pin.
+
+Release 1.5 is therefore not signed off yet, and the figures table below is still release 1.4's and 1.3's, from run 27 (rows 27 and 27e in the table of Runs).
+`bash .ci/run` passed on commit `284b6b2` (14 passed, 0 failed, with an empty HOME). CI_STATUS
 
 | target | specification | release 1.4 (run 27e) | release 1.3 (run 27) | source |
 |---|---|---|---|---|
@@ -49,35 +53,31 @@ Commits after `ac6e761` change only documents and records.
 
 ## Closed
 
-- The whole sign-off of both configurations from a clean checkout: run 27 (commit `ac6e761`) ended SIGNOFF PASS for release 1.3 and for its antenna enable ECO, with all 12 project checks passing. Run 24 had signed off release 1.3 alone.
-- The rtl check inside a whole sign-off run. It used to send about 400 renamed, merged or dropped registers into a search whose 17 rounds each waited for a free core, and failed after 30 minutes of it in runs 21, 22, 22b, 23, 23b and a measured run on run 23's build. Synthesis now keeps every register's RTL name (flow/synth_canonicalize.tcl), and the check passed in 198 s inside run 24's whole run, with no search (run record "Whole sign-off runs", section The rtl check's search and register names). Its two `tool:` rows are removed.
-- scripts/signoff.sh counts its sign-off line on the verdict word: SIGNOFF PASS passes, and OPEN, PARTIAL, FAIL, ERROR and a missing verdict fail (tests/verdict, in CI).
-- Setup at SS in every mode, and hold at SS, TT and FF in every mode. The SRAM inputs, which need 50 ps of hold, get a second repair after global routing with 25 ps of margin, since routing took up to 14.5 ps from the estimate on those paths (specification, section Repair margins).
-- Data slew: placement splits every net above 48 loads, and slew repair after global routing has 20% of margin.
-- Clock insertion and skew in every domain, mode and corner, with clk_scan's own port buffers (run record "Scan stitching and clock trees", section "Scan clock port and SRAM inputs"); clock-pin slew at TT.
-- DRC and routing: no marker and no router violation.
-- Crossings, with the FIFO's pointers kept as registers of their own and the synchronizer entry naming the Gray pointers only.
-- The hand-off views (LEF, Liberty timing models, netlists, SPEF, SDC) are built by `make views` and by `make signoff`, and each timing model is compared with the block's own timing (chip integration notes, section Views).
-- Routed utilization (55.74%, 55.81% with the ECO) and the die area goal (57,316 um2) pass.
+- Release 1.4 and release 1.3, signed off in one clean run: run 27 (commit `ac6e761`) ended SIGNOFF PASS for both, with all 12 project checks passing. They are rebuilt from tags v1.4 and v1.3.
+- The antenna enable in the RTL: bench 18 of 18 with `antenna_enable` in the default bench, coverage, mutants 28 of 30 (survivors explained in the run record "Function checks and mutants"), the model's 23 checks, and 15,157 flip-flops named as in release 1.4. In run 29's sign-off, equivalence and the RTL comparison passed with every register paired by name and the spare flops in.
+- The kept outline: die 301.536 x 190.080 um and core from 2.160 um are fixed figures, and the floorplan check holds the outline, pins and pin order against release 1.3's table; CI shows it rejecting a core one column wider.
+- Spare cells: 872 in 39 clusters, counted by kind on the placed and final databases, each within 40 um of any logic cell (38.1 um in run 29), their supply pins on VDD and VSS, gates and ties fixed and dont_touch, and the 92 spare flops on the chains and trees of their domains. Run 29's sign-off passed equivalence, RTL comparison, LVS, DRC and the power grid with them, and its routed utilization is 55.87% (at most 56.3%).
+- A build that every clone repeats: synthesis puts Yosys's pass-through buffers in a fixed order, and the GDS is written without time stamps. Runs 29 and 29b, two fresh clones at different paths, gave the same `synth.v`, `final.def` and GDS (sha256 `3cd9808f...`), and no XOR difference (run record "A build that every clone repeats").
+- The bands sized from the measured units, judged at placement against run 27: WNS at SS +87.1 ps against +74.5 ps, 5% less wirelength, the same congestion (run record "Placed timing at the slow corner", section "Band widths from the measured units (runs 28a to 28c)").
+- The whole sign-off line of scripts/signoff.sh counts SIGNOFF PASS only (tests/verdict, in CI).
 - flow/pdn.tcl writes exactly the committed bump feed points.
-
-- The antenna enable (`CTRL[7:4]`, `ID` 0x41435102) as an ECO of release 1.3: its RTL, model, testbench and cases in eco/antenna_enable.patch, the twelve bench runs passing on the patched RTL, the model's 23 checks, and, built by `make signoff` in run 27, the layout change, a closing check of func, shift and capture at SS and FF, the ECO's whole sign-off and its project checks (Lishui-ACQ antenna enable ECO). The ECO keeps release 1.3's pins, pin order, outline and LEF abstract, and lies within the goals that its note derives.
 
 ## Open
 
-- The routed ECO stage (`make eco`) is not in the default chain, since run 24's routed block needs no ECO. On run 21's database it ends with no timing, slew or capacitance miss, and `make gds ROUTED=8_eco` builds the GDS from its result (run record "ECO stage on the routed block", section "Hold margin and closing check on run 21"). Only sign-off's layout and timing checks were run on that result, and they passed.
-- Setup margin fell from +52.8 ps (run 23) to +34.4 ps (run 24) and +37.5 ps (run 27) on the same input path (`res_ready` into `u_detect.spare_data`), and hold at FF from +7.4 to +5.7 and +5.0 ps. All pass. The logic and placement of that path did not change; at the clock-tree stage its capture registers sit on lighter, earlier leaves (4.7 ps of the loss), and the rest was not traced past that stage (run record "Whole sign-off runs", section "Run 27's port path and clock-pin slew").
-- Run 27's release 1.3 has a clock-pin slew at TT of 57.0 ps at `u_corr_seq.done`, against 49.3 ps in run 24 and a limit of 60 ps. It passes. The leaf's placement is unchanged, and its route runs on M2 and M3 with 1,738 ohm to that pin, against 1,459 ohm and 47.0 ps in the ECO's route of the same placement (same record). The ECO reroutes that leaf and the worst pin there is 47.6 ps.
-- The static drop peaks where a clk_core trunk buffer (BUFx24) sits at the first site of a row beside the fold 1 and 2 column (run record "Hand-off views and IR-drop maps", section "IR-drop maps of run 24"). It is within the limit and was left.
-- `make check-sdc` (not in CI) flags the inverters on the fold adders' kept prefix nets in the synthesized netlist, which the floorplan stage removes; it was not changed.
-- A fresh clone's release 1.3 layout is equivalent to run 24's but not the same, because synthesis writes the same netlist in another order on another clone; the ECO then meets a slightly different routed database each time (runs 24e, 26 and 27 in the run record "Antenna enable ECO runs"). Release 1.4's layout is run 27's.
-- The ECO reroutes nets that it did not change (68 in run 27), among them one hclk leaf, two clk_core leaves and three scan-enable leaves, because the passes that clear markers between changed nets rip up the old nets beside them too. Sign-off counts 950 nets rerouted, more than the 790 changed and 68 untouched nets; the rest were not traced.
-- No script checks that the ECO's added cells lie within the change's cone; the edit's and the repair's logs list them, and sign-off's frozen check counts them.
-- The specification's planned size of about 52,000 cells is exceeded (89,695 after synthesis) for the reasons given in the specification, section Size; the locked ceiling of 104,000 holds.
+- Release 1.5's sign-off. Run 29 failed the clock-tree report and run 30 the timing-model comparison, both from the new bands, and both are fixed; run 31, a clean run of the fixed commit `2c7224e`, had not finished when this was written. RUN31_OPEN
+- The channel-response read wires are 47% longer than in run 27 with the new bands (north-south); the cause was not analysed (run record "Placed timing at the slow corner").
+- The global-routing database of two clones differs by 56 bytes while everything written from it agrees; not traced (run record "A build that every clone repeats").
+- The setup loss on `res_ready` into `u_detect.spare_data` since run 23 lies at the clock-tree stage, where its capture registers sit on lighter, earlier leaves (4.7 ps of 15.3 ps); the rest was not traced past that stage, and no flow change was kept (run record "Whole sign-off runs", section "Run 27's port path and clock-pin slew").
+- Run 27's clock-pin slew of 57.0 ps at `u_corr_seq.done` comes from the route of that leaf on M2 and M3 (1,738 ohm to the pin); the global router keeps only clock nets without registers on M4 and up. No bound was added (same record).
+- The general cone-limited ECO repair (`make eco-repair`) matched run 27's repair of the antenna enable exactly, but its routing was stopped by the out-of-memory killer, so the routed result and its closing check were not rerun (run record "Antenna enable in the RTL").
+- flow/image.py draws the cells as empty outlines, because KLayout loads the LEF masters without their layouts; the routed picture shows the wires and the spare clusters only.
+- The static drop peaks where a clk_core trunk buffer sits at the first site of a row (run record "Hand-off views and IR-drop maps"). It is within the limit.
+- `make check-sdc` (not in CI) flags the inverters on the fold adders' kept prefix nets in the synthesized netlist, which the floorplan stage removes.
+- The specification's planned size of about 52,000 cells is exceeded (89,384 after synthesis) for the reasons given in the specification, section Size; the locked ceiling of 104,000 holds.
 
 ## Hand-off views
 
-Release 1.3's paths are under build/lishui_acq/, and release 1.4's, under the same names, under build/lishui_acq_eco/ (`make eco-views`; `make signoff` builds both). The LEF abstract is the same in both. The chip integration notes (Lishui-ACQ chip integration, section Release 1.4) say how the chip uses them.
+Every view is under build/lishui_acq/, and `make signoff` builds them all. `make gds` also writes `final.gds.sha256`. At tag v1.4, release 1.4's views are under the same names in build/lishui_acq_eco/. The chip integration notes (Lishui-ACQ chip integration, section Release 1.5) say what changed for the chip.
 
 | view | make target | path |
 |---|---|---|
