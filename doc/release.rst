@@ -7,7 +7,7 @@ Release 1.5
 Release 1.5 rebuilds the block from its RTL for new base layers, with release 1.4's function, and carries what the next metal-only change will need.
 It is built by one ``make signoff`` from a clean checkout, with no ECO stage.
 
-**Release 1.5 is not yet signed off.** RELEASE15_STATUS
+**Release 1.5 is not yet signed off.** Run 30, the build of commit ``284b6b2``, ended ``SIGNOFF PASS`` with every check of ``scripts/signoff.sh`` passing, but its timing models failed their comparison on the result port, which commit ``2c7224e`` fixes in placement. Run 31, one clean ``make signoff THREADS=7 RECORD=1`` of that commit, was still running when this note was written (run record "Whole sign-off runs", section Release 1.5).
 
 Changes since release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -23,7 +23,7 @@ Changes since release 1.4
 GDS checksum
 ~~~~~~~~~~~~
 
-RELEASE15_GDS
+No release GDS yet. ``make gds`` writes ``final.gds`` without time stamps and its sha256 into ``final.gds.sha256``; run 30's was ``d78e90579355d5bdd1ad70498aa8efa69418180376bc301fe2577b5884906f69``, and runs 29 and 29b, two clones of one commit, gave the same checksum as each other.
 
 
 Release 1.4
