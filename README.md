@@ -26,7 +26,7 @@ Three builds of release 1.5 ran in this session (run record "Whole sign-off runs
 - Run 31, one `make signoff THREADS=7 RECORD=1` of commit `2c7224e` from a fresh clone, was running when this README was written; its placement has the buffers of `res_valid` and `hrdata[0]` beside their pins.
 
 Release 1.5 is therefore not signed off yet, and the figures table below is still release 1.4's and 1.3's, from run 27 (rows 27 and 27e in the table of Runs).
-`bash .ci/run` passed on commit `284b6b2` (14 passed, 0 failed, with an empty HOME). CI_STATUS
+`bash .ci/run` passed on commit `c2da277`, whose flow and checks are this commit's (14 passed, 0 failed, with an empty HOME, in about 25 minutes beside two runs of the flow).
 
 | target | specification | release 1.4 (run 27e) | release 1.3 (run 27) | source |
 |---|---|---|---|---|
