@@ -7,7 +7,7 @@ Release 1.5
 Release 1.5 rebuilds the block from its RTL for new base layers, with release 1.4's function, and carries what the next metal-only change will need.
 It is built by one ``make signoff`` from a clean checkout, with no ECO stage.
 
-**Release 1.5 is not yet signed off.** Run 30, the build of commit ``284b6b2``, ended ``SIGNOFF PASS`` with every check of ``scripts/signoff.sh`` passing, but its timing models failed their comparison on the result port, which commit ``2c7224e`` fixes in placement. Run 31, one clean ``make signoff THREADS=7 RECORD=1`` of that commit, was still running when this note was written (run record "Whole sign-off runs", section Release 1.5).
+**Release 1.5 is not yet signed off.** Run 30, the build of commit ``284b6b2``, ended ``SIGNOFF PASS`` with every check of ``scripts/signoff.sh`` passing, but its timing models failed their comparison on the result port, which commit ``2c7224e`` fixes in placement. Run 31, one clean ``make signoff THREADS=7 RECORD=1`` of that commit, passed the timing-model comparison and failed sign-off on hold in shift only: ``scan_in[1]`` into the first flop of chain 1 misses by 14.8 ps at FF (run record "Whole sign-off runs", section Release 1.5). That is still to be fixed, and a clean run of one commit must then pass.
 
 Changes since release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -23,7 +23,7 @@ Changes since release 1.4
 GDS checksum
 ~~~~~~~~~~~~
 
-No release GDS yet. ``make gds`` writes ``final.gds`` without time stamps and its sha256 into ``final.gds.sha256``; run 30's was ``d78e90579355d5bdd1ad70498aa8efa69418180376bc301fe2577b5884906f69``, and runs 29 and 29b, two clones of one commit, gave the same checksum as each other.
+No release GDS yet. ``make gds`` writes ``final.gds`` without time stamps and its sha256 into ``final.gds.sha256``. Run 31 and run 31b, two fresh clones of commit ``2c7224e``, both gave ``7074a99e3c02ecb82bc03ba5bb294bec2fa946ae0571694247fb2dd253d84d30``, and runs 29 and 29b agreed in the same way (run record "A build that every clone repeats").
 
 
 Release 1.4

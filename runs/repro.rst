@@ -60,3 +60,18 @@ Every database up to the clock tree was byte for byte the same in both, and ``sc
 The global-routing database ``8_grt.odb`` was the only file of the two builds that differed, by 56 bytes in 98.9 MB, while the DEF, the Verilog and the routing guides written from it were the same, and so were the routed and final databases that follow it.
 The 56 bytes are four times the 14 characters by which the two clone paths differ, but the cause was not traced.
 Run 29's GDS is not a release, because its clock tree missed the insertion limit (run record "Whole sign-off runs", section Release 1.5).
+
+Two clones of run 31's commit
+-----------------------------
+
+Run 31b is a second fresh clone of commit ``2c7224e`` at ``/var/cache/lishui_acq/run31b_second_clone/src``, built to the clock tree beside run 31 and then to the GDS (``THREADS=7``, as run 31).
+Its synthesized netlist, placed and clock-tree databases were run 31's byte for byte, and the comparison of the two build folders passed::
+
+    PASS synth.v: sha256 dced024180e80993c28b872b3874b36cb44a5f310aec1c56b0d208c159293d0a
+    PASS final.def: sha256 1986bd7d790dcfadee0feb6743949123bcf39e458bff1bb48e50d95b6c50b4ed
+    PASS final.gds: sha256 7074a99e3c02ecb82bc03ba5bb294bec2fa946ae0571694247fb2dd253d84d30
+    PASS gds xor: xor PASS: 0 differences over 43 layers
+    4 passed, 0 failed
+
+The synthesized netlist is the same as run 29's, since the later commits change no synthesis input.
+Run 31 is not a release either, because its sign-off failed on two shift hold endpoints (run record "Whole sign-off runs", section Release 1.5).

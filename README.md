@@ -10,7 +10,7 @@ The routed block of run 30, a build of release 1.5 (runs/route.png, supply strap
 
 ## Status
 
-**Release 1.4 is the signed-off release. Release 1.5 is built, and its sign-off is not finished.**
+**Release 1.4 is the signed-off release. Release 1.5 is built and not yet signed off.**
 
 Release 1.5 (release note Lishui-ACQ releases, section Release 1.5) rebuilds the block from its RTL for new base layers.
 The antenna enable (`CTRL[7:4]`) is now in the RTL, model, testbench and cases, and `ID` stays 0x41435102 because the registers are release 1.4's.
@@ -19,11 +19,11 @@ The outline, the pins and their order are release 1.3's, held by the floorplan c
 The logic bands are sized from the measured area of their units, and two fresh clones of one commit give the same synthesized netlist, final DEF and GDS (runs 29 and 29b).
 The antenna-specific ECO of release 1.4 is retired from main; releases 1.3 and 1.4 are rebuilt from their tags (section Earlier releases).
 
-Three builds of release 1.5 ran in this session (run record "Whole sign-off runs", section Release 1.5):
+Three builds of release 1.5 ran (run record "Whole sign-off runs", section Release 1.5):
 
 - Run 29, one `make signoff THREADS=7 RECORD=1` of commit `b4d243b` from a fresh clone, stopped at the timing-model comparison. Sign-off, run by hand on its database, passed every check but the record (it was not recording), and the clock-tree report failed: clk_core insertion reached 435.7 ps at SS against 350 ps, because the fold 3 column now lies under the clk_core pin and legalization split its controller. Fixed in the clock-tree stage (`284b6b2`).
 - Run 30 continued run 29's build from the clock tree with that fix: the clk_core insertion of the func model fell to 300.2 ps, but the model comparison still failed on `res_valid` (10.0 ps at SS, 12.3 ps at FF) and `hrdata[0]` (5.6 ps at FF), since the banded placement had left their port buffers far from their pins. Fixed in placement (`2c7224e`). Run 30's sign-off itself ended `SIGNOFF PASS lishui_acq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and all 7 checks of scripts/signoff.sh passed, the clock-tree report among them (clk_core 278.2 to 331.5 ps at SS).
-- Run 31, one `make signoff THREADS=7 RECORD=1` of commit `2c7224e` from a fresh clone, was running when this README was written; its placement has the buffers of `res_valid` and `hrdata[0]` beside their pins.
+- Run 31, one `make signoff THREADS=7 RECORD=1` of commit `2c7224e` from a fresh clone: its four timing models passed their comparison, and its sign-off failed on hold in shift alone, `SIGNOFF FAIL lishui_acq (not signed off): 27 passed; failed: slack`. `scan_in[1]` into the first flop of chain 1 misses by 14.8 ps at FF (2 of 32,443 endpoints), since its port buffer now stands beside the pin and the test-mode hold repair left no buffer there. Setup was +43.2 ps (func, SS), IR drop 1.06%, power 115.6 mW and utilization 55.86%. Run 31b, a second fresh clone of the same commit at another path, gave the same `synth.v`, `final.def` and GDS (sha256 `7074a99e...`), with no XOR difference.
 
 Release 1.5 is therefore not signed off yet, and the figures table below is still release 1.4's and 1.3's, from run 27 (rows 27 and 27e in the table of Runs).
 `bash .ci/run` passed on commit `c2da277`, whose flow and checks are this commit's (14 passed, 0 failed, with an empty HOME, in about 25 minutes beside two runs of the flow).
@@ -57,14 +57,14 @@ Release 1.5 is therefore not signed off yet, and the figures table below is stil
 - The antenna enable in the RTL: bench 18 of 18 with `antenna_enable` in the default bench, coverage, mutants 28 of 30 (survivors explained in the run record "Function checks and mutants"), the model's 23 checks, and 15,157 flip-flops named as in release 1.4. In run 29's sign-off, equivalence and the RTL comparison passed with every register paired by name and the spare flops in.
 - The kept outline: die 301.536 x 190.080 um and core from 2.160 um are fixed figures, and the floorplan check holds the outline, pins and pin order against release 1.3's table; CI shows it rejecting a core one column wider.
 - Spare cells: 872 in 39 clusters, counted by kind on the placed and final databases, each within 40 um of any logic cell (38.1 um in run 29), their supply pins on VDD and VSS, gates and ties fixed and dont_touch, and the 92 spare flops on the chains and trees of their domains. Run 29's sign-off passed equivalence, RTL comparison, LVS, DRC and the power grid with them, and its routed utilization is 55.87% (at most 56.3%).
-- A build that every clone repeats: synthesis puts Yosys's pass-through buffers in a fixed order, and the GDS is written without time stamps. Runs 29 and 29b, two fresh clones at different paths, gave the same `synth.v`, `final.def` and GDS (sha256 `3cd9808f...`), and no XOR difference (run record "A build that every clone repeats").
+- A build that every clone repeats: synthesis puts Yosys's pass-through buffers in a fixed order, and the GDS is written without time stamps. Runs 29 and 29b, and runs 31 and 31b, each two fresh clones of one commit at different paths, gave the same `synth.v`, `final.def` and GDS, and no XOR difference (run record "A build that every clone repeats").
 - The bands sized from the measured units, judged at placement against run 27: WNS at SS +87.1 ps against +74.5 ps, 5% less wirelength, the same congestion (run record "Placed timing at the slow corner", section "Band widths from the measured units (runs 28a to 28c)").
 - The whole sign-off line of scripts/signoff.sh counts SIGNOFF PASS only (tests/verdict, in CI).
 - flow/pdn.tcl writes exactly the committed bump feed points.
 
 ## Open
 
-- Release 1.5's sign-off. Run 29 failed the clock-tree report and run 30 the timing-model comparison, both from the new bands, and both are fixed; run 31, a clean run of the fixed commit `2c7224e`, had not finished when this was written. Run 31's own floorplan check still holds the spare clk_adc flops to 90 um, which its placement misses at 112 um on the core reset's synchronizer (so does CI's); the bound is now 125 um with that reason, and run 31's placed database passes it.
+- Release 1.5's sign-off. Run 29 failed the clock-tree report and run 30 the timing-model comparison, both from the new bands, and both are fixed. Run 31, a clean run of the fixed commit `2c7224e`, misses shift hold by 14.8 ps at FF behind `scan_in[1]`; not yet fixed. A clean run of one commit with every check passing is still to come. Run 31's own floorplan check still holds the spare clk_adc flops to 90 um, which its placement misses at 112 um on the core reset's synchronizer (so does CI's); the bound is now 125 um with that reason, and run 31's placed database passes it.
 - The channel-response read wires are 47% longer than in run 27 with the new bands (north-south); the cause was not analysed (run record "Placed timing at the slow corner").
 - The global-routing database of two clones differs by 56 bytes while everything written from it agrees; not traced (run record "A build that every clone repeats").
 - The setup loss on `res_ready` into `u_detect.spare_data` since run 23 lies at the clock-tree stage, where its capture registers sit on lighter, earlier leaves (4.7 ps of 15.3 ps); the rest was not traced past that stage, and no flow change was kept (run record "Whole sign-off runs", section "Run 27's port path and clock-pin slew").
