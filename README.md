@@ -4,9 +4,9 @@ Lishui-ACQ is the four-antenna preamble acquisition and co-phasing block of a UW
 It folds sixteen preamble symbols per antenna from the 998.4 MS/s ADC streams, correlates each fold with the configured length-127 ternary code, estimates a unit co-phasing weight per antenna, and reports the first path of the combined channel response on a 48-bit valid/ready port, one result per 16.3 us fold.
 It is built flat as `lishui_acq` in ASAP7 at 1.000 GHz, with ten SRAM macros, and signed off in three modes (func, shift, capture).
 
-![routed block of release 1.5's run 30: signal wires on M2 to M7 over the cells, spare-cell clusters in cyan, supply straps left out](runs/route.png)
+![routed block of release 1.5's run 31: signal wires on M2 to M7 over the cells, spare-cell clusters in cyan, supply straps left out](runs/route.png)
 
-The routed block of run 30, a build of release 1.5 (runs/route.png, supply straps left out): from west to east the ingest band, fold 0, the band of antennas 0 and 1, folds 1 and 2 back to back, the band of antennas 2 and 3, fold 3, the estimator band, the band of the correlator sequencer and the detector, the channel-response column and the output band. The cyan boxes are the 39 spare-cell clusters. runs/units.png colours the same database's cells by unit with the spare clusters marked, runs/clock_tree.png draws its clk_core tree by stage, and runs/eco_change.png marks the cells that release 1.4's ECO added.
+The routed block of run 31, a clean build of release 1.5 at commit `2c7224e` (runs/route.png, supply straps left out): from west to east the ingest band, fold 0, the band of antennas 0 and 1, folds 1 and 2 back to back, the band of antennas 2 and 3, fold 3, the estimator band, the band of the correlator sequencer and the detector, the channel-response column and the output band. The cyan boxes are the 39 spare-cell clusters. runs/units.png colours the same database's cells by unit with the spare clusters marked, runs/clock_tree.png draws its clk_core tree by stage, and runs/eco_change.png marks the cells that release 1.4's ECO added.
 
 ## Status
 
