@@ -31,9 +31,12 @@ report_worst_slack -min
 repair_timing -hold -hold_margin 5 -max_utilization 72 -max_buffer_percent 10
 
 # scan inputs
-# The flow's own constraints give the scan inputs no hold relation, so no later stage repairs them, and detailed
-# routing has taken up to 14 ps of hold from what global routing promised. Only the paths from the scan inputs
-# are left for a second repair with 15 ps of margin.
+# The flow's own constraints give the scan inputs no hold relation, so no later stage repairs them. From this
+# stage's estimate to sign-off at FF, routing took 11 to 40 ps of their hold in run 31: most on the chains that
+# start in the second correlator, whose leaf clock the routed tree delivers later against the mean arrival that
+# the port budget counts from. Run 31 then missed by 14.8 ps on scan_in[1] after a repair with 15 ps of margin.
+# Only the paths from the scan inputs are left for a second repair with 55 ps of margin, which costs the shift
+# paths nothing that matters: their inputs have 6 ns of the scan clock's period.
 set other_inputs {}
 foreach port [all_inputs] {
   if {![string match {scan_in*} [get_full_name $port]]} {
@@ -41,7 +44,8 @@ foreach port [all_inputs] {
   }
 }
 set_false_path -hold -from [concat [all_registers] [get_cells -hierarchical *u_macro] $other_inputs]
-repair_timing -hold -hold_margin 15 -max_utilization 72 -max_buffer_percent 10
+repair_timing -hold -hold_margin 55 -max_utilization 72 -max_buffer_percent 10
+report_worst_slack -min
 
 detailed_placement
 check_placement -verbose

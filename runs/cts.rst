@@ -189,7 +189,7 @@ The fixes, all in run 21 (commit 7413d79):
 - ``flow/scan_enable_tree.tcl`` removes placement's repair buffers on ``scan_en`` (444) and builds leaves of 24 loads within 40 um with two levels of eight above them, 787 buffers in all. The flow's timing now gives ``scan_en`` capture's bound, 4 ns outside and 7 ns in all.
 - Above the drive points the trunk splits four ways (the top node five), the port buffer is a BUFx12f and the switch's OR an OR2x6, and each SRAM has its own leaf. Gate clones take at most 24 registers. The controllers' flops go to the mean arrival instead of a tenth above it, where they had been the latest sinks.
 - The trunk rule keeps the minimum width with double spacing.
-- ``flow/test_hold.tcl`` repairs hold after the tree in shift and capture, one session per mode and corner. Loading both corners in one session had made the scan clocks, which are generated at the controllers, take the slow latency at FF too, and repair then chased 850 endpoints that sign-off does not see. Paths from the scan inputs get 15 ps of margin.
+- ``flow/test_hold.tcl`` repairs hold after the tree in shift and capture, one session per mode and corner. Loading both corners in one session had made the scan clocks, which are generated at the controllers, take the slow latency at FF too, and repair then chased 850 endpoints that sign-off does not see. Paths from the scan inputs get 55 ps of margin, since routing took up to 40 ps of their hold from this estimate in run 31 (15 ps before run 32).
 
 The tree stage's own figures at SS, with placement parasitics:
 
