@@ -34,7 +34,7 @@ A later review of the plan added D1 and D2.
      - The 350 ps insertion budget fails with RVT or LVT clock cells: port buffer, controller, trunk, three tree levels, functional ICG and leaf buffer come to 509 ps in RVT and 394 ps in LVT at SS, and clk_scan from the far corner adds 150 to 240 ps in shift.
      - medium
      - A stage budget at SS in the specification, every clock-path cell SLVT and named, the capture gate merged into the glitch-free switch, clk_scan placed beside clk_core, and the target held per domain in every mode.
-     - Insertion and skew report per domain, mode and corner on the routed database (not yet run: no clock tree).
+     - Insertion and skew report per domain, mode and corner on the routed database (``scripts/clock_report.sh``, in every ``make signoff``). Release 1.5 (run 32): at SS clk_core 277.4 to 330.4 ps, clk_adc 165.8 to 199.6 ps, hclk 169.0 to 196.0 ps, clk_scan_core in shift 277.3 to 330.3 ps, all within 350 ps and 80 ps of skew.
    * - R5
      - A ripple accumulator cannot meet 1 GHz: at about 4 cells per adder bit, 24 bits take 1.16 to 2.4 ns at SS against about 630 ps available. The fold's 16-bit add after the RAM read has the same limit.
      - medium
@@ -64,12 +64,12 @@ A later review of the plan added D1 and D2.
      - A one-bit capture select always pulses a fast domain when scan_en falls, so an hclk capture also clocks clk_core or clk_adc. Scanning the controllers' own flops would stop them passing clk_scan in shift.
      - medium
      - ``test_occ_sel[1:0]`` picks exactly one domain (00 hclk on clk_scan, 01 clk_core, 10 clk_adc), the clk_scan path to the hclk flops is gated off for 01 and 10, and the controller and clock-mux flops stay out of the chains.
-     - Four-state capture simulation of each code through both controllers (``tests/occ``, OCC PASS); scan shift simulation through all 16 chains (not yet run).
+     - Four-state capture simulation of each code through both controllers (``tests/occ``, OCC PASS); scan shift simulation through all 16 chains on the routed netlist (``tests/scan``, passed in run 32).
    * - R11
      - scan_en is held by case analysis in every mode, so its net to the SE pins is never timed, and nothing shows that it has fallen at the farthest SE pin before the launch pulse.
      - medium
      - In capture only ``test_mode`` is held. scan_en has its input delay on clk_scan, and its paths to SE and ICG pins are bounded by set_max_delay below the controllers' synchronizer latency.
-     - Sign-off timing in capture mode (not yet run); the controller simulation shows the synchronizer latency.
+     - Sign-off timing in capture mode (run 32: setup +53.3 ps at SS, hold +7.7 ps at FF, in capture); the controller simulation shows the synchronizer latency.
    * - R12
      - A one-sided fast reset reads stale FIFO words: with both pointers at 5, ``rst_adc_n`` alone clears the write pointer while the read pointer stays, and the reader pops 11 stale words into the running fold.
      - medium
@@ -187,24 +187,24 @@ B1 to B5 are its findings, and the last column names the check or run that cover
      - Spare flops added as plain cells would have no clock leaf and no place on a chain. The clock-tree, stitching and floorplan scripts find registers by their clock and scan pins, so a spare flop with a tied clock would be left out of the tree, fail the floorplan check's scan verdict as a flop with SE off ``scan_en``, and leave a later change to rewire a clock on a frozen tree.
      - medium
      - Each spare flop is the flow's scan flop with its clock pin on the ungated clock net of its domain and SE on ``scan_en`` before the tree is built, and only D tied. The stitcher puts it on a chain of its domain and the tree gives it a leaf. Spare flops are fixed but not dont_touch, since the tree builder stops on a dont_touch flop (specification, section Spare cells).
-     - Run 29: all 92 spare flops on the chains of their domains (16 chains, scan shift of the routed netlist passed), on 45 leaves of their domains' trees, 58 of them shared with design registers; the floorplan check's scan and chain verdicts passed on the placed and final databases. Sign-off's equivalence and RTL checks passed with them in.
+     - Run 29: all 92 spare flops on the chains of their domains (16 chains, scan shift of the routed netlist passed), on 45 leaves of their domains' trees, 58 of them shared with design registers; the floorplan check's scan and chain verdicts passed on the placed and final databases. Sign-off's equivalence and RTL checks passed with them in. Run 32 (release 1.5): 15,237 scan flops on 16 chains on the final database, scan shift passed, equivalence and RTL passed.
    * - B2
      - The floorplan sized the core from the content. The mask logic alone (about 30 um2) would likely widen the core by one 0.432 um column, which moves every east and north pin and breaks the LEF abstract that chip integration planned around.
      - high
      - Die and core are fixed at release 1.3's figures, and the floorplan reports the utilization that follows. The floorplan check compares outline, pins and pin order with a table written from release 1.3's routed database by ``scripts/outline_table.tcl``.
-     - CI step ``floorplan_check_rejects_wider_core`` (``make outline-fault``): the check fails a core one column wider on its outline and pins. Run 29's final database passed the outline, pin and pin order verdicts.
+     - CI step ``floorplan_check_rejects_wider_core`` (``make outline-fault``): the check fails a core one column wider on its outline and pins. Run 29's final database passed the outline, pin and pin order verdicts, and so did run 32's (release 1.5).
    * - B3
      - ``global_connect`` skips a dont_touch cell, and the project's own odb loops stop on one. Spares made dont_touch before their supplies are connected would keep floating supply pins, which only LVS would show.
      - medium
      - The spare script ties the inputs, runs ``global_connect`` and only then sets dont_touch. The floorplan check finds every spare supply pin on VDD or VSS.
-     - The floorplan check's ``spare_cells`` verdict (every spare supply pin on VDD or VSS, gates and ties fixed and dont_touch) passed on run 29's placed and final databases, and sign-off's LVS and power grid passed.
+     - The floorplan check's ``spare_cells`` verdict (every spare supply pin on VDD or VSS, gates and ties fixed and dont_touch) passed on run 29's placed and final databases, and sign-off's LVS and power grid passed; the same in run 32 (release 1.5).
    * - B4
      - Release 1.4 routed at 55.81% of the core, and the specification allows 56.3%. That leaves about 270 um2 for the mask logic and the spares together; a generous spare mix of a few percent of the cell area would push routed utilization over the limit.
      - medium
      - The specification derives the spare area from the margin (at most 240 um2 once the mask takes about 30 um2) and gives the spares 104.0 um2. The floorplan check bounds utilization at 56.3% on the final database.
-     - Run 29 routed at 55.87% with the spares and the mask in, under 56.3% (floorplan check on the final database).
+     - Run 29 routed at 55.87% with the spares and the mask in, under 56.3% (floorplan check on the final database), and run 32 (release 1.5) at 55.87%.
    * - B5
      - The GDS stream-out writes time stamps into every library and structure, so two identical layouts differ in their bytes, and a rebuild cannot be compared with the release by checksum.
      - low
      - The released GDS is written again without time stamps and its sha256 is given in the release note. ``flow/gds_xor.drc`` compares the shapes of two streams, with a fault case of one added rectangle.
-     - ``make gds`` writes ``final.gds`` without stamps and ``final.gds.sha256``; runs 29 and 29b, two clones, gave the same checksum and no XOR difference (run record "A build that every clone repeats"). ``make gds-xor-fault`` finds the one added rectangle, in ``make signoff``'s project checks.
+     - ``make gds`` writes ``final.gds`` without stamps and ``final.gds.sha256``; runs 29 and 29b, 31 and 31b, and 32 and 32b (release 1.5), each two clones of one commit, gave the same checksum and no XOR difference (run record "A build that every clone repeats"). ``make gds-xor-fault`` finds the one added rectangle, in ``make signoff``'s project checks.

@@ -180,8 +180,8 @@ Release 1.5
 
 Release 1.5 is rebuilt from its RTL for new base layers, with release 1.4's function (the antenna enable is now in the RTL) and 872 spare cells for metal-only changes (specification, section Spare cells).
 Nothing changes at the pins.
-The floorplan keeps release 1.3's die and core as fixed figures, and the floorplan check compares the outline, every pin's layer and shape, and the pin order on each edge with a table written from release 1.3's routed database; it passed on the final databases of runs 29 and 30.
-The LEF abstract differs from release 1.3's in one figure only: its cover of the implant and threshold layers starts at y = 2.053 um instead of 1.561 um, because the lowest cell sits elsewhere. Every pin, the size and the routing-layer cover are unchanged.
+The floorplan keeps release 1.3's die and core as fixed figures, and the floorplan check compares the outline, every pin's layer and shape, and the pin order on each edge with a table written from release 1.3's routed database; it passed on the final databases of runs 29, 30 and 32 (run 32 is the release).
+The LEF abstract of run 32 differs from release 1.3's (run 27) in one figure only: the obstruction that covers the block on every layer, M1 to M9 and the implant and threshold layers, starts at y = 2.005 um instead of 1.561 um, because the lowest shape sits elsewhere. Both lie below the core, which starts at y = 2.160 um, and the south edge has no pins. Every pin and the size are unchanged.
 The supplies and the bump feed points are unchanged.
 The timing models, netlists, SPEF, constraints and the scan chain description must all be taken again from release 1.5's build, since the netlist is new.
 The spare flops are on the scan chains of their domains, so the chain lengths change (``build/lishui_acq/chains.txt``).

@@ -538,15 +538,15 @@ The FIFO's write side spills from the ingest band into band 0-1, and the configu
 The first stage of the ``clk_adc`` core reset's synchronizer is placed near the core reset pin in the north middle, 112 um from the ingest band's clusters in run 31, while the rest of the domain stays within about 70 um.
 At 2.0 ns (``clk_adc``) and 5.0 ns (``hclk``) such a wire costs little, so the check bounds both at 125 um.
 The first bound for ``clk_adc``, 90 um, came from one placement (81.3 um) and failed on CI's placement and run 31's, both on that synchronizer.
-The figures below are those of the placed database.
+The figures below are those of release 1.5's final database (run 32, the routed floorplan check).
 
 ===============  ============  ==========
 spares           longest (um)  bound (um)
 ===============  ============  ==========
-gates and ties           36.1          40
-flops, clk_core          35.6          40
-flops, clk_adc           81.3          90
-flops, hclk             116.1         125
+gates and ties           38.0          40
+flops, clk_core          37.6          40
+flops, clk_adc          112.0         125
+flops, hclk              97.9         125
 ===============  ============  ==========
 
 Connections and protection
@@ -561,7 +561,7 @@ Spare flops are FIRM but not dont_touch, since the tree builder and the reorderi
 SDF cells are don't-use in every stage, so repair cannot resize a spare flop, and the removal of gates and buffers without loads skips the prefix.
 
 Sign-off's own notes on spare cells say that it needs no entry for spare gates or flops, so its configuration has none.
-Its equivalence and RTL checks have not yet been run on a build with spares.
+Its equivalence and RTL checks passed with the spares in, with no such entry, in runs 29 to 32; run 32 is release 1.5.
 
 Power grid
 ----------

@@ -7,7 +7,10 @@ Release 1.5
 Release 1.5 rebuilds the block from its RTL for new base layers, with release 1.4's function, and carries what the next metal-only change will need.
 It is built by one ``make signoff`` from a clean checkout, with no ECO stage.
 
-**Release 1.5 is not yet signed off.** Run 30, the build of commit ``284b6b2``, ended ``SIGNOFF PASS`` with every check of ``scripts/signoff.sh`` passing, but its timing models failed their comparison on the result port, which commit ``2c7224e`` fixes in placement. Run 31, one clean ``make signoff THREADS=7 RECORD=1`` of that commit, passed the timing-model comparison and failed sign-off on hold in shift only: ``scan_in[1]`` into the first flop of chain 1 misses by 14.8 ps at FF (run record "Whole sign-off runs", section Release 1.5). That is still to be fixed, and a clean run of one commit must then pass.
+**Release 1.5 is signed off.** Its layout is that of run 32, one ``make signoff THREADS=7 RECORD=1`` of commit ``316563e`` from a clean clone, with the locked limits beside it and an empty HOME (run record "Whole sign-off runs", section Release 1.5).
+Sign-off ended ``SIGNOFF PASS lishui_acq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, in func, shift and capture, and every project check passed (``7 passed, 0 failed``).
+Its four timing models passed their comparison with the block's own timing.
+Runs 29 to 31 built earlier commits of this release and did not sign off: the clock tree under a macro column (run 29), port buffers far from their pins (run 30) and a shift hold miss of 14.8 ps at a scan input (run 31), each fixed in the flow.
 
 Changes since release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -23,8 +26,32 @@ Changes since release 1.4
 GDS checksum
 ~~~~~~~~~~~~
 
-No release GDS yet. ``make gds`` writes ``final.gds`` without time stamps and its sha256 into ``final.gds.sha256``. Run 31 and run 31b, two fresh clones of commit ``2c7224e``, both gave ``7074a99e3c02ecb82bc03ba5bb294bec2fa946ae0571694247fb2dd253d84d30``, and runs 29 and 29b agreed in the same way (run record "A build that every clone repeats").
+``make gds`` writes ``final.gds`` without time stamps and its sha256 into ``final.gds.sha256``. Release 1.5's GDS, from run 32 and again from run 32b, a second fresh clone of the same commit at another path (run record "A build that every clone repeats"), is::
 
+    620cdf3e37a73603fac0d18bd9603d7388599f521286a097859b14589ecbbf79  final.gds
+
+
+Check verdicts
+~~~~~~~~~~~~~~
+
+Every check of sign-off passed in run 32 except those that do not apply: antenna (no antenna rules), faults, frozen (a rebuild from RTL, with the outline and pins held by the project's floorplan check instead), levels, rebuilt and record (recorded by the run).
+Of the project checks, scan shift through the 16 chains, the reset and capture simulations, the clock-tree report, the floorplan check with the spare cells and the kept outline, the GDS shape check's fault case and the sign-off verdict passed.
+
+Figures of run 32
+~~~~~~~~~~~~~~~~~
+
+=====================================  =========================================================
+figure                                 run 32
+=====================================  =========================================================
+setup at SS                            +43.2 ps func, +53.3 ps capture, +447.3 ps shift
+hold                                   +7.7 ps at FF, +14.2 ps at TT, +22.6 ps at SS
+clk_core insertion at SS               277.4 to 330.4 ps (skew 53.0 ps)
+clock-pin slew at TT                   52.5 ps
+IR drop                                1.06% on VDD, 0.93% on VSS
+power on the workload                  115.6 mW
+cells, utilization                     91,809 routed, 55.87%
+spare cells                            872 in 39 clusters, 104.0 um2
+=====================================  =========================================================
 
 Release 1.4
 -----------

@@ -49,6 +49,7 @@ run  commit     columns  stage    WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  
 29   b4d243b    12       signoff  +35.7     0         +2.8       0         0    13,771      91,877
 30   284b6b2    12       signoff  +30.5     0         +4.8       0         0    13,769      91,850
 31   2c7224e    12       signoff  +43.2     0         -14.8      0         0    13,768      91,762
+32   316563e    12       signoff  +43.2     0         +7.7       0         0    13,771      91,809
 ===  =========  =======  =======  ========  ========  =========  ========  ===  ==========  =======
 
 Each run of the table is described in one run record:
@@ -93,4 +94,4 @@ Run 27 is one ``make signoff THREADS=8 RECORD=1`` of commit ac6e761 from a fresh
 Run 29 is one ``make signoff THREADS=7 RECORD=1`` of commit b4d243b from a fresh clone, the first build of release 1.5. It stopped at the timing-model comparison, and its row gives the sign-off that was then run by hand on its final database, which passed every check but the record and the project's clock-tree report. Run 29b built the same commit to GDS from a second clone at another path, and matched it byte for byte.
 Run 30 continued run 29's build from the clock-tree stage with commit 284b6b2's fix of the clock controller's place. Its sign-off and every check of scripts/signoff.sh passed, and its timing models failed their comparison on ``res_valid`` and ``hrdata[0]`` (run record "Whole sign-off runs", section Release 1.5).
 Run 31 is one ``make signoff THREADS=7 RECORD=1`` of commit 2c7224e from a fresh clone. Its timing models passed their comparison, and its sign-off failed on two shift hold endpoints behind ``scan_in[1]`` (-14.8 ps at FF).
-
+Run 32 is one ``make signoff THREADS=7 RECORD=1`` of commit 316563e from a fresh clone, which gives the paths from the scan inputs 55 ps of hold margin in the test-mode repair after the tree. Its timing models passed their comparison, its sign-off ended SIGNOFF PASS, and all 7 checks of scripts/signoff.sh passed: it is release 1.5. Run 32b built the same commit to GDS from a second clone at another path, and matched it byte for byte.

@@ -75,3 +75,18 @@ Its synthesized netlist, placed and clock-tree databases were run 31's byte for 
 
 The synthesized netlist is the same as run 29's, since the later commits change no synthesis input.
 Run 31 is not a release either, because its sign-off failed on two shift hold endpoints (run record "Whole sign-off runs", section Release 1.5).
+
+Two clones of release 1.5's commit
+----------------------------------
+
+Run 32b is a second fresh clone of commit ``316563e`` at ``/var/cache/lishui_acq/run32b/src``, built with ``make gds THREADS=7`` beside run 32 (at ``/var/cache/lishui_acq/run32/src``, ``make signoff THREADS=7 RECORD=1``), both started at 08:41 UTC.
+``scripts/repro_compare.sh`` on the two build folders passed::
+
+    PASS synth.v: sha256 dced024180e80993c28b872b3874b36cb44a5f310aec1c56b0d208c159293d0a
+    PASS final.def: sha256 19bba47c74f247276537746a044ba6bdb83dfa6b923942a79e9f713a52a290a2
+    PASS final.gds: sha256 620cdf3e37a73603fac0d18bd9603d7388599f521286a097859b14589ecbbf79
+    PASS gds xor: xor PASS: 0 differences over 43 layers
+    4 passed, 0 failed
+
+The synthesized netlist is run 31's again, since commit ``316563e`` changes only the hold repair after the tree.
+Run 32 signed off (run record "Whole sign-off runs", section Release 1.5), so this GDS is release 1.5's.

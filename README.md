@@ -4,67 +4,70 @@ Lishui-ACQ is the four-antenna preamble acquisition and co-phasing block of a UW
 It folds sixteen preamble symbols per antenna from the 998.4 MS/s ADC streams, correlates each fold with the configured length-127 ternary code, estimates a unit co-phasing weight per antenna, and reports the first path of the combined channel response on a 48-bit valid/ready port, one result per 16.3 us fold.
 It is built flat as `lishui_acq` in ASAP7 at 1.000 GHz, with ten SRAM macros, and signed off in three modes (func, shift, capture).
 
-![routed block of release 1.5's run 31: signal wires on M2 to M7 over the cells, spare-cell clusters in cyan, supply straps left out](runs/route.png)
+![routed block of release 1.5 (run 32): signal wires on M2 to M7 over the cells, spare-cell clusters in cyan, supply straps left out](runs/route.png)
 
-The routed block of run 31, a clean build of release 1.5 at commit `2c7224e` (runs/route.png, supply straps left out): from west to east the ingest band, fold 0, the band of antennas 0 and 1, folds 1 and 2 back to back, the band of antennas 2 and 3, fold 3, the estimator band, the band of the correlator sequencer and the detector, the channel-response column and the output band. The cyan boxes are the 39 spare-cell clusters. runs/units.png colours the same database's cells by unit with the spare clusters marked, runs/clock_tree.png draws its clk_core tree by stage, and runs/eco_change.png marks the cells that release 1.4's ECO added.
+The routed block of release 1.5, run 32 at commit `316563e` (runs/route.png, supply straps left out): from west to east the ingest band, fold 0, the band of antennas 0 and 1, folds 1 and 2 back to back, the band of antennas 2 and 3, fold 3, the estimator band, the band of the correlator sequencer and the detector, the channel-response column and the output band. The cyan boxes are the 39 spare-cell clusters. runs/units.png colours the same database's cells by unit with the spare clusters marked, runs/clock_tree.png draws its clk_core tree by stage, and runs/eco_change.png marks the cells that release 1.4's ECO added.
 
 ## Status
 
-**Release 1.4 is the signed-off release. Release 1.5 is built and not yet signed off.**
+**Release 1.5 is signed off.** Its figures below come from run 32, one `make signoff THREADS=7 RECORD=1` of commit `316563e` from a fresh clone, with the locked limits beside it and an empty HOME: `SIGNOFF PASS lishui_acq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, its four timing models within 5 ps of the block's own timing, and all 7 checks of scripts/signoff.sh passed. Run 32b, a second fresh clone of the same commit at another path, gave the same `synth.v`, `final.def` and GDS (sha256 `620cdf3e...`, in the release note), with no XOR difference. Tag v1.5 marks commit `316563e`; `make signoff THREADS=7` at that tag rebuilds the release.
 
 Release 1.5 (release note Lishui-ACQ releases, section Release 1.5) rebuilds the block from its RTL for new base layers.
 The antenna enable (`CTRL[7:4]`) is now in the RTL, model, testbench and cases, and `ID` stays 0x41435102 because the registers are release 1.4's.
 872 spare cells in 39 clusters (104.0 um2: gates, ties, a hold buffer and scan flops of all three clock domains) are placed for metal-only changes, and the floorplan check counts them on every database.
 The outline, the pins and their order are release 1.3's, held by the floorplan check against a table of release 1.3.
-The logic bands are sized from the measured area of their units, and two fresh clones of one commit give the same synthesized netlist, final DEF and GDS (runs 29 and 29b).
+The logic bands are sized from the measured area of their units, and two fresh clones of one commit give the same synthesized netlist, final DEF and GDS.
 The antenna-specific ECO of release 1.4 is retired from main; releases 1.3 and 1.4 are rebuilt from their tags (section Earlier releases).
 
-Three builds of release 1.5 ran (run record "Whole sign-off runs", section Release 1.5):
+Four builds of release 1.5 ran (run record "Whole sign-off runs", section Release 1.5); the first three did not sign off, and each fault was fixed in the flow:
 
-- Run 29, one `make signoff THREADS=7 RECORD=1` of commit `b4d243b` from a fresh clone, stopped at the timing-model comparison. Sign-off, run by hand on its database, passed every check but the record (it was not recording), and the clock-tree report failed: clk_core insertion reached 435.7 ps at SS against 350 ps, because the fold 3 column now lies under the clk_core pin and legalization split its controller. Fixed in the clock-tree stage (`284b6b2`).
-- Run 30 continued run 29's build from the clock tree with that fix: the clk_core insertion of the func model fell to 300.2 ps, but the model comparison still failed on `res_valid` (10.0 ps at SS, 12.3 ps at FF) and `hrdata[0]` (5.6 ps at FF), since the banded placement had left their port buffers far from their pins. Fixed in placement (`2c7224e`). Run 30's sign-off itself ended `SIGNOFF PASS lishui_acq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and all 7 checks of scripts/signoff.sh passed, the clock-tree report among them (clk_core 278.2 to 331.5 ps at SS).
-- Run 31, one `make signoff THREADS=7 RECORD=1` of commit `2c7224e` from a fresh clone: its four timing models passed their comparison, and its sign-off failed on hold in shift alone, `SIGNOFF FAIL lishui_acq (not signed off): 27 passed; failed: slack`. `scan_in[1]` into the first flop of chain 1 misses by 14.8 ps at FF (2 of 32,443 endpoints), since its port buffer now stands beside the pin and the test-mode hold repair left no buffer there. Setup was +43.2 ps (func, SS), IR drop 1.06%, power 115.6 mW and utilization 55.86%. Run 31b, a second fresh clone of the same commit at another path, gave the same `synth.v`, `final.def` and GDS (sha256 `7074a99e...`), with no XOR difference.
+- Run 29 (commit `b4d243b`): clk_core insertion of 435.7 ps at SS against 350 ps, because the fold 3 column lies under the clk_core pin and legalization split its controller. Fixed in the clock-tree stage (`284b6b2`).
+- Run 30 (run 29's build continued from the clock tree with that fix): SIGNOFF PASS and all 7 project checks, but the timing models failed their comparison on `res_valid` and `hrdata[0]`, whose port buffers the banded placement had left far from their pins. Fixed in placement (`2c7224e`).
+- Run 31 (commit `2c7224e`, clean): models passed; sign-off missed shift hold by 14.8 ps at FF behind `scan_in[1]`. Routing had taken 11 to 40 ps of the scan inputs' hold from the clock-tree stage's estimate, and that stage repaired them with 15 ps of margin. The margin is now 55 ps (`316563e`).
+- Run 32 (commit `316563e`, clean): signed off, as above.
 
-Release 1.5 is therefore not signed off yet, and the figures table below is still release 1.4's and 1.3's, from run 27 (rows 27 and 27e in the table of Runs).
-`bash .ci/run` passed on commit `c2da277`, whose flow and checks are this commit's (14 passed, 0 failed, with an empty HOME, in about 25 minutes beside two runs of the flow).
+`bash .ci/run` passed on commit `316563e`, whose flow and checks are this commit's (14 passed, 0 failed, with an empty HOME, beside the two runs of the flow).
 
-| target | specification | release 1.4 (run 27e) | release 1.3 (run 27) | source |
+| target | specification | release 1.5 (run 32) | release 1.4 (run 27e) | source |
 |---|---|---|---|---|
 | detection rate: fold processing span | at most 16,282 cycles | 14,064 cycles | 14,064 cycles | `bench_fold_cycles` |
-| setup at SS, 5% OCV, 30 ps uncertainty | no negative slack | +36.3 ps func, +46.7 ps capture, +475.2 ps shift | +37.5 ps func, +46.1 ps capture, +475.2 ps shift | sign-off |
-| hold at SS, TT and FF | no negative slack | +5.5 ps at FF, +16.0 ps at TT, +27.2 ps at SS | +5.0 ps at FF, +16.0 ps at TT, +27.2 ps at SS | sign-off |
-| skew within a domain | 80 ps | clk_core 58.5 ps, clk_adc 30.4 ps, hclk 40.5 ps | clk_core 59.1 ps, clk_adc 30.4 ps, hclk 40.3 ps | `scripts/clock_report.sh`, worst over modes and corners |
-| insertion delay from the pin | 350 ps | at SS: clk_core 281.0 to 339.5 ps, clk_adc 160.0 to 190.4 ps, hclk 179.9 to 220.4 ps; clk_scan_core in shift 281.3 to 331.4 ps | at SS: clk_core 280.3 to 339.4 ps, clk_adc 160.0 to 190.4 ps, hclk 179.5 to 219.8 ps; clk_scan_core in shift 280.6 to 332.4 ps | `scripts/clock_report.sh` |
-| clock-pin slew at TT | 60 ps | 47.6 ps | 57.0 ps | sign-off |
-| data slew | 320 ps | 262 ps at SS, no pin over | 262 ps at SS, no pin over | sign-off |
-| SLVT share | at most 32% of cells | 9.3% | 9.4% | `scripts/clock_report.sh` |
-| static IR drop per rail | 3% | 1.19% on VDD (8.33 mV), 1.09% on VSS | 1.19% on VDD (8.33 mV), 1.09% on VSS | sign-off |
-| power on the workload | no limit (the plan expects about 110 mW) | 115.5 mW | 115.4 mW | sign-off |
-| utilization | 56% | 55.81% routed | 55.74% routed | sign-off |
-| die area | at most 58,000 um2 | 57,316 um2 (core 297.22 x 185.76 um) | 57,316 um2 | sign-off goals |
-| cell instances | about 52,000 planned, at most 104,000 | 91,945 routed (taps and fill aside) | 89,695 after synthesis, 91,540 routed | sign-off |
-| function against the reference model | every bench run passes | 18 of 18 bench items, gate-level 24 of 24 with the antenna enable cases; mutants 28 of 30 | 18 of 18 bench items, gate-level 24 of 24; mutants 28 of 30 (survivors explained in the run record "Function checks and mutants", section "The fold adder's survivor") | sign-off |
-| final netlist against the RTL | every register proved | 15,157 flip-flops paired by name and proved against the patched RTL, no random run | 15,141 flip-flops paired by name and proved, no random run | sign-off |
+| setup at SS, 5% OCV, 30 ps uncertainty | no negative slack | +43.2 ps func, +53.3 ps capture, +447.3 ps shift | +36.3 ps func, +46.7 ps capture, +475.2 ps shift | sign-off |
+| hold at SS, TT and FF | no negative slack | +7.7 ps at FF, +14.2 ps at TT, +22.6 ps at SS | +5.5 ps at FF, +16.0 ps at TT, +27.2 ps at SS | sign-off |
+| skew within a domain | 80 ps | clk_core 53.0 ps, clk_adc 33.8 ps, hclk 27.1 ps | clk_core 58.5 ps, clk_adc 30.4 ps, hclk 40.5 ps | `scripts/clock_report.sh`, worst over modes and corners |
+| insertion delay from the pin | 350 ps | at SS: clk_core 277.4 to 330.4 ps, clk_adc 165.8 to 199.6 ps, hclk 169.0 to 196.0 ps; clk_scan_core in shift 277.3 to 330.3 ps | at SS: clk_core 281.0 to 339.5 ps, clk_adc 160.0 to 190.4 ps, hclk 179.9 to 220.4 ps; clk_scan_core in shift 281.3 to 331.4 ps | `scripts/clock_report.sh` |
+| clock-pin slew at TT | 60 ps | 52.5 ps | 47.6 ps | sign-off |
+| data slew | 320 ps | 297 ps at SS, no pin over | 262 ps at SS, no pin over | sign-off |
+| SLVT share | at most 32% of cells | 8.5% | 9.3% | `scripts/clock_report.sh` |
+| static IR drop per rail | 3% | 1.06% on VDD (7.39 mV), 0.93% on VSS | 1.19% on VDD (8.33 mV), 1.09% on VSS | sign-off |
+| power on the workload | no limit (the plan expects about 110 mW) | 115.6 mW | 115.5 mW | sign-off |
+| utilization | 56% | 55.87% routed | 55.81% routed | sign-off |
+| die area | at most 58,000 um2 | 57,316 um2 (core 297.22 x 185.76 um), release 1.3's outline | 57,316 um2 (core 297.22 x 185.76 um) | sign-off goals |
+| spare cells for metal-only changes | at most 240 um2 (specification, section Spare cells) | 872 in 39 clusters, 104.0 um2 | none | floorplan check |
+| cell instances | about 52,000 planned, at most 104,000 | 89,384 after synthesis, 91,809 routed (taps and fill aside) | 91,945 routed (taps and fill aside) | sign-off |
+| function against the reference model | every bench run passes | 18 of 18 bench items, gate-level 24 of 24; mutants 28 of 30 | 18 of 18 bench items, gate-level 24 of 24 with the antenna enable cases; mutants 28 of 30 | sign-off |
+| final netlist against the RTL | every register proved | 15,157 flip-flops paired by name and proved, with the 92 spare flops in, no random run | 15,157 flip-flops paired by name and proved against the patched RTL, no random run | sign-off |
 | scan shift through every chain | every chain shifts | 16 of 16 chains on the routed netlist | 16 of 16 chains on the routed netlist | `tests/scan/run.sh` |
 | four-state reset and capture | no unknown control output; two pulses, no runt | both pass | both pass | `tests/reset_x`, `tests/occ` |
 | DRC and routing | no class beyond a stock block's, no router violation | 0 markers, 0 violations | 0 markers, 0 violations | sign-off |
-| ECO bounds | the ECO note's goals: cells added 650, moved 20, nets rerouted 1,200 | 416 added, 0 moved, 950 rerouted | not applicable | sign-off frozen and goals |
-| whole sign-off in func, shift, capture | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 28 passed | sign-off |
+| ECO bounds | the ECO note's goals: cells added 650, moved 20, nets rerouted 1,200 | not applicable (rebuilt from RTL) | 416 added, 0 moved, 950 rerouted | sign-off frozen and goals |
+| whole sign-off in func, shift, capture | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | sign-off |
 
 ## Closed
 
+- Release 1.5, signed off in one clean run: run 32 (commit `316563e`) ended SIGNOFF PASS with all 7 project checks passing and its four timing models within 5 ps, and run 32b, a second clone, repeated its GDS byte for byte (release note, section Release 1.5). The scan inputs' shift hold, which run 31 missed, passes: no path from a scan input is among the 25 worst hold paths in shift at FF.
 - Release 1.4 and release 1.3, signed off in one clean run: run 27 (commit `ac6e761`) ended SIGNOFF PASS for both, with all 12 project checks passing. They are rebuilt from tags v1.4 and v1.3.
 - The antenna enable in the RTL: bench 18 of 18 with `antenna_enable` in the default bench, coverage, mutants 28 of 30 (survivors explained in the run record "Function checks and mutants"), the model's 23 checks, and 15,157 flip-flops named as in release 1.4. In run 29's sign-off, equivalence and the RTL comparison passed with every register paired by name and the spare flops in.
 - The kept outline: die 301.536 x 190.080 um and core from 2.160 um are fixed figures, and the floorplan check holds the outline, pins and pin order against release 1.3's table; CI shows it rejecting a core one column wider.
-- Spare cells: 872 in 39 clusters, counted by kind on the placed and final databases, each within 40 um of any logic cell (38.1 um in run 29), their supply pins on VDD and VSS, gates and ties fixed and dont_touch, and the 92 spare flops on the chains and trees of their domains. Run 29's sign-off passed equivalence, RTL comparison, LVS, DRC and the power grid with them, and its routed utilization is 55.87% (at most 56.3%).
-- A build that every clone repeats: synthesis puts Yosys's pass-through buffers in a fixed order, and the GDS is written without time stamps. Runs 29 and 29b, and runs 31 and 31b, each two fresh clones of one commit at different paths, gave the same `synth.v`, `final.def` and GDS, and no XOR difference (run record "A build that every clone repeats").
+- Spare cells: 872 in 39 clusters, counted by kind on the placed and final databases, each within 40 um of any logic cell (38.0 um in run 32), their supply pins on VDD and VSS, gates and ties fixed and dont_touch, and the 92 spare flops on the chains and trees of their domains. Runs 29 and 32 passed equivalence, RTL comparison, LVS, DRC and the power grid with them, at a routed utilization of 55.87% (at most 56.3%).
+- A build that every clone repeats: synthesis puts Yosys's pass-through buffers in a fixed order, and the GDS is written without time stamps. Runs 29 and 29b, 31 and 31b, and 32 and 32b, each two fresh clones of one commit at different paths, gave the same `synth.v`, `final.def` and GDS, and no XOR difference (run record "A build that every clone repeats").
 - The bands sized from the measured units, judged at placement against run 27: WNS at SS +87.1 ps against +74.5 ps, 5% less wirelength, the same congestion (run record "Placed timing at the slow corner", section "Band widths from the measured units (runs 28a to 28c)").
 - The whole sign-off line of scripts/signoff.sh counts SIGNOFF PASS only (tests/verdict, in CI).
 - flow/pdn.tcl writes exactly the committed bump feed points.
 
 ## Open
 
-- Release 1.5's sign-off. Run 29 failed the clock-tree report and run 30 the timing-model comparison, both from the new bands, and both are fixed. Run 31, a clean run of the fixed commit `2c7224e`, misses shift hold by 14.8 ps at FF behind `scan_in[1]`; not yet fixed. A clean run of one commit with every check passing is still to come. Run 31's own floorplan check still holds the spare clk_adc flops to 90 um, which its placement misses at 112 um on the core reset's synchronizer (so does CI's); the bound is now 125 um with that reason, and run 31's placed database passes it.
+- The scan inputs' hold margin of 55 ps after the tree is sized on run 31's losses (11 to 40 ps from that stage's estimate to sign-off); it is not checked again after routing by the flow itself, only by sign-off. A session of OpenROAD on run 31's extracted parasitics read those paths about 9 ps more kindly than sign-off; not traced (run record "Whole sign-off runs", section Release 1.5).
+- The spare gates' reach is 38.0 um against the floorplan check's bound of 40 um in run 32, and the clk_adc spare flops' 112.0 um against 125 um (the core reset's synchronizer by the north reset pin).
 - The channel-response read wires are 47% longer than in run 27 with the new bands (north-south); the cause was not analysed (run record "Placed timing at the slow corner").
 - The global-routing database of two clones differs by 56 bytes while everything written from it agrees; not traced (run record "A build that every clone repeats").
 - The setup loss on `res_ready` into `u_detect.spare_data` since run 23 lies at the clock-tree stage, where its capture registers sit on lighter, earlier leaves (4.7 ps of 15.3 ps); the rest was not traced past that stage, and no flow change was kept (run record "Whole sign-off runs", section "Run 27's port path and clock-pin slew").
