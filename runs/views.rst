@@ -96,16 +96,23 @@ Not checked
 - Neither netlist was simulated or checked against the layout here.
 - Run 20 did not sign off (run record "Whole sign-off runs", section Run 20), so the views describe a block with open setup, hold and DRC misses.
 
-IR-drop maps of run 24
+IR-drop maps of run 32
 ----------------------
 
-runs/ir_VDD.png and runs/ir_VSS.png were drawn by ``python3 scripts/ir_map.py`` from the ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` that sign-off wrote in run 24 (commit e13c125), on the workload's 115.4 mW at TT.
-Each is coloured from no drop to that rail's worst, with the macros and the blockage between them in grey.
-The worst drop is 8.33 mV on VDD (1.19%) and 7.64 mV on VSS (1.09%), both at the clk_core trunk buffer ``core_level_2_0`` at (128.6, 53.2) um, the same buffer at the start of a row beside the fold 1 and fold 2 column as in runs 22 and 23.
+runs/ir_VDD.png and runs/ir_VSS.png are now drawn by ``python3 scripts/ir_map.py`` from the ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` that sign-off wrote in run 32 (commit 316563e, release 1.5), on the workload's 115.6 mW at TT.
+The worst drop is 7.39 mV on VDD (1.06%), at the filler ``FILLER_487_1161`` at (64.9, 133.7) um, at a row's end beside the fold 1 column, and 6.53 mV on VSS (0.93%), at the clk_core tree buffer ``core_level_0_47`` at (255.0, 44.8) um.
+Both are below run 24's worst (8.33 mV and 7.64 mV), whose peak sat at a trunk buffer at the start of a row.
 
 .. image:: ir_VDD.png
 
 .. image:: ir_VSS.png
+
+IR-drop maps of run 24
+----------------------
+
+Run 24's maps were drawn by ``python3 scripts/ir_map.py`` from the ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` that sign-off wrote in run 24 (commit e13c125), on the workload's 115.4 mW at TT.
+Each was coloured from no drop to that rail's worst, with the macros and the blockage between them in grey.
+The worst drop was 8.33 mV on VDD (1.19%) and 7.64 mV on VSS (1.09%), both at the clk_core trunk buffer ``core_level_2_0`` at (128.6, 53.2) um, the same buffer at the start of a row beside the fold 1 and fold 2 column as in runs 22 and 23.
 
 IR-drop maps of run 23
 ----------------------

@@ -74,7 +74,7 @@ Four builds of release 1.5 ran (run record "Whole sign-off runs", section Releas
 - Run 27's clock-pin slew of 57.0 ps at `u_corr_seq.done` comes from the route of that leaf on M2 and M3 (1,738 ohm to the pin); the global router keeps only clock nets without registers on M4 and up. No bound was added (same record).
 - The general cone-limited ECO repair (`make eco-repair`) matched run 27's repair of the antenna enable exactly, but its routing was stopped by the out-of-memory killer, so the routed result and its closing check were not rerun (run record "Antenna enable in the RTL").
 - flow/image.py draws the cells as empty outlines, because KLayout loads the LEF masters without their layouts; the routed picture shows the wires and the spare clusters only.
-- The static drop peaks where a clk_core trunk buffer sits at the first site of a row (run record "Hand-off views and IR-drop maps"). It is within the limit.
+- The static drop peaks at row ends beside the macro columns and at clock buffers (run 32: VDD at a filler beside the fold 1 column, VSS at a clk_core tree buffer; run record "Hand-off views and IR-drop maps"). It is within the limit (1.06% against 3%).
 - `make check-sdc` (not in CI) flags the inverters on the fold adders' kept prefix nets in the synthesized netlist, which the floorplan stage removes.
 - The specification's planned size of about 52,000 cells is exceeded (89,384 after synthesis) for the reasons given in the specification, section Size; the locked ceiling of 104,000 holds.
 
