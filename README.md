@@ -66,7 +66,7 @@ Four builds of release 1.5 ran (run record "Whole sign-off runs", section Releas
 
 ## Open
 
-- The scan inputs' hold margin of 55 ps after the tree is sized on run 31's losses (11 to 40 ps from that stage's estimate to sign-off); it is not checked again after routing by the flow itself, only by sign-off. A session of OpenROAD on run 31's extracted parasitics read those paths about 9 ps more kindly than sign-off; not traced (run record "Whole sign-off runs", section Release 1.5).
+- The scan inputs' hold margin of 55 ps after the tree is sized on run 31's losses (11 to 40 ps from that stage's estimate to sign-off); it is not checked again after routing by the flow itself, only by sign-off. A session of OpenROAD on run 31's extracted parasitics read those paths about 9 ps more kindly than sign-off: it counts 11.9 ps of input driver and pin wire ahead of the port buffer on `scan_in[1]` where sign-off's report counts none; why was not traced (run record "Whole sign-off runs", section Release 1.5).
 - The spare gates' reach is 38.0 um against the floorplan check's bound of 40 um in run 32, and the clk_adc spare flops' 112.0 um against 125 um (the core reset's synchronizer by the north reset pin).
 - The channel-response read wires are 47% longer than in run 27 with the new bands (north-south); the cause was not analysed (run record "Placed timing at the slow corner").
 - The global-routing database of two clones differs by 56 bytes while everything written from it agrees; not traced (run record "A build that every clone repeats").
