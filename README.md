@@ -26,7 +26,7 @@ Four builds of release 1.5 ran (run record "Whole sign-off runs", section Releas
 - Run 31 (commit `2c7224e`, clean): models passed; sign-off missed shift hold by 14.8 ps at FF behind `scan_in[1]`. Routing had taken 11 to 40 ps of the scan inputs' hold from the clock-tree stage's estimate, and that stage repaired them with 15 ps of margin. The margin is now 55 ps (`316563e`).
 - Run 32 (commit `316563e`, clean): signed off, as above.
 
-`bash .ci/run` passed on commit `316563e`, whose flow and checks are this commit's (14 passed, 0 failed, with an empty HOME, beside the two runs of the flow).
+`bash .ci/run` passed on commit `316563e`, whose flow and checks are this commit's (14 passed, 0 failed, with an empty HOME, beside the two runs of the flow), and again on `8360ccd`, which adds only records (14 passed, 0 failed, 36 minutes on this machine alone).
 
 | target | specification | release 1.5 (run 32) | release 1.4 (run 27e) | source |
 |---|---|---|---|---|
