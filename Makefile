@@ -5,12 +5,16 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 CORR_COLUMNS ?= 12
-THREADS ?= 4
+# Releases are built at 7 threads, the count at which release 1.5's GDS was signed off and repeated.
+THREADS ?= 7
 
 # routed database that the fillers start from, 8_eco for the ECO stage's result
 export ROUTED ?= 8_route
 
 export BUILD := build/lishui_acq
+# release 1.5's folder, which release 1.6's metal-only change starts from
+RELEASE_BUILD := build/lishui_acq
+METAL := build/lishui_acq_metal
 export FLOW_HOME
 
 PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -54,8 +58,10 @@ gds: $(BUILD)/final.gds
 	@echo '$(SETTINGS)' >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+ifneq ($(BUILD),$(METAL))
 $(BUILD)/synth.inputs: SETTINGS = CORR_COLUMNS=$(CORR_COLUMNS)
 $(BUILD)/synth.inputs: $(RTL) flow/config.mk flow/synth_canonicalize.tcl flow/synth_order.py constraints/func.sdc
+endif
 $(BUILD)/floorplan.inputs: $(BUILD)/synth.v $(SETUP) flow/floorplan.tcl flow/units.tcl
 $(BUILD)/scan.inputs: $(BUILD)/2_floorplan.odb flow/scan.tcl
 $(BUILD)/pdn.inputs: $(BUILD)/3_scan.odb flow/pdn.tcl
@@ -91,11 +97,13 @@ $(BUILD)/lib/%.lib: $(PLATFORM_LIB)/%.lib
 
 # synthesis
 # ORFS remakes its copy of the ABC clock period only when the SDC's date changes, so it is removed first.
+ifneq ($(BUILD),$(METAL))
 $(BUILD)/synth.v: $(BUILD)/synth.inputs
 	rm -f $(ORFS_RESULTS)/clock_period.txt
 	$(ORFS) do-yosys-canonicalize do-yosys
 	python3 flow/synth_order.py $(ORFS_RESULTS)/1_2_yosys.v $@
 	cp $(ORFS_REPORTS)/synth_stat.txt $(BUILD)/synth_stat.txt
+endif
 
 # per-unit cell counts, from a hierarchical run of the same settings
 unit-cells: $(BUILD)/synth.inputs
@@ -171,6 +179,7 @@ endif
 # A routing session that stops on DRT-1231, or ends with markers against old nets, adds the nets to rip up to
 # 8_eco_extra_nets.txt and ends with status 2. It then starts again from the placed database, six times at most.
 # A session that routes but leaves a timing, slew or capacitance violation fails and writes no 8_eco.odb.
+ifneq ($(BUILD),$(METAL))
 $(BUILD)/8_eco.odb: $(BUILD)/eco_route.inputs
 	rm -f $(BUILD)/8_eco_extra_nets.txt $(BUILD)/8_eco_route.log
 	for attempt in 1 2 3 4 5 6; do \
@@ -180,9 +189,12 @@ $(BUILD)/8_eco.odb: $(BUILD)/eco_route.inputs
 	done; \
 	echo "eco: routing did not finish in six attempts"; \
 	exit 1
+endif
 
+ifneq ($(BUILD),$(METAL))
 $(BUILD)/final.odb: $(BUILD)/finish.inputs
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/9_finish.log
+endif
 
 # GDS
 # KLayout reads the DEF with a technology file whose LEF paths count from the DEF's folder, then puts the cells'
@@ -388,6 +400,107 @@ eco-check-fault: $(BUILD)/8_eco.odb flow/eco_check.tcl $(SEQUENTIAL_LIBS)
 	! MODE=func CORNER=slow SDC=$(BUILD)/func_900ps.sdc $(OPENROAD) flow/eco_check.tcl > $(BUILD)/eco_check_fault.log 2>&1
 	grep -E '^eco check func slow: setup worst -[0-9.]+ ps, [1-9][0-9]* endpoints below zero' $(BUILD)/eco_check_fault.log
 
-# whole sign-off of the routed block and the project's own checks
-signoff: $(BUILD)/final.gds $(BUILD)/chains.txt views pictures image-routed
+# release 1.6: metal-only change on release 1.5
+# eco/result_full.patch changes the RTL, model, testbench and cases of a copy of the checkout in $(METAL)/src,
+# which is synthesized with release 1.5's settings for the equivalence proof. The layout starts from release
+# 1.5's final database only once its GDS is shown to be the released one. flow/metal_edit.tcl reconnects spare
+# cells, flow/metal_route.tcl routes the changed nets with every other net held, and flow/metal_wires.tcl puts
+# that wiring into the edited database. Everything after 8_eco.odb runs the rules above with BUILD=$(METAL).
+RELEASE_1_5_GDS := 620cdf3e37a73603fac0d18bd9603d7388599f521286a097859b14589ecbbf79
+METAL_PATCH := eco/result_full.patch
+METAL_SOURCES := rtl tb model tests design.json
+METAL_RTL := $(abspath $(METAL)/src/rtl)
+METAL_ORFS_WORK := $(abspath $(METAL)/orfs)
+METAL_MAKE = $(MAKE) --no-print-directory BUILD=$(METAL)
+
+.PHONY: metal-src metal-synth metal-edit metal-route metal-layout metal-views metal-xor metal-layers-fault
+
+metal-src: $(METAL)/src/rtl.sha256 $(METAL)/design.json
+metal-synth: $(METAL)/synth.v
+metal-edit: $(METAL)/metal_edit.odb
+metal-route: $(METAL)/8_eco.odb
+
+$(METAL)/src.inputs: $(shell find $(METAL_SOURCES) -type f -not -path '*/__pycache__/*') $(METAL_PATCH)
+$(METAL)/design.inputs: $(METAL)/src/rtl.sha256 scripts/eco_design.py
+$(METAL)/synth.inputs: private SETTINGS = CORR_COLUMNS=$(CORR_COLUMNS)
+$(METAL)/synth.inputs: $(METAL)/src/rtl.sha256 flow/config.mk flow/synth_canonicalize.tcl flow/synth_order.py \
+	constraints/func.sdc
+$(METAL)/trace.inputs: $(RELEASE_BUILD)/final.v $(RELEASE_BUILD)/final.def scripts/eco_trace.py
+$(METAL)/edit.inputs: $(RELEASE_BUILD)/final.odb $(METAL)/release.sha256 $(METAL)/trace/nets.tsv flow/metal_edit.tcl
+$(METAL)/route.inputs: $(METAL)/metal_edit.def $(METAL)/metal_nets.txt flow/metal_route.tcl
+$(METAL)/wires.inputs: $(METAL)/metal_edit.odb $(METAL)/metal_routed.def flow/metal_wiring.py flow/metal_wires.tcl
+
+# The patch must apply exactly, since it was written against release 1.5.
+$(METAL)/src/rtl.sha256: $(METAL)/src.inputs
+	rm -rf $(METAL)/src
+	mkdir -p $(METAL)/src
+	cp -r $(METAL_SOURCES) $(METAL)/src/
+	patch -d $(METAL)/src -p1 --force --fuzz=0 --no-backup-if-mismatch < $(METAL_PATCH) | tee $(METAL)/src/patch.log
+	cd $(METAL)/src && sha256sum rtl/*.sv > rtl.sha256
+
+$(METAL)/design.json: $(METAL)/design.inputs
+	python3 scripts/eco_design.py $(METAL)/src/design.json $(METAL)/src > $@
+
+$(METAL)/synth.v: $(METAL)/synth.inputs
+	rm -f $(METAL_ORFS_WORK)/results/asap7/lishui_acq/base/clock_period.txt
+	$(ORFS) WORK_HOME=$(METAL_ORFS_WORK) \
+	  VERILOG_FILES="$(METAL_RTL)/acq_pkg.sv $$(LC_ALL=C ls $(METAL_RTL)/*.sv | grep -v /acq_pkg.sv | tr '\n' ' ')" \
+	  do-yosys-canonicalize do-yosys
+	python3 flow/synth_order.py $(METAL_ORFS_WORK)/results/asap7/lishui_acq/base/1_2_yosys.v $@
+	cp $(METAL_ORFS_WORK)/reports/asap7/lishui_acq/base/synth_stat.txt $(METAL)/synth_stat.txt
+
+# The change is made only on the released layout.
+$(METAL)/release.sha256: $(RELEASE_BUILD)/final.gds
+	@mkdir -p $(@D)
+	echo "$(RELEASE_1_5_GDS)  final.gds" > $@.new
+	cd $(RELEASE_BUILD) && sha256sum -c $(abspath $@.new)
+	mv $@.new $@
+
+$(METAL)/trace/nets.tsv: $(METAL)/trace.inputs
+	python3 scripts/eco_trace.py $(RELEASE_BUILD)/final.v $(RELEASE_BUILD)/final.def $(METAL)/trace \
+	  2>&1 | tee $(METAL)/trace.log
+
+$(METAL)/metal_edit.odb $(METAL)/metal_edit.def $(METAL)/metal_nets.txt $(METAL)/used_spares.tsv \
+	$(METAL)/metal_gates.txt &: $(METAL)/edit.inputs
+	WORK=$(METAL) START=$(RELEASE_BUILD)/final.odb TRACE=$(METAL)/trace $(OPENROAD) flow/metal_edit.tcl \
+	  2>&1 | tee $(METAL)/metal_edit.log
+
+# The routing runs alone, and its peak memory goes into its log.
+$(METAL)/metal_routed.def: $(METAL)/route.inputs
+	WORK=$(METAL) /usr/bin/time -v $(OPENROAD) flow/metal_route.tcl 2>&1 | tee $(METAL)/metal_route.log
+
+$(METAL)/8_eco.odb $(METAL)/8_eco_nets.txt &: $(METAL)/wires.inputs
+	python3 flow/metal_wiring.py $(METAL)/metal_routed.def $(METAL)/metal_nets.txt $(METAL)/metal_wiring.txt
+	WORK=$(METAL) $(OPENROAD) flow/metal_wires.tcl 2>&1 | tee $(METAL)/metal_wires.log
+	grep -v '^#' $(METAL)/metal_nets.txt | awk '{print $$1, 1, "-"}' > $(METAL)/8_eco_nets.txt
+
+ifeq ($(BUILD),$(METAL))
+$(BUILD)/8_eco.spef: $(BUILD)/8_eco.odb flow/extract.tcl
+	DATABASE=$< SPEF=$@ $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/8_extract.log
+
+$(BUILD)/8_eco_check.log: $(BUILD)/8_eco.spef
+
+# The fillers are release 1.5's, so the final database is the checked routing as it is.
+$(BUILD)/final.odb: $(BUILD)/8_eco.odb $(BUILD)/8_eco_check.log flow/metal_final.tcl
+	WORK=$(BUILD) $(OPENROAD) flow/metal_final.tcl 2>&1 | tee $(BUILD)/9_finish.log
+endif
+
+metal-layout: $(METAL)/8_eco.odb $(METAL)/synth.v $(METAL)/design.json
+	+$(METAL_MAKE) eco-check $(METAL)/final.gds $(METAL)/chains.txt
+
+metal-views: metal-layout
+	+$(METAL_MAKE) views pictures image-routed
+
+# mask layers that release 1.6 changes, from the shapes of the two streams layer by layer
+metal-xor: metal-layout
+	klayout -b -r flow/gds_xor.drc -rd first=$(RELEASE_BUILD)/final.gds -rd second=$(METAL)/final.gds \
+	  -rd report=$(METAL)/gds_xor_release.txt
+	bash scripts/metal_layers.sh $(METAL)/gds_xor_release.txt | tee $(METAL)/metal_layers.txt
+
+# fault case of the layer check: a report with an M5 difference must fail
+metal-layers-fault: tests/cases/metal_layers/m5_changed.txt scripts/metal_layers.sh
+	! bash scripts/metal_layers.sh $<
+
+# whole sign-off of both releases and the project's own checks on each
+signoff: $(BUILD)/final.gds $(BUILD)/chains.txt views pictures image-routed metal-views metal-xor
 	THREADS=$(THREADS) RECORD=$(RECORD) bash scripts/signoff.sh

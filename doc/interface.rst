@@ -2,7 +2,8 @@ Lishui-ACQ interface
 ====================
 
 This page gives what the block does at its ports and registers, fully enough to verify it from.
-It describes release 1.5, whose function and registers are those of release 1.4, with the per-antenna enable mask (Lishui-ACQ antenna enable change).
+It describes release 1.6, which is release 1.5 with one more status bit, ``STATUS[4]`` ``RESULT_FULL``, and register interface revision 3.
+Release 1.6 is made by a metal-only change of release 1.5, so the ports and the function of the data path are those of release 1.5, with the per-antenna enable mask of release 1.4 (Lishui-ACQ antenna enable change).
 The arithmetic of a result is in the specification, from its section Correlator to its section Combiner and detector.
 
 Ports
@@ -59,6 +60,7 @@ Result port
 Up to two results wait in the block.
 A third result that arrives while two wait is dropped and counted, and those that wait are kept.
 If a result arrives in the same cycle as a transfer frees an entry, it is kept.
+``STATUS[4]`` shows the software when both entries are full (see Result-full flag).
 
 ========  ====================  ========================================================
 bits      field                 meaning
@@ -90,7 +92,7 @@ A write to a configuration register while a configuration transfer is in flight 
 =========  ==================  ====  ==========  =============================================================
 address    name                type  reset       fields
 =========  ==================  ====  ==========  =============================================================
-0x000      ``ID``              RO    0x41435102  [31:8] block code, [7:0] revision
+0x000      ``ID``              RO    0x41435103  [31:8] block code, [7:0] revision
 0x004      ``CTRL``            RW    0xF0        [0] ``ENABLE``, [7:4] ``ANTENNA_ENABLE``
 0x008      ``STATUS``          RO    0           see below
 0x00C      ``CFAR``            RW    0x00203022  [1:0] ``TRAIN``, [6:4] ``GUARD``, [15:8] ``SCALE``, [22:16] ``WINDOW``
@@ -116,7 +118,18 @@ address    name                type  reset       fields
 A chip is coded 00 for 0, 01 for +1 and 11 for -1, and 10 counts as 0.
 Fields not listed read 0 and ignore writes.
 
-``STATUS`` holds [0] ``ENABLED`` (the core's active configuration has acquisition enabled), [1] ``BUSY`` (the core is processing a fold), [2] ``CONFIG_BUSY`` (a configuration transfer is in flight or waits to start) and [3] ``CORE_RESET`` (the core is in reset as seen from ``hclk``).
+Bits 0, 1 and 4 of ``STATUS`` come from the core's status snapshot (see Configuration transfer), so they have the snapshot's age.
+Bits 2 and 3 are formed on the ``hclk`` side and are current.
+
+=====  ====================  ========  ==============================================================
+bits   ``STATUS`` field      source    meaning
+=====  ====================  ========  ==============================================================
+0      ``ENABLED``           snapshot  the core's active configuration has acquisition enabled
+1      ``BUSY``              snapshot  the core is processing a fold
+2      ``CONFIG_BUSY``       hclk      a configuration transfer is in flight or waits to start
+3      ``CORE_RESET``        hclk      the core is in reset as seen from ``hclk``
+4      ``RESULT_FULL``       snapshot  both entries of the result buffer are full
+=====  ====================  ========  ==============================================================
 
 The CFAR defaults give ``T = 8`` training cells on each side, ``G = 2`` guard cells, a scale of 6.0 and a first-path window of 32 lags.
 
@@ -131,7 +144,7 @@ bits   ``CTRL`` field       reset    meaning
 bits   ``ID`` field     value       meaning
 =====  ===============  ==========  ==================================
 31:8   block code       0x414351    the letters ``ACQ`` in ASCII
-7:0    revision         0x02        revision of the register interface
+7:0    revision         0x03        revision of the register interface
 =====  ===============  ==========  ==================================
 
 The revision counts changes of the register interface, not releases.
@@ -143,10 +156,13 @@ release   ``ID``      revision  register interface
 1.3       0x41435101  1         no antenna mask
 1.4       0x41435102  2         ``CTRL[7:4]`` ``ANTENNA_ENABLE``
 1.5       0x41435102  2         as release 1.4
+1.6       0x41435103  3         ``STATUS[4]`` ``RESULT_FULL``
 ========  ==========  ========  ==================================================
 
 Releases 1.4 and 1.5 read the same ``ID`` and cannot be told apart by software, and software has no need to, because their function and registers are the same.
 Release 1.5 is built from the RTL on new base layers, so it differs from release 1.4 in its netlist and layout only.
+On revision 2 and earlier ``STATUS[4]`` is an unlisted field and reads 0.
+Software that compares ``STATUS`` with a whole word instead of testing its bits must mask bit 4 on revision 3.
 A block that reads revision 1 is release 1.3.
 There ``CTRL`` resets to 0, its bits 7:4 read 0 and ignore writes, and every fold is processed with all four antennas enabled.
 
@@ -186,6 +202,40 @@ A set that arrives in the cycle the core takes the pending one is taken at the n
 
 A status copy travels the other way the same way: the core sends a snapshot of its status, weights, counts and last result whenever the previous one has been acknowledged, and the ``RO`` registers show the latest snapshot that arrived.
 A snapshot is at most about 20 ``hclk`` cycles old.
+A snapshot taken on a ``clk_core`` edge holds the core's registers as they were just before that edge, and every field of it arrives on the ``hclk`` side on the same edge.
+
+Result-full flag
+----------------
+
+``RESULT_FULL`` (``STATUS[4]``) is 1 when both entries of the two-entry result buffer were full as the core took the latest snapshot.
+The next result that arrives will then be dropped, unless the ranging engine takes a word first or in the same cycle.
+The flag is the detector's own register for the second entry.
+It rises on the ``clk_core`` edge where a second result starts to wait, and falls on the edge where a word is transferred and no new result arrives.
+It travels in the status snapshot like ``ENABLED`` and ``BUSY``, so a read shows it at the snapshot's age.
+
+For example, when the ranging engine stops taking results, the next result waits at the port and the one after it, a fold later, sets ``RESULT_FULL``.
+A fold later again the third result is dropped, and ``DROP_COUNT`` counts it.
+At the full input rate results come about one fold (16.3 us) apart, so software that sees ``RESULT_FULL`` has less than that before a result is lost.
+
+The drop is counted one cycle after it happens, to keep ``res_ready`` off the counter's carry chain.
+Let the third result be dropped on ``clk_core`` edge D, with ``DROP_COUNT`` at n before it.
+``RESULT_FULL`` was set at the latest on the edge before D, when the second result started to wait, and the counter steps on edge D + 1.
+A snapshot therefore shows the flag first and the count two cycles after the drop:
+
+===================================================  ===============  ==============
+snapshot taken on ``clk_core`` edge                  ``RESULT_FULL``  ``DROP_COUNT``
+===================================================  ===============  ==============
+after the second result started to wait, up to D     1                n
+D + 1                                                1                n
+D + 2 or later, while both entries stay full         1                n + 1
+D + 2 or later, after a transfer freed an entry      0                n + 1
+===================================================  ===============  ==============
+
+Snapshots are several ``hclk`` cycles apart, so at most one snapshot (the one taken on edge D + 1) shows a result already lost but not yet counted.
+The count then shows in the next snapshot.
+If the ranging engine takes a word on edge D + 1, no snapshot shows both the flag and the new count.
+``STATUS`` and ``DROP_COUNT`` are read by two transfers, and a snapshot can arrive between them, so the two values can come from consecutive snapshots.
+To find out whether a result was lost, software compares ``DROP_COUNT`` with its earlier value, and uses ``RESULT_FULL`` as the warning that a loss is near.
 
 Resets
 ------
@@ -219,6 +269,35 @@ The AHB port takes a transfer in the first ``hclk`` cycle after ``hresetn`` rise
 While ``rst_core_n`` or its synchronized copy holds the core, ``res_valid`` is low.
 The ADC port takes no pair while the ADC side is in reset, and after the later of the two fast resets ends, each side of the FIFO waits until it has seen the other side's pointer at zero.
 The ADC side takes pairs again at most 16 ``clk_adc`` cycles after the later fast reset ends.
+
+Status after a reset
+--------------------
+
+``rst_core_n`` and ``hresetn`` both clear the ``hclk`` side of the status transfer.
+Every field that comes from the snapshot (``STATUS`` bits 0, 1 and 4, ``WEIGHT0`` to ``WEIGHT3``, ``RESULT_LO``, ``RESULT_HI`` and the three counts) then reads 0 until the first snapshot after the reset arrives, at most about 20 ``hclk`` cycles after the reset ends.
+``rst_adc_n`` leaves the result buffer and the status transfer as they are.
+
+For ``hresetn``, the first ``hclk`` cycle after the reset is the cycle after the edge on which ``hresetn`` rises, and the AHB port takes a read there.
+``rst_core_n`` reaches ``hclk`` through a synchronizer, so for it the first read after the reset is the first one that shows ``CORE_RESET`` at 0.
+That read, like the first one after ``hresetn``, returns ``STATUS`` as 0x00000004.
+Only ``CONFIG_BUSY`` is set, because the register side has marked the whole configuration to be sent again.
+
+``RESULT_FULL`` reads as follows:
+
+==============  ======================================  ===============  ========================================
+reset           during the reset                        first read       from the first snapshot after the reset
+                                                        after the reset
+==============  ======================================  ===============  ========================================
+``rst_core_n``  0 while ``CORE_RESET`` reads 1, except  0                0, because the reset emptied the result
+                in the first such read                                   buffer, until two results produced
+                                                                         after the reset wait
+``hresetn``     no transfer is taken                    0                1 if two results still wait, because
+                                                                         ``hresetn`` does not clear the result
+                                                                         buffer
+==============  ======================================  ===============  ========================================
+
+The read that first shows ``CORE_RESET`` at 1 can still return every snapshot field of the last snapshot from before the reset, because the register side clears them on the same ``hclk`` edge.
+From the next read on they are 0.
 
 Test mode
 ---------
