@@ -304,6 +304,13 @@ OUTLINE_TABLE := tests/cases/outline_release_1_3.tsv
 check-floorplan: $(BUILD)/5_place.odb $(OUTLINE_TABLE)
 	DATABASE=$(BUILD)/5_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
+# floorplan check on spares of cluster 38 reconnected in memory, and its rejected tables
+USED_SPARES_DATABASE ?= $(BUILD)/5_place.odb
+
+.PHONY: check-used-spares
+check-used-spares: $(USED_SPARES_DATABASE)
+	DATABASE=$< $(OPENROAD) tests/used_spares/run.tcl
+
 # kept outline and pins
 # The table is written once from release 1.3's routed database, named on the command line:
 # make outline-table RELEASE_DATABASE=FILE

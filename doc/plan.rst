@@ -531,7 +531,8 @@ Each stands at the centre of its unit's cells, and the register file's at the ce
 The ``clk_adc`` flops go only into the clusters of the ingest band, which faces the ADC pins, and the ``hclk`` flops only into the register file's cluster.
 A cluster's cells share the four rows nearest its site, one free site apart, and they avoid the taps and each other.
 
-The floorplan check measures the Manhattan distance from every placed logic cell to the centre of the nearest cluster, and for spare flops from every register of their domain.
+The floorplan check measures the Manhattan distance from every placed logic cell to the centre of the nearest cluster that still holds a free spare of the kind, and for spare flops from every register of their domain.
+Gates are measured kind by kind (NOR2, NAND2 and so on), and the worst kind is reported, because a later change can use only spares that are still free.
 Half a column pitch and half a row pitch of the grid give about 35 um at most in the widest band, and the check bounds gates and ``clk_core`` flops at 40 um. With four rows of clusters the longest distance was 42.7 um on these bands, so the grid has five.
 The other two domains reach further, because their flops stay where the plan puts them while placement spreads the domain's registers.
 The FIFO's write side spills from the ingest band into band 0-1, and the configuration registers spread over the middle of the north half, next to the logic that reads them.
@@ -559,6 +560,24 @@ Supplies are connected before the spares are made dont_touch, because ``global_c
 Gates and ties are LOCKED and dont_touch, and so are the tie nets.
 Spare flops are FIRM but not dont_touch, since the tree builder and the reordering rewire their clock and scan pins and stop on a dont_touch flop (ODB-0370).
 SDF cells are don't-use in every stage, so repair cannot resize a spare flop, and the removal of gates and buffers without loads skips the prefix.
+
+A metal-only change writes a table of the spares that it used, and the floorplan check reads it from ``USED_SPARES``.
+The table is tab-separated with the header ``spare cluster pin net``, and lines starting with ``#`` are comments.
+It has one row per reconnected signal pin, which is every input and the output of a used gate, and D and QN of a used flop, with net names as the database holds them but without escapes:
+
+.. code-block:: text
+
+   spare_cell_38_nand_0       38  A   detect_busy
+   spare_cell_38_nand_0       38  Y   eco_test_hold
+   spare_cell_38_core_flop_0  38  D   eco_test_next
+   spare_cell_38_core_flop_0  38  QN  spare_cell_38_core_flop_0_qn
+
+A used spare must hold exactly its listed connections, with no signal pin left on the tie.
+A used gate stays LOCKED and dont_touch.
+A used flop keeps its clock in its domain, SE on the scan-enable tree and its place on a chain, so only D and QN may be listed.
+Every spare that the table does not name must still be free, and a row that names no spare, a wrong cluster, the cluster's own tie cell or a pin twice fails the check.
+The counts by kind are printed as used and free, and they must still add up to the 872 of the table above.
+``make check-used-spares`` reconnects three spares of cluster 38 in memory from ``tests/cases/used_spares`` and runs the check with that table, with no table, with one net doctored and with bad rows; only the first may pass, and each of the others must fail on exactly the spares or rows that were changed.
 
 Sign-off's own notes on spare cells say that it needs no entry for spare gates or flops, so its configuration has none.
 Its equivalence and RTL checks passed with the spares in, with no such entry, in runs 29 to 32; run 32 is release 1.5.

@@ -1,15 +1,26 @@
 # Floorplan and scan targets on a placed database: DATABASE=FILE openroad -exit scripts/check_floorplan.tcl
 
-set database_file $::env(DATABASE)
-read_db $database_file
+# A test driver may have loaded and edited the database already.
+if {[[ord::get_db] getChip] eq "NULL"} {
+  read_db $::env(DATABASE)
+}
 set block [ord::get_db_block]
-set failures 0
+set failed {}
 
 proc verdict {name ok detail} {
-  global failures
+  global failed
   puts [format "%-4s %-14s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
   if {!$ok} {
-    incr failures
+    lappend failed $name
+  }
+}
+
+proc list_faults {faults} {
+  foreach fault [lrange $faults 0 19] {
+    puts "     $fault"
+  }
+  if {[llength $faults] > 20} {
+    puts "     and [expr {[llength $faults] - 20}] more"
   }
 }
 
@@ -297,8 +308,7 @@ proc driver_of {net} {
   }
   return NULL
 }
-proc clock_domain {flop} {
-  set net [[$flop findITerm CLK] getNet]
+proc trace_clock {net} {
   for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
     set driver [driver_of $net]
     if {$driver eq "NULL"} {
@@ -319,6 +329,19 @@ proc clock_domain {flop} {
   }
   return none
 }
+
+# Domains are kept by clock net, because the placed database has one unbuffered clock net of about 4,000 loads,
+# and tracing it again for every flop took minutes.
+set clock_domains [dict create]
+proc clock_domain {flop} {
+  global clock_domains
+  set net [[$flop findITerm CLK] getNet]
+  if {![dict exists $clock_domains $net]} {
+    dict set clock_domains $net [trace_clock $net]
+  }
+  return [dict get $clock_domains $net]
+}
+
 set chained {}
 set chain_faults {}
 set lengths {}
@@ -365,11 +388,102 @@ for {set chain 0} {$chain < 16} {incr chain} {
 verdict chains [expr {[llength $chain_faults] == 0 && [dict size $chained] == $scan_flops}] \
   "[dict size $chained] of $scan_flops scan flops on 16 chains, lengths $lengths [lrange $chain_faults 0 3]"
 
+# used spares
+# A metal-only change lists every spare that it reconnected in a table named by USED_SPARES, one row per signal
+# pin it moved: spare, cluster, pin and net, tab-separated, under a header line, with nets named without escapes.
+# A flop may list only D and QN, since its clock, scan enable and scan input must stay on the tree and the chain.
+# Without a table every spare must be free.
+set flop_domains {core_flop clk_core adc_flop clk_adc bus_flop hclk}
+set used_pins [dict create]
+set table_faults {}
+set used_file [expr {[info exists ::env(USED_SPARES)] ? $::env(USED_SPARES) : ""}]
+if {$used_file ne ""} {
+  set rows 0
+  set header ""
+  if {[catch {open $used_file} table]} {
+    lappend table_faults "cannot read $used_file"
+    set lines {}
+  } else {
+    set lines [split [read $table] \n]
+    close $table
+  }
+  set number 0
+  foreach line $lines {
+    incr number
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set fields [split $line \t]
+    if {$header eq ""} {
+      set header $fields
+      if {$header ne {spare cluster pin net}} {
+        lappend table_faults "line $number: header $header, expected spare cluster pin net"
+      }
+      continue
+    }
+    incr rows
+    if {[llength $fields] != 4} {
+      lappend table_faults "line $number: [llength $fields] fields"
+      continue
+    }
+    lassign $fields spare cluster pin net
+    set inst [$block findInst $spare]
+    if {$inst eq "NULL" || ![regexp {^spare_cell_(\d+)_(.+)$} $spare -> spare_cluster role]} {
+      lappend table_faults "line $number: no spare $spare"
+      continue
+    }
+    if {$cluster ne $spare_cluster} {
+      lappend table_faults "line $number: $spare belongs to cluster $spare_cluster, not $cluster"
+      continue
+    }
+    regsub {_\d+$} $role {} role
+    set iterm [$inst findITerm $pin]
+    if {$role eq "tie"} {
+      lappend table_faults "line $number: $spare drives the tie net of its cluster"
+    } elseif {$iterm eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      lappend table_faults "line $number: $spare has no signal pin $pin"
+    } elseif {[dict exists $flop_domains $role] && $pin ni {D QN}} {
+      lappend table_faults "line $number: $spare $pin must keep its clock or scan connection"
+    } elseif {[dict exists $used_pins $spare $pin]} {
+      lappend table_faults "line $number: $spare $pin listed twice"
+    } else {
+      dict set used_pins $spare $pin [list $net $number]
+    }
+  }
+  if {$header eq ""} {
+    lappend table_faults "no header line"
+  }
+  set used_clusters [lsort -integer -unique [lmap spare [dict keys $used_pins] {
+    regexp -inline {\d+} $spare
+  }]]
+  verdict spare_table [expr {[llength $table_faults] == 0}] \
+    "$rows rows in $used_file, [dict size $used_pins] spares used, cluster [join $used_clusters {, }], [llength $table_faults] faults"
+  list_faults $table_faults
+}
+
+# A used spare must hold exactly its listed connections, and none of its signal pins may stay on the tie.
+proc listed_faults {inst tie_net} {
+  set name [$inst getName]
+  set faults {}
+  dict for {pin entry} [dict get $::used_pins $name] {
+    lassign $entry listed number
+    set net [[$inst findITerm $pin] getNet]
+    set found [expr {$net eq "NULL" ? "no net" : [string map {\\ {}} [$net getName]]}]
+    if {$found ne $listed} {
+      lappend faults "$name $pin on $found, line $number lists $listed"
+    } elseif {$net eq $tie_net} {
+      lappend faults "$name $pin still on its tie, line $number"
+    }
+  }
+  return $faults
+}
+
 # spare cells
 # Every spare carries the prefix spare_cell_ and its cluster's number. The counts by kind hold from placement to
 # the final database. Gates and ties are fixed and dont_touch, with every input on their cluster's tie and the
 # output open. Spare flops are fixed and touchable, with D on the tie, SE on the scan-enable tree and the clock
-# of the domain that their name gives.
+# of the domain that their name gives. A used gate lists every signal pin, a used flop its D and QN, and a used
+# flop stays on its chain.
 set spare_kinds {
   inverter INVx2 117
   nand NAND2x1 117
@@ -387,8 +501,8 @@ set spare_kinds {
   flop_clk_adc SDFHx1 10
   flop_hclk SDFHx1 4
 }
-set flop_domains {core_flop clk_core adc_flop clk_adc bus_flop hclk}
 set spare_counts [dict create]
+set used_counts [dict create]
 set clusters [dict create]
 set spare_faults {}
 set spare_area 0.0
@@ -406,9 +520,14 @@ foreach inst [$block getInsts] {
   if {$role eq "tie"} {
     set kind tie_low
   }
+  set used [dict exists $used_pins $name]
   dict incr spare_counts "$kind $cell"
+  if {$used} {
+    dict incr used_counts "$kind $cell"
+  }
   set box [$inst getBBox]
-  dict lappend clusters $cluster [list $kind [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  dict lappend clusters $cluster [list $kind [expr {([$box xMin] + [$box xMax]) / 2}] \
+    [expr {([$box yMin] + [$box yMax]) / 2}] $used]
 
   foreach macro $macros {
     set macro_box [$macro getBBox]
@@ -431,16 +550,41 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ni {FIRM LOCKED} || [$inst isDoNotTouch]} {
       lappend spare_faults "$name not fixed or dont_touch"
     }
-    if {[[$inst findITerm D] getNet] ne $tie_net || ![dict exists $enable_nets [[$inst findITerm SE] getNet]]} {
-      lappend spare_faults "$name D or SE on a wrong net"
+    if {![dict exists $enable_nets [[$inst findITerm SE] getNet]]} {
+      lappend spare_faults "$name SE off the scan-enable tree"
     }
     if {[clock_domain $inst] ne [string range $kind 5 end]} {
       lappend spare_faults "$name clocked by [clock_domain $inst]"
     }
+    if {!$used} {
+      if {[[$inst findITerm D] getNet] ne $tie_net} {
+        lappend spare_faults "$name D off its tie"
+      }
+      continue
+    }
+    foreach pin {D QN} {
+      if {![dict exists $used_pins $name $pin]} {
+        lappend spare_faults "$name $pin not in the table"
+      }
+    }
+    if {![dict exists $chained $name]} {
+      lappend spare_faults "$name off the scan chains"
+    }
+    lappend spare_faults {*}[listed_faults $inst $tie_net]
     continue
   }
   if {[$inst getPlacementStatus] ni {FIRM LOCKED} || ![$inst isDoNotTouch]} {
     lappend spare_faults "$name not fixed or not dont_touch"
+  }
+  if {$used} {
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {([$iterm isInputSignal] || [$iterm isOutputSignal]) && ![dict exists $used_pins $name $pin]} {
+        lappend spare_faults "$name $pin not in the table"
+      }
+    }
+    lappend spare_faults {*}[listed_faults $inst $tie_net]
+    continue
   }
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne $tie_net} {
@@ -452,8 +596,11 @@ foreach inst [$block getInsts] {
   }
 }
 set count_faults {}
+set split {}
 foreach {kind cell count} $spare_kinds {
   set found [expr {[dict exists $spare_counts "$kind $cell"] ? [dict get $spare_counts "$kind $cell"] : 0}]
+  set used [expr {[dict exists $used_counts "$kind $cell"] ? [dict get $used_counts "$kind $cell"] : 0}]
+  lappend split "$kind $used+[expr {$found - $used}]"
   if {$found != $count} {
     lappend count_faults "$kind $found of $count"
   }
@@ -461,30 +608,34 @@ foreach {kind cell count} $spare_kinds {
 if {[dict size $spare_counts] != [llength $spare_kinds] / 3} {
   lappend count_faults "[dict size $spare_counts] kinds found"
 }
+set total [tcl::mathop::+ 0 {*}[dict values $spare_counts]]
+set used_total [tcl::mathop::+ 0 {*}[dict values $used_counts]]
 verdict spare_counts [expr {[llength $count_faults] == 0}] \
-  [format "%d spares in %d clusters, %.1f um2 %s" [tcl::mathop::+ 0 {*}[dict values $spare_counts]] [dict size $clusters] \
-  $spare_area [join $count_faults {, }]]
-verdict spare_cells [expr {[llength $spare_faults] == 0}] "[llength $spare_faults] faults [lrange $spare_faults 0 4]"
+  [format "%d spares in %d clusters, %d used and %d free, %.1f um2 %s" $total [dict size $clusters] $used_total \
+  [expr {$total - $used_total}] $spare_area [join $count_faults {, }]]
+puts "     used+free by kind: [join $split {, }]"
+verdict spare_cells [expr {[llength $spare_faults] == 0}] "[llength $spare_faults] faults"
+list_faults $spare_faults
 
 # spare reach
-# Manhattan distance from every placed logic cell to the centre of the nearest cluster that holds the kind, and
-# for spare flops from every register of their domain. Gates and clk_core flops are bound by the cluster grid.
-# clk_adc flops stand only in the ingest band and hclk flops only at the register file, while placement spreads
-# the configuration registers over the north middle (about 116 um at placement) and puts the first stage of the
-# clk_adc core reset's synchronizer near the north reset pin (112 um in runs 31 and CI, 66 um in run 29).
+# Manhattan distance from every placed logic cell to the centre of the nearest cluster that still holds a free
+# spare of the kind, and for spare flops from every register of their domain. Only free spares count, because a
+# later change can use no other. Gates are measured kind by kind and the worst kind is reported. Gates and
+# clk_core flops are bound by the cluster grid. clk_adc flops stand only in the ingest band and hclk flops only at
+# the register file, while placement spreads the configuration registers over the north middle (about 116 um at
+# placement) and puts the first stage of the clk_adc core reset's synchronizer near the north reset pin (112 um in
+# runs 31 and CI, 66 um in run 29).
 set reach_bounds {gates 40 flop_clk_core 40 flop_clk_adc 125 flop_hclk 125}
+set gate_kinds {inverter nand nor aoi oai mux xor buffer buffer_strong hold tie_high tie_low}
 set centres [dict create]
 dict for {cluster members} $clusters {
-  set kinds [lsort -unique [lmap member $members {lindex $member 0}]]
   set x [expr {[tcl::mathop::+ 0 {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
   set y [expr {[tcl::mathop::+ 0 {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
-  foreach kind $kinds {
-    if {[string match flop_* $kind]} {
-      dict lappend centres $kind [list $x $y]
-    }
-  }
-  if {"inverter" in $kinds} {
-    dict lappend centres gates [list $x $y]
+  set free_kinds [lsort -unique [lmap member $members {
+    expr {[lindex $member 3] ? [continue] : [lindex $member 0]}
+  }]]
+  foreach kind $free_kinds {
+    dict lappend centres $kind [list $x $y]
   }
 }
 set sources [dict create]
@@ -501,9 +652,20 @@ foreach inst [$block getInsts] {
     dict lappend sources flop_[clock_domain $inst] $point
   }
 }
-proc longest_reach {points targets} {
+
+# Kinds with the same free clusters share one measurement, so a database without used spares measures gates once.
+set measured [dict create]
+proc longest_reach {kind from} {
+  global centres sources measured
+  if {![dict exists $centres $kind] || ![dict exists $sources $from]} {
+    return 1e18
+  }
+  set targets [dict get $centres $kind]
+  if {[dict exists $measured $from $targets]} {
+    return [dict get $measured $from $targets]
+  }
   set longest 0
-  foreach point $points {
+  foreach point [dict get $sources $from] {
     lassign $point x y
     set nearest 1e18
     foreach target $targets {
@@ -517,30 +679,46 @@ proc longest_reach {points targets} {
       set longest $nearest
     }
   }
+  dict set measured $from $targets $longest
   return $longest
 }
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set reach_faults {}
 set reach_report {}
 foreach {kind bound} $reach_bounds {
-  set longest 1e18
-  if {[dict exists $centres $kind] && [dict exists $sources $kind]} {
-    set longest [longest_reach [dict get $sources $kind] [dict get $centres $kind]]
+  set worst $kind
+  if {$kind eq "gates"} {
+    set longest -1
+    set figures {}
+    foreach gate_kind $gate_kinds {
+      set reach [longest_reach $gate_kind gates]
+      lappend figures $reach
+      if {$reach > $longest} {
+        set longest $reach
+        set worst $gate_kind
+      }
+    }
+    if {[llength [lsort -unique $figures]] == 1} {
+      set worst $kind
+    }
+  } else {
+    set longest [longest_reach $kind $kind]
   }
   set longest [expr {$longest / double($units)}]
+  set label [expr {$worst eq $kind ? $kind : "$kind ($worst)"}]
   if {$longest < 1e9} {
-    lappend reach_report [format "%s %.1f um (at most %d)" $kind $longest $bound]
+    lappend reach_report [format "%s %.1f um (at most %d)" $label $longest $bound]
   } else {
-    lappend reach_report "$kind unreached"
+    lappend reach_report "$label unreached"
   }
   if {$longest > $bound} {
     lappend reach_faults $kind
   }
 }
-verdict spare_reach [expr {[llength $reach_faults] == 0}] [join $reach_report {, }]
+verdict spare_reach [expr {[llength $reach_faults] == 0}] "free spares, [join $reach_report {, }]"
 
-if {$failures} {
-  puts "floorplan check: $failures failed"
+if {[llength $failed]} {
+  puts "floorplan check: [llength $failed] failed ([join $failed {, }])"
   exit 1
 }
 puts "floorplan check: all passed"

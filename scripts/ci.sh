@@ -54,6 +54,7 @@ layout_checks() {
   step floorplan_check_rejects_wider_core make outline-fault
   step floorplan_check_rejects_unswapped rejects env DATABASE=build/lishui_acq/2_floorplan.odb \
     openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+  step floorplan_check_used_spares make check-used-spares
   step scan_shift sh tests/scan/run.sh build/lishui_acq/5_place.v
   step scan_shift_rejects_broken_chain sh tests/scan/fault.sh build/lishui_acq/5_place.v
   wait
