@@ -354,6 +354,13 @@ $(BUILD)/picture_clock.tsv: $(BUILD)/final.odb flow/picture_clock.tcl
 $(BUILD)/clock_tree.png: $(BUILD)/picture_clock.tsv flow/picture.py
 	klayout -zz -rd kind=clock -rd dump=$< -rd png=$@ -r flow/picture.py
 
+# picture of the metal change, run with BUILD set to the ECO's folder
+$(BUILD)/picture_metal.tsv: $(BUILD)/final.odb $(BUILD)/used_spares.tsv $(BUILD)/metal_nets.txt flow/picture_metal.tcl
+	DATABASE=$< USED=$(word 2,$^) NETS=$(word 3,$^) DUMP=$@ $(OPENROAD) flow/picture_metal.tcl 2>&1 | tee $(BUILD)/picture_metal.log
+
+$(BUILD)/metal_change.png: $(BUILD)/picture_metal.tsv flow/picture.py
+	klayout -zz -rd kind=metal -rd dump=$< -rd png=$@ -r flow/picture.py
+
 clean:
 	rm -rf $(BUILD)
 

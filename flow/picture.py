@@ -1,4 +1,4 @@
-# Hand-off pictures: klayout -zz -rd kind=units|clock -rd dump=TSV -rd png=PNG -r flow/picture.py
+# Hand-off pictures: klayout -zz -rd kind=units|clock|metal -rd dump=TSV -rd png=PNG -r flow/picture.py
 import math
 import statistics
 
@@ -61,10 +61,10 @@ def marker(shapes, shape, x, y, size):
 
 
 # legend rows below the die, filled column by column
-def legend(entries, words, columns, top_y, column_width, size):
+def legend(entries, words, columns, top_y, column_width, size, left=None):
     for index, (draw, label) in enumerate(entries):
         column, row = divmod(index, math.ceil(len(entries) / columns))
-        x = die[0] + column * column_width
+        x = (die[0] if left is None else left) + column * column_width
         y = top_y - row * size * 1.8
         draw(x + size / 2, y - size / 2, size)
         text(words, label, x + size * 1.6, y - size, size)
@@ -335,4 +335,113 @@ def draw_clock():
     render(pya.DBox(die[0] - 40, -17 - 6 * 4.2 * 1.8 - 3, die[2] + 40, die[3] + 20))
 
 
-{"units": draw_units, "clock": draw_clock}[kind]()
+# metal change
+# New wires take their layer's colour and the rerouted existing nets are grey. The whole die is drawn scaled
+# down on the right, with the changed region outlined.
+METALS = {"M1": 0x1f5fbf, "M2": 0xd62728, "M3": 0x2ca02c, "M4": 0xe08a00}
+OTHER_METAL = 0x9467bd
+SPARE = 0x6a3d9a
+
+
+def draw_metal():
+    macros = [[float(value) for value in row[3:7]] for row in rows if row[0] == "macro"]
+    used = [row for row in rows if row[0] == "used"]
+    free = [row for row in rows if row[0] == "free"]
+    shapes = [row for row in rows if row[0] in ("wire", "via")]
+
+    region = pya.DBox()
+    for row in used + shapes:
+        region += pya.DBox(*[float(value) for value in row[-4:]])
+    region = region.enlarged(6.0, 6.0) & pya.DBox(*die)
+
+    # macros and spares
+    blocks = layer(0xf4f4f4, frame=0xc8c8c8)
+    for box in macros:
+        blocks.insert(pya.DBox(*box))
+    frame = layer(0x000000)
+    outline(frame, die)
+    spaces = layer(0xffffff, frame=SPARE)
+    for row in free:
+        spaces.insert(pya.DBox(*[float(value) for value in row[3:7]]))
+
+    # rerouted existing nets under the new ones
+    existing = layer(0xb0b0b0)
+    existing_vias = layer(0x808080)
+    new = {}
+    for metal in sorted({row[3] for row in shapes if row[2] == "new"}):
+        new[metal] = layer(METALS.get(metal, OTHER_METAL), width=2)
+    new_vias = layer(0x000000)
+    counts = {}
+    for kind, net, status, metal, *box in shapes:
+        box = pya.DBox(*[float(value) for value in box])
+        if kind == "via":
+            (new_vias if status == "new" else existing_vias).insert(box)
+        elif status == "new":
+            new[metal].insert(box)
+        else:
+            existing.insert(box)
+        counts.setdefault(status, set()).add(net)
+
+    # used spares by cluster
+    filled = layer(SPARE)
+    clusters = {}
+    for _, name, cluster, *box in used:
+        box = pya.DBox(*[float(value) for value in box])
+        filled.insert(box)
+        clusters[cluster] = clusters.get(cluster, pya.DBox()) + box
+    tags = layer(0xffffff, frame=SPARE)
+    words = layer(TEXT)
+    size = 2.4
+    for cluster, box in sorted(clusters.items()):
+        members = sum(1 for row in used if row[2] == cluster)
+        spaces_left = sum(1 for row in free if row[2] == cluster)
+        label = f"cluster {cluster}: {members} used, {spaces_left} free"
+        half = len(label) * size * 0.4 + 0.8
+        x = min(max(box.center().x, region.left + half), region.right - half)
+        y = box.top + 3.5 if box.top + 3.5 + size < region.top else box.bottom - 3.5
+        tags.insert(pya.DBox(x - half, y - size * 0.75, x + half, y + size * 0.75))
+        text(words, label, x, y, size, align="centre")
+
+    # whole die, scaled down
+    scale = 0.32 * region.width() / (die[2] - die[0])
+    left = region.right + 8.0
+    bottom = region.top - (die[3] - die[1]) * scale
+
+    def shrink(box):
+        return [left + (box[0] - die[0]) * scale, bottom + (box[1] - die[1]) * scale,
+                left + (box[2] - die[0]) * scale, bottom + (box[3] - die[1]) * scale]
+
+    small_blocks = layer(0xe4e4e4, frame=0xb0b0b0)
+    for box in macros:
+        small_blocks.insert(pya.DBox(*shrink(box)))
+    small_frame = layer(0x000000)
+    outline(small_frame, shrink(die))
+    marked = layer(0xd62728, width=2)
+    outline(marked, shrink([region.left, region.bottom, region.right, region.top]))
+    words = layer(TEXT)
+    text(words, "whole die, region outlined", left, bottom - 4.0, size)
+
+    # legend
+    keys = layer(0x000000)
+    entries = []
+    for metal in new:
+        entries.append((lambda x, y, legend_size, shapes=new[metal]: shapes.insert(
+            pya.DBox(x - legend_size / 2, y - 0.3, x + legend_size / 2, y + 0.3)),
+            f"new wire, {metal}"))
+    entries.append((lambda x, y, legend_size: existing.insert(
+        pya.DBox(x - legend_size / 2, y - 0.3, x + legend_size / 2, y + 0.3)),
+        f"existing net, rerouted ({len(counts.get('existing', ()))} nets)"))
+    entries.append((lambda x, y, legend_size: marker(new_vias, "square", x, y, legend_size * 0.4), "via of a new net"))
+    entries.append((lambda x, y, legend_size: marker(filled, "square", x, y, legend_size), f"used spare ({len(used)})"))
+    entries.append((lambda x, y, legend_size: marker(spaces, "square", x, y, legend_size), f"free spare ({len(free)})"))
+    entries.append((lambda x, y, legend_size: marker(blocks, "square", x, y, legend_size), "SRAM macro"))
+    words = layer(TEXT)
+    text(words, f"lishui_acq metal change, {len(counts.get('new', ()))} new nets on {len(used)} spares",
+         region.left, region.bottom - 4.5, 3.0)
+    rows_per_column = math.ceil(len(entries) / 3)
+    legend(entries, words, 3, region.bottom - 9.0, region.width() / 3, size, left=region.left)
+    render(pya.DBox(region.left - 3, region.bottom - 9.0 - rows_per_column * size * 1.8 - 3,
+                    left + (die[2] - die[0]) * scale + 3, region.top + 3))
+
+
+{"units": draw_units, "clock": draw_clock, "metal": draw_metal}[kind]()
