@@ -354,18 +354,20 @@ def draw_metal():
         region += pya.DBox(*[float(value) for value in row[-4:]])
     region = region.enlarged(6.0, 6.0) & pya.DBox(*die)
 
-    # macros and spares
+    # macros and spares, cut to the region
     blocks = layer(0xf4f4f4, frame=0xc8c8c8)
     for box in macros:
-        blocks.insert(pya.DBox(*box))
+        part = pya.DBox(*box) & region
+        if not part.empty():
+            blocks.insert(part)
     frame = layer(0x000000)
-    outline(frame, die)
+    outline(frame, [region.left, region.bottom, region.right, region.top])
     spaces = layer(0xffffff, frame=SPARE)
     for row in free:
         spaces.insert(pya.DBox(*[float(value) for value in row[3:7]]))
 
     # rerouted existing nets under the new ones
-    existing = layer(0xb0b0b0)
+    existing = layer(0x8c8c8c)
     existing_vias = layer(0x808080)
     new = {}
     for metal in sorted({row[3] for row in shapes if row[2] == "new"}):
@@ -391,14 +393,12 @@ def draw_metal():
         clusters[cluster] = clusters.get(cluster, pya.DBox()) + box
     tags = layer(0xffffff, frame=SPARE)
     words = layer(TEXT)
-    size = 2.4
+    size = 2.2
     for cluster, box in sorted(clusters.items()):
-        members = sum(1 for row in used if row[2] == cluster)
-        spaces_left = sum(1 for row in free if row[2] == cluster)
-        label = f"cluster {cluster}: {members} used, {spaces_left} free"
-        half = len(label) * size * 0.4 + 0.8
-        x = min(max(box.center().x, region.left + half), region.right - half)
-        y = box.top + 3.5 if box.top + 3.5 + size < region.top else box.bottom - 3.5
+        label = f"cluster {cluster}"
+        half = len(label) * size * 0.5 + 0.8
+        x = min(max(box.center().x, region.left + half + 1.0), region.right - half - 1.0)
+        y = box.bottom - 3.5
         tags.insert(pya.DBox(x - half, y - size * 0.75, x + half, y + size * 0.75))
         text(words, label, x, y, size, align="centre")
 
@@ -438,8 +438,8 @@ def draw_metal():
     words = layer(TEXT)
     text(words, f"lishui_acq metal change, {len(counts.get('new', ()))} new nets on {len(used)} spares",
          region.left, region.bottom - 4.5, 3.0)
-    rows_per_column = math.ceil(len(entries) / 3)
-    legend(entries, words, 3, region.bottom - 9.0, region.width() / 3, size, left=region.left)
+    rows_per_column = math.ceil(len(entries) / 2)
+    legend(entries, words, 2, region.bottom - 9.0, region.width() / 2, size, left=region.left)
     render(pya.DBox(region.left - 3, region.bottom - 9.0 - rows_per_column * size * 1.8 - 3,
                     left + (die[2] - die[0]) * scale + 3, region.top + 3))
 
