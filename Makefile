@@ -143,6 +143,7 @@ $(BUILD)/8_route.odb: $(BUILD)/route.inputs
 # writes its placed database before detailed routing, so that a second routing attempt starts from there. The
 # stage is not in the default chain, because run 22's routed block needs no ECO. ROUTED=8_eco puts it between
 # detailed routing and the fillers. Without EDIT, flow/eco.tcl repairs the whole block.
+ifneq ($(BUILD),$(METAL))
 ifeq ($(EDIT),)
 $(BUILD)/8_eco_place.odb $(BUILD)/8_eco_nets.txt &: $(BUILD)/eco.inputs
 	DATABASE=$(BUILD)/8_route.odb SPEF=$(BUILD)/8_route.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/8_extract.log
@@ -174,6 +175,7 @@ $(BUILD)/8_eco_place.odb $(BUILD)/8_eco_nets.txt &: $(BUILD)/eco_repair.inputs
 	$(OPENROAD) flow/eco_wires.tcl 2>&1 | tee $(BUILD)/8_eco_wires.log
 
 eco-repair: $(BUILD)/8_eco_place.odb
+endif
 endif
 
 # A routing session that stops on DRT-1231, or ends with markers against old nets, adds the nets to rip up to
@@ -380,6 +382,11 @@ $(BUILD)/picture_metal.tsv: $(BUILD)/final.odb $(BUILD)/used_spares.tsv $(BUILD)
 $(BUILD)/metal_change.png: $(BUILD)/picture_metal.tsv flow/picture.py
 	klayout -zz -rd kind=metal -rd dump=$< -rd png=$@ -r flow/picture.py
 
+# Release 1.6's folder draws its changed region as well.
+ifeq ($(BUILD),$(METAL))
+pictures: $(BUILD)/metal_change.png
+endif
+
 clean:
 	rm -rf $(BUILD)
 
@@ -434,25 +441,25 @@ metal-synth: $(METAL)/synth.v
 metal-edit: $(METAL)/metal_edit.odb
 metal-route: $(METAL)/8_eco.odb
 
-$(METAL)/src.inputs: $(shell find $(METAL_SOURCES) -type f -not -path '*/__pycache__/*') $(METAL_PATCH)
-$(METAL)/design.inputs: $(METAL)/src/rtl.sha256 scripts/eco_design.py
+$(METAL)/metal_src.inputs: $(shell find $(METAL_SOURCES) -type f -not -path '*/__pycache__/*') $(METAL_PATCH)
+$(METAL)/metal_design.inputs: $(METAL)/src/rtl.sha256 scripts/eco_design.py
 $(METAL)/synth.inputs: private SETTINGS = CORR_COLUMNS=$(CORR_COLUMNS)
 $(METAL)/synth.inputs: $(METAL)/src/rtl.sha256 flow/config.mk flow/synth_canonicalize.tcl flow/synth_order.py \
 	constraints/func.sdc
-$(METAL)/trace.inputs: $(RELEASE_BUILD)/final.v $(RELEASE_BUILD)/final.def scripts/eco_trace.py
-$(METAL)/edit.inputs: $(RELEASE_BUILD)/final.odb $(METAL)/release.sha256 $(METAL)/trace/nets.tsv flow/metal_edit.tcl
-$(METAL)/route.inputs: $(METAL)/metal_edit.def $(METAL)/metal_nets.txt flow/metal_route.tcl
-$(METAL)/wires.inputs: $(METAL)/metal_edit.odb $(METAL)/metal_routed.def flow/metal_wiring.py flow/metal_wires.tcl
+$(METAL)/metal_trace.inputs: $(RELEASE_BUILD)/final.v $(RELEASE_BUILD)/final.def scripts/eco_trace.py
+$(METAL)/metal_edit.inputs: $(RELEASE_BUILD)/final.odb $(METAL)/release.sha256 $(METAL)/trace/nets.tsv flow/metal_edit.tcl
+$(METAL)/metal_route.inputs: $(METAL)/metal_edit.def $(METAL)/metal_nets.txt flow/metal_route.tcl
+$(METAL)/metal_wires.inputs: $(METAL)/metal_edit.odb $(METAL)/metal_routed.def flow/metal_wiring.py flow/metal_wires.tcl
 
 # The patch must apply exactly, since it was written against release 1.5.
-$(METAL)/src/rtl.sha256: $(METAL)/src.inputs
+$(METAL)/src/rtl.sha256: $(METAL)/metal_src.inputs
 	rm -rf $(METAL)/src
 	mkdir -p $(METAL)/src
 	cp -r $(METAL_SOURCES) $(METAL)/src/
 	patch -d $(METAL)/src -p1 --force --fuzz=0 --no-backup-if-mismatch < $(METAL_PATCH) | tee $(METAL)/src/patch.log
 	cd $(METAL)/src && sha256sum rtl/*.sv > rtl.sha256
 
-$(METAL)/design.json: $(METAL)/design.inputs
+$(METAL)/design.json: $(METAL)/metal_design.inputs
 	python3 scripts/eco_design.py $(METAL)/src/design.json $(METAL)/src > $@
 
 $(METAL)/synth.v: $(METAL)/synth.inputs
@@ -470,20 +477,20 @@ $(METAL)/release.sha256: $(RELEASE_BUILD)/final.gds
 	cd $(RELEASE_BUILD) && sha256sum -c $(abspath $@.new)
 	mv $@.new $@
 
-$(METAL)/trace/nets.tsv: $(METAL)/trace.inputs
+$(METAL)/trace/nets.tsv: $(METAL)/metal_trace.inputs
 	python3 scripts/eco_trace.py $(RELEASE_BUILD)/final.v $(RELEASE_BUILD)/final.def $(METAL)/trace \
 	  2>&1 | tee $(METAL)/trace.log
 
 $(METAL)/metal_edit.odb $(METAL)/metal_edit.def $(METAL)/metal_nets.txt $(METAL)/used_spares.tsv \
-	$(METAL)/metal_gates.txt &: $(METAL)/edit.inputs
+	$(METAL)/metal_gates.txt &: $(METAL)/metal_edit.inputs
 	WORK=$(METAL) START=$(RELEASE_BUILD)/final.odb TRACE=$(METAL)/trace $(OPENROAD) flow/metal_edit.tcl \
 	  2>&1 | tee $(METAL)/metal_edit.log
 
 # The routing runs alone, and its peak memory goes into its log.
-$(METAL)/metal_routed.def: $(METAL)/route.inputs
+$(METAL)/metal_routed.def: $(METAL)/metal_route.inputs
 	WORK=$(METAL) /usr/bin/time -v $(OPENROAD) flow/metal_route.tcl 2>&1 | tee $(METAL)/metal_route.log
 
-$(METAL)/8_eco.odb $(METAL)/8_eco_nets.txt &: $(METAL)/wires.inputs
+$(METAL)/8_eco.odb $(METAL)/8_eco_nets.txt &: $(METAL)/metal_wires.inputs
 	python3 flow/metal_wiring.py $(METAL)/metal_routed.def $(METAL)/metal_nets.txt $(METAL)/metal_wiring.txt
 	WORK=$(METAL) $(OPENROAD) flow/metal_wires.tcl 2>&1 | tee $(METAL)/metal_wires.log
 	grep -v '^#' $(METAL)/metal_nets.txt | awk '{print $$1, 1, "-"}' > $(METAL)/8_eco_nets.txt

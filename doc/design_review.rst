@@ -208,3 +208,44 @@ B1 to B5 are its findings, and the last column names the check or run that cover
      - low
      - The released GDS is written again without time stamps and its sha256 is given in the release note. ``flow/gds_xor.drc`` compares the shapes of two streams, with a fault case of one added rectangle.
      - ``make gds`` writes ``final.gds`` without stamps and ``final.gds.sha256``; runs 29 and 29b, 31 and 31b, and 32 and 32b (release 1.5), each two clones of one commit, gave the same checksum and no XOR difference (run record "A build that every clone repeats"). ``make gds-xor-fault`` finds the one added rectangle, in ``make signoff``'s project checks.
+
+Review of the release 1.6 plan
+------------------------------
+
+The plan of release 1.6 (``STATUS[4]`` ``RESULT_FULL`` and ``ID`` revision 3 as a metal-only change of release 1.5 from its spare cells) was reviewed before the work began, with the block as built and the sign-off command's help.
+M1 to M5 are its findings, and the last column names the check or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The read decodes that the edit would join are not nets of the netlist. Synthesis keeps register names only, and release 1.4's ECO found no ``CTRL`` or ``ID`` decode. A bare ``haddr`` compare ORed into ``hrdata[0]`` would set it on idle cycles and during ``hresetn``, and a decode built from the AHB inputs would take more nets and clusters than planned.
+     - high
+     - The netlist is traced from the register pins first (``scripts/eco_trace.py``), and the gate map, the clusters and the bound on nets rerouted come from that list (Lishui-ACQ result-full ECO, sections Trace of release 1.5's netlist and Bounds on the change).
+     - M1_COVER
+   * - M2
+     - Not only the GDS changes for the chip. The new gates sit on the paths from the AHB inputs to ``hrdata[0]`` and ``hrdata[4]``, so the timing models' arcs for those inputs change, chip LVS with release 1.5's netlist fails at every reconnected spare pin, and release 1.5's test patterns expect the two spare flops to capture their tied 0.
+     - medium
+     - The integration notes and the scan and clock control description require the new netlist, SPEF, timing models and test patterns. Only the result port's timing is held, by taking the flag from the detector's register.
+     - M2_COVER
+   * - M3
+     - The floorplan check fails every reconnected spare, since it marks an input off its tie, a connected output and a flop whose D is not on the tie as faults.
+     - medium
+     - The check reads the edit's table of used spares from ``USED_SPARES`` and holds each to its listed connections. Free spares keep the tie rules, and used and free add up to 872 by kind.
+     - M3_COVER
+   * - M4
+     - Every clone pair of release 1.5 was built at 7 threads, while the Makefile's default was 4. If the layout depended on the thread count, a default ``make signoff`` would miss release 1.5's checksum and the change would never start.
+     - medium
+     - The release's thread count, 7, is the default of ``make signoff`` and of the change, and ``make`` checks release 1.5's GDS against its released sha256 before the edit.
+     - M4_COVER
+   * - M5
+     - The planned bench runs never reach the change's edge cases. Holding ready low until two results wait drops no third result, and the existing reset runs release ``res_ready`` around the reset, so none has two results waiting when a reset falls.
+     - medium
+     - The backpressure run, which drops a third result, reads ``STATUS`` and ``DROP_COUNT`` around the drop, and runs of ``rst_core_n`` alone and ``hresetn`` alone start with two results waiting and read ``STATUS`` in the first ``hclk`` cycle after the reset and after the next snapshot.
+     - M5_COVER

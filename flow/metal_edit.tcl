@@ -142,13 +142,15 @@ proc free_count {cluster kind} {
   return $count
 }
 
-# nearest cluster to a point that still holds the kinds and numbers asked for
+# nearest cluster to a point that holds the kinds and numbers asked for and keeps one more of each free
+# The floorplan check measures reach kind by kind to free spares, so a cluster that gave away its last AOI22,
+# say, would leave its neighbourhood further from the next change.
 proc nearest_cluster {near needs} {
   set best {}
   dict for {cluster members} $::clusters {
     set enough 1
     dict for {kind count} $needs {
-      if {[free_count $cluster $kind] < $count} {
+      if {[free_count $cluster $kind] <= $count} {
         set enough 0
       }
     }
@@ -244,20 +246,23 @@ proc pin_net {inst pin} {
 }
 
 # snapshot bit
-# The clk_core spare nearest to the detector's spare_valid register holds the snapshot. Its hold is an
-# AOI22 of the capture enable in both polarities with spare_valid's QN and its own QN.
+# The clk_core spare nearest to the detector's spare_valid register holds the snapshot. Its hold is an AO22
+# of the capture enable in both polarities with spare_valid's QN and its own QN, which gives the complement of
+# the next value, and an inverter. An AOI22 would save the inverter, but a cluster holds only one.
 set full [register {u_detect.spare_valid$*}]
 set full_qn [pin_net $full QN]
-set snapshot_cluster [nearest_cluster [centre_of $full] {core_flop 1 inverter 1 aoi 1}]
+set snapshot_cluster [nearest_cluster [centre_of $full] {core_flop 1 inverter 2 mux 1}]
 set snapshot [flop $snapshot_cluster core_flop snapshot]
 set snapshot_qn [pin_net $snapshot QN]
 set snapshot_centre [cluster_centre $snapshot_cluster]
 set capture [traced_net status_capture true $snapshot_centre]
 set capture_low [new_net eco_status_capture_n]
 gate $snapshot_cluster inverter "capture enable, low" [list A $capture] [list Y $capture_low]
+set snapshot_hold_low [new_net eco_result_full_snapshot_hold_n]
+gate $snapshot_cluster mux "snapshot hold, low" [list A1 $capture A2 $full_qn B1 $capture_low B2 $snapshot_qn] \
+  [list Y $snapshot_hold_low]
 set snapshot_next [new_net eco_result_full_snapshot_next]
-gate $snapshot_cluster aoi "snapshot hold" [list A1 $capture A2 $full_qn B1 $capture_low B2 $snapshot_qn] \
-  [list Y $snapshot_next]
+gate $snapshot_cluster inverter "snapshot hold" [list A $snapshot_hold_low] [list Y $snapshot_next]
 hook $snapshot D $snapshot_next
 
 # status register bit

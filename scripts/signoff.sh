@@ -45,6 +45,11 @@ capture_simulation() {
   return $status
 }
 
+# Release 1.6 keeps release 1.5's abstract byte for byte.
+lef_unchanged() {
+  [ -s "$1" ] && [ -s "$2" ] && cmp "$1" "$2" && echo "LEF UNCHANGED: $(sha256sum < "$2" | cut -c1-16)"
+}
+
 routed_floorplan() {
   DATABASE=$1/final.odb USED_SPARES=${2:-} openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 }
@@ -64,6 +69,7 @@ release_checks() {
   check $name gds_xor_rejects_added_shape make --no-print-directory BUILD=$build gds-xor-fault
   if [ -n "$used" ]; then
     check $name mask_layers bash scripts/metal_layers.sh $build/gds_xor_release.txt
+    check $name lef_unchanged lef_unchanged build/lishui_acq/views/lishui_acq.lef $build/views/lishui_acq.lef
   fi
 }
 
