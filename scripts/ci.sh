@@ -32,30 +32,44 @@ occ_fault() {
   (cd $copy && patch -s -p1 < tests/faults/occ_third_pulse.patch && OCC_BUILD=$PWD/build bash tests/occ/run.sh)
 }
 
+# thread budget
+# Both groups run side by side on 15 cores, and their pinned thread counts add up to 12 at most (13 for the few seconds in which the reset simulation
+# overlaps placement). A placer
+# or timer given more threads than there are free cores runs several times slower, not faster.
+PLACE_THREADS=8
+FUNCTION_JOBS=4
+EARLY_JOBS=6
+
 # sign-off groups that need only the sources, and the project's own simulations
+# The reset simulation spends four minutes compiling on one thread, so it runs beside the sign-off groups.
 function_checks() {
-  step signoff_function signoff run signoff/lishui_acq.toml --only lock,design,bench,coverage,mutants -j 6 \
+  step reset_x bash tests/reset_x/run.sh &
+  step signoff_function signoff run signoff/lishui_acq.toml --only lock,design,bench,coverage,mutants -j $FUNCTION_JOBS \
     --out build/ci/signoff_function
   step model python3 model/test_model.py
   step signoff_verdict bash tests/verdict/run.sh
   step occ_capture bash tests/occ/run.sh
   step occ_capture_rejects_third_pulse rejects occ_fault
-  step reset_x bash tests/reset_x/run.sh
   step views_compare_rejects_doctored_model make views-fault
+  wait
 }
 
-# flow through global placement with its scan chains, its early sign-off, the floorplan check and the shift
-# simulation; the early sign-off runs beside the rest
+# flow through global placement with its scan chains, then every check of the placed block at once
+# The early sign-off is the longest of them, so it starts on the placed database while the placement check
+# reads the same file. The makes after placement get -o on the database they read: two makes at a time would
+# otherwise both rewrite the stage stamps behind it.
 layout_checks() {
-  step flow_place make ci-place THREADS=6
-  step signoff_early signoff run signoff/lishui_acq.toml --early build/lishui_acq/ci_place.odb -j 2 \
+  step flow_place make place THREADS=$PLACE_THREADS
+
+  step signoff_early signoff run signoff/lishui_acq.toml --early build/lishui_acq/5_place.odb -j $EARLY_JOBS \
     --out build/ci/signoff_early &
-  step floorplan_check make check-floorplan
-  step floorplan_check_rejects_wider_core make outline-fault
+  step place_check make -o build/lishui_acq/5_place.odb ci-place THREADS=2 &
+  step floorplan_check make -o build/lishui_acq/5_place.odb check-floorplan THREADS=1 &
+  step scan_shift sh tests/scan/run.sh build/lishui_acq/5_place.v &
+  step scan_shift_rejects_broken_chain sh tests/scan/fault.sh build/lishui_acq/5_place.v &
+  step floorplan_check_rejects_wider_core make -o build/lishui_acq/synth.v outline-fault THREADS=1
   step floorplan_check_rejects_unswapped rejects env DATABASE=build/lishui_acq/2_floorplan.odb \
-    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
-  step scan_shift sh tests/scan/run.sh build/lishui_acq/5_place.v
-  step scan_shift_rejects_broken_chain sh tests/scan/fault.sh build/lishui_acq/5_place.v
+    openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl
   wait
 }
 
