@@ -33,12 +33,12 @@ occ_fault() {
 }
 
 # thread budget
-# Both groups run side by side on 15 cores, and their pinned thread counts add up to 12 at most (13 for the few seconds in which the reset simulation
-# overlaps placement). A placer
-# or timer given more threads than there are free cores runs several times slower, not faster.
+# Both groups run side by side on 15 cores, and their pinned thread counts add up to 12 at most. A placer or
+# timer given more threads than there are free cores runs several times slower, not faster. The early sign-off
+# gets 9 jobs, with which its three audits (func, shift and capture at SS) run together.
 PLACE_THREADS=8
 FUNCTION_JOBS=4
-EARLY_JOBS=6
+EARLY_JOBS=9
 
 # sign-off groups that need only the sources, and the project's own simulations
 # The reset simulation spends four minutes compiling on one thread, so it runs beside the sign-off groups.
@@ -54,22 +54,33 @@ function_checks() {
   wait
 }
 
-# flow through global placement with its scan chains, then every check of the placed block at once
-# The early sign-off is the longest of them, so it starts on the placed database while the placement check
-# reads the same file. The makes after placement get -o on the database they read: two makes at a time would
-# otherwise both rewrite the stage stamps behind it.
-layout_checks() {
-  step flow_place make place THREADS=$PLACE_THREADS
-
-  step signoff_early signoff run signoff/lishui_acq.toml --early build/lishui_acq/5_place.odb -j $EARLY_JOBS \
-    --out build/ci/signoff_early &
-  step place_check make -o build/lishui_acq/5_place.odb ci-place THREADS=2 &
-  step floorplan_check make -o build/lishui_acq/5_place.odb check-floorplan THREADS=1 &
-  step scan_shift sh tests/scan/run.sh build/lishui_acq/5_place.v &
-  step scan_shift_rejects_broken_chain sh tests/scan/fault.sh build/lishui_acq/5_place.v &
-  step floorplan_check_rejects_wider_core make -o build/lishui_acq/synth.v outline-fault THREADS=1
+# checks of the placed block, three lanes of one thread each beside the early sign-off
+# The makes get -o on the database they read, since two makes at a time would both rewrite the stage stamps
+# behind it.
+floorplan_lane() {
+  step floorplan_check make -o build/lishui_acq/5_place.odb check-floorplan THREADS=1
   step floorplan_check_rejects_unswapped rejects env DATABASE=build/lishui_acq/2_floorplan.odb \
     openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl
+}
+
+place_lane() {
+  step place_check make -o build/lishui_acq/5_place.odb ci-place THREADS=1
+  step floorplan_check_rejects_wider_core make -o build/lishui_acq/synth.v outline-fault THREADS=1
+}
+
+scan_lane() {
+  step scan_shift sh tests/scan/run.sh build/lishui_acq/5_place.v
+  step scan_shift_rejects_broken_chain sh tests/scan/fault.sh build/lishui_acq/5_place.v
+}
+
+# flow through global placement with its scan chains, then every check of the placed block at once
+layout_checks() {
+  step flow_place make place THREADS=$PLACE_THREADS
+  step signoff_early signoff run signoff/lishui_acq.toml --early build/lishui_acq/5_place.odb -j $EARLY_JOBS \
+    --out build/ci/signoff_early &
+  floorplan_lane &
+  place_lane &
+  scan_lane &
   wait
 }
 
