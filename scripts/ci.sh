@@ -33,9 +33,10 @@ occ_fault() {
 }
 
 # thread budget
-# Both groups run side by side on 15 cores, and their pinned thread counts add up to 12 at most. A placer or
-# timer given more threads than there are free cores runs several times slower, not faster. The early sign-off
-# gets 9 jobs, with which its three audits (func, shift and capture at SS) run together.
+# Both groups run side by side on 15 cores, and their pinned thread counts add up to 12, or 13 for the
+# half minute in which the reset simulation overlaps placement. A placer or timer given more threads than there
+# are free cores runs several times slower, not faster. The early sign-off gets 9 jobs, with which its three
+# audits (func, shift and capture at SS) run together.
 PLACE_THREADS=8
 FUNCTION_JOBS=4
 EARLY_JOBS=9
