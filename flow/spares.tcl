@@ -69,7 +69,21 @@ proc driver_of {net} {
   return NULL
 }
 
+# Before the tree a domain's clock net has thousands of sinks, so each net's answer is kept.
+set ::controller_cache [dict create]
+
 proc controller_of {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set key [$net getName]
+  if {![dict exists $::controller_cache $key]} {
+    dict set ::controller_cache $key [trace_controller $net]
+  }
+  return [dict get $::controller_cache $key]
+}
+
+proc trace_controller {net} {
   for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
     set driver [driver_of $net]
     if {$driver eq "NULL"} {
