@@ -448,8 +448,8 @@ $(METAL)/synth.inputs: $(METAL)/src/rtl.sha256 flow/config.mk flow/synth_canonic
 	constraints/func.sdc
 $(METAL)/metal_trace.inputs: $(RELEASE_BUILD)/final.v $(RELEASE_BUILD)/final.def scripts/eco_trace.py
 $(METAL)/metal_edit.inputs: $(RELEASE_BUILD)/final.odb $(METAL)/release.sha256 $(METAL)/trace/nets.tsv flow/metal_edit.tcl
-$(METAL)/metal_route.inputs: $(METAL)/metal_edit.def $(METAL)/metal_nets.txt flow/metal_route.tcl
-$(METAL)/metal_wires.inputs: $(METAL)/metal_edit.odb $(METAL)/metal_routed.def flow/metal_wiring.py flow/metal_wires.tcl
+$(METAL)/metal_route.inputs: $(METAL)/metal_edit.odb $(METAL)/metal_edit.def $(METAL)/metal_nets.txt flow/metal_route.tcl \
+	flow/metal_wiring.py flow/metal_wires.tcl
 
 # The patch must apply exactly, since it was written against release 1.5.
 $(METAL)/src/rtl.sha256: $(METAL)/metal_src.inputs
@@ -486,14 +486,21 @@ $(METAL)/metal_edit.odb $(METAL)/metal_edit.def $(METAL)/metal_nets.txt $(METAL)
 	WORK=$(METAL) START=$(RELEASE_BUILD)/final.odb TRACE=$(METAL)/trace $(OPENROAD) flow/metal_edit.tcl \
 	  2>&1 | tee $(METAL)/metal_edit.log
 
-# The routing runs alone, and its peak memory goes into its log.
-$(METAL)/metal_routed.def: $(METAL)/metal_route.inputs
-	WORK=$(METAL) /usr/bin/time -v $(OPENROAD) flow/metal_route.tcl 2>&1 | tee $(METAL)/metal_route.log
-
-$(METAL)/8_eco.odb $(METAL)/8_eco_nets.txt &: $(METAL)/metal_wires.inputs
-	python3 flow/metal_wiring.py $(METAL)/metal_routed.def $(METAL)/metal_nets.txt $(METAL)/metal_wiring.txt
-	WORK=$(METAL) $(OPENROAD) flow/metal_wires.tcl 2>&1 | tee $(METAL)/metal_wires.log
-	grep -v '^#' $(METAL)/metal_nets.txt | awk '{print $$1, 1, "-"}' > $(METAL)/8_eco_nets.txt
+# The routing runs alone, and its peak memory goes into its log. A wiring session whose check finds a
+# design-rule marker between a changed net and an old one lists the old net beside the change and ends with
+# status 2, and the routing starts again with that net regular, six attempts at most.
+$(METAL)/8_eco.odb $(METAL)/8_eco_nets.txt &: $(METAL)/metal_route.inputs
+	rm -f $(METAL)/metal_beside.txt $(METAL)/metal_route.log $(METAL)/metal_wires.log
+	for attempt in 1 2 3 4 5 6; do \
+	  WORK=$(METAL) /usr/bin/time -v $(OPENROAD) flow/metal_route.tcl 2>&1 | tee -a $(METAL)/metal_route.log || exit 1; \
+	  { grep -v '^#' $(METAL)/metal_nets.txt; cat $(METAL)/metal_beside.txt 2>/dev/null; } > $(METAL)/metal_wired.txt; \
+	  python3 flow/metal_wiring.py $(METAL)/metal_routed.def $(METAL)/metal_wired.txt $(METAL)/metal_wiring.txt || exit 1; \
+	  WORK=$(METAL) $(OPENROAD) flow/metal_wires.tcl 2>&1 | tee -a $(METAL)/metal_wires.log; \
+	  status=$$?; \
+	  if [ $$status -ne 2 ]; then break; fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "metal: routing not clean after $$attempt attempts"; exit 1; fi
+	awk '{print $$1, 1, "-"}' $(METAL)/metal_wired.txt > $(METAL)/8_eco_nets.txt
 
 ifeq ($(BUILD),$(METAL))
 $(BUILD)/8_eco.spef: $(BUILD)/8_eco.odb flow/extract.tcl

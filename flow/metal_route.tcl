@@ -33,6 +33,18 @@ while {[gets $list line] >= 0} {
 }
 close $list
 
+# Nets that an earlier attempt's markers name beside a changed net stay regular, with their wires. The router
+# does not hold a new wire to the corner spacing of a special net's shapes, and it may move these nets, whose
+# wiring then goes back to the database with the change's.
+set beside [dict create]
+if {[file exists $work/metal_beside.txt]} {
+  set list [open $work/metal_beside.txt]
+  while {[gets $list name] >= 0} {
+    dict set beside $name 1
+  }
+  close $list
+}
+
 # held nets
 set paths [odb::new_dbWirePathItr]
 set path [odb::new_dbWirePath]
@@ -41,7 +53,7 @@ set held 0
 set shapes 0
 foreach net [$block getNets] {
   set wire [$net getWire]
-  if {[$net isSpecial] || $wire eq "NULL" || [dict exists $changed [$net getName]]} {
+  if {[$net isSpecial] || $wire eq "NULL" || [dict exists $changed [$net getName]] || [dict exists $beside [$net getName]]} {
     continue
   }
   set special [odb::dbSWire_create $net ROUTED]
@@ -66,7 +78,8 @@ foreach net [$block getNets] {
   $net setSpecial
   incr held
 }
-puts "metal route: $held nets held with $shapes shapes, [dict size $changed] nets to route"
+puts "metal route: $held nets held with $shapes shapes, [dict size $changed] nets to route,\
+  [dict size $beside] regular beside them"
 
 # The change stays on M1 to M4 and V1 to V3, so that M5 and above keep release 1.5's masks.
 set top_layer [expr {[info exists ::env(TOP_LAYER)] ? $::env(TOP_LAYER) : "M4"}]

@@ -42,4 +42,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 32
+max = 40
