@@ -188,6 +188,23 @@ The spare flops are on the scan chains of their domains, so the chain lengths ch
 ``ID`` reads 0x41435102 as in release 1.4 (interface description, section AHB-Lite registers).
 The GDS is written without time stamps, and its sha256 is given in the release note, so that a rebuild can be compared with it byte for byte.
 
+Release 1.6
+-----------
+
+Release 1.6 adds ``STATUS[4]`` ``RESULT_FULL`` and ``ID`` revision 3 to release 1.5 as a metal-only change from its spare cells (Lishui-ACQ result-full ECO).
+Nothing changes at the pins, and the LEF abstract is release 1.5's byte for byte.
+The base layers are release 1.5's, and only M1 to M4 and V1 to V3 differ in the GDS, which has its own sha256 (release note, section Release 1.6).
+The chip must still take everything else again from ``build/lishui_acq_metal/``:
+
+- the GDS;
+- the netlist for LVS, because 17 spare cells are reconnected and chip LVS with release 1.5's netlist fails at every one of their pins;
+- the SPEF, for the 32 rerouted nets;
+- the timing models, because the new gates sit on the paths from the AHB inputs to ``hrdata[0]`` and ``hrdata[4]``. In RUN_MODELS the setup arcs of ``hwdata[4]`` (through the read bypass) grew by up to 50.9 ps at SS, those of ``hsel``, ``hready``, ``htrans[1]`` and ``hwrite`` by up to 17.6 ps and ``haddr[2]``'s by up to 20.2 ps, against a 5 ns ``hclk``; every other arc moved by less than 3 ps. The result port's arcs are held, because the flag is taken from the detector's register and not from the port;
+- the constraint views, written again from the final database with the same constraints;
+- new test patterns. The chains and their order are release 1.5's, but the two spare flops that hold the flag (``spare_cell_28_core_flop_0``, position 354 of chain 12, and ``spare_cell_35_bus_flop_0``, position 29 of chain 15) now capture functional state, where release 1.5's patterns expect their tied 0 (scan and clock control description, section Chain description).
+
+Software reads ``ID`` 0x41435103 and can test ``STATUS[4]`` (interface description, sections Registers and Result-full flag).
+
 Open items
 ----------
 

@@ -1,0 +1,81 @@
+Result-full ECO runs
+====================
+
+Release 1.6 is release 1.5 with ``STATUS[4]`` ``RESULT_FULL`` and ``ID`` revision 3, made in metal only from release 1.5's spare cells (Lishui-ACQ result-full ECO).
+Run 33 developed it on run 32's release 1.5 database, and run 34 built and signed off both releases from a clean clone.
+
+Run 33: development on run 32's database
+----------------------------------------
+
+Run 33 used a copy of run 32's build folder as release 1.5, so ``make`` found release 1.5 up to date, checked its GDS against ``620cdf3e...`` and went on to the change.
+Each step of the change ran by ``make`` at 7 threads, and the last ECO sign-off ran with ``--record``, which wrote the ``lishui_acq-metal`` rows of runs/signoff.csv.
+
+The trace (``scripts/eco_trace.py``, about 20 s) matched 54 nets to the functions of the change and gave the truth tables of 210 small nets of the AHB inputs.
+Its bad-input case, two gates changed in a copy of the netlist, lost the capture enable and failed the ``hrdata[4]`` and snapshot register checks.
+The edit used 17 spares in clusters 14, 19, 28 and 35 and changed 32 nets, 15 of them new.
+
+The first ECO sign-off of run 33 (``--record``) passed every check but routing, which found six corner-spacing markers between rerouted nets and old ones (``Corner Spacing/M3: _051312_ and net128 at 117.603 159.978 um`` and five more).
+The router had not held the new wires to the corner spacing of the special nets' shapes.
+Keep-out obstructions at the six markers, for a second routing, left the router at 3 to 5 violations after 50 iterations, so that was dropped.
+The wiring session now checks design rules over the change's region with the router's checker, and an old net that a marker names beside a changed net stays regular in the next attempt.
+The rebuilt stage needed three attempts, each run alone at 7 threads:
+
+=======  ===========  =================  ===============  ===========  ====================
+attempt  held nets    old nets regular   router's result  time, peak   markers on the change
+=======  ===========  =================  ===============  ===========  ====================
+1        92,761       0                  0 violations     1:49, 4.9 GB 6, 6 old nets named
+2        92,755       6                  0 violations     2:22, 5.0 GB 2, 2 old nets named
+3        92,753       8                  0 violations     2:25, 5.0 GB none
+=======  ===========  =================  ===============  ===========  ====================
+
+The 62 markers between old nets alone in the change's region (34 end-of-line keep-out, 12 corner spacing, 10 metal spacing, 4 end-of-line spacing, 2 minimum width) are the same set on release 1.5's database, checked over the same box.
+Of the 8 old nets, 6 kept their wiring line for line and the router moved 2 (``_000058_`` and ``net16314``), both on M1 to M4, so 34 nets were rerouted in all.
+
+The closing check (``make eco-check`` on the change's folder) found nothing below zero:
+
+=======  ===========  ==========  ==========
+mode     corner       setup (ps)  hold (ps)
+=======  ===========  ==========  ==========
+func     SS           +53.5       +22.6
+func     FF           +254.3      +7.7
+shift    SS           +447.3      +22.6
+shift    FF           +662.6      +7.7
+capture  SS           +63.6       +22.6
+capture  FF           +260.0      +7.7
+=======  ===========  ==========  ==========
+
+These are the flow's own extraction and timing, worst over the whole block, and no slew or capacitance limit was broken on the 32 changed nets.
+The paths through the change (``flow/metal_paths.tcl``) had +223.7 ps of setup at SS, on the capture enable's copy to the snapshot registers, and +25.0 ps of hold at FF.
+
+The GDS XOR with release 1.5 found differences on M1 to M4 and V1 to V3 only (``make metal-xor``):
+
+======  ============  ===========
+layer   GDS number    differences
+======  ============  ===========
+M1      19/0          65
+V1      21/0          286
+M2      20/0          2,409
+V2      25/0          816
+M3      30/0          2,004
+V3      35/0          235
+M4      40/0          348
+======  ============  ===========
+
+The other 36 layers of the stream, every layer below M1 among them, had no difference.
+``scripts/metal_layers.sh`` passed on this report and failed, as it must, on ``tests/cases/metal_layers/m5_changed.txt``.
+The LEF abstract was release 1.5's byte for byte, and a copy with one figure changed failed the comparison (``LEF UNCHANGED`` is printed only on a match).
+The four timing models passed their comparison with the block's own timing.
+The floorplan check on the change's database passed with its table of used spares (47 rows, 17 used and 855 free, reach unchanged at 38.0 um for gates and 37.6 um for clk_core flops).
+
+Two trials before the edit's final form
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first edit took ``haddr[11:4] == 0`` from the one net that carries it.
+Its sign-off frozen check failed on M5, M6, V4 and V5: rerouting that net on M1 to M4 removed its old via stacks (``_052502_ (VIA45 gone from 129.516 159.804)``).
+The edit now builds the decode from ``haddr[4]`` and ``haddr[11:5] == 0``, whose wires stay on M1 to M4, and takes every function from such a copy, and the frozen check then found M5 to M9 and V4 to V8 unchanged.
+
+The second edit held the snapshot with the cluster's only AOI22.
+The floorplan check, which measures reach kind by kind to free spares, then failed: ``free spares, gates (aoi) 44.3 um (at most 40)``.
+The edit now picks clusters that keep one cell of each kind free and builds that hold from an AO22 and an inverter, one spare more.
+
+RUN34
