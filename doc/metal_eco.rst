@@ -104,4 +104,17 @@ Their wiring then goes back into the database with the change's.
 Only old nets whose wires stay on M1 to M4 may join the list, and the stage gives up after six attempts.
 Markers between old nets alone are release 1.5's, and the same check on release 1.5's database finds them too.
 
-FIGURES
+Sign-off configuration
+----------------------
+
+``signoff/lishui_acq_metal.toml`` includes the same locked limits and the shared tables, and names the patched synthesis as the netlist that equivalence compares with.
+Its ``[frozen]`` table starts from release 1.5's final database and keeps the base layers, the clock tree, the ports, the pins, the pin order and the outline.
+Its ``layers`` key names the layers that must stay as they were, M5 to M9 and V4 to V8.
+Its goals hold cells added, removed, moved and resized at 0 and nets rerouted at 40.
+The crossing from the snapshot flop to the status flop is declared as the other status bits are, qualified by the status handshake.
+An early equivalence run on run 33's database paired the two spare flops with ``u_regs.status_snapshot[197]`` and ``u_regs.status_registers[197]`` by itself (15,159 registers' clocks proved), so no entry names them.
+
+Figures
+-------
+
+R34_FIGURES

@@ -1,6 +1,37 @@
 Lishui-ACQ releases
 ===================
 
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 with ``STATUS[4]`` ``RESULT_FULL`` and register interface revision 3 (``ID`` 0x41435103), made in metal only from release 1.5's spare cells (Lishui-ACQ result-full ECO).
+One ``make signoff`` from a clean checkout builds release 1.5, checks its GDS against release 1.5's sha256, and builds release 1.6 on its final database.
+
+R34_RELEASE_STATUS
+
+Changes since release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``STATUS[4]`` ``RESULT_FULL`` shows that both entries of the result buffer were full at the latest status snapshot, so the next result will be dropped unless the ranging engine takes one. ``ID`` reads 0x41435103 (interface description, sections Registers and Result-full flag).
+- 17 spare cells of clusters 14, 19, 28 and 35 are reconnected, two of them scan flops that now hold the flag. No cell is added, removed, moved or resized, and the fill is release 1.5's.
+- 32 nets of the change and 2 old nets beside them are routed again on M1 to M4. Every other wire is release 1.5's.
+- The LEF abstract is release 1.5's byte for byte. The GDS, the netlists, the SPEF, the constraint views and the timing models are new, and the models' arcs from the AHB inputs to ``hrdata`` change (chip integration notes, section Release 1.6). Test patterns must be generated again.
+
+Mask layers
+~~~~~~~~~~~
+
+R34_LAYERS
+
+GDS checksum
+~~~~~~~~~~~~
+
+R34_GDS
+
+Check verdicts
+~~~~~~~~~~~~~~
+
+R34_VERDICTS
+
 Release 1.5
 -----------
 

@@ -20,13 +20,13 @@ Keep-out obstructions at the six markers, for a second routing, left the router 
 The wiring session now checks design rules over the change's region with the router's checker, and an old net that a marker names beside a changed net stays regular in the next attempt.
 The rebuilt stage needed three attempts, each run alone at 7 threads:
 
-=======  ===========  =================  ===============  ===========  ====================
-attempt  held nets    old nets regular   router's result  time, peak   markers on the change
-=======  ===========  =================  ===============  ===========  ====================
-1        92,761       0                  0 violations     1:49, 4.9 GB 6, 6 old nets named
-2        92,755       6                  0 violations     2:22, 5.0 GB 2, 2 old nets named
-3        92,753       8                  0 violations     2:25, 5.0 GB none
-=======  ===========  =================  ===============  ===========  ====================
+=======  =========  ================  ===============  ============  =====================
+attempt  held nets  old nets regular  router's result  time, peak    markers on the change
+=======  =========  ================  ===============  ============  =====================
+1        92,761     0                 0 violations     1:49, 4.9 GB  6, naming 6 old nets
+2        92,755     6                 0 violations     2:22, 5.0 GB  2, naming 2 old nets
+3        92,753     8                 0 violations     2:25, 5.0 GB  none
+=======  =========  ================  ===============  ============  =====================
 
 The 62 markers between old nets alone in the change's region (34 end-of-line keep-out, 12 corner spacing, 10 metal spacing, 4 end-of-line spacing, 2 minimum width) are the same set on release 1.5's database, checked over the same box.
 Of the 8 old nets, 6 kept their wiring line for line and the router moved 2 (``_000058_`` and ``net16314``), both on M1 to M4, so 34 nets were rerouted in all.

@@ -10,6 +10,14 @@ The routed block of release 1.5, run 32 at commit `316563e` (runs/route.png, sup
 
 ## Status
 
+R34_STATUS
+
+Release 1.6 (release note Lishui-ACQ releases, section Release 1.6) is release 1.5 with `STATUS[4]` `RESULT_FULL` and `ID` 0x41435103, register interface revision 3 (interface description, section Result-full flag), made in metal only from release 1.5's spare cells.
+Main keeps release 1.5's RTL, constraints and flow: `eco/result_full.patch` holds the change of RTL, model, testbench and cases, which `make` applies to a copy, and the change is a script on release 1.5's final database (Lishui-ACQ result-full ECO).
+`make signoff` builds and signs off release 1.5 in build/lishui_acq, checks its GDS against the released sha256 (`620cdf3e...`), and then builds and signs off release 1.6 in build/lishui_acq_metal with its own configuration, signoff/lishui_acq_metal.toml.
+The edit reconnects 17 spare cells of four clusters, adds, removes, moves and resizes no cell, and routes its 32 nets on M1 to M4 with every other net held, so only M1 to M4 and V1 to V3 differ from release 1.5 and the LEF abstract is release 1.5's byte for byte.
+`make signoff` and the change run at 7 threads unless THREADS says otherwise, the thread count at which release 1.5's GDS was signed off and repeated.
+
 **Release 1.5 is signed off.** Its figures below come from run 32, one `make signoff THREADS=7 RECORD=1` of commit `316563e` from a fresh clone, with the locked limits beside it and an empty HOME: `SIGNOFF PASS lishui_acq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, its four timing models within 5 ps of the block's own timing, and all 7 checks of scripts/signoff.sh passed. Run 32b, a second fresh clone of the same commit at another path, gave the same `synth.v`, `final.def` and GDS (sha256 `620cdf3e...`, in the release note), with no XOR difference. Tag v1.5 marks commit `316563e`; `make signoff THREADS=7` at that tag rebuilds the release.
 
 Release 1.5 (release note Lishui-ACQ releases, section Release 1.5) rebuilds the block from its RTL for new base layers.
@@ -54,6 +62,9 @@ Four builds of release 1.5 ran (run record "Whole sign-off runs", section Releas
 
 ## Closed
 
+R34_CLOSED
+- The floorplan check on a database with reconnected spares: it reads the edit's table of used spares (`USED_SPARES`), holds each used spare to its listed connections and every free one to the tie rules, counts used and free by kind, and measures reach kind by kind to free spares. `make check-used-spares` (in CI) shows it passing with a table and failing without it, with one net doctored and on bad rows. The check on the placed database takes seconds instead of about 200 s.
+- CI in about 20 minutes with release 1.6's bench: 18 passed, 0 failed in 18 min 7 s on commit `74998d0` beside two other runs of the flow, against 26 to 36 minutes before. The placed-block checks run side by side with pinned thread counts, and the spare cells' clock lookup is traced once per net (placement's database unchanged byte for byte).
 - Release 1.5, signed off in one clean run: run 32 (commit `316563e`) ended SIGNOFF PASS with all 7 project checks passing and its four timing models within 5 ps, and run 32b, a second clone, repeated its GDS byte for byte (release note, section Release 1.5). The scan inputs' shift hold, which run 31 missed, passes: no path from a scan input is among the 25 worst hold paths in shift at FF.
 - Release 1.4 and release 1.3, signed off in one clean run: run 27 (commit `ac6e761`) ended SIGNOFF PASS for both, with all 12 project checks passing. They are rebuilt from tags v1.4 and v1.3.
 - The antenna enable in the RTL: bench 18 of 18 with `antenna_enable` in the default bench, coverage, mutants 28 of 30 (survivors explained in the run record "Function checks and mutants"), the model's 23 checks, and 15,157 flip-flops named as in release 1.4. In run 29's sign-off, equivalence and the RTL comparison passed with every register paired by name and the spare flops in.
@@ -66,8 +77,14 @@ Four builds of release 1.5 ran (run record "Whole sign-off runs", section Releas
 
 ## Open
 
+R34_OPEN
+- Release 1.6's routing holds every old net as a special net, and the router does not keep a new wire to the corner spacing of a special net's shapes. The wiring session's own check finds such markers and routes again with the named old nets regular, which lets the router move them: in run 33, 8 old nets were made regular and 2 of them moved, within M1 to M4 (run record "Result-full ECO runs"). Why the router skips that rule against special shapes was not traced.
+- The router's checker finds 62 markers between old nets alone in release 1.6's region (end-of-line, corner and metal spacing, minimum width), the same set on release 1.5's database, where sign-off's routing check passed; they were not analysed.
+- Sign-off's `[frozen]` `layers` key names the layers that must stay unchanged, so release 1.6's configuration lists M5 to M9 and V4 to V8 rather than the layers the edit may change; the constraint is the same.
+- The bench cannot see the clk_core edge on which a third result is dropped, so the one-snapshot window in which `RESULT_FULL` shows a loss that `DROP_COUNT` does not yet count (interface description, section Result-full flag) is checked in the model only; the bench checks the order and that the count steps once within 40 hclk cycles.
+- runs/metal_change.png draws the change's 32 nets, not the 2 old nets that the routing moved.
 - The scan inputs' hold margin of 55 ps after the tree is sized on run 31's losses (11 to 40 ps from that stage's estimate to sign-off); it is not checked again after routing by the flow itself, only by sign-off. A session of OpenROAD on run 31's extracted parasitics read those paths about 9 ps more kindly than sign-off: it counts 11.9 ps of input driver and pin wire ahead of the port buffer on `scan_in[1]` where sign-off's report counts none; why was not traced (run record "Whole sign-off runs", section Release 1.5).
-- The spare gates' reach is 38.0 um against the floorplan check's bound of 40 um in run 32, and the clk_adc spare flops' 112.0 um against 125 um (the core reset's synchronizer by the north reset pin).
+- The spare gates' reach is 38.0 um against the floorplan check's bound of 40 um in run 32 and in release 1.6, which keeps one cell of each kind free in every cluster it uses, and the clk_adc spare flops' 112.0 um against 125 um (the core reset's synchronizer by the north reset pin).
 - The channel-response read wires are 47% longer than in run 27 with the new bands (north-south); the cause was not analysed (run record "Placed timing at the slow corner").
 - The global-routing database of two clones differs by 56 bytes while everything written from it agrees; not traced (run record "A build that every clone repeats").
 - The setup loss on `res_ready` into `u_detect.spare_data` since run 23 lies at the clock-tree stage, where its capture registers sit on lighter, earlier leaves (4.7 ps of 15.3 ps); the rest was not traced past that stage, and no flow change was kept (run record "Whole sign-off runs", section "Run 27's port path and clock-pin slew").
@@ -80,7 +97,7 @@ Four builds of release 1.5 ran (run record "Whole sign-off runs", section Releas
 
 ## Hand-off views
 
-Every view is under build/lishui_acq/, and `make signoff` builds them all. `make gds` also writes `final.gds.sha256`. At tag v1.4, release 1.4's views are under the same names in build/lishui_acq_eco/. The chip integration notes (Lishui-ACQ chip integration, section Release 1.5) say what changed for the chip.
+Every view of release 1.5 is under build/lishui_acq/, and those of release 1.6 under the same names in build/lishui_acq_metal/; `make signoff` builds them all. `make gds` also writes `final.gds.sha256`. At tag v1.4, release 1.4's views are under the same names in build/lishui_acq_eco/. The chip integration notes (Lishui-ACQ chip integration, sections Release 1.5 and Release 1.6) say what changed for the chip: for release 1.6 the same pins and LEF, but a new GDS, netlist, SPEF, timing models and test patterns.
 
 | view | make target | path |
 |---|---|---|
@@ -107,19 +124,23 @@ It also needs OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW
 | tests/cases/ | vectors written by `model/gen_cases.py`, a doctored timing model that the views comparison must reject, and release 1.3's outline and pins (`scripts/outline_table.tcl`) |
 | tests/occ/, tests/reset_x/, tests/scan/ | four-state simulations of the clock controllers, of the reset and of scan shift |
 | tests/faults/ | deliberate faults that the project's own checks must catch |
+| tests/used_spares/ | the floorplan check on a database with spares reconnected in memory, with its tables in tests/cases/used_spares |
+| eco/ | release 1.6's change of RTL, model, testbench and cases, as one patch against release 1.5 |
 | constraints/ | one SDC per mode |
-| flow/ | synthesis settings and our own floorplan, spare-cell, scan, power-grid, placement, clock-tree, routing, ECO and finishing stages |
+| flow/ | synthesis settings and our own floorplan, spare-cell, scan, power-grid, placement, clock-tree, routing, ECO and finishing stages, and release 1.6's spare-cell edit, held routing and wiring (flow/metal_*) |
 | signoff/ | the sign-off configuration, its shared tables and the specification's locked limits |
-| doc/ | specification (plan.rst), interface, design review, scan and clock control, the antenna enable and release 1.4's ECO, release note, chip integration |
+| doc/ | specification (plan.rst), interface, design review, scan and clock control, the antenna enable and release 1.4's ECO, release 1.6's ECO (metal_eco.rst), release note, chip integration |
 | runs/ | run table, run records, the sign-off figures (signoff.csv) and the layout pictures |
-| scripts/ | CI, the floorplan, outline and spare check, the clock-tree report, the register-name report, the sign-off verdict reader, the whole sign-off with the project's own checks, and the comparison of two builds |
+| scripts/ | CI, the floorplan, outline and spare check, the clock-tree report, the register-name report, the sign-off verdict reader, the whole sign-off with the project's own checks, the comparison of two builds, release 1.6's netlist trace (eco_trace.py) and its mask-layer check |
 
 ## Building and testing
 
     make place          # synthesis, floorplan, scan swap, power grid, placement, spare cells and scan stitching into build/lishui_acq
     make gds            # then clock trees, routing, fillers, the final database and the GDS with its sha256
     make views          # the hand-off views of the final database (make signoff builds them too)
-    make signoff        # the whole sign-off run and the project's own checks, a verdict line each
+    make signoff        # both releases: release 1.5, its GDS checked against 620cdf3e..., then release 1.6; sign-off and the project's own checks on each
+    make metal-layout   # release 1.6's trace, edit, routing, closing check, final database, GDS and chains, after release 1.5
+    make metal-xor      # the mask layers that release 1.6 changes; make metal-layers-fault must fail on an M5 difference
     make pictures       # the routed block's cells by unit and its clk_core tree (make signoff draws them too)
     make check-floorplan
     make outline-fault  # the floorplan check must reject a core one column wider
@@ -132,7 +153,8 @@ It also needs OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW
 
 `bash .ci/run` is the test command.
 It runs `signoff run signoff/lishui_acq.toml --only lock,design,bench,coverage,mutants`, the model checks, the sign-off verdict reader on its seven cases, the capture and reset simulations, the flow through placement with its scan chains and spare cells, `signoff run --early` on the placed database, the floorplan, outline, spare and scan check with its two rejected floorplans (a core one column wider, and flops not yet swapped for scan flops), and the scan shift simulation on the placed netlist with its rejected broken chain.
-`make signoff` runs `signoff run` whole and then the scan shift simulation on the routed netlist, the reset simulation, the capture simulation, the clock-tree report, the floorplan check on the routed database and the GDS shape check's fault case (scripts/signoff.sh).
+CI also runs release 1.6's bench on the patched copy (`signoff run signoff/lishui_acq_metal.toml --only bench`), the floorplan check's used-spare cases (`make check-used-spares`) and the mask-layer check's fault case.
+`make signoff` runs, for each release side by side, `signoff run` whole and then the scan shift simulation on the routed netlist, the reset simulation, the capture simulation, the clock-tree report, the floorplan check on the routed database and the GDS shape check's fault case; for release 1.6 the simulations read the patched copy, the floorplan check reads the table of used spares, and the mask-layer check and the LEF comparison with release 1.5 are added (scripts/signoff.sh).
 Each stage is redone when the content of its inputs changes.
 `python3 scripts/register_names.py NETLIST.v` lists the RTL registers without a flip-flop of the same name, and the other way round.
 
