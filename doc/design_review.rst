@@ -228,24 +228,24 @@ M1 to M5 are its findings, and the last column names the check or run that cover
      - The read decodes that the edit would join are not nets of the netlist. Synthesis keeps register names only, and release 1.4's ECO found no ``CTRL`` or ``ID`` decode. A bare ``haddr`` compare ORed into ``hrdata[0]`` would set it on idle cycles and during ``hresetn``, and a decode built from the AHB inputs would take more nets and clusters than planned.
      - high
      - The netlist is traced from the register pins first (``scripts/eco_trace.py``), and the gate map, the clusters and the bound on nets rerouted come from that list (Lishui-ACQ result-full ECO, sections Trace of release 1.5's netlist and Bounds on the change).
-     - The trace found one net each for the capture enable, the arrival enable, the handshake reset, the read load and the ``ID`` decode, and no net for the ``STATUS`` decode, which the edit builds from three nets (Lishui-ACQ result-full ECO, section Trace of release 1.5's netlist). Run 33 on run 32's database: 17 spares, 32 nets from the gate map and 8 old nets beside them, equivalence with the patched RTL's synthesis and the RTL comparison passed, and the frozen goals held (no cell added, removed, moved or resized). RUN34_M1
+     - The trace found one net each for the capture enable, the arrival enable, the handshake reset, the read load and the ``ID`` decode, and no net for the ``STATUS`` decode, which the edit builds from three nets (Lishui-ACQ result-full ECO, section Trace of release 1.5's netlist). Run 33 on run 32's database: 17 spares, 32 nets from the gate map and 8 old nets beside them, equivalence with the patched RTL's synthesis and the RTL comparison passed, and the frozen goals held (no cell added, removed, moved or resized).
    * - M2
      - Not only the GDS changes for the chip. The new gates sit on the paths from the AHB inputs to ``hrdata[0]`` and ``hrdata[4]``, so the timing models' arcs for those inputs change, chip LVS with release 1.5's netlist fails at every reconnected spare pin, and release 1.5's test patterns expect the two spare flops to capture their tied 0.
      - medium
      - The integration notes and the scan and clock control description require the new netlist, SPEF, timing models and test patterns. Only the result port's timing is held, by taking the flag from the detector's register.
-     - Run 33: the four timing models were written again and passed their comparison, and the AHB input arcs to ``hrdata`` moved by up to 50.9 ps at SS while the result port's did not. LVS passed on the change's netlist. The integration notes and the scan and clock control description name the new views and patterns. RUN34_M2
+     - Run 33: the four timing models were written again and passed their comparison, and the AHB input arcs to ``hrdata`` moved by up to 50.8 ps at SS while the result port's did not. LVS passed on the change's netlist. The integration notes and the scan and clock control description name the new views and patterns.
    * - M3
      - The floorplan check fails every reconnected spare, since it marks an input off its tie, a connected output and a flop whose D is not on the tie as faults.
      - medium
      - The check reads the edit's table of used spares from ``USED_SPARES`` and holds each to its listed connections. Free spares keep the tie rules, and used and free add up to 872 by kind.
-     - ``make check-used-spares`` (CI step ``floorplan_check_used_spares``) passes with a table and fails without it on every reconnected spare, with one net doctored on that row, and on bad rows. Run 33: the floorplan check on the change's final database passed with its table of 17 used spares. RUN34_M3
+     - ``make check-used-spares`` (CI step ``floorplan_check_used_spares``) passes with a table and fails without it on every reconnected spare, with one net doctored on that row, and on bad rows. Run 33: the floorplan check on the change's final database passed with its table of 17 used spares.
    * - M4
      - Every clone pair of release 1.5 was built at 7 threads, while the Makefile's default was 4. If the layout depended on the thread count, a default ``make signoff`` would miss release 1.5's checksum and the change would never start.
      - medium
      - The release's thread count, 7, is the default of ``make signoff`` and of the change, and ``make`` checks release 1.5's GDS against its released sha256 before the edit.
-     - Run 34 was one ``make signoff`` with no thread count given. RUN34_M4
+     - Run 34b, a fresh clone with no thread count given, rebuilt release 1.5 with run 32's netlist, DEF and GDS byte for byte, passed the check of the released sha256 and repeated run 33's release 1.6 GDS (``864f80b4...``).
    * - M5
      - The planned bench runs never reach the change's edge cases. Holding ready low until two results wait drops no third result, and the existing reset runs release ``res_ready`` around the reset, so none has two results waiting when a reset falls.
      - medium
      - The backpressure run, which drops a third result, reads ``STATUS`` and ``DROP_COUNT`` around the drop, and runs of ``rst_core_n`` alone and ``hresetn`` alone start with two results waiting and read ``STATUS`` in the first ``hclk`` cycle after the reset and after the next snapshot.
-     - The patched bench passed all 12 runs (18 items) in sign-off's bench on run 33 and in CI's ``signoff_metal_bench``, and failed on release 1.5's RTL in backpressure, reset_core and reset_bus. Gate-level simulation of the change's netlist passed 24 of 24 in run 33. RUN34_M5
+     - The patched bench passed all 12 runs (18 items) in sign-off's bench on run 33 and in CI's ``signoff_metal_bench``, and failed on release 1.5's RTL in backpressure, reset_core and reset_bus. Gate-level simulation of the change's netlist passed 24 of 24 in run 33.

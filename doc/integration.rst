@@ -199,7 +199,7 @@ The chip must still take everything else again from ``build/lishui_acq_metal/``:
 - the GDS;
 - the netlist for LVS, because 17 spare cells are reconnected and chip LVS with release 1.5's netlist fails at every one of their pins;
 - the SPEF, for the 32 rerouted nets;
-- the timing models, because the new gates sit on the paths from the AHB inputs to ``hrdata[0]`` and ``hrdata[4]``. In RUN_MODELS the setup arcs of ``hwdata[4]`` (through the read bypass) grew by up to 50.9 ps at SS, those of ``hsel``, ``hready``, ``htrans[1]`` and ``hwrite`` by up to 17.6 ps and ``haddr[2]``'s by up to 20.2 ps, against a 5 ns ``hclk``; every other arc moved by less than 3 ps. The result port's arcs are held, because the flag is taken from the detector's register and not from the port;
+- the timing models, because the new gates sit on the paths from the AHB inputs to ``hrdata[0]`` and ``hrdata[4]``. In run 33's models against run 32's, the arcs of ``hwdata[4]`` (through the read bypass) moved by up to 50.8 ps at SS, those of ``hsel``, ``hready``, ``htrans[1]`` and ``hwrite`` by up to 17.9 ps and ``haddr[2]``'s by up to 20.3 ps, against a 5 ns ``hclk``, and every other arc by less than 3 ps. The result port's arcs are held, because the flag is taken from the detector's register and not from the port;
 - the constraint views, written again from the final database with the same constraints;
 - new test patterns. The chains and their order are release 1.5's, but the two spare flops that hold the flag (``spare_cell_28_core_flop_0``, position 354 of chain 12, and ``spare_cell_35_bus_flop_0``, position 29 of chain 15) now capture functional state, where release 1.5's patterns expect their tied 0 (scan and clock control description, section Chain description).
 

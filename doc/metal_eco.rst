@@ -117,4 +117,21 @@ An early equivalence run on run 33's database paired the two spare flops with ``
 Figures
 -------
 
-R34_FIGURES
+The figures are those of run 33, which built the change on a copy of run 32's release 1.5 build (run record "Result-full ECO runs").
+
+=======================================  ========================  ========================
+figure                                   release 1.5 (run 32)      release 1.6 (run 33)
+=======================================  ========================  ========================
+setup at SS, func, capture, shift        +43.2, +53.3, +447.3 ps   +43.3, +53.2, +447.3 ps
+hold at FF, TT, SS                       +7.7, +14.2, +22.6 ps     +7.7, +14.2, +22.6 ps
+paths through the change, setup at SS                              +223.7 ps
+paths through the change, hold at FF                               +25.0 ps
+IR drop on VDD                           1.06% (7.39 mV)           1.06% (7.39 mV)
+power on the workload                    115.6 mW                  115.6 mW
+cells added, removed, moved, resized                               0
+nets rerouted                                                      34 (bound 40)
+spares used                                                        17 of 872
+=======================================  ========================  ========================
+
+The change adds no path that binds: the worst setup and hold of the block are release 1.5's paths, and the AHB input arcs to ``hrdata`` move by up to 50.8 ps against a 5 ns ``hclk`` (chip integration notes, section Release 1.6).
+The routing ran at 7 threads, alone, in three attempts of 1:49 to 2:25 each, with a peak of 5.0 GB.

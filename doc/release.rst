@@ -7,7 +7,11 @@ Release 1.6
 Release 1.6 is release 1.5 with ``STATUS[4]`` ``RESULT_FULL`` and register interface revision 3 (``ID`` 0x41435103), made in metal only from release 1.5's spare cells (Lishui-ACQ result-full ECO).
 One ``make signoff`` from a clean checkout builds release 1.5, checks its GDS against release 1.5's sha256, and builds release 1.6 on its final database.
 
-R34_RELEASE_STATUS
+**Release 1.6 passes sign-off but is not yet released.**
+Run 33 built it with the flow of commit ``59e0476`` on a copy of run 32's build, which is release 1.5 as released, and its sign-off ended ``SIGNOFF PASS lishui_acq-metal: 30 passed; not applicable: antenna, rebuilt, levels, faults``, in func, shift and capture (run record "Result-full ECO runs").
+Every project check of ``scripts/signoff.sh`` for release 1.6 passed on its database.
+Run 34b, a fresh clone of ``59e0476`` at the default thread count, rebuilt release 1.5 to its released GDS and repeated release 1.6's GDS.
+Run 34, one clean ``make signoff`` of that commit, was stopped during release 1.5's routing, so the release waits for such a run to end SIGNOFF PASS for both releases.
 
 Changes since release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -20,17 +24,49 @@ Changes since release 1.5
 Mask layers
 ~~~~~~~~~~~
 
-R34_LAYERS
+The shapes of release 1.6's GDS differ from release 1.5's on seven layers only, all of them M1 to M4 and V1 to V3 (``make metal-xor`` on run 33, ``scripts/metal_layers.sh``):
+
+=====  ==========  ===========
+layer  GDS number  differences
+=====  ==========  ===========
+M1     19/0        66
+V1     21/0        290
+M2     20/0        2,642
+V2     25/0        838
+M3     30/0        1,581
+V3     35/0        250
+M4     40/0        373
+=====  ==========  ===========
+
+The other 36 layers of the stream have no difference, every layer below M1 among them.
 
 GDS checksum
 ~~~~~~~~~~~~
 
-R34_GDS
+Release 1.6's GDS, from run 33 and again from run 34b, a fresh clone of commit ``59e0476`` at another path, is::
+
+    864f80b4d5311ac64da4e996225aaa72eb097e88cd1746bb2bf403a60a735162  final.gds
+
+Their final DEF files are the same byte for byte, and the two streams have no XOR difference.
 
 Check verdicts
 ~~~~~~~~~~~~~~
 
-R34_VERDICTS
+Every check of run 33's sign-off passed except those that do not apply: antenna (no antenna rules), faults, levels and rebuilt.
+Frozen passed with no cell added, removed, moved or resized and 34 nets rerouted (at most 40), equivalence paired the two spare flops with the new registers, and record compared the figures with runs/signoff.csv.
+Of the project checks, scan shift through the 16 chains, the reset and capture simulations of the patched RTL, the clock-tree report, the floorplan check with the table of used spares, the GDS shape check's fault case, the mask-layer check and the LEF comparison passed. The four timing models passed their comparison.
+
+==================================  ========================  ========================
+figure                              release 1.5 (run 32)      release 1.6 (run 33)
+==================================  ========================  ========================
+setup at SS, func                   +43.2 ps                  +43.3 ps
+setup at SS, capture and shift      +53.3 ps, +447.3 ps       +53.2 ps, +447.3 ps
+hold at FF, TT and SS               +7.7, +14.2, +22.6 ps     +7.7, +14.2, +22.6 ps
+clock-pin slew at TT                52.5 ps                   52.5 ps
+IR drop on VDD                      1.06% (7.39 mV)           1.06% (7.39 mV)
+power on the workload               115.6 mW                  115.6 mW
+wire length                         647,904 um                648,384 um
+==================================  ========================  ========================
 
 Release 1.5
 -----------

@@ -50,7 +50,11 @@ run  commit     columns  stage    WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  
 30   284b6b2    12       signoff  +30.5     0         +4.8       0         0    13,769      91,850
 31   2c7224e    12       signoff  +43.2     0         -14.8      0         0    13,768      91,762
 32   316563e    12       signoff  +43.2     0         +7.7       0         0    13,771      91,809
+33   (tree)     12       eco      +43.3     0         +7.7       0         6    13,771      91,809
+33   59e0476    12       eco      +43.3     0         +7.7       0         0    13,771      91,809
 ===  =========  =======  =======  ========  ========  =========  ========  ===  ==========  =======
+
+Run 33 is release 1.6's ECO on a copy of run 32's build. Its first row is its first ECO sign-off, whose routing check found 6 markers, and its second the sign-off after the routing stage was fixed (commit ``59e0476``).
 
 Each run of the table is described in one run record:
 
@@ -68,6 +72,7 @@ Band widths from the measured units                    28a to 28c
 Whole sign-off runs, section Release 1.5               29 to 31
 A build that every clone repeats                       29b
 Spare cells and the kept outline                       29
+Result-full ECO runs                                   33 and 34
 =====================================================  ===============================
 
 Area is that of the standard cells without taps, except in run 1, where it is the synthesis report's area with the macros.

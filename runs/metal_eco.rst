@@ -2,13 +2,14 @@ Result-full ECO runs
 ====================
 
 Release 1.6 is release 1.5 with ``STATUS[4]`` ``RESULT_FULL`` and ``ID`` revision 3, made in metal only from release 1.5's spare cells (Lishui-ACQ result-full ECO).
-Run 33 developed it on run 32's release 1.5 database, and run 34 built and signed off both releases from a clean clone.
+Run 33 developed it on run 32's release 1.5 database and signed it off there. Run 34b, a second clone, repeated its GDS, and run 34, a clean ``make signoff`` of both releases, was stopped before it ended.
 
 Run 33: development on run 32's database
 ----------------------------------------
 
 Run 33 used a copy of run 32's build folder as release 1.5, so ``make`` found release 1.5 up to date, checked its GDS against ``620cdf3e...`` and went on to the change.
-Each step of the change ran by ``make`` at 7 threads, and the last ECO sign-off ran with ``--record``, which wrote the ``lishui_acq-metal`` rows of runs/signoff.csv.
+Each step of the change ran by ``make``, the routing at 7 threads and the closing check and views at 1 or 2, and the first ECO sign-off ran with ``--record``, which wrote the ``lishui_acq-metal`` rows of runs/signoff.csv.
+Once ``flow/spares.tcl`` had changed (its placement output stays the same byte for byte), ``make`` was given ``-o`` for release 1.5's final files, so that it did not rebuild release 1.5 in that folder.
 
 The trace (``scripts/eco_trace.py``, about 20 s) matched 54 nets to the functions of the change and gave the truth tables of 210 small nets of the AHB inputs.
 Its bad-input case, two gates changed in a copy of the netlist, lost the capture enable and failed the ``hrdata[4]`` and snapshot register checks.
@@ -52,13 +53,13 @@ The GDS XOR with release 1.5 found differences on M1 to M4 and V1 to V3 only (``
 ======  ============  ===========
 layer   GDS number    differences
 ======  ============  ===========
-M1      19/0          65
-V1      21/0          286
-M2      20/0          2,409
-V2      25/0          816
-M3      30/0          2,004
-V3      35/0          235
-M4      40/0          348
+M1      19/0          66
+V1      21/0          290
+M2      20/0          2,642
+V2      25/0          838
+M3      30/0          1,581
+V3      35/0          250
+M4      40/0          373
 ======  ============  ===========
 
 The other 36 layers of the stream, every layer below M1 among them, had no difference.
@@ -78,4 +79,43 @@ The second edit held the snapshot with the cluster's only AOI22.
 The floorplan check, which measures reach kind by kind to free spares, then failed: ``free spares, gates (aoi) 44.3 um (at most 40)``.
 The edit now picks clusters that keep one cell of each kind free and builds that hold from an AO22 and an inverter, one spare more.
 
-RUN34
+Run 33's sign-off
+~~~~~~~~~~~~~~~~~
+
+With the routing in its final form, the sign-off of ``signoff/lishui_acq_metal.toml`` on run 33's database ended::
+
+    SIGNOFF PASS lishui_acq-metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Record compared its 16 figures with the rows of runs/signoff.csv that the first ECO sign-off had written, and frozen gave ``cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=34``.
+scripts/signoff.sh runs both releases, so its project checks for release 1.6 were run one at a time with its commands on run 33's database, and all passed:
+
+::
+
+    PASS scan_shift (112 s): SCAN SHIFT PASS
+    PASS reset_x (388 s): tests/reset_x/reset_x_tb.sv:148: $finish called at 597500 (1ps)
+    PASS occ_capture (0 s): OCC PASS
+    PASS clock_tree (534 s): CLOCK PASS
+    PASS floorplan (28 s): floorplan check: all passed
+    PASS gds_xor_rejects_added_shape (205 s)
+    METAL LAYERS PASS: 7 of 43 layers changed, all within M1 to M4 and V1 to V3
+    LEF UNCHANGED
+
+The clock-tree report gave release 1.5's insertion and skew (hclk 27.0 ps against 27.1 ps), and the four timing models passed their comparison.
+
+Runs 34 and 34b
+---------------
+
+Both are fresh clones of commit ``59e0476`` with no thread count given, so at the Makefile's 7.
+Run 34b ran ``make metal-layout``: it rebuilt release 1.5 with run 32's ``synth.v``, ``final.def`` and GDS byte for byte (``final.gds: OK`` against ``620cdf3e...``), and then the change, whose routing took the same three attempts with the same markers as run 33's.
+``scripts/repro_compare.sh`` on the release 1.6 folders of runs 33 and 34b:
+
+::
+
+    FAIL synth.v: sha256 b97eb283.../c8e643b1...
+    PASS final.def: sha256 7fdc3b9abf88e627bb1d8093d3d4556a0ffc9f4ebc845e94a83df26b390d4e61
+    PASS final.gds: sha256 864f80b4d5311ac64da4e996225aaa72eb097e88cd1746bb2bf403a60a735162
+    PASS gds xor: xor PASS: 0 differences over 43 layers
+
+The two syntheses of the patched RTL differ only in Yosys's ``src`` attributes, which carry the path of the patched copy (run 33's build folder is a link elsewhere); with those removed they are the same, and the layout does not read them.
+
+Run 34 ran ``make signoff`` and was stopped during release 1.5's detailed routing, because it could not end within the session, so no clean run has yet signed off both releases.

@@ -10,7 +10,7 @@ The routed block of release 1.5, run 32 at commit `316563e` (runs/route.png, sup
 
 ## Status
 
-R34_STATUS
+**Release 1.6 passes sign-off but is not yet released.** Run 33 built it with the flow of commit `59e0476` on a copy of run 32's build, the released release 1.5, whose GDS `make` checked against `620cdf3e...` first. Its sign-off ended `SIGNOFF PASS lishui_acq-metal: 30 passed; not applicable: antenna, rebuilt, levels, faults`, with the record check comparing its figures with runs/signoff.csv, and every project check of scripts/signoff.sh for release 1.6 passed on its database, run one at a time with that script's commands (run record "Result-full ECO runs"). Run 34b, a fresh clone of `59e0476` built with `make metal-layout` at the default thread count, rebuilt release 1.5 to its released GDS and gave release 1.6's GDS with run 33's sha256 (`864f80b4...`) and no XOR difference. Run 34, one clean `make signoff` of the same commit, was stopped during release 1.5's routing because it could not end within the session. Until one such run ends SIGNOFF PASS for both releases, release 1.6 has no tag and is not handed off.
 
 Release 1.6 (release note Lishui-ACQ releases, section Release 1.6) is release 1.5 with `STATUS[4]` `RESULT_FULL` and `ID` 0x41435103, register interface revision 3 (interface description, section Result-full flag), made in metal only from release 1.5's spare cells.
 Main keeps release 1.5's RTL, constraints and flow: `eco/result_full.patch` holds the change of RTL, model, testbench and cases, which `make` applies to a copy, and the change is a script on release 1.5's final database (Lishui-ACQ result-full ECO).
@@ -36,33 +36,35 @@ Four builds of release 1.5 ran (run record "Whole sign-off runs", section Releas
 
 `bash .ci/run` passed on commit `316563e`, whose flow and checks are this commit's (14 passed, 0 failed, with an empty HOME, beside the two runs of the flow), and again on `8360ccd`, which adds only records (14 passed, 0 failed, 36 minutes on this machine alone).
 
-| target | specification | release 1.5 (run 32) | release 1.4 (run 27e) | source |
-|---|---|---|---|---|
+| target | specification | release 1.5 (run 32) | release 1.6 (run 33) | source |
+| --- | --- | --- | --- | --- |
 | detection rate: fold processing span | at most 16,282 cycles | 14,064 cycles | 14,064 cycles | `bench_fold_cycles` |
-| setup at SS, 5% OCV, 30 ps uncertainty | no negative slack | +43.2 ps func, +53.3 ps capture, +447.3 ps shift | +36.3 ps func, +46.7 ps capture, +475.2 ps shift | sign-off |
-| hold at SS, TT and FF | no negative slack | +7.7 ps at FF, +14.2 ps at TT, +22.6 ps at SS | +5.5 ps at FF, +16.0 ps at TT, +27.2 ps at SS | sign-off |
-| skew within a domain | 80 ps | clk_core 53.0 ps, clk_adc 33.8 ps, hclk 27.1 ps | clk_core 58.5 ps, clk_adc 30.4 ps, hclk 40.5 ps | `scripts/clock_report.sh`, worst over modes and corners |
-| insertion delay from the pin | 350 ps | at SS: clk_core 277.4 to 330.4 ps, clk_adc 165.8 to 199.6 ps, hclk 169.0 to 196.0 ps; clk_scan_core in shift 277.3 to 330.3 ps | at SS: clk_core 281.0 to 339.5 ps, clk_adc 160.0 to 190.4 ps, hclk 179.9 to 220.4 ps; clk_scan_core in shift 281.3 to 331.4 ps | `scripts/clock_report.sh` |
-| clock-pin slew at TT | 60 ps | 52.5 ps | 47.6 ps | sign-off |
-| data slew | 320 ps | 297 ps at SS, no pin over | 262 ps at SS, no pin over | sign-off |
-| SLVT share | at most 32% of cells | 8.5% | 9.3% | `scripts/clock_report.sh` |
-| static IR drop per rail | 3% | 1.06% on VDD (7.39 mV), 0.93% on VSS | 1.19% on VDD (8.33 mV), 1.09% on VSS | sign-off |
-| power on the workload | no limit (the plan expects about 110 mW) | 115.6 mW | 115.5 mW | sign-off |
-| utilization | 56% | 55.87% routed | 55.81% routed | sign-off |
-| die area | at most 58,000 um2 | 57,316 um2 (core 297.22 x 185.76 um), release 1.3's outline | 57,316 um2 (core 297.22 x 185.76 um) | sign-off goals |
-| spare cells for metal-only changes | at most 240 um2 (specification, section Spare cells) | 872 in 39 clusters, 104.0 um2 | none | floorplan check |
-| cell instances | about 52,000 planned, at most 104,000 | 89,384 after synthesis, 91,809 routed (taps and fill aside) | 91,945 routed (taps and fill aside) | sign-off |
-| function against the reference model | every bench run passes | 18 of 18 bench items, gate-level 24 of 24; mutants 28 of 30 | 18 of 18 bench items, gate-level 24 of 24 with the antenna enable cases; mutants 28 of 30 | sign-off |
-| final netlist against the RTL | every register proved | 15,157 flip-flops paired by name and proved, with the 92 spare flops in, no random run | 15,157 flip-flops paired by name and proved against the patched RTL, no random run | sign-off |
+| setup at SS, 5% OCV, 30 ps uncertainty | no negative slack | +43.2 ps func, +53.3 ps capture, +447.3 ps shift | +43.3 ps func, +53.2 ps capture, +447.3 ps shift | sign-off |
+| hold at SS, TT and FF | no negative slack | +7.7 ps at FF, +14.2 ps at TT, +22.6 ps at SS | +7.7 ps at FF, +14.2 ps at TT, +22.6 ps at SS | sign-off |
+| skew within a domain | 80 ps | clk_core 53.0 ps, clk_adc 33.8 ps, hclk 27.1 ps | clk_core 53.0 ps, clk_adc 33.8 ps, hclk 27.0 ps | `scripts/clock_report.sh`, worst over modes and corners |
+| insertion delay from the pin | 350 ps | at SS: clk_core 277.4 to 330.4 ps, clk_adc 165.8 to 199.6 ps, hclk 169.0 to 196.0 ps; clk_scan_core in shift 277.3 to 330.3 ps | as release 1.5 (clk_core 277.4 to 330.4 ps at SS) | `scripts/clock_report.sh` |
+| clock-pin slew at TT | 60 ps | 52.5 ps | 52.5 ps | sign-off |
+| data slew | 320 ps | 297 ps at SS, no pin over | 297 ps at SS, no pin over | sign-off |
+| SLVT share | at most 32% of cells | 8.5% | 8.5%, the same cells | `scripts/clock_report.sh` |
+| static IR drop per rail | 3% | 1.06% on VDD (7.39 mV), 0.93% on VSS | 1.06% on VDD (7.39 mV), as release 1.5 | sign-off |
+| power on the workload | no limit (the plan expects about 110 mW) | 115.6 mW | 115.6 mW | sign-off |
+| utilization | 56% | 55.87% routed | 55.87% routed, the same cells | sign-off |
+| die area | at most 58,000 um2 | 57,316 um2 (core 297.22 x 185.76 um), release 1.3's outline | 57,316 um2, release 1.5's outline and LEF | sign-off goals |
+| spare cells for metal-only changes | at most 240 um2 (specification, section Spare cells) | 872 in 39 clusters, 104.0 um2 | 855 free and 17 used | floorplan check |
+| cell instances | about 52,000 planned, at most 104,000 | 89,384 after synthesis, 91,809 routed (taps and fill aside) | 89,389 after synthesis of the patched RTL, 91,809 routed (the same cells) | sign-off |
+| function against the reference model | every bench run passes | 18 of 18 bench items, gate-level 24 of 24; mutants 28 of 30 | 18 of 18 bench items on the patched RTL, gate-level 24 of 24; mutants 28 of 30 | sign-off |
+| final netlist against the RTL | every register proved | 15,157 flip-flops paired by name and proved, with the 92 spare flops in, no random run | 15,159 flip-flops proved against the patched RTL's synthesis, the two spare flops paired with the new registers | sign-off |
 | scan shift through every chain | every chain shifts | 16 of 16 chains on the routed netlist | 16 of 16 chains on the routed netlist | `tests/scan/run.sh` |
-| four-state reset and capture | no unknown control output; two pulses, no runt | both pass | both pass | `tests/reset_x`, `tests/occ` |
+| four-state reset and capture | no unknown control output; two pulses, no runt | both pass | both pass on the patched RTL | `tests/reset_x`, `tests/occ` |
 | DRC and routing | no class beyond a stock block's, no router violation | 0 markers, 0 violations | 0 markers, 0 violations | sign-off |
-| ECO bounds | the ECO note's goals: cells added 650, moved 20, nets rerouted 1,200 | not applicable (rebuilt from RTL) | 416 added, 0 moved, 950 rerouted | sign-off frozen and goals |
-| whole sign-off in func, shift, capture | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | sign-off |
+| ECO bounds | the ECO note's goals: no cell added, removed, moved or resized, nets rerouted 40 | not applicable (rebuilt from RTL) | 0 cells added, removed, moved or resized; 34 nets rerouted (at most 40) | sign-off frozen and goals |
+| whole sign-off in func, shift, capture | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 30 passed | sign-off |
 
 ## Closed
 
-R34_CLOSED
+- Release 1.6 on run 32's database (run 33): SIGNOFF PASS with 30 checks, among them frozen (base layers, clock tree, ports, pins, pin order and outline kept, M5 to M9 and V4 to V8 unchanged, 0 cells added, removed, moved or resized, 34 nets rerouted against a bound of 40), equivalence with the patched RTL's synthesis (the two spare flops paired without an entry), the crossings with the new status bit declared, LVS, DRC, routing, bench, gate-level simulation and record. Scan shift through all 16 chains, the reset and capture simulations of the patched RTL, the clock-tree report, the floorplan check with the table of 17 used spares, the GDS shape check's fault case, the mask-layer check (7 of 43 layers changed, all within M1 to M4 and V1 to V3) and the LEF comparison (byte for byte release 1.5's) passed. The four timing models passed their comparison.
+- Release 1.5 rebuilt at the default thread count: run 34b's synthesized netlist, final DEF and GDS are run 32's byte for byte, so the check of the released sha256 before the edit passes from a clean clone with no THREADS given.
+- The release 1.6 bench on the patched RTL: 12 runs, 18 items, the new bit and `ID` checked in every run, `STATUS` and `DROP_COUNT` read around the backpressure run's drop, and `rst_core_n` and `hresetn` alone with two results waiting; three runs fail on release 1.5's RTL, as they must. Coverage and mutants (28 of 30) as in release 1.5.
 - The floorplan check on a database with reconnected spares: it reads the edit's table of used spares (`USED_SPARES`), holds each used spare to its listed connections and every free one to the tie rules, counts used and free by kind, and measures reach kind by kind to free spares. `make check-used-spares` (in CI) shows it passing with a table and failing without it, with one net doctored and on bad rows. The check on the placed database takes seconds instead of about 200 s.
 - CI in about 20 minutes with release 1.6's bench: 18 passed, 0 failed in 18 min 7 s on commit `74998d0` beside two other runs of the flow, against 26 to 36 minutes before. The placed-block checks run side by side with pinned thread counts, and the spare cells' clock lookup is traced once per net (placement's database unchanged byte for byte).
 - Release 1.5, signed off in one clean run: run 32 (commit `316563e`) ended SIGNOFF PASS with all 7 project checks passing and its four timing models within 5 ps, and run 32b, a second clone, repeated its GDS byte for byte (release note, section Release 1.5). The scan inputs' shift hold, which run 31 missed, passes: no path from a scan input is among the 25 worst hold paths in shift at FF.
@@ -77,7 +79,8 @@ R34_CLOSED
 
 ## Open
 
-R34_OPEN
+- Release 1.6 is not released: no single clean `make signoff` has yet ended SIGNOFF PASS for both releases (run 34 was stopped at release 1.5's routing). Its sign-off passed on run 33, whose release 1.5 is run 32's build, and the second clone (run 34b) repeated its GDS.
+- The synthesis of release 1.6's patched RTL differs between clones only in Yosys's `src` attributes, which carry the path of the patched copy under build/; with them taken out, run 33's and run 34b's netlists are the same. Release 1.5's synthesis reads the checkout and repeats byte for byte.
 - Release 1.6's routing holds every old net as a special net, and the router does not keep a new wire to the corner spacing of a special net's shapes. The wiring session's own check finds such markers and routes again with the named old nets regular, which lets the router move them: in run 33, 8 old nets were made regular and 2 of them moved, within M1 to M4 (run record "Result-full ECO runs"). Why the router skips that rule against special shapes was not traced.
 - The router's checker finds 62 markers between old nets alone in release 1.6's region (end-of-line, corner and metal spacing, minimum width), the same set on release 1.5's database, where sign-off's routing check passed; they were not analysed.
 - Sign-off's `[frozen]` `layers` key names the layers that must stay unchanged, so release 1.6's configuration lists M5 to M9 and V4 to V8 rather than the layers the edit may change; the constraint is the same.
