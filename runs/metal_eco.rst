@@ -68,6 +68,9 @@ The LEF abstract was release 1.5's byte for byte, and a copy with one figure cha
 The four timing models passed their comparison with the block's own timing.
 The floorplan check on the change's database passed with its table of used spares (47 rows, 17 used and 855 free, reach unchanged at 38.0 um for gates and 37.6 um for clk_core flops).
 
+runs/metal_change.png, drawn by ``make pictures`` in the change's folder, shows the changed region of run 33: the used spares by cluster, the new nets' wires on M2 to M4 by layer and the rerouted old nets of the change in grey, with the region outlined on the whole die.
+It draws the 32 nets of the gate map, not the 2 old nets that the routing moved.
+
 Two trials before the edit's final form
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

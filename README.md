@@ -6,7 +6,7 @@ It is built flat as `lishui_acq` in ASAP7 at 1.000 GHz, with ten SRAM macros, an
 
 ![routed block of release 1.5 (run 32): signal wires on M2 to M7 over the cells, spare-cell clusters in cyan, supply straps left out](runs/route.png)
 
-The routed block of release 1.5, run 32 at commit `316563e` (runs/route.png, supply straps left out): from west to east the ingest band, fold 0, the band of antennas 0 and 1, folds 1 and 2 back to back, the band of antennas 2 and 3, fold 3, the estimator band, the band of the correlator sequencer and the detector, the channel-response column and the output band. The cyan boxes are the 39 spare-cell clusters. runs/units.png colours the same database's cells by unit with the spare clusters marked, runs/clock_tree.png draws its clk_core tree by stage, and runs/eco_change.png marks the cells that release 1.4's ECO added.
+The routed block of release 1.5, run 32 at commit `316563e` (runs/route.png, supply straps left out): from west to east the ingest band, fold 0, the band of antennas 0 and 1, folds 1 and 2 back to back, the band of antennas 2 and 3, fold 3, the estimator band, the band of the correlator sequencer and the detector, the channel-response column and the output band. The cyan boxes are the 39 spare-cell clusters. runs/units.png colours the same database's cells by unit with the spare clusters marked, runs/clock_tree.png draws its clk_core tree by stage, runs/eco_change.png marks the cells that release 1.4's ECO added, and runs/metal_change.png draws release 1.6's change (run 33): its 17 used spares in clusters 14, 19, 28 and 35, the new wires on M2 to M4 by layer and the rerouted old nets in grey.
 
 ## Status
 
