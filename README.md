@@ -34,7 +34,7 @@ Four builds of release 1.5 ran (run record "Whole sign-off runs", section Releas
 - Run 31 (commit `2c7224e`, clean): models passed; sign-off missed shift hold by 14.8 ps at FF behind `scan_in[1]`. Routing had taken 11 to 40 ps of the scan inputs' hold from the clock-tree stage's estimate, and that stage repaired them with 15 ps of margin. The margin is now 55 ps (`316563e`).
 - Run 32 (commit `316563e`, clean): signed off, as above.
 
-`bash .ci/run` passed on commit `316563e`, whose flow and checks are this commit's (14 passed, 0 failed, with an empty HOME, beside the two runs of the flow), and again on `8360ccd`, which adds only records (14 passed, 0 failed, 36 minutes on this machine alone).
+`bash .ci/run` passed on commit `8a8f235`, whose flow and checks are this commit's: 18 passed, 0 failed in 14 min 23 s with an empty HOME, on this machine alone. It now runs release 1.6's bench on the patched copy, the floorplan check's used-spare cases and the mask-layer check's fault case too.
 
 | target | specification | release 1.5 (run 32) | release 1.6 (run 33) | source |
 | --- | --- | --- | --- | --- |
@@ -66,7 +66,7 @@ Four builds of release 1.5 ran (run record "Whole sign-off runs", section Releas
 - Release 1.5 rebuilt at the default thread count: run 34b's synthesized netlist, final DEF and GDS are run 32's byte for byte, so the check of the released sha256 before the edit passes from a clean clone with no THREADS given.
 - The release 1.6 bench on the patched RTL: 12 runs, 18 items, the new bit and `ID` checked in every run, `STATUS` and `DROP_COUNT` read around the backpressure run's drop, and `rst_core_n` and `hresetn` alone with two results waiting; three runs fail on release 1.5's RTL, as they must. Coverage and mutants (28 of 30) as in release 1.5.
 - The floorplan check on a database with reconnected spares: it reads the edit's table of used spares (`USED_SPARES`), holds each used spare to its listed connections and every free one to the tie rules, counts used and free by kind, and measures reach kind by kind to free spares. `make check-used-spares` (in CI) shows it passing with a table and failing without it, with one net doctored and on bad rows. The check on the placed database takes seconds instead of about 200 s.
-- CI in about 20 minutes with release 1.6's bench: 18 passed, 0 failed in 18 min 7 s on commit `74998d0` beside two other runs of the flow, against 26 to 36 minutes before. The placed-block checks run side by side with pinned thread counts, and the spare cells' clock lookup is traced once per net (placement's database unchanged byte for byte).
+- CI in about 20 minutes with release 1.6's bench: 18 passed, 0 failed in 14 min 23 s on commit `8a8f235` on an idle machine (18 min 7 s on `74998d0` beside a sign-off run and a placement), against 26 to 36 minutes before. The placed-block checks run side by side with pinned thread counts, and the spare cells' clock lookup is traced once per net (placement's database unchanged byte for byte).
 - Release 1.5, signed off in one clean run: run 32 (commit `316563e`) ended SIGNOFF PASS with all 7 project checks passing and its four timing models within 5 ps, and run 32b, a second clone, repeated its GDS byte for byte (release note, section Release 1.5). The scan inputs' shift hold, which run 31 missed, passes: no path from a scan input is among the 25 worst hold paths in shift at FF.
 - Release 1.4 and release 1.3, signed off in one clean run: run 27 (commit `ac6e761`) ended SIGNOFF PASS for both, with all 12 project checks passing. They are rebuilt from tags v1.4 and v1.3.
 - The antenna enable in the RTL: bench 18 of 18 with `antenna_enable` in the default bench, coverage, mutants 28 of 30 (survivors explained in the run record "Function checks and mutants"), the model's 23 checks, and 15,157 flip-flops named as in release 1.4. In run 29's sign-off, equivalence and the RTL comparison passed with every register paired by name and the spare flops in.
