@@ -539,7 +539,7 @@ The FIFO's write side spills from the ingest band into band 0-1, and the configu
 The first stage of the ``clk_adc`` core reset's synchronizer is placed near the core reset pin in the north middle, 112 um from the ingest band's clusters in run 31, while the rest of the domain stays within about 70 um.
 At 2.0 ns (``clk_adc``) and 5.0 ns (``hclk``) such a wire costs little, so the check bounds both at 125 um.
 The first bound for ``clk_adc``, 90 um, came from one placement (81.3 um) and failed on CI's placement and run 31's, both on that synchronizer.
-The figures below are those of release 1.5's final database (run 32, the routed floorplan check).
+The figures below are those of release 1.5's final database (run 32, the routed floorplan check). Release 1.6's change keeps one spare of each kind free in every cluster it uses, and on its final database (run 33) the check gave the same four figures, measured to free spares only.
 
 ===============  ============  ==========
 spares           longest (um)  bound (um)
