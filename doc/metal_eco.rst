@@ -98,7 +98,8 @@ The router can neither move nor rip up a special net, and sees its wires as obst
 A database read back from ``.odb`` stops the router once nets are made special, so that session starts from the DEF.
 ``flow/metal_wiring.py`` copies the changed nets' wiring out of that session's DEF, and ``flow/metal_wires.tcl`` writes it into the edited database, so every other wire of the result is release 1.5's as stored.
 
-The router does not hold a new wire to the corner spacing of a special net's shapes, so ``flow/metal_wires.tcl`` then runs the router's checker over the change's region.
+The held copy is not exact: its boxes have shape type NONE, which the router extends by half a width at each end, and it lacks the old wires' RECT patches (run record "Result-full ECO runs", section Cause of the corner-spacing markers).
+A new wire can therefore break corner spacing against an old one while the router sees none, so ``flow/metal_wires.tcl`` then runs the router's checker over the change's region.
 A marker between a changed net and an old one puts the old net on a list of nets beside the change, and the routing starts again with those nets left regular, so that the router sees their wires by every rule and may move them.
 Their wiring then goes back into the database with the change's.
 Only old nets whose wires stay on M1 to M4 may join the list, and the stage gives up after six attempts.

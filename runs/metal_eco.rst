@@ -105,6 +105,36 @@ scripts/signoff.sh runs both releases, so its project checks for release 1.6 wer
 
 The clock-tree report gave release 1.5's insertion and skew (hclk 27.0 ps against 27.1 ps), and the four timing models passed their comparison.
 
+Cause of the corner-spacing markers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router does check corner spacing between a new wire and a special net's shapes. In its source (stored versions, not the installed build's commit) it skips a pair only when both shapes are fixed, and the probe below shows the check working on the installed build.
+The markers come from the held copy that ``flow/metal_route.tcl`` makes, which is not the old nets' true geometry:
+
+- Each held box is created with shape type NONE, and the router turns such a special wire into a path with half a width of extension at each end, so every held M2 and M3 wire is 9 nm longer at both ends inside the router than in the database.
+- The copy is made with the wire path iterator, which skips the wires' RECT patches, so the held copy has none of the old nets' patches.
+
+The ASAP7 rule on M2 and M3 is a convex-corner spacing of 20 nm.
+Five of attempt 1's six markers were old wire ends 18 nm beside and 0 to 3 nm past a new wire's end, which the lengthened copy turned into a 1 nm side-by-side overlap at 18 nm, legal by the metal spacing rule.
+The sixth faced an old patch that the copy lacked.
+A single-threaded probe on the installed OpenROAD showed both effects on a small case: an M3 wire 18 nm and 3 nm diagonal to a held box drew a corner-spacing marker when the box was STRIPE or the net regular, and none when the box was NONE.
+
+A trial on run 33's edited database, outside the flow and at 1 thread, created the held boxes as STRIPE (which the router takes with no extension) and copied the 153,175 RECT patches from the wire decoder.
+The held copy then matched the DEF's wiring net by net and layer by layer (207,544 areas and 953,552 vias), and the first attempt ended clean:
+
+========================  ======================================  ================
+attempt 1                 release 1.6's flow (run 33, 7 threads)  trial (1 thread)
+========================  ======================================  ================
+router's violations       142, 8, 2, 0                            137, 5, 1, 0
+markers on the change     6 (corner spacing, M2 and M3)           0
+old nets left regular     6, then 2 more                          0
+markers between old nets  62                                      the same 62
+routing session           1:49, 4.9 GB                            6:14, 4.2 GB
+========================  ======================================  ================
+
+Release 1.6 keeps its flow, so that its sign-off and its repeated GDS stand; the trial's timing, extraction and sign-off were not run.
+The held copy's fix is for the next metal-only change, which would then reroute only the nets of its gate map.
+
 Runs 34 and 34b
 ---------------
 

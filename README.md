@@ -81,7 +81,7 @@ Four builds of release 1.5 ran (run record "Whole sign-off runs", section Releas
 
 - Release 1.6 is not released: no single clean `make signoff` has yet ended SIGNOFF PASS for both releases (run 34 was stopped at release 1.5's routing). Its sign-off passed on run 33, whose release 1.5 is run 32's build, and the second clone (run 34b) repeated its GDS.
 - The synthesis of release 1.6's patched RTL differs between clones only in Yosys's `src` attributes, which carry the path of the patched copy under build/; with them taken out, run 33's and run 34b's netlists are the same. Release 1.5's synthesis reads the checkout and repeats byte for byte.
-- Release 1.6's routing holds every old net as a special net, and the router does not keep a new wire to the corner spacing of a special net's shapes. The wiring session's own check finds such markers and routes again with the named old nets regular, which lets the router move them: in run 33, 8 old nets were made regular and 2 of them moved, within M1 to M4 (run record "Result-full ECO runs"). Why the router skips that rule against special shapes was not traced.
+- Release 1.6's routing holds every old net as a special net, but the held copy is not the old nets' true geometry: its boxes have shape type NONE, which the router lengthens by half a width at each end, and it leaves out their RECT patches. The router therefore missed six corner-spacing markers against old nets, which the wiring session's own check finds; it routes again with the named old nets regular, which lets the router move them, and in run 33 8 old nets were made regular and 2 of them moved, within M1 to M4. A trial outside the flow with STRIPE boxes and the patches copied ended clean in the first attempt with no old net regular, but release 1.6 keeps its flow, and the comment in flow/metal_route.tcl still blames the router (run record "Result-full ECO runs", section Cause of the corner-spacing markers).
 - The router's checker finds 62 markers between old nets alone in release 1.6's region (end-of-line, corner and metal spacing, minimum width), the same set on release 1.5's database, where sign-off's routing check passed; they were not analysed.
 - Sign-off's `[frozen]` `layers` key names the layers that must stay unchanged, so release 1.6's configuration lists M5 to M9 and V4 to V8 rather than the layers the edit may change; the constraint is the same.
 - The bench cannot see the clk_core edge on which a third result is dropped, so the one-snapshot window in which `RESULT_FULL` shows a loss that `DROP_COUNT` does not yet count (interface description, section Result-full flag) is checked in the model only; the bench checks the order and that the count steps once within 40 hclk cycles.
