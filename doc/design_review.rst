@@ -233,17 +233,17 @@ M1 to M5 are its findings, and the last column names the check or run that cover
      - Not only the GDS changes for the chip. The new gates sit on the paths from the AHB inputs to ``hrdata[0]`` and ``hrdata[4]``, so the timing models' arcs for those inputs change, chip LVS with release 1.5's netlist fails at every reconnected spare pin, and release 1.5's test patterns expect the two spare flops to capture their tied 0.
      - medium
      - The integration notes and the scan and clock control description require the new netlist, SPEF, timing models and test patterns. Only the result port's timing is held, by taking the flag from the detector's register.
-     - Run 33: the four timing models were written again and passed their comparison, and the AHB input arcs to ``hrdata`` moved by up to 50.8 ps at SS while the result port's did not. LVS passed on the change's netlist. The integration notes and the scan and clock control description name the new views and patterns.
+     - Runs 33 and 35: the four timing models were written again and passed their comparison, and the AHB input arcs to ``hrdata`` moved by up to 50.8 ps at SS while the result port's did not. LVS passed on the change's netlist. The integration notes and the scan and clock control description name the new views and patterns.
    * - M3
      - The floorplan check fails every reconnected spare, since it marks an input off its tie, a connected output and a flop whose D is not on the tie as faults.
      - medium
      - The check reads the edit's table of used spares from ``USED_SPARES`` and holds each to its listed connections. Free spares keep the tie rules, and used and free add up to 872 by kind.
-     - ``make check-used-spares`` (CI step ``floorplan_check_used_spares``) passes with a table and fails without it on every reconnected spare, with one net doctored on that row, and on bad rows. Run 33: the floorplan check on the change's final database passed with its table of 17 used spares.
+     - ``make check-used-spares`` (CI step ``floorplan_check_used_spares``) passes with a table and fails without it on every reconnected spare, with one net doctored on that row, and on bad rows. Runs 33 and 35: the floorplan check on the change's final database passed with its table of 17 used spares.
    * - M4
      - Every clone pair of release 1.5 was built at 7 threads, while the Makefile's default was 4. If the layout depended on the thread count, a default ``make signoff`` would miss release 1.5's checksum and the change would never start.
      - medium
      - The release's thread count, 7, is the default of ``make signoff`` and of the change, and ``make`` checks release 1.5's GDS against its released sha256 before the edit.
-     - Run 34b, a fresh clone with no thread count given, rebuilt release 1.5 with run 32's netlist, DEF and GDS byte for byte, passed the check of the released sha256 and repeated run 33's release 1.6 GDS (``864f80b4...``).
+     - Runs 34b, 35 and 35b, fresh clones with no thread count given, rebuilt release 1.5 with run 32's netlist, DEF and GDS byte for byte and passed the check of the released sha256. Run 35's ``make signoff`` then signed off both releases, and runs 34b and 35b repeated release 1.6's GDS (``864f80b4...``).
    * - M5
      - The planned bench runs never reach the change's edge cases. Holding ready low until two results wait drops no third result, and the existing reset runs release ``res_ready`` around the reset, so none has two results waiting when a reset falls.
      - medium

@@ -118,10 +118,10 @@ An early equivalence run on run 33's database paired the two spare flops with ``
 Figures
 -------
 
-The figures are those of run 33, which built the change on a copy of run 32's release 1.5 build (run record "Result-full ECO runs").
+The figures are those of run 35, one clean ``make signoff`` of both releases, and run 33, which built the change on a copy of run 32's release 1.5 build, gave the same (run record "Result-full ECO runs").
 
 =======================================  ========================  ========================
-figure                                   release 1.5 (run 32)      release 1.6 (run 33)
+figure                                   release 1.5 (run 32)      release 1.6 (run 35)
 =======================================  ========================  ========================
 setup at SS, func, capture, shift        +43.2, +53.3, +447.3 ps   +43.3, +53.2, +447.3 ps
 hold at FF, TT, SS                       +7.7, +14.2, +22.6 ps     +7.7, +14.2, +22.6 ps

@@ -7,11 +7,12 @@ Release 1.6
 Release 1.6 is release 1.5 with ``STATUS[4]`` ``RESULT_FULL`` and register interface revision 3 (``ID`` 0x41435103), made in metal only from release 1.5's spare cells (Lishui-ACQ result-full ECO).
 One ``make signoff`` from a clean checkout builds release 1.5, checks its GDS against release 1.5's sha256, and builds release 1.6 on its final database.
 
-**Release 1.6 passes sign-off but is not yet released.**
-Run 33 built it with the flow of commit ``59e0476`` on a copy of run 32's build, which is release 1.5 as released, and its sign-off ended ``SIGNOFF PASS lishui_acq-metal: 30 passed; not applicable: antenna, rebuilt, levels, faults``, in func, shift and capture (run record "Result-full ECO runs").
-Every project check of ``scripts/signoff.sh`` for release 1.6 passed on its database.
-Run 34b, a fresh clone of ``59e0476`` at the default thread count, rebuilt release 1.5 to its released GDS and repeated release 1.6's GDS.
-Run 34, one clean ``make signoff`` of that commit, was stopped during release 1.5's routing, so the release waits for such a run to end SIGNOFF PASS for both releases.
+**Release 1.6 is signed off.**
+Run 35, one ``make signoff`` of commit ``1b78367`` (tag v1.6) from a fresh clone with no thread count and no ``RECORD`` given, rebuilt release 1.5 to its released GDS and signed off both releases in func, shift and capture:
+``SIGNOFF PASS lishui_acq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` and ``SIGNOFF PASS lishui_acq-metal: 30 passed; not applicable: antenna, rebuilt, levels, faults`` (run record "Result-full ECO runs", section Runs 35 and 35b).
+Every project check of ``scripts/signoff.sh`` passed for both, 16 of 16, and the record check compared every figure with runs/signoff.csv.
+Run 35b, a second fresh clone of the same commit, repeated release 1.6's GDS.
+Run 33, on a copy of run 32's build, had given the same figures.
 
 Changes since release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -24,7 +25,7 @@ Changes since release 1.5
 Mask layers
 ~~~~~~~~~~~
 
-The shapes of release 1.6's GDS differ from release 1.5's on seven layers only, all of them M1 to M4 and V1 to V3 (``make metal-xor`` on run 33, ``scripts/metal_layers.sh``):
+The shapes of release 1.6's GDS differ from release 1.5's on seven layers only, all of them M1 to M4 and V1 to V3 (``make metal-xor`` in runs 33 and 35, ``scripts/metal_layers.sh``):
 
 =====  ==========  ===========
 layer  GDS number  differences
@@ -43,21 +44,22 @@ The other 36 layers of the stream have no difference, every layer below M1 among
 GDS checksum
 ~~~~~~~~~~~~
 
-Release 1.6's GDS, from run 33 and again from run 34b, a fresh clone of commit ``59e0476`` at another path, is::
+Release 1.6's GDS, from run 35 and again from run 35b, a second fresh clone of commit ``1b78367`` at another path, is::
 
     864f80b4d5311ac64da4e996225aaa72eb097e88cd1746bb2bf403a60a735162  final.gds
 
-Their final DEF files are the same byte for byte, and the two streams have no XOR difference.
+Their synthesized netlists and final DEF files are the same byte for byte, and the two streams have no XOR difference.
+Runs 33 and 34b, of the same flow, gave the same GDS.
 
 Check verdicts
 ~~~~~~~~~~~~~~
 
-Every check of run 33's sign-off passed except those that do not apply: antenna (no antenna rules), faults, levels and rebuilt.
+Every check of run 35's release 1.6 sign-off passed except those that do not apply: antenna (no antenna rules), faults, levels and rebuilt.
 Frozen passed with no cell added, removed, moved or resized and 34 nets rerouted (at most 40), equivalence paired the two spare flops with the new registers, and record compared the figures with runs/signoff.csv.
 Of the project checks, scan shift through the 16 chains, the reset and capture simulations of the patched RTL, the clock-tree report, the floorplan check with the table of used spares, the GDS shape check's fault case, the mask-layer check and the LEF comparison passed. The four timing models passed their comparison.
 
 ==================================  ========================  ========================
-figure                              release 1.5 (run 32)      release 1.6 (run 33)
+figure                              release 1.5 (run 32)      release 1.6 (run 35)
 ==================================  ========================  ========================
 setup at SS, func                   +43.2 ps                  +43.3 ps
 setup at SS, capture and shift      +53.3 ps, +447.3 ps       +53.2 ps, +447.3 ps

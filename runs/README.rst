@@ -52,9 +52,12 @@ run  commit     columns  stage    WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  
 32   316563e    12       signoff  +43.2     0         +7.7       0         0    13,771      91,809
 33   (tree)     12       eco      +43.3     0         +7.7       0         6    13,771      91,809
 33   59e0476    12       eco      +43.3     0         +7.7       0         0    13,771      91,809
+35   1b78367    12       signoff  +43.2     0         +7.7       0         0    13,771      91,809
+35e  1b78367    12       eco      +43.3     0         +7.7       0         0    13,771      91,809
 ===  =========  =======  =======  ========  ========  =========  ========  ===  ==========  =======
 
 Run 33 is release 1.6's ECO on a copy of run 32's build. Its first row is its first ECO sign-off, whose routing check found 6 markers, and its second the sign-off after the routing stage was fixed (commit ``59e0476``).
+Run 35 is one ``make signoff`` of commit ``1b78367`` from a fresh clone with no thread count and no ``RECORD`` given. It rebuilt release 1.5 (row 35) and made release 1.6 on it (row 35e), each sign-off ended SIGNOFF PASS with the record check comparing against runs/signoff.csv, and all 16 project checks passed: it is release 1.6. Run 35b built the same commit's release 1.6 with ``make metal-layout`` from a second clone and matched it byte for byte.
 
 Each run of the table is described in one run record:
 
@@ -72,7 +75,7 @@ Band widths from the measured units                    28a to 28c
 Whole sign-off runs, section Release 1.5               29 to 31
 A build that every clone repeats                       29b
 Spare cells and the kept outline                       29
-Result-full ECO runs                                   33 and 34
+Result-full ECO runs                                   33 to 35
 =====================================================  ===============================
 
 Area is that of the standard cells without taps, except in run 1, where it is the synthesis report's area with the macros.

@@ -2,7 +2,8 @@ Result-full ECO runs
 ====================
 
 Release 1.6 is release 1.5 with ``STATUS[4]`` ``RESULT_FULL`` and ``ID`` revision 3, made in metal only from release 1.5's spare cells (Lishui-ACQ result-full ECO).
-Run 33 developed it on run 32's release 1.5 database and signed it off there. Run 34b, a second clone, repeated its GDS, and run 34, a clean ``make signoff`` of both releases, was stopped before it ended.
+Run 33 developed it on run 32's release 1.5 database and signed it off there, and run 34b, a second clone, repeated its GDS.
+Run 35, one clean ``make signoff`` of commit ``1b78367``, signed off both releases, and run 35b, a second clone of the same commit, repeated release 1.6's GDS.
 
 Run 33: development on run 32's database
 ----------------------------------------
@@ -151,4 +152,40 @@ Run 34b ran ``make metal-layout``: it rebuilt release 1.5 with run 32's ``synth.
 
 The two syntheses of the patched RTL differ only in Yosys's ``src`` attributes, which carry the path of the patched copy (run 33's build folder is a link elsewhere); with those removed they are the same, and the layout does not read them.
 
-Run 34 ran ``make signoff`` and was stopped during release 1.5's detailed routing, because it could not end within the session, so no clean run has yet signed off both releases.
+Run 34 ran ``make signoff`` and was stopped during release 1.5's detailed routing, because it could not end within the session.
+
+Runs 35 and 35b
+---------------
+
+Run 35 is one ``make signoff`` of commit ``1b78367`` from a fresh clone, with no thread count and no ``RECORD`` given, the locked limits beside it and an empty HOME.
+The commits after ``59e0476`` change records only, so its flow is run 33's.
+It took 2 h 34 min (17:35 to 20:09 UTC) beside run 35b and ended with exit status 0.
+``make`` rebuilt release 1.5, checked it against the released checksum (``final.gds: OK``), and made release 1.6 in three routing attempts with the markers of run 33 (6, 2, then none on the change, 62 between old nets alone each time), which took 1:36, 1:59 and 2:04 at a peak of 5.0 GB.
+The XOR with release 1.5 found the same seven layers with the same counts as run 33, and scripts/signoff.sh then ran both sign-offs side by side and every project check:
+
+::
+
+    PASS lishui_acq signoff (2358 s): SIGNOFF PASS lishui_acq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS lishui_acq-metal signoff (2395 s): SIGNOFF PASS lishui_acq-metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS lishui_acq scan_shift (93 s): SCAN SHIFT PASS
+    PASS lishui_acq-metal scan_shift (96 s): SCAN SHIFT PASS
+    PASS lishui_acq reset_x (259 s): tests/reset_x/reset_x_tb.sv:148: $finish called at 597500 (1ps)
+    PASS lishui_acq occ_capture (0 s): OCC PASS
+    PASS lishui_acq-metal reset_x (250 s): tests/reset_x/reset_x_tb.sv:148: $finish called at 597500 (1ps)
+    PASS lishui_acq-metal occ_capture (0 s): OCC PASS
+    PASS lishui_acq clock_tree (162 s): CLOCK PASS
+    PASS lishui_acq floorplan (15 s): floorplan check: all passed
+    PASS lishui_acq-metal clock_tree (160 s): CLOCK PASS
+    PASS lishui_acq-metal floorplan (15 s): floorplan check: all passed
+    PASS lishui_acq gds_xor_rejects_added_shape (141 s): rm build/lishui_acq/gds_xor_fault/doctored.gds
+    PASS lishui_acq-metal gds_xor_rejects_added_shape (139 s): rm build/lishui_acq_metal/gds_xor_fault/doctored.gds
+    PASS lishui_acq-metal mask_layers (0 s): METAL LAYERS PASS: 7 of 43 layers changed, all within M1 to M4 and V1 to V3
+    PASS lishui_acq-metal lef_unchanged (0 s): LEF UNCHANGED: 4d7c1a984c1f4cd4
+    16 passed, 0 failed
+
+In both sign-offs the record check compared every figure with runs/signoff.csv and passed, and the figures of the two reports are those of run 32 and run 33 exactly.
+Frozen gave 0 cells added, removed, moved or resized and 34 nets rerouted, and equivalence again paired the two spare flops with no entry.
+The eight timing models, four of each release, passed their comparison within 5 ps.
+
+Run 35b ran ``make metal-layout`` from a second fresh clone of ``1b78367`` at another path and ended in 1 h 23 min.
+``scripts/repro_compare.sh`` passed on both releases' folders of runs 35 and 35b: release 1.6's ``synth.v``, ``final.def`` and GDS (``864f80b4...``) were the same byte for byte, with no XOR difference (run record "A build that every clone repeats", section Two clones of release 1.6's commit).

@@ -90,3 +90,21 @@ Run 32b is a second fresh clone of commit ``316563e`` at ``/var/cache/lishui_acq
 
 The synthesized netlist is run 31's again, since commit ``316563e`` changes only the hold repair after the tree.
 Run 32 signed off (run record "Whole sign-off runs", section Release 1.5), so this GDS is release 1.5's.
+
+Two clones of release 1.6's commit
+----------------------------------
+
+Run 35 (``make signoff`` at ``/var/cache/lishui_acq/run35/src``) and run 35b (``make metal-layout`` at ``/var/cache/lishui_acq/run35b/src``) are fresh clones of commit ``1b78367``, started together with no thread count given, so at the Makefile's 7.
+Both rebuilt release 1.5 to its released GDS and then made release 1.6 with the same three routing attempts.
+``scripts/repro_compare.sh`` passed on their release 1.6 folders::
+
+    PASS synth.v: sha256 b97eb2836460e2b7fa43c7186f98585a4fcff2b36a158f371318022885801776
+    PASS final.def: sha256 7fdc3b9abf88e627bb1d8093d3d4556a0ffc9f4ebc845e94a83df26b390d4e61
+    PASS final.gds: sha256 864f80b4d5311ac64da4e996225aaa72eb097e88cd1746bb2bf403a60a735162
+    PASS gds xor: xor PASS: 0 differences over 43 layers
+    4 passed, 0 failed
+
+and on their release 1.5 folders, with run 32's ``synth.v`` (``dced0241...``), ``final.def`` (``19bba47c...``) and GDS (``620cdf3e...``), 4 passed, 0 failed.
+The synthesis of the patched RTL carries Yosys ``src`` attributes with the path from the flow's folder to the patched copy (``../build/lishui_acq_metal/src/rtl/...``), so it repeats wherever ``build`` is linked as ``../build``, as in runs 34b, 35 and 35b.
+Run 33's build was linked by an absolute path, which gave ``../../var/cache/...`` in those attributes and the one difference in ``synth.v`` between runs 33 and 34b.
+Run 35 signed off both releases (run record "Result-full ECO runs", section Runs 35 and 35b), so this GDS is release 1.6's.

@@ -10,7 +10,7 @@ The routed block of release 1.5, run 32 at commit `316563e` (runs/route.png, sup
 
 ## Status
 
-**Release 1.6 passes sign-off but is not yet released.** Run 33 built it with the flow of commit `59e0476` on a copy of run 32's build, the released release 1.5, whose GDS `make` checked against `620cdf3e...` first. Its sign-off ended `SIGNOFF PASS lishui_acq-metal: 30 passed; not applicable: antenna, rebuilt, levels, faults`, with the record check comparing its figures with runs/signoff.csv, and every project check of scripts/signoff.sh for release 1.6 passed on its database, run one at a time with that script's commands (run record "Result-full ECO runs"). Run 34b, a fresh clone of `59e0476` built with `make metal-layout` at the default thread count, rebuilt release 1.5 to its released GDS and gave release 1.6's GDS with run 33's sha256 (`864f80b4...`) and no XOR difference. Run 34, one clean `make signoff` of the same commit, was stopped during release 1.5's routing because it could not end within the session. Until one such run ends SIGNOFF PASS for both releases, release 1.6 has no tag and is not handed off.
+**Release 1.6 is signed off.** Its figures below come from run 35, one `make signoff` of commit `1b78367` from a fresh clone with no THREADS or RECORD given (so at 7 threads, with the record check comparing every figure with runs/signoff.csv), the locked limits beside it and an empty HOME. It rebuilt release 1.5 to its released GDS (`620cdf3e...`) and signed it off again, `SIGNOFF PASS lishui_acq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, and then made release 1.6 and signed it off, `SIGNOFF PASS lishui_acq-metal: 30 passed; not applicable: antenna, rebuilt, levels, faults`. All 16 checks of scripts/signoff.sh passed for the two releases, and the eight timing models were within 5 ps of the block's own timing (run record "Result-full ECO runs", section Runs 35 and 35b). Run 35b, a second fresh clone of the same commit, gave release 1.6's GDS with the same sha256 (`864f80b4...`, in the release note) and no XOR difference, as run 34b had for commit `59e0476`, whose flow is the same. Run 33, the development run on a copy of run 32's build, gave the same figures. Tag v1.6 marks commit `1b78367`; `make signoff` at that tag rebuilds both releases.
 
 Release 1.6 (release note Lishui-ACQ releases, section Release 1.6) is release 1.5 with `STATUS[4]` `RESULT_FULL` and `ID` 0x41435103, register interface revision 3 (interface description, section Result-full flag), made in metal only from release 1.5's spare cells.
 Main keeps release 1.5's RTL, constraints and flow: `eco/result_full.patch` holds the change of RTL, model, testbench and cases, which `make` applies to a copy, and the change is a script on release 1.5's final database (Lishui-ACQ result-full ECO).
@@ -36,7 +36,7 @@ Four builds of release 1.5 ran (run record "Whole sign-off runs", section Releas
 
 `bash .ci/run` passed on commit `8a8f235`, whose flow and checks are this commit's: 18 passed, 0 failed in 14 min 23 s with an empty HOME, on this machine alone. It now runs release 1.6's bench on the patched copy, the floorplan check's used-spare cases and the mask-layer check's fault case too.
 
-| target | specification | release 1.5 (run 32) | release 1.6 (run 33) | source |
+| target | specification | release 1.5 (run 32) | release 1.6 (run 35) | source |
 | --- | --- | --- | --- | --- |
 | detection rate: fold processing span | at most 16,282 cycles | 14,064 cycles | 14,064 cycles | `bench_fold_cycles` |
 | setup at SS, 5% OCV, 30 ps uncertainty | no negative slack | +43.2 ps func, +53.3 ps capture, +447.3 ps shift | +43.3 ps func, +53.2 ps capture, +447.3 ps shift | sign-off |
@@ -51,7 +51,7 @@ Four builds of release 1.5 ran (run record "Whole sign-off runs", section Releas
 | utilization | 56% | 55.87% routed | 55.87% routed, the same cells | sign-off |
 | die area | at most 58,000 um2 | 57,316 um2 (core 297.22 x 185.76 um), release 1.3's outline | 57,316 um2, release 1.5's outline and LEF | sign-off goals |
 | spare cells for metal-only changes | at most 240 um2 (specification, section Spare cells) | 872 in 39 clusters, 104.0 um2 | 855 free and 17 used | floorplan check |
-| cell instances | about 52,000 planned, at most 104,000 | 89,384 after synthesis, 91,809 routed (taps and fill aside) | 89,389 after synthesis of the patched RTL, 91,809 routed (the same cells) | sign-off |
+| cell instances | about 52,000 planned, at most 104,000 | 89,384 after synthesis, 91,809 routed (taps and fill aside) | 89,379 after synthesis of the patched RTL, 91,809 routed (the same cells) | sign-off |
 | function against the reference model | every bench run passes | 18 of 18 bench items, gate-level 24 of 24; mutants 28 of 30 | 18 of 18 bench items on the patched RTL, gate-level 24 of 24; mutants 28 of 30 | sign-off |
 | final netlist against the RTL | every register proved | 15,157 flip-flops paired by name and proved, with the 92 spare flops in, no random run | 15,159 flip-flops proved against the patched RTL's synthesis, the two spare flops paired with the new registers | sign-off |
 | scan shift through every chain | every chain shifts | 16 of 16 chains on the routed netlist | 16 of 16 chains on the routed netlist | `tests/scan/run.sh` |
@@ -62,8 +62,8 @@ Four builds of release 1.5 ran (run record "Whole sign-off runs", section Releas
 
 ## Closed
 
-- Release 1.6 on run 32's database (run 33): SIGNOFF PASS with 30 checks, among them frozen (base layers, clock tree, ports, pins, pin order and outline kept, M5 to M9 and V4 to V8 unchanged, 0 cells added, removed, moved or resized, 34 nets rerouted against a bound of 40), equivalence with the patched RTL's synthesis (the two spare flops paired without an entry), the crossings with the new status bit declared, LVS, DRC, routing, bench, gate-level simulation and record. Scan shift through all 16 chains, the reset and capture simulations of the patched RTL, the clock-tree report, the floorplan check with the table of 17 used spares, the GDS shape check's fault case, the mask-layer check (7 of 43 layers changed, all within M1 to M4 and V1 to V3) and the LEF comparison (byte for byte release 1.5's) passed. The four timing models passed their comparison.
-- Release 1.5 rebuilt at the default thread count: run 34b's synthesized netlist, final DEF and GDS are run 32's byte for byte, so the check of the released sha256 before the edit passes from a clean clone with no THREADS given.
+- Release 1.6, signed off in one clean run: run 35 (commit `1b78367`, no THREADS or RECORD given) ended SIGNOFF PASS for release 1.5 (29 checks, record among them) and for release 1.6 (30 checks), with all 16 project checks passing. Release 1.6's checks include frozen (base layers, clock tree, ports, pins, pin order and outline kept, M5 to M9 and V4 to V8 unchanged, 0 cells added, removed, moved or resized, 34 nets rerouted against a bound of 40), equivalence with the patched RTL's synthesis (the two spare flops paired without an entry), the crossings with the new status bit declared, LVS, DRC, routing, bench, gate-level simulation and record. Its project checks were scan shift through all 16 chains, the reset and capture simulations of the patched RTL, the clock-tree report, the floorplan check with the table of 17 used spares, the GDS shape check's fault case, the mask-layer check (7 of 43 layers changed, all within M1 to M4 and V1 to V3) and the LEF comparison (byte for byte release 1.5's). The eight timing models passed their comparison. Run 35b, a second clone, repeated release 1.6's GDS (`864f80b4...`) byte for byte. Run 33 on a copy of run 32's build had given the same figures.
+- Release 1.5 rebuilt at the default thread count: the synthesized netlists, final DEF files and GDS of runs 34b, 35 and 35b are run 32's byte for byte, so the check of the released sha256 before the edit passes from a clean clone with no THREADS given.
 - The release 1.6 bench on the patched RTL: 12 runs, 18 items, the new bit and `ID` checked in every run, `STATUS` and `DROP_COUNT` read around the backpressure run's drop, and `rst_core_n` and `hresetn` alone with two results waiting; three runs fail on release 1.5's RTL, as they must. Coverage and mutants (28 of 30) as in release 1.5.
 - The floorplan check on a database with reconnected spares: it reads the edit's table of used spares (`USED_SPARES`), holds each used spare to its listed connections and every free one to the tie rules, counts used and free by kind, and measures reach kind by kind to free spares. `make check-used-spares` (in CI) shows it passing with a table and failing without it, with one net doctored and on bad rows. The check on the placed database takes seconds instead of about 200 s.
 - CI in about 20 minutes with release 1.6's bench: 18 passed, 0 failed in 14 min 23 s on commit `8a8f235` on an idle machine (18 min 7 s on `74998d0` beside a sign-off run and a placement), against 26 to 36 minutes before. The placed-block checks run side by side with pinned thread counts, and the spare cells' clock lookup is traced once per net (placement's database unchanged byte for byte).
@@ -79,8 +79,7 @@ Four builds of release 1.5 ran (run record "Whole sign-off runs", section Releas
 
 ## Open
 
-- Release 1.6 is not released: no single clean `make signoff` has yet ended SIGNOFF PASS for both releases (run 34 was stopped at release 1.5's routing). Its sign-off passed on run 33, whose release 1.5 is run 32's build, and the second clone (run 34b) repeated its GDS.
-- The synthesis of release 1.6's patched RTL differs between clones only in Yosys's `src` attributes, which carry the path of the patched copy under build/; with them taken out, run 33's and run 34b's netlists are the same. Release 1.5's synthesis reads the checkout and repeats byte for byte.
+- The synthesis of release 1.6's patched RTL carries Yosys `src` attributes with the relative path from the flow's folder to the patched copy, so its `synth.v` repeats byte for byte only where build/ is linked the same way: runs 34b, 35 and 35b (build linked as `../build`) gave one file, and run 33, whose build/ was an absolute link, differed in those attributes only. The layout does not read them. Release 1.5's synthesis reads the checkout and repeats regardless.
 - Release 1.6's routing holds every old net as a special net, but the held copy is not the old nets' true geometry: its boxes have shape type NONE, which the router lengthens by half a width at each end, and it leaves out their RECT patches. The router therefore missed six corner-spacing markers against old nets, which the wiring session's own check finds; it routes again with the named old nets regular, which lets the router move them, and in run 33 8 old nets were made regular and 2 of them moved, within M1 to M4. A trial outside the flow with STRIPE boxes and the patches copied ended clean in the first attempt with no old net regular, but release 1.6 keeps its flow, and the comment in flow/metal_route.tcl still blames the router (run record "Result-full ECO runs", section Cause of the corner-spacing markers).
 - The router's checker finds 62 markers between old nets alone in release 1.6's region (end-of-line, corner and metal spacing, minimum width), the same set on release 1.5's database, where sign-off's routing check passed; they were not analysed.
 - Sign-off's `[frozen]` `layers` key names the layers that must stay unchanged, so release 1.6's configuration lists M5 to M9 and V4 to V8 rather than the layers the edit may change; the constraint is the same.
