@@ -376,8 +376,21 @@ $(BUILD)/clock_tree.png: $(BUILD)/picture_clock.tsv flow/picture.py
 	klayout -zz -rd kind=clock -rd dump=$< -rd png=$@ -r flow/picture.py
 
 # picture of the metal change, run with BUILD set to the ECO's folder
-$(BUILD)/picture_metal.tsv: $(BUILD)/final.odb $(BUILD)/used_spares.tsv $(BUILD)/metal_nets.txt flow/picture_metal.tcl
-	DATABASE=$< USED=$(word 2,$^) NETS=$(word 3,$^) DUMP=$@ $(OPENROAD) flow/picture_metal.tcl 2>&1 | tee $(BUILD)/picture_metal.log
+# The old nets beside the change are the routed nets outside the gate map. metal_beside.txt is not used, because
+# the routing writes it only when an attempt ends with markers. Those whose wiring differs from release 1.5's
+# final DEF are drawn as moved.
+$(BUILD)/metal_moved.inputs: $(RELEASE_BUILD)/final.def $(BUILD)/final.def $(BUILD)/8_eco_nets.txt $(BUILD)/metal_nets.txt \
+	flow/metal_moved.py
+$(BUILD)/picture_metal.inputs: $(BUILD)/final.odb $(BUILD)/used_spares.tsv $(BUILD)/metal_nets.txt $(BUILD)/metal_moved.txt \
+	flow/picture_metal.tcl
+
+$(BUILD)/metal_moved.txt: $(BUILD)/metal_moved.inputs
+	python3 flow/metal_moved.py $(RELEASE_BUILD)/final.def $(BUILD)/final.def $(BUILD)/8_eco_nets.txt $(BUILD)/metal_nets.txt $@ \
+	  2>&1 | tee $(BUILD)/metal_moved.log
+
+$(BUILD)/picture_metal.tsv: $(BUILD)/picture_metal.inputs
+	DATABASE=$(BUILD)/final.odb USED=$(BUILD)/used_spares.tsv NETS=$(BUILD)/metal_nets.txt MOVED=$(BUILD)/metal_moved.txt \
+	  DUMP=$@ $(OPENROAD) flow/picture_metal.tcl 2>&1 | tee $(BUILD)/picture_metal.log
 
 $(BUILD)/metal_change.png: $(BUILD)/picture_metal.tsv flow/picture.py
 	klayout -zz -rd kind=metal -rd dump=$< -rd png=$@ -r flow/picture.py

@@ -336,10 +336,12 @@ def draw_clock():
 
 
 # metal change
-# New wires take their layer's colour and the rerouted existing nets are grey. The whole die is drawn scaled
-# down on the right, with the changed region outlined.
+# New wires take their layer's colour, the rerouted existing nets are grey and the old nets near the change
+# that the routing moved are cyan. The whole die is drawn scaled down on the right, with the changed region
+# outlined.
 METALS = {"M1": 0x1f5fbf, "M2": 0xd62728, "M3": 0x2ca02c, "M4": 0xe08a00}
 OTHER_METAL = 0x9467bd
+MOVED = 0x17becf
 SPARE = 0x6a3d9a
 
 
@@ -366,9 +368,11 @@ def draw_metal():
     for row in free:
         spaces.insert(pya.DBox(*[float(value) for value in row[3:7]]))
 
-    # rerouted existing nets under the new ones
+    # rerouted existing nets and moved old ones under the new ones
     existing = layer(0x8c8c8c)
     existing_vias = layer(0x808080)
+    moved = layer(MOVED, width=2)
+    moved_vias = layer(0x0f7f8a)
     new = {}
     for metal in sorted({row[3] for row in shapes if row[2] == "new"}):
         new[metal] = layer(METALS.get(metal, OTHER_METAL), width=2)
@@ -377,9 +381,11 @@ def draw_metal():
     for kind, net, status, metal, *box in shapes:
         box = pya.DBox(*[float(value) for value in box])
         if kind == "via":
-            (new_vias if status == "new" else existing_vias).insert(box)
+            {"new": new_vias, "moved": moved_vias}.get(status, existing_vias).insert(box)
         elif status == "new":
             new[metal].insert(box)
+        elif status == "moved":
+            moved.insert(box)
         else:
             existing.insert(box)
         counts.setdefault(status, set()).add(net)
@@ -431,6 +437,9 @@ def draw_metal():
     entries.append((lambda x, y, legend_size: existing.insert(
         pya.DBox(x - legend_size / 2, y - 0.3, x + legend_size / 2, y + 0.3)),
         f"existing net, rerouted ({len(counts.get('existing', ()))} nets)"))
+    entries.append((lambda x, y, legend_size: moved.insert(
+        pya.DBox(x - legend_size / 2, y - 0.3, x + legend_size / 2, y + 0.3)),
+        f"existing net nearby, moved ({len(counts.get('moved', ()))} nets)"))
     entries.append((lambda x, y, legend_size: marker(new_vias, "square", x, y, legend_size * 0.4), "via of a new net"))
     entries.append((lambda x, y, legend_size: marker(filled, "square", x, y, legend_size), f"used spare ({len(used)})"))
     entries.append((lambda x, y, legend_size: marker(spaces, "square", x, y, legend_size), f"free spare ({len(free)})"))

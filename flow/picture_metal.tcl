@@ -1,4 +1,4 @@
-# Spares and wires of the metal change for its picture: DATABASE=FILE USED=FILE NETS=FILE DUMP=FILE
+# Spares and wires of the metal change for its picture: DATABASE=FILE USED=FILE NETS=FILE MOVED=FILE DUMP=FILE
 
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
@@ -59,14 +59,15 @@ if {$found != [dict size $used]} {
   error "[expr {[dict size $used] - $found}] used spares are not in $::env(DATABASE)"
 }
 
-# wires of the changed nets
+# wires of the changed nets and of the old nets that the routing moved
 # The Tcl API has no dbWireShapeItr, so the shapes come from the path iterator.
 set iterator [odb::new_dbWirePathItr]
 set path [odb::new_dbWirePath]
 set shape [odb::new_dbWirePathShape]
 set changed [listed $::env(NETS)]
+set moved [listed $::env(MOVED)]
 set shapes 0
-foreach name $changed {
+foreach name [concat $changed $moved] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "net $name is not in $::env(DATABASE)"
@@ -75,7 +76,13 @@ foreach name $changed {
   if {$wire eq "NULL"} {
     error "net $name has no wire"
   }
-  set status [expr {[string match eco_* $name] ? "new" : "existing"}]
+  if {$name in $moved} {
+    set status moved
+  } elseif {[string match eco_* $name]} {
+    set status new
+  } else {
+    set status existing
+  }
   $iterator begin $wire
   while {[$iterator getNextPath $path]} {
     while {[$iterator getNextShape $shape]} {
@@ -88,4 +95,4 @@ foreach name $changed {
   }
 }
 close $out
-puts "written $found used and $free free spares, [llength $changed] nets with $shapes shapes to $::env(DUMP)"
+puts "written $found used and $free free spares, [llength $changed] changed and [llength $moved] moved nets with $shapes shapes to $::env(DUMP)"

@@ -69,8 +69,17 @@ The LEF abstract was release 1.5's byte for byte, and a copy with one figure cha
 The four timing models passed their comparison with the block's own timing.
 The floorplan check on the change's database passed with its table of used spares (47 rows, 17 used and 855 free, reach unchanged at 38.0 um for gates and 37.6 um for clk_core flops).
 
-runs/metal_change.png, drawn by ``make pictures`` in the change's folder, shows the changed region of run 33: the used spares by cluster, the new nets' wires on M2 to M4 by layer and the rerouted old nets of the change in grey, with the region outlined on the whole die.
-It draws the 32 nets of the gate map, not the 2 old nets that the routing moved.
+runs/metal_change.png, drawn by ``make pictures`` in the change's folder, shows the changed region: the used spares by cluster, the new nets' wires on M2 to M4 by layer, the rerouted old nets of the change in grey and the old nets that the routing moved in cyan, with the region outlined on the whole die.
+The committed picture is drawn from run 35's databases.
+The moved nets are found rather than listed.
+``flow/metal_moved.py`` compares the wiring of each old net beside the change in the final DEF with release 1.5's, path by path, and the picture draws those that differ.
+On run 35 these were ``_000058_`` and ``net16314``:
+
+::
+
+    metal moved: _000058_ moved, 7 of 32 paths gone and 7 added
+    metal moved: net16314 moved, 17 of 97 paths gone and 26 added
+    metal moved: 2 of 8 old nets beside the change moved
 
 Two trials before the edit's final form
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

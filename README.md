@@ -6,7 +6,7 @@ It is built flat as `lishui_acq` in ASAP7 at 1.000 GHz, with ten SRAM macros, an
 
 ![routed block of release 1.5 (run 32): signal wires on M2 to M7 over the cells, spare-cell clusters in cyan, supply straps left out](runs/route.png)
 
-The routed block of release 1.5, run 32 at commit `316563e` (runs/route.png, supply straps left out): from west to east the ingest band, fold 0, the band of antennas 0 and 1, folds 1 and 2 back to back, the band of antennas 2 and 3, fold 3, the estimator band, the band of the correlator sequencer and the detector, the channel-response column and the output band. The cyan boxes are the 39 spare-cell clusters. runs/units.png colours the same database's cells by unit with the spare clusters marked, runs/clock_tree.png draws its clk_core tree by stage, runs/eco_change.png marks the cells that release 1.4's ECO added, and runs/metal_change.png draws release 1.6's change (run 33): its 17 used spares in clusters 14, 19, 28 and 35, the new wires on M2 to M4 by layer and the rerouted old nets in grey.
+The routed block of release 1.5, run 32 at commit `316563e` (runs/route.png, supply straps left out): from west to east the ingest band, fold 0, the band of antennas 0 and 1, folds 1 and 2 back to back, the band of antennas 2 and 3, fold 3, the estimator band, the band of the correlator sequencer and the detector, the channel-response column and the output band. The cyan boxes are the 39 spare-cell clusters. runs/units.png colours the same database's cells by unit with the spare clusters marked, runs/clock_tree.png draws its clk_core tree by stage, runs/eco_change.png marks the cells that release 1.4's ECO added, and runs/metal_change.png draws release 1.6's change (run 35): its 17 used spares in clusters 14, 19, 28 and 35, the new wires on M2 to M4 by layer, the rerouted old nets of the gate map in grey and the 2 old nets beside the change that the routing moved in cyan.
 
 ## Status
 
@@ -63,6 +63,7 @@ Four builds of release 1.5 ran (run record "Whole sign-off runs", section Releas
 ## Closed
 
 - Release 1.6, signed off in one clean run: run 35 (commit `1b78367`, no THREADS or RECORD given) ended SIGNOFF PASS for release 1.5 (29 checks, record among them) and for release 1.6 (30 checks), with all 16 project checks passing. Release 1.6's checks include frozen (base layers, clock tree, ports, pins, pin order and outline kept, M5 to M9 and V4 to V8 unchanged, 0 cells added, removed, moved or resized, 34 nets rerouted against a bound of 40), equivalence with the patched RTL's synthesis (the two spare flops paired without an entry), the crossings with the new status bit declared, LVS, DRC, routing, bench, gate-level simulation and record. Its project checks were scan shift through all 16 chains, the reset and capture simulations of the patched RTL, the clock-tree report, the floorplan check with the table of 17 used spares, the GDS shape check's fault case, the mask-layer check (7 of 43 layers changed, all within M1 to M4 and V1 to V3) and the LEF comparison (byte for byte release 1.5's). The eight timing models passed their comparison. Run 35b, a second clone, repeated release 1.6's GDS (`864f80b4...`) byte for byte. Run 33 on a copy of run 32's build had given the same figures.
+- runs/metal_change.png draws the old nets that release 1.6's routing moved as well as the change's 32 nets. flow/metal_moved.py compares the wiring of every old net beside the change in release 1.6's final DEF with release 1.5's, path by path, and lists those that differ. On run 35 it found `_000058_` (7 of 32 paths replaced) and `net16314` (17 of 97 paths gone, 26 added), and the other 6 kept their wiring. It found none with release 1.6's DEF on both sides and flagged a kept net once one of its points was shifted in a copy.
 - Release 1.5 rebuilt at the default thread count: the synthesized netlists, final DEF files and GDS of runs 34b, 35 and 35b are run 32's byte for byte, so the check of the released sha256 before the edit passes from a clean clone with no THREADS given.
 - The release 1.6 bench on the patched RTL: 12 runs, 18 items, the new bit and `ID` checked in every run, `STATUS` and `DROP_COUNT` read around the backpressure run's drop, and `rst_core_n` and `hresetn` alone with two results waiting; three runs fail on release 1.5's RTL, as they must. Coverage and mutants (28 of 30) as in release 1.5.
 - The floorplan check on a database with reconnected spares: it reads the edit's table of used spares (`USED_SPARES`), holds each used spare to its listed connections and every free one to the tie rules, counts used and free by kind, and measures reach kind by kind to free spares. `make check-used-spares` (in CI) shows it passing with a table and failing without it, with one net doctored and on bad rows. The check on the placed database takes seconds instead of about 200 s.
@@ -84,7 +85,6 @@ Four builds of release 1.5 ran (run record "Whole sign-off runs", section Releas
 - The router's checker finds 62 markers between old nets alone in release 1.6's region (end-of-line, corner and metal spacing, minimum width), the same set on release 1.5's database, where sign-off's routing check passed; they were not analysed.
 - Sign-off's `[frozen]` `layers` key names the layers that must stay unchanged, so release 1.6's configuration lists M5 to M9 and V4 to V8 rather than the layers the edit may change; the constraint is the same.
 - The bench cannot see the clk_core edge on which a third result is dropped, so the one-snapshot window in which `RESULT_FULL` shows a loss that `DROP_COUNT` does not yet count (interface description, section Result-full flag) is checked in the model only; the bench checks the order and that the count steps once within 40 hclk cycles.
-- runs/metal_change.png draws the change's 32 nets, not the 2 old nets that the routing moved.
 - The scan inputs' hold margin of 55 ps after the tree is sized on run 31's losses (11 to 40 ps from that stage's estimate to sign-off); it is not checked again after routing by the flow itself, only by sign-off. A session of OpenROAD on run 31's extracted parasitics read those paths about 9 ps more kindly than sign-off: it counts 11.9 ps of input driver and pin wire ahead of the port buffer on `scan_in[1]` where sign-off's report counts none; why was not traced (run record "Whole sign-off runs", section Release 1.5).
 - The spare gates' reach is 38.0 um against the floorplan check's bound of 40 um in run 32 and in release 1.6, which keeps one cell of each kind free in every cluster it uses, and the clk_adc spare flops' 112.0 um against 125 um (the core reset's synchronizer by the north reset pin).
 - The channel-response read wires are 47% longer than in run 27 with the new bands (north-south); the cause was not analysed (run record "Placed timing at the slow corner").
