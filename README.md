@@ -10,7 +10,7 @@ The routed block of release 1.5, run 32 at commit `316563e` (runs/route.png, sup
 
 ## Status
 
-**Release 1.6 is signed off.** Its figures below come from run 35, one `make signoff` of commit `1b78367` from a fresh clone with no THREADS or RECORD given (so at 7 threads, with the record check comparing every figure with runs/signoff.csv), the locked limits beside it and an empty HOME. It rebuilt release 1.5 to its released GDS (`620cdf3e...`) and signed it off again, `SIGNOFF PASS lishui_acq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, and then made release 1.6 and signed it off, `SIGNOFF PASS lishui_acq-metal: 30 passed; not applicable: antenna, rebuilt, levels, faults`. All 16 checks of scripts/signoff.sh passed for the two releases, and the eight timing models were within 5 ps of the block's own timing (run record "Result-full ECO runs", section Runs 35 and 35b). Run 35b, a second fresh clone of the same commit, gave release 1.6's GDS with the same sha256 (`864f80b4...`, in the release note) and no XOR difference, as run 34b had for commit `59e0476`, whose flow is the same. Run 33, the development run on a copy of run 32's build, gave the same figures. Tag v1.6 marks commit `1b78367`; `make signoff` at that tag rebuilds both releases.
+**Release 1.6 is signed off.** Its figures below come from run 35, one `make signoff` of commit `1b78367` from a fresh clone with no THREADS or RECORD given (so at 7 threads, with the record check comparing every figure with runs/signoff.csv), the locked limits beside it and an empty HOME. It rebuilt release 1.5 to its released GDS (`620cdf3e...`) and signed it off again, `SIGNOFF PASS lishui_acq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, and then made release 1.6 and signed it off, `SIGNOFF PASS lishui_acq-metal: 30 passed; not applicable: antenna, rebuilt, levels, faults`. All 16 checks of scripts/signoff.sh passed for the two releases, and the eight timing models were within 5 ps of the block's own timing (run record "Result-full ECO runs", section Runs 35 and 35b). Run 35b, a second fresh clone of the same commit, gave release 1.6's GDS with the same sha256 (`864f80b4...`, in the release note) and no XOR difference, as run 34b had for commit `59e0476`, whose flow is the same. Run 33, the development run on a copy of run 32's build, gave the same figures. Tag v1.6 marks commit `1b78367`; `make signoff` at that tag rebuilds both releases. The later commits change records and the picture of the change only (it now draws the 2 moved old nets), so their `make signoff` builds the same releases.
 
 Release 1.6 (release note Lishui-ACQ releases, section Release 1.6) is release 1.5 with `STATUS[4]` `RESULT_FULL` and `ID` 0x41435103, register interface revision 3 (interface description, section Result-full flag), made in metal only from release 1.5's spare cells.
 Main keeps release 1.5's RTL, constraints and flow: `eco/result_full.patch` holds the change of RTL, model, testbench and cases, which `make` applies to a copy, and the change is a script on release 1.5's final database (Lishui-ACQ result-full ECO).
@@ -34,7 +34,7 @@ Four builds of release 1.5 ran (run record "Whole sign-off runs", section Releas
 - Run 31 (commit `2c7224e`, clean): models passed; sign-off missed shift hold by 14.8 ps at FF behind `scan_in[1]`. Routing had taken 11 to 40 ps of the scan inputs' hold from the clock-tree stage's estimate, and that stage repaired them with 15 ps of margin. The margin is now 55 ps (`316563e`).
 - Run 32 (commit `316563e`, clean): signed off, as above.
 
-`bash .ci/run` passed on commit `8a8f235`, whose flow and checks are this commit's: 18 passed, 0 failed in 14 min 23 s with an empty HOME, on this machine alone. It now runs release 1.6's bench on the patched copy, the floorplan check's used-spare cases and the mask-layer check's fault case too.
+`bash .ci/run` passed on commit `fccbe06`, whose flow and checks are those of tag v1.6: 18 passed, 0 failed in 13 min 15 s with an empty HOME, beside two OpenROAD sessions of 1 to 2 threads. It runs release 1.6's bench on the patched copy, the floorplan check's used-spare cases and the mask-layer check's fault case too.
 
 | target | specification | release 1.5 (run 32) | release 1.6 (run 35) | source |
 | --- | --- | --- | --- | --- |
