@@ -30,7 +30,7 @@ attempt  held nets  old nets regular  router's result  time, peak    markers on 
 3        92,753     8                 0 violations     2:25, 5.0 GB  none
 =======  =========  ================  ===============  ============  =====================
 
-The 62 markers between old nets alone in the change's region (34 end-of-line keep-out, 12 corner spacing, 10 metal spacing, 4 end-of-line spacing, 2 minimum width) are the same set on release 1.5's database, checked over the same box.
+The 62 markers between old nets alone in the change's region (34 end-of-line keep-out, 12 corner spacing, 10 metal spacing, 4 end-of-line spacing, 2 minimum width) are the same set on release 1.5's database, checked over the same box, and come from the checker's tiles (section Markers between old nets).
 Of the 8 old nets, 6 kept their wiring line for line and the router moved 2 (``_000058_`` and ``net16314``), both on M1 to M4, so 34 nets were rerouted in all.
 
 The closing check (``make eco-check`` on the change's folder) found nothing below zero:
@@ -144,6 +144,32 @@ routing session           1:49, 4.9 GB                            6:14, 4.2 GB
 
 Release 1.6 keeps its flow, so that its sign-off and its repeated GDS stand; the trial's timing, extraction and sign-off were not run.
 The held copy's fix is for the next metal-only change, which would then reroute only the nets of its gate map.
+
+Markers between old nets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 62 markers between old nets alone are not violations of the layout.
+The router's checker, run bare, cuts the die into tiles of 7 by 7 gcells (3.99 um) from the gcell grid's origin, whatever box it is given, and loads each object whose bounding box reaches a tile grown by 2 um.
+A via's M3 pad reaches 14 nm from its centre and an M3 wire only 9 nm, so on a track 2.010 to 2.014 um (or 1.976 to 1.980 um) past a tile's edge the pads are loaded without the wire that joins them.
+The loose pads then give same-net spacing, end-of-line and minimum-width markers, and corner spacing where the patch that fixes a corner is left out.
+Sign-off's routing check leaves such markers out, as ``signoff help layout``, section routing, says, and its routing rules passed with 0 violations on both releases.
+
+Two sessions at 2 threads checked the whole die of each release's final database with the database's gcell grid and with the grid's origin moved by 1.995 um in x and y:
+
+===========  ==========================  ============================  ===============
+database     own grid, die / change box  moved grid, die / change box  found with both
+===========  ==========================  ============================  ===============
+release 1.5  263 / 62                    1,137 / 302                   0
+release 1.6  263 / 62                    1,140 / 305                   0
+===========  ==========================  ============================  ===============
+
+With the database's grid the 62 in the box are the set of the wiring session's reports, and with the grid moved they all vanish and others appear at the new tile edges.
+262 of 263 lie within 28 nm of a grown tile's edge, and the M3 ones repeat every 23.94 um, six tiles or 665 M3 pitches.
+A small case with one M3 run copied at 14 offsets from a tile edge gave the markers only at those offsets.
+The rest of the 201 markers outside the box was checked by position and by the moved grid only, not one by one.
+
+With the moved grid, 4 such markers fall on a changed net of release 1.6 (``spare_cell_35_bus_flop_0_qn``).
+On the database's own grid none does, but a later change whose wire lies at a tile edge would see false markers on its own nets, and the wiring session would then route again up to six times and stop.
 
 Runs 34 and 34b
 ---------------

@@ -82,7 +82,7 @@ Four builds of release 1.5 ran (run record "Whole sign-off runs", section Releas
 
 - The synthesis of release 1.6's patched RTL carries Yosys `src` attributes with the relative path from the flow's folder to the patched copy, so its `synth.v` repeats byte for byte only where build/ is linked the same way: runs 34b, 35 and 35b (build linked as `../build`) gave one file, and run 33, whose build/ was an absolute link, differed in those attributes only. The layout does not read them. Release 1.5's synthesis reads the checkout and repeats regardless.
 - Release 1.6's routing holds every old net as a special net, but the held copy is not the old nets' true geometry: its boxes have shape type NONE, which the router lengthens by half a width at each end, and it leaves out their RECT patches. The router therefore missed six corner-spacing markers against old nets, which the wiring session's own check finds; it routes again with the named old nets regular, which lets the router move them, and in run 33 8 old nets were made regular and 2 of them moved, within M1 to M4. A trial outside the flow with STRIPE boxes and the patches copied ended clean in the first attempt with no old net regular, but release 1.6 keeps its flow, and the comment in flow/metal_route.tcl still blames the router (run record "Result-full ECO runs", section Cause of the corner-spacing markers).
-- The router's checker finds 62 markers between old nets alone in release 1.6's region (end-of-line, corner and metal spacing, minimum width), the same set on release 1.5's database, where sign-off's routing check passed; they were not analysed.
+- The wiring session's own check (a bare `drt::check_drc` over the change's region) reports markers that are artefacts of the checker's tiles: on a track 2.010 to 2.014 um past a tile edge it loads a via's pads without the wire that joins them. The 62 markers between old nets in release 1.6's region, the same on release 1.5, are all of this kind: with the gcell grid's origin moved by 1.995 um they vanish and others appear at the new edges, and no marker is found with both grids on either die (run record "Result-full ECO runs", section Markers between old nets). Sign-off's routing check leaves them out. None falls on a changed net of release 1.6, but the session does not tell them from real markers, so a later change with a wire at a tile edge would see false markers on its own nets and stop after six attempts.
 - Sign-off's `[frozen]` `layers` key names the layers that must stay unchanged, so release 1.6's configuration lists M5 to M9 and V4 to V8 rather than the layers the edit may change; the constraint is the same.
 - The bench cannot see the clk_core edge on which a third result is dropped, so the one-snapshot window in which `RESULT_FULL` shows a loss that `DROP_COUNT` does not yet count (interface description, section Result-full flag) is checked in the model only; the bench checks the order and that the count steps once within 40 hclk cycles.
 - The scan inputs' hold margin of 55 ps after the tree is sized on run 31's losses (11 to 40 ps from that stage's estimate to sign-off); it is not checked again after routing by the flow itself, only by sign-off. A session of OpenROAD on run 31's extracted parasitics read those paths about 9 ps more kindly than sign-off: it counts 11.9 ps of input driver and pin wire ahead of the port buffer on `scan_in[1]` where sign-off's report counts none; why was not traced (run record "Whole sign-off runs", section Release 1.5).
