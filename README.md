@@ -34,7 +34,7 @@ Four builds of release 1.5 ran (run record "Whole sign-off runs", section Releas
 - Run 31 (commit `2c7224e`, clean): models passed; sign-off missed shift hold by 14.8 ps at FF behind `scan_in[1]`. Routing had taken 11 to 40 ps of the scan inputs' hold from the clock-tree stage's estimate, and that stage repaired them with 15 ps of margin. The margin is now 55 ps (`316563e`).
 - Run 32 (commit `316563e`, clean): signed off, as above.
 
-`bash .ci/run` passed on commit `fccbe06`, whose flow and checks are those of tag v1.6: 18 passed, 0 failed in 13 min 15 s with an empty HOME, beside two OpenROAD sessions of 1 to 2 threads. It runs release 1.6's bench on the patched copy, the floorplan check's used-spare cases and the mask-layer check's fault case too.
+`bash .ci/run` passed on commit `d67497b`, whose flow and checks are this commit's: 18 passed, 0 failed in 13 min 54 s with an empty HOME, on this machine alone. It runs release 1.6's bench on the patched copy, the floorplan check's used-spare cases and the mask-layer check's fault case too.
 
 | target | specification | release 1.5 (run 32) | release 1.6 (run 35) | source |
 | --- | --- | --- | --- | --- |
