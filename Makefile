@@ -12,9 +12,6 @@ THREADS ?= 7
 export ROUTED ?= 8_route
 
 export BUILD := build/lishui_acq
-# release 1.5's folder, which release 1.6's metal-only change starts from
-RELEASE_BUILD := build/lishui_acq
-METAL := build/lishui_acq_metal
 export FLOW_HOME
 
 PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -58,10 +55,8 @@ gds: $(BUILD)/final.gds
 	@echo '$(SETTINGS)' >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-ifneq ($(BUILD),$(METAL))
 $(BUILD)/synth.inputs: SETTINGS = CORR_COLUMNS=$(CORR_COLUMNS)
 $(BUILD)/synth.inputs: $(RTL) flow/config.mk flow/synth_canonicalize.tcl flow/synth_order.py constraints/func.sdc
-endif
 $(BUILD)/floorplan.inputs: $(BUILD)/synth.v $(SETUP) flow/floorplan.tcl flow/units.tcl
 $(BUILD)/scan.inputs: $(BUILD)/2_floorplan.odb flow/scan.tcl
 $(BUILD)/pdn.inputs: $(BUILD)/3_scan.odb flow/pdn.tcl
@@ -97,13 +92,11 @@ $(BUILD)/lib/%.lib: $(PLATFORM_LIB)/%.lib
 
 # synthesis
 # ORFS remakes its copy of the ABC clock period only when the SDC's date changes, so it is removed first.
-ifneq ($(BUILD),$(METAL))
 $(BUILD)/synth.v: $(BUILD)/synth.inputs
 	rm -f $(ORFS_RESULTS)/clock_period.txt
 	$(ORFS) do-yosys-canonicalize do-yosys
 	python3 flow/synth_order.py $(ORFS_RESULTS)/1_2_yosys.v $@
 	cp $(ORFS_REPORTS)/synth_stat.txt $(BUILD)/synth_stat.txt
-endif
 
 # per-unit cell counts, from a hierarchical run of the same settings
 unit-cells: $(BUILD)/synth.inputs
@@ -143,7 +136,6 @@ $(BUILD)/8_route.odb: $(BUILD)/route.inputs
 # writes its placed database before detailed routing, so that a second routing attempt starts from there. The
 # stage is not in the default chain, because run 22's routed block needs no ECO. ROUTED=8_eco puts it between
 # detailed routing and the fillers. Without EDIT, flow/eco.tcl repairs the whole block.
-ifneq ($(BUILD),$(METAL))
 ifeq ($(EDIT),)
 $(BUILD)/8_eco_place.odb $(BUILD)/8_eco_nets.txt &: $(BUILD)/eco.inputs
 	DATABASE=$(BUILD)/8_route.odb SPEF=$(BUILD)/8_route.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/8_extract.log
@@ -176,12 +168,10 @@ $(BUILD)/8_eco_place.odb $(BUILD)/8_eco_nets.txt &: $(BUILD)/eco_repair.inputs
 
 eco-repair: $(BUILD)/8_eco_place.odb
 endif
-endif
 
 # A routing session that stops on DRT-1231, or ends with markers against old nets, adds the nets to rip up to
 # 8_eco_extra_nets.txt and ends with status 2. It then starts again from the placed database, six times at most.
 # A session that routes but leaves a timing, slew or capacitance violation fails and writes no 8_eco.odb.
-ifneq ($(BUILD),$(METAL))
 $(BUILD)/8_eco.odb: $(BUILD)/eco_route.inputs
 	rm -f $(BUILD)/8_eco_extra_nets.txt $(BUILD)/8_eco_route.log
 	for attempt in 1 2 3 4 5 6; do \
@@ -191,12 +181,9 @@ $(BUILD)/8_eco.odb: $(BUILD)/eco_route.inputs
 	done; \
 	echo "eco: routing did not finish in six attempts"; \
 	exit 1
-endif
 
-ifneq ($(BUILD),$(METAL))
 $(BUILD)/final.odb: $(BUILD)/finish.inputs
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/9_finish.log
-endif
 
 # GDS
 # KLayout reads the DEF with a technology file whose LEF paths count from the DEF's folder, then puts the cells'
@@ -375,31 +362,6 @@ $(BUILD)/picture_clock.tsv: $(BUILD)/final.odb flow/picture_clock.tcl
 $(BUILD)/clock_tree.png: $(BUILD)/picture_clock.tsv flow/picture.py
 	klayout -zz -rd kind=clock -rd dump=$< -rd png=$@ -r flow/picture.py
 
-# picture of the metal change, run with BUILD set to the ECO's folder
-# The old nets beside the change are the routed nets outside the gate map. metal_beside.txt is not used, because
-# the routing writes it only when an attempt ends with markers. Those whose wiring differs from release 1.5's
-# final DEF are drawn as moved.
-$(BUILD)/metal_moved.inputs: $(RELEASE_BUILD)/final.def $(BUILD)/final.def $(BUILD)/8_eco_nets.txt $(BUILD)/metal_nets.txt \
-	flow/metal_moved.py
-$(BUILD)/picture_metal.inputs: $(BUILD)/final.odb $(BUILD)/used_spares.tsv $(BUILD)/metal_nets.txt $(BUILD)/metal_moved.txt \
-	flow/picture_metal.tcl
-
-$(BUILD)/metal_moved.txt: $(BUILD)/metal_moved.inputs
-	python3 flow/metal_moved.py $(RELEASE_BUILD)/final.def $(BUILD)/final.def $(BUILD)/8_eco_nets.txt $(BUILD)/metal_nets.txt $@ \
-	  2>&1 | tee $(BUILD)/metal_moved.log
-
-$(BUILD)/picture_metal.tsv: $(BUILD)/picture_metal.inputs
-	DATABASE=$(BUILD)/final.odb USED=$(BUILD)/used_spares.tsv NETS=$(BUILD)/metal_nets.txt MOVED=$(BUILD)/metal_moved.txt \
-	  DUMP=$@ $(OPENROAD) flow/picture_metal.tcl 2>&1 | tee $(BUILD)/picture_metal.log
-
-$(BUILD)/metal_change.png: $(BUILD)/picture_metal.tsv flow/picture.py
-	klayout -zz -rd kind=metal -rd dump=$< -rd png=$@ -r flow/picture.py
-
-# Release 1.6's folder draws its changed region as well.
-ifeq ($(BUILD),$(METAL))
-pictures: $(BUILD)/metal_change.png
-endif
-
 clean:
 	rm -rf $(BUILD)
 
@@ -434,114 +396,6 @@ eco-check-fault: $(BUILD)/8_eco.odb flow/eco_check.tcl $(SEQUENTIAL_LIBS)
 	! MODE=func CORNER=slow SDC=$(BUILD)/func_900ps.sdc $(OPENROAD) flow/eco_check.tcl > $(BUILD)/eco_check_fault.log 2>&1
 	grep -E '^eco check func slow: setup worst -[0-9.]+ ps, [1-9][0-9]* endpoints below zero' $(BUILD)/eco_check_fault.log
 
-# release 1.6: metal-only change on release 1.5
-# eco/result_full.patch changes the RTL, model, testbench and cases of a copy of the checkout in $(METAL)/src,
-# which is synthesized with release 1.5's settings for the equivalence proof. The layout starts from release
-# 1.5's final database only once its GDS is shown to be the released one. flow/metal_edit.tcl reconnects spare
-# cells, flow/metal_route.tcl routes the changed nets with every other net held, and flow/metal_wires.tcl puts
-# that wiring into the edited database. Everything after 8_eco.odb runs the rules above with BUILD=$(METAL).
-RELEASE_1_5_GDS := 620cdf3e37a73603fac0d18bd9603d7388599f521286a097859b14589ecbbf79
-METAL_PATCH := eco/result_full.patch
-METAL_SOURCES := rtl tb model tests design.json
-METAL_RTL := $(abspath $(METAL)/src/rtl)
-METAL_ORFS_WORK := $(abspath $(METAL)/orfs)
-METAL_MAKE = $(MAKE) --no-print-directory BUILD=$(METAL)
-
-.PHONY: metal-src metal-synth metal-edit metal-route metal-layout metal-views metal-xor metal-layers-fault
-
-metal-src: $(METAL)/src/rtl.sha256 $(METAL)/design.json
-metal-synth: $(METAL)/synth.v
-metal-edit: $(METAL)/metal_edit.odb
-metal-route: $(METAL)/8_eco.odb
-
-$(METAL)/metal_src.inputs: $(shell find $(METAL_SOURCES) -type f -not -path '*/__pycache__/*') $(METAL_PATCH)
-$(METAL)/metal_design.inputs: $(METAL)/src/rtl.sha256 scripts/eco_design.py
-$(METAL)/synth.inputs: private SETTINGS = CORR_COLUMNS=$(CORR_COLUMNS)
-$(METAL)/synth.inputs: $(METAL)/src/rtl.sha256 flow/config.mk flow/synth_canonicalize.tcl flow/synth_order.py \
-	constraints/func.sdc
-$(METAL)/metal_trace.inputs: $(RELEASE_BUILD)/final.v $(RELEASE_BUILD)/final.def scripts/eco_trace.py
-$(METAL)/metal_edit.inputs: $(RELEASE_BUILD)/final.odb $(METAL)/release.sha256 $(METAL)/trace/nets.tsv flow/metal_edit.tcl
-$(METAL)/metal_route.inputs: $(METAL)/metal_edit.odb $(METAL)/metal_edit.def $(METAL)/metal_nets.txt flow/metal_route.tcl \
-	flow/metal_wiring.py flow/metal_wires.tcl
-
-# The patch must apply exactly, since it was written against release 1.5.
-$(METAL)/src/rtl.sha256: $(METAL)/metal_src.inputs
-	rm -rf $(METAL)/src
-	mkdir -p $(METAL)/src
-	cp -r $(METAL_SOURCES) $(METAL)/src/
-	patch -d $(METAL)/src -p1 --force --fuzz=0 --no-backup-if-mismatch < $(METAL_PATCH) | tee $(METAL)/src/patch.log
-	cd $(METAL)/src && sha256sum rtl/*.sv > rtl.sha256
-
-$(METAL)/design.json: $(METAL)/metal_design.inputs
-	python3 scripts/eco_design.py $(METAL)/src/design.json $(METAL)/src > $@
-
-$(METAL)/synth.v: $(METAL)/synth.inputs
-	rm -f $(METAL_ORFS_WORK)/results/asap7/lishui_acq/base/clock_period.txt
-	$(ORFS) WORK_HOME=$(METAL_ORFS_WORK) \
-	  VERILOG_FILES="$(METAL_RTL)/acq_pkg.sv $$(LC_ALL=C ls $(METAL_RTL)/*.sv | grep -v /acq_pkg.sv | tr '\n' ' ')" \
-	  do-yosys-canonicalize do-yosys
-	python3 flow/synth_order.py $(METAL_ORFS_WORK)/results/asap7/lishui_acq/base/1_2_yosys.v $@
-	cp $(METAL_ORFS_WORK)/reports/asap7/lishui_acq/base/synth_stat.txt $(METAL)/synth_stat.txt
-
-# The change is made only on the released layout.
-$(METAL)/release.sha256: $(RELEASE_BUILD)/final.gds
-	@mkdir -p $(@D)
-	echo "$(RELEASE_1_5_GDS)  final.gds" > $@.new
-	cd $(RELEASE_BUILD) && sha256sum -c $(abspath $@.new)
-	mv $@.new $@
-
-$(METAL)/trace/nets.tsv: $(METAL)/metal_trace.inputs
-	python3 scripts/eco_trace.py $(RELEASE_BUILD)/final.v $(RELEASE_BUILD)/final.def $(METAL)/trace \
-	  2>&1 | tee $(METAL)/trace.log
-
-$(METAL)/metal_edit.odb $(METAL)/metal_edit.def $(METAL)/metal_nets.txt $(METAL)/used_spares.tsv \
-	$(METAL)/metal_gates.txt &: $(METAL)/metal_edit.inputs
-	WORK=$(METAL) START=$(RELEASE_BUILD)/final.odb TRACE=$(METAL)/trace $(OPENROAD) flow/metal_edit.tcl \
-	  2>&1 | tee $(METAL)/metal_edit.log
-
-# The routing runs alone, and its peak memory goes into its log. A wiring session whose check finds a
-# design-rule marker between a changed net and an old one lists the old net beside the change and ends with
-# status 2, and the routing starts again with that net regular, six attempts at most.
-$(METAL)/8_eco.odb $(METAL)/8_eco_nets.txt &: $(METAL)/metal_route.inputs
-	rm -f $(METAL)/metal_beside.txt $(METAL)/metal_route.log $(METAL)/metal_wires.log
-	for attempt in 1 2 3 4 5 6; do \
-	  WORK=$(METAL) /usr/bin/time -v $(OPENROAD) flow/metal_route.tcl 2>&1 | tee -a $(METAL)/metal_route.log || exit 1; \
-	  { grep -v '^#' $(METAL)/metal_nets.txt; cat $(METAL)/metal_beside.txt 2>/dev/null; } > $(METAL)/metal_wired.txt; \
-	  python3 flow/metal_wiring.py $(METAL)/metal_routed.def $(METAL)/metal_wired.txt $(METAL)/metal_wiring.txt || exit 1; \
-	  WORK=$(METAL) $(OPENROAD) flow/metal_wires.tcl 2>&1 | tee -a $(METAL)/metal_wires.log; \
-	  status=$$?; \
-	  if [ $$status -ne 2 ]; then break; fi; \
-	done; \
-	if [ $$status -ne 0 ]; then echo "metal: routing not clean after $$attempt attempts"; exit 1; fi
-	awk '{print $$1, 1, "-"}' $(METAL)/metal_wired.txt > $(METAL)/8_eco_nets.txt
-
-ifeq ($(BUILD),$(METAL))
-$(BUILD)/8_eco.spef: $(BUILD)/8_eco.odb flow/extract.tcl
-	DATABASE=$< SPEF=$@ $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/8_extract.log
-
-$(BUILD)/8_eco_check.log: $(BUILD)/8_eco.spef
-
-# The fillers are release 1.5's, so the final database is the checked routing as it is.
-$(BUILD)/final.odb: $(BUILD)/8_eco.odb $(BUILD)/8_eco_check.log flow/metal_final.tcl
-	WORK=$(BUILD) $(OPENROAD) flow/metal_final.tcl 2>&1 | tee $(BUILD)/9_finish.log
-endif
-
-metal-layout: $(METAL)/8_eco.odb $(METAL)/synth.v $(METAL)/design.json
-	+$(METAL_MAKE) eco-check $(METAL)/final.gds $(METAL)/chains.txt
-
-metal-views: metal-layout
-	+$(METAL_MAKE) views pictures image-routed
-
-# mask layers that release 1.6 changes, from the shapes of the two streams layer by layer
-metal-xor: metal-layout
-	klayout -b -r flow/gds_xor.drc -rd first=$(RELEASE_BUILD)/final.gds -rd second=$(METAL)/final.gds \
-	  -rd report=$(METAL)/gds_xor_release.txt
-	bash scripts/metal_layers.sh $(METAL)/gds_xor_release.txt | tee $(METAL)/metal_layers.txt
-
-# fault case of the layer check: a report with an M5 difference must fail
-metal-layers-fault: tests/cases/metal_layers/m5_changed.txt scripts/metal_layers.sh
-	! bash scripts/metal_layers.sh $<
-
-# whole sign-off of both releases and the project's own checks on each
-signoff: $(BUILD)/final.gds $(BUILD)/chains.txt views pictures image-routed metal-views metal-xor
+# whole sign-off and the project's own checks
+signoff: $(BUILD)/final.gds $(BUILD)/chains.txt views pictures image-routed
 	THREADS=$(THREADS) RECORD=$(RECORD) bash scripts/signoff.sh

@@ -2,8 +2,7 @@ Lishui-ACQ interface
 ====================
 
 This page gives what the block does at its ports and registers, fully enough to verify it from.
-It describes release 1.6, which is release 1.5 with one more status bit, ``STATUS[4]`` ``RESULT_FULL``, and register interface revision 3.
-Release 1.6 is made by a metal-only change of release 1.5, so the ports and the function of the data path are those of release 1.5, with the per-antenna enable mask of release 1.4 (Lishui-ACQ antenna enable change).
+It describes the register interface of release 1.6, revision 3, which has the status bit ``STATUS[4]`` ``RESULT_FULL``, and the ports and data path of release 1.5 with the per-antenna enable mask of release 1.4 (Lishui-ACQ antenna enable change).
 The arithmetic of a result is in the specification, from its section Correlator to its section Combiner and detector.
 
 Ports

@@ -2,8 +2,9 @@ Lishui-ACQ result-full ECO
 ==========================
 
 Release 1.6 is release 1.5 with ``STATUS[4]`` ``RESULT_FULL`` and ``ID`` revision 3 (Lishui-ACQ interface, sections Registers and Result-full flag), made in metal only from release 1.5's spare cells.
-Main keeps release 1.5's RTL, constraints and flow, so ``make`` rebuilds release 1.5's routed database, and the change is a patch and a script on that database with a sign-off of its own.
-``eco/result_full.patch`` holds the change of RTL, model, testbench and cases, and ``make`` applies it to a copy of the sources in ``build/lishui_acq_metal/src``.
+At tag ``v1.6`` main kept release 1.5's RTL, constraints and flow, so ``make`` rebuilt release 1.5's routed database, and the change was a patch and a script on that database with a sign-off of its own.
+``eco/result_full.patch`` held the change of RTL, model, testbench and cases, and ``make`` applied it to a copy of the sources in ``build/lishui_acq_metal/src``.
+Since release 1.7 the change is part of main's sources, and the scripts, patch and configuration named in this note are found at tag ``v1.6``.
 This note gives the netlist trace, the gates and the spares that make them, the bounds on the layout change, the routing and the figures.
 
 Function

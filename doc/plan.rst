@@ -582,6 +582,15 @@ The counts by kind are printed as used and free, and they must still add up to t
 Sign-off's own notes on spare cells say that it needs no entry for spare gates or flops, so its configuration has none.
 Its equivalence and RTL checks passed with the spares in, with no such entry, in runs 29 to 32; run 32 is release 1.5.
 
+Routing a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6's change was made by the edit, routing and wiring scripts at tag ``v1.6`` (``flow/metal_edit.tcl``, ``flow/metal_route.tcl``, ``flow/metal_wires.tcl``), and the next metal-only change starts from them.
+Two things learned on that change must go into them first:
+
+- The routing session holds every old net as special wiring copied from the database. The copy must give each segment the shape type ``STRIPE`` and must also copy the ``RECT`` patches of the old wires, read with the wire decoder. With shape type ``NONE`` the router lengthens each segment by half a width at both ends, and the path iterator skips the patches, so release 1.6's routing left corner-spacing markers against old nets and needed an old net made regular (Result-full ECO runs, section Cause of the corner-spacing markers). A trial with both fixes routed that change clean in its first attempt.
+- A bare ``drt::check_drc`` reports false markers at the edges of its tiles (7 by 7 gcells counted from the grid origin, with a 2 um halo), where it loads a via pad without the wire that joins it. Such a marker moves when the gcell grid's origin moves, and a real one stays, so the wiring session must check again with the origin moved by a few micrometres before it calls an old net beside the change. Release 1.6's final database gave 62 such markers between old nets (Result-full ECO runs, section Markers between old nets).
+
 Power grid
 ----------
 

@@ -191,9 +191,7 @@ The first lines for chain 0 at placement read::
 Instance names are those of the final netlist, without escapes.
 The order changes with every placement and clock tree, so the file is generated for each build and not kept in the repository.
 
-Release 1.6 is a metal-only change of release 1.5, so its chains and their order are release 1.5's, and ``make signoff`` writes the same description into ``build/lishui_acq_metal/chains.txt``.
-Two spare flops now hold the result-full flag: ``spare_cell_28_core_flop_0`` (chain 12, position 354) and ``spare_cell_35_bus_flop_0`` (chain 15, position 29).
-Release 1.5's patterns expect them to capture their tied 0, so the test patterns must be generated again from release 1.6's netlist.
+The result-full flag is an RTL register since release 1.7 (``u_detect.spare_valid`` on ``clk_core`` and its status copy in ``u_regs`` on ``hclk``), so it is stitched like every other flop, and the test patterns are generated from each release's own netlist.
 
 Shift simulation
 ----------------

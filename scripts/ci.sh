@@ -25,12 +25,6 @@ rejects() {
   ! "$@"
 }
 
-# release 1.6's bench on the patched copy of the sources
-metal_bench() {
-  make --no-print-directory metal-src &&
-    signoff run signoff/lishui_acq_metal.toml --only bench -j $FUNCTION_JOBS --out build/ci/signoff_metal_bench
-}
-
 occ_fault() {
   local copy=build/ci/occ_fault
   rm -rf $copy && mkdir -p $copy
@@ -53,13 +47,11 @@ function_checks() {
   step reset_x bash tests/reset_x/run.sh &
   step signoff_function signoff run signoff/lishui_acq.toml --only lock,design,bench,coverage,mutants -j $FUNCTION_JOBS \
     --out build/ci/signoff_function
-  step signoff_metal_bench metal_bench
   step model python3 model/test_model.py
   step signoff_verdict bash tests/verdict/run.sh
   step occ_capture bash tests/occ/run.sh
   step occ_capture_rejects_third_pulse rejects occ_fault
   step views_compare_rejects_doctored_model make views-fault
-  step mask_layers_rejects_m5 make --no-print-directory metal-layers-fault
   wait
 }
 

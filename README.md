@@ -10,11 +10,12 @@ The routed block of release 1.5, run 32 at commit `316563e` (runs/route.png, sup
 
 ## Status
 
+**Release 1.7 is under way and not signed off.** Main rebuilds the block from its RTL, which now carries release 1.6's function (`STATUS[4]` `RESULT_FULL`, `ID` 0x41435103, register interface revision 3), to recover power and area for the next revision of the chip. Its goals are at most 104 mW on the workload and a die of at most 55,000 um2 at 56% utilization, against release 1.6's 115.6 mW and 57,316 um2 (run 35), with the same function, clocks, modes, limits and data flow. The testbench and its workload case are locked from this release on and are release 1.6's. No `make signoff` of release 1.7 has run yet, so every figure below is release 1.5's or release 1.6's.
+
 **Release 1.6 is signed off.** Its figures below come from run 35, one `make signoff` of commit `1b78367` from a fresh clone with no THREADS or RECORD given (so at 7 threads, with the record check comparing every figure with runs/signoff.csv), the locked limits beside it and an empty HOME. It rebuilt release 1.5 to its released GDS (`620cdf3e...`) and signed it off again, `SIGNOFF PASS lishui_acq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, and then made release 1.6 and signed it off, `SIGNOFF PASS lishui_acq-metal: 30 passed; not applicable: antenna, rebuilt, levels, faults`. All 16 checks of scripts/signoff.sh passed for the two releases, and the eight timing models were within 5 ps of the block's own timing (run record "Result-full ECO runs", section Runs 35 and 35b). Run 35b, a second fresh clone of the same commit, gave release 1.6's GDS with the same sha256 (`864f80b4...`, in the release note) and no XOR difference, as run 34b had for commit `59e0476`, whose flow is the same. Run 33, the development run on a copy of run 32's build, gave the same figures. Tag v1.6 marks commit `1b78367`; `make signoff` at that tag rebuilds both releases. The later commits change records and the picture of the change only (it now draws the 2 moved old nets), so their `make signoff` builds the same releases.
 
 Release 1.6 (release note Lishui-ACQ releases, section Release 1.6) is release 1.5 with `STATUS[4]` `RESULT_FULL` and `ID` 0x41435103, register interface revision 3 (interface description, section Result-full flag), made in metal only from release 1.5's spare cells.
-Main keeps release 1.5's RTL, constraints and flow: `eco/result_full.patch` holds the change of RTL, model, testbench and cases, which `make` applies to a copy, and the change is a script on release 1.5's final database (Lishui-ACQ result-full ECO).
-`make signoff` builds and signs off release 1.5 in build/lishui_acq, checks its GDS against the released sha256 (`620cdf3e...`), and then builds and signs off release 1.6 in build/lishui_acq_metal with its own configuration, signoff/lishui_acq_metal.toml.
+At tag v1.6 the change of RTL, model, testbench and cases was a patch that `make` applied to a copy, and the change was a script on release 1.5's final database (Lishui-ACQ result-full ECO). The patch is now applied in main's sources, and the metal-only flow is retired from main (section Earlier releases).
 The edit reconnects 17 spare cells of four clusters, adds, removes, moves and resizes no cell, and routes its 32 nets on M1 to M4 with every other net held, so only M1 to M4 and V1 to V3 differ from release 1.5 and the LEF abstract is release 1.5's byte for byte.
 `make signoff` and the change run at 7 threads unless THREADS says otherwise, the thread count at which release 1.5's GDS was signed off and repeated.
 
@@ -34,7 +35,7 @@ Four builds of release 1.5 ran (run record "Whole sign-off runs", section Releas
 - Run 31 (commit `2c7224e`, clean): models passed; sign-off missed shift hold by 14.8 ps at FF behind `scan_in[1]`. Routing had taken 11 to 40 ps of the scan inputs' hold from the clock-tree stage's estimate, and that stage repaired them with 15 ps of margin. The margin is now 55 ps (`316563e`).
 - Run 32 (commit `316563e`, clean): signed off, as above.
 
-`bash .ci/run` passed on commit `d67497b`, whose flow and checks are this commit's: 18 passed, 0 failed in 13 min 54 s with an empty HOME, on this machine alone. It runs release 1.6's bench on the patched copy, the floorplan check's used-spare cases and the mask-layer check's fault case too.
+`bash .ci/run` has not yet run on this commit. It passed on commit `d67497b` with release 1.6's flow: 18 passed, 0 failed in 13 min 54 s with an empty HOME. Since then the two checks of the metal-only flow (release 1.6's bench on the patched copy and the mask-layer check's fault case) have left CI, because the main bench is release 1.6's.
 
 | target | specification | release 1.5 (run 32) | release 1.6 (run 35) | source |
 | --- | --- | --- | --- | --- |
@@ -80,9 +81,8 @@ Four builds of release 1.5 ran (run record "Whole sign-off runs", section Releas
 
 ## Open
 
-- The synthesis of release 1.6's patched RTL carries Yosys `src` attributes with the relative path from the flow's folder to the patched copy, so its `synth.v` repeats byte for byte only where build/ is linked the same way: runs 34b, 35 and 35b (build linked as `../build`) gave one file, and run 33, whose build/ was an absolute link, differed in those attributes only. The layout does not read them. Release 1.5's synthesis reads the checkout and repeats regardless.
-- Release 1.6's routing holds every old net as a special net, but the held copy is not the old nets' true geometry: its boxes have shape type NONE, which the router lengthens by half a width at each end, and it leaves out their RECT patches. The router therefore missed six corner-spacing markers against old nets, which the wiring session's own check finds; it routes again with the named old nets regular, which lets the router move them, and in run 33 8 old nets were made regular and 2 of them moved, within M1 to M4. A trial outside the flow with STRIPE boxes and the patches copied ended clean in the first attempt with no old net regular, but release 1.6 keeps its flow, and the comment in flow/metal_route.tcl still blames the router (run record "Result-full ECO runs", section Cause of the corner-spacing markers).
-- The wiring session's own check (a bare `drt::check_drc` over the change's region) reports markers that are artefacts of the checker's tiles: on a track 2.010 to 2.014 um past a tile edge it loads a via's pads without the wire that joins them. The 62 markers between old nets in release 1.6's region, the same on release 1.5, are all of this kind: with the gcell grid's origin moved by 1.995 um they vanish and others appear at the new edges, and no marker is found with both grids on either die (run record "Result-full ECO runs", section Markers between old nets). Sign-off's routing check leaves them out. None falls on a changed net of release 1.6, but the session does not tell them from real markers, so a later change with a wire at a tile edge would see false markers on its own nets and stop after six attempts.
+- At tag v1.6 the synthesis of release 1.6's patched copy carries Yosys `src` attributes with the relative path to the copy, so its `synth.v` repeats byte for byte only where build/ is linked the same way (as `../build` in runs 34b, 35 and 35b). Main's synthesis reads the checkout and does not have this.
+- The metal-only flow at tag v1.6 has two known faults that no flow fixes yet, and the next metal-only change must fix them first (specification, section Spare cells). Its routing holds the old nets as special boxes of shape type NONE without their RECT patches, so the router missed six corner-spacing markers and release 1.6 routed 8 old nets as regular ones, 2 of which moved (run record "Result-full ECO runs", section Cause of the corner-spacing markers). Its wiring session's bare `drt::check_drc` reports false markers at its tile edges (62 between old nets on release 1.6) and cannot tell them from real ones, so a later change with a wire at a tile edge would stop after six attempts (same record, section Markers between old nets).
 - Sign-off's `[frozen]` `layers` key names the layers that must stay unchanged, so release 1.6's configuration lists M5 to M9 and V4 to V8 rather than the layers the edit may change; the constraint is the same.
 - The bench cannot see the clk_core edge on which a third result is dropped, so the one-snapshot window in which `RESULT_FULL` shows a loss that `DROP_COUNT` does not yet count (interface description, section Result-full flag) is checked in the model only; the bench checks the order and that the count steps once within 40 hclk cycles.
 - The scan inputs' hold margin of 55 ps after the tree is sized on run 31's losses (11 to 40 ps from that stage's estimate to sign-off); it is not checked again after routing by the flow itself, only by sign-off. A session of OpenROAD on run 31's extracted parasitics read those paths about 9 ps more kindly than sign-off: it counts 11.9 ps of input driver and pin wire ahead of the port buffer on `scan_in[1]` where sign-off's report counts none; why was not traced (run record "Whole sign-off runs", section Release 1.5).
@@ -99,7 +99,7 @@ Four builds of release 1.5 ran (run record "Whole sign-off runs", section Releas
 
 ## Hand-off views
 
-Every view of release 1.5 is under build/lishui_acq/, and those of release 1.6 under the same names in build/lishui_acq_metal/; `make signoff` builds them all. `make gds` also writes `final.gds.sha256`. At tag v1.4, release 1.4's views are under the same names in build/lishui_acq_eco/. The chip integration notes (Lishui-ACQ chip integration, sections Release 1.5 and Release 1.6) say what changed for the chip: for release 1.6 the same pins and LEF, but a new GDS, netlist, SPEF, timing models and test patterns.
+Every view is under build/lishui_acq/; `make signoff` builds them all. At tag v1.6, release 1.6's views are under the same names in build/lishui_acq_metal/. `make gds` also writes `final.gds.sha256`. At tag v1.4, release 1.4's views are under the same names in build/lishui_acq_eco/. The chip integration notes (Lishui-ACQ chip integration, sections Release 1.5 and Release 1.6) say what changed for the chip: for release 1.6 the same pins and LEF, but a new GDS, netlist, SPEF, timing models and test patterns.
 
 | view | make target | path |
 |---|---|---|
@@ -127,22 +127,19 @@ It also needs OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW
 | tests/occ/, tests/reset_x/, tests/scan/ | four-state simulations of the clock controllers, of the reset and of scan shift |
 | tests/faults/ | deliberate faults that the project's own checks must catch |
 | tests/used_spares/ | the floorplan check on a database with spares reconnected in memory, with its tables in tests/cases/used_spares |
-| eco/ | release 1.6's change of RTL, model, testbench and cases, as one patch against release 1.5 |
 | constraints/ | one SDC per mode |
-| flow/ | synthesis settings and our own floorplan, spare-cell, scan, power-grid, placement, clock-tree, routing, ECO and finishing stages, and release 1.6's spare-cell edit, held routing and wiring (flow/metal_*) |
+| flow/ | synthesis settings and our own floorplan, spare-cell, scan, power-grid, placement, clock-tree, routing, ECO and finishing stages |
 | signoff/ | the sign-off configuration, its shared tables and the specification's locked limits |
 | doc/ | specification (plan.rst), interface, design review, scan and clock control, the antenna enable and release 1.4's ECO, release 1.6's ECO (metal_eco.rst), release note, chip integration |
 | runs/ | run table, run records, the sign-off figures (signoff.csv) and the layout pictures |
-| scripts/ | CI, the floorplan, outline and spare check, the clock-tree report, the register-name report, the sign-off verdict reader, the whole sign-off with the project's own checks, the comparison of two builds, release 1.6's netlist trace (eco_trace.py) and its mask-layer check |
+| scripts/ | CI, the floorplan, outline and spare check, the clock-tree report, the register-name report, the sign-off verdict reader, the whole sign-off with the project's own checks and the comparison of two builds |
 
 ## Building and testing
 
     make place          # synthesis, floorplan, scan swap, power grid, placement, spare cells and scan stitching into build/lishui_acq
     make gds            # then clock trees, routing, fillers, the final database and the GDS with its sha256
     make views          # the hand-off views of the final database (make signoff builds them too)
-    make signoff        # both releases: release 1.5, its GDS checked against 620cdf3e..., then release 1.6; sign-off and the project's own checks on each
-    make metal-layout   # release 1.6's trace, edit, routing, closing check, final database, GDS and chains, after release 1.5
-    make metal-xor      # the mask layers that release 1.6 changes; make metal-layers-fault must fail on an M5 difference
+    make signoff        # the whole build, sign-off and the project's own checks
     make pictures       # the routed block's cells by unit and its clk_core tree (make signoff draws them too)
     make check-floorplan
     make outline-fault  # the floorplan check must reject a core one column wider
@@ -155,14 +152,24 @@ It also needs OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW
 
 `bash .ci/run` is the test command.
 It runs `signoff run signoff/lishui_acq.toml --only lock,design,bench,coverage,mutants`, the model checks, the sign-off verdict reader on its seven cases, the capture and reset simulations, the flow through placement with its scan chains and spare cells, `signoff run --early` on the placed database, the floorplan, outline, spare and scan check with its two rejected floorplans (a core one column wider, and flops not yet swapped for scan flops), and the scan shift simulation on the placed netlist with its rejected broken chain.
-CI also runs release 1.6's bench on the patched copy (`signoff run signoff/lishui_acq_metal.toml --only bench`), the floorplan check's used-spare cases (`make check-used-spares`) and the mask-layer check's fault case.
-`make signoff` runs, for each release side by side, `signoff run` whole and then the scan shift simulation on the routed netlist, the reset simulation, the capture simulation, the clock-tree report, the floorplan check on the routed database and the GDS shape check's fault case; for release 1.6 the simulations read the patched copy, the floorplan check reads the table of used spares, and the mask-layer check and the LEF comparison with release 1.5 are added (scripts/signoff.sh).
+CI also runs the floorplan check's used-spare cases (`make check-used-spares`).
+`make signoff` runs `signoff run` whole and then the scan shift simulation on the routed netlist, the reset simulation, the capture simulation, the clock-tree report, the floorplan check on the routed database and the GDS shape check's fault case (scripts/signoff.sh).
 Each stage is redone when the content of its inputs changes.
 `python3 scripts/register_names.py NETLIST.v` lists the RTL registers without a flip-flop of the same name, and the other way round.
 
 ## Earlier releases
 
-Release 1.3 and release 1.4 are rebuilt from their tags.
+Each earlier release is rebuilt from its tag in a fresh clone and judged against its own release's bench and limits.
+Sign-off compares the checkout with the lock folder beside it, which for release 1.7 holds the limits, the testbench and the workload case. A tag up to v1.6 carries an older testbench in tb/, so the lock folder must hold the limits alone, as the tag commits them, or the lock check fails.
+
+| release | tag | command | published GDS sha256 |
+|---|---|---|---|
+| 1.6 | v1.6 | `make signoff` (7 threads), after release 1.5 | `864f80b4d5311ac64da4e996225aaa72eb097e88cd1746bb2bf403a60a735162` (build/lishui_acq_metal/final.gds) |
+| 1.5 | v1.5 or v1.6 | `make signoff THREADS=7` at v1.5, or `make gds` at v1.6 | `620cdf3e37a73603fac0d18bd9603d7388599f521286a097859b14589ecbbf79` (build/lishui_acq/final.gds) |
+| 1.4 | v1.4 | `make signoff THREADS=8`, after release 1.3 | none, see below |
+| 1.3 | v1.3 | `make signoff THREADS=8` | none, see below |
+
+At tag v1.6, `make signoff` rebuilds release 1.5, checks its GDS against the published sha256 and then makes release 1.6 in build/lishui_acq_metal by the metal-only change, as run 35 did; `make metal-layout` builds release 1.6 without the sign-off. The metal-only flow (the patch in eco/, flow/metal_*, its netlist trace, mask-layer check, sign-off configuration, make targets and CI step) is retired from main, because main's sources now carry the change. The next metal-only change starts from those scripts at v1.6, with the fixes given in the specification, section Spare cells.
 At tag v1.4, one `make signoff THREADS=8` builds and signs off release 1.3 in build/lishui_acq and its antenna enable ECO, release 1.4, in build/lishui_acq_eco, as run 27 did.
 At tag v1.3, `make signoff THREADS=8` builds and signs off release 1.3 alone.
 Neither tag has the repeatable synthesis of release 1.5, so a rebuild gives an equivalent layout, not the same bytes (run record "A build that every clone repeats").
