@@ -468,7 +468,7 @@ Area
 Release 1.4 routed at 55.81% of the 55,211 um2 core.
 The limit of 56.3% leaves 0.49 points, or 270 um2, which is about 2% of the standard-cell area.
 The antenna enable mask takes about 30 um2 in RTL form, so at most 240 um2 is left for the spares.
-We give them 104.0 um2 (0.19 points) and keep the rest as margin for the repair and hold buffers, whose area changes from one build to the next.
+We give them 104.8 um2 (0.19 points) and keep the rest as margin for the repair and hold buffers, whose area changes from one build to the next.
 
 Mix
 ~~~
@@ -486,7 +486,7 @@ compare or parity term                          XOR2x1                          
 slew fix                                        BUFx2, BUFx4f                        1, 1
 hold fix                                        HB1xp67 (delay cell)                 1
 register bit of ``clk_core``                    SDFHx1                               2
-register bit of ``clk_adc``                     SDFHx1, ingest band clusters only    2
+register bit of ``clk_adc``                     SDFHx1, see below                    2
 register bit of ``hclk``                        SDFHx1, register file cluster only   4
 ==============================================  ===================================  ===========
 
@@ -513,12 +513,12 @@ hold buffer     HB1xp67       39
 tie high        TIEHIx1       39
 tie low         TIELOx1       78
 flop, clk_core  SDFHx1        78
-flop, clk_adc   SDFHx1        10
+flop, clk_adc   SDFHx1        12
 flop, hclk      SDFHx1         4
 ==============  =========  =====
 
 The tie low count includes the 39 TIELOx1 that tie the inputs.
-That is 872 cells and 104.0 um2, and the floorplan check requires exactly these counts on the placed, clock-tree and final databases.
+That is 874 cells and 104.8 um2, and the floorplan check requires exactly these counts on the placed, clock-tree and final databases.
 
 Placement
 ~~~~~~~~~
@@ -528,7 +528,7 @@ The logic bands are found from the placed macros, as the stretches of core betwe
 Each band gets one column of clusters per 28 um of its width, and five rows of clusters over the core's height, which makes 35 clusters on the bands of the Floorplan section.
 The register file, fold control, estimator (``u_cophase``) and detector get one more cluster each, because most late control changes land there.
 Each stands at the centre of its unit's cells, and the register file's at the centre of the ``hclk`` registers.
-The ``clk_adc`` flops go only into the clusters of the ingest band, which faces the ADC pins, and the ``hclk`` flops only into the register file's cluster.
+The ``clk_adc`` flops go into the clusters of the ingest band, which faces the ADC pins, and into the one other cluster nearest the ``clk_adc`` register farthest from them, and the ``hclk`` flops only into the register file's cluster.
 A cluster's cells share the four rows nearest its site, one free site apart, and they avoid the taps and each other.
 
 The floorplan check measures the Manhattan distance from every placed logic cell to the centre of the nearest cluster that still holds a free spare of the kind, and for spare flops from every register of their domain.
@@ -539,6 +539,7 @@ The FIFO's write side spills from the ingest band into band 0-1, and the configu
 The first stage of the ``clk_adc`` core reset's synchronizer is placed near the core reset pin in the north middle, 112 um from the ingest band's clusters in run 31, while the rest of the domain stays within about 70 um.
 At 2.0 ns (``clk_adc``) and 5.0 ns (``hclk``) such a wire costs little, so the check bounds both at 125 um.
 The first bound for ``clk_adc``, 90 um, came from one placement (81.3 um) and failed on CI's placement and run 31's, both on that synchronizer.
+With release 1.6's RTL in main, CI's placement put that stage 126.2 um from the ingest band's clusters, so since then the cluster nearest the farthest ``clk_adc`` register also holds two ``clk_adc`` flops, and the bound stays.
 The figures below are those of release 1.5's final database (run 32, the routed floorplan check). Release 1.6's change keeps one spare of each kind free in every cluster it uses, and on its final database (run 33) the check gave the same four figures, measured to free spares only.
 
 ===============  ============  ==========
@@ -576,7 +577,7 @@ A used spare must hold exactly its listed connections, with no signal pin left o
 A used gate stays LOCKED and dont_touch.
 A used flop keeps its clock in its domain, SE on the scan-enable tree and its place on a chain, so only D and QN may be listed.
 Every spare that the table does not name must still be free, and a row that names no spare, a wrong cluster, the cluster's own tie cell or a pin twice fails the check.
-The counts by kind are printed as used and free, and they must still add up to the 872 of the table above.
+The counts by kind are printed as used and free, and they must still add up to the 874 of the table above.
 ``make check-used-spares`` reconnects three spares of cluster 38 in memory from ``tests/cases/used_spares`` and runs the check with that table, with no table, with one net doctored and with bad rows; only the first may pass, and each of the others must fail on exactly the spares or rows that were changed.
 
 Sign-off's own notes on spare cells say that it needs no entry for spare gates or flops, so its configuration has none.

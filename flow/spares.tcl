@@ -192,6 +192,37 @@ foreach unit {u_regs u_fold_ctrl u_cophase u_detect} {
   puts [format "spares: extra cluster for %s at %.1f %.1f um" $unit [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
+# clk_adc flops beyond the ingest band
+# Placement pulls the first stage of the clk_adc core reset's synchronizer toward the core reset pin in the north
+# middle, over 120 um from the ingest band. The cluster nearest the clk_adc register farthest from the ingest
+# band's clusters therefore gets clk_adc flops too.
+proc site_distance {site x y} {
+  return [expr {abs([lindex $site 0] - $x) + abs([lindex $site 1] - $y)}]
+}
+set adc_sites [lsearch -all -inline -index 2 $sites clk_adc]
+set farthest {}
+set farthest_distance -1
+foreach inst [dict get $domain_registers clk_adc] {
+  lassign [centroid_of [list $inst]] x y
+  set nearest [tcl::mathfunc::min {*}[lmap site $adc_sites {site_distance $site $x $y}]]
+  if {$nearest > $farthest_distance} {
+    set farthest_distance $nearest
+    set farthest [list $x $y [$inst getName]]
+  }
+}
+lassign $farthest x y name
+set best -1
+set best_distance 1e18
+foreach index [lsearch -all -not -index 2 $sites clk_adc] {
+  set distance [site_distance [lindex $sites $index] $x $y]
+  if {$distance < $best_distance} {
+    set best $index
+    set best_distance $distance
+  }
+}
+lset sites $best 2 [concat [lindex $sites $best 2] clk_adc]
+puts [format "spares: clk_adc flops also in cluster %d, %.1f um from %s" $best [expr {$best_distance / double($dbu)}] $name]
+
 # cluster contents
 # The library has no MUX2, so a datapath select takes an AO22 and an inverter. HB1xp67 is don't-use for repair
 # but serves a hand-made hold fix.
@@ -318,10 +349,7 @@ foreach site $sites {
     }
   }
 
-  set domains [list clk_core]
-  if {$extra_domain ne ""} {
-    lappend domains $extra_domain
-  }
+  set domains [concat clk_core $extra_domain]
   foreach domain $domains {
     for {set number 0} {$number < [dict get $flop_mix $domain]} {incr number} {
       set name ${prefix}_[dict get $flop_names $domain]_$number

@@ -498,7 +498,7 @@ set spare_kinds {
   tie_high TIEHIx1 39
   tie_low TIELOx1 78
   flop_clk_core SDFHx1 78
-  flop_clk_adc SDFHx1 10
+  flop_clk_adc SDFHx1 12
   flop_hclk SDFHx1 4
 }
 set spare_counts [dict create]
