@@ -22,12 +22,27 @@ CORDIC_START = 9944
 CORDIC_STEPS = 12
 COMBINE_SHIFT = 13
 
+REGISTER_ID = 0x000
 REGISTER_CTRL = 0x004
+REGISTER_STATUS = 0x008
 REGISTER_CFAR = 0x00C
 REGISTER_THRESHOLD = 0x010
 REGISTER_TRIM = 0x020
 REGISTER_CODE = 0x040
 CODE_REGISTERS = 8
+REGISTER_DROP_COUNT = 0x0A8
+
+# block code "ACQ" and register interface revision 3
+ID_VALUE = 0x41435103
+
+STATUS_ENABLED = 1 << 0
+STATUS_BUSY = 1 << 1
+STATUS_CONFIG_BUSY = 1 << 2
+STATUS_CORE_RESET = 1 << 3
+STATUS_RESULT_FULL = 1 << 4
+
+RESULT_ENTRIES = 2
+COUNT_LIMIT = 0xFFFF
 
 CHIP_BITS = {1: 0b01, -1: 0b11, 0: 0b00}
 
@@ -408,6 +423,56 @@ def result_word(detection, strongest, sequence_number):
             | int(detection.detected) << 36
             | strongest << 37
             | (sequence_number % 512) << 39)
+
+
+# Result port
+
+class ResultBuffer:
+    """The result port's two entries, stepped once per clk_core edge.
+
+    A drop is counted on the edge after it, as in the detector. rst_core_n empties the entries and
+    clears the count, while hresetn leaves both alone.
+    """
+
+    def __init__(self):
+        self.entries = []
+        self.drop_count = 0
+        self.dropped = False
+
+    @property
+    def valid(self):
+        return bool(self.entries)
+
+    @property
+    def full(self):
+        return len(self.entries) == RESULT_ENTRIES
+
+    def snapshot(self):
+        """RESULT_FULL and DROP_COUNT of a status snapshot taken on the next edge."""
+        return self.full, self.drop_count
+
+    def step(self, ready, arriving=None):
+        """One edge with res_ready as given and perhaps a new result. Returns the word transferred, or None."""
+        taken = self.entries.pop(0) if self.entries and ready else None
+        if self.dropped:
+            self.drop_count = min(self.drop_count + 1, COUNT_LIMIT)
+        self.dropped = False
+        if arriving is not None:
+            if len(self.entries) < RESULT_ENTRIES:
+                self.entries.append(arriving)
+            else:
+                self.dropped = True
+        return taken
+
+    def core_reset(self):
+        self.entries = []
+        self.drop_count = 0
+        self.dropped = False
+
+
+def status_word(enabled=False, busy=False, config_busy=False, core_reset=False, result_full=False):
+    return (STATUS_ENABLED * enabled | STATUS_BUSY * busy | STATUS_CONFIG_BUSY * config_busy
+            | STATUS_CORE_RESET * core_reset | STATUS_RESULT_FULL * result_full)
 
 
 # One fold, end to end

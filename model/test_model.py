@@ -104,6 +104,95 @@ def test_result_word_fields():
     assert word < 1 << 48
 
 
+def test_id_and_status_fields():
+    assert model.ID_VALUE >> 8 == int.from_bytes(b"ACQ", "big")
+    assert model.ID_VALUE & 0xFF == 3
+    assert model.status_word() == 0
+    assert model.status_word(enabled=True, result_full=True) == 0x11
+    assert model.status_word(True, True, True, True, True) == 0x1F
+
+
+# Result port
+
+def test_third_result_dropped():
+    buffer = model.ResultBuffer()
+    buffer.step(ready=False, arriving=10)
+    assert buffer.valid and not buffer.full
+    buffer.step(ready=False, arriving=11)
+    assert buffer.full and buffer.drop_count == 0
+
+    # the drop leaves both entries in place, and the count steps on the next edge
+    buffer.step(ready=False, arriving=12)
+    assert buffer.full and buffer.entries == [10, 11] and buffer.drop_count == 0
+    buffer.step(ready=False)
+    assert buffer.full and buffer.drop_count == 1
+
+    assert buffer.step(ready=True) == 10
+    assert not buffer.full and buffer.valid
+    assert buffer.step(ready=True) == 11
+    assert not buffer.valid and buffer.drop_count == 1
+
+
+def test_flag_and_count_around_a_drop():
+    """Snapshots taken on the edges around a drop on edge D, as the interface's table gives them."""
+    for take_on_next_edge in (False, True):
+        buffer = model.ResultBuffer()
+        buffer.step(ready=False, arriving=0)
+        buffer.step(ready=False, arriving=1)
+        snapshots = [buffer.snapshot()]
+        buffer.step(ready=False, arriving=2)
+        snapshots.append(buffer.snapshot())
+        buffer.step(ready=take_on_next_edge)
+        snapshots.append(buffer.snapshot())
+        buffer.step(ready=False)
+        snapshots.append(buffer.snapshot())
+
+        # edges D, D + 1, D + 2 and D + 3
+        if take_on_next_edge:
+            assert snapshots == [(True, 0), (True, 0), (False, 1), (False, 1)]
+        else:
+            assert snapshots == [(True, 0), (True, 0), (True, 1), (True, 1)]
+
+
+def test_arrival_with_transfer_kept():
+    buffer = model.ResultBuffer()
+    buffer.step(ready=False, arriving=1)
+    buffer.step(ready=False, arriving=2)
+    assert buffer.step(ready=True, arriving=3) == 1
+    assert buffer.full and buffer.entries == [2, 3] and buffer.drop_count == 0
+
+    # a word that arrives at an empty port can't leave on the same edge
+    empty = model.ResultBuffer()
+    assert empty.step(ready=True, arriving=7) is None
+    assert empty.entries == [7]
+
+
+def test_core_reset_empties_buffer():
+    buffer = model.ResultBuffer()
+    for word in range(3):
+        buffer.step(ready=False, arriving=word)
+    buffer.core_reset()
+    buffer.step(ready=False)
+    assert not buffer.valid and not buffer.full and buffer.drop_count == 0
+
+
+def test_full_needs_a_held_word():
+    """The testbench's rule: the flag can only be up after an edge where a word waited with res_ready low."""
+    rng = np.random.default_rng(13)
+    for ready_share in (0.0, 0.3, 0.9, 1.0):
+        buffer = model.ResultBuffer()
+        held = False
+        for cycle in range(4000):
+            ready = bool(rng.random() < ready_share)
+            arriving = cycle if rng.random() < 0.05 else None
+            held |= buffer.valid and not ready
+            buffer.step(ready, arriving)
+            if buffer.full:
+                assert held, (ready_share, cycle)
+        if ready_share == 1.0:
+            assert not held and buffer.drop_count == 0
+
+
 # Correlator
 
 def test_phase_structure_matches_direct():

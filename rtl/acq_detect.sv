@@ -22,7 +22,8 @@ module acq_detect
   output result_t           last_result,
   output logic              result_seen,
   output logic [15:0]       result_count,
-  output logic [15:0]       drop_count
+  output logic [15:0]       drop_count,
+  output logic              spare_valid
 );
 
   localparam int PAIRS = LAGS / 2;
@@ -701,8 +702,10 @@ module acq_detect
   // Two-entry result buffer
   // res_data is the head entry and spare_data the second one. A result that
   // arrives in the cycle a transfer frees an entry is kept.
+  // spare_valid leaves as a port of its own name, because synthesis names a
+  // register after the output port that it drives, and the layout of the
+  // metal-only change needs the register's release 1.5 name.
   logic transfer;
-  logic spare_valid;
   logic [47:0] spare_data;
   logic drop;
   logic dropped;

@@ -57,7 +57,9 @@ package acq_pkg;
   } result_t;
 
   // core state copied to the register side
+  // The full flag is the top field, so the other fields keep the bit indices, and the flop names, of release 1.5.
   typedef struct packed {
+    logic          result_full;
     logic          enabled;
     logic          busy;
     logic [15:0]   abort_count;

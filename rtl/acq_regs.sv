@@ -47,7 +47,7 @@ module acq_regs
   localparam logic [9:0] WORD_DROP_COUNT   = 10'h02A;
 
   // block code "ACQ" and the register interface's revision
-  localparam logic [31:0] ID_VALUE = 32'h41435102;
+  localparam logic [31:0] ID_VALUE = 32'h41435103;
 
   // peak threshold 0x40, window 32, scale 6.0, guard 2, train 2 (T = 8)
   localparam detect_config_t DETECT_DEFAULT = {16'h0040, 7'd32, 8'd48, 3'd2, 2'd2};
@@ -280,6 +280,7 @@ module acq_regs
       read_value[1] = status_registers.busy;
       read_value[2] = config_busy;
       read_value[3] = bus_core_reset;
+      read_value[4] = status_registers.result_full;
     end
 
     if (read_word == WORD_CFAR) begin

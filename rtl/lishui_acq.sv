@@ -312,6 +312,7 @@ module lishui_acq
   logic        result_seen;
   logic [15:0] result_count;
   logic [15:0] drop_count;
+  logic        result_full;
 
   acq_detect u_detect (
     .clk            (core_clock),
@@ -331,7 +332,8 @@ module lishui_acq
     .last_result    (last_result),
     .result_seen    (result_seen),
     .result_count   (result_count),
-    .drop_count     (drop_count)
+    .drop_count     (drop_count),
+    .spare_valid    (result_full)
   );
 
   assign process_busy = corr_busy | estimate_busy | detect_busy;
@@ -351,6 +353,7 @@ module lishui_acq
   // registers and status
   acq_status_t status;
 
+  assign status.result_full = result_full;
   assign status.enabled = acq_enabled;
   assign status.busy = process_busy;
   assign status.abort_count = abort_count;
