@@ -1,4 +1,4 @@
-// Activity monitor of the workload: register loads, gate enables and macro accesses per fold
+// Per-fold activity of the workload, from register loads, clock gate enables and macro accesses
 package activity_pkg;
 
   localparam int UNITS = 17;
@@ -210,24 +210,24 @@ module activity_monitor;
 
   // counters, one row each
   typedef enum int {
-    C_UNIT = 0,
-    C_GATE = C_UNIT + UNITS,
-    C_ACCESS = C_GATE + GATES,
-    C_READ = C_ACCESS + MACROS,
-    C_WRITE = C_READ + MACROS,
-    C_IDLE_ADDRESS = C_WRITE + MACROS,
-    C_IDLE_DATA = C_IDLE_ADDRESS + MACROS,
-    C_CORR_ACCESS = C_IDLE_DATA + MACROS,
-    C_DETECT_ACCESS = C_CORR_ACCESS + 2,
-    C_OPERAND = C_DETECT_ACCESS + 2,
-    C_PRODUCT = C_OPERAND + 3,
-    C_USED = C_PRODUCT + 3,
-    C_BUSY = C_USED + 3,
-    C_DONE = C_BUSY + 3,
-    C_RESULT = C_DONE + 2,
-    C_GROUP = C_RESULT + 1,
-    C_CYCLE = C_GROUP + GROUPS,
-    COUNTERS = C_CYCLE + 3
+    ROW_UNIT = 0,
+    ROW_GATE = ROW_UNIT + UNITS,
+    ROW_ACCESS = ROW_GATE + GATES,
+    ROW_READ = ROW_ACCESS + MACROS,
+    ROW_WRITE = ROW_READ + MACROS,
+    ROW_IDLE_ADDRESS = ROW_WRITE + MACROS,
+    ROW_IDLE_DATA = ROW_IDLE_ADDRESS + MACROS,
+    ROW_CORR_ACCESS = ROW_IDLE_DATA + MACROS,
+    ROW_DETECT_ACCESS = ROW_CORR_ACCESS + 2,
+    ROW_OPERAND = ROW_DETECT_ACCESS + 2,
+    ROW_PRODUCT = ROW_OPERAND + 3,
+    ROW_USED = ROW_PRODUCT + 3,
+    ROW_BUSY = ROW_USED + 3,
+    ROW_DONE = ROW_BUSY + 3,
+    ROW_RESULT = ROW_DONE + 2,
+    ROW_GROUP = ROW_RESULT + 1,
+    ROW_CYCLE = ROW_GROUP + GROUPS,
+    COUNTERS = ROW_CYCLE + 3
   } counter_t;
 
   int count [FOLDS][COUNTERS];
@@ -390,19 +390,19 @@ module activity_monitor;
     for (int u = 0; u < UNITS; u++) begin
       if (u != INGEST_ADC_UNIT && u != REGS_BUS_UNIT) begin
         if (changed[u]) begin
-          tally(last_fold, last_offset, C_UNIT + u);
+          tally(last_fold, last_offset, ROW_UNIT + u);
         end
         changed[u] = 1'b0;
       end
     end
     for (int m = 0; m < 3; m++) begin
-      if (operand_flag[m]) tally(last_fold, last_offset, C_OPERAND + m);
-      if (product_flag[m]) tally(last_fold, last_offset, C_PRODUCT + m);
+      if (operand_flag[m]) tally(last_fold, last_offset, ROW_OPERAND + m);
+      if (product_flag[m]) tally(last_fold, last_offset, ROW_PRODUCT + m);
     end
     operand_flag = '0;
     product_flag = '0;
     for (int g = 0; g < GROUPS; g++) begin
-      if (group_flag[g]) tally(last_fold, last_offset, C_GROUP + g, group_bits[g]);
+      if (group_flag[g]) tally(last_fold, last_offset, ROW_GROUP + g, group_bits[g]);
     end
     group_flag = '0;
 
@@ -420,34 +420,34 @@ module activity_monitor;
       offset++;
     end
 
-    tally(fold, offset, C_CYCLE);
+    tally(fold, offset, ROW_CYCLE);
     for (int g = 0; g < GATES; g++) begin
-      if (gate_enable[g]) tally(fold, offset, C_GATE + g);
+      if (gate_enable[g]) tally(fold, offset, ROW_GATE + g);
     end
     for (int r = 0; r < MACROS; r++) begin
       if (ram_enable[r]) begin
-        tally(fold, offset, C_ACCESS + r);
-        tally(fold, offset, ram_write[r] ? C_WRITE + r : C_READ + r);
+        tally(fold, offset, ROW_ACCESS + r);
+        tally(fold, offset, ram_write[r] ? ROW_WRITE + r : ROW_READ + r);
       end else begin
         if (ram_address[r] != address_previous[r]) begin
-          tally(fold, offset, C_IDLE_ADDRESS + r, $countones(ram_address[r] ^ address_previous[r]));
+          tally(fold, offset, ROW_IDLE_ADDRESS + r, $countones(ram_address[r] ^ address_previous[r]));
         end
         if (ram_data[r] != data_previous[r]) begin
-          tally(fold, offset, C_IDLE_DATA + r, $countones(ram_data[r] ^ data_previous[r]));
+          tally(fold, offset, ROW_IDLE_DATA + r, $countones(ram_data[r] ^ data_previous[r]));
         end
       end
     end
     for (int b = 0; b < 2; b++) begin
-      if (ram_enable[8+b]) tally(fold, offset, corr_busy ? C_CORR_ACCESS + b : C_DETECT_ACCESS + b);
+      if (ram_enable[8+b]) tally(fold, offset, corr_busy ? ROW_CORR_ACCESS + b : ROW_DETECT_ACCESS + b);
     end
     for (int m = 0; m < 3; m++) begin
-      if (result_used[m]) tally(fold, offset, C_USED + m);
-      if (busy[m]) tally(fold, offset, C_BUSY + m);
+      if (result_used[m]) tally(fold, offset, ROW_USED + m);
+      if (busy[m]) tally(fold, offset, ROW_BUSY + m);
     end
     for (int d = 0; d < 2; d++) begin
-      if (done[d]) tally(fold, offset, C_DONE + d);
+      if (done[d]) tally(fold, offset, ROW_DONE + d);
     end
-    if (`DUT.res_valid & `DUT.res_ready) tally(fold, offset, C_RESULT);
+    if (`DUT.res_valid & `DUT.res_ready) tally(fold, offset, ROW_RESULT);
 
     address_previous = ram_address;
     data_previous = ram_data;
@@ -461,12 +461,12 @@ module activity_monitor;
   int adc_fold = -1;
 
   always @(posedge adc_clock) begin
-    if (changed[INGEST_ADC_UNIT]) tally(adc_fold, adc_offset, C_UNIT + INGEST_ADC_UNIT);
+    if (changed[INGEST_ADC_UNIT]) tally(adc_fold, adc_offset, ROW_UNIT + INGEST_ADC_UNIT);
     changed[INGEST_ADC_UNIT] = 1'b0;
     adc_offset = (fold != adc_last) ? 0 : adc_offset + 1;
     adc_fold = fold;
     adc_last = fold;
-    tally(fold, adc_offset, C_CYCLE + 1);
+    tally(fold, adc_offset, ROW_CYCLE + 1);
   end
 
   int bus_offset = 0;
@@ -474,17 +474,17 @@ module activity_monitor;
   int bus_fold = -1;
 
   always @(posedge bus_clock) begin
-    if (changed[REGS_BUS_UNIT]) tally(bus_fold, bus_offset, C_UNIT + REGS_BUS_UNIT);
+    if (changed[REGS_BUS_UNIT]) tally(bus_fold, bus_offset, ROW_UNIT + REGS_BUS_UNIT);
     changed[REGS_BUS_UNIT] = 1'b0;
     bus_offset = (fold != bus_last) ? 0 : bus_offset + 1;
     bus_fold = fold;
     bus_last = fold;
-    tally(fold, bus_offset, C_CYCLE + 2);
+    tally(fold, bus_offset, ROW_CYCLE + 2);
   end
 
   // report
   string unit_name [UNITS] = '{
-    "fold 0", "fold 1", "fold 2", "fold 3", "fold control",
+    "fold accumulator 0", "fold accumulator 1", "fold accumulator 2", "fold accumulator 3", "fold control",
     "correlator 0", "correlator 1", "correlator 2", "correlator 3", "sequencer",
     "estimator", "detector", "trim", "ingest, clk_adc side", "ingest, core side",
     "registers, hclk side", "registers, core side"};
@@ -547,31 +547,31 @@ module activity_monitor;
              fold_starts, steady_first, steady_last);
     for (int f = 0; f <= fold && f < FOLDS; f++) begin
       $display("ACTIVITY fold %0d length: %0d clk_core, %0d clk_adc, %0d hclk cycles", f,
-               count[f][C_CYCLE], count[f][C_CYCLE + 1], count[f][C_CYCLE + 2]);
+               count[f][ROW_CYCLE], count[f][ROW_CYCLE + 1], count[f][ROW_CYCLE + 2]);
     end
 
     $display("\nCycles in which a register of the unit loads a new value");
     $display("%s", header);
-    $display("%-32s %s", "clk_core cycles", row(C_CYCLE));
+    $display("%-32s %s", "clk_core cycles", row(ROW_CYCLE));
     for (int u = 0; u < UNITS; u++) begin
-      if (u == INGEST_ADC_UNIT) $display("%-32s %s", "clk_adc cycles", row(C_CYCLE + 1));
-      if (u == REGS_BUS_UNIT) $display("%-32s %s", "hclk cycles", row(C_CYCLE + 2));
-      $display("%-32s %s", unit_name[u], row(C_UNIT + u));
+      if (u == INGEST_ADC_UNIT) $display("%-32s %s", "clk_adc cycles", row(ROW_CYCLE + 1));
+      if (u == REGS_BUS_UNIT) $display("%-32s %s", "hclk cycles", row(ROW_CYCLE + 2));
+      $display("%-32s %s", unit_name[u], row(ROW_UNIT + u));
     end
 
     $display("\nCycles in which a wide register changes (bits: mean bit toggles per fold)");
     $display("%s", header);
-    for (int g = 0; g < GROUPS; g++) $display("%-32s %s", group_name[g], row(C_GROUP + g));
+    for (int g = 0; g < GROUPS; g++) $display("%-32s %s", group_name[g], row(ROW_GROUP + g));
 
     $display("\nBusy, done and result cycles");
     $display("%s", header);
-    for (int b = 0; b < 3; b++) $display("%-32s %s", busy_name[b], row(C_BUSY + b));
-    for (int d = 0; d < 2; d++) $display("%-32s %s", done_name[d], row(C_DONE + d));
-    $display("%-32s %s", "res_valid and res_ready", row(C_RESULT));
+    for (int b = 0; b < 3; b++) $display("%-32s %s", busy_name[b], row(ROW_BUSY + b));
+    for (int d = 0; d < 2; d++) $display("%-32s %s", done_name[d], row(ROW_DONE + d));
+    $display("%-32s %s", "res_valid and res_ready", row(ROW_RESULT));
 
     $display("\nCycles with the clock gate enable high");
     $display("%s", header);
-    for (int g = 0; g < GATES; g++) $display("%-32s %s", gate_name[g], row(C_GATE + g));
+    for (int g = 0; g < GATES; g++) $display("%-32s %s", gate_name[g], row(ROW_GATE + g));
 
     $display("\nMacro accesses by bank role (bits: mean bit toggles per fold)");
     $display("%s", header);
@@ -580,29 +580,29 @@ module activity_monitor;
         string tag;
 
         tag = role ? "collecting" : "correlated";
-        $display("%-32s %s", {macro_name[r], " ", tag, " enable"}, row(C_ACCESS + r, role, r));
-        $display("%-32s %s", {macro_name[r], " ", tag, " read"}, row(C_READ + r, role, r));
-        $display("%-32s %s", {macro_name[r], " ", tag, " write"}, row(C_WRITE + r, role, r));
-        $display("%-32s %s", {macro_name[r], " ", tag, " idle address"}, row(C_IDLE_ADDRESS + r, role, r));
-        $display("%-32s %s", {macro_name[r], " ", tag, " idle data"}, row(C_IDLE_DATA + r, role, r));
+        $display("%-32s %s", {macro_name[r], " ", tag, " enable"}, row(ROW_ACCESS + r, role, r));
+        $display("%-32s %s", {macro_name[r], " ", tag, " read"}, row(ROW_READ + r, role, r));
+        $display("%-32s %s", {macro_name[r], " ", tag, " write"}, row(ROW_WRITE + r, role, r));
+        $display("%-32s %s", {macro_name[r], " ", tag, " idle address"}, row(ROW_IDLE_ADDRESS + r, role, r));
+        $display("%-32s %s", {macro_name[r], " ", tag, " idle data"}, row(ROW_IDLE_DATA + r, role, r));
       end
     end
     for (int r = 8; r < MACROS; r++) begin
-      $display("%-32s %s", {macro_name[r], " enable"}, row(C_ACCESS + r));
-      $display("%-32s %s", {macro_name[r], " correlator"}, row(C_CORR_ACCESS + r - 8));
-      $display("%-32s %s", {macro_name[r], " detector"}, row(C_DETECT_ACCESS + r - 8));
-      $display("%-32s %s", {macro_name[r], " read"}, row(C_READ + r));
-      $display("%-32s %s", {macro_name[r], " write"}, row(C_WRITE + r));
-      $display("%-32s %s", {macro_name[r], " idle address"}, row(C_IDLE_ADDRESS + r));
-      $display("%-32s %s", {macro_name[r], " idle data"}, row(C_IDLE_DATA + r));
+      $display("%-32s %s", {macro_name[r], " enable"}, row(ROW_ACCESS + r));
+      $display("%-32s %s", {macro_name[r], " correlator"}, row(ROW_CORR_ACCESS + r - 8));
+      $display("%-32s %s", {macro_name[r], " detector"}, row(ROW_DETECT_ACCESS + r - 8));
+      $display("%-32s %s", {macro_name[r], " read"}, row(ROW_READ + r));
+      $display("%-32s %s", {macro_name[r], " write"}, row(ROW_WRITE + r));
+      $display("%-32s %s", {macro_name[r], " idle address"}, row(ROW_IDLE_ADDRESS + r));
+      $display("%-32s %s", {macro_name[r], " idle data"}, row(ROW_IDLE_DATA + r));
     end
 
     $display("\nMultipliers: operand and product register changes against results used");
     $display("%s", header);
     for (int m = 0; m < 3; m++) begin
-      $display("%-32s %s", {multiplier_name[m], " operands"}, row(C_OPERAND + m));
-      $display("%-32s %s", {multiplier_name[m], " products"}, row(C_PRODUCT + m));
-      $display("%-32s %s", {multiplier_name[m], " used"}, row(C_USED + m));
+      $display("%-32s %s", {multiplier_name[m], " operands"}, row(ROW_OPERAND + m));
+      $display("%-32s %s", {multiplier_name[m], " products"}, row(ROW_PRODUCT + m));
+      $display("%-32s %s", {multiplier_name[m], " used"}, row(ROW_USED + m));
     end
   end
 
