@@ -75,6 +75,7 @@ module activity_state #(
 
   initial begin
     unit = activity_pkg::unit_of($sformatf("%m"), SIDE);
+    if ($test$plusargs("activity_paths")) $display("ACTIVITY watch %m unit %0d", unit);
   end
 
   always @(negedge clk) begin
@@ -101,6 +102,7 @@ module activity_ring #(
 
   initial begin
     unit = activity_pkg::unit_of($sformatf("%m"), "core");
+    if ($test$plusargs("activity_paths")) $display("ACTIVITY watch %m unit %0d", unit);
   end
 
   always @(negedge clk) begin
