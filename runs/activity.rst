@@ -7,6 +7,8 @@ A fold runs from one ``fold_done`` pulse of ``u_fold_ctrl`` (the estimator's ``f
 A unit counts as active in a cycle when any of its registers takes a new value at the clock edge that ends it, found by comparing every register of its always_ff blocks at the falling edge.
 The workload gives six fold starts, and we quote folds 1 to 4 (16,282 or 16,283 core cycles each), because fold 0 follows reset and fold 5 has no next fold.
 The four folds differ by a few cycles at most, so the mean is given alone where min and max agree within 0.5%.
+With ``+activity_paths`` the monitor lists every register watcher with its unit, which we checked once.
+The 12 columns of each correlator belong to it, and the eight reset and scan-enable synchronizers belong to no unit.
 The full tables are in ``runs/activity.txt``.
 
 The kit's RAM models drive an unknown word after a cycle without enable, and Verilator turns it into new random data on every such cycle.
