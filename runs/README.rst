@@ -76,6 +76,8 @@ Whole sign-off runs, section Release 1.5               29 to 31
 A build that every clone repeats                       29b
 Spare cells and the kept outline                       29
 Result-full ECO runs                                   33 to 35
+Power and area of release 1.6                          35 (its reports, read again)
+Unit activity over a fold                              none (RTL simulation of the workload)
 =====================================================  ===============================
 
 Area is that of the standard cells without taps, except in run 1, where it is the synthesis report's area with the macros.

@@ -184,6 +184,66 @@ utilization           55.87%             56.00%
 
 The utilization counts standard cells, taps and macros over the core, which gives sign-off's 55.866% for release 1.6, and the standard-cell area equals sign-off's ``cell_area_um2``.
 
+Measures
+--------
+
+The table lists what we can change, with the saving we expect from the figures above and from the activity of each unit over a fold (run record "Unit activity over a fold").
+Power savings are Liberty power at TT on the workload, and the stated 58 mW of the macros stays.
+The release needs 11.6 mW and about 1,190 um2 of standard cells, a little more once the outline is rounded to rows and sites.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 10 10 12
+
+   * - measure
+     - basis
+     - power (mW)
+     - area (um2)
+     - taken
+   * - a stopped clock for each SRAM, enabled one cycle ahead
+     - 2.69 mW of clock energy per macro, with fold banks accessed in 52.5% of cycles, channel-response RAMs in 26.9%
+     - about 14
+     - about +4
+     - yes
+   * - clock gates in place of hold muxes on clk_core register groups (fold control, sequencer, estimator, detector)
+     - 667 hold muxes in fold control, whose active set loads once a fold, and 255, 221 and 160 in the correlator, estimator and detector
+     - about 1
+     - about 120
+     - yes
+   * - hold repair with a delay cell (HB4xp67) in place of BUFx2
+     - 5,535 hold buffers (403.5 um2), mostly in front of the SRAMs' write data pins
+     - small
+     - about 200
+     - yes
+   * - area-oriented mapping
+     - the synthesis of release 1.6's RTL with the platform's area script is 403.6 um2 smaller
+     - small
+     - about 400
+     - if the period holds
+   * - finer windows inside existing gates (estimator data, sequencer merge register, correlator outside its gates)
+     - the estimator's registers change in 6,254 of 12,914 clocked cycles, the 512-bit merge register follows the detector's reads, the correlator idles 4,016 cycles
+     - about 1
+     - none
+     - where measured
+   * - clock gates on the ADC FIFO (clk_adc) and the register file (hclk)
+     - 674 and 448 hold muxes, but the clk_adc and hclk trees clone no gates yet
+     - about 0.8
+     - about 120
+     - not yet
+   * - operand isolation of the estimator and detector multipliers
+     - operands change in 5,201 cycles for 5,140 used results, and in 1,084 for 1,080
+     - none
+     - none
+     - no
+   * - quiet SRAM address and write data
+     - 0.013 pJ per data-pin toggle, 0.07 mW in all
+     - under 0.1
+     - none
+     - only where free
+
+The stopped SRAM clocks alone about cover the power goal.
+The area goal needs every area measure in the table, because the hold muxes on clk_core are only about 120 um2 and the flops (5,524 um2) stay as they are.
+
 What was not checked
 --------------------
 
