@@ -25,6 +25,7 @@ module acq_corr_seq #(
   output logic              pass_end,
   output logic [4:0]        drain_column,
   input  logic [3:0][31:0]  drain_data,
+  output logic              chresp_enable_next,
   output logic [1:0]        chresp_enable,
   output logic [1:0]        chresp_write,
   output logic [1:0][7:0]   chresp_address,
@@ -223,6 +224,7 @@ module acq_corr_seq #(
     end
   end
 
+  assign chresp_enable_next = draining && drain_step != 3'd4;
   assign chresp_enable = {2{port_enable}};
   assign chresp_write = {2{port_write}};
   assign chresp_address = {2{port_address}};

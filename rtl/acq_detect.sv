@@ -13,6 +13,7 @@ module acq_detect
   input  weight_t [3:0]     weight,
   input  logic [1:0]        strongest,
   output logic              busy,
+  output logic              chresp_enable_next,
   output logic              chresp_enable,
   output logic [7:0]        chresp_address,
   input  logic [1:0][255:0] chresp_read_data,
@@ -180,6 +181,8 @@ module acq_detect
       end
     end
   end
+
+  assign chresp_enable_next = start || setup || chresp_enable && !(read_b && read_left == 9'd1);
 
   always_ff @(posedge clk) begin
     if (reset) begin

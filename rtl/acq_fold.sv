@@ -6,17 +6,21 @@
 module acq_fold (
   input  logic         clk,
   input  logic         reset,
+  input  logic         test_enable,
+  input  logic         update_read_next,
   input  logic         update_valid,
   input  logic         update_first,
   input  logic [7:0]   update_address,
   input  logic [47:0]  update_samples,
   input  logic         fold_bank,
+  input  logic         correlator_busy,
   input  logic         read_enable,
   input  logic [7:0]   read_address,
   output logic [127:0] read_data
 );
 
   logic [1:0][127:0] bank_read_data;
+  logic [1:0]        bank_clock_enable;
   logic [1:0]        bank_enable;
   logic [1:0]        bank_write;
   logic [1:0][7:0]   bank_address;
@@ -33,6 +37,7 @@ module acq_fold (
   logic [127:0]      add_sums;
 
   logic              write_valid;
+  logic              write_clock;
   logic              write_bank;
   logic [7:0]        write_address;
   logic [127:0]      write_data;
@@ -121,7 +126,17 @@ module acq_fold (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The write-back registers load only for an update, which keeps the
+  // write data pins of both banks still between updates. The gate also
+  // matches the macro clock's own gate at the far end of the read and add.
+  acq_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (add_valid),
+    .test_enable (test_enable),
+    .gated_clock (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
     write_bank <= add_bank;
     write_address <= add_address;
     write_data <= add_sums;
@@ -138,18 +153,34 @@ module acq_fold (
     assign bank_enable[b] = collect_read[b] | collect_write | correlator_read[b];
     assign bank_write[b] = collect_write;
 
+    // An idle collecting bank keeps the update address, which changes once
+    // an update, rather than follow the correlator's read address.
     always_comb begin
       if (collect_write) begin
         bank_address[b] = write_address;
-      end else if (collect_read[b]) begin
+      end else if (fold_bank == b) begin
         bank_address[b] = update_address;
       end else begin
         bank_address[b] = read_address;
       end
     end
 
+    // Each term is the cycle ahead of an access. The bank never swaps in the
+    // cycle that completes a pair, and never while the correlator is busy, so
+    // the current bank is the next cycle's bank for both reads. correlator_busy
+    // covers every cycle of read_enable and a few after it.
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        bank_clock_enable[b] <= 1'b1;
+      end else begin
+        bank_clock_enable[b] <= (update_read_next & (fold_bank == b)) | (add_valid & (add_bank == b)) | (correlator_busy & (fold_bank != b));
+      end
+    end
+
     acq_fold_ram u_ram (
       .clk          (clk),
+      .clock_enable (bank_clock_enable[b]),
+      .test_enable  (test_enable),
       .enable       (bank_enable[b]),
       .write_enable (bank_write[b]),
       .address      (bank_address[b]),
@@ -170,6 +201,11 @@ module acq_fold (
     always_ff @(posedge clk) begin
       read_data[16*s +: 16] <= (bank_read_data[0][16*s +: 16] & {16{read_select[0][s]}}) | (bank_read_data[1][16*s +: 16] & {16{read_select[1][s]}});
     end
+  end
+
+  // every access finds its bank clocked
+  for (genvar b = 0; b < 2; b++) begin : g_clock_check
+    assert property (@(posedge clk) disable iff (reset) !bank_enable[b] || bank_clock_enable[b]);
   end
 
 endmodule

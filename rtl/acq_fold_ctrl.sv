@@ -22,6 +22,7 @@ module acq_fold_ctrl
   output trim_t [3:0]      trim,
   output acq_config_t      config_process,
   output logic             enabled,
+  output logic             update_read_next,
   output logic             update_valid,
   output logic             update_first,
   output logic [7:0]       update_address,
@@ -138,6 +139,8 @@ module acq_fold_ctrl
   end
 
   // fold updates
+  assign update_read_next = pair_complete & (symbol_count != '0);
+
   always_ff @(posedge clk) begin
     if (stream_reset) begin
       update_valid <= 1'b0;

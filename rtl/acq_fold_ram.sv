@@ -1,5 +1,7 @@
 module acq_fold_ram (
   input  logic         clk,
+  input  logic         clock_enable,
+  input  logic         test_enable,
   input  logic         enable,
   input  logic         write_enable,
   input  logic [7:0]   address,
@@ -7,8 +9,20 @@ module acq_fold_ram (
   output logic [127:0] read_data
 );
 
+  // The macro draws its clock energy on every edge whatever ce_in is, so its
+  // clock is stopped in cycles that clock_enable leaves out. clock_enable must
+  // be high in every cycle in which enable is.
+  logic macro_clock;
+
+  acq_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (test_enable),
+    .gated_clock (macro_clock)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clock),
     .ce_in   (enable),
     .we_in   (write_enable),
     .addr_in (address),

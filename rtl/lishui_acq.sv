@@ -163,6 +163,7 @@ module lishui_acq
   logic             config_take;
   acq_config_t      config_process;
   logic             acq_enabled;
+  logic             update_read_next;
   logic             update_valid;
   logic             update_first;
   logic [7:0]       update_address;
@@ -188,6 +189,7 @@ module lishui_acq
     .trim           (trim),
     .config_process (config_process),
     .enabled        (acq_enabled),
+    .update_read_next (update_read_next),
     .update_valid   (update_valid),
     .update_first   (update_first),
     .update_address (update_address),
@@ -199,6 +201,7 @@ module lishui_acq
   );
 
   // fold accumulators, one per antenna
+  logic              corr_busy;
   logic              fold_read_enable;
   logic [7:0]        fold_read_address;
   logic [3:0][127:0] fold_read_data;
@@ -207,11 +210,14 @@ module lishui_acq
     acq_fold u_fold (
       .clk            (core_clock),
       .reset          (core_stream_reset),
+      .test_enable    (scan_en),
+      .update_read_next (update_read_next),
       .update_valid   (update_valid),
       .update_first   (update_first),
       .update_address (update_address),
       .update_samples (update_samples[antenna]),
       .fold_bank      (fold_bank),
+      .correlator_busy (corr_busy),
       .read_enable    (fold_read_enable),
       .read_address   (fold_read_address),
       .read_data      (fold_read_data[antenna])
@@ -219,7 +225,6 @@ module lishui_acq
   end
 
   // correlator
-  logic                   corr_busy;
   logic                   corr_done;
   logic                   corr_clock_enable;
   logic [1:0]             sample_slot;
@@ -229,6 +234,7 @@ module lishui_acq
   logic                   pass_end;
   logic [4:0]             drain_column;
   logic [3:0][31:0]       drain_data;
+  logic                   corr_chresp_enable_next;
   logic [1:0]             corr_chresp_enable;
   logic [1:0]             corr_chresp_write;
   logic [1:0][7:0]        corr_chresp_address;
@@ -255,6 +261,7 @@ module lishui_acq
     .pass_end           (pass_end),
     .drain_column       (drain_column),
     .drain_data         (drain_data),
+    .chresp_enable_next (corr_chresp_enable_next),
     .chresp_enable      (corr_chresp_enable),
     .chresp_write       (corr_chresp_write),
     .chresp_address     (corr_chresp_address),
@@ -306,6 +313,7 @@ module lishui_acq
 
   // combiner and detector
   logic        detect_busy;
+  logic        detect_chresp_enable_next;
   logic        detect_chresp_enable;
   logic [7:0]  detect_chresp_address;
   result_t     last_result;
@@ -323,6 +331,7 @@ module lishui_acq
     .weight         (weight),
     .strongest      (strongest),
     .busy           (detect_busy),
+    .chresp_enable_next (detect_chresp_enable_next),
     .chresp_enable  (detect_chresp_enable),
     .chresp_address (detect_chresp_address),
     .chresp_read_data (chresp_read_data),
@@ -340,14 +349,33 @@ module lishui_acq
 
   // channel-response memories: the correlator writes them, the detector reads them after it
   for (genvar bank = 0; bank < 2; bank++) begin : g_chresp
+    logic clock_enable;
+    logic enable;
+
+    // Either port's next enable opens the clock, whichever of them the mux
+    // then passes. The clock stays open through a reset.
+    always_ff @(posedge core_clock) begin
+      if (core_reset) begin
+        clock_enable <= 1'b1;
+      end else begin
+        clock_enable <= corr_chresp_enable_next | detect_chresp_enable_next;
+      end
+    end
+
+    assign enable = corr_busy ? corr_chresp_enable[bank] : detect_chresp_enable;
+
     acq_chresp_ram u_chresp_ram (
       .clk          (core_clock),
-      .enable       (corr_busy ? corr_chresp_enable[bank] : detect_chresp_enable),
+      .clock_enable (clock_enable),
+      .test_enable  (scan_en),
+      .enable       (enable),
       .write_enable (corr_busy & corr_chresp_write[bank]),
       .address      (corr_busy ? corr_chresp_address[bank] : detect_chresp_address),
       .write_data   (corr_chresp_write_data[bank]),
       .read_data    (chresp_read_data[bank])
     );
+
+    assert property (@(posedge core_clock) disable iff (core_reset) !enable || clock_enable);
   end
 
   // registers and status
