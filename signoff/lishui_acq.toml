@@ -6,3 +6,12 @@ patience = 4
 synth = "build/lishui_acq/synth.v"
 odb = "build/lishui_acq/final.odb"
 gds = "build/lishui_acq/final.gds"
+
+# power and area targets of release 1.7
+[[goal]]
+figure = "power_mw"
+max = 104.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 55000
