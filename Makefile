@@ -300,10 +300,10 @@ check-sdc: $(BUILD)/synth.v $(SETUP)
 	  grep -A3 'constraints read\|^Warning' $(BUILD)/check_sdc_$$mode.log; \
 	done
 
-OUTLINE_TABLE := tests/cases/outline_release_1_3.tsv
+OUTLINE_TABLE := tests/cases/outline_release_1_7.tsv
 
 check-floorplan: $(BUILD)/5_place.odb $(OUTLINE_TABLE)
-	DATABASE=$(BUILD)/5_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+	DATABASE=$(BUILD)/5_place.odb OUTLINE_TABLE=$(OUTLINE_TABLE) $(OPENROAD) scripts/check_floorplan.tcl
 
 # floorplan check on spares of cluster 38 reconnected in memory, and its rejected tables
 USED_SPARES_DATABASE ?= $(BUILD)/5_place.odb
@@ -313,11 +313,11 @@ check-used-spares: $(USED_SPARES_DATABASE)
 	DATABASE=$< $(OPENROAD) tests/used_spares/run.tcl
 
 # kept outline and pins
-# The table is written once from release 1.3's routed database, named on the command line:
+# The table is written once from release 1.7's routed database, named on the command line:
 # make outline-table RELEASE_DATABASE=FILE
 outline-table:
 	test -f "$(RELEASE_DATABASE)"
-	DATABASE=$(RELEASE_DATABASE) RELEASE=1.3 TABLE=$(OUTLINE_TABLE) $(OPENROAD) scripts/outline_table.tcl
+	DATABASE=$(RELEASE_DATABASE) RELEASE=1.7 TABLE=$(OUTLINE_TABLE) $(OPENROAD) scripts/outline_table.tcl
 
 # fault case of the outline check: a floorplan one 0.432 um column wider must fail on its outline and its pins
 WIDER := $(BUILD)/wider_core
@@ -325,7 +325,8 @@ WIDER := $(BUILD)/wider_core
 outline-fault: $(BUILD)/synth.v $(SETUP) flow/floorplan.tcl scripts/check_floorplan.tcl $(OUTLINE_TABLE)
 	@mkdir -p $(WIDER)
 	EXTRA_COLUMNS=1 FLOORPLAN_OUTPUT=$(WIDER)/2_floorplan.odb $(OPENROAD) flow/floorplan.tcl > $(WIDER)/2_floorplan.log 2>&1
-	! DATABASE=$(WIDER)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl > $(WIDER)/check.log 2>&1
+	! DATABASE=$(WIDER)/2_floorplan.odb OUTLINE_TABLE=$(OUTLINE_TABLE) $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(WIDER)/check.log 2>&1
 	grep -E '^FAIL (outline|pins|pin_order) ' $(WIDER)/check.log
 	grep -q '^FAIL outline ' $(WIDER)/check.log
 	grep -q '^FAIL pins ' $(WIDER)/check.log

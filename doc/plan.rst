@@ -401,9 +401,24 @@ With the pipeline stages of run 19, setup met at placement and scan and repair a
 The floorplan stage therefore multiplied the synthesized cell area by 1.10 and sized the core for 56%.
 That gave the core of release 1.3, from (2.160, 2.160) to (299.376, 187.920) um, or 297.216 x 185.760 um (55,211 um2), and a die of 301.536 x 190.080 um (57,316 um2), inside the specification's die area of 58,000 um2.
 
-From release 1.5 on, the floorplan script sets these figures as they are and reports the utilization that follows from the content, so that chip integration and the pins of the LEF abstract stand.
-Sized from its content, the core of release 1.5 would have grown by one 0.432 um column for the antenna enable mask alone, and the east and north pins would have moved.
-The floorplan check compares the die, the core and every signal pin (layer, shape and order along its edge) with a table written from release 1.3's routed database by ``scripts/outline_table.tcl``.
+Releases 1.5 and 1.6 kept that die and core as fixed figures, so that chip integration and the pins of the LEF abstract stood through their changes.
+Release 1.5 routed at 55.87% in it.
+
+Release 1.7 recovers area, so the floorplan stage sizes the outline from the content again, with a growth factor measured on release 1.5.
+Its synthesized cells, counted at the size of their scan flops, were 12,594 um2, and sign-off measured 13,771 um2 of routed cells, spares included, so scan, repair, the clock trees, the hold buffers and the spares add 9.35%.
+Its taps took 251 um2, or 0.65% of the core outside the macros.
+With these two figures the stage predicts 55.87% for release 1.5, which is what sign-off measured on its final database.
+The core is sized for 56% of the predicted content at 1.6:1.
+Its height is rounded to a multiple of 2.16 um (eight rows) and is never below 172.8 um, and its width is rounded up to a multiple of 0.432 um, so that rows, sites and the M4 and M5 tracks of the macro pins line up.
+The stage prints the content, the core, the die and the expected utilization on every run.
+
+A die of at most 55,000 um2 then needs at most 11,497 um2 of synthesized cells, 8.7% less than release 1.5.
+That content gives a core of 291.600 x 181.440 um and a die of 295.920 x 185.760 um (54,970 um2).
+On the RTL of release 1.6, with 12,600 um2 of synthesized cells, the stage gives a core of 296.784 x 185.760 um and a die of 57,234 um2, one column narrower than release 1.5.
+
+The pins keep their edges and their order along each edge, and their positions follow the outline.
+Each interface is a pin group with a fixed order in a region of its edge, and a group keeps its list order with the lowest coordinate first, so the order does not depend on the outline.
+The floorplan check compares the die, the core and every signal pin (layer, shape and order along its edge) with the table of release 1.7, which ``make outline-table RELEASE_DATABASE=FILE`` writes from its routed database by ``scripts/outline_table.tcl``.
 ``make outline-fault`` floorplans a core one column wider into a scratch folder, and CI requires the check to reject it on its outline and pins.
 A placed database lacks the tree and hold buffers, about 3% of the content, so the check accepts it from 53%, and a routed one from 55.7% to 56.3%.
 A core 173 um high holds two 84 um macros stacked, but never a macro row beside a pin channel, so the macros stand in five north-south columns of two, and each pin edge faces a logic band.
@@ -469,6 +484,7 @@ Release 1.4 routed at 55.81% of the 55,211 um2 core.
 The limit of 56.3% leaves 0.49 points, or 270 um2, which is about 2% of the standard-cell area.
 The antenna enable mask takes about 30 um2 in RTL form, so at most 240 um2 is left for the spares.
 We give them 104.0 um2 (0.19 points) and keep the rest as margin for the repair and hold buffers, whose area changes from one build to the next.
+Release 1.5's routed cells include the spares, so the growth factor of release 1.7's outline covers them and they need no room of their own.
 
 Mix
 ~~~

@@ -77,32 +77,37 @@ foreach inst [$block getInsts] {
   }
 }
 
-# expected utilization
-# Scan and repair added 3.0% to the synthesized cell area at placement in run 19, and the clock trees, hold
-# buffers and routing repair 7.1% in run 17, so 10% is added for the figure that routing should end with. Taps
-# take about 0.5% of the area outside the macros.
-set growth 1.10
-set tap_share 0.005
-set placed_area [expr {$cell_area * $growth}]
+# growth and taps
+# Release 1.5 synthesized 12,594 um2 of cells, counted as above, and routed 13,771 um2 with its spares, repair,
+# clock-tree and hold buffers, so routing adds 9.35%. Its 251 um2 of taps took 0.65% of the core outside the
+# macros. With these two figures its content gives 55.87%, which is what sign-off measured on its final database.
+set growth 1.0935
+set tap_share 0.0065
+set routed_area [expr {$cell_area * $growth}]
 
 # outline
-# Die and core are release 1.3's, so that chip integration and the pins of the LEF abstract stand. The
-# utilization follows from the content and is reported, and the floorplan check holds the outline and the pins.
-# EXTRA_COLUMNS widens the core by that many 0.432 um columns, for the check's fault case only.
+# The core is sized for 56% of the routed content at about 1.6:1. It is never lower than 172.8 um, the first
+# height on the grid that holds two stacked macros with a blocked gap between them. Heights are whole multiples of 2.16 um and widths of 0.432 um,
+# so that rows, sites and the M4 and M5 tracks of the macro pins line up. EXTRA_COLUMNS widens the core by that
+# many columns, for the floorplan check's fault case only.
+set utilization 0.56
+set aspect 1.6
 set margin 2.16
-set core_width 297.216
-set core_height 185.760
+set core_area [expr {($routed_area + $macro_area * (1 - $tap_share)) / ($utilization - $tap_share)}]
+set core_height [expr {max(round(sqrt($core_area / $aspect) / 2.16), ceil(172.0 / 2.16)) * 2.16}]
+set core_width [expr {ceil($core_area / $core_height / 0.432) * 0.432}]
 if {[info exists ::env(EXTRA_COLUMNS)]} {
   set core_width [expr {$core_width + 0.432 * $::env(EXTRA_COLUMNS)}]
 }
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-set expected_utilization [expr {($placed_area + $macro_area + $tap_share * ($core_width * $core_height - $macro_area)) \
+set expected_utilization [expr {($routed_area + $macro_area + $tap_share * ($core_width * $core_height - $macro_area)) \
   / ($core_width * $core_height)}]
-puts [format "content: cells %.0f um2 synthesized, %.0f um2 expected placed, macros %.0f um2" \
-  $cell_area $placed_area $macro_area]
-puts [format "core %.3f x %.3f um, die %.3f x %.3f um, expected utilization %.2f%%" \
-  $core_width $core_height $die_width $die_height [expr {100 * $expected_utilization}]]
+puts [format "content: cells %.0f um2 synthesized, %.0f um2 expected routed, macros %.0f um2, core needed %.0f um2" \
+  $cell_area $routed_area $macro_area $core_area]
+puts [format "core %.3f x %.3f um (%.2f:1), die %.3f x %.3f um (%.0f um2), expected utilization %.2f%%" \
+  $core_width $core_height [expr {$core_width / $core_height}] $die_width $die_height \
+  [expr {$die_width * $die_height}] [expr {100 * $expected_utilization}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -292,7 +297,9 @@ foreach band $bands {
 
 # pins by interface
 # ADC on the west edge, result on the east edge. The AHB pins take the west half of the north edge, and the
-# core clock, its reset, clk_scan and the test ports stand together at its middle.
+# core clock, its reset, clk_scan and the test ports stand together at its middle. An ordered group keeps its
+# list order along its edge, lowest coordinate first, and the two north regions don't overlap, so the order on
+# every edge stays the same on any outline.
 proc port_names {args} {
   set names {}
   foreach pattern $args {

@@ -59,9 +59,9 @@ verdict utilization [expr {$utilization >= $lowest && $utilization <= 56.3}] \
   [format "%.2f%% of %.0f um2, accepted from %.1f%% to 56.3%%" $utilization [box_area $core] $lowest]
 
 # outline and pins
-# Die, core and every signal pin's shape must equal release 1.3's, as tests/cases holds them, so that chip
-# integration and the LEF abstract's pins stand.
-set table_file [expr {[info exists ::env(OUTLINE_TABLE)] ? $::env(OUTLINE_TABLE) : "tests/cases/outline_release_1_3.tsv"}]
+# Die, core and every signal pin's shape must equal the release's table in tests/cases, so that chip integration
+# and the LEF abstract's pins stand.
+set table_file [expr {[info exists ::env(OUTLINE_TABLE)] ? $::env(OUTLINE_TABLE) : "tests/cases/outline_release_1_7.tsv"}]
 set kept_pins [dict create]
 set kept_boxes [dict create]
 set table [open $table_file]
