@@ -307,7 +307,10 @@ Each controller sits beside its own clock pin, with its port buffer.
 For ``clk_core`` that is the middle of the north edge, 98 um from the core's centre.
 A root buffer beside the controller drives a trunk node at the centre, and the trunk then splits four ways twice (4 and about 18 nodes) to reach about 70 drive points.
 A drive point feeds about ten leaf drivers, and a leaf driver clocks up to 32 registers within 40 um (half perimeter).
-The leaf driver of free registers is a BUFx6f, and each SRAM clock pin (25 fF) has a BUFx6f of its own.
+The leaf driver of free registers is a BUFx6f, and each SRAM clock pin (25 fF) has a leaf driver of its own.
+From release 1.7 every SRAM has its own clock gate on the controller's output net, and the tree makes that gate an ICGx5 beside the macro's clock pin, clear of its 2.16 um halo on the pin side, in place of the BUFx6f.
+The pin is at the macro's north-west corner (north-east when mirrored), so for a bank B macro the gate stands beside the blocked gap between the banks, never in it.
+A gated macro is then exactly as many stages from the pin as a free register, but the gate is slower than the buffer, by about 8 ps at SS with the macro's 25 fF.
 Gated registers get a copy of their clock gate (ICGx5) as their leaf driver, so the nineteen functional gates become about 410 gates at the leaf level, and a gated register is exactly as many stages from the pin as a free one.
 No branch needs delay buffers to match another.
 The trunk nets above the leaves have double spacing at the minimum width, because ASAP7 allows no wire whose width is an even multiple of the minimum.

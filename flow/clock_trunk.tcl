@@ -63,13 +63,26 @@ proc sinks_of {net} {
   return $items
 }
 
+# A cell's centre beside a macro's pin, clear of the 2.16 um halo on the pin's side and level with the pin
+proc beside_macro {pin cell_master} {
+  set box [[$pin getInst] getBBox]
+  lassign [pin_center $pin] x y
+  set offset [expr {[ord::microns_to_dbu 2.16] + [$cell_master getWidth] / 2}]
+  if {$x - [$box xMin] < [$box xMax] - $x} {
+    return [list [expr {[$box xMin] - $offset}] $y]
+  }
+  return [list [expr {[$box xMax] + $offset}] $y]
+}
+
 # Clock gate clones
 # Each functional gate is cloned once per cluster of its registers and the clone sits in the cluster, so a gated
-# register sees a gate where a free one sees its leaf buffer and both branches have the same depth.
+# register sees a gate where a free one sees its leaf buffer and both branches have the same depth. A macro's
+# clock pin is a cluster of its own, and its gate stands beside the pin, since the macro is a placement blockage.
 proc clone_gates {net size span cell} {
   set block [ord::get_db_block]
   set inputs {}
   set clones 0
+  set macro_gates 0
   foreach pin [$net getITerms] {
     set gate [$pin getInst]
     if {![is_gate $gate] || [[$pin getMTerm] getName] ne "CLK"} {
@@ -78,10 +91,27 @@ proc clone_gates {net size span cell} {
     set gated_net [[$gate findITerm GCLK] getNet]
     set gated [sinks_of $gated_net]
     lappend ::gated_sinks {*}$gated
-    set clusters [split_groups $gated $size $span]
+    set clusters {}
+    set registers {}
+    foreach item $gated {
+      if {[[[[lindex $item 0] getInst] getMaster] isBlock]} {
+        lappend clusters [list $item]
+      } else {
+        lappend registers $item
+      }
+    }
+    if {[llength $registers]} {
+      lappend clusters {*}[split_groups $registers $size $span]
+    }
     set index 0
     foreach cluster $clusters {
-      lassign [centroid $cluster] x y
+      set sink [lindex $cluster 0 0]
+      if {[[[$sink getInst] getMaster] isBlock]} {
+        lassign [beside_macro $sink [master $cell]] x y
+        incr macro_gates
+      } else {
+        lassign [centroid $cluster] x y
+      }
       if {$index == 0} {
         $gate swapMaster [master $cell]
         $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] [expr {$y - [[$gate getMaster] getHeight] / 2}]
@@ -106,7 +136,7 @@ proc clone_gates {net size span cell} {
       incr index
     }
   }
-  puts "[$net getName]: [llength $inputs] gate leaves, $clones of them clones"
+  puts "[$net getName]: [llength $inputs] gate leaves, $clones of them clones, $macro_gates beside macros"
   return $inputs
 }
 
@@ -246,7 +276,7 @@ foreach pin $far_pins {
 }
 
 # clk_core
-# Free registers and the SRAMs get a leaf buffer per cluster, gated registers a gate clone per cluster. The leaf
+# Free registers get a leaf buffer per cluster, gated registers a gate clone per cluster. The leaf
 # buffer is the smaller BUFx6f, whose delay is close to the gate's, and a gate clone takes at most 24 registers,
 # since the gate is the slowest leaf. Drive points take ten leaves and every node above them four, so the trunk
 # has three levels from its centre to the leaves. A binary trunk needed two more levels and about 25 ps more.
@@ -254,8 +284,8 @@ set core_net [controller_output clk_core]
 set gated_sinks {}
 set leaf_span [expr {40 * $dbu}]
 set core_sinks [sinks_of $core_net]
-# Each SRAM clock pin (25 fF) gets a leaf of its own. Clustered with 31 registers, it left their clock slew at
-# 119 ps at TT.
+# Each SRAM clock pin (25 fF) gets a leaf of its own, a BUFx6f if it is free and its own ICGx5 beside it if it is
+# gated. Clustered with 31 registers, it left their clock slew at 119 ps at TT.
 set register_sinks {}
 set macro_sinks {}
 foreach item $core_sinks {
