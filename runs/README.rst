@@ -54,10 +54,13 @@ run  commit     columns  stage    WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  
 33   59e0476    12       eco      +43.3     0         +7.7       0         0    13,771      91,809
 35   1b78367    12       signoff  +43.2     0         +7.7       0         0    13,771      91,809
 35e  1b78367    12       eco      +43.3     0         +7.7       0         0    13,771      91,809
+36   a5c3518    12       place    +85.8     0         -16.9                     13,129      85,464
+36a  (tree)     12       place    +73.8     0         -15.6                     13,118      85,354
 ===  =========  =======  =======  ========  ========  =========  ========  ===  ==========  =======
 
 Run 33 is release 1.6's ECO on a copy of run 32's build. Its first row is its first ECO sign-off, whose routing check found 6 markers, and its second the sign-off after the routing stage was fixed (commit ``59e0476``).
 Run 35 is one ``make signoff`` of commit ``1b78367`` from a fresh clone with no thread count and no ``RECORD`` given. It rebuilt release 1.5 (row 35) and made release 1.6 on it (row 35e), each sign-off ended SIGNOFF PASS with the record check comparing against runs/signoff.csv, and all 16 project checks passed: it is release 1.6. Run 35b built the same commit's release 1.6 with ``make metal-layout`` from a second clone and matched it byte for byte.
+Run 36 places release 1.6's RTL in the outline that the floorplan now sizes from its content, and run 36a places it in the smaller outline that a die of 55,000 um2 allows. Run 36b tries the clock tree with three macros gated by hand on run 36's placement and has no row.
 
 Each run of the table is described in one run record:
 
@@ -76,6 +79,7 @@ Whole sign-off runs, section Release 1.5               29 to 31
 A build that every clone repeats                       29b
 Spare cells and the kept outline                       29
 Result-full ECO runs                                   33 to 35
+Outline of release 1.7 from the content                36 to 36b
 =====================================================  ===============================
 
 Area is that of the standard cells without taps, except in run 1, where it is the synthesis report's area with the macros.
