@@ -276,10 +276,10 @@ foreach pin $far_pins {
 }
 
 # clk_core
-# Free registers get a leaf buffer per cluster, gated registers a gate clone per cluster. The leaf
-# buffer is the smaller BUFx6f, whose delay is close to the gate's, and a gate clone takes at most 24 registers,
-# since the gate is the slowest leaf. Drive points take ten leaves and every node above them four, so the trunk
-# has three levels from its centre to the leaves. A binary trunk needed two more levels and about 25 ps more.
+# Free registers get a leaf buffer per cluster, gated registers a gate clone per cluster. The leaf buffer is the
+# smaller BUFx6f, whose delay is close to the gate's, and a gate clone takes at most 24 registers, since the gate
+# is the slowest leaf. Drive points take ten leaves and every node above them four, so the trunk has three levels
+# from its centre to the leaves. A binary trunk needed two more levels and about 25 ps more.
 set core_net [controller_output clk_core]
 set gated_sinks {}
 set leaf_span [expr {40 * $dbu}]
