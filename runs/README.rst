@@ -55,6 +55,7 @@ run  commit     columns  stage    WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  
 35   1b78367    12       signoff  +43.2     0         +7.7       0         0    13,771      91,809
 35e  1b78367    12       eco      +43.3     0         +7.7       0         0    13,771      91,809
 36   a5c3518    12       place    +85.8     0         -16.9                     13,129      85,464
+36   fcdda37    12       cts      +22.2     0         +5.0
 36a  (tree)     12       place    +73.8     0         -15.6                     13,118      85,354
 ===  =========  =======  =======  ========  ========  =========  ========  ===  ==========  =======
 

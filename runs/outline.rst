@@ -28,6 +28,14 @@ A table written from the run's own placed database by ``make outline-table`` int
 ``make outline-fault`` with that table floorplanned a core one column wider, which is release 1.5's outline, and the check rejected it on its outline and pins.
 The table of release 1.7 itself is not written yet, because the RTL is not final, so ``make check-floorplan`` on this commit stops for want of ``tests/cases/outline_release_1_7.tsv``.
 
+``make cts THREADS=4`` then built the trees of commit fcdda37 on run 36's placement, with no macro gated yet::
+
+    core_clock: 437 gate leaves, 418 of them clones, 0 beside macros
+    drive points, round 4: leaves clocked 331.3 to 355.1 ps, 18 made smaller
+
+Its worst setup slack after the tree was +22.2 ps and its worst hold slack +5.0 ps in the flow's own timing, against +40.6 ps and +5.0 ps in run 35, whose leaves were clocked 330.0 to 352.3 ps.
+The 18 ps of setup were not traced further.
+
 Run 36a
 -------
 
