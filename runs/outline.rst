@@ -34,7 +34,12 @@ The table of release 1.7 itself is not written yet, because the RTL is not final
     drive points, round 4: leaves clocked 331.3 to 355.1 ps, 18 made smaller
 
 Its worst setup slack after the tree was +22.2 ps and its worst hold slack +5.0 ps in the flow's own timing, against +40.6 ps and +5.0 ps in run 35, whose leaves were clocked 330.0 to 352.3 ps.
-The 18 ps of setup were not traced further.
+In both runs the worst setup path is the same port path, from ``res_ready`` (450 ps of input delay) to ``u_detect.spare_data[10]`` of the result buffer, timed again in a scratch session with placement parasitics::
+
+    run 36   required 1266.38  arrival 1253.41  slack 12.97
+    run 35   required 1280.36  arrival 1239.69  slack 40.67
+
+The capture clock came 14 ps earlier and the data 14 ps later, so the loss lies in the placement and tree at the result port, not in the outline, which moved the east edge by 0.432 um.
 
 Run 36a
 -------
