@@ -39,7 +39,7 @@ In both runs the worst setup path is the same port path, from ``res_ready`` (450
     run 36   required 1266.38  arrival 1253.41  slack 12.97
     run 35   required 1280.36  arrival 1239.69  slack 40.67
 
-The capture clock came 14 ps earlier and the data 14 ps later, so the loss lies in the placement and tree at the result port, not in the outline, which moved the east edge by 0.432 um.
+The capture clock came 14 ps earlier and the data 14 ps later. That points to the placement and tree at the result port rather than to the outline, whose east edge moved by 0.432 um, but it was not traced further.
 
 Run 36a
 -------
