@@ -40,11 +40,11 @@ detailed_placement
 # Hold is repaired with a small margin at both corners, since sign-off's 10 ps hold uncertainty is in the constraints.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 72
-repair_timing -hold -hold_margin 5 -max_utilization 72 -max_buffer_percent 30
+repair_hold -hold_margin 5 -max_utilization 72 -max_buffer_percent 30
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 72
-repair_timing -hold -hold_margin 5 -max_utilization 72 -max_buffer_percent 30
+repair_hold -hold_margin 5 -max_utilization 72 -max_buffer_percent 30
 detailed_placement
 global_connect
 check_placement -verbose

@@ -25,7 +25,7 @@ repair_design -slew_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 74
 # Hold gets 10 ps of margin here. Detailed routing then took up to 14 ps at FF from what global routing promised,
 # but a 15 ps margin brought 5,583 endpoints into repair, whose buffers would have passed the cell ceiling.
-repair_timing -hold -hold_margin 10 -max_utilization 74 -max_buffer_percent 30
+repair_hold -hold_margin 10 -max_utilization 74 -max_buffer_percent 30
 
 # SRAM inputs
 # The SRAMs ask for 50 ps of hold, and detailed routing took up to 14.5 ps of it from what global routing promised
@@ -39,7 +39,7 @@ foreach pin [all_registers -data_pins] {
   }
 }
 set_false_path -hold -to [concat $other_endpoints [all_outputs]]
-repair_timing -hold -hold_margin 25 -max_utilization 74 -max_buffer_percent 30
+repair_hold -hold_margin 25 -max_utilization 74 -max_buffer_percent 30
 unset_path_exceptions -hold -to [concat $other_endpoints [all_outputs]]
 global_route -start_incremental
 detailed_placement

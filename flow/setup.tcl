@@ -19,3 +19,15 @@ foreach {corner process} {slow SS fast FF} {
     read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
   }
 }
+
+# hold repair with a delay cell
+# Repair takes the buffer with the most hold delay per area, and every delay cell is don't-use because of its xp
+# drive. HB4xp67 gives about 34 ps at FF in 0.102 um2 against 13 ps in 0.073 um2 for BUFx2, so it is let in for
+# hold repair alone, which halved the hold buffers' area after the tree (1,391 cells and 140 um2 against 3,761
+# and 274 um2 in release 1.6). Setup and slew repair never see it.
+proc repair_hold {args} {
+  set delay_cell [get_lib_cells HB4xp67_ASAP7_75t_R]
+  unset_dont_use $delay_cell
+  repair_timing -hold {*}$args
+  set_dont_use $delay_cell
+}
