@@ -32,3 +32,7 @@ export SYNTH_CANONICALIZE_TCL = $(REPOSITORY)/flow/synth_canonicalize.tcl
 # State machines keep their encoding. Recoding left binary copies of the state that the RTL comparison could not pair.
 export SYNTH_ARGS = -noabc -nofsm
 export ADDER_MAP_FILE =
+# Mapping takes the platform's area script. On release 1.7's RTL it placed 304 um2 less cell area than the speed
+# script, with clk_core WNS at SS +102.6 ps against +55.6 ps after placement repair, which took more SLVT cells
+# for it (19.7% against 7.3% of cells, limit 32%).
+export ABC_AREA = 1
