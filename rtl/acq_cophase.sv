@@ -54,13 +54,21 @@ module acq_cophase
   localparam logic [19:0] SECOND = {2'd2, 2'd3, 2'd3, 2'd2, 2'd3, 2'd3, 2'd2, 2'd1, 2'd0, 2'd1};
 
   // port registers
+  // lag_valid comes straight from a flop of the sequencer, so it drives the
+  // lag gate itself and the lags load without an enable.
   complex16_t lag [4];
+  logic       lag_clock;
 
-  always_ff @(posedge clk) begin
-    if (lag_valid) begin
-      for (int a = 0; a < 4; a++) begin
-        lag[a] <= antenna_enable[a] ? lag_data[a] : '0;
-      end
+  acq_clock_gate u_lag_gate (
+    .clk         (clk),
+    .enable      (lag_valid),
+    .test_enable (test_enable),
+    .gated_clock (lag_clock)
+  );
+
+  always_ff @(posedge lag_clock) begin
+    for (int a = 0; a < 4; a++) begin
+      lag[a] <= antenna_enable[a] ? lag_data[a] : '0;
     end
   end
 
@@ -252,11 +260,16 @@ module acq_cophase
   logic current_enable;
   logic output_enable;
   logic output_load;
+  logic search_enable;
+  logic vector_enable;
+  logic cordic_running_next;
   logic ring_clock;
   logic data_clock;
   logic queue_clock;
   logic current_clock;
   logic output_clock;
+  logic search_clock;
+  logic vector_clock;
   logic cordic_finishing;
 
   // ring base and addend selects, one-hot and registered like the enable
@@ -272,6 +285,19 @@ module acq_cophase
   assign rotate_next = pass_active_next && pass_kind_next != PASS_BUILD;
   assign build_next = reduced_build && !fold_start;
 
+  // The multipliers, pair and rho need the clock only while a pass or its
+  // pipeline flags are under way, and in the cycle after sum_last of a row,
+  // where rho takes the last pair. Between passes they hold. The stale words
+  // that move on at the next pass are ignored by the build flags and replaced
+  // at pair_first.
+  logic data_window_next;
+
+  assign data_window_next = pass_active_next || pass_active
+                         || operand_build || operand_row
+                         || product_build || product_row
+                         || reduced_build || reduced_row
+                         || sum_row;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       ring_enable <= 1'b0;
@@ -280,6 +306,8 @@ module acq_cophase
       current_enable <= 1'b0;
       output_enable <= 1'b1;
       output_load <= 1'b0;
+      search_enable <= 1'b0;
+      vector_enable <= 1'b0;
       take_tail <= 1'b0;
       take_half <= 1'b0;
       take_sum <= 1'b0;
@@ -287,11 +315,13 @@ module acq_cophase
       take_imag_half <= 1'b0;
     end else begin
       ring_enable <= build_next || rotate_next;
-      data_enable <= phase_next != PHASE_IDLE;
+      data_enable <= phase_next != PHASE_IDLE && data_window_next;
       queue_enable <= cordic_finishing;
       current_enable <= phase_next == PHASE_LOAD || phase_next == PHASE_UPDATE;
       output_enable <= phase_next == PHASE_FINISH;
       output_load <= phase_next == PHASE_FINISH;
+      search_enable <= pass_active_next && pass_kind_next == PASS_SEARCH;
+      vector_enable <= cordic_running_next;
       take_sum <= build_next;
       take_tail <= rotate_next && (pass_kind_next == PASS_SEARCH || pass_kind_next == PASS_ROW);
       take_half <= rotate_next && pass_kind_next == PASS_SCALE;
@@ -334,6 +364,20 @@ module acq_cophase
     .enable      (output_enable),
     .test_enable (test_enable),
     .gated_clock (output_clock)
+  );
+
+  acq_clock_gate u_search_gate (
+    .clk         (clk),
+    .enable      (search_enable),
+    .test_enable (test_enable),
+    .gated_clock (search_clock)
+  );
+
+  acq_clock_gate u_vector_gate (
+    .clk         (clk),
+    .enable      (vector_enable),
+    .test_enable (test_enable),
+    .gated_clock (vector_clock)
   );
 
   // accumulator ring tails
@@ -496,7 +540,9 @@ module acq_cophase
   assign too_wide = (pass_kind == PASS_SEARCH) ? ring_a_real[42:15] != '0
                                                : ring_a_real[42:16] != '0;
 
-  always_ff @(posedge data_clock) begin
+  // The search gate opens for every slot of a search pass, so the comparison
+  // stays as the load enable.
+  always_ff @(posedge search_clock) begin
     if (energy_slot && pass_kind == PASS_SEARCH && (slot[1] || ring_a_real > maximum)) begin
       maximum <= ring_a_real;
       best <= slot[1] ? first_enabled : {slot[3] || slot[4], slot[2] || slot[4]};
@@ -574,15 +620,16 @@ module acq_cophase
   weight_t unit_weight;
 
   acq_cophase_cordic u_cordic (
-    .clk        (clk),
-    .data_clock (data_clock),
-    .reset      (reset),
-    .start      (cordic_start),
-    .rho_real   (rho_real),
-    .rho_imag   (rho_imag),
-    .finishing  (cordic_finishing),
-    .done       (cordic_done),
-    .weight     (unit_weight)
+    .clk          (clk),
+    .vector_clock (vector_clock),
+    .reset        (reset),
+    .start        (cordic_start),
+    .rho_real     (rho_real),
+    .rho_imag     (rho_imag),
+    .running_next (cordic_running_next),
+    .finishing    (cordic_finishing),
+    .done         (cordic_done),
+    .weight       (unit_weight)
   );
 
   // New weights queue up here until the iteration ends. The first set puts

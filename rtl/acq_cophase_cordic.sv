@@ -9,11 +9,12 @@ module acq_cophase_cordic
   import acq_pkg::*;
 (
   input  logic        clk,
-  input  logic        data_clock,
+  input  logic        vector_clock,
   input  logic        reset,
   input  logic        start,
   input  logic [29:0] rho_real,
   input  logic [29:0] rho_imag,
+  output logic        running_next,
   output logic        finishing,
   output logic        done,
   output weight_t     weight
@@ -134,6 +135,7 @@ module acq_cophase_cordic
     end
   end
 
+  assign running_next = state_next != STATE_IDLE;
   assign finishing = state_next == STATE_DONE;
   assign done = state == STATE_DONE;
 
@@ -159,7 +161,7 @@ module acq_cophase_cordic
   assign shifted_ux = $signed(ux) >>> step;
   assign shifted_uy = $signed(uy) >>> step;
 
-  always_ff @(posedge data_clock) begin
+  always_ff @(posedge vector_clock) begin
     carry_x <= !upward;
     carry_y <= upward;
     addend_x <= upward ? shifted_y : ~shifted_y;
@@ -206,7 +208,7 @@ module acq_cophase_cordic
   );
 
   // vector being turned
-  always_ff @(posedge data_clock) begin
+  always_ff @(posedge vector_clock) begin
     case (state)
       STATE_LOAD: begin
         x <= rho_real;
@@ -245,7 +247,7 @@ module acq_cophase_cordic
   end
 
   // unit vector turned the other way
-  always_ff @(posedge data_clock) begin
+  always_ff @(posedge vector_clock) begin
     case (state)
       STATE_ROTATE: begin
         if (adding) begin

@@ -757,27 +757,68 @@ module acq_detect
     end
   end
 
+  // Result gate enable
+  // produce_next follows the window registers one cycle ahead, so the result
+  // gate opens exactly for produce. It is also held open through reset and the
+  // cycle after it, where produce is low and the group clears.
+  logic produce_next;
+  logic result_enable;
+  logic result_clock;
+
+  always_comb begin
+    if (setup) begin
+      produce_next = (guard_span + 6'(second_start[0]) == '0) && (settings.window == '0);
+    end else if (verdict_valid & deciding) begin
+      produce_next = (skip_count == 6'd1 && remaining == '0) || (skip_count == '0 && remaining == 7'd1);
+    end else begin
+      produce_next = deciding && skip_count == '0 && remaining == '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      result_enable <= 1'b1;
+    end else begin
+      result_enable <= carry_valid & produce_next;
+    end
+  end
+
+  acq_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_enable),
+    .test_enable (test_enable),
+    .gated_clock (result_clock)
+  );
+
   // Counters and last result
+  always_ff @(posedge result_clock) begin
+    if (reset || !produce) begin
+      sequence_number <= '0;
+      result_count <= '0;
+      last_result <= '0;
+      result_seen <= 1'b0;
+    end else begin
+      sequence_number <= sequence_number + 9'd1;
+      result_count <= result_count + 16'(result_count != '1);
+      last_result <= produced;
+      result_seen <= 1'b1;
+    end
+  end
+
+  result_gate_open: assert property (@(posedge clk) disable iff (reset)
+    !produce || result_enable);
+
+  result_gate_exact: assert property (@(posedge clk) disable iff (reset)
+    !result_enable || produce || $past(reset));
+
   // A drop is counted a cycle after it happens, to keep res_ready off the
   // counter's carry chain.
   always_ff @(posedge clk) begin
     if (reset) begin
-      sequence_number <= '0;
-      result_count <= '0;
       drop_count <= '0;
       dropped <= 1'b0;
-      last_result <= '0;
-      result_seen <= 1'b0;
     end else begin
       dropped <= drop;
-      if (produce) begin
-        sequence_number <= sequence_number + 9'd1;
-        last_result <= produced;
-        result_seen <= 1'b1;
-        if (result_count != '1) begin
-          result_count <= result_count + 16'd1;
-        end
-      end
       if (dropped & (drop_count != '1)) begin
         drop_count <= drop_count + 16'd1;
       end

@@ -10,6 +10,7 @@ module acq_fold_ctrl
   input  logic             clk,
   input  logic             reset,
   input  logic             stream_reset,
+  input  logic             test_enable,
   input  logic             word_valid,
   output logic             word_ready,
   input  logic             gap_pending,
@@ -18,6 +19,7 @@ module acq_fold_ctrl
   input  logic [95:0]      trimmed_data,
   input  acq_config_t      config_pending,
   input  logic             config_new,
+  input  logic             config_offer,
   output logic             config_take,
   output trim_t [3:0]      trim,
   output acq_config_t      config_process,
@@ -69,7 +71,28 @@ module acq_fold_ctrl
     end
   end
 
+  // A take needs config_new, which can only be high after config_new or
+  // config_offer a cycle earlier. The gate opens on either, and the load enable
+  // stays, since a pending set can wait a whole fold for its take.
+  logic active_enable;
+  logic active_clock;
+
   always_ff @(posedge clk) begin
+    if (reset) begin
+      active_enable <= 1'b0;
+    end else begin
+      active_enable <= config_new | config_offer;
+    end
+  end
+
+  acq_clock_gate u_active_gate (
+    .clk         (clk),
+    .enable      (active_enable),
+    .test_enable (test_enable),
+    .gated_clock (active_clock)
+  );
+
+  always_ff @(posedge active_clock) begin
     if (config_take) begin
       active.antenna_enable <= config_pending.antenna_enable;
       active.trim <= config_pending.trim;
@@ -77,6 +100,9 @@ module acq_fold_ctrl
       active.detect <= config_pending.detect;
     end
   end
+
+  active_gate_open: assert property (@(posedge clk) disable iff (reset)
+    !config_take || active_enable);
 
   assign trim = active.trim;
   assign enabled = active.enable;
@@ -151,16 +177,53 @@ module acq_fold_ctrl
     update_first <= symbol_count == '0;
   end
 
-  for (genvar a = 0; a < ANTENNAS; a++) begin : g_antenna
-    always_ff @(posedge clk) begin
-      if (trimmed_used & ~trimmed_second) begin
-        update_samples[a][23:0] <= trimmed_data[24*a +: 24];
-      end
-      if (pair_complete) begin
-        update_samples[a][47:24] <= trimmed_data[24*a +: 24];
-      end
+  // The sample gates open exactly in the cycles that load each half of
+  // update_samples, so the halves need no load enable. A take never meets a
+  // pop, so pop_used already sees the active enable of the next cycle.
+  logic low_sample_enable;
+  logic high_sample_enable;
+  logic low_sample_clock;
+  logic high_sample_clock;
+
+  always_ff @(posedge clk) begin
+    if (stream_reset) begin
+      low_sample_enable <= 1'b0;
+      high_sample_enable <= 1'b0;
+    end else begin
+      low_sample_enable <= pop_used & ~pair_second;
+      high_sample_enable <= pop_used & pair_second;
     end
   end
+
+  acq_clock_gate u_low_sample_gate (
+    .clk         (clk),
+    .enable      (low_sample_enable),
+    .test_enable (test_enable),
+    .gated_clock (low_sample_clock)
+  );
+
+  acq_clock_gate u_high_sample_gate (
+    .clk         (clk),
+    .enable      (high_sample_enable),
+    .test_enable (test_enable),
+    .gated_clock (high_sample_clock)
+  );
+
+  for (genvar a = 0; a < ANTENNAS; a++) begin : g_antenna
+    always_ff @(posedge low_sample_clock) begin
+      update_samples[a][23:0] <= trimmed_data[24*a +: 24];
+    end
+
+    always_ff @(posedge high_sample_clock) begin
+      update_samples[a][47:24] <= trimmed_data[24*a +: 24];
+    end
+  end
+
+  low_sample_exact: assert property (@(posedge clk) disable iff (stream_reset)
+    low_sample_enable == (trimmed_used & ~trimmed_second));
+
+  high_sample_exact: assert property (@(posedge clk) disable iff (stream_reset)
+    high_sample_enable == pair_complete);
 
   // fold end, three cycles after the last update at the earliest
   assign finish_now = finishing & (finish_count == '0) & ~stream_reset;
@@ -198,11 +261,35 @@ module acq_fold_ctrl
     end
   end
 
+  // A kept fold ends in the cycle after finish_count reaches one. The gate
+  // opens then, and the load enable stays, because a busy process or a stream
+  // reset can still drop that end.
+  logic process_enable;
+  logic process_clock;
+
   always_ff @(posedge clk) begin
+    if (stream_reset) begin
+      process_enable <= 1'b0;
+    end else begin
+      process_enable <= finishing & (finish_count == 2'd1);
+    end
+  end
+
+  acq_clock_gate u_process_gate (
+    .clk         (clk),
+    .enable      (process_enable),
+    .test_enable (test_enable),
+    .gated_clock (process_clock)
+  );
+
+  always_ff @(posedge process_clock) begin
     if (fold_kept) begin
       config_process <= active;
     end
   end
+
+  process_gate_open: assert property (@(posedge clk) disable iff (stream_reset)
+    !fold_kept || process_enable);
 
   // gap: drain, abort, acknowledge once
   assign gap_drained = gap_pending & ~gap_acknowledged & ~finishing & ~word_valid & ~trimmed_valid & ~stream_reset;

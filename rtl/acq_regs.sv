@@ -24,6 +24,7 @@ module acq_regs
   input  logic        core_bus_reset,
   output acq_config_t config_pending,
   output logic        config_new,
+  output logic        config_offer,
   input  logic        config_take,
   input  acq_status_t status
 );
@@ -386,6 +387,8 @@ module acq_regs
       config_settle <= {config_settle[2:0], 1'b0};
     end
   end
+
+  assign config_offer = config_settle[3];
 
   always_ff @(posedge clk_core) begin
     if (core_handshake_reset) begin

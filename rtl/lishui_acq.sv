@@ -160,6 +160,7 @@ module lishui_acq
   // fold control and configuration by fold
   acq_config_t      config_pending;
   logic             config_new;
+  logic             config_offer;
   logic             config_take;
   acq_config_t      config_process;
   logic             acq_enabled;
@@ -176,6 +177,7 @@ module lishui_acq
     .clk            (core_clock),
     .reset          (core_reset),
     .stream_reset   (core_stream_reset),
+    .test_enable    (scan_en),
     .word_valid     (word_valid),
     .word_ready     (word_ready),
     .gap_pending    (gap_pending),
@@ -184,6 +186,7 @@ module lishui_acq
     .trimmed_data   (trimmed_data),
     .config_pending (config_pending),
     .config_new     (config_new),
+    .config_offer   (config_offer),
     .config_take    (config_take),
     .trim           (trim),
     .config_process (config_process),
@@ -383,6 +386,7 @@ module lishui_acq
     .core_bus_reset (core_bus_reset),
     .config_pending (config_pending),
     .config_new     (config_new),
+    .config_offer   (config_offer),
     .config_take    (config_take),
     .status         (status)
   );
