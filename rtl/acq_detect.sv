@@ -699,6 +699,39 @@ module acq_detect
   assign produced.peak_lag = peak_lag;
   assign produced.first_path_lag = found ? first_lag : peak_lag;
 
+  // Result gate enable
+  // produce_next follows the window registers one cycle ahead, so the result
+  // gate opens exactly for produce. It is also held open through reset and the
+  // cycle after it, where produce is low and the group clears.
+  logic produce_next;
+  logic result_enable;
+  logic result_clock;
+
+  always_comb begin
+    if (setup) begin
+      produce_next = (guard_span + 6'(second_start[0]) == '0) && (settings.window == '0);
+    end else if (verdict_valid & deciding) begin
+      produce_next = (skip_count == 6'd1 && remaining == '0) || (skip_count == '0 && remaining == 7'd1);
+    end else begin
+      produce_next = deciding && skip_count == '0 && remaining == '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      result_enable <= 1'b1;
+    end else begin
+      result_enable <= carry_valid & produce_next;
+    end
+  end
+
+  acq_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_enable),
+    .test_enable (test_enable),
+    .gated_clock (result_clock)
+  );
+
   // Two-entry result buffer
   // res_data is the head entry and spare_data the second one. A result that
   // arrives in the cycle a transfer frees an entry is kept.
@@ -743,7 +776,29 @@ module acq_detect
   assign head_load = res_ready | ~res_valid;
   assign spare_load = produce & res_valid & (spare_valid ? res_ready : ~res_ready);
 
+  // The head can only change on produce, when it takes the spare entry, or in
+  // reset. A spare entry at t needs spare_valid or produce at t-1, so the head
+  // gate opens on those, on produce_next and through reset. The load enable
+  // stays, since res_ready decides within the cycle.
+  logic head_enable;
+  logic head_clock;
+
   always_ff @(posedge clk) begin
+    if (reset) begin
+      head_enable <= 1'b1;
+    end else begin
+      head_enable <= (carry_valid & produce_next) | produce | spare_valid;
+    end
+  end
+
+  acq_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_enable),
+    .test_enable (test_enable),
+    .gated_clock (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
     if (reset) begin
       res_data <= '0;
     end else if (head_load) begin
@@ -751,44 +806,16 @@ module acq_detect
     end
   end
 
-  always_ff @(posedge clk) begin
+  head_gate_open: assert property (@(posedge clk) disable iff (reset)
+    !(head_load && head_next != res_data) || head_enable);
+
+  // spare_load is never high without produce, so the spare entry takes the
+  // result gate.
+  always_ff @(posedge result_clock) begin
     if (spare_load) begin
       spare_data <= produced;
     end
   end
-
-  // Result gate enable
-  // produce_next follows the window registers one cycle ahead, so the result
-  // gate opens exactly for produce. It is also held open through reset and the
-  // cycle after it, where produce is low and the group clears.
-  logic produce_next;
-  logic result_enable;
-  logic result_clock;
-
-  always_comb begin
-    if (setup) begin
-      produce_next = (guard_span + 6'(second_start[0]) == '0) && (settings.window == '0);
-    end else if (verdict_valid & deciding) begin
-      produce_next = (skip_count == 6'd1 && remaining == '0) || (skip_count == '0 && remaining == 7'd1);
-    end else begin
-      produce_next = deciding && skip_count == '0 && remaining == '0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      result_enable <= 1'b1;
-    end else begin
-      result_enable <= carry_valid & produce_next;
-    end
-  end
-
-  acq_clock_gate u_result_gate (
-    .clk         (clk),
-    .enable      (result_enable),
-    .test_enable (test_enable),
-    .gated_clock (result_clock)
-  );
 
   // Counters and last result
   always_ff @(posedge result_clock) begin
