@@ -253,6 +253,64 @@ The workload run of the testbench measures 14,064 cycles from a fold's last samp
 The estimator's CORDIC takes two cycles a step, which costs 144 cycles a fold, and the pipeline stages that the estimator and the detector gained for setup at SS cost 22 more.
 The estimator's scale step takes one pass of about six cycles for each bit of ``S``, and a mask can only lower ``S``, so the mask never lengthens a fold's processing.
 
+Clock gates
+-----------
+
+ASAP7 has no enable flop, so a register that loads only now and then costs a hold mux per bit and burns clock power in every cycle.
+Groups of registers that share a load condition therefore sit behind a clock gate (``acq_clock_gate``, an ICG cell), and each SRAM has a gate of its own, because the RAM Liberty charges about 1.3 pJ on every clock edge whatever ``ce_in`` is.
+Every gate takes ``clk_core`` as it leaves the controller, never a gated clock, so that the tree can make each gate a leaf driver (section Clock-path budget).
+Its test enable is ``scan_en``, so every gate is open in shift, and in capture a gate follows its functional enable.
+
+Three rules hold for every gate:
+
+- The enable pin is driven straight from a flop that holds, one cycle ahead, whether the group must be clocked in the next cycle. The gate's clock arrives about one leaf stage (some 40 ps) before the flops', so an enable with logic after the flop would be judged only on the clock-tree database and would lose there what placement showed.
+- A gate may open in more cycles than the group needs, never in fewer. Where it opens exactly on the loads, the hold muxes are gone. Where it cannot (the enable depends on a synchronized request or a rise that is not known a cycle ahead), the hold muxes stay and the gate saves only clock power.
+- A group with a synchronous reset is opened by its load or its reset, and the enable flop is set in reset, so that ``rst_core_n`` clears the group from any start state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - gate
+     - registers
+     - enable, one cycle ahead
+   * - ``acq_fold_ram`` ``u_clock_gate`` (8)
+     - the fold bank
+     - the next update read, the write-back, or the correlator busy while it is the correlated bank
+   * - ``acq_chresp_ram`` ``u_clock_gate`` (2)
+     - the channel-response RAM
+     - the next port enable of the sequencer or the detector
+   * - ``acq_fold`` ``u_write_gate`` (4)
+     - write-back address and data
+     - the add stage's valid
+   * - ``acq_fold_ctrl`` ``u_low_sample_gate`` and ``u_high_sample_gate``
+     - the update's first and second ADC word
+     - a pop of the first or second word of a pair
+   * - ``acq_fold_ctrl`` ``u_active_gate`` and ``u_process_gate``
+     - the active configuration and the one that goes to processing (hold muxes kept)
+     - a new configuration, or a fold's finish
+   * - ``acq_cophase`` ``u_lag_gate``
+     - the four lags of the matrix build
+     - the sequencer's lag valid
+   * - ``acq_cophase`` ``u_search_gate``
+     - the strongest-antenna search (hold muxes kept)
+     - the next search pass
+   * - ``acq_cophase`` ``u_vector_gate``
+     - the CORDIC's registers
+     - the CORDIC's next state not idle
+   * - ``acq_cophase`` ``u_data_gate``
+     - multipliers, pair and rho
+     - the next pass, or any product under way
+   * - ``acq_detect`` ``u_result_gate``
+     - sequence number, result count, last result, result seen and the second result entry
+     - the next produce, and set in reset
+   * - ``acq_detect`` ``u_head_gate``
+     - the head result entry (``res_data``)
+     - the next produce, a produce or a waiting second entry, and set in reset
+
+The correlator's column, window and result gates, the estimator's ring, queue, current and output gates and the detector's datapath and lane gates are those of release 1.3.
+In an RTL simulation of the workload run (about 114,900 core cycles, counted by probes bound in for the purpose) each fold bank was clocked in 52.6% of cycles and each channel-response RAM in 26.9%, against every cycle before release 1.7, and the estimator's data gate was open in 33,858 cycles instead of 77,505.
+
 Size
 ----
 
