@@ -78,10 +78,10 @@ foreach inst [$block getInsts] {
 }
 
 # growth and taps
-# Release 1.5 synthesized 12,594 um2 of cells, counted as above, and routed 13,771 um2 with its spares, repair,
-# clock-tree and hold buffers, so routing adds 9.35%. Its 251 um2 of taps took 0.65% of the core outside the
-# macros. With these two figures its content gives 55.87%, which is what sign-off measured on its final database.
-set growth 1.0935
+# Run 37, the first routing of release 1.7's flow, synthesized 12,346 um2 of cells, counted as above, and routed
+# 13,329 um2 with its spares, repair, clock-tree and hold cells, so routing adds 8.0%. Release 1.5 added 9.35%,
+# before hold repair took the delay cell. Taps take 0.65% of the core outside the macros, as in release 1.5.
+set growth 1.080
 set tap_share 0.0065
 set routed_area [expr {$cell_area * $growth}]
 
