@@ -266,10 +266,12 @@ def draw_clock():
 
     # The two four-way levels share a role and differ in stage, so the stage picks the style of a cell.
     styles_by_stage = {}
+    # Since release 1.7 every SRAM sits behind a clock gate of its own, so a role may have no cell.
     for role, label, shape, size, colour in ROLES:
-        stage = min(int(row[4]) for row in cells.values() if row[3] == role
-                    and (role, int(row[4])) not in styles_by_stage)
-        styles_by_stage[(role, stage)] = (label, shape, size, colour)
+        stages = [int(row[4]) for row in cells.values() if row[3] == role
+                  and (role, int(row[4])) not in styles_by_stage]
+        if stages:
+            styles_by_stage[(role, min(stages))] = (label, shape, size, colour)
 
     frame = layer(0x000000)
     outline(frame, die)
@@ -294,7 +296,10 @@ def draw_clock():
     for _, name, kind, stage, x, y, driver in sinks:
         source = cells[driver]
         if kind == "SRAM":
-            wires[(source[3], int(source[4]))].insert(pya.DEdge(float(source[7]), float(source[8]), float(x), float(y)))
+            key = (source[3], int(source[4]))
+            if key not in wires:
+                wires[key] = layer(styles_by_stage[key][3], width=2)
+            wires[key].insert(pya.DEdge(float(source[7]), float(source[8]), float(x), float(y)))
 
     # markers, leaves first
     marks = {}
