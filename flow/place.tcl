@@ -100,19 +100,26 @@ foreach region [[ord::get_db_block] getRegions] {
 }
 
 # The rough placement pulls the port buffers towards their units too, so they go back beside their pins.
-set core [[ord::get_db_block] getCoreArea]
-dict for {id buffer} $port_buffers {
-  lassign $buffer inst bterm
-  set pin [$bterm getBBox]
-  set width [[$inst getMaster] getWidth]
-  set height [[$inst getMaster] getHeight]
-  set x [expr {max([$core xMin], min([$core xMax] - $width, ([$pin xMin] + [$pin xMax]) / 2 - $width / 2))}]
-  set y [expr {max([$core yMin], min([$core yMax] - $height, ([$pin yMin] + [$pin yMax]) / 2 - $height / 2))}]
-  $inst setLocation $x $y
+proc port_buffers_to_pins {port_buffers} {
+  set core [[ord::get_db_block] getCoreArea]
+  dict for {id buffer} $port_buffers {
+    lassign $buffer inst bterm
+    set pin [$bterm getBBox]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {max([$core xMin], min([$core xMax] - $width, ([$pin xMin] + [$pin xMax]) / 2 - $width / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - $height, ([$pin yMin] + [$pin yMax]) / 2 - $height / 2))}]
+    $inst setLocation $x $y
+  }
 }
+port_buffers_to_pins $port_buffers
 
 # global placement
+# The timing-driven placement pulls a port buffer toward its driver as well: on release 1.7's outline it left the
+# hrdata[0] buffer 48 um from its pin, and the fast func model's output arc read 6.9 ps off the block's (run 39).
+# The buffers therefore go back beside their pins once more, and legalization puts them on rows.
 global_placement -timing_driven -skip_initial_place -density 0.60 -pad_left 1 -pad_right 1
+port_buffers_to_pins $port_buffers
 
 # spare cells, ahead of the chains so that the spare flops are stitched
 source flow/spares.tcl
