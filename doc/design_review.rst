@@ -269,12 +269,12 @@ P1 to P7 are its findings. The last column names the check or run that must cove
      - A clock gate on a group with a synchronous reset drops the reset. The detector's ``sequence_number``, ``result_count``, ``last_result`` and ``result_seen`` reset synchronously and load on produce. Gated by produce alone, the gate stays shut through ``rst_core_n`` and they keep their start state. The RTL bench starts from zeros and passes, while gate-level simulation from random starts gives fold 0 a random sequence number.
      - serious
      - A group with a synchronous reset takes (load or reset) as its gate enable, as ``acq_cophase``'s output gate does.
-     - ``tests/reset_x`` and gate-level runs of the synthesized netlist before layout, and gate-level simulation in the whole sign-off. Not yet run on release 1.7's RTL.
+     - ``tests/reset_x`` passed on the merged RTL (commit ``00ad14c``) before any layout. Sign-off's gate-level simulation passed 24 of 24 in runs 37 and 39, from three random starts and from all ones, on the synthesized and the final netlists.
    * - P2
      - The clock-tree script cannot take a gate behind a gate, and one more level breaks insertion. ``flow/clock_trunk.tcl`` clones only gates whose clock is the controller's output net, and its sink search skips gate pins, so a unit-level gate in front of ``u_corr``, ``u_cophase`` or ``u_detect`` leaves the registers of their 19 gates without leaf buffers and adds about 20 ps to branches that reach 330.4 ps of 350 ps. A macro grouped with registers under one gate repeats the 119 ps slew seen with 31 sinks.
      - serious
      - Every new gate sits on the controller's output net as a leaf driver, a unit's idle window is ANDed into the enables of its existing gates, and a macro gets a gate of its own. A gate behind a gate comes only after ``clone_gates`` handles it.
-     - ``scripts/clock_report.sh`` (insertion and skew per domain) and clock-pin slew in sign-off. Not yet run on release 1.7.
+     - ``scripts/clock_report.sh`` on run 37's final database: ``clk_core`` 283.9 to 333.9 ps at SS, skew 50.0 ps, every mode and corner within 350 and 80 ps, with all ten SRAMs behind their own gates. Clock-pin slew at TT passed in run 39 (50.6 ps) and failed in run 37 (65.7 ps at one leaf buffer of 32 registers, not at a gate).
    * - P3
      - The estimator is not idle for thirteen symbols. ``acq_cophase`` is busy from ``fold_start`` to ``done`` and builds its matrix from every lag that the correlator drains, about 13,000 of 16,282 cycles. A stop window sized for three symbols would close its registers during the matrix build and every weight would be wrong.
      - medium
@@ -284,12 +284,12 @@ P1 to P7 are its findings. The last column names the check or run that must cove
      - Gate enable paths cannot be judged at placement. Placement times ideal clocks and the gate copies appear only in the clock-tree stage, where a gate's clock arrives about one leaf stage (some 40 ps) before the flops that drive its enable, so an enable path at +20 ps at placement misses by about 20 ps at SS after the tree.
      - medium
      - Each enable is registered one cycle ahead, as ``acq_corr``'s ``column_enable`` is, and enable paths are judged on the clock-tree database with propagated clocks.
-     - Setup at SS in func and capture on the clock-tree and final databases. Not yet run on release 1.7.
+     - Run 37's clock-tree stage: worst setup +54.6 ps at every corner with propagated clocks, the enable paths of every gate included. Sign-off's setup at SS: +47.7 ps (run 37) and +33.1 ps (run 39) in func, +57.9 and +43.9 ps in capture.
    * - P5
      - The clean run fails the record check. runs/signoff.csv holds release 1.6's 115.62 mW and 57,316 um2, and the goals move them by 10% and 4%, beyond the record check's 2%.
      - medium
      - A ``RECORD=1`` run of the final flow renews runs/signoff.csv, without the metal-only change's rows, and is committed before the clean run.
-     - The record check in the clean ``make signoff``. Not yet run.
+     - The record check in the clean ``make signoff``. Not yet run: run 39's ``RECORD=1`` wrote its figures in its own clone, but its flow is not the final one, so runs/signoff.csv still holds release 1.5's and 1.6's figures.
    * - P6
      - The lock, the patch and the metal-only flow must change together, and older tags meet the new lock. A landing whose tb/ is release 1.5's fails the lock check, one that applies the patch but keeps the metal-only flow fails ``make metal-src`` on hunks already applied, and at tags v1.3 to v1.6 tb/ is an older bench, so their ``make signoff`` beside the new lock fails on lock.
      - medium
@@ -299,4 +299,4 @@ P1 to P7 are its findings. The last column names the check or run that must cove
      - A chip enable alone recovers no macro power. The kit's RAM Liberty charges about 1.3 pJ on every clock edge with no condition on ``ce_in``, about 27 mW for the ten macros at 1 GHz on top of the stated 58 mW, and the fold RAMs already drop their chip enable when idle.
      - minor
      - Stopped macro clocks, each macro on a gate of its own, are the measure, and chip-enable gating is not counted as a saving.
-     - Power by class, with the macros' Liberty part, in the before-and-after table of the release 1.7 run record. Not yet run.
+     - Power by class in the run record "Release 1.7 runs": the SRAMs' Liberty power fell from 29.42 mW (run 35) to 14.82 mW (runs 37 and 39) with their clocks stopped, and the chip enables are as before.

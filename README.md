@@ -4,13 +4,23 @@ Lishui-ACQ is the four-antenna preamble acquisition and co-phasing block of a UW
 It folds sixteen preamble symbols per antenna from the 998.4 MS/s ADC streams, correlates each fold with the configured length-127 ternary code, estimates a unit co-phasing weight per antenna, and reports the first path of the combined channel response on a 48-bit valid/ready port, one result per 16.3 us fold.
 It is built flat as `lishui_acq` in ASAP7 at 1.000 GHz, with ten SRAM macros, and signed off in three modes (func, shift, capture).
 
-![routed block of release 1.5 (run 32): signal wires on M2 to M7 over the cells, spare-cell clusters in cyan, supply straps left out](runs/route.png)
+![routed block of release 1.7's flow (run 39): signal wires on M2 to M7 over the cells, spare-cell clusters in cyan, supply straps left out](runs/route.png)
 
-The routed block of release 1.5, run 32 at commit `316563e` (runs/route.png, supply straps left out): from west to east the ingest band, fold 0, the band of antennas 0 and 1, folds 1 and 2 back to back, the band of antennas 2 and 3, fold 3, the estimator band, the band of the correlator sequencer and the detector, the channel-response column and the output band. The cyan boxes are the 39 spare-cell clusters. runs/units.png colours the same database's cells by unit with the spare clusters marked, runs/clock_tree.png draws its clk_core tree by stage, runs/eco_change.png marks the cells that release 1.4's ECO added, and runs/metal_change.png draws release 1.6's change (run 35): its 17 used spares in clusters 14, 19, 28 and 35, the new wires on M2 to M4 by layer, the rerouted old nets of the gate map in grey and the 2 old nets beside the change that the routing moved in cyan.
+The routed block of release 1.7's flow, run 39 at commit `c7878b3` (runs/route.png, supply straps left out): from west to east the ingest band, fold 0, the band of antennas 0 and 1, folds 1 and 2 back to back, the band of antennas 2 and 3, fold 3, the estimator band, the band of the correlator sequencer and the detector, the channel-response column and the output band. The cyan boxes are the 39 spare-cell clusters. From the same database runs/units.png colours the cells by unit, runs/clock_tree.png draws the clk_core tree by stage with the SRAM gates beside the macros' clock pins, and runs/ir_VDD.png and runs/ir_VSS.png map the static drop (`scripts/ir_map.py` on sign-off's drop files). runs/eco_change.png marks the cells that release 1.4's ECO added, and runs/metal_change.png draws release 1.6's metal-only change (run 35).
 
 ## Status
 
-**Release 1.7 is under way and not signed off.** Main rebuilds the block from its RTL, which now carries release 1.6's function (`STATUS[4]` `RESULT_FULL`, `ID` 0x41435103, register interface revision 3), to recover power and area for the next revision of the chip. Its goals are at most 104 mW on the workload and a die of at most 55,000 um2 at 56% utilization, against release 1.6's 115.6 mW and 57,316 um2 (run 35), with the same function, clocks, modes, limits and data flow. The testbench and its workload case are locked from this release on and are release 1.6's. No `make signoff` of release 1.7 has run yet, so every figure below is release 1.5's or release 1.6's.
+**Release 1.7 is not signed off yet.** Main holds release 1.7: the block rebuilt from its RTL, which now carries release 1.6's function (`STATUS[4]` `RESULT_FULL`, `ID` 0x41435103, register interface revision 3), with its power and area recovered for the next revision of the chip. Its goals are at most 104 mW on the workload and a die of at most 55,000 um2 at 56% utilization, against release 1.6's 115.6 mW and 57,316 um2 (run 35). The testbench and its workload case are locked from this release on and are release 1.6's.
+
+The release 1.7 figures below come from run 39, `make signoff THREADS=7 RECORD=1` of commit `c7878b3` from a fresh clone, with the locked limits and bench beside it and an empty HOME (run record "Release 1.7 runs"):
+
+- Power on the workload is 96.19 mW, within the goal. The ten SRAMs' clocks now stop when they have no access (each fold RAM is clocked in about 53% of cycles and each channel-response RAM in 27%), which took their Liberty power from 29.42 to 14.82 mW, and clock gates on register groups took the flops from 12.89 to 10.05 mW.
+- The die is 56,340 um2 (299.808 x 187.920 um) at 56.04% routed, over the goal of 55,000 um2, which stands in signoff/pending. Gates in place of hold muxes, area mapping and a delay cell for hold repair recovered 440 um2 of routed cells where about 1,190 um2 were needed; most of what remains is flops and the inverters after their QN outputs.
+- The make stopped at the timing models' comparison: the fast func model's `hrdata[0]` output arc read 6.9 ps off the block's (limit 5 ps), because placement had left that port buffer 48 um from its pin. Placement now puts the port buffers back beside their pins after the timing-driven placement too (commit `38d91c5`).
+- Taken on by hand in the same clone, sign-off ended `SIGNOFF FAIL lishui_acq (not signed off): 27 passed; failed: goals`, on the die goal and on the power goal's pending row, which main had already removed after run 37, so with main's pending list the verdict is SIGNOFF OPEN on the die goal alone. The project checks that ran passed: scan shift, reset and capture simulations{CLOCK}.
+- Run 40 continues run 39's build from placement with the port buffers' fix, as `make signoff THREADS=7 RECORD=1` in a fresh clone of `38d91c5`; it had not finished at this commit.
+
+`bash .ci/run` passed on commit `c7878b3`: 16 passed, 0 failed with an empty HOME. Since then only placement (the port buffers' fix), the clock-tree picture, the pending list and records have changed; CI on this commit is in the release note's history when it has run.
 
 **Release 1.6 is signed off.** Its figures below come from run 35, one `make signoff` of commit `1b78367` from a fresh clone with no THREADS or RECORD given (so at 7 threads, with the record check comparing every figure with runs/signoff.csv), the locked limits beside it and an empty HOME. It rebuilt release 1.5 to its released GDS (`620cdf3e...`) and signed it off again, `SIGNOFF PASS lishui_acq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, and then made release 1.6 and signed it off, `SIGNOFF PASS lishui_acq-metal: 30 passed; not applicable: antenna, rebuilt, levels, faults`. All 16 checks of scripts/signoff.sh passed for the two releases, and the eight timing models were within 5 ps of the block's own timing (run record "Result-full ECO runs", section Runs 35 and 35b). Run 35b, a second fresh clone of the same commit, gave release 1.6's GDS with the same sha256 (`864f80b4...`, in the release note) and no XOR difference, as run 34b had for commit `59e0476`, whose flow is the same. Run 33, the development run on a copy of run 32's build, gave the same figures. Tag v1.6 marks commit `1b78367`; `make signoff` at that tag rebuilds both releases. The later commits change records and the picture of the change only (it now draws the 2 moved old nets), so their `make signoff` builds the same releases.
 
@@ -28,41 +38,40 @@ The outline, the pins and their order are release 1.3's, held by the floorplan c
 The logic bands are sized from the measured area of their units, and two fresh clones of one commit give the same synthesized netlist, final DEF and GDS.
 The antenna-specific ECO of release 1.4 is retired from main; releases 1.3 and 1.4 are rebuilt from their tags (section Earlier releases).
 
-Four builds of release 1.5 ran (run record "Whole sign-off runs", section Release 1.5); the first three did not sign off, and each fault was fixed in the flow:
+The four builds that led to release 1.5 are described in the run record "Whole sign-off runs", section Release 1.5.
 
-- Run 29 (commit `b4d243b`): clk_core insertion of 435.7 ps at SS against 350 ps, because the fold 3 column lies under the clk_core pin and legalization split its controller. Fixed in the clock-tree stage (`284b6b2`).
-- Run 30 (run 29's build continued from the clock tree with that fix): SIGNOFF PASS and all 7 project checks, but the timing models failed their comparison on `res_valid` and `hrdata[0]`, whose port buffers the banded placement had left far from their pins. Fixed in placement (`2c7224e`).
-- Run 31 (commit `2c7224e`, clean): models passed; sign-off missed shift hold by 14.8 ps at FF behind `scan_in[1]`. Routing had taken 11 to 40 ps of the scan inputs' hold from the clock-tree stage's estimate, and that stage repaired them with 15 ps of margin. The margin is now 55 ps (`316563e`).
-- Run 32 (commit `316563e`, clean): signed off, as above.
-
-`bash .ci/run` has not yet run on this commit. It passed on commit `d67497b` with release 1.6's flow: 18 passed, 0 failed in 13 min 54 s with an empty HOME. Since then the two checks of the metal-only flow (release 1.6's bench on the patched copy and the mask-layer check's fault case) have left CI, because the main bench is release 1.6's.
-
-| target | specification | release 1.5 (run 32) | release 1.6 (run 35) | source |
+| target | specification | release 1.6 (run 35) | release 1.7 flow (run 39, not signed off) | source |
 | --- | --- | --- | --- | --- |
+| power on the workload | release 1.7 goal: at most 104 mW | 115.6 mW | 96.2 mW | sign-off goals |
+| die area | release 1.7 goal: at most 55,000 um2; limit 58,000 um2 | 57,316 um2 (core 297.22 x 185.76 um) | 56,340 um2 (core 295.49 x 183.60 um), goal missed, pending | sign-off goals |
+| utilization | 56% (routed 55.7 to 56.3%) | 55.87% routed | 56.04% routed | sign-off, floorplan check |
 | detection rate: fold processing span | at most 16,282 cycles | 14,064 cycles | 14,064 cycles | `bench_fold_cycles` |
-| setup at SS, 5% OCV, 30 ps uncertainty | no negative slack | +43.2 ps func, +53.3 ps capture, +447.3 ps shift | +43.3 ps func, +53.2 ps capture, +447.3 ps shift | sign-off |
-| hold at SS, TT and FF | no negative slack | +7.7 ps at FF, +14.2 ps at TT, +22.6 ps at SS | +7.7 ps at FF, +14.2 ps at TT, +22.6 ps at SS | sign-off |
-| skew within a domain | 80 ps | clk_core 53.0 ps, clk_adc 33.8 ps, hclk 27.1 ps | clk_core 53.0 ps, clk_adc 33.8 ps, hclk 27.0 ps | `scripts/clock_report.sh`, worst over modes and corners |
-| insertion delay from the pin | 350 ps | at SS: clk_core 277.4 to 330.4 ps, clk_adc 165.8 to 199.6 ps, hclk 169.0 to 196.0 ps; clk_scan_core in shift 277.3 to 330.3 ps | as release 1.5 (clk_core 277.4 to 330.4 ps at SS) | `scripts/clock_report.sh` |
-| clock-pin slew at TT | 60 ps | 52.5 ps | 52.5 ps | sign-off |
-| data slew | 320 ps | 297 ps at SS, no pin over | 297 ps at SS, no pin over | sign-off |
-| SLVT share | at most 32% of cells | 8.5% | 8.5%, the same cells | `scripts/clock_report.sh` |
-| static IR drop per rail | 3% | 1.06% on VDD (7.39 mV), 0.93% on VSS | 1.06% on VDD (7.39 mV), as release 1.5 | sign-off |
-| power on the workload | no limit (the plan expects about 110 mW) | 115.6 mW | 115.6 mW | sign-off |
-| utilization | 56% | 55.87% routed | 55.87% routed, the same cells | sign-off |
-| die area | at most 58,000 um2 | 57,316 um2 (core 297.22 x 185.76 um), release 1.3's outline | 57,316 um2, release 1.5's outline and LEF | sign-off goals |
-| spare cells for metal-only changes | at most 240 um2 (specification, section Spare cells) | 872 in 39 clusters, 104.0 um2 | 855 free and 17 used | floorplan check |
-| cell instances | about 52,000 planned, at most 104,000 | 89,384 after synthesis, 91,809 routed (taps and fill aside) | 89,379 after synthesis of the patched RTL, 91,809 routed (the same cells) | sign-off |
-| function against the reference model | every bench run passes | 18 of 18 bench items, gate-level 24 of 24; mutants 28 of 30 | 18 of 18 bench items on the patched RTL, gate-level 24 of 24; mutants 28 of 30 | sign-off |
-| final netlist against the RTL | every register proved | 15,157 flip-flops paired by name and proved, with the 92 spare flops in, no random run | 15,159 flip-flops proved against the patched RTL's synthesis, the two spare flops paired with the new registers | sign-off |
-| scan shift through every chain | every chain shifts | 16 of 16 chains on the routed netlist | 16 of 16 chains on the routed netlist | `tests/scan/run.sh` |
-| four-state reset and capture | no unknown control output; two pulses, no runt | both pass | both pass on the patched RTL | `tests/reset_x`, `tests/occ` |
-| DRC and routing | no class beyond a stock block's, no router violation | 0 markers, 0 violations | 0 markers, 0 violations | sign-off |
-| ECO bounds | the ECO note's goals: no cell added, removed, moved or resized, nets rerouted 40 | not applicable (rebuilt from RTL) | 0 cells added, removed, moved or resized; 34 nets rerouted (at most 40) | sign-off frozen and goals |
-| whole sign-off in func, shift, capture | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 30 passed | sign-off |
+| setup at SS, 5% OCV, 30 ps uncertainty | no negative slack | +43.3 ps func, +53.2 ps capture, +447.3 ps shift | +33.1 ps func, +43.9 ps capture, +448.2 ps shift | sign-off |
+| hold at SS, TT and FF | no negative slack | +7.7 ps at FF, +14.2 ps at TT, +22.6 ps at SS | +4.2 ps at FF, +13.7 ps at TT, +23.9 ps at SS | sign-off |
+| skew within a domain | 80 ps | clk_core 53.0 ps, clk_adc 33.8 ps, hclk 27.0 ps | clk_core 70.5 ps, clk_adc 30.1 ps, hclk 22.0 ps | `scripts/clock_report.sh`, worst over modes and corners |
+| insertion delay from the pin | 350 ps | at SS: clk_core 277.4 to 330.4 ps | at SS: clk_core 273.4 to 343.9 ps, clk_adc 159.5 to 189.6 ps, hclk 176.1 to 198.1 ps; clk_scan_core in shift 276.0 to 346.5 ps | `scripts/clock_report.sh` |
+| clock-pin slew at TT | 60 ps | 52.5 ps | 50.6 ps | sign-off |
+| SLVT share | at most 32% of cells | 8.5% | 18.4% | `scripts/clock_report.sh` |
+| static IR drop per rail | 3% | 1.06% on VDD (7.39 mV) | 0.83% (5.78 mV) | sign-off |
+| spare cells for metal-only changes | at most 240 um2 (specification, section Spare cells) | 855 free and 17 used of 872 | 874 in 39 clusters, 104.8 um2, gates within 37.9 um | floorplan check |
+| cell instances | about 52,000 planned, at most 104,000 | 89,379 after synthesis, 91,809 routed | 88,278 after synthesis, 89,919 routed (taps and fill aside) | sign-off |
+| function against the reference model | every bench run passes | 18 of 18 bench items, gate-level 24 of 24; mutants 28 of 30 | 18 of 18, gate-level 24 of 24; mutants 27 of 30 and 18 of 20 | sign-off |
+| final netlist against the RTL | every register proved | 15,159 flip-flops proved | equivalence and the RTL comparison passed, 15,177 registers | sign-off |
+| scan shift through every chain | every chain shifts | 16 of 16 chains | 16 of 16 chains on the routed netlist | `tests/scan/run.sh` |
+| four-state reset and capture | no unknown control output; two pulses, no runt | both pass | both pass | `tests/reset_x`, `tests/occ` |
+| DRC, LVS and routing | no class beyond a stock block's, no router violation | 0 markers, 0 violations | 0 markers, 0 violations, LVS passed | sign-off |
+| timing models against the block | within 5 ps | passed | failed: fast func `hrdata[0]` output 6.9 ps off (fixed in placement since) | `make views` |
+| whole sign-off in func, shift, capture | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF FAIL, 27 passed; failed goals (die open, and the power row that main has since removed) | sign-off |
 
 ## Closed
 
+- Release 1.6's function is in main's RTL, model and testbench, and the metal-only flow is retired from main (tag v1.6 keeps it; section Earlier releases). The testbench and workload case equal the locked ones, and the lessons of the metal-only routing are in the specification, section Spare cells.
+- Where release 1.6's power and area go, by class, unit and kind, and each unit's activity over a fold (run records "Power and area of release 1.6" and "Unit activity over a fold"), with the measures chosen from them.
+- The power goal: 96.19 mW in run 39 and 98.77 mW in run 37, against 104 mW and release 1.6's 115.62 mW. Each SRAM has a clock gate of its own, and register groups on `clk_core` sit behind gates, each enabled by a flop one cycle ahead and opened by reset where the group resets (specification, section Clock gates). Bench 18 of 18, coverage, mutants 27 of 30 and 18 of 20, `tests/reset_x` on the merged RTL, and gate-level simulation 24 of 24 from random starts in runs 37 and 39.
+- The clock tree takes the SRAM gates as leaf drivers beside the macros' clock pins, with no extra level: run 37's final database had `clk_core` at 283.9 to 333.9 ps at SS and run 39's at 273.4 to 343.9 ps, within 350 ps.
+- The outline is sized from the content at 56% and 1.6:1 with a growth factor measured on run 37, and run 39 routed at 56.04% (window 55.7 to 56.3%). The pins keep their edges and order, the floorplan check holds release 1.7's outline table, and CI shows it rejecting a core one column wider.
+- Hold repair uses the delay cell HB4xp67, and synthesis maps with the area script; the period holds with both (run record "Release 1.7 runs").
+- Spare cells: the cluster nearest the farthest `clk_adc` register also holds two `clk_adc` flops (874 spares, 104.8 um2), after CI's placement of release 1.6's RTL put that register 126.2 um from the ingest band's spares.
 - Release 1.6, signed off in one clean run: run 35 (commit `1b78367`, no THREADS or RECORD given) ended SIGNOFF PASS for release 1.5 (29 checks, record among them) and for release 1.6 (30 checks), with all 16 project checks passing. Release 1.6's checks include frozen (base layers, clock tree, ports, pins, pin order and outline kept, M5 to M9 and V4 to V8 unchanged, 0 cells added, removed, moved or resized, 34 nets rerouted against a bound of 40), equivalence with the patched RTL's synthesis (the two spare flops paired without an entry), the crossings with the new status bit declared, LVS, DRC, routing, bench, gate-level simulation and record. Its project checks were scan shift through all 16 chains, the reset and capture simulations of the patched RTL, the clock-tree report, the floorplan check with the table of 17 used spares, the GDS shape check's fault case, the mask-layer check (7 of 43 layers changed, all within M1 to M4 and V1 to V3) and the LEF comparison (byte for byte release 1.5's). The eight timing models passed their comparison. Run 35b, a second clone, repeated release 1.6's GDS (`864f80b4...`) byte for byte. Run 33 on a copy of run 32's build had given the same figures.
 - runs/metal_change.png draws the old nets that release 1.6's routing moved as well as the change's 32 nets. flow/metal_moved.py compares the wiring of every old net beside the change in release 1.6's final DEF with release 1.5's, path by path, and lists those that differ. On run 35 it found `_000058_` (7 of 32 paths replaced) and `net16314` (17 of 97 paths gone, 26 added), and the other 6 kept their wiring. It found none with release 1.6's DEF on both sides and flagged a kept net once one of its points was shifted in a copy.
 - Release 1.5 rebuilt at the default thread count: the synthesized netlists, final DEF files and GDS of runs 34b, 35 and 35b are run 32's byte for byte, so the check of the released sha256 before the edit passes from a clean clone with no THREADS given.
@@ -72,7 +81,7 @@ Four builds of release 1.5 ran (run record "Whole sign-off runs", section Releas
 - Release 1.5, signed off in one clean run: run 32 (commit `316563e`) ended SIGNOFF PASS with all 7 project checks passing and its four timing models within 5 ps, and run 32b, a second clone, repeated its GDS byte for byte (release note, section Release 1.5). The scan inputs' shift hold, which run 31 missed, passes: no path from a scan input is among the 25 worst hold paths in shift at FF.
 - Release 1.4 and release 1.3, signed off in one clean run: run 27 (commit `ac6e761`) ended SIGNOFF PASS for both, with all 12 project checks passing. They are rebuilt from tags v1.4 and v1.3.
 - The antenna enable in the RTL: bench 18 of 18 with `antenna_enable` in the default bench, coverage, mutants 28 of 30 (survivors explained in the run record "Function checks and mutants"), the model's 23 checks, and 15,157 flip-flops named as in release 1.4. In run 29's sign-off, equivalence and the RTL comparison passed with every register paired by name and the spare flops in.
-- The kept outline: die 301.536 x 190.080 um and core from 2.160 um are fixed figures, and the floorplan check holds the outline, pins and pin order against release 1.3's table; CI shows it rejecting a core one column wider.
+- Releases 1.5 and 1.6 kept release 1.3's outline (die 301.536 x 190.080 um) as fixed figures; release 1.7 sizes it from the content again.
 - Spare cells: 872 in 39 clusters, counted by kind on the placed and final databases, each within 40 um of any logic cell (38.0 um in run 32), their supply pins on VDD and VSS, gates and ties fixed and dont_touch, and the 92 spare flops on the chains and trees of their domains. Runs 29 and 32 passed equivalence, RTL comparison, LVS, DRC and the power grid with them, at a routed utilization of 55.87% (at most 56.3%).
 - A build that every clone repeats: synthesis puts Yosys's pass-through buffers in a fixed order, and the GDS is written without time stamps. Runs 29 and 29b, 31 and 31b, and 32 and 32b, each two fresh clones of one commit at different paths, gave the same `synth.v`, `final.def` and GDS, and no XOR difference (run record "A build that every clone repeats").
 - The bands sized from the measured units, judged at placement against run 27: WNS at SS +87.1 ps against +74.5 ps, 5% less wirelength, the same congestion (run record "Placed timing at the slow corner", section "Band widths from the measured units (runs 28a to 28c)").
@@ -81,6 +90,12 @@ Four builds of release 1.5 ran (run record "Whole sign-off runs", section Releas
 
 ## Open
 
+- Release 1.7 is not signed off. No clean `make signoff` of one commit has passed: run 39's timing models failed their comparison on `hrdata[0]` (fixed in placement, commit `38d91c5`), and run 40, which continues run 39's build from placement with that fix, had not finished at this commit. runs/signoff.csv still holds release 1.5's and 1.6's figures, so a `RECORD=1` run of the final flow must be committed before the clean run (review P5).
+- The die goal is missed: 56,340 um2 against 55,000 um2 (signoff/pending). About 750 um2 more of routed cells would be needed. The fold control's active and processing configurations and the estimator's search keep their hold muxes because their loads are not known a cycle ahead, the ADC FIFO and the register file have no gates because the `clk_adc` and `hclk` trees clone no gates yet, and the inverters after the flops' QN outputs (543 um2 in run 37) were not addressed.
+- The `clk_core` tree has less margin than in release 1.6: 343.9 ps of 350 ps and a skew of 70.5 ps of 80 ps at SS in run 39, against 333.9 and 50.0 ps in run 37 on nearly the same RTL. The cause was not traced.
+- Run 37 missed the clock-pin slew at TT (65.7 ps against 60 ps) on the 32 registers of one leaf buffer, and run 39 passed (50.6 ps). The leaf clustering bounds span and fanout but not the routed wire, so a later placement can miss again.
+- Mutant survivors of release 1.7's RTL: a fold bank's gate enable stuck at 1 and the bank select in its enable term (they only open a gate in extra cycles and change no output), one bit of a fold bank's read word above the ten bits that the correlator keeps, and the two FIFO flush survivors and the kept prefix net of release 1.6.
+- Release 1.7's release note section is not written, since it is not released; the integration notes' section Release 1.7 gives run 39's layout.
 - At tag v1.6 the synthesis of release 1.6's patched copy carries Yosys `src` attributes with the relative path to the copy, so its `synth.v` repeats byte for byte only where build/ is linked the same way (as `../build` in runs 34b, 35 and 35b). Main's synthesis reads the checkout and does not have this.
 - The metal-only flow at tag v1.6 has two known faults that no flow fixes yet, and the next metal-only change must fix them first (specification, section Spare cells). Its routing holds the old nets as special boxes of shape type NONE without their RECT patches, so the router missed six corner-spacing markers and release 1.6 routed 8 old nets as regular ones, 2 of which moved (run record "Result-full ECO runs", section Cause of the corner-spacing markers). Its wiring session's bare `drt::check_drc` reports false markers at its tile edges (62 between old nets on release 1.6) and cannot tell them from real ones, so a later change with a wire at a tile edge would stop after six attempts (same record, section Markers between old nets).
 - Sign-off's `[frozen]` `layers` key names the layers that must stay unchanged, so release 1.6's configuration lists M5 to M9 and V4 to V8 rather than the layers the edit may change; the constraint is the same.
@@ -95,11 +110,11 @@ Four builds of release 1.5 ran (run record "Whole sign-off runs", section Releas
 - flow/image.py draws the cells as empty outlines, because KLayout loads the LEF masters without their layouts; the routed picture shows the wires and the spare clusters only.
 - The static drop peaks at row ends beside the macro columns and at clock buffers (run 32: VDD at a filler beside the fold 1 column, VSS at a clk_core tree buffer; run record "Hand-off views and IR-drop maps"). It is within the limit (1.06% against 3%).
 - `make check-sdc` (not in CI) flags the inverters on the fold adders' kept prefix nets in the synthesized netlist, which the floorplan stage removes.
-- The specification's planned size of about 52,000 cells is exceeded (89,384 after synthesis) for the reasons given in the specification, section Size; the locked ceiling of 104,000 holds.
+- The specification's planned size of about 52,000 cells is exceeded (88,278 after synthesis in run 39) for the reasons given in the specification, section Size; the locked ceiling of 104,000 holds.
 
 ## Hand-off views
 
-Every view is under build/lishui_acq/; `make signoff` builds them all. At tag v1.6, release 1.6's views are under the same names in build/lishui_acq_metal/. `make gds` also writes `final.gds.sha256`. At tag v1.4, release 1.4's views are under the same names in build/lishui_acq_eco/. The chip integration notes (Lishui-ACQ chip integration, sections Release 1.5 and Release 1.6) say what changed for the chip: for release 1.6 the same pins and LEF, but a new GDS, netlist, SPEF, timing models and test patterns.
+Every view is under build/lishui_acq/; `make signoff` builds them all. At tag v1.6, release 1.6's views are under the same names in build/lishui_acq_metal/. `make gds` also writes `final.gds.sha256`. At tag v1.4, release 1.4's views are under the same names in build/lishui_acq_eco/. The chip integration notes (Lishui-ACQ chip integration, sections Release 1.5 to Release 1.7) say what changed for the chip: for release 1.7 a smaller outline with the same pin edges and order, and therefore a new LEF, GDS, netlist, SPEF, timing models and test patterns.
 
 | view | make target | path |
 |---|---|---|
