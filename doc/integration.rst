@@ -205,7 +205,43 @@ The chip must still take everything else again from ``build/lishui_acq_metal/``:
 
 Software reads ``ID`` 0x41435103 and can test ``STATUS[4]`` (interface description, sections Registers and Result-full flag).
 
+Release 1.7
+-----------
+
+Release 1.7 is rebuilt from its RTL for the next revision of the chip, with release 1.6's function and registers (``ID`` 0x41435103) and with its power and area recovered.
+Every SRAM and several register groups now run on clock gates that stop them while they are idle (specification, section Clock gates), and the outline is sized again from the content at 56% utilization (specification, section Floorplan).
+The chip must take every view again from ``build/lishui_acq/``: GDS, LEF abstract, netlists, SPEF, timing models and SDC.
+
+The outline is smaller, and the pins keep their edges and their order along each edge:
+
+==========  ====================================  ===========
+box         corners (um)                          size (um)
+==========  ====================================  ===========
+die         (0, 0) to (299.808, 187.920)          299.808 x 187.920
+core        (2.160, 2.160) to (297.648, 185.760)  295.488 x 183.600
+==========  ====================================  ===========
+
+=====  =====  ====  =============================================  ====================
+edge   layer  pins  ports                                          coordinate (um)
+=====  =====  ====  =============================================  ====================
+west   M4     99    ADC port, as in the pin map above              y 72.540 to 91.356
+north  M5     88    AHB-Lite, as above                             x 123.036 to 139.740
+north  M5     39    core clock, reset and test, as above           x 152.604 to 159.900
+east   M4     50    result port, as above                          y 96.732 to 106.140
+=====  =====  ====  =============================================  ====================
+
+The bumps stay on the same 25 um grid from (12.5, 12.5) um, and the smaller die loses none of them, so the feed points are release 1.6's 201 on VDD and 189 on VSS.
+
+The figures of this section are run 39's (commit ``c7878b3``), which is not signed off: its sign-off missed only the die goal, and its timing models failed their comparison on one output arc, which placement has fixed since (run record "Release 1.7 runs").
+
+- Power on the workload is 96.2 mW at TT (release 1.6: 115.6 mW), 58 mW of it the specification's stated SRAM power, and the static drop 0.83% (5.78 mV). The bump feed points are release 1.6's.
+- ``clk_core`` insertion at SS is 273.4 to 343.9 ps, ``clk_adc`` 159.5 to 189.6 ps and ``hclk`` 176.1 to 198.1 ps, so the chip's clock budget is as before within the 350 ps of the specification.
+- The timing models, netlists and SPEF change with the new gates and the new placement, and the SDC views are written again with the same constraints.
+- The test patterns must be generated again from release 1.7's netlist. The chains are stitched again by placement, still 16 with one domain each (15,259 scan flops in run 39, chains of 982 or 983 flops on ``clk_core``, 904 on ``clk_adc`` and 596 on ``hclk``), and the scan and clock control description's chain file comes from release 1.7's final database.
+
+Software sees release 1.6's registers, with ``ID`` 0x41435103.
+
 Open items
 ----------
 
-``signoff/pending`` is empty, and run 24's whole sign-off left nothing open.
+``signoff/pending`` lists release 1.7's die goal (56,340 um2 in run 39 against 55,000 um2), which is open, and release 1.7 is not yet signed off.
