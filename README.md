@@ -136,9 +136,10 @@ It also needs OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file, top `lishui_acq` |
-| tb/ | the self-checking top-level testbench |
+| tb/ | the self-checking top-level testbench, locked from release 1.7 on |
 | model/ | the bit-exact reference model, its checks and the case generator |
-| tests/cases/ | vectors written by `model/gen_cases.py`, a doctored timing model that the views comparison must reject, and release 1.3's outline and pins (`scripts/outline_table.tcl`) |
+| tests/cases/ | vectors written by `model/gen_cases.py` (the workload case is locked with the testbench), a doctored timing model that the views comparison must reject, and release 1.7's outline and pins (`scripts/outline_table.tcl`) |
+| tests/activity/ | the workload run with a monitor that counts each unit's activity over a fold (runs/activity.txt) |
 | tests/occ/, tests/reset_x/, tests/scan/ | four-state simulations of the clock controllers, of the reset and of scan shift |
 | tests/faults/ | deliberate faults that the project's own checks must catch |
 | tests/used_spares/ | the floorplan check on a database with spares reconnected in memory, with its tables in tests/cases/used_spares |
@@ -147,7 +148,7 @@ It also needs OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW
 | signoff/ | the sign-off configuration, its shared tables and the specification's locked limits |
 | doc/ | specification (plan.rst), interface, design review, scan and clock control, the antenna enable and release 1.4's ECO, release 1.6's ECO (metal_eco.rst), release note, chip integration |
 | runs/ | run table, run records, the sign-off figures (signoff.csv) and the layout pictures |
-| scripts/ | CI, the floorplan, outline and spare check, the clock-tree report, the register-name report, the sign-off verdict reader, the whole sign-off with the project's own checks and the comparison of two builds |
+| scripts/ | CI, the floorplan, outline and spare check, the clock-tree report, the register-name report, the sign-off verdict reader, the whole sign-off with the project's own checks, the comparison of two builds, and power and area by unit and kind (power_area.tcl and .py) |
 
 ## Building and testing
 
