@@ -20,7 +20,7 @@ The release 1.7 figures below come from run 39, `make signoff THREADS=7 RECORD=1
 - Taken on by hand in the same clone, sign-off ended `SIGNOFF FAIL lishui_acq (not signed off): 27 passed; failed: goals`, on the die goal and on the power goal's pending row, which main had already removed after run 37, so with main's pending list the verdict is SIGNOFF OPEN on the die goal alone. The project checks that ran passed: scan shift, reset and capture simulations{CLOCK}.
 - Run 40 continues run 39's build from placement with the port buffers' fix, as `make signoff THREADS=7 RECORD=1` in a fresh clone of `38d91c5`; it had not finished at this commit.
 
-`bash .ci/run` passed on commit `c7878b3`: 16 passed, 0 failed with an empty HOME. Since then only placement (the port buffers' fix), the clock-tree picture, the pending list and records have changed; CI on this commit is in the release note's history when it has run.
+`bash .ci/run` passed on commit `e81b04d`, whose flow and checks are this commit's, with an empty HOME: 16 passed, 0 failed, beside run 40. It had passed on `c7878b3` too. The commit after `e81b04d` removes release 1.3's outline table, which nothing reads any more, and edits this README.
 
 **Release 1.6 is signed off.** Its figures below come from run 35, one `make signoff` of commit `1b78367` from a fresh clone with no THREADS or RECORD given (so at 7 threads, with the record check comparing every figure with runs/signoff.csv), the locked limits beside it and an empty HOME. It rebuilt release 1.5 to its released GDS (`620cdf3e...`) and signed it off again, `SIGNOFF PASS lishui_acq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, and then made release 1.6 and signed it off, `SIGNOFF PASS lishui_acq-metal: 30 passed; not applicable: antenna, rebuilt, levels, faults`. All 16 checks of scripts/signoff.sh passed for the two releases, and the eight timing models were within 5 ps of the block's own timing (run record "Result-full ECO runs", section Runs 35 and 35b). Run 35b, a second fresh clone of the same commit, gave release 1.6's GDS with the same sha256 (`864f80b4...`, in the release note) and no XOR difference, as run 34b had for commit `59e0476`, whose flow is the same. Run 33, the development run on a copy of run 32's build, gave the same figures. Tag v1.6 marks commit `1b78367`; `make signoff` at that tag rebuilds both releases. The later commits change records and the picture of the change only (it now draws the 2 moved old nets), so their `make signoff` builds the same releases.
 
