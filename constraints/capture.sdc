@@ -69,8 +69,12 @@ set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_outside -max 4000 [get_ports {scan_out[*]}]
 
 # asynchronous resets
-# rst_core_n and rst_adc_n are asynchronous at their pins and feed only reset synchronizers.
-# They are bounded by one clk_core period and have no hold relation to any clock.
+# rst_core_n and rst_adc_n are asynchronous at their pins and feed reset synchronizers. rst_core_n also closes
+# the result port ahead of its synchronizer, on res_valid and on the buffer's copy of res_ready.
+# They are bounded by one clk_core period and have no hold relation to any clock. On res_valid the bound counts
+# the port's output delay, so res_valid is low at the receiver one period after rst_core_n falls at the pin.
+# A late arrival at the buffer flops is harmless, since the synchronized reset clears them before rst_core_n
+# can rise again.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_adc_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_adc_n}]
 

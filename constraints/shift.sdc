@@ -70,10 +70,17 @@ set_output_delay {*}$bus_outside -min 0 $bus_outputs
 set_output_delay {*}$bus_outside -max 4000 $bus_outputs
 
 # asynchronous resets
-# rst_core_n and rst_adc_n are asynchronous at their pins and feed only reset synchronizers.
-# They are bounded by one clk_core period and have no hold relation to any clock.
+# rst_core_n and rst_adc_n are asynchronous at their pins and feed reset synchronizers. rst_core_n also closes
+# the result port ahead of its synchronizer, on res_valid and on the buffer's copy of res_ready.
+# They are bounded by one clk_core period and have no hold relation to any clock. On res_valid the bound counts
+# the port's output delay, so res_valid is low at the receiver one period after rst_core_n falls at the pin.
+# A late arrival at the buffer flops is harmless, since the synchronized reset clears them before rst_core_n
+# can rise again.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_adc_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_adc_n}]
+# In shift res_valid is a port of the tester's clk_scan_core with 4 ns outside, so the path from rst_core_n to
+# it gets one clk_scan period, like the other bounds from static or asynchronous pins in this mode.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_ports res_valid]
 
 # capture select
 # The tester sets test_occ_sel before a pattern's shift and keeps it through the pattern, so it is bounded

@@ -1,8 +1,9 @@
 // AHB-Lite register file with the configuration and status transfers between hclk and clk_core.
 // The configuration registers go to the core as one set by a four-phase request and acknowledge handshake, and a
 // write to them waits with hreadyout low while the request is up, so the core always captures a stable set.
-// The core offers a captured set as config_new only four cycles later, so an hresetn that raced the capture clears
-// it first. A status snapshot comes back by the same kind of handshake and feeds the read-only registers.
+// The core holds a captured set for four cycles before it replaces the pending one, so an hresetn that raced the
+// capture clears it first. A status snapshot comes back by the same kind of handshake and feeds the read-only
+// registers.
 module acq_regs
   import acq_pkg::*;
 (
@@ -22,6 +23,7 @@ module acq_regs
   input  logic        clk_core,
   input  logic        core_reset,
   input  logic        core_bus_reset,
+  input  logic        test_enable,
   output acq_config_t config_pending,
   output logic        config_new,
   output logic        config_offer,
@@ -349,9 +351,10 @@ module acq_regs
   assign core_handshake_reset = core_reset | core_bus_reset;
 
   // configuration capture
-  logic       config_request_core;
-  logic       config_capture;
-  logic [3:0] config_settle;
+  logic        config_request_core;
+  logic        config_capture;
+  acq_config_t config_captured;
+  logic [3:0]  config_settle;
 
   acq_sync u_config_request_sync (
     .clk (clk_core),
@@ -369,15 +372,15 @@ module acq_regs
     end
   end
 
-  // config_pending changes only here, where config_new falls, so a take always sees one whole set.
   always_ff @(posedge clk_core) begin
     if (config_capture) begin
-      config_pending <= config_registers;
+      config_captured <= config_registers;
     end
   end
 
-  // The captured set waits four cycles before it is offered. An hresetn that changed the registers during the
-  // capture reaches core_bus_reset within three cycles and drops the set.
+  // The captured set waits four cycles before it replaces the pending one. An hresetn that changed the registers
+  // during the capture reaches core_bus_reset within three cycles and drops the set. Until then the older set
+  // stays pending and can still be taken, and a take on the edge where the new set moves in takes the older one.
   always_ff @(posedge clk_core) begin
     if (core_handshake_reset) begin
       config_settle <= '0;
@@ -390,10 +393,22 @@ module acq_regs
 
   assign config_offer = config_settle[3];
 
+  // The pending set loads only when config_settle[3] is high, so that flop is the gate's enable.
+  logic pending_clock;
+
+  acq_clock_gate u_pending_gate (
+    .clk         (clk_core),
+    .enable      (config_settle[3]),
+    .test_enable (test_enable),
+    .gated_clock (pending_clock)
+  );
+
+  always_ff @(posedge pending_clock) begin
+    config_pending <= config_captured;
+  end
+
   always_ff @(posedge clk_core) begin
     if (core_handshake_reset) begin
-      config_new <= 1'b0;
-    end else if (config_capture) begin
       config_new <= 1'b0;
     end else if (config_settle[3]) begin
       config_new <= 1'b1;

@@ -314,6 +314,15 @@ module lishui_acq
     .strongest   (strongest)
   );
 
+  // result port
+  // rst_core_n reaches the core two or three edges late through its synchronizer, so the pin itself closes the
+  // port on both sides. No word is offered or taken on an edge where rst_core_n is low, power-up included.
+  logic result_valid;
+  logic result_ready;
+
+  assign res_valid = result_valid & rst_core_n;
+  assign result_ready = res_ready & rst_core_n;
+
   // combiner and detector
   logic        detect_busy;
   logic        detect_chresp_enable_next;
@@ -339,8 +348,8 @@ module lishui_acq
     .chresp_address (detect_chresp_address),
     .chresp_read_data (chresp_read_data),
     .res_data       (res_data),
-    .res_valid      (res_valid),
-    .res_ready      (res_ready),
+    .res_valid      (result_valid),
+    .res_ready      (result_ready),
     .last_result    (last_result),
     .result_seen    (result_seen),
     .result_count   (result_count),
@@ -412,6 +421,7 @@ module lishui_acq
     .clk_core       (core_clock),
     .core_reset     (core_reset),
     .core_bus_reset (core_bus_reset),
+    .test_enable    (scan_en),
     .config_pending (config_pending),
     .config_new     (config_new),
     .config_offer   (config_offer),

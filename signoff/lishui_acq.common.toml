@@ -45,6 +45,12 @@ from = ["u_ingest.u_fifo.write_pointer_gray", "u_ingest.u_fifo.read_pointer_gray
 reason = "Gray pointers of the ADC FIFO, the gap flag and its acknowledge, and the request and acknowledge of the configuration and status handshakes"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["res_valid", "u_detect.*"]
+reason = "rst_core_n closes the result port at the pin, on res_valid and on the result buffer's copy of res_ready, because its synchronized copy resets the buffer two or three edges late; a buffer flop that the pin's edge leaves unsettled is cleared by that synchronized reset before rst_core_n can rise (interface description, resets)"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_adc_n"]
 reason = "each fast reset is asynchronous at its pin and enters a synchronizer of every domain it reaches on D, since no scan flop has an asynchronous clear"
@@ -64,7 +70,7 @@ reason = "FIFO words, read only below the synchronized Gray write pointer"
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.config_registers"]
-to = ["u_regs.config_pending"]
+to = ["u_regs.config_captured"]
 reason = "the configuration set is held while its request crosses, and the core copies it on the synchronized request"
 
 [[crossing]]
