@@ -254,7 +254,6 @@ Timing
 The mask belongs to the configuration set, so it follows the specification, section Configuration by fold, with no rule of its own.
 A ``CTRL`` write reaches the core as part of a pending set.
 Once a read of ``STATUS`` that starts after the write has completed shows ``CONFIG_BUSY`` at 0, the core holds that set.
-A read whose address phase overlaps the write's data phase can still show the flag from before the write.
 The pending set is taken at the next fold boundary, or at once while no fold has collected a sample.
 The fold that starts there is the first one collected, and so the first one processed, with the new mask.
 The fold that ends at that boundary, and every earlier one, is processed with the mask it was collected under, even though its estimate runs during the next fold.

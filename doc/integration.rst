@@ -109,7 +109,7 @@ reset           minimum length
 ==============  ===========================================
 ``rst_core_n``  3 ``hclk`` plus 3 ``clk_core`` cycles (18 ns)
 ``rst_adc_n``   3 ``clk_adc`` plus 3 ``clk_core`` cycles (9.01 ns)
-``hresetn``     2 ``hclk`` cycles (10 ns)
+``hresetn``     3 ``hclk`` cycles (15 ns)
 ==============  ===========================================
 
 What each reset clears, alone and together, is in the interface description (Resets).

@@ -86,6 +86,7 @@ The low two address bits are ignored.
 Unmapped addresses read 0 and ignore writes.
 ``hresp`` is always OKAY.
 Reads complete without wait states.
+A read whose address phase overlaps a write's data phase returns the written value, except ``CONFIG_BUSY``, which can still show its value from before the write.
 A write to a configuration register while a configuration transfer is in flight is held with ``hreadyout`` low until the transfer ends, at most 8 ``hclk`` cycles.
 
 =========  ==================  ====  ==========  =============================================================
@@ -107,9 +108,9 @@ address    name                type  reset       fields
 0x084      ``WEIGHT1``         RO    0           antenna 1 weight
 0x088      ``WEIGHT2``         RO    0           antenna 2 weight
 0x08C      ``WEIGHT3``         RO    0           antenna 3 weight
-0x090      ``RESULT_LO``       RO    0           bits 31:0 of the last result word
-0x094      ``RESULT_HI``       RO    0           [15:0] bits 47:32 of the last result word, [31] a result has been seen
-0x0A0      ``RESULT_COUNT``    RO    0           [15:0] results produced since ``rst_core_n``, saturating
+0x090      ``RESULT_LO``       RO    0           bits 31:0 of the last result word produced, dropped or not
+0x094      ``RESULT_HI``       RO    0           [15:0] bits 47:32 of the last result word produced, dropped or not, [31] a result has been seen
+0x0A0      ``RESULT_COUNT``    RO    0           [15:0] results produced since ``rst_core_n``, dropped ones included, saturating
 0x0A4      ``ABORT_COUNT``     RO    0           [15:0] folds aborted since ``rst_core_n``, saturating
 0x0A8      ``DROP_COUNT``      RO    0           [15:0] results dropped at the port since ``rst_core_n``, saturating
 =========  ==================  ====  ==========  =============================================================
@@ -193,7 +194,7 @@ Configuration transfer
 
 The configuration registers are ``CTRL``, ``CFAR``, ``THRESHOLD``, ``TRIM0`` to ``TRIM3`` and ``CODE0`` to ``CODE7``.
 Each write to one of them marks the configuration changed.
-While it is marked and no transfer is in flight, the register side sends the whole set to the core by a request and acknowledge handshake, and clears the mark.
+While it is marked and no transfer is in flight, the register side sends the whole set to the core in the first hclk cycle in which no configuration write completes, by a request and acknowledge handshake, and clears the mark.
 Writes during a transfer wait (see above), so the core always receives one consistent set.
 The core holds the newest set as pending and takes it at the next fold boundary, or at once while no fold has collected a sample (acquisition disabled, or right after a gap or a reset of the sample stream).
 A set that arrives while an older one is still pending replaces it.
@@ -253,14 +254,15 @@ reset           what it clears                                      minimum leng
 ``rst_adc_n``   the sample stream on both sides of the FIFO and     3 ``clk_adc`` plus 3 ``clk_core``
                 the fold in progress; processing of a finished      cycles (9.01 ns)
                 fold goes on
-``hresetn``     the registers, which return to their defaults,      2 ``hclk`` cycles (10 ns)
+``hresetn``     the registers, which return to their defaults,      3 ``hclk`` cycles (15 ns)
                 and both sides of the configuration and status
                 transfers
 ==============  ==================================================  ======================================
 
 After ``rst_core_n`` alone, the register side sends the whole configuration again and acquisition resumes as configured, with a new fold.
 After ``rst_adc_n`` alone, the fold in progress is dropped without being counted, and the next pair taken starts a new fold.
-After ``hresetn`` alone, the registers hold their defaults, which disable acquisition, and the core takes that set at its next fold boundary.
+A fold that a gap is aborting when ``rst_adc_n`` falls may or may not be counted in ``ABORT_COUNT``.
+After ``hresetn`` alone, the registers hold their defaults, which disable acquisition, and the core takes that set at its next fold boundary. ``hresetn`` also drops a set that the core holds as pending.
 The fold finished at that boundary is still processed and reported.
 
 No port takes a transfer while the logic behind it is in reset.
@@ -277,8 +279,8 @@ Every field that comes from the snapshot (``STATUS`` bits 0, 1 and 4, ``WEIGHT0`
 ``rst_adc_n`` leaves the result buffer and the status transfer as they are.
 
 For ``hresetn``, the first ``hclk`` cycle after the reset is the cycle after the edge on which ``hresetn`` rises, and the AHB port takes a read there.
-``rst_core_n`` reaches ``hclk`` through a synchronizer, so for it the first read after the reset is the first one that shows ``CORE_RESET`` at 0.
-That read, like the first one after ``hresetn``, returns ``STATUS`` as 0x00000004.
+``rst_core_n`` reaches ``hclk`` through a synchronizer.
+A read in the first hclk cycle in which ``CORE_RESET`` reads 0 returns ``STATUS`` as 0x00000004, like one in the first cycle after ``hresetn``.
 Only ``CONFIG_BUSY`` is set, because the register side has marked the whole configuration to be sent again.
 
 ``RESULT_FULL`` reads as follows:

@@ -335,7 +335,7 @@ clock          source           period       clocks
 =============  ===============  ===========  ==========================================
 
 The crossings are the FIFO's Gray pointers with the gap flag and its acknowledge, the configuration and status handshakes between ``hclk`` and ``clk_core``, the reset synchronizers, and ``scan_en`` into the clock controllers.
-Every synchronizer has two stages.
+Every synchronizer has two stages, except the clock controllers' ``scan_en`` synchronizer, which has three.
 
 ======== ================= ================= ================= ==================================
 mode     clk_core flops    clk_adc flops     hclk flops        held by case analysis
@@ -417,7 +417,7 @@ Setup is repaired with no margin, because the constraints already carry 30 ps of
 repair                                     margin    reason
 =========================================  ========  ==========================================================
 hold after the tree, func                  5 ps      sign-off's 10 ps hold uncertainty is in the constraints
-hold from the scan inputs, shift, capture  15 ps     routing took up to 14 ps from global-route hold
+hold from the scan inputs, shift, capture  55 ps     routing took up to 40 ps from the tree stage's estimate (run 31)
 hold after global routing                  10 ps     a 15 ps margin brought 5,583 endpoints into repair
 hold into SRAM pins after global routing   25 ps     routing took up to 14.5 ps from these paths (run 21)
 slew after global routing                  20%       extraction read up to 22% more on failing nets (run 21)

@@ -17,7 +17,7 @@ The release 1.7 figures below come from run 39, `make signoff THREADS=7 RECORD=1
 - Power on the workload is 96.19 mW, within the goal. The ten SRAMs' clocks now stop when they have no access (each fold RAM is clocked in about 53% of cycles and each channel-response RAM in 27%), which took their Liberty power from 29.42 to 14.82 mW, and clock gates on register groups took the flops from 12.89 to 10.05 mW.
 - The die is 56,340 um2 (299.808 x 187.920 um) at 56.04% routed, over the goal of 55,000 um2, which stands in signoff/pending. Gates in place of hold muxes, area mapping and a delay cell for hold repair recovered 440 um2 of routed cells where about 1,190 um2 were needed; most of what remains is flops and the inverters after their QN outputs.
 - The make stopped at the timing models' comparison: the fast func model's `hrdata[0]` output arc read 6.9 ps off the block's (limit 5 ps), because placement had left that port buffer 48 um from its pin. Placement now puts the port buffers back beside their pins after the timing-driven placement too (commit `38d91c5`).
-- Taken on by hand in the same clone, sign-off ended `SIGNOFF FAIL lishui_acq (not signed off): 27 passed; failed: goals`, on the die goal and on the power goal's pending row, which main had already removed after run 37, so with main's pending list the verdict is SIGNOFF OPEN on the die goal alone. The project checks that ran passed: scan shift, reset and capture simulations{CLOCK}.
+- Taken on by hand in the same clone, sign-off ended `SIGNOFF FAIL lishui_acq (not signed off): 27 passed; failed: goals`, on the die goal and on the power goal's pending row, which main had already removed after run 37, so with main's pending list the verdict is SIGNOFF OPEN on the die goal alone. The project checks that ran passed: scan shift, reset and capture simulations, and the clock-tree report.
 - Run 40 continues run 39's build from placement with the port buffers' fix, as `make signoff THREADS=7 RECORD=1` in a fresh clone of `38d91c5`; it had not finished at this commit.
 
 `bash .ci/run` passed on commit `e81b04d`, whose flow and checks are this commit's, with an empty HOME: 16 passed, 0 failed, beside run 40. It had passed on `c7878b3` too. The commit after `e81b04d` removes release 1.3's outline table, which nothing reads any more, and edits this README.
