@@ -47,7 +47,7 @@ reason = "Gray pointers of the ADC FIFO, the gap flag and its acknowledge, and t
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n"]
-to = ["res_valid", "u_detect.*"]
+to = ["u_detect.res_valid", "u_detect.spare_valid", "u_detect.res_data", "u_detect.spare_data", "u_detect.dropped"]
 reason = "rst_core_n closes the result port at the pin, on res_valid and on the result buffer's copy of res_ready, because its synchronized copy resets the buffer two or three edges late; a buffer flop that the pin's edge leaves unsettled is cleared by that synchronized reset before rst_core_n can rise (interface description, resets)"
 
 [[crossing]]
