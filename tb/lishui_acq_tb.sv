@@ -193,11 +193,13 @@ module lishui_acq_tb;
     #(next_edge);
     forever begin
       core_cycle++;
+      sample_reset_port();
       sample_result_port();
       clk_core = 1;
       next_edge += core_period / 2;
       #(next_edge - $realtime);
       clk_core = 0;
+      check_reset_port();
       drive_ready();
       next_edge += core_period / 2;
       #(next_edge - $realtime);
@@ -288,6 +290,57 @@ module lishui_acq_tb;
       fail($sformatf("res_data changed from %012h to %012h while waiting for res_ready", held_word, res_data));
     result_held = !settling && res_valid && !res_ready;
     held_word = res_data;
+  endtask
+
+  // result port under rst_core_n, from time 0
+  // The edge is judged half a cycle later, so that an rst_core_n change in the same time step as the
+  // edge is known whichever process ran first. Such an edge is left out, because the block may see
+  // either level there.
+  realtime     core_pin_time = -1.0;
+  realtime     port_edge_time = -1.0;
+  bit          port_reset_low = 0;
+  logic        port_valid;
+  logic        port_ready;
+  logic [47:0] port_data;
+  bit          reset_open = 0;
+  int          reset_edges = 0;
+  int          reset_valid_edges = 0;
+  int          first_reset_transfer = 0;
+
+  always @(rst_core_n)
+    core_pin_time = $realtime;
+
+  task automatic sample_reset_port();
+    port_edge_time = $realtime;
+    port_reset_low = rst_core_n !== 1'b1;
+    port_valid = res_valid;
+    port_ready = res_ready;
+    port_data = res_data;
+  endtask
+
+  task automatic check_reset_port();
+    if (test_mode || core_pin_time == port_edge_time)
+      return;
+    if (!port_reset_low) begin
+      reset_open = 0;
+      return;
+    end
+    if (!reset_open) begin
+      reset_open = 1;
+      reset_edges = 0;
+      reset_valid_edges = 0;
+      first_reset_transfer = 0;
+    end
+    reset_edges++;
+    if (port_valid !== 1'b0)
+      reset_valid_edges++;
+    if (port_valid === 1'b1 && port_ready === 1'b1) begin
+      if (first_reset_transfer == 0)
+        first_reset_transfer = reset_edges;
+      fail($sformatf("res_data %012h transfers on clk_core edge %0d with rst_core_n low", port_data, reset_edges));
+    end else if (port_valid !== 1'b0) begin
+      fail($sformatf("res_valid is %b on clk_core edge %0d with rst_core_n low", port_valid, reset_edges));
+    end
   endtask
 
   // res_ready: 0 low, 1 high, 2 random
@@ -450,6 +503,7 @@ module lishui_acq_tb;
   int      offered_line = -1;
   longint  stream_pairs = 0;
   longint  fold_end_cycles [$];
+  realtime fold_end_times [$];
   int      history_line [HISTORY];
   int      window_lines [$];
 
@@ -458,8 +512,10 @@ module lishui_acq_tb;
     history_line[int'(adc_edges % HISTORY)] = adc_valid ? offered_line : -1;
     if (adc_valid && offered_line >= 0) begin
       stream_pairs++;
-      if (stream_pairs % FOLD_PAIRS == 0)
+      if (stream_pairs % FOLD_PAIRS == 0) begin
         fold_end_cycles.push_back(core_cycle);
+        fold_end_times.push_back($realtime);
+      end
     end
   endtask
 
@@ -500,6 +556,7 @@ module lishui_acq_tb;
     stream_wrap = wrap;
     stream_pairs = 0;
     fold_end_cycles.delete();
+    fold_end_times.delete();
     stream_on = 1;
   endtask
 
@@ -1233,6 +1290,31 @@ module lishui_acq_tb;
     if (res_valid !== 1'b0)
       fail("res_valid is high after a long rst_core_n with two results waiting");
     expect_no_result("after a long rst_core_n with two results waiting");
+
+    // rst_core_n falls a quarter cycle ahead of an edge, and res_ready rises with it
+    wait_result_count(1, 60000.0, "a result waiting before rst_core_n meets res_ready");
+    if (res_valid !== 1'b1)
+      stop("bench: no result waits at the port before rst_core_n meets res_ready");
+    @(posedge clk_core);
+    #(0.75 * core_period);
+    ready_mode = 1;
+    res_ready = 1;
+    pulse_core_reset();
+    repeat (2)
+      @(posedge clk_core);
+    if (first_reset_transfer != 0)
+      fail($sformatf("rst_core_n with res_ready rising: a word transferred on clk_core edge %0d of the reset",
+                     first_reset_transfer));
+    if (reset_valid_edges != 0)
+      fail($sformatf("rst_core_n with res_ready rising: res_valid high on %0d of %0d clk_core edges of the reset",
+                     reset_valid_edges, reset_edges));
+    $display("%0.0f ns: rst_core_n with res_ready rising: %0d clk_core edges in the reset, %0d with res_valid high",
+             $realtime, reset_edges, reset_valid_edges);
+    expect_no_result("after rst_core_n with res_ready rising");
+    repeat (2)
+      @(posedge clk_core);
+    if (res_valid !== 1'b0)
+      fail("res_valid is high after rst_core_n with res_ready rising");
   endtask
 
   // STATUS read back to back across rst_core_n while two results wait. The first read that sees
@@ -1875,6 +1957,92 @@ module lishui_acq_tb;
     check_status(0, "one fold after hresetn");
     expect_no_result("after hresetn in fold 2");
     check_counts(3, 0, 0, "after the configuration change");
+    run_pending_replaced();
+  endtask
+
+  // A set captured just ahead of a boundary must not hide the older pending one. Each trial makes
+  // mask 0000 (set A) pending inside fold k and then writes TRIM1 again with its own value (set B),
+  // so both sets give the all-zero result of no antenna enabled, and folds k + 1 and k + 2 must
+  // have it whichever boundary takes B.
+  localparam int PENDING_TRIALS = 5;
+
+  // B's data phase ends on the hclk edge nearest 2 ns before fold k's last pair. Trials are three
+  // folds apart, which moves hclk about 1 ns against the stream, so five trials place B at five
+  // offsets across the whole hclk period.
+  localparam real PENDING_TARGET = -2.0;
+
+  task automatic run_pending_replaced();
+    logic [47:0] word;
+    longint      cycle;
+    longint      fold_start;
+    realtime     last_pair;
+    realtime     target;
+    realtime     completion [PENDING_TRIALS];
+    real         offsets [$];
+    real         widest;
+    logic [11:0] trim1;
+    int          trial;
+    string       what;
+    deadline = $realtime + real'(3 * PENDING_TRIALS + 4) * FOLD_PAIRS * ADC_PERIOD;
+    load_case(1, "periodic");
+    reset_block(40.0, 40.0, 8);
+    configure(1);
+    ready_mode = 1;
+    start_stream(case_start[1], case_start[1] + case_length[1], 1);
+    trim1 = REG_TRIM0 + 12'd4;
+
+    for (trial = 0; trial < PENDING_TRIALS; trial++) begin
+      fold_start = longint'(3 * trial) * FOLD_PAIRS;
+
+      // set A
+      wait_pairs(fold_start + 200);
+      write_register(REG_CTRL, 32'h1);
+      wait_status(STATUS_CONFIG_BUSY, 0, 2000.0, $sformatf("mask 0000 in trial %0d", trial));
+      if (stream_pairs > fold_start + FOLD_PAIRS - 500)
+        fail($sformatf("bench: mask 0000 of trial %0d was not pending 500 pairs before the boundary", trial));
+
+      // set B
+      wait_pairs(fold_start + FOLD_PAIRS - 40);
+      last_pair = last_adc_edge + real'(fold_start + FOLD_PAIRS - stream_pairs) * ADC_PERIOD;
+      target = last_pair + PENDING_TARGET;
+      do
+        @(posedge hclk);
+      while ($realtime + 3.0 * BUS_PERIOD < target - BUS_PERIOD / 2.0);
+      write_register(trim1, shadow[trim1 >> 2]);
+      completion[trial] = bus_ready_time - BUS_DRIVE;
+
+      // all four antennas again from fold k + 3
+      wait_pairs(fold_start + 2 * FOLD_PAIRS + 200);
+      write_register(REG_CTRL, CTRL_ENABLE);
+      wait_status(STATUS_CONFIG_BUSY, 0, 2000.0, $sformatf("mask 1111 after trial %0d", trial));
+    end
+
+    // the trials must leave no hclk phase uncovered
+    for (trial = 0; trial < PENDING_TRIALS; trial++)
+      offsets.push_back(completion[trial] - fold_end_times[3 * trial]);
+    offsets.sort();
+    widest = offsets[0] + BUS_PERIOD - offsets[PENDING_TRIALS - 1];
+    for (int k = 1; k < PENDING_TRIALS; k++)
+      if (offsets[k] - offsets[k - 1] > widest)
+        widest = offsets[k] - offsets[k - 1];
+    $display("TRIM1 writes end %0.3f to %0.3f ns from the last pair, widest step %0.3f ns", offsets[0],
+             offsets[PENDING_TRIALS - 1], widest);
+    if (widest > 1.5)
+      fail($sformatf("bench: the TRIM1 writes leave a step of %0.3f ns in the hclk period", widest));
+
+    for (int fold = 0; fold <= 3 * PENDING_TRIALS; fold++) begin
+      trial = fold / 3;
+      what = $sformatf("pending set trials, fold %0d", fold);
+      if (fold % 3 != 0)
+        what = $sformatf("%s, TRIM1 written %0.3f ns from the last pair of fold %0d", what,
+                         completion[trial] - fold_end_times[3 * trial], 3 * trial);
+      get_result(word, cycle, what, 40000.0);
+      if (fold % 3 == 0)
+        check_exact(word, expect_words[1][0], fold, what);
+      else
+        check_exact(word, '0, fold, {what, ", mask 0000"});
+    end
+    check_counts(3 * PENDING_TRIALS + 1, 0, 0, "after the pending set trials");
   endtask
 
   // cases back to back, each configured during the last fold of the one before
