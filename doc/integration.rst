@@ -134,6 +134,8 @@ capture    ``capture.sdc``     ``test_mode`` 1                               the
 
 In functional mode the scan ports have 4 ns against a virtual ``clk_scan``, since the tester holds the pin low outside test.
 ``rst_core_n`` and ``rst_adc_n`` are bounded to 1 ns inside the block, and ``test_occ_sel`` to 10 ns in the test modes, with no hold relation, since they are asynchronous or static.
+``rst_core_n`` also closes the result port at the pin, so the timing models have an arc from ``rst_core_n`` to ``res_valid``.
+In func and capture that path, with the 500 ps outside ``res_valid``, fits in the same 1 ns, and in shift it is bounded to 10 ns.
 Every exception has its reason beside it in the SDC.
 
 The timing model describes the block at its ports under these constraints.

@@ -267,7 +267,7 @@ The fold finished at that boundary is still processed and reported.
 
 No port takes a transfer while the logic behind it is in reset.
 The AHB port takes a transfer in the first ``hclk`` cycle after ``hresetn`` rises.
-While ``rst_core_n`` or its synchronized copy holds the core, ``res_valid`` is low.
+``res_valid`` is low, and no word transfers, on every ``clk_core`` edge at which ``rst_core_n`` is low, from power-up on, and while the reset's synchronized copy still holds the core.
 The ADC port takes no pair while the ADC side is in reset, and after the later of the two fast resets ends, each side of the FIFO waits until it has seen the other side's pointer at zero.
 The ADC side takes pairs again at most 16 ``clk_adc`` cycles after the later fast reset ends.
 

@@ -75,6 +75,7 @@ Configuration by fold
 
 The register side transfers the whole configuration to the core as one set (see the interface description).
 The core keeps the latest set as pending.
+A set captured from ``hclk`` waits four ``clk_core`` cycles beside the pending one (``config_captured``) before it replaces it, so that an ``hresetn`` that raced the capture can still drop it, and until then the older set stays pending and can be taken.
 At a fold boundary, or at once while no fold has collected a sample, the pending set becomes the active one and governs the next fold's collection (enable and offsets).
 When a fold finishes, its active set, including the code, the antenna mask and the detector settings, goes to processing along with the bank and stays there until that fold's result has left the detector.
 So a fold is always processed with the settings under which it was collected.
@@ -289,6 +290,9 @@ Three rules hold for every gate:
    * - ``acq_fold_ctrl`` ``u_active_gate`` and ``u_process_gate``
      - the active configuration and the one that goes to processing (hold muxes kept)
      - a new configuration, or a fold's finish
+   * - ``acq_regs`` ``u_pending_gate``
+     - the pending configuration set
+     - the offer of a captured set (``config_settle[3]``)
    * - ``acq_cophase`` ``u_lag_gate``
      - the four lags of the matrix build
      - the sequencer's lag valid
