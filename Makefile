@@ -8,8 +8,8 @@ CORR_COLUMNS ?= 12
 # Releases are built at 7 threads, the count at which release 1.5's GDS was signed off and repeated.
 THREADS ?= 7
 
-# routed database that the fillers start from, 8_eco for the ECO stage's result
-export ROUTED ?= 8_route
+# routed database that the fillers start from: the ECO stage's result, or 8_route to skip that stage
+export ROUTED ?= 8_eco
 
 export BUILD := build/lishui_acq
 export FLOW_HOME
@@ -134,8 +134,8 @@ $(BUILD)/8_route.odb: $(BUILD)/route.inputs
 # ECO on the routed block
 # The routed block is extracted in a session of its own, since extraction rewrites the wires it reads. Repair
 # writes its placed database before detailed routing, so that a second routing attempt starts from there. The
-# stage is not in the default chain, because run 22's routed block needs no ECO. ROUTED=8_eco puts it between
-# detailed routing and the fillers. Without EDIT, flow/eco.tcl repairs the whole block.
+# stage sits between detailed routing and the fillers, because extraction after routing still finds a few slew
+# misses that the estimates of routing hid (3 pins of run 41). Without EDIT, flow/eco.tcl repairs the whole block.
 ifeq ($(EDIT),)
 $(BUILD)/8_eco_place.odb $(BUILD)/8_eco_nets.txt &: $(BUILD)/eco.inputs
 	DATABASE=$(BUILD)/8_route.odb SPEF=$(BUILD)/8_route.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/8_extract.log
