@@ -60,12 +60,16 @@ run  commit     columns  stage    WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  
 37b  e9e9e41    12       place    +102.6    0         -17.3                     12,818      86,695
 37   0128a77    12       signoff  +47.7     0         +2.5       0         0    13,329      90,215
 39   c7878b3    12       signoff  +33.1     0         +4.2       0         0    13,332      89,919
+41   12cf5b2    12       signoff  +70.4     0         +6.9       0         0    13,432      90,217
+41e  99b8f3a    12       eco      +71.9     0         +7.8       0         0    13,433      90,226
 36a  (tree)     12       place    +73.8     0         -15.6                     13,118      85,354
 ===  =========  =======  =======  ========  ========  =========  ========  ===  ==========  =======
 
 Run 33 is release 1.6's ECO on a copy of run 32's build. Its first row is its first ECO sign-off, whose routing check found 6 markers, and its second the sign-off after the routing stage was fixed (commit ``59e0476``).
 Run 35 is one ``make signoff`` of commit ``1b78367`` from a fresh clone with no thread count and no ``RECORD`` given. It rebuilt release 1.5 (row 35) and made release 1.6 on it (row 35e), each sign-off ended SIGNOFF PASS with the record check comparing against runs/signoff.csv, and all 16 project checks passed: it is release 1.6. Run 35b built the same commit's release 1.6 with ``make metal-layout`` from a second clone and matched it byte for byte.
 Runs 37a and 37b synthesized and placed one RTL with the speed and the area script of the platform, in build folders of the working tree at commit ``e9e9e41``. Run 37 is ``make route THREADS=8`` of commit ``0128a77`` from a fresh clone, taken to GDS and signed off by hand in the same clone; run 39 is ``make signoff THREADS=7 RECORD=1`` of commit ``c7878b3``, which stopped at the timing models' comparison and was signed off by hand (run record "Release 1.7 runs"). Their sign-off rows take setup at SS and hold at FF from sign-off's report.
+Run 41 is the layout of the result port's and the pending set's mends in one fresh clone: the flow from synthesis on commit ``dcbc17c``, a first sign-off on ``12cf5b2`` (row 41), which failed electrical on 3 pins of one scan net, and the ECO stage with the release sign-off on ``99b8f3a`` (row 41e), each step rebuilding only what its inputs' content required (run record "Release 1.7 runs", section Run 41).
+Run 40's build was lost with its machine before its result was read.
 Run 36 places release 1.6's RTL in the outline that the floorplan now sizes from its content, and run 36a places it in the smaller outline that a die of 55,000 um2 allows. Run 36b tries the clock tree with three macros gated by hand on run 36's placement and has no row.
 
 Each run of the table is described in one run record:
@@ -88,7 +92,7 @@ Result-full ECO runs                                   33 to 35
 Power and area of release 1.6                          35 (its reports, read again)
 Unit activity over a fold                              none (RTL simulation of the workload)
 Outline of release 1.7 from the content                36 to 36b
-Release 1.7 runs                                       37, 37a, 37b, 39 and 40
+Release 1.7 runs                                       37, 37a, 37b and 39 to 41
 =====================================================  ===============================
 
 Area is that of the standard cells without taps, except in run 1, where it is the synthesis report's area with the macros.
