@@ -289,7 +289,7 @@ P1 to P7 are its findings. The last column names the check or run that must cove
      - The clean run fails the record check. runs/signoff.csv holds release 1.6's 115.62 mW and 57,316 um2, and the goals move them by 10% and 4%, beyond the record check's 2%.
      - medium
      - A ``RECORD=1`` run of the final flow renews runs/signoff.csv, without the metal-only change's rows, and is committed before the clean run.
-     - The record check in the clean ``make signoff``. Not yet run: run 39's ``RECORD=1`` wrote its figures in its own clone, but its flow is not the final one, so runs/signoff.csv still holds release 1.5's and 1.6's figures.
+     - The record check in the clean ``make signoff``. Run 41's ``RECORD=1`` sign-off wrote runs/signoff.csv with release 1.7's figures, and the metal-only change's rows were removed with its configuration. Not yet run: a ``make signoff`` without ``RECORD`` that compares with that file.
    * - P6
      - The lock, the patch and the metal-only flow must change together, and older tags meet the new lock. A landing whose tb/ is release 1.5's fails the lock check, one that applies the patch but keeps the metal-only flow fails ``make metal-src`` on hunks already applied, and at tags v1.3 to v1.6 tb/ is an older bench, so their ``make signoff`` beside the new lock fails on lock.
      - medium
@@ -300,3 +300,34 @@ P1 to P7 are its findings. The last column names the check or run that must cove
      - minor
      - Stopped macro clocks, each macro on a gate of its own, are the measure, and chip-enable gating is not counted as a saving.
      - Power by class in the run record "Release 1.7 runs": the SRAMs' Liberty power fell from 29.42 mW (run 35) to 14.82 mW (runs 37 and 39) with their clocks stopped, and the chip enables are as before.
+
+Review of the release 1.7 mends
+-------------------------------
+
+The two mends of release 1.7's RTL (``rst_core_n`` closing the result port at the pin, and the captured configuration waiting beside the pending one) were reviewed with the RTL, the constraints, the crossing list and the interface description, by working cases cycle by cycle and in a small simulation of ``acq_regs``.
+No fault of the logic was found. R1 to R3 are findings about what the documents promised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - ``rst_core_n`` falls at a time unrelated to ``clk_core`` while a word waits. ``res_valid`` now follows the pin through a gate, so it falls anywhere in the ranging engine's cycle, inside the setup window of its register too, and without a transfer. Chip timing cannot time an unclocked arc.
+     - medium
+     - The integration notes (section Constraints) require the ranging engine's port logic to be reset by the same ``rst_core_n``, or to synchronize its view of ``res_valid`` falling, and ``rst_core_n`` asserted on a ``clk_core`` edge for timing that arc. The interface description says that ``res_valid`` falls without a transfer.
+     - Documents only; no bench models the ranging engine's register.
+   * - R2
+     - ``rst_core_n`` falls 100 ps before edge E. The paths from the pin to ``res_valid`` and to the buffer are bounded by one period, so on E the receiver can still take a word, and the buffer can disagree with it. The synchronized reset clears the buffer, so no word is offered twice, but the sentence "on every edge at which ``rst_core_n`` is low" was too strong.
+     - minor
+     - The interface description gives the promise from the first edge one period after the fall, and from power-up on while the pin is low.
+     - The bench's check of every edge in reset, which skips an edge at which the pin changes in the same time step.
+   * - R3
+     - A write completes on ``hclk`` edge W, and a fold boundary comes about 11 to 14 ns later. Whether it takes the older or the new set depends on the clock phases, and the interface description gave neither this window nor a free outcome.
+     - minor
+     - The interface description (section Configuration transfer) gives the window in port terms and leaves the outcome inside it free.
+     - ``config_change``'s five late-capture trials, which accept either set at the boundary.

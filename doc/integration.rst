@@ -135,6 +135,7 @@ capture    ``capture.sdc``     ``test_mode`` 1                               the
 In functional mode the scan ports have 4 ns against a virtual ``clk_scan``, since the tester holds the pin low outside test.
 ``rst_core_n`` and ``rst_adc_n`` are bounded to 1 ns inside the block, and ``test_occ_sel`` to 10 ns in the test modes, with no hold relation, since they are asynchronous or static.
 ``rst_core_n`` also closes the result port at the pin, so the timing models have an arc from ``rst_core_n`` to ``res_valid``.
+When ``rst_core_n`` falls asynchronously, ``res_valid`` falls at any point of a ``clk_core`` cycle and without a transfer, so the ranging engine's port logic must be reset by the same ``rst_core_n``, or must synchronize its view of ``res_valid`` falling, and chip timing of that arc needs ``rst_core_n`` asserted on a ``clk_core`` edge.
 In func and capture that path, with the 500 ps outside ``res_valid``, fits in the same 1 ns, and in shift it is bounded to 10 ns.
 Every exception has its reason beside it in the SDC.
 
@@ -219,31 +220,31 @@ The outline is smaller, and the pins keep their edges and their order along each
 ==========  ====================================  ===========
 box         corners (um)                          size (um)
 ==========  ====================================  ===========
-die         (0, 0) to (299.808, 187.920)          299.808 x 187.920
-core        (2.160, 2.160) to (297.648, 185.760)  295.488 x 183.600
+die         (0, 0) to (301.104, 187.920)          301.104 x 187.920
+core        (2.160, 2.160) to (298.944, 185.760)  296.784 x 183.600
 ==========  ====================================  ===========
 
 =====  =====  ====  =============================================  ====================
 edge   layer  pins  ports                                          coordinate (um)
 =====  =====  ====  =============================================  ====================
 west   M4     99    ADC port, as in the pin map above              y 72.540 to 91.356
-north  M5     88    AHB-Lite, as above                             x 123.036 to 139.740
-north  M5     39    core clock, reset and test, as above           x 152.604 to 159.900
+north  M5     88    AHB-Lite, as above                             x 123.804 to 140.508
+north  M5     39    core clock, reset and test, as above           x 153.180 to 160.476
 east   M4     50    result port, as above                          y 96.732 to 106.140
 =====  =====  ====  =============================================  ====================
 
 The bumps stay on the same 25 um grid from (12.5, 12.5) um, and the smaller die loses none of them, so the feed points are release 1.6's 201 on VDD and 189 on VSS.
 
-The figures of this section are run 39's (commit ``c7878b3``), which is not signed off: its sign-off missed only the die goal, and its timing models failed their comparison on one output arc, which placement has fixed since (run record "Release 1.7 runs").
+The figures of this section are run 41's, which is not signed off: its sign-off is open on the die goal alone (run record "Release 1.7 runs", section Run 41).
 
-- Power on the workload is 96.2 mW at TT (release 1.6: 115.6 mW), 58 mW of it the specification's stated SRAM power, and the static drop 0.83% (5.78 mV). The bump feed points are release 1.6's.
-- ``clk_core`` insertion at SS is 273.4 to 343.9 ps, ``clk_adc`` 159.5 to 189.6 ps and ``hclk`` 176.1 to 198.1 ps, so the chip's clock budget is as before within the 350 ps of the specification.
-- The timing models, netlists and SPEF change with the new gates and the new placement, and the SDC views are written again with the same constraints.
-- The test patterns must be generated again from release 1.7's netlist. The chains are stitched again by placement, still 16 with one domain each (15,259 scan flops in run 39, chains of 982 or 983 flops on ``clk_core``, 904 on ``clk_adc`` and 596 on ``hclk``), and the scan and clock control description's chain file comes from release 1.7's final database.
+- Power on the workload is 95.9 mW at TT (release 1.6: 115.6 mW), 58 mW of it the specification's stated SRAM power, and the static drop 1.21% on VDD (8.5 mV). The bump feed points are release 1.6's.
+- ``clk_core`` insertion at SS is 279.5 to 338.5 ps, ``clk_adc`` 164.7 to 192.1 ps and ``hclk`` 173.8 to 200.1 ps, so the chip's clock budget is as before within the 350 ps of the specification.
+- The timing models, netlists and SPEF change with the new gates and the new placement. The models gain an arc from ``rst_core_n`` to ``res_valid`` (section Constraints), and the SDC views are written again from the same kind of constraints.
+- The test patterns must be generated again from release 1.7's netlist. The chains are stitched again by placement, still 16 with one domain each (15,602 scan flops in run 41, chains of 1,007 or 1,008 flops on ``clk_core``, 904 on ``clk_adc`` and 596 on ``hclk``), and the scan and clock control description's chain file comes from release 1.7's final database.
 
 Software sees release 1.6's registers, with ``ID`` 0x41435103.
 
 Open items
 ----------
 
-``signoff/pending`` lists release 1.7's die goal (56,340 um2 in run 39 against 55,000 um2), which is open, and release 1.7 is not yet signed off.
+``signoff/pending`` lists release 1.7's die goal (56,583 um2 in run 41 against 55,000 um2), which is open, and release 1.7 is not signed off.

@@ -199,6 +199,7 @@ Writes during a transfer wait (see above), so the core always receives one consi
 The core holds the newest set as pending and takes it at the next fold boundary, or at once while no fold has collected a sample (acquisition disabled, or right after a gap or a reset of the sample stream).
 A set that arrives while an older one is still pending replaces it.
 A set that arrives in the cycle the core takes the pending one is taken at the next boundary.
+In port terms, a set whose last write completes on ``hclk`` edge W is never taken at a fold boundary (the ``clk_core`` edge on which the next fold starts) earlier than about W + 11 ns, and is always taken at one from about W + 14 ns on, if no later write replaces it. Between the two, either the older set or the new one is taken, depending on the clock phases.
 
 A status copy travels the other way the same way: the core sends a snapshot of its status, weights, counts and last result whenever the previous one has been acknowledged, and the ``RO`` registers show the latest snapshot that arrived.
 A snapshot is at most about 20 ``hclk`` cycles old.
@@ -267,7 +268,9 @@ The fold finished at that boundary is still processed and reported.
 
 No port takes a transfer while the logic behind it is in reset.
 The AHB port takes a transfer in the first ``hclk`` cycle after ``hresetn`` rises.
-``res_valid`` is low, and no word transfers, on every ``clk_core`` edge at which ``rst_core_n`` is low, from power-up on, and while the reset's synchronized copy still holds the core.
+``rst_core_n`` closes the result port at the pin: ``res_valid`` is low, and no word transfers, on every ``clk_core`` edge that comes at least one period after ``rst_core_n`` falls, and from power-up on while the pin is low, until the reset's synchronized copy releases the core.
+``res_valid`` therefore falls without a transfer, at a time that has no relation to ``clk_core``, and on an edge less than one period after the fall a word can still transfer.
+The result buffer is cleared by the reset either way, so no word is offered twice.
 The ADC port takes no pair while the ADC side is in reset, and after the later of the two fast resets ends, each side of the FIFO waits until it has seen the other side's pointer at zero.
 The ADC side takes pairs again at most 16 ``clk_adc`` cycles after the later fast reset ends.
 

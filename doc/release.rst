@@ -1,6 +1,56 @@
 Lishui-ACQ releases
 ===================
 
+Release 1.7
+-----------
+
+Release 1.7 rebuilds the block from its RTL for the next revision of the chip, with release 1.6's function and registers (``ID`` 0x41435103), its power and area recovered, and two mends of the RTL.
+One ``make signoff`` builds it, with the routed ECO stage between detailed routing and the fillers.
+
+**Release 1.7 is not signed off.**
+Its layout is that of run 41 (run record "Release 1.7 runs", section Run 41), and its sign-off ended ``SIGNOFF OPEN lishui_acq (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record``.
+The die, 56,583 um2 against the release's goal of 55,000 um2, is the one open item, listed in signoff/pending with its cause after three measures.
+
+Changes since release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Every SRAM and several register groups, the pending configuration set among them, run on clock gates that stop them while they are idle (specification, section Clock gates). Power on the workload is 95.9 mW against release 1.6's 115.6 mW.
+- ``res_valid`` is low, and no word transfers, on every ``clk_core`` edge from one period after ``rst_core_n`` falls at the pin, and from power-up on while it is low. Before, a result waiting at the port could transfer, or be offered, on the two or three edges before the synchronized reset reached the buffer. The timing models gain an arc from ``rst_core_n`` to ``res_valid`` (chip integration notes, section Constraints).
+- A set captured from ``hclk`` in the four ``clk_core`` cycles before a fold boundary no longer makes the core skip its take. The older pending set stays pending until the new one is offered, so the fold after the boundary runs with the set that software had seen accepted (interface description, section Configuration transfer).
+- The outline is sized from the content at 56%: die 301.104 x 187.920 um. The pins keep their edges, layers and order, and the bumps and feed points are release 1.6's (chip integration notes, section Release 1.7).
+- Every view is new: GDS, LEF abstract, netlists, SPEF, timing models, SDC and the scan chain description. Test patterns must be generated again.
+
+GDS checksum
+~~~~~~~~~~~~
+
+Release 1.7's GDS from run 41 is::
+
+    3dc5c925a82b4e70c9f946541e3e4998f498f84fb4d7f5acc2bf2179e14bee0a  final.gds
+
+A second clone of the same commit has not been built, so the repeat of this checksum is not shown for release 1.7.
+
+Check verdicts
+~~~~~~~~~~~~~~
+
+Every check of run 41's release sign-off passed except the die goal, which is open, and those that do not apply: antenna (no antenna rules), faults, frozen (a rebuild from RTL, with the outline and pins held by the project's floorplan check), levels, rebuilt and record (recorded by the run).
+Of the project checks, scan shift through the 16 chains, the reset and capture simulations, the clock-tree report, the floorplan check against the outline table and the GDS shape check's fault case passed, and the script's line for the sign-off itself reads FAIL, since it counts only SIGNOFF PASS (``6 passed, 1 failed``).
+The four timing models passed their comparison, within 0.7 ps.
+
+==================================  ========================  ========================
+figure                              release 1.6 (run 35)      release 1.7 (run 41)
+==================================  ========================  ========================
+power on the workload               115.62 mW                 95.91 mW
+die                                 57,316 um2                56,583 um2
+utilization, routed                 55.87%                    55.98%
+setup at SS, func / capture         +43.3 / +53.2 ps          +71.9 / +75.1 ps
+setup at SS, shift                  +447.3 ps                 +410.4 ps
+hold at FF                          +7.7 ps                   +7.8 ps
+clk_core insertion at SS            277.4 to 330.4 ps         279.5 to 338.5 ps
+clock-pin slew at TT                52.5 ps                   52.6 ps
+IR drop, worst rail                 1.06%                     1.21%
+cells after synthesis               89,379                    88,826
+==================================  ========================  ========================
+
 Release 1.6
 -----------
 

@@ -4,23 +4,25 @@ Lishui-ACQ is the four-antenna preamble acquisition and co-phasing block of a UW
 It folds sixteen preamble symbols per antenna from the 998.4 MS/s ADC streams, correlates each fold with the configured length-127 ternary code, estimates a unit co-phasing weight per antenna, and reports the first path of the combined channel response on a 48-bit valid/ready port, one result per 16.3 us fold.
 It is built flat as `lishui_acq` in ASAP7 at 1.000 GHz, with ten SRAM macros, and signed off in three modes (func, shift, capture).
 
-![routed block of release 1.7's flow (run 39): signal wires on M2 to M7 over the cells, spare-cell clusters in cyan, supply straps left out](runs/route.png)
+![routed block of release 1.7 (run 41): signal wires on M2 to M7 over the cells, spare-cell clusters in cyan, supply straps left out](runs/route.png)
 
-The routed block of release 1.7's flow, run 39 at commit `c7878b3` (runs/route.png, supply straps left out): from west to east the ingest band, fold 0, the band of antennas 0 and 1, folds 1 and 2 back to back, the band of antennas 2 and 3, fold 3, the estimator band, the band of the correlator sequencer and the detector, the channel-response column and the output band. The cyan boxes are the 39 spare-cell clusters. From the same database runs/units.png colours the cells by unit, runs/clock_tree.png draws the clk_core tree by stage with the SRAM gates beside the macros' clock pins, and runs/ir_VDD.png and runs/ir_VSS.png map the static drop (`scripts/ir_map.py` on sign-off's drop files). runs/eco_change.png marks the cells that release 1.4's ECO added, and runs/metal_change.png draws release 1.6's metal-only change (run 35).
+The routed block of release 1.7, run 41 (runs/route.png, supply straps left out): from west to east the ingest band, fold 0, the band of antennas 0 and 1, folds 1 and 2 back to back, the band of antennas 2 and 3, fold 3, the estimator band, the band of the correlator sequencer and the detector, the channel-response column and the output band. The cyan boxes are the 39 spare-cell clusters. From the same database runs/units.png colours the cells by unit, runs/clock_tree.png draws the clk_core tree by stage with the SRAM gates beside the macros' clock pins, and runs/ir_VDD.png and runs/ir_VSS.png map the static drop (`scripts/ir_map.py` on sign-off's drop files). runs/eco_change.png marks the cells that release 1.4's ECO added, and runs/metal_change.png draws release 1.6's metal-only change (run 35).
 
 ## Status
 
-**Release 1.7 is not signed off yet.** Main holds release 1.7: the block rebuilt from its RTL, which now carries release 1.6's function (`STATUS[4]` `RESULT_FULL`, `ID` 0x41435103, register interface revision 3), with its power and area recovered for the next revision of the chip. Its goals are at most 104 mW on the workload and a die of at most 55,000 um2 at 56% utilization, against release 1.6's 115.6 mW and 57,316 um2 (run 35). The testbench and its workload case are locked from this release on and are release 1.6's.
+**Release 1.7 is not signed off.** Its sign-off ended `SIGNOFF OPEN` (27 passed), and the open item is the die goal: 56,583 um2 against 55,000 um2, missed after three measures and listed in signoff/pending with its cause. Main holds release 1.7: the block rebuilt from its RTL with release 1.6's function (`STATUS[4]` `RESULT_FULL`, `ID` 0x41435103, register interface revision 3), its power and area recovered for the next revision of the chip, and two mends of the RTL. `res_valid` is now low, and no word transfers, on every `clk_core` edge from one period after `rst_core_n` falls at the pin, and from power-up on while it is low, and a set captured in the four `clk_core` cycles before a fold boundary no longer makes the core skip the older pending set. The limits, tb/pending and the workload case are locked; the testbench is not, so that it carries the checks of these mends.
 
-The release 1.7 figures below come from run 39, `make signoff THREADS=7 RECORD=1` of commit `c7878b3` from a fresh clone, with the locked limits and bench beside it and an empty HOME (run record "Release 1.7 runs"):
+The release 1.7 figures below come from run 41, in one fresh clone with the locked limits beside it and an empty HOME (run record "Release 1.7 runs", section Run 41):
 
-- Power on the workload is 96.19 mW, within the goal. The ten SRAMs' clocks now stop when they have no access (each fold RAM is clocked in about 53% of cycles and each channel-response RAM in 27%), which took their Liberty power from 29.42 to 14.82 mW, and clock gates on register groups took the flops from 12.89 to 10.05 mW.
-- The die is 56,340 um2 (299.808 x 187.920 um) at 56.04% routed, over the goal of 55,000 um2, which stands in signoff/pending. Gates in place of hold muxes, area mapping and a delay cell for hold repair recovered 440 um2 of routed cells where about 1,190 um2 were needed; most of what remains is flops and the inverters after their QN outputs.
-- The make stopped at the timing models' comparison: the fast func model's `hrdata[0]` output arc read 6.9 ps off the block's (limit 5 ps), because placement had left that port buffer 48 um from its pin. Placement now puts the port buffers back beside their pins after the timing-driven placement too (commit `38d91c5`).
-- Taken on by hand in the same clone, sign-off ended `SIGNOFF FAIL lishui_acq (not signed off): 27 passed; failed: goals`, on the die goal and on the power goal's pending row, which main had already removed after run 37, so with main's pending list the verdict is SIGNOFF OPEN on the die goal alone. The project checks that ran passed: scan shift, reset and capture simulations, and the clock-tree report.
-- Run 40 continues run 39's build from placement with the port buffers' fix, as `make signoff THREADS=7 RECORD=1` in a fresh clone of `38d91c5`; it had not finished at this commit.
+- The flow ran from synthesis on commit `dcbc17c` (the mends), to the GDS, views, pictures and chains at 7 threads. Its first sign-off, on commit `12cf5b2` (the new bench checks and documents, no layout input changed), failed electrical on 3 pins of one scan net at SS (slew 355 ps against 320 ps), which the estimates of routing had hidden.
+- The routed ECO stage, now in the default chain (commit `99b8f3a`), found the same 3 pins on its own extraction, repaired them with 9 cells and routed 18 nets. `make signoff THREADS=7 RECORD=1` of `99b8f3a` in the same clone then rebuilt the fillers, GDS and views from the ECO database and signed it off: `SIGNOFF OPEN lishui_acq (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record`. The project checks of scripts/signoff.sh: scan shift through the 16 chains, the reset and capture simulations, the clock-tree report, the floorplan check against the outline table and the GDS shape check's fault case passed, and the script's line for the sign-off itself reads FAIL, since it counts only SIGNOFF PASS (`6 passed, 1 failed`).
+- Power on the workload is 95.91 mW, within the goal of 104 mW (release 1.6: 115.62 mW).
+- The die is 56,583 um2 (301.104 x 187.920 um) at 55.98% routed. The staging register of the mend added 129 um2 of synthesized cells, which took the core one step wider than run 39's.
+- The four timing models passed their comparison with the block's own timing, within 0.7 ps.
 
-`bash .ci/run` passed on commit `e81b04d`, whose flow and checks are this commit's, with an empty HOME: 16 passed, 0 failed, beside run 40. It had passed on `c7878b3` too. The commit after `e81b04d` removes release 1.3's outline table, which nothing reads any more, and edits this README.
+No single `make signoff` of one commit from a clean clone has run for release 1.7: run 41's flow, first sign-off and release sign-off ran on three commits of one clone, each step rebuilding only what its inputs' content required. The record check wrote runs/signoff.csv in that run and compared nothing, and no run since has compared with it (review P5).
+
+`bash .ci/run` passed on commit `99b8f3a` with an empty HOME, 16 passed and 0 failed, beside run 41's sign-off. The commits after it change documents, records, pictures and signoff/pending only.
 
 **Release 1.6 is signed off.** Its figures below come from run 35, one `make signoff` of commit `1b78367` from a fresh clone with no THREADS or RECORD given (so at 7 threads, with the record check comparing every figure with runs/signoff.csv), the locked limits beside it and an empty HOME. It rebuilt release 1.5 to its released GDS (`620cdf3e...`) and signed it off again, `SIGNOFF PASS lishui_acq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, and then made release 1.6 and signed it off, `SIGNOFF PASS lishui_acq-metal: 30 passed; not applicable: antenna, rebuilt, levels, faults`. All 16 checks of scripts/signoff.sh passed for the two releases, and the eight timing models were within 5 ps of the block's own timing (run record "Result-full ECO runs", section Runs 35 and 35b). Run 35b, a second fresh clone of the same commit, gave release 1.6's GDS with the same sha256 (`864f80b4...`, in the release note) and no XOR difference, as run 34b had for commit `59e0476`, whose flow is the same. Run 33, the development run on a copy of run 32's build, gave the same figures. Tag v1.6 marks commit `1b78367`; `make signoff` at that tag rebuilds both releases. The later commits change records and the picture of the change only (it now draws the 2 moved old nets), so their `make signoff` builds the same releases.
 
@@ -40,36 +42,40 @@ The antenna-specific ECO of release 1.4 is retired from main; releases 1.3 and 1
 
 The four builds that led to release 1.5 are described in the run record "Whole sign-off runs", section Release 1.5.
 
-| target | specification | release 1.6 (run 35) | release 1.7 flow (run 39, not signed off) | source |
+| target | specification | release 1.6 (run 35) | release 1.7 (run 41, not signed off) | source |
 | --- | --- | --- | --- | --- |
-| power on the workload | release 1.7 goal: at most 104 mW | 115.6 mW | 96.2 mW | sign-off goals |
-| die area | release 1.7 goal: at most 55,000 um2; limit 58,000 um2 | 57,316 um2 (core 297.22 x 185.76 um) | 56,340 um2 (core 295.49 x 183.60 um), goal missed, pending | sign-off goals |
-| utilization | 56% (routed 55.7 to 56.3%) | 55.87% routed | 56.04% routed | sign-off, floorplan check |
+| power on the workload | release 1.7 goal: at most 104 mW | 115.6 mW | 95.9 mW | sign-off goals |
+| die area | release 1.7 goal: at most 55,000 um2; limit 58,000 um2 | 57,316 um2 (core 297.22 x 185.76 um) | 56,583 um2 (core 296.78 x 183.60 um), goal missed, pending | sign-off goals |
+| utilization | 56% (routed 55.7 to 56.3%) | 55.87% routed | 55.98% routed | sign-off, floorplan check |
 | detection rate: fold processing span | at most 16,282 cycles | 14,064 cycles | 14,064 cycles | `bench_fold_cycles` |
-| setup at SS, 5% OCV, 30 ps uncertainty | no negative slack | +43.3 ps func, +53.2 ps capture, +447.3 ps shift | +33.1 ps func, +43.9 ps capture, +448.2 ps shift | sign-off |
-| hold at SS, TT and FF | no negative slack | +7.7 ps at FF, +14.2 ps at TT, +22.6 ps at SS | +4.2 ps at FF, +13.7 ps at TT, +23.9 ps at SS | sign-off |
-| skew within a domain | 80 ps | clk_core 53.0 ps, clk_adc 33.8 ps, hclk 27.0 ps | clk_core 70.5 ps, clk_adc 30.1 ps, hclk 22.0 ps | `scripts/clock_report.sh`, worst over modes and corners |
-| insertion delay from the pin | 350 ps | at SS: clk_core 277.4 to 330.4 ps | at SS: clk_core 273.4 to 343.9 ps, clk_adc 159.5 to 189.6 ps, hclk 176.1 to 198.1 ps; clk_scan_core in shift 276.0 to 346.5 ps | `scripts/clock_report.sh` |
-| clock-pin slew at TT | 60 ps | 52.5 ps | 50.6 ps | sign-off |
+| setup at SS, 5% OCV, 30 ps uncertainty | no negative slack | +43.3 ps func, +53.2 ps capture, +447.3 ps shift | +71.9 ps func, +75.1 ps capture, +410.4 ps shift | sign-off |
+| hold at SS, TT and FF | no negative slack | +7.7 ps at FF, +14.2 ps at TT, +22.6 ps at SS | +7.8 ps at FF, +13.7 ps at TT, +22.6 ps at SS | sign-off |
+| skew within a domain | 80 ps | clk_core 53.0 ps, clk_adc 33.8 ps, hclk 27.0 ps | clk_core 59.0 ps, clk_adc 27.4 ps, hclk 26.3 ps | `scripts/clock_report.sh`, worst over modes and corners |
+| insertion delay from the pin | 350 ps | at SS: clk_core 277.4 to 330.4 ps | at SS: clk_core 279.5 to 338.5 ps, clk_adc 164.7 to 192.1 ps, hclk 173.8 to 200.1 ps; clk_scan_core in shift 281.9 to 340.9 ps | `scripts/clock_report.sh` |
+| clock-pin slew at TT | 60 ps | 52.5 ps | 52.6 ps | sign-off |
 | SLVT share | at most 32% of cells | 8.5% | 18.4% | `scripts/clock_report.sh` |
-| static IR drop per rail | 3% | 1.06% on VDD (7.39 mV) | 0.83% (5.78 mV) | sign-off |
-| spare cells for metal-only changes | at most 240 um2 (specification, section Spare cells) | 855 free and 17 used of 872 | 874 in 39 clusters, 104.8 um2, gates within 37.9 um | floorplan check |
-| cell instances | about 52,000 planned, at most 104,000 | 89,379 after synthesis, 91,809 routed | 88,278 after synthesis, 89,919 routed (taps and fill aside) | sign-off |
-| function against the reference model | every bench run passes | 18 of 18 bench items, gate-level 24 of 24; mutants 28 of 30 | 18 of 18, gate-level 24 of 24; mutants 27 of 30 and 18 of 20 | sign-off |
-| final netlist against the RTL | every register proved | 15,159 flip-flops proved | equivalence and the RTL comparison passed, 15,177 registers | sign-off |
+| static IR drop per rail | 3% | 1.06% on VDD (7.39 mV) | 1.21% on VDD (8.5 mV), 0.79% on VSS | sign-off |
+| spare cells for metal-only changes | at most 240 um2 (specification, section Spare cells) | 855 free and 17 used of 872 | 874 in 39 clusters, 104.8 um2, gates within 38.1 um | floorplan check |
+| cell instances | about 52,000 planned, at most 104,000 | 89,379 after synthesis, 91,809 routed | 88,826 after synthesis, 90,226 placed | sign-off |
+| function against the reference model | every bench run passes | 18 of 18 bench items, gate-level 24 of 24; mutants 28 of 30 | 18 of 18 bench items, the new checks of the result port and the pending set among them; gate-level 24 of 24; mutants 27 of 30 and 18 of 20 | sign-off |
+| final netlist against the RTL | every register proved | 15,159 flip-flops proved | equivalence and the RTL comparison passed, 15,582 registers | sign-off |
 | scan shift through every chain | every chain shifts | 16 of 16 chains | 16 of 16 chains on the routed netlist | `tests/scan/run.sh` |
 | four-state reset and capture | no unknown control output; two pulses, no runt | both pass | both pass | `tests/reset_x`, `tests/occ` |
 | DRC, LVS and routing | no class beyond a stock block's, no router violation | 0 markers, 0 violations | 0 markers, 0 violations, LVS passed | sign-off |
-| timing models against the block | within 5 ps | passed | failed: fast func `hrdata[0]` output 6.9 ps off (fixed in placement since) | `make views` |
-| whole sign-off in func, shift, capture | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF FAIL, 27 passed; failed goals (die open, and the power row that main has since removed) | sign-off |
+| timing models against the block | within 5 ps | passed | passed, within 0.7 ps | `make views` |
+| whole sign-off in func, shift, capture | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF OPEN, 27 passed; open: goals (die) | sign-off |
 
 ## Closed
 
+- The result port in reset: `rst_core_n` gates `res_valid` and the result buffer's copy of `res_ready` at the pin, so no word is offered or taken on a `clk_core` edge from one period after the pin falls, or at power-up while it is low (interface description, section Resets). `res_valid` then falls at any point of a cycle, which the integration notes give the chip (section Constraints). The new paths from `rst_core_n` have their bounds and reasons in each mode's constraints, and sign-off's crossing list names the five buffer registers that the pin reaches. The bench checks every edge in reset from time 0, and `reset_core` drops the reset against a waiting result with `res_ready` rising; on the RTL before the mend these fail in `reset_core`, and at power-up in `reset_bus` and `reset_all`, which start from random values.
+- A set captured just before a fold boundary: it now waits in `config_captured` and replaces the pending set only on the edge where it is offered, so a take in those four cycles takes the older set and the new one waits for the next boundary (specification, section Configuration by fold). `config_change` runs five trials with the second write ending at five offsets across the `hclk` period around a fold's last pair; four of them fail on the RTL before the mend, and all pass after it.
+- The interface description, the integration notes and the specification state the configuration transfer under back-to-back writes, `hresetn`'s minimum of 3 `hclk` cycles (15 ns), the first `STATUS` read after `rst_core_n`, the scan inputs' hold margin of 55 ps, the three stages of the `scan_en` synchronizer, and what `RESULT_COUNT`, `RESULT_LO`, `RESULT_HI`, a pending set under `hresetn`, a read overlapping a write and `ABORT_COUNT` under `rst_adc_n` show.
+- The routed ECO stage (`make eco`, whole-block slew and hold repair on the extracted routed block) is part of the default chain, and run 41 needed it for 3 pins.
 - Release 1.6's function is in main's RTL, model and testbench, and the metal-only flow is retired from main (tag v1.6 keeps it; section Earlier releases). The testbench and workload case equal the locked ones, and the lessons of the metal-only routing are in the specification, section Spare cells.
 - Where release 1.6's power and area go, by class, unit and kind, and each unit's activity over a fold (run records "Power and area of release 1.6" and "Unit activity over a fold"), with the measures chosen from them.
-- The power goal: 96.19 mW in run 39 and 98.77 mW in run 37, against 104 mW and release 1.6's 115.62 mW. Each SRAM has a clock gate of its own, and register groups on `clk_core` sit behind gates, each enabled by a flop one cycle ahead and opened by reset where the group resets (specification, section Clock gates). Bench 18 of 18, coverage, mutants 27 of 30 and 18 of 20, `tests/reset_x` on the merged RTL, and gate-level simulation 24 of 24 from random starts in runs 37 and 39.
-- The clock tree takes the SRAM gates as leaf drivers beside the macros' clock pins, with no extra level: run 37's final database had `clk_core` at 283.9 to 333.9 ps at SS and run 39's at 273.4 to 343.9 ps, within 350 ps.
-- The outline is sized from the content at 56% and 1.6:1 with a growth factor measured on run 37, and run 39 routed at 56.04% (window 55.7 to 56.3%). The pins keep their edges and order, the floorplan check holds release 1.7's outline table, and CI shows it rejecting a core one column wider.
+- The power goal: 95.91 mW in run 41 (96.19 mW in run 39, 98.77 mW in run 37), against 104 mW and release 1.6's 115.62 mW. Each SRAM has a clock gate of its own, and register groups on `clk_core` sit behind gates, each enabled by a flop one cycle ahead and opened by reset where the group resets (specification, section Clock gates). Bench 18 of 18, coverage, mutants 27 of 30 and 18 of 20, `tests/reset_x` on the merged RTL, and gate-level simulation 24 of 24 from random starts in runs 37 and 39.
+- The clock tree takes the SRAM gates as leaf drivers beside the macros' clock pins, with no extra level: run 37's final database had `clk_core` at 283.9 to 333.9 ps at SS, run 39's at 273.4 to 343.9 ps and run 41's at 279.5 to 338.5 ps, within 350 ps.
+- The outline is sized from the content at 56% and 1.6:1 with a growth factor measured on run 37, and runs 39 and 41 routed at 56.04% and 55.98% (window 55.7 to 56.3%). The pins keep their edges and order, the floorplan check holds release 1.7's outline table, and CI shows it rejecting a core one column wider.
 - Hold repair uses the delay cell HB4xp67, and synthesis maps with the area script; the period holds with both (run record "Release 1.7 runs").
 - Spare cells: the cluster nearest the farthest `clk_adc` register also holds two `clk_adc` flops (874 spares, 104.8 um2), after CI's placement of release 1.6's RTL put that register 126.2 um from the ingest band's spares.
 - Release 1.6, signed off in one clean run: run 35 (commit `1b78367`, no THREADS or RECORD given) ended SIGNOFF PASS for release 1.5 (29 checks, record among them) and for release 1.6 (30 checks), with all 16 project checks passing. Release 1.6's checks include frozen (base layers, clock tree, ports, pins, pin order and outline kept, M5 to M9 and V4 to V8 unchanged, 0 cells added, removed, moved or resized, 34 nets rerouted against a bound of 40), equivalence with the patched RTL's synthesis (the two spare flops paired without an entry), the crossings with the new status bit declared, LVS, DRC, routing, bench, gate-level simulation and record. Its project checks were scan shift through all 16 chains, the reset and capture simulations of the patched RTL, the clock-tree report, the floorplan check with the table of 17 used spares, the GDS shape check's fault case, the mask-layer check (7 of 43 layers changed, all within M1 to M4 and V1 to V3) and the LEF comparison (byte for byte release 1.5's). The eight timing models passed their comparison. Run 35b, a second clone, repeated release 1.6's GDS (`864f80b4...`) byte for byte. Run 33 on a copy of run 32's build had given the same figures.
@@ -90,12 +96,15 @@ The four builds that led to release 1.5 are described in the run record "Whole s
 
 ## Open
 
-- Release 1.7 is not signed off. No clean `make signoff` of one commit has passed: run 39's timing models failed their comparison on `hrdata[0]` (fixed in placement, commit `38d91c5`), and run 40, which continues run 39's build from placement with that fix, had not finished at this commit. runs/signoff.csv still holds release 1.5's and 1.6's figures, so a `RECORD=1` run of the final flow must be committed before the clean run (review P5).
-- The die goal is missed: 56,340 um2 against 55,000 um2 (signoff/pending). About 750 um2 more of routed cells would be needed. The fold control's active and processing configurations and the estimator's search keep their hold muxes because their loads are not known a cycle ahead, the ADC FIFO and the register file have no gates because the `clk_adc` and `hclk` trees clone no gates yet, and the inverters after the flops' QN outputs (543 um2 in run 37) were not addressed.
-- The `clk_core` tree has less margin than in release 1.6: 343.9 ps of 350 ps and a skew of 70.5 ps of 80 ps at SS in run 39, against 333.9 and 50.0 ps in run 37 on nearly the same RTL. The cause was not traced.
-- Run 37 missed the clock-pin slew at TT (65.7 ps against 60 ps) on the 32 registers of one leaf buffer, and run 39 passed (50.6 ps). The leaf clustering bounds span and fanout but not the routed wire, so a later placement can miss again.
-- Mutant survivors of release 1.7's RTL: a fold bank's gate enable stuck at 1 and the bank select in its enable term (they only open a gate in extra cycles and change no output), one bit of a fold bank's read word above the ten bits that the correlator keeps, and the two FIFO flush survivors and the kept prefix net of release 1.6.
-- Release 1.7's release note section is not written, since it is not released; the integration notes' section Release 1.7 gives run 39's layout.
+- Release 1.7 is not signed off: its sign-off is SIGNOFF OPEN on the die goal alone (run 41). No clean `make signoff` of one commit has run for release 1.7, and no run has yet compared its figures with the runs/signoff.csv that run 41 recorded (review P5).
+- The die goal is missed: 56,583 um2 in run 41 against 55,000 um2 (signoff/pending). About 850 um2 of routed cells would have to go (790 um2 of synthesized cells with the growth of 1.080). The fold control's active and processing configurations, the estimator's search and now the captured configuration keep their hold muxes because their loads are not known a cycle ahead, the ADC FIFO and the register file have no gates because the `clk_adc` and `hclk` trees clone no gates yet, and the inverters after the flops' QN outputs (543 um2 in run 37) were not addressed.
+- The `clk_core` tree's margin: run 41 has 338.5 ps of 350 ps and a skew of 59.0 ps of 80 ps at SS (run 39: 343.9 and 70.5 ps, run 37: 333.9 and 50.0 ps on nearly the same RTL). Why run 39 came closer to the limit was not traced.
+- Run 37 missed the clock-pin slew at TT (65.7 ps against 60 ps) on the 32 registers of one leaf buffer, and runs 39 and 41 passed (50.6 and 52.6 ps). The leaf clustering bounds span and fanout but not the routed wire, so a later placement can miss again.
+- The chain reorder after the clock tree can leave a long scan hop to an x1 flop, which routing's estimates do not flag (run 41, 116 um, found by extraction); the ECO stage repairs it, but the reorder does not bound the hop.
+- Mutant survivors in run 41's sign-off (27 of 30 and 18 of 20 caught): the FIFO's read-side flush term stuck at 1 and its write-side flush value stuck at 1, a kept prefix net of a fold adder, a fold bank's read-word bit above the ten bits that the correlator keeps, and the bank select in a fold bank's gate enable (it only opens the gate in extra cycles). No bench was added for them in this change.
+- Weaknesses of the new bench checks: the late-capture trials aim at 2 ns before a fold's last pair and rely on the measured delay from the port to the fold boundary (about 8 ns), so a change of two cycles in that latency could move the window away from the trials; the bench then does not notice. Sets A and B of a trial give the same result, so a boundary that takes B in place of A is not seen. The trials run only at the bench's own clock phases with `clk_core` at 1 ns. Power-up values are random only in `reset_bus` and `reset_all` (seed 1). The check of the result port skips an edge at which `rst_core_n` changes in the same time step, judges the edges after the pin rises only once, four edges later, and `reset_core` drops the reset at one point of the cycle only.
+- The bench still pulses `hresetn` for 2 `hclk` cycles, below the minimum of 3 cycles that the interface description now gives; those runs pass, and no run holds `hresetn` for exactly 3 cycles.
+- Other outputs with a valid or ready meaning were read against their resets, not tested: `hreadyout` is set by `hresetn` on the first `hclk` edge at which the register file sees it, and every transfer and write is blocked on the edges at which `hresetn` is low, since `hresetn` is synchronous to `hclk` and reaches the register file without a synchronizer. Before that first edge at power-up `hreadyout` holds its power-up value, while a master in reset drives no transfer. The ADC port has no ready; the pairs it takes in the two `clk_adc` edges before its synchronized reset arrives are flushed with the FIFO.
 - At tag v1.6 the synthesis of release 1.6's patched copy carries Yosys `src` attributes with the relative path to the copy, so its `synth.v` repeats byte for byte only where build/ is linked the same way (as `../build` in runs 34b, 35 and 35b). Main's synthesis reads the checkout and does not have this.
 - The metal-only flow at tag v1.6 has two known faults that no flow fixes yet, and the next metal-only change must fix them first (specification, section Spare cells). Its routing holds the old nets as special boxes of shape type NONE without their RECT patches, so the router missed six corner-spacing markers and release 1.6 routed 8 old nets as regular ones, 2 of which moved (run record "Result-full ECO runs", section Cause of the corner-spacing markers). Its wiring session's bare `drt::check_drc` reports false markers at its tile edges (62 between old nets on release 1.6) and cannot tell them from real ones, so a later change with a wire at a tile edge would stop after six attempts (same record, section Markers between old nets).
 - Sign-off's `[frozen]` `layers` key names the layers that must stay unchanged, so release 1.6's configuration lists M5 to M9 and V4 to V8 rather than the layers the edit may change; the constraint is the same.
@@ -110,7 +119,7 @@ The four builds that led to release 1.5 are described in the run record "Whole s
 - flow/image.py draws the cells as empty outlines, because KLayout loads the LEF masters without their layouts; the routed picture shows the wires and the spare clusters only.
 - The static drop peaks at row ends beside the macro columns and at clock buffers (run 32: VDD at a filler beside the fold 1 column, VSS at a clk_core tree buffer; run record "Hand-off views and IR-drop maps"). It is within the limit (1.06% against 3%).
 - `make check-sdc` (not in CI) flags the inverters on the fold adders' kept prefix nets in the synthesized netlist, which the floorplan stage removes.
-- The specification's planned size of about 52,000 cells is exceeded (88,278 after synthesis in run 39) for the reasons given in the specification, section Size; the locked ceiling of 104,000 holds.
+- The specification's planned size of about 52,000 cells is exceeded (88,826 after synthesis in run 41) for the reasons given in the specification, section Size; the locked ceiling of 104,000 holds.
 
 ## Hand-off views
 
@@ -136,7 +145,7 @@ It also needs OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file, top `lishui_acq` |
-| tb/ | the self-checking top-level testbench, locked from release 1.7 on |
+| tb/ | the self-checking top-level testbench |
 | model/ | the bit-exact reference model, its checks and the case generator |
 | tests/cases/ | vectors written by `model/gen_cases.py` (the workload case is locked with the testbench), a doctored timing model that the views comparison must reject, and release 1.7's outline and pins (`scripts/outline_table.tcl`) |
 | tests/activity/ | the workload run with a monitor that counts each unit's activity over a fold (runs/activity.txt) |
@@ -153,7 +162,7 @@ It also needs OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW
 ## Building and testing
 
     make place          # synthesis, floorplan, scan swap, power grid, placement, spare cells and scan stitching into build/lishui_acq
-    make gds            # then clock trees, routing, fillers, the final database and the GDS with its sha256
+    make gds            # then clock trees, routing, the routed ECO stage, fillers, the final database and the GDS with its sha256
     make views          # the hand-off views of the final database (make signoff builds them too)
     make signoff        # the whole build, sign-off and the project's own checks
     make pictures       # the routed block's cells by unit and its clk_core tree (make signoff draws them too)
@@ -161,7 +170,7 @@ It also needs OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW
     make outline-fault  # the floorplan check must reject a core one column wider
     make gds-xor SECOND=OTHER.gds   # the shapes of the GDS against another stream; make gds-xor-fault must find one added rectangle
     bash scripts/repro_compare.sh BUILD_A BUILD_B   # two builds of one commit: netlist, DEF and GDS byte for byte, and the shapes
-    make eco            # the routed ECO stage with whole-block repair, off the default chain; ROUTED=8_eco builds the GDS from it
+    make eco            # the routed ECO stage with whole-block repair, which make gds runs; ROUTED=8_route builds the GDS without it
     make eco-repair EDIT=flow/change.tcl   # a change on the routed block, its cone repaired in every mode and corner; make eco EDIT=... routes it
     make eco-check-fault                   # the ECO's closing check must fail with clk_core at 900 ps
     bash .ci/run        # the CI checks; the last line is 'N passed, N failed'
@@ -176,7 +185,7 @@ Each stage is redone when the content of its inputs changes.
 ## Earlier releases
 
 Each earlier release is rebuilt from its tag in a fresh clone and judged against its own release's bench and limits.
-Sign-off compares the checkout with the lock folder beside it, which for release 1.7 holds the limits, the testbench and the workload case. A tag up to v1.6 carries an older testbench in tb/, so the lock folder must hold the limits alone, as the tag commits them, or the lock check fails.
+Sign-off compares the checkout with the lock folder beside it, which for release 1.7 holds the limits and the workload case (and tb/pending, which is not copied). A tag up to v1.6 predates this lock, so the lock folder must hold the limits alone, as the tag commits them, or the lock check can fail.
 
 | release | tag | command | published GDS sha256 |
 |---|---|---|---|
@@ -190,3 +199,4 @@ At tag v1.4, one `make signoff THREADS=8` builds and signs off release 1.3 in bu
 At tag v1.3, `make signoff THREADS=8` builds and signs off release 1.3 alone.
 Neither tag has the repeatable synthesis of release 1.5, so a rebuild gives an equivalent layout, not the same bytes (run record "A build that every clone repeats").
 The ECO that made release 1.4 (its patch, edit, repair and wire scripts, its sign-off configuration, its make targets and its CI step) is retired from main. Its note (Lishui-ACQ antenna enable ECO), its run record and runs/eco_change.png stay as records of release 1.4, and the parts that a later change on a routed database reuses stay as general stages (`make eco`, `make eco-repair`, the closing check `make eco-check` and its fault case).
+`make eco` and its closing check are now part of `make signoff` (run 41). The stages of a scripted change (`make eco-repair EDIT=...` with flow/eco_record.tcl, flow/eco_repair.tcl and flow/eco_wires.tcl, and `make eco-check-fault`) are outside `make signoff` and CI, since release 1.7 needs no change on its routed block; the cone repair's sessions last ran on a copy of run 27's ECO database when commit `3996a2f` added them, and the closing check on release 1.6's change at tag v1.6 (commit `1b78367`).
