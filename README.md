@@ -22,7 +22,7 @@ The release 1.7 figures below come from run 41, in one fresh clone with the lock
 
 No single `make signoff` of one commit from a clean clone has run for release 1.7: run 41's flow, first sign-off and release sign-off ran on three commits of one clone, each step rebuilding only what its inputs' content required. The record check wrote runs/signoff.csv in that run and compared nothing, and no run since has compared with it (review P5).
 
-`bash .ci/run` passed on commit `99b8f3a` with an empty HOME, 16 passed and 0 failed, beside run 41's sign-off. The commits after it change documents, records, pictures and signoff/pending only.
+`bash .ci/run` passed on commit `99b8f3a` with an empty HOME, 16 passed and 0 failed, beside run 41's sign-off, and again on `5e88ee5` (16 passed, 0 failed), which holds this release's records and documents. The commit after it edits this paragraph only.
 
 **Release 1.6 is signed off.** Its figures below come from run 35, one `make signoff` of commit `1b78367` from a fresh clone with no THREADS or RECORD given (so at 7 threads, with the record check comparing every figure with runs/signoff.csv), the locked limits beside it and an empty HOME. It rebuilt release 1.5 to its released GDS (`620cdf3e...`) and signed it off again, `SIGNOFF PASS lishui_acq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, and then made release 1.6 and signed it off, `SIGNOFF PASS lishui_acq-metal: 30 passed; not applicable: antenna, rebuilt, levels, faults`. All 16 checks of scripts/signoff.sh passed for the two releases, and the eight timing models were within 5 ps of the block's own timing (run record "Result-full ECO runs", section Runs 35 and 35b). Run 35b, a second fresh clone of the same commit, gave release 1.6's GDS with the same sha256 (`864f80b4...`, in the release note) and no XOR difference, as run 34b had for commit `59e0476`, whose flow is the same. Run 33, the development run on a copy of run 32's build, gave the same figures. Tag v1.6 marks commit `1b78367`; `make signoff` at that tag rebuilds both releases. The later commits change records and the picture of the change only (it now draws the 2 moved old nets), so their `make signoff` builds the same releases.
 
